@@ -1,0 +1,44 @@
+{
+  "top": "bva",
+  "files": [
+    "rtl/bva_pkg.sv",
+    "rtl/bva_sync.sv",
+    "rtl/bva_reset_sync.sv",
+    "rtl/bva_clock_gate.sv",
+    "rtl/bva_sram.sv",
+    "rtl/bva_link_rx.sv",
+    "rtl/bva_front_end.sv",
+    "rtl/bva_vote_gen.sv",
+    "rtl/bva_vote_bank.sv",
+    "rtl/bva_peak_finder.sv",
+    "rtl/bva_accum.sv",
+    "rtl/bva_radius.sv",
+    "rtl/bva_void_seg.sv",
+    "rtl/bva_void_label.sv",
+    "rtl/bva_result_pack.sv",
+    "rtl/bva_analysis.sv",
+    "rtl/bva.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_link", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bva_tb",
+    "files": ["tb/bva_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": ["+case=smoke", "+case=workload +test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bva_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bva_func.sdc", "constraints/bva_scan_shift.sdc"]},
+  "goal": {"figure": "tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

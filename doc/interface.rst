@@ -1,0 +1,286 @@
+Interface
+=========
+
+The block takes one 64x64-pixel tile per solder ball on an AXI4-Stream ingress on clk_link and returns one 64-bit result beat per tile on an AXI4-Stream egress on clk_core. Configuration packets share the ingress stream. Everything a test needs to drive and check the block at its ports is given here. The algorithm that turns a tile into a result is in :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 75 MHz (13.333 ns)
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - clk_link
+     - in
+     - 1
+     -
+     - link clock from the frame grabber, 50 MHz (20.000 ns), asynchronous to clk_core
+   * - rst_link_n
+     - in
+     - 1
+     - async
+     - link reset, active low
+   * - s_axis_tdata
+     - in
+     - 64
+     - clk_link
+     - two pixel words, or one register write
+   * - s_axis_tuser
+     - in
+     - 17
+     - clk_link
+     - ball ID in [15:0], configuration packet in [16]
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk_link
+     - last beat of a packet
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_link
+     - beat valid
+   * - s_axis_tready
+     - out
+     - 1
+     - clk_link
+     - beat accepted when high with s_axis_tvalid
+   * - m_axis_tdata
+     - out
+     - 64
+     - clk_core
+     - result beat
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk_core
+     - high on every result beat
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk_core
+     - result valid
+   * - m_axis_tready
+     - in
+     - 1
+     - clk_core
+     - result accepted when high with m_axis_tvalid
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - test mode, low in functional mode
+   * - scan_in
+     - in
+     - 8
+     -
+     - scan chain inputs, chain 0 on clk_link, chains 1 to 7 on clk_core
+   * - scan_out
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+scan_en and test_mode must be held low in functional operation. Both streams follow the AXI4-Stream handshake: a beat is transferred on a rising clock edge at which tvalid and tready are both high. The block never lowers m_axis_tvalid without a transfer, and never changes m_axis_tdata while m_axis_tvalid is high.
+
+Ingress packets
+---------------
+
+The first beat of a packet decides its kind. A packet whose first beat has s_axis_tuser[16] low is a tile packet, and one whose first beat has it high is a configuration packet. s_axis_tuser is read on the first beat only. A packet ends with the beat that has s_axis_tlast high.
+
+Tile packets
+~~~~~~~~~~~~
+
+A tile packet is 2,048 beats, one tile row in every 32 beats, rows from the top (y = 0) and pixels from the left (x = 0). Beat k carries pixels (x, y) = (2(k mod 32), k div 32) in s_axis_tdata[31:0] and (2(k mod 32) + 1, k div 32) in s_axis_tdata[63:32]. The ball ID is s_axis_tuser[15:0] of the first beat.
+
+.. list-table:: Pixel word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [13:0]
+     - raw
+     - unsigned X-ray count
+   * - [23:14]
+     - dark
+     - unsigned dark offset
+   * - [31:24]
+     - gain
+     - unsigned 1.7 fixed point (128 is a gain of 1.0)
+
+A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every beat of a configuration packet, the first included, writes one register: s_axis_tdata[39:32] is the register address and s_axis_tdata[31:0] the value, of which each register keeps its low bits. Writes to other addresses are ignored. The writes are staged, and the whole packet takes effect when its last beat has been accepted. A tile uses the configuration in effect when its first beat is accepted, for every step of its processing, so a configuration packet never changes a tile already started. A configuration packet cut by a reset has no effect. A configuration packet produces no result beat.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset value
+     - Meaning
+   * - 0x00
+     - edge_threshold
+     - 11
+     - 256
+     - least gradient magnitude of an edge point
+   * - 0x01
+     - invert
+     - 1
+     - 0
+     - 1 for images in which the ball is brighter than its surround
+   * - 0x02
+     - radius_min
+     - 5
+     - 4
+     - smallest radius that can win
+   * - 0x03
+     - accept_fraction
+     - 8
+     - 179
+     - f x 256, the share of the digital circumference needed to accept the ball
+   * - 0x04
+     - void_margin
+     - 3
+     - 1
+     - m, pixels within r - m of the centre are judged for voids
+   * - 0x05
+     - void_low
+     - 8
+     - 10
+     - t_low, least excess over the local mean of a void pixel
+   * - 0x06
+     - void_high
+     - 8
+     - 20
+     - t_high, least excess over the local mean of a void's seed pixel
+
+Result beat
+-----------
+
+Each tile packet produces one beat on m_axis, in the order in which the tiles arrived, with m_axis_tlast high.
+
+.. list-table:: Result beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - ball_id
+     - s_axis_tuser[15:0] of the tile's first beat
+   * - [21:16]
+     - diameter
+     - ball diameter in pixels, 2r plus one when bin r + 1 holds more points than bin r - 1
+   * - [28:22]
+     - void_count
+     - number of voids, 0 to 64
+   * - [38:29]
+     - void_ratio
+     - total void area over ball area, times 1024, rounded down, at most 1023
+   * - [48:39]
+     - largest_void_ratio
+     - area of the largest void over ball area, times 1024, rounded down, at most 1023
+   * - [57:49]
+     - edge_points
+     - edge points kept for the tile, 0 to 256
+   * - [58]
+     - accepted
+     - the circle test passed
+   * - [59]
+     - edge_overflow
+     - the tile had more than 256 edge points, and only the first 256 were kept
+   * - [60]
+     - label_overflow
+     - the void labelling needed more than 64 labels, and void_count and both ratios are zero
+   * - [61]
+     - framing_error
+     - the tile packet was not 2,048 beats long
+   * - [63:62]
+     - sequence
+     - number of result beats sent since the core reset, modulo 4
+
+The result is computed whether or not the ball is accepted. An integrator that discards rejected balls does so on the accepted bit.
+
+Throughput and back-pressure
+----------------------------
+
+The block sustains one tile every 3,072 clk_core cycles, which is the link rate of one 2,048-beat tile at 50 MHz, for tiles of at least 192 edge points. Up to four result beats wait for m_axis_tready. When they cannot leave, or when a tile needs longer than the link rate (far more than 192 edge points, or votes that crowd one bank), the block holds s_axis_tready low until it can accept beats again. No beat and no result is lost or reordered by back-pressure on either port.
+
+Resets
+------
+
+rst_core_n and rst_link_n are asserted asynchronously and released synchronously inside the block, in each clock domain whose registers they clear. Either can be asserted alone, at any time, with the other clock running.
+
+.. list-table:: Reset outcome
+   :header-rows: 1
+
+   * - Event
+     - Outcome at the ports
+   * - rst_core_n asserted
+     - s_axis_tready and m_axis_tvalid fall at once. Every tile not yet sent as a result beat is discarded, results waiting for m_axis_tready included, and so is any configuration packet in progress. Beats in the link FIFO are discarded. The configuration returns to its reset values and sequence to 0.
+   * - rst_link_n asserted
+     - s_axis_tready falls at once. Every beat accepted before the assertion is processed. A tile whose last beat was accepted before the assertion completes and produces its result. A tile or configuration packet in progress is discarded and produces no result. Results of earlier tiles are sent as usual, and the configuration in effect is kept.
+   * - after either reset
+     - s_axis_tready rises only when both domains are out of reset and the block can take a beat. The first beat accepted after a reset starts a new packet. m_axis_tvalid stays low while the core domain is in reset.
+
+The outcome for a tile whose last beat is accepted shortly before rst_link_n asserts does not depend on synchronizer latency: the beat has entered the link FIFO, which rst_link_n does not clear, and the core domain finishes the tile. A tile that is cut by rst_link_n is closed by a marker that the link side writes into the FIFO when its reset is released, so the discarded tile does not hold up later tiles for longer than the reset lasts.
+
+Shared resources and ordering
+-----------------------------
+
+The block has no addressable memory at its ports. These are the places where requests meet inside it, with their outcome at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - configuration registers
+     - a configuration packet and a tile in flight
+     - the tile keeps the configuration in effect at its first beat, and the packet applies from the next tile on
+   * - configuration registers
+     - two writes to one address in one packet
+     - the later beat wins
+   * - a vote counter
+     - votes to one counter in consecutive cycles, from one lane or several
+     - every vote is counted, in any order, because the counts are sums
+   * - tile and edge buffer halves
+     - a tile being written and the tile two earlier still being analysed in the same half
+     - the new tile waits with s_axis_tready low until the half is free
+   * - edge buffer read port
+     - the vote fetch of one tile and the radius histogram of the one before
+     - the vote fetch goes first, which changes timing only
+   * - result queue
+     - a full queue and a new result
+     - the analysis waits, and back-pressure reaches s_axis_tready
+
+Scan and test
+-------------
+
+With test_mode high the reset synchronizers are bypassed, so that the resets act straight from their ports, and scan_en high shifts all eight chains by one bit on each rising edge of their clocks. Chain 0 holds the clk_link registers and chains 1 to 7 the clk_core registers. In scan shift both clocks run at 25 MHz. The clock gates pass the clock while scan_en is high.
