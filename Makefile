@@ -41,3 +41,13 @@ model:
 
 clean:
 	rm -rf $(OUT)
+
+.PHONY: ci unit
+ci:
+	bash scripts/ci.sh
+
+unit:
+	THREADS=$(THREADS) bash scripts/unit.sh
+
+-include tools/eqcheck.mk
+-include scripts/scan.mk

@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case worked through the plan. The fix is in the specification, and the last column names the test or run that covers it (see :doc:`verification` for the testbench runs and :doc:`model` for the model tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A radius-25 ball with one void of radius 8 (201 px): inside the void every pixel equals its 7x7 mean, so only a rim of 22 to 75 px was flagged, in up to 11 pieces
+     - serious
+     - a void is an 8-connected region of pixels at least t_low above the mean holding a seed at least t_high above it
+     - model test R1 (voids of radius 3, 5, 8 and 11), testbench run ``review``
+   * - R2
+     - a centre on the pixel grid with the true centre at (31.5, 31.5) put background pixels inside r, and a void-free ball reported 6 to 9 voids
+     - serious
+     - voids are judged only within r - m of the centre (m = void_margin, default 1); ball area still counts every pixel within r
+     - model test R2, testbench run ``review``
+   * - R3
+     - with the centre half a pixel off, the winning bin held 0.57 to 0.75 of 4 sqrt(2) r, so f = 0.7 rejected a perfect ball
+     - serious
+     - bins r - 1, r and r + 1 are summed for the acceptance test
+     - model test R3, testbench run ``review``
+   * - R4
+     - stepping with the gradient, which points out of a dark ball, peaked at a bright void
+     - serious
+     - lanes step against the gradient, with the invert bit for bright balls
+     - model test R4, testbench runs ``review`` and ``config``
+   * - R5
+     - rst_link_n at beat 1,536 left the cut tile's votes in the banks, and a tile whose last beat was accepted just before the reset had an outcome that depended on synchronizer latency
+     - serious
+     - a discarded tile ends like any tile for the accumulator (scan and clear without a result); rst_link_n no longer clears the link FIFO, and a marker written at its release discards the cut packet, so a tile whose last beat was accepted always completes
+     - testbench run ``link_reset`` (reset at beat 1,536 followed by a smaller off-centre ball; reset one link cycle after a tlast handshake)
+   * - R6
+     - rst_core_n released in clk_core only cleared clk_link registers, so s_axis_tready could go metastable and lose beat 0; the mirror case held for rst_link_n
+     - serious
+     - each reset is released through a synchronizer in every domain whose registers it clears
+     - sign-off crossings check; testbench runs ``link_reset`` and ``core_reset`` with releases stepped over one clk_link period and a beat offered in the first cycle after each release
+   * - R7
+     - a 0-to-255 edge gives a gradient of 1,020, which wrapped to -4 in a 10-bit field and sent the votes away from the centre
+     - serious
+     - gx and gy are stored halved
+     - model test of the edge word at 1,020, testbench run ``review``
+   * - R8
+     - a vote RAM facing its read port inward moved the counter write to the fifth edge, outside the two-vote forwarding, and a vote three slots later was lost
+     - serious
+     - every row macro faces port 0 toward the central band, and the write stays on the fourth edge
+     - CI floorplan check of macro orientation; unit bench of the bank with votes to one word 1, 2 and 3 slots apart; Murphi model of the bank pipeline
+   * - R9
+     - no register drives the SRAMs' addr and wmask pins within their 0.04 ns transition limit (sdfxtp_4 gives 78 ps)
+     - serious
+     - an inv_8 inside the SRAM wrapper drives each such pin and is placed at it
+     - sign-off electrical check at every corner; max-transition report of the placed layout
+   * - R10
+     - one-entry queues at four lanes needed 4,230 cycles for a 184-point ring, over the 3,072-cycle period
+     - serious
+     - collision queues of four entries, four lanes, and the throughput measured by the cycle model and the workload run
+     - cycle model (see :doc:`model`); testbench workload figures tile_cycles and edge_points
+   * - R11
+     - the link FIFO's store-to-read paths had no timing bound
+     - minor
+     - the store-to-read paths get the same set_max_delay -ignore_clock_latency with set_false_path -hold as the pointers, and are listed as a qualified crossing
+     - sign-off constrained and crossings checks
+   * - R12
+     - a saturating counter compare could never fire, so its mutants could only survive
+     - minor
+     - plain increment, with the 8,192-vote bound stated
+     - assertion of the bound in the reference model
+
+The review found the memory halves, the two-vote forwarding depth (with the orientation of R8), the tile schedule, the outline, the pin counts per edge, the half-cycle SRAM read path and the I/O budgets to close. It judged the clock insertion delay tight (about 2.9 to 3.1 ns estimated against 3.2 ns), and that figure is measured on every clock tree.

@@ -1,0 +1,31 @@
+include = "signoff/bva.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/bva/synth.v"
+def = "build/bva/final.def"
+gds = "build/bva/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bva_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bva_scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "board resets, asserted asynchronously and released through bva_reset_sync in each domain they clear"
