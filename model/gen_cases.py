@@ -1,0 +1,459 @@
+import argparse
+import math
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bva_model as model  # noqa: E402
+
+SIZE = model.SIZE
+MIDDLE = (SIZE - 1) / 2
+SUBSAMPLES = 8
+
+BACKGROUND = 200
+BALL = 60
+VOID = 130
+NOISE = 2.0
+
+
+# synthetic images
+
+def coverage(cx, cy, radius):
+    offsets = (np.arange(SUBSAMPLES) + 0.5) / SUBSAMPLES - 0.5
+    y, x = np.mgrid[0:SIZE, 0:SIZE]
+    inside = np.zeros((SIZE, SIZE))
+    for oy in offsets:
+        for ox in offsets:
+            inside += (x + ox - cx) ** 2 + (y + oy - cy) ** 2 <= radius * radius
+    return inside / SUBSAMPLES ** 2
+
+
+@dataclass
+class Ball:
+    radius: float
+    offset: tuple = (0.0, 0.0)
+    voids: list = field(default_factory=list)
+    background: float = BACKGROUND
+    level: float = BALL
+    void_level: float = VOID
+    noise: float = NOISE
+    seed: int = 1
+    invert: bool = False
+    sharp: bool = False
+
+    @property
+    def centre(self):
+        return MIDDLE + self.offset[0], MIDDLE + self.offset[1]
+
+    def image(self):
+        cx, cy = self.centre
+        if self.sharp:
+            y, x = np.mgrid[0:SIZE, 0:SIZE]
+            ball = ((x - cx) ** 2 + (y - cy) ** 2 <= self.radius ** 2).astype(float)
+        else:
+            ball = coverage(cx, cy, self.radius)
+        image = self.background + (self.level - self.background) * ball
+        for void_radius, vx, vy in self.voids:
+            hole = coverage(cx + vx, cy + vy, void_radius)
+            image += (self.void_level - self.level) * hole * ball
+        rng = np.random.default_rng(self.seed)
+        if self.noise:
+            image += rng.normal(0.0, self.noise, image.shape)
+        pixels = np.clip(np.rint(image), 0, 255).astype(np.int64)
+        if self.invert:
+            pixels = 255 - pixels
+        return pixels
+
+    def true_void_areas(self):
+        cx, cy = self.centre
+        ball = coverage(cx, cy, self.radius)
+        return [float((coverage(cx + vx, cy + vy, r) * ball).sum()) for r, vx, vy in self.voids]
+
+
+def sharp_ball_pixels(radius, offset, inside=0, outside=255):
+    return Ball(radius, offset, level=inside, background=outside, noise=0, sharp=True).image()
+
+
+def dotted_ball_pixels(radius, dot_radius, pitch, contrast, seed):
+    pixels = Ball(radius, seed=seed).image()
+    for y in range(0, SIZE, pitch):
+        for x in range(0, SIZE, pitch):
+            if (x - MIDDLE) ** 2 + (y - MIDDLE) ** 2 < dot_radius ** 2:
+                pixels[y, x] += contrast
+    return np.clip(pixels, 0, 255)
+
+
+# raw counts with spread dark offsets and gains
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+def encode(pixels, rng):
+    p = np.asarray(pixels, dtype=np.int64)
+    dark = rng.integers(0, 1 << 10, p.shape)
+    headroom = (1 << 14) - 1 - dark
+
+    # the gain must let the count reach p without passing 14 bits
+    least_gain = np.maximum(1, ceil_div(p * 8192, headroom))
+    gain = np.where(p == 0, rng.integers(0, 256, p.shape), rng.integers(np.minimum(least_gain, 255), 256))
+
+    safe_gain = np.maximum(gain, 1)
+    low = np.where(p == 0, -dark, ceil_div(p * 8192, safe_gain))
+    high = np.where(p == 255, headroom, ceil_div((p + 1) * 8192, safe_gain) - 1)
+    high = np.where(gain == 0, headroom, np.minimum(high, headroom))
+    raw = dark + rng.integers(low, high + 1)
+
+    words = raw | dark << 14 | gain << 24
+    assert (model.correct_tile(words) == p).all()
+    return words
+
+
+# beats
+
+def tile_beats(words, ball_id, length=model.TILE_BEATS, user_noise=None):
+    beats = []
+    for k in range(length):
+        y, x = (k // 32) % SIZE, 2 * (k % 32)
+        tdata = int(words[y, x]) | int(words[y, x + 1]) << 32
+        tuser = ball_id
+        if k and user_noise is not None:
+            tuser = int(user_noise.integers(0, 1 << 17))
+        beats.append(model.Beat(tdata, tuser, int(k == length - 1)))
+    return beats
+
+
+def config_beats(writes, ball_id=0):
+    beats = []
+    for k, (address, value) in enumerate(writes):
+        tuser = 1 << 16 | ball_id if k == 0 else ball_id
+        beats.append(model.Beat(address << 32 | value, tuser, int(k == len(writes) - 1)))
+    return beats
+
+
+# cases
+
+@dataclass
+class TileNote:
+    ordinal: int
+    ball_id: int
+    text: str
+    checks: dict
+    beats: int
+
+
+class Case:
+    def __init__(self, name, number, text):
+        self.name = name
+        self.number = number
+        self.text = text
+        self.beats = []
+        self.events = []
+        self.notes = []
+        self.configs = []
+        self.tile_count = 0
+
+    def tile(self, text, pixels, length=model.TILE_BEATS, cut=None, user_noise=False, **checks):
+        ordinal = self.tile_count
+        self.tile_count += 1
+        ball_id = (self.number << 12 | 0x0A0 + ordinal) & 0xFFFF
+        rng = np.random.default_rng([self.number, ordinal])
+        words = encode(pixels, rng)
+        noise = np.random.default_rng([self.number, ordinal, 1]) if user_noise else None
+        beats = tile_beats(words, ball_id, length, noise)
+        if cut is not None:
+            beats = beats[:cut]
+        self.beats += beats
+        self.notes.append(TileNote(ordinal, ball_id, text, checks, len(beats)))
+
+    def configure(self, text, writes):
+        self.configs.append((len(self.beats), text))
+        self.beats += config_beats(writes, ball_id=0x5A00 | len(self.configs))
+
+    def reset(self, kind, delay_ps, hold_ps):
+        self.events.append(model.ResetEvent(kind, len(self.beats), delay_ps, hold_ps))
+
+    def expected(self):
+        tiles = model.run_stream(self.beats, self.events)
+        by_ordinal = {tile.ordinal: tile for tile in tiles}
+        for note in self.notes:
+            tile = by_ordinal.get(note.ordinal)
+            for name, wanted in note.checks.items():
+                got = check_value(tile, name)
+                assert got_matches(got, wanted), f"{self.name} tile {note.ordinal} ({note.text}): {name} = {got}, wanted {wanted}"
+        return tiles
+
+
+def check_value(tile, name):
+    if name == "result":
+        return tile is not None
+    if name == "edges_found":
+        return len(tile.analysis.edges)
+    if name == "centre":
+        return tile.analysis.centre
+    return tile.fields[name]
+
+
+def got_matches(got, wanted):
+    if callable(wanted):
+        return wanted(got)
+    return got == wanted
+
+
+def between(low, high):
+    return lambda value: low <= value <= high
+
+
+def near(x, y, distance=1):
+    return lambda centre: abs(centre[0] - x) <= distance and abs(centre[1] - y) <= distance
+
+
+# case list
+
+LINK = model.LINK_RESET
+CORE = model.CORE_RESET
+REG = model.ADDRESSES
+ACCEPT_90 = 230
+RIM_POINTS = between(192, 256)
+
+
+def smoke():
+    case = Case("smoke", 1, "Varied balls with the default configuration.")
+    case.tile("radius 12, no void", Ball(12, (0.2, -0.3), seed=11).image(), accepted=1, void_count=0)
+    case.tile("radius 18, one void", Ball(18, (1.5, -2.25), voids=[(3, 4, 2)], seed=12).image(),
+              accepted=1, void_count=1)
+    case.tile("radius 22, two voids", Ball(22, (-0.5, 0.75), voids=[(4, -6, -3), (3, 6, 7)], seed=13).image(),
+              accepted=1, void_count=2)
+    case.tile("radius 25, one void", Ball(25, (0.25, 0.5), voids=[(5, 2, -4)], seed=14).image(),
+              accepted=1, void_count=1)
+    case.tile("radius 28, no void", Ball(28, (0, 0), seed=15).image(), accepted=1, void_count=0)
+    case.tile("radius 8, four pixels off centre", Ball(8, (-4, 3), seed=16).image(), accepted=1, void_count=0)
+    return case
+
+
+def workload():
+    case = Case("workload", 2, "Eight tiles in a row, each with 192 to 256 edge points, for the sustained "
+                "throughput and the power activity.")
+    balls = [
+        Ball(25, (0, 0), voids=[(3, 5, -6), (4, -7, 4)], seed=21),
+        Ball(26, (0.25, -0.5), voids=[(5, -3, -8)], seed=22),
+        Ball(27, (-0.5, 0.25), voids=[(3, 8, 3), (3, -6, -6)], seed=23),
+        Ball(25, (0.5, 0.5), voids=[(4, 0, 7), (3, -9, -2)], seed=24),
+        Ball(28, (0, 0.25), voids=[(4, 6, -5)], seed=25),
+        Ball(24, (-0.25, 0), voids=[(3, 4, 4), (3, -5, -4), (3, 6, -7)], seed=26),
+        Ball(26, (0.5, 0), voids=[(6, -2, 3)], seed=27),
+        Ball(27, (0, -0.5), voids=[(4, 7, 6), (3, -8, 1)], seed=28),
+    ]
+    for ball in balls:
+        text = f"radius {ball.radius}, {len(ball.voids)} voids"
+        case.tile(text, ball.image(), accepted=1, void_count=len(ball.voids), edge_points=RIM_POINTS,
+                  edge_overflow=0)
+    return case
+
+
+def config():
+    case = Case("config", 3, "Configuration packets between tiles, with a tile right after each one.")
+    ball = Ball(20, (0.25, 0), voids=[(4, -5, 3)], seed=31)
+    case.tile("radius 20, one void, default configuration", ball.image(), accepted=1, void_count=1)
+
+    # bits above each register's width and above the address are ignored
+    case.configure("edge_threshold 500 (written with high bits set), accept_fraction 0.9, void_low 8 "
+                   "(written as 0x108), void_high 16, void_margin 3 then 2, writes to unknown addresses",
+                   [(REG["edge_threshold"], 0x7A9F4), (REG["accept_fraction"], ACCEPT_90),
+                    (REG["void_margin"], 3), (0x07, 0xFFFF), (REG["void_low"], 0x108),
+                    (REG["void_high"], 16), (0x80, 0), (REG["void_margin"], 2)])
+    case.beats[-3].tdata |= 0xABCDEF << 40
+    case.tile("the same ball under the new configuration", ball.image(), accepted=1)
+
+    case.configure("invert 1, radius_min 6", [(REG["invert"], 1), (REG["radius_min"], 6)])
+    inverted = Ball(18, (-0.5, 0.25), seed=33, invert=True)
+    case.tile("inverted image, bright ball on a dark surround", inverted.image(), accepted=1)
+
+    case.configure("invert 0", [(REG["invert"], 0)])
+    case.tile("radius 16, later beats carry noise on tuser", Ball(16, (1, 1), voids=[(3, 2, -3)], seed=34).image(),
+              user_noise=True, accepted=1)
+
+    case.configure("edge_threshold 150, radius_min 20, accept_fraction 255, void_margin 0, void_low 5, "
+                   "void_high 12", [(REG["edge_threshold"], 150), (REG["radius_min"], 20),
+                                    (REG["accept_fraction"], 255), (REG["void_margin"], 0),
+                                    (REG["void_low"], 5), (REG["void_high"], 12)])
+    case.tile("radius 14, two voids, radius_min above the ball",
+              Ball(14, (0, 0.5), voids=[(3, -3, 2), (2, 4, -4)], seed=35).image(), diameter=between(40, 41))
+
+    case.configure("back to the reset values", [(address, DEFAULT_VALUES[address]) for address in sorted(model.REGISTERS)])
+    case.tile("the first ball again", ball.image(), accepted=1, void_count=1)
+    return case
+
+
+DEFAULT_VALUES = {address: model.DEFAULTS[name] for address, (name, width) in model.REGISTERS.items()}
+
+
+def framing():
+    case = Case("framing", 4, "Framing errors and the limits of the edge list and the void labels.")
+    case.tile("short packet, 1,000 beats", Ball(15, seed=41).image(), length=1000, framing_error=1)
+    case.tile("radius 15 after the short packet", Ball(15, (0.5, 0), seed=42).image(), accepted=1, framing_error=0)
+    case.tile("long packet, 2,100 beats", Ball(15, seed=43).image(), length=2100, framing_error=1)
+    case.tile("one-beat packet", Ball(15, seed=44).image(), length=1, framing_error=1)
+    case.tile("flat tile", Ball(20, level=BACKGROUND, seed=45).image(), edge_points=0, accepted=0)
+    case.tile("noisy tile", Ball(20, noise=25, seed=5).image(), edge_overflow=1, edge_points=256,
+              label_overflow=0)
+    case.tile("ball with a grid of bright dots", dotted_ball_pixels(25, 18, 3, 40, seed=47),
+              label_overflow=1, void_count=0, edge_overflow=0)
+    case.tile("radius 15 at the end", Ball(15, (0, -0.5), seed=48).image(), accepted=1, framing_error=0)
+    return case
+
+
+R1_VOIDS = [3, 5, 8, 11]
+R1_POSITION = (3, -2)
+R2_SUBSET = [(15, 0, 0), (15, 0.5, 0.25), (20, 0.25, 0.5), (20, 0.5, 0.5), (25, 0, 0.25)]
+R4_VOID = (6, 10, 6)
+R7_BALL = (14, (0.25, 0.25))
+
+
+def r1_ball(void_radius, seed=51):
+    return Ball(25, (0, 0), voids=[(void_radius,) + R1_POSITION], seed=seed)
+
+
+def r2_ball(radius, ox, oy):
+    return Ball(radius, (ox, oy), seed=int(100 * radius + 40 * ox + 8 * oy))
+
+
+def arc_ball():
+    return Ball(20, (0, MIDDLE - 0.5), seed=57)
+
+
+def review():
+    case = Case("review", 5, "The design-review cases R1, R2, R3, R4 and R7.")
+    for void_radius in R1_VOIDS:
+        case.tile(f"R1, void of radius {void_radius} in a radius-25 ball", r1_ball(void_radius).image(), void_count=1)
+
+    case.configure("accept_fraction 0.9", [(REG["accept_fraction"], ACCEPT_90)])
+    for radius, ox, oy in R2_SUBSET:
+        case.tile(f"R2 and R3, radius {radius} at offset ({ox}, {oy})", r2_ball(radius, ox, oy).image(),
+                  void_count=0, accepted=1)
+    case.tile("R3, half-circle arc", arc_ball().image(), accepted=0)
+
+    case.configure("accept_fraction back to 179", [(REG["accept_fraction"], 179)])
+    ball = Ball(25, (0, 0), voids=[R4_VOID], seed=58)
+    case.tile("R4, void off centre", ball.image(), centre=near(32, 32), void_count=1)
+    case.tile("R7, full-contrast edge", sharp_ball_pixels(*R7_BALL), accepted=1, void_count=0)
+    return case
+
+
+def link_reset():
+    case = Case("link_reset", 6, "rst_link_n in a tile while it votes, after a tlast handshake, and released "
+                "at eight phases of clk_link.")
+    case.tile("radius 25 cut at beat 1,536", Ball(25, seed=61).image(), cut=1536, result=False)
+    case.reset(LINK, 5_000, 200_000)
+    case.tile("radius 12, three pixels off centre", Ball(12, (3, 0), seed=62).image(), centre=near(35, 32),
+              accepted=1)
+    case.tile("radius 16, reset one link cycle after its tlast", Ball(16, (0, 0.5), seed=63).image(), accepted=1)
+    for phase in range(8):
+        delay = 20_000 if phase == 0 else 40_000
+        case.reset(LINK, delay, 100_000 + 2_500 * phase)
+        ball = Ball(10 + phase, (0.25 * phase - 1, 0.5), seed=64 + phase)
+        case.tile(f"radius {ball.radius} after release phase {phase}", ball.image(), accepted=1)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 7, "rst_core_n in mid-traffic after a configuration packet, and released at "
+                "eight phases of clk_link.")
+    case.configure("radius_min 16, accept_fraction 250, edge_threshold 200",
+                   [(REG["radius_min"], 16), (REG["accept_fraction"], 250), (REG["edge_threshold"], 200)])
+    for k in range(3):
+        case.tile(f"radius {10 + k} under the configuration", Ball(10 + k, (0.5, 0), seed=71 + k).image(),
+                  diameter=between(32, 33))
+    case.tile("radius 20 cut at beat 1,000", Ball(20, seed=74).image(), cut=1000, result=False)
+
+    # a long delay lets the tile before each release leave the block before the reset
+    for phase in range(8):
+        delay = 5_000 if phase == 0 else 100_000_000
+        case.reset(CORE, delay, 200_000 + 2_500 * phase)
+        ball = Ball(10 + phase, (0.5, 0), seed=71 + phase)
+        case.tile(f"radius {ball.radius} with the default configuration after release phase {phase}",
+                  ball.image(), diameter=between(2 * ball.radius - 1, 2 * ball.radius + 1), accepted=1)
+    return case
+
+
+CASES = [smoke, workload, config, framing, review, link_reset, core_reset]
+
+
+# files
+
+def write_lines(path, values, digits):
+    with open(path, "w") as out:
+        for value in values:
+            out.write(f"{value:0{digits}x}\n")
+        out.write("0" * digits + "\n")
+
+
+def beat_line(beat):
+    return 1 << 83 | beat.tlast << 81 | beat.tuser << 64 | beat.tdata
+
+
+def event_line(event):
+    return event.kind << 88 | event.index << 64 | event.delay_ps << 32 | event.hold_ps
+
+
+def readme(case, tiles):
+    results = {tile.ordinal: tile for tile in tiles}
+    title = f"Case {case.name}"
+    lines = [title, "=" * len(title), "", "Generated by model/gen_cases.py; do not edit.", "", case.text, ""]
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - Tile", "     - Ball ID", "     - Beats",
+              "     - Content", "     - Expected"]
+    for note in case.notes:
+        tile = results.get(note.ordinal)
+        if tile is None:
+            outcome = "no result"
+        elif tile.fields["framing_error"]:
+            outcome = "framing error"
+        else:
+            fields = tile.fields
+            outcome = (f"{fields['edge_points']} edge points, diameter {fields['diameter']}, "
+                       f"{'accepted' if fields['accepted'] else 'rejected'}, void_count {fields['void_count']}")
+        lines += [f"   * - {note.ordinal}", f"     - 0x{note.ball_id:04x}", f"     - {note.beats}",
+                  f"     - {note.text}", f"     - {outcome}"]
+    if case.configs or case.events:
+        lines += ["", "Configuration packets and resets, by the beat before which they come:", ""]
+        items = [(index, f"configuration: {text}") for index, text in case.configs]
+        kinds = {LINK: "rst_link_n", CORE: "rst_core_n"}
+        items += [(event.index, f"{kinds[event.kind]}, {event.delay_ps} ps after the last handshake, "
+                                f"held {event.hold_ps} ps") for event in case.events]
+        for index, text in sorted(items, key=lambda item: item[0]):
+            lines.append(f"- beat {index}: {text}")
+    return "\n".join(lines) + "\n"
+
+
+def write_case(case, root):
+    tiles = case.expected()
+    directory = os.path.join(root, case.name)
+    os.makedirs(directory, exist_ok=True)
+    write_lines(os.path.join(directory, "beats.hex"), [beat_line(beat) for beat in case.beats], 21)
+    write_lines(os.path.join(directory, "events.hex"), [event_line(event) for event in case.events], 24)
+    write_lines(os.path.join(directory, "expect.hex"), model.expected_lines(tiles), 21)
+    with open(os.path.join(directory, "README.rst"), "w") as out:
+        out.write(readme(case, tiles))
+    return tiles
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    arguments = parser.parse_args()
+
+    known = {build.__name__: build for build in CASES}
+    for name in arguments.names or known:
+        case = known[name]()
+        tiles = write_case(case, arguments.out)
+        full = sum(1 for note in case.notes if note.beats == model.TILE_BEATS)
+        print(f"{case.name}: {len(case.notes)} tile packets ({full} whole), {len(case.beats)} beats, "
+              f"{len(case.events)} resets, {len(tiles)} results")
+
+
+if __name__ == "__main__":
+    main()
