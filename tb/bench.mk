@@ -1,0 +1,57 @@
+# testbench: Verilator runs, the same runs in the simulator, and the four-state reset check
+
+BENCH_DIR    := $(BUILD)/tb
+BENCH_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
+BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])" 2>/dev/null)
+BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+BENCH_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
+
+.PHONY: bench bench-poppy xcheck
+
+bench: $(BENCH_BIN)
+	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
+
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bva_tb -Mdir $(BENCH_DIR)/verilator -DFUNCTIONAL -DUNIT_DELAY= \
+	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$(BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# simulator runs take their command from tools/tools.mk
+$(BENCH_DIR)/sim.f: $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$@
+
+bench-poppy: $(BENCH_DIR)/sim.f
+	@test -n "$(SIM)" || { echo "SIM is not set (tools/tools.mk)"; exit 1; }
+	bash tb/run_bench.sh $(BENCH_DIR)/sim_runs $(BENCH_PERIOD) $(SIM) $(SIM_TOP) bva_tb -f $(BENCH_DIR)/sim.f
+
+# four-state run of the smoke case: no control output may be unknown once reset has acted.
+# the same run on a copy of the top with rst_core_n cut from its synchronizer must report an
+# unknown output, which shows that the check can fail
+XCHECK_DIR := $(BENCH_DIR)/xcheck
+
+xcheck: $(BENCH_DIR)/sim.f
+	@test -n "$(SIM)" || { echo "SIM is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	$(PYTHON) -c "import sys; \
+	  text = open('rtl/bva.sv').read(); \
+	  old = 'u_core_rst_sync (\n    .clk         (clk_core),\n    .async_rst_n (rst_core_n),'; \
+	  new = old.replace('(rst_core_n)', '(1\'b1)'); \
+	  sys.exit('xcheck: core reset synchronizer not found in rtl/bva.sv') if text.count(old) != 1 else None; \
+	  open('$(XCHECK_DIR)/bva.sv', 'w').write(text.replace(old, new))"
+	sed 's|^rtl/bva.sv$$|$(XCHECK_DIR)/bva.sv|' $(BENCH_DIR)/sim.f >$(XCHECK_DIR)/broken.f
+	grep -q '^$(XCHECK_DIR)/bva.sv$$' $(XCHECK_DIR)/broken.f
+	$(SIM) $(SIM_TOP) bva_tb -f $(BENCH_DIR)/sim.f +case=smoke +period_ns=$(BENCH_PERIOD) 2>&1 \
+	  | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >$(XCHECK_DIR)/design.log \
+	  || { tail -n 20 $(XCHECK_DIR)/design.log; echo "xcheck: FAIL on the design"; exit 1; }
+	@if grep -q -E 'unknown|is [xz] ' $(XCHECK_DIR)/design.log || [ "$$(grep -v '^- ' $(XCHECK_DIR)/design.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  tail -n 20 $(XCHECK_DIR)/design.log; echo "xcheck: FAIL on the design"; exit 1; fi
+	-$(SIM) $(SIM_TOP) bva_tb -f $(XCHECK_DIR)/broken.f +case=smoke +period_ns=$(BENCH_PERIOD) 2>&1 \
+	  | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >$(XCHECK_DIR)/broken.log
+	@if ! grep -q -E 'unknown|is [xz] ' $(XCHECK_DIR)/broken.log; then \
+	  tail -n 20 $(XCHECK_DIR)/broken.log; echo "xcheck: FAIL, the copy without a core reset showed no unknown output"; exit 1; fi
+	@echo "xcheck: PASS (design clean, copy without a core reset reported: $$(grep -m 1 -E 'unknown|is [xz] ' $(XCHECK_DIR)/broken.log))"
