@@ -74,6 +74,8 @@ def vote_cycles(words, invert=0, lanes=LANES, depth=QUEUE_DEPTH):
 
         # room is counted before this cycle's issue, so an issue frees its slot only for the next cycle
         stall = any(demand[bank] > depth - queues[bank] for bank in range(4))
+        if stall and not any(queues):
+            raise RuntimeError(f"lanes stall for good with every queue empty, demand {demand}")
 
         for bank in range(4):
             if queues[bank]:
