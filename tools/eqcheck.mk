@@ -31,17 +31,17 @@ define equiv_run
 	test $$status -eq $(6)
 endef
 
-.PHONY: equiv equiv-synth equiv-placed equiv-broken
+.PHONY: equiv equiv-synth equiv-ci equiv-broken
 .NOTPARALLEL: equiv
 
-equiv: equiv-synth equiv-placed
+equiv: equiv-synth equiv-ci
 
 equiv-synth: $(OUT)/synth.v
 	$(call equiv_run,synth,$<,synth.yaml,,,0)
 
 # scan in functional mode: scan_en and test_mode held low, scan_out compared on neither side
-equiv-placed: $(OUT)/ci/placed.v
-	$(call equiv_run,placed,$<,placed.yaml,scan_out,,0)
+equiv-ci: $(OUT)/ci/placed.v
+	$(call equiv_run,ci,$<,placed.yaml,scan_out,,0)
 
 # one gate of a copy changed: passes only if eqcheck finds the difference
 equiv-broken: $(OUT)/synth.v
