@@ -264,8 +264,7 @@ def config():
                    "(written as 0x108), void_high 16, void_margin 3 then 2, writes to unknown addresses",
                    [(REG["edge_threshold"], 0x7A9F4), (REG["accept_fraction"], ACCEPT_90),
                     (REG["void_margin"], 3), (0x07, 0xFFFF), (REG["void_low"], 0x108),
-                    (REG["void_high"], 16), (0x80, 0), (REG["void_margin"], 2)])
-    case.beats[-3].tdata |= 0xABCDEF << 40
+                    (0xABCDEF00 | REG["void_high"], 16), (0x80, 0), (REG["void_margin"], 2)])
     case.tile("the same ball under the new configuration", ball.image(), accepted=1)
 
     case.configure("invert 1, radius_min 6", [(REG["invert"], 1), (REG["radius_min"], 6)])
