@@ -302,6 +302,9 @@ proc bva_scan::stitch_chains {} {
         dict set wire_length $index [expr {double($length) / $micron}]
     }
 
+    # supplies of the new buffers, by the grid's connection rules
+    global_connect
+
     # chain record for the checks and the shift simulation
     set records {}
     foreach entry $plan {
