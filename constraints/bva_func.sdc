@@ -1,0 +1,85 @@
+# bva functional mode: clk_core 75 MHz, clk_link 50 MHz, asynchronous
+
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# clocks
+create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_link -period 20.000 [get_ports clk_link]
+set_clock_uncertainty -setup 0.400 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.600 [get_clocks clk_link]
+set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_link}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test controls
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair; sign-off holds them at 0 in this mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# the SRAM has a typical view only, so it gets twice the cells' derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
+
+source /opt/signoff/sdc.tcl
+
+# ingress, on clk_link
+set ingress [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set link_outside [at_mean_arrival clk_link]
+set_input_delay {*}$link_outside -max 9.000 $ingress
+set_input_delay {*}$link_outside -min 0.000 $ingress
+set_output_delay {*}$link_outside -max 10.000 [get_ports s_axis_tready]
+set_output_delay {*}$link_outside -min 0.000 [get_ports s_axis_tready]
+
+# egress, on clk_core
+set core_outside [at_mean_arrival clk_core]
+set egress [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 5.300 $egress
+set_output_delay {*}$core_outside -min 0.000 $egress
+set_input_delay {*}$core_outside -max 5.300 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0.000 [get_ports m_axis_tready]
+
+# scan ports: chain 0 shifts on clk_link, chains 1 to 7 on clk_core
+set_input_delay {*}$link_outside -max 5.000 [get_ports {scan_in[0]}]
+set_input_delay {*}$link_outside -min 0.000 [get_ports {scan_in[0]}]
+set_output_delay {*}$link_outside -max 5.000 [get_ports {scan_out[0]}]
+set_output_delay {*}$link_outside -min 0.000 [get_ports {scan_out[0]}]
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 3.300 $core_scan_in
+set_input_delay {*}$core_outside -min 0.000 $core_scan_in
+set_output_delay {*}$core_outside -max 3.300 $core_scan_out
+set_output_delay {*}$core_outside -min 0.000 $core_scan_out
+
+# resets
+# rst_core_n and rst_link_n are asynchronous; each is released through a
+# reset synchronizer, so only a bound on the path to the clear pins is kept.
+set resets [get_ports {rst_core_n rst_link_n}]
+set_max_delay 13.333 -ignore_clock_latency -from $resets
+# no hold check on an asynchronous assertion
+set_false_path -hold -from $resets
+
+# link FIFO crossing
+set fifo_link_regs [get_cells -filter "full_name =~ u_link_rx.*" [all_registers -clock clk_link -cells]]
+set fifo_core_regs [get_cells -filter "full_name =~ u_link_rx.*" [all_registers -clock clk_core -cells]]
+# The Gray write pointer and the store words cross from clk_link to the
+# asynchronous clk_core. One clk_core period bounds the pointer bits' skew, so
+# the synchronized pointer never runs ahead of a store word it admits.
+set_max_delay 13.333 -ignore_clock_latency -from $fifo_link_regs -to $fifo_core_regs
+# The Gray read pointer crosses back to clk_link through its synchronizer,
+# bounded alike.
+set_max_delay 13.333 -ignore_clock_latency -from $fifo_core_regs -to $fifo_link_regs
+# the two clocks have no phase relation, so a hold check across is meaningless
+set_false_path -hold -from $fifo_link_regs -to $fifo_core_regs
+# likewise for the read pointer
+set_false_path -hold -from $fifo_core_regs -to $fifo_link_regs

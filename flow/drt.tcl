@@ -1,0 +1,14 @@
+# detailed route
+
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+read_db $out/5_grt.odb
+set ::clock_tree_built 1
+read_constraints
+
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $drt(iterations) \
+    -via_in_pin_bottom_layer $drt(via_in_pin_bottom) -via_in_pin_top_layer $drt(via_in_pin_top) -verbose 1
+check_antennas
+
+report_stage 6_route
+save_stage 6_route

@@ -1,0 +1,103 @@
+# bva physical flow: synthesis to routed GDS and hand-off views
+
+TECH_DIR    := $(BUILD)/tech
+SDC_FUNC    := constraints/bva_func.sdc
+SDC_SCAN    := constraints/bva_scan_shift.sdc
+DESIGN_JSON ?= design.json
+FLOW_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+LOGS        := $(OUT)/logs
+OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline.tcl)
+STAGE_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
+
+FLOW_ENV = OUT=$(abspath $(OUT)) DESIGN=$(DESIGN) TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(THREADS) \
+	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE))
+
+# run one layout step: $(call pnr,SCRIPT,LOG[,MORE ENVIRONMENT])
+define pnr
+mkdir -p $(LOGS) $(OUT)/reports
+$(3) $(FLOW_ENV) $(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow
+
+tech: $(TECH_DIR)/tech.json
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+grt: $(OUT)/5_grt.odb
+route: $(OUT)/6_route.odb
+fill: $(OUT)/7_fill.odb
+eco: $(OUT)/final.def
+gds: $(OUT)/final.gds
+views: $(OUT)/views/bva.lef
+flow: views
+
+# technology set-up
+$(TECH_DIR)/tech.json: $(call stamp,tech,flow/tech_setup.py)
+	$(PYTHON) flow/tech_setup.py $(TECH_DIR)
+
+# synthesis
+$(OUT)/synth.v: $(TECH_DIR)/tech.json $(call stamp,synth,$(FLOW_RTL) $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC))
+	mkdir -p $(LOGS)
+	$(SYNTH_RUN) tools/synth.tcl $(DESIGN_JSON) $(TECH_DIR) $(SDC_FUNC) $(OUT) $(THREADS) > $(LOGS)/1_synth.log 2>&1 \
+		|| { tail -40 $(LOGS)/1_synth.log; exit 1; }
+	$(PYTHON) flow/synth_check.py $(OUT)/synth_results.txt signoff/bva.limits.toml
+
+# outline, computed from the synthesized area until it is committed at RTL freeze
+$(OUT)/outline.tcl: $(OUT)/synth.v flow/outline.py
+	$(PYTHON) flow/outline.py --area $(OUT)/synth_area.txt --netlist $(OUT)/synth.v --tech $(TECH_DIR)/tech.json -o $@
+
+# floorplan: outline, macros, drivers, taps, grid, pins
+FLOORPLAN_INPUTS := $(STAGE_COMMON) flow/floorplan_init.tcl flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
+	$(wildcard flow/scan_replace.tcl)
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(OUTLINE) $(call stamp,floorplan,$(FLOORPLAN_INPUTS) $(OUTLINE))
+	$(call pnr,flow/floorplan_init.tcl,2_1_init)
+	$(PYTHON) flow/floorplan.py $(OUT)/floorplan_dump.json -o $(OUT)/floorplan_place.tcl \
+		--drivers $(OUT)/floorplan_drivers.tcl --report $(OUT)/floorplan.json
+	$(call pnr,flow/floorplan.tcl,2_floorplan)
+
+# placement
+$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb $(call stamp,global_place,$(STAGE_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl))
+	$(call pnr,flow/place.tcl,3_1_global_place)
+
+$(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMON) flow/place_repair.tcl)
+	$(call pnr,flow/place_repair.tcl,3_place)
+
+# clock tree
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,cts,$(STAGE_COMMON) flow/cts.tcl flow/clock_report.tcl)
+	$(call pnr,flow/cts.tcl,4_cts)
+
+# routing
+$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_report.tcl)
+	$(call pnr,flow/grt.tcl,5_grt)
+
+$(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.tcl)
+	$(call pnr,flow/drt.tcl,6_route)
+
+$(OUT)/7_fill.odb: $(OUT)/6_route.odb $(call stamp,fill,$(STAGE_COMMON) flow/fill.tcl)
+	$(call pnr,flow/fill.tcl,7_fill)
+
+# ECO round, whose database is the final one
+$(OUT)/final.def: $(OUT)/7_fill.odb $(call stamp,eco,$(STAGE_COMMON) flow/eco.tcl)
+	$(call pnr,flow/eco.tcl,8_eco)
+
+# GDS merge
+$(OUT)/final.gds: $(OUT)/final.def $(call stamp,gds,flow/gds.py)
+	mkdir -p $(LOGS)
+	$(PYTHON) flow/gds.py --tech $(TECH_DIR)/tech.json --def $(OUT)/final.def -o $@ > $(LOGS)/9_gds.log 2>&1 \
+		|| { tail -40 $(LOGS)/9_gds.log; exit 1; }
+
+# hand-off views: netlist, LEF, SPEF and SDC, then Liberty one corner a session
+$(OUT)/views/bva.lef: $(OUT)/final.gds $(call stamp,views,$(STAGE_COMMON) flow/views.tcl flow/views_liberty.tcl)
+	$(call pnr,flow/views.tcl,10_views)
+	$(call pnr,flow/views_liberty.tcl,10_views_slow,VIEW_CORNER=slow)
+	$(call pnr,flow/views_liberty.tcl,10_views_typical,VIEW_CORNER=typical)
+	$(call pnr,flow/views_liberty.tcl,10_views_fast,VIEW_CORNER=fast)
+
+# CI: synthesis through global placement, with the placement checks
+$(OUT)/ci/placed.def: $(OUT)/3_1_global_place.odb $(call stamp,ci,$(STAGE_COMMON) flow/ci_checks.tcl)
+	mkdir -p $(OUT)/ci
+	$(call pnr,flow/ci_checks.tcl,ci_checks)
+
+ci-flow: $(OUT)/ci/placed.def

@@ -1,0 +1,33 @@
+# global route, repair on routed estimates, antennas
+
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_placement_padding -masters $::tie_cell -left 1 -right 1
+
+foreach {layer adjustment} $grt(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+source $flow_dir/clock_report.tcl
+report_clock_tree 5_1_grt
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -setup_margin $repair(grt_setup_margin) -skip_pin_swap
+repair_timing -hold -hold_margin $repair(grt_hold_margin)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/5_grt_congestion_incremental.rpt
+
+repair_antennas -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_ratio_margin)
+detailed_placement
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_clock_tree 5_grt
+report_stage 5_grt
+save_stage 5_grt

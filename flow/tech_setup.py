@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Build the run-time sky130hd set-up of the flow from the installed kit.
+
+Everything written here goes under the output folder (build/tech). The kit's
+choices are only tightened or removed, each with the reason next to it.
+"""
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / os.environ.get("PDK", "sky130A")
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd"
+CELLS = PDK / "libs.ref" / "sky130_fd_sc_hd"
+SRAM = PDK / "libs.ref" / "sky130_sram_macros"
+SRAM_NAME = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+CORNERS = {
+    "ss_100C_1v60": "slow",
+    "tt_025C_1v80": "typical",
+    "ff_n40C_1v95": "fast",
+}
+
+# routing tracks, from the kit's tracks.info
+# met5 keeps its tracks for the grid's straps and pins; signals stop at met4 by the routing layers
+TRACK_LAYERS_KEPT = ["met1", "met2", "met3", "met4", "met5"]
+TRACK_LAYERS_REMOVED = {
+    "li1": "local interconnect stays inside the cells; no signal is routed on it",
+}
+
+# pin layers
+PIN_LAYERS = {"horizontal": "met3", "vertical": "met2"}
+PIN_LAYERS_REMOVED = {
+    "met4": "carries the grid's vertical straps and the SRAM pins; pins there crowd the edge straps",
+    "met5": "power only",
+}
+
+# taps and end caps
+TAP_CELL = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+ENDCAP_CELL = "sky130_fd_sc_hd__decap_3"
+TAP_DISTANCE_KIT = 14.0
+TAP_DISTANCE = 13.0  # kit rule is 15 um to a tap; one site of slack for rows cut by blockages
+TAP_HALO = 2.0
+
+# excluded cells, by pattern; every pattern must match a cell of the kit
+DONT_USE = [
+    ("sky130_fd_sc_hd__probe_p_*", "probe point with metal on every layer"),
+    ("sky130_fd_sc_hd__probec_p_*", "probe point with metal on every layer"),
+    ("sky130_fd_sc_hd__lpflow_*", "power-gating and isolation cells; the block has one supply"),
+    ("sky130_fd_sc_hd__a2111oi_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__a21boi_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__and2_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__o21ai_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__o311ai_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__or2_0", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__buf_16", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__fa_4", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__mux4_4", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__xor3_*", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__xnor3_*", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__clkdlybuf4s15_1", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__clkdlybuf4s18_1", "in the kit's DRC exclusion list"),
+    ("sky130_fd_sc_hd__einv*", "three-state driver; no bus is shared inside the block"),
+    ("sky130_fd_sc_hd__ebufn_*", "three-state driver; no bus is shared inside the block"),
+    ("sky130_fd_sc_hd__dlclkp_*", "clock gate without a test enable; it would stop the clock of a scan chain in shift"),
+    ("sky130_fd_sc_hd__edfxtp_*", "its scan twin sedfxtp costs twice the setup of sdfxtp at the slow corner"),
+    ("sky130_fd_sc_hd__edfxbp_*", "its scan twin sedfxbp costs twice the setup of sdfxtp at the slow corner"),
+]
+
+# scan flops come from scan replacement after the floorplan, never from synthesis
+SYNTH_DONT_USE = [
+    ("sky130_fd_sc_hd__sdf*", "scan flops are swapped in after the floorplan; synthesis must not use one as a mux"),
+    ("sky130_fd_sc_hd__sedf*", "scan flops are swapped in after the floorplan; synthesis must not use one as a mux"),
+    ("sky130_fd_sc_hd__clkbuf_*", "clock buffers are kept for the tree, so clock and data nets stay apart by cell"),
+    ("sky130_fd_sc_hd__clkinv_*", "clock inverters are kept for the tree, so clock and data nets stay apart by cell"),
+    ("sky130_fd_sc_hd__clkinvlp_*", "clock inverters are kept for the tree, so clock and data nets stay apart by cell"),
+    ("sky130_fd_sc_hd__clkdlybuf4s*", "delay cells are left to hold repair"),
+    ("sky130_fd_sc_hd__dlygate4sd*", "delay cells are left to hold repair"),
+    ("sky130_fd_sc_hd__dlymetal6s*", "delay cells are left to hold repair"),
+]
+
+# clock tree cells: the kit offers every clkbuf and clkinv
+CLOCK_BUFFERS = ["sky130_fd_sc_hd__clkbuf_4", "sky130_fd_sc_hd__clkbuf_8", "sky130_fd_sc_hd__clkbuf_16"]
+CLOCK_ROOT = "sky130_fd_sc_hd__clkbuf_16"
+CLOCK_REMOVED = {
+    "sky130_fd_sc_hd__clkbuf_1": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkbuf_2": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkinv_*": "a tree of buffers keeps every leaf's polarity without counting levels",
+    "sky130_fd_sc_hd__clkinvlp_*": "low-power inverters are slow and unbalanced",
+    "sky130_fd_sc_hd__clkdlybuf4s*": "delay cells; balancing is left to the tree's own buffers",
+}
+
+FILL_CELLS = ["sky130_fd_sc_hd__fill_8", "sky130_fd_sc_hd__fill_4", "sky130_fd_sc_hd__fill_2", "sky130_fd_sc_hd__fill_1"]
+DECAP_CELLS = ["sky130_fd_sc_hd__decap_12", "sky130_fd_sc_hd__decap_8", "sky130_fd_sc_hd__decap_6",
+               "sky130_fd_sc_hd__decap_4", "sky130_fd_sc_hd__decap_3"]
+DIODE_CELL = "sky130_fd_sc_hd__diode_2"
+TIE_CELL = "sky130_fd_sc_hd__conb_1"
+
+
+def fail(message):
+    sys.exit(f"tech_setup: {message}")
+
+
+def need(path):
+    if not path.is_file():
+        fail(f"missing kit file {path}")
+    return path
+
+
+def lib_cells(path):
+    return re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', path.read_text(), re.M)
+
+
+def matching(pattern, names):
+    regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+    return [name for name in names if regex.match(name)]
+
+
+def read_tracks(path):
+    tracks = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 4:
+            continue
+        layer, axis, offset, pitch = fields
+        tracks.setdefault(layer, {})[axis] = (float(offset), float(pitch))
+    return tracks
+
+
+def sram_repair_lib(source, target):
+    # the 0.04 ns pin limit stops repair at the slow corner; sign-off keeps the kit's view
+    text = source.read_text()
+    count = len(re.findall(r"^\s*max_transition\s*:\s*0\.04\s*;\s*$", text, re.M))
+    if count == 0:
+        fail(f"no 0.04 ns max_transition found in {source}")
+    text = re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    target.write_text(text)
+    return count
+
+
+def sram_antenna_lef(source, target):
+    # the kit's LEF has no antenna values, so nets into the macro escape the antenna check
+    lines = source.read_text().splitlines(keepends=True)
+    out, pins, pin = [], 0, None
+    for line in lines:
+        out.append(line)
+        start = re.match(r"\s*PIN\s+(\S+)", line)
+        if start:
+            pin = start.group(1)
+        if pin and re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
+            indent = re.match(r"(\s*)", line).group(1)
+            out.append(f"{indent}ANTENNAGATEAREA 0.06 ;\n")
+            pins += 1
+            pin = None
+    text = "".join(out)
+    # antenna keywords need LEF 5.5 or later
+    text = re.sub(r"^VERSION\s+5\.4\s*;", "VERSION 5.7 ;", text, count=1, flags=re.M)
+    target.write_text(text)
+    return pins
+
+
+def klayout_tech(source, target, lef_files):
+    text = source.read_text()
+    text = re.sub(r"<base-path>.*?</base-path>", f"<base-path>{source.parent}/</base-path>", text)
+    lefs = "".join(f"<lef-files>{path}</lef-files>" for path in lef_files)
+    text, count = re.subn(r"<lef-files>.*?</lef-files>", lefs, text, count=1)
+    if count != 1:
+        fail(f"no lef-files entry in {source}")
+    target.write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+    out = args.out.resolve()
+    (out / "sram").mkdir(parents=True, exist_ok=True)
+
+    tech_lef = need(PLATFORM / "lef" / "sky130_fd_sc_hd.tlef")
+    cell_lef = need(PLATFORM / "lef" / "sky130_fd_sc_hd_merged.lef")
+    cell_gds = need(CELLS / "gds" / "sky130_fd_sc_hd.gds")
+    libs = {corner: need(CELLS / "lib" / f"sky130_fd_sc_hd__{corner}.lib") for corner in CORNERS}
+    sram_lib = need(SRAM / "lib" / f"{SRAM_NAME}_TT_1p8V_25C.lib")
+    sram_lef = need(SRAM / "lef" / f"{SRAM_NAME}.lef")
+    sram_gds = need(SRAM / "gds" / f"{SRAM_NAME}.gds")
+    tracks_info = need(PDK / "libs.tech" / "openlane" / "sky130_fd_sc_hd" / "tracks.info")
+    rc_script = need(PLATFORM / "setRC.tcl")
+    lyt = need(PLATFORM / "sky130hd.lyt")
+
+    cells = sorted(set(lib_cells(libs["ss_100C_1v60"])))
+    lef_macros = set(re.findall(r"^MACRO\s+(\S+)", cell_lef.read_text(), re.M))
+    for name in [TAP_CELL, ENDCAP_CELL, DIODE_CELL, TIE_CELL, CLOCK_ROOT] + CLOCK_BUFFERS + FILL_CELLS + DECAP_CELLS:
+        if name not in lef_macros:
+            fail(f"{name} is not in {cell_lef}")
+
+    def expand(entries):
+        result = []
+        for pattern, reason in entries:
+            names = matching(pattern, cells)
+            if not names:
+                fail(f"dont-use pattern {pattern} matches no cell of the kit")
+            result.append({"pattern": pattern, "reason": reason, "cells": names})
+        return result
+
+    dont_use = expand(DONT_USE)
+    synth_dont_use = dont_use + expand(SYNTH_DONT_USE)
+
+    kit_tracks = read_tracks(tracks_info)
+    for layer in TRACK_LAYERS_KEPT + list(TRACK_LAYERS_REMOVED):
+        if layer not in kit_tracks:
+            fail(f"{layer} has no tracks in {tracks_info}")
+
+    lines = []
+    for layer in TRACK_LAYERS_KEPT:
+        (x_offset, x_pitch), (y_offset, y_pitch) = kit_tracks[layer]["X"], kit_tracks[layer]["Y"]
+        lines.append(f"make_tracks {layer} -x_offset {x_offset} -x_pitch {x_pitch} -y_offset {y_offset} -y_pitch {y_pitch}")
+    for layer, reason in TRACK_LAYERS_REMOVED.items():
+        lines.append(f"# no {layer} tracks: {reason}")
+    (out / "tracks.tcl").write_text("# generated by flow/tech_setup.py\n" + "\n".join(lines) + "\n")
+
+    def tcl_list(names):
+        return "{" + " ".join(names) + "}"
+
+    all_dont_use = sorted({name for entry in dont_use for name in entry["cells"]})
+    all_synth_dont_use = sorted({name for entry in synth_dont_use for name in entry["cells"]})
+    sram_repair = out / "sram" / f"{SRAM_NAME}_TT_1p8V_25C.repair.lib"
+    sram_antenna = out / "sram" / f"{SRAM_NAME}.antenna.lef"
+    limits_removed = sram_repair_lib(sram_lib, sram_repair)
+    antenna_pins = sram_antenna_lef(sram_lef, sram_antenna)
+    klayout_tech(lyt, out / "sky130hd.lyt", [tech_lef, cell_lef, sram_antenna])
+
+    setup = {
+        "tech_lef": str(tech_lef),
+        "cell_lef": str(cell_lef),
+        "cell_gds": str(cell_gds),
+        "libs": {corner: str(path) for corner, path in libs.items()},
+        "corner_roles": CORNERS,
+        "sram": {
+            "master": SRAM_NAME,
+            "lib": str(sram_lib),
+            "repair_lib": str(sram_repair),
+            "lef": str(sram_antenna),
+            "kit_lef": str(sram_lef),
+            "gds": str(sram_gds),
+            "max_transition_removed": limits_removed,
+            "antenna_pins": antenna_pins,
+        },
+        "rc_script": str(rc_script),
+        "rcx_rules": {role: str(need(PDK / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{corner}.calibre"))
+                      for role, corner in (("slow", "max"), ("typical", "nom"), ("fast", "min"))},
+        "klayout_tech": str(out / "sky130hd.lyt"),
+        "tracks": {"kept": TRACK_LAYERS_KEPT, "removed": TRACK_LAYERS_REMOVED},
+        "pin_layers": PIN_LAYERS,
+        "pin_layers_removed": PIN_LAYERS_REMOVED,
+        "tap": {"cell": TAP_CELL, "endcap": ENDCAP_CELL, "distance": TAP_DISTANCE,
+                "kit_distance": TAP_DISTANCE_KIT, "halo": TAP_HALO},
+        "dont_use": dont_use,
+        "synth_dont_use": synth_dont_use,
+        "clock": {"buffers": CLOCK_BUFFERS, "root": CLOCK_ROOT, "removed": CLOCK_REMOVED},
+        "fill_cells": FILL_CELLS,
+        "decap_cells": DECAP_CELLS,
+        "diode_cell": DIODE_CELL,
+        "tie_cell": TIE_CELL,
+    }
+    (out / "tech.json").write_text(json.dumps(setup, indent=1) + "\n")
+    (out / "dont_use.txt").write_text("\n".join(all_dont_use) + "\n")
+    (out / "synth_dont_use.txt").write_text("\n".join(all_synth_dont_use) + "\n")
+
+    tcl = [
+        "# generated by flow/tech_setup.py",
+        f"set ::tech_lef {tech_lef}",
+        f"set ::cell_lef {cell_lef}",
+        f"set ::sram_lef {sram_antenna}",
+        f"set ::sram_master {SRAM_NAME}",
+        f"set ::sram_lib {sram_lib}",
+        f"set ::sram_repair_lib {sram_repair}",
+        f"set ::rc_script {rc_script}",
+    ]
+    for corner, path in libs.items():
+        tcl.append(f"set ::cell_lib({CORNERS[corner]}) {path}")
+        tcl.append(f"set ::corner_name({CORNERS[corner]}) {corner}")
+    for role, path in setup["rcx_rules"].items():
+        tcl.append(f"set ::rcx_rules({role}) {path}")
+    tcl += [
+        f"set ::pin_layer_hor {PIN_LAYERS['horizontal']}",
+        f"set ::pin_layer_ver {PIN_LAYERS['vertical']}",
+        f"set ::tap_cell {TAP_CELL}",
+        f"set ::endcap_cell {ENDCAP_CELL}",
+        f"set ::tap_distance {TAP_DISTANCE}",
+        f"set ::tap_halo {TAP_HALO}",
+        f"set ::dont_use {tcl_list(all_dont_use)}",
+        f"set ::clock_buffers {tcl_list(CLOCK_BUFFERS)}",
+        f"set ::clock_root {CLOCK_ROOT}",
+        f"set ::fill_cells {tcl_list(FILL_CELLS)}",
+        f"set ::decap_cells {tcl_list(DECAP_CELLS)}",
+        f"set ::diode_cell {DIODE_CELL}",
+        f"set ::tie_cell {TIE_CELL}",
+    ]
+    (out / "tech.tcl").write_text("\n".join(tcl) + "\n")
+    print(f"tech_setup: {len(all_dont_use)} cells kept out of the flow, {len(all_synth_dont_use)} out of synthesis, "
+          f"{limits_removed} SRAM slew limits dropped for repair, {antenna_pins} SRAM inputs given an antenna area")
+
+
+if __name__ == "__main__":
+    main()
