@@ -1,5 +1,4 @@
 import argparse
-import math
 import os
 import sys
 from dataclasses import dataclass, field
@@ -183,7 +182,8 @@ class Case:
             tile = by_ordinal.get(note.ordinal)
             for name, wanted in note.checks.items():
                 got = check_value(tile, name)
-                assert got_matches(got, wanted), f"{self.name} tile {note.ordinal} ({note.text}): {name} = {got}, wanted {wanted}"
+                if not got_matches(got, wanted):
+                    raise ValueError(f"{self.name} tile {note.ordinal} ({note.text}): {name} is {got}")
         return tiles
 
 
@@ -282,12 +282,10 @@ def config():
     case.tile("radius 14, two voids, radius_min above the ball",
               Ball(14, (0, 0.5), voids=[(3, -3, 2), (2, 4, -4)], seed=35).image(), diameter=between(40, 41))
 
-    case.configure("back to the reset values", [(address, DEFAULT_VALUES[address]) for address in sorted(model.REGISTERS)])
+    reset_values = [(address, model.DEFAULTS[name]) for address, (name, width) in sorted(model.REGISTERS.items())]
+    case.configure("back to the reset values", reset_values)
     case.tile("the first ball again", ball.image(), accepted=1, void_count=1)
     return case
-
-
-DEFAULT_VALUES = {address: model.DEFAULTS[name] for address, (name, width) in model.REGISTERS.items()}
 
 
 def framing():

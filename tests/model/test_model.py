@@ -176,8 +176,8 @@ def test_single_bin_acceptance_fails_r3(monkeypatch):
         return 65536 * histogram[radius] >= accept_fraction * 1448 * radius
 
     monkeypatch.setattr(model, "ball_accepted", one_bin)
-    rejected = [ball for ball in R2_BALLS if not analyse(gen_cases.r2_ball(*ball), accept_fraction=230).fields["accepted"]]
-    assert rejected
+    accepted = [analyse(gen_cases.r2_ball(*ball), accept_fraction=230).fields["accepted"] for ball in R2_BALLS]
+    assert not all(accepted)
 
 
 def test_window_without_seed_rule_fails_r1(monkeypatch):
@@ -272,6 +272,13 @@ def test_cases_match_the_generator(tmp_path):
     for name in CASE_NAMES:
         for file in ("beats.hex", "events.hex", "expect.hex", "README.rst"):
             assert filecmp.cmp(tmp_path / name / file, os.path.join(CASES, name, file), shallow=False), (name, file)
+
+
+def test_generator_stops_on_a_wrong_property():
+    case = gen_cases.Case("check", 99, "")
+    case.tile("void-free ball claimed to hold a void", gen_cases.Ball(15, seed=1).image(), void_count=1)
+    with pytest.raises(ValueError):
+        case.expected()
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
