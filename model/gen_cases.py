@@ -107,7 +107,8 @@ def encode(pixels, rng):
     raw = dark + rng.integers(low, high + 1)
 
     words = raw | dark << 14 | gain << 24
-    assert (model.correct_tile(words) == p).all()
+    if not (model.correct_tile(words) == p).all():
+        raise ValueError("encoded tile does not correct back to its pixels")
     return words
 
 
