@@ -128,7 +128,7 @@ A tile packet is 2,048 beats, one tile row in every 32 beats, rows from the top 
      - gain
      - unsigned 1.7 fixed point (128 is a gain of 1.0)
 
-A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence.
+A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence. A long packet cut by a reset after its 2,048th beat keeps that result.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ Every beat of a configuration packet, the first included, writes one register: s
      - invert
      - 1
      - 0
-     - 1 for images in which the ball is brighter than its surround
+     - 1 for images in which the ball is brighter than its surround and voids are darker than the ball
    * - 0x02
      - radius_min
      - 5

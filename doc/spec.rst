@@ -141,9 +141,25 @@ Voids
 
 A pixel is inside the ball when d2 <= r^2, with d2 now the squared distance of the pixel from the centre. The ball area A is the number of tile pixels inside the ball, which is at least 1.
 
-Voids are judged only within r - m of the centre (m = void_margin), because a centre on the pixel grid puts background pixels just outside the rim, whose mean the dark ball pulls down. A pixel is judged when r > m and d2 <= (r - m)^2. For a judged pixel p, S is the sum of the 49 pixels of its 7x7 window, with coordinates outside the tile clamped to the nearest tile pixel. The pixel is a void candidate when 49 p - S >= 49 t_low, and a seed when also 49 p - S >= 49 t_high (t_low = void_low, t_high = void_high).
+Voids are judged only within r - m of the centre (m = void_margin), because a centre on the pixel grid puts background pixels just outside the rim, whose mean the dark ball pulls down. A pixel is judged when r > m and d2 <= (r - m)^2. For a judged pixel p, S is the sum of the 49 pixels of its 7x7 window, with coordinates outside the tile clamped to the nearest tile pixel. Its excess is E = 49 p - S, or S - 49 p with invert set, since voids are then darker than the ball. The pixel is a void candidate when E >= 49 t_low, and a seed when also E >= 49 t_high (t_low = void_low, t_high = void_high).
 
-A void is an 8-connected region of candidates that contains at least one seed. Its area is its number of pixels. void_count is the number of voids, the total void area is the sum of their areas, and the largest void area is the largest of them (0 when there is none). A void larger than the window is measured whole, because its inside pixels join the region through its rim even where they are close to their own mean.
+A void is an 8-connected region of candidates that contains at least one seed. Its area is its number of pixels. void_count is the number of voids, the total void area is the sum of their areas, and the largest void area is the largest of them (0 when there is none).
+
+The low threshold keeps a void wider than the window in one piece, because its rim is a connected ring of candidates. Where a void's brightness is flat for more than three pixels from its edge, the pixels there equal their own mean and are not counted, so the area of a large flat void is under-reported. The reference model measures the reported area of one flat void in a radius-25 ball, with the reset configuration, within these bounds of the true area (see :doc:`model`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Void radius
+     - Reported area over true area
+   * - 3
+     - 0.85 to 1.20
+   * - 5
+     - 0.70 to 0.90
+   * - 8
+     - 0.45 to 0.62
+   * - 11
+     - 0.33 to 0.46
 
 The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set and void_count and both ratios are reported as 0.
 

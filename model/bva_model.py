@@ -305,7 +305,7 @@ def connected_regions(candidate):
     return regions, count
 
 
-def find_voids(pixels, cx, cy, radius, margin, low, high):
+def find_voids(pixels, cx, cy, radius, margin, low, high, invert=0):
     p = np.asarray(pixels, dtype=np.int64)
     d2 = squared_distances(cx, cy)
     inside = d2 <= radius * radius
@@ -314,7 +314,7 @@ def find_voids(pixels, cx, cy, radius, margin, low, high):
     else:
         judged = np.zeros((SIZE, SIZE), dtype=bool)
     sums = window_sums(p)
-    excess = 49 * p - sums
+    excess = sums - 49 * p if invert else 49 * p - sums
     candidate = judged & (excess >= 49 * low)
     seed = candidate & (excess >= 49 * high)
 
@@ -381,7 +381,8 @@ def analyse_tile(config, words=None, pixels=None, ball_id=0):
     r = pick_radius(tile.histogram, config["radius_min"])
     tile.radius = r
 
-    maps = find_voids(pixels, cx, cy, r, config["void_margin"], config["void_low"], config["void_high"])
+    maps = find_voids(pixels, cx, cy, r, config["void_margin"], config["void_low"], config["void_high"],
+                      config["invert"])
     tile.void_maps = maps
     tile.area = int(maps["inside"].sum())
     assert tile.area >= 1

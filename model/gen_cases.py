@@ -269,8 +269,9 @@ def config():
     case.tile("the same ball under the new configuration", ball.image(), accepted=1)
 
     case.configure("invert 1, radius_min 6", [(REG["invert"], 1), (REG["radius_min"], 6)])
-    inverted = Ball(18, (-0.5, 0.25), seed=33, invert=True)
-    case.tile("inverted image, bright ball on a dark surround", inverted.image(), accepted=1)
+    inverted = Ball(18, (-0.5, 0.25), voids=[(4, 3, -2)], seed=33, invert=True)
+    case.tile("inverted image, bright ball with a dark void on a dark surround", inverted.image(), accepted=1,
+              void_count=1)
 
     case.configure("invert 0", [(REG["invert"], 0)])
     case.tile("radius 16, later beats carry noise on tuser", Ball(16, (1, 1), voids=[(3, 2, -3)], seed=34).image(),

@@ -183,8 +183,8 @@ def test_single_bin_acceptance_fails_r3(monkeypatch):
 def test_window_without_seed_rule_fails_r1(monkeypatch):
     right = model.find_voids
 
-    def low_only(pixels, cx, cy, radius, margin, low, high):
-        return right(pixels, cx, cy, radius, margin, high, high)
+    def low_only(pixels, cx, cy, radius, margin, low, high, invert=0):
+        return right(pixels, cx, cy, radius, margin, high, high, invert)
 
     monkeypatch.setattr(model, "find_voids", low_only)
     assert r1_failures(seeds=(1,))
