@@ -1,4 +1,6 @@
 # clk_core insertion delay and skew over every sink, the SRAM clock pins included
+# a sink's arrival is taken midway between its early and late arrival, as the
+# sign-off's mean clock arrival takes it
 
 proc clock_sink_arrivals {clock corner} {
     set sinks {}
@@ -14,7 +16,7 @@ proc clock_sink_arrivals {clock corner} {
     foreach pin $sinks {
         with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
         if {[regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
-            lappend arrivals [list [get_full_name $pin] $early $late]
+            lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}]]
         }
     }
     return [list [llength $sinks] $arrivals]
@@ -30,12 +32,12 @@ proc report_clock_tree {stage} {
             close $channel
             error "clock report: $count clk_core sinks but [llength $arrivals] arrivals at $corner"
         }
-        set lates [lsort -real -index 2 $arrivals]
-        set earliest [lindex $lates 0]
-        set latest [lindex $lates end]
-        set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
-        set line [format "%s %s sinks %d insertion %.3f ns skew %.3f ns (late arrivals; earliest %s, latest %s)" \
-            $stage $corner $count [lindex $latest 2] $skew [lindex $earliest 0] [lindex $latest 0]]
+        set sorted [lsort -real -index 1 $arrivals]
+        set earliest [lindex $sorted 0]
+        set latest [lindex $sorted end]
+        set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+        set line [format "%s %s sinks %d insertion %.3f ns skew %.3f ns (earliest %s, latest %s)" \
+            $stage $corner $count [lindex $latest 1] $skew [lindex $earliest 0] [lindex $latest 0]]
         puts $channel $line
         puts $line
     }

@@ -5,9 +5,15 @@ read_db $out/3_place.odb
 read_constraints
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
-clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers \
-    -max_skew $cts(max_skew) -sink_clustering_size $cts(sink_cluster_size) \
-    -sink_clustering_max_diameter $cts(sink_cluster_diameter)
+# trees of our own: the tool's tree came out 4.3 ns deep at the slow corner
+source $flow_dir/clock_tree.tcl
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach port {clk_core clk_link} {
+    foreach net [clock_tree::build_clock $port] {
+        assign_ndr -ndr clock_trunk -net $net
+    }
+}
+global_connect
 detailed_placement
 
 # port budgets follow the built tree: read the constraints again
@@ -16,6 +22,13 @@ read_constraints
 estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
+
+# even out the branches at the slow corner, then legalize the resized cells
+clock_tree::balance clk_core {3 2 1} slow
+clock_tree::balance clk_link {2 1} slow
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_2_balanced
 
 repair_timing -setup -setup_margin $repair(cts_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(cts_hold_margin)

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_constraints
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
+set grt(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set grt(antenna_iterations) 5
+set grt(antenna_ratio_margin) 30
+
 foreach {layer adjustment} $grt(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

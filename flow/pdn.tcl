@@ -1,3 +1,10 @@
+# met4 straps every 54.4 um leave most met4 tracks to signals; met5 carries the current across
+set pdn(rail_width) 0.48
+set pdn(met4_width) 1.6
+set pdn(met4_pitch) 54.4
+set pdn(met5_width) 1.6
+set pdn(met5_pitch) 27.2
+
 # supplies
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB)$} -power
 add_global_connection -net VGND -pin_pattern {^(VGND|VNB)$} -ground

@@ -4,6 +4,10 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db $out/2_floorplan.odb
 read_constraints
 
+set place(density) 0.60
+set place(pad_left) 1
+set place(pad_right) 1
+
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 

@@ -24,12 +24,11 @@ CORNERS = {
     "ff_n40C_1v95": "fast",
 }
 
-# routing tracks, from the kit's tracks.info
-# met5 keeps its tracks for the grid's straps and pins; signals stop at met4 by the routing layers
-TRACK_LAYERS_KEPT = ["met1", "met2", "met3", "met4", "met5"]
-TRACK_LAYERS_REMOVED = {
-    "li1": "local interconnect stays inside the cells; no signal is routed on it",
-}
+# routing tracks, from the kit's tracks.info; the global router wants tracks on
+# every routing layer, li1 included, and the grid's straps and pins snap to met5's,
+# so none is removed and signals are held to met1-met4 by the routing layers
+TRACK_LAYERS_KEPT = ["li1", "met1", "met2", "met3", "met4", "met5"]
+TRACK_LAYERS_REMOVED = {}
 
 # pin layers
 PIN_LAYERS = {"horizontal": "met3", "vertical": "met2"}
