@@ -1,0 +1,138 @@
+module bva_link_rx
+  import bva_pkg::*;
+(
+  input  logic                  clk_link,
+  input  logic                  link_rst_n,
+  input  logic                  link_ptr_rst_n,
+  input  logic [63:0]           s_axis_tdata,
+  input  logic [16:0]           s_axis_tuser,
+  input  logic                  s_axis_tlast,
+  input  logic                  s_axis_tvalid,
+  output logic                  s_axis_tready,
+
+  input  logic                  clk_core,
+  input  logic                  core_rst_n,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [FIFO_WIDTH-1:0] rd_data
+);
+
+  localparam logic [FIFO_WIDTH-1:0] MARKER_ENTRY = {1'b1, {(FIFO_WIDTH - 1){1'b0}}};
+
+  logic [FIFO_WIDTH-1:0] store [16];
+
+  logic [4:0]            write_bin;
+  logic [4:0]            write_gray;
+  logic [4:0]            write_bin_next;
+  logic [4:0]            write_gray_next;
+  logic [4:0]            read_gray_link;
+  logic                  core_up_link;
+  logic                  marker_done;
+  logic                  marker_write;
+  logic                  write_en;
+  logic                  full;
+  logic                  full_next;
+  logic [FIFO_WIDTH-1:0] write_data;
+
+  logic [4:0]            read_bin;
+  logic [4:0]            read_gray;
+  logic [4:0]            read_bin_next;
+  logic [4:0]            write_gray_core;
+  logic                  core_up;
+  logic                  store_valid;
+  logic                  load;
+
+  // write side
+  assign full = write_gray == {~read_gray_link[4:3], read_gray_link[2:0]};
+  assign marker_write = ~marker_done & core_up_link & ~full;
+  assign write_en = marker_write | (s_axis_tvalid & s_axis_tready);
+  assign write_data = marker_write ? MARKER_ENTRY : {1'b0, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  assign write_bin_next = write_bin + {4'd0, write_en};
+  assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
+  assign full_next = write_gray_next == {~read_gray_link[4:3], read_gray_link[2:0]};
+
+  always_ff @(posedge clk_link) begin
+    if (write_en) begin
+      store[write_bin[3:0]] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
+    if (!link_ptr_rst_n) begin
+      write_bin <= '0;
+      write_gray <= '0;
+    end else begin
+      write_bin <= write_bin_next;
+      write_gray <= write_gray_next;
+    end
+  end
+
+  // marker and ready
+  // tready is registered, so it looks at the pointer after this cycle's write
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      marker_done <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      marker_done <= marker_done | marker_write;
+      s_axis_tready <= (marker_done | marker_write) & core_up_link & ~full_next;
+    end
+  end
+
+  bva_sync #(
+    .WIDTH (5)
+  ) u_read_ptr_sync (
+    .clk      (clk_link),
+    .rst_n    (link_ptr_rst_n),
+    .async_in (read_gray),
+    .sync_out (read_gray_link)
+  );
+
+  bva_sync #(
+    .WIDTH (1)
+  ) u_core_up_sync (
+    .clk      (clk_link),
+    .rst_n    (link_ptr_rst_n),
+    .async_in (core_up),
+    .sync_out (core_up_link)
+  );
+
+  // read side
+  bva_sync #(
+    .WIDTH (5)
+  ) u_write_ptr_sync (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (write_gray),
+    .sync_out (write_gray_core)
+  );
+
+  assign store_valid = write_gray_core != read_gray;
+  assign load = store_valid & (~rd_valid | rd_ready);
+  assign read_bin_next = read_bin + 5'd1;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+      read_bin <= '0;
+      read_gray <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+      if (load) begin
+        read_bin <= read_bin_next;
+        read_gray <= read_bin_next ^ (read_bin_next >> 1);
+      end
+      rd_valid <= store_valid | (rd_valid & ~rd_ready);
+    end
+  end
+
+  // read register
+  // the store word is taken into clk_core here, so the crossing ends inside this unit
+  always_ff @(posedge clk_core) begin
+    if (load) begin
+      rd_data <= store[read_bin[3:0]];
+    end
+  end
+
+endmodule
