@@ -1,5 +1,3 @@
--- vote bank pipeline: one bank with its collision queue, SRAM and forward mux
-
 const
   WORDS: 2;
   VOTES: 4;
@@ -216,7 +214,6 @@ begin
   if written.kind != Vote then
     Idle(written);
   endif;
-  undefine written.half;
 
   write := capture;
   undefine write.half;

@@ -1,5 +1,3 @@
--- vote crossbar: lanes, stall rule and per-bank collision queues
-
 const
   LANES: 2;
   BANKS: 2;
