@@ -205,11 +205,16 @@ Tiles alternate between the two halves of the tile and edge buffers. Tile N is w
 Accumulator pipeline
 --------------------
 
-A lane fetches an edge word and then casts one vote a cycle for 32 cycles. The crossbar sends each vote to the collision queue of its bank. A queue takes every vote that reaches it in a cycle and issues one vote a cycle to its bank. When a queue lacks room for all the votes that reach it in a cycle, no lane advances in that cycle. The queue depth is 4, which is the least for four lanes under this rule; the Murphi model of the crossbar (see :doc:`vote_models`) shows a deadlock with fewer entries.
+A lane fetches an edge word and then casts one vote a cycle for 32 cycles. The crossbar sends each vote to the collision queue of its bank. A queue takes every vote that reaches it in a cycle, in lane order, and issues one vote a cycle to its bank, the earliest in the cycle after the vote was written. A queue's room is its free entries at the start of the cycle. When a queue lacks room for all the votes that reach it in a cycle, no lane advances in that cycle, and every lane presents the same vote again in the next. The queue depth is 4, which is the least for four lanes under this rule: the Murphi model of the crossbar (see :doc:`vote_models`) deadlocks with one entry fewer than the lanes as soon as every lane votes for one bank.
 
 A vote that leaves its queue in cycle 1 presents its word address to port 1, which registers it at the edge that ends cycle 1. The word is read in cycle 2 and captured at the end of it. Compare, increment and the forward mux act in cycle 3, and port 0 registers the whole incremented word at the edge that ends cycle 3, the fourth edge after issue, and writes it in cycle 4. A vote's read therefore misses the writes of the votes one and two stages ahead of it, and meets the second one at the same falling edge. Forwarding compares the word address with those of the two pipeline stages ahead and takes the newest matching word, so no count depends on a missed or colliding read.
 
-At the end of a tile's votes the queues empty, and the peak finder reads all 512 words of every bank through port 1 and writes zero through port 0 two cycles later (512 cycles). A discarded tile ends the same way without a centre. The next tile's first vote issues only after the last clear write has been taken by the macro.
+At the end of a tile's votes the queues empty, and the peak finder reads all 512 words of every bank through port 1 and writes zero through port 0 two cycles later (512 cycles). A discarded tile ends the same way without a centre. Forwarding covers votes only, so the scan and the votes keep apart by these gaps, which the Murphi model of the bank pipeline shows to be the least that work:
+
+* the first scan read issues at least 3 cycles after the tile's last vote leaves its queue, so that it sees that vote's write;
+* the next tile's first vote issues at least 3 cycles after the last scan read, so that it reads the zero written to that word.
+
+With a gap of 2 the model finds a read that meets a write to the same word at one falling edge.
 
 Schedule
 --------
