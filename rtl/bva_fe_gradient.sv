@@ -74,8 +74,6 @@ module bva_fe_gradient (
   for (genvar i = 0; i < 2; i++) begin : g_class
     logic [9:0]  negative_x;
     logic [9:0]  negative_y;
-    logic [12:0] five_y;
-    logic [12:0] five_x;
     logic        horizontal;
     logic        vertical;
 
@@ -89,10 +87,9 @@ module bva_fe_gradient (
       halves[i] <= {gradient_y[i][10:1], gradient_x[i][10:1]};
     end
 
-    assign five_y = {1'b0, absolute_y[i], 2'd0} + {3'd0, absolute_y[i]};
-    assign five_x = {1'b0, absolute_x[i], 2'd0} + {3'd0, absolute_x[i]};
-    assign horizontal = five_y <= {2'd0, absolute_x[i], 1'b0};
-    assign vertical = five_x <= {2'd0, absolute_y[i], 1'b0};
+    // 5|gy| <= 2|gx| exactly when 5|gy| - 2|gx| - 1 is negative
+    assign horizontal = 1'(({2'd0, absolute_y[i], 2'd0} + {4'd0, absolute_y[i]} + ~{3'd0, absolute_x[i], 1'b0}) >> 13);
+    assign vertical = 1'(({2'd0, absolute_x[i], 2'd0} + {4'd0, absolute_x[i]} + ~{3'd0, absolute_y[i], 1'b0}) >> 13);
 
     // border pixels have no gradient
     always_ff @(posedge clk) begin

@@ -31,7 +31,7 @@ module bva_front_end
   } packet_state_t;
 
   // the beat that starts deciding: its pair reaches the decision point then
-  localparam logic [10:0] DECIDE_START_BEAT = 11'd39;
+  localparam logic [10:0] DECIDE_START_BEAT = 11'd40;
   localparam logic [10:0] DECIDE_FIRST_INDEX = 11'd2016;
   localparam logic [10:0] DECIDE_LAST_INDEX = 11'd2015;
   localparam logic [10:0] LAST_BEAT = 11'd2047;
@@ -62,10 +62,10 @@ module bva_front_end
 
   logic          step_clk;
 
-  logic [6:0]    stage_interior;
-  logic [6:0]    stage_half;
-  logic [10:0]   stage_beat [2];
-  logic [1:0]    stage_real;
+  logic [7:0]    stage_interior;
+  logic [7:0]    stage_half;
+  logic [10:0]   stage_beat [3];
+  logic [2:0]    stage_real;
   logic          interior_in;
 
   logic          deciding;
@@ -219,21 +219,23 @@ module bva_front_end
   assign interior_in = (start_step | beat_step) & (beat_count[4:0] != 5'd0) & (beat_count[10:6] != 5'd0);
 
   always_ff @(posedge step_clk) begin
-    stage_interior <= {stage_interior[5:0], interior_in};
-    stage_half <= {stage_half[5:0], start_step ? next_half : front_half};
+    stage_interior <= {stage_interior[6:0], interior_in};
+    stage_half <= {stage_half[6:0], start_step ? next_half : front_half};
     stage_beat[0] <= beat_count;
     stage_beat[1] <= stage_beat[0];
+    stage_beat[2] <= stage_beat[1];
   end
 
-  // beats in the first two stages, which an aborted tile must not write
+  // beats in the correction stages, which an aborted tile must not write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_real <= '0;
     end else if (abort) begin
-      stage_real[0] <= stage_real[0] & (stage_half[0] != front_half);
-      stage_real[1] <= stage_real[1] & (stage_half[1] != front_half);
+      for (int i = 0; i < 3; i++) begin
+        stage_real[i] <= stage_real[i] & (stage_half[i] != front_half);
+      end
     end else if (step) begin
-      stage_real <= {stage_real[0], start_step | beat_step};
+      stage_real <= {stage_real[1:0], start_step | beat_step};
     end
   end
 
@@ -247,7 +249,7 @@ module bva_front_end
   bva_fe_gradient u_gradient (
     .clk           (step_clk),
     .pixels        (pixels),
-    .interior      (stage_interior[5]),
+    .interior      (stage_interior[6]),
     .magnitude     (magnitude),
     .direction     (direction),
     .half_gradient (half_gradient)
@@ -258,8 +260,8 @@ module bva_front_end
     .magnitude     (magnitude),
     .direction     (direction),
     .half_gradient (half_gradient),
-    .interior      (stage_interior[6]),
-    .threshold     (contexts[stage_half[6]].cfg.edge_threshold),
+    .interior      (stage_interior[7]),
+    .threshold     (contexts[stage_half[7]].cfg.edge_threshold),
     .decide        (deciding),
     .edge_found    (edge_found),
     .edge_gradient (edge_gradient)
@@ -267,8 +269,8 @@ module bva_front_end
 
   // tile buffer write, two pixels a step
   always_ff @(posedge step_clk) begin
-    tile_addr <= {stage_beat[1][10:6], stage_beat[1][4:1]};
-    tile_upper <= stage_beat[1][0];
+    tile_addr <= {stage_beat[2][10:6], stage_beat[2][4:1]};
+    tile_upper <= stage_beat[2][0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -276,7 +278,7 @@ module bva_front_end
       tile_en <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        tile_en[i] <= step & stage_real[1] & ({stage_half[1], stage_beat[1][5]} == 2'(i));
+        tile_en[i] <= step & stage_real[2] & ({stage_half[2], stage_beat[2][5]} == 2'(i));
       end
     end
   end
