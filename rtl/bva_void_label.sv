@@ -1,0 +1,396 @@
+module bva_void_label
+  import bva_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        start,
+  input  logic        segment_busy,
+  output logic        done,
+
+  input  logic        word_valid,
+  input  logic [3:0]  word_candidate,
+  input  logic [3:0]  word_seed,
+  output logic        word_taken,
+
+  output logic [6:0]  void_count,
+  output logic [11:0] total_area,
+  output logic [11:0] largest_area,
+  output logic        label_overflow
+);
+
+  // groups are runs of columns holding a candidate in the previous or the current row,
+  // and everything in a group is 8-connected; each run of the previous row carries the slot
+  // of its void in a queue, in column order, followed by the runs of the current row
+  localparam int FIFO_DEPTH = 32;
+  localparam int SLOTS = 32;
+
+  logic        gated_clk;
+  logic        active;
+
+  // word queue from the segmenter
+  logic [FIFO_DEPTH-1:0][7:0] word_store;
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic [5:0]  word_count;
+  logic        word_valid_now;
+  logic [3:0]  candidate;
+  logic [3:0]  seed;
+  logic        load_word;
+
+  // row position
+  logic [3:0]  word_index;
+  logic [2:0]  column;
+  logic [63:0] previous_row;
+  logic        previous_last;
+  logic        current_last;
+  logic        first_word;
+  logic        last_word;
+  logic [5:0]  above;
+  logic [4:0]  here;
+
+  // column events
+  logic [4:0]  close_at;
+  logic [4:0]  pop_at;
+  logic [4:0]  push_at;
+  logic [4:0]  open_before;
+  logic [4:0]  event_at;
+  logic [3:0]  through;
+  logic [2:0]  end_column;
+  logic        word_finished;
+  logic [2:0]  next_column;
+  logic        do_close;
+  logic        do_pop;
+  logic        do_push;
+  logic        new_group;
+  logic [2:0]  pixel_add;
+  logic        seed_add;
+  logic [3:0]  new_label;
+  logic [1:0]  label_add;
+  logic [6:0]  label_count;
+
+  // open group
+  logic [4:0]  root;
+  logic [11:0] base_area;
+  logic        group_seed;
+  logic [6:0]  group_pixels;
+  logic [11:0] final_area;
+  logic        final_seed;
+  logic        continues;
+
+  // slot queue and table
+  logic [SLOTS-1:0][4:0] slot_queue;
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS:0][4:0]   queue_pad;
+  logic [SLOTS:0]        valid_pad;
+  logic [4:0]            head;
+  logic                  merge;
+  logic                  referenced;
+  logic [SLOTS-1:0]      slot_free;
+  logic [4:0]            fresh_slot;
+  logic [4:0]            push_slot;
+  logic [SLOTS-1:0][11:0] slot_area;
+  logic [SLOTS-1:0]      slot_seed;
+  logic [11:0]           head_area;
+  logic                  head_seed;
+
+  // closed voids
+  logic        closed_valid;
+  logic        closed_seed;
+  logic [11:0] closed_area;
+
+  bva_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (start | active),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // word queue
+  assign load_word = (word_count != 6'd0) & (~word_valid_now | word_finished);
+  assign word_taken = load_word;
+
+  always_ff @(posedge gated_clk) begin
+    if (word_valid) begin
+      word_store[write_pointer] <= {word_seed, word_candidate};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      word_count <= '0;
+      word_valid_now <= 1'b0;
+      candidate <= '0;
+      seed <= '0;
+    end else begin
+      if (word_valid) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (load_word) begin
+        read_pointer <= read_pointer + 5'd1;
+        candidate <= word_store[read_pointer][3:0];
+        seed <= word_store[read_pointer][7:4];
+      end
+      word_count <= word_count + {5'd0, word_valid} - {5'd0, load_word};
+      if (load_word) begin
+        word_valid_now <= 1'b1;
+      end else if (word_finished) begin
+        word_valid_now <= 1'b0;
+      end
+    end
+  end
+
+  // neighbourhood of the word
+  // above[0] and here[0] are column -1, above[5] is column 4
+  assign first_word = (word_index == 4'd0);
+  assign last_word = (word_index == 4'd15);
+  assign above = {~last_word & previous_row[4], previous_row[3:0], ~first_word & previous_last};
+  assign here = {candidate, ~first_word & current_last};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic occupied;
+      occupied = above[i+1] | here[i+1];
+      open_before[i] = above[i] | here[i];
+      close_at[i] = ~occupied & open_before[i];
+      pop_at[i] = above[i+1] & ~above[i];
+      push_at[i] = here[i+1] & ~here[i];
+      new_label[i] = here[i+1] & ~here[i] & ~above[i] & ~above[i+1] & ~above[i+2];
+    end
+    open_before[4] = above[4] | here[4];
+    close_at[4] = last_word & open_before[4];
+    pop_at[4] = 1'b0;
+    push_at[4] = 1'b0;
+  end
+
+  // one event column a cycle, together with the quiet columns before it
+  assign end_column = close_at[4] ? 3'd4 : 3'd3;
+
+  always_comb begin
+    logic       found;
+    logic [2:0] stop;
+    found = 1'b0;
+    stop = end_column;
+    for (int i = 0; i < 5; i++) begin
+      event_at[i] = close_at[i] | pop_at[i] | push_at[i];
+      if (!found && (3'(i) >= column) && (3'(i) <= end_column) && event_at[i]) begin
+        found = 1'b1;
+        stop = 3'(i);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      through[i] = (3'(i) >= column) & (3'(i) <= stop);
+    end
+    word_finished = word_valid_now & (stop == end_column);
+    next_column = stop + 3'd1;
+    do_close = word_valid_now & found & close_at[stop];
+    do_pop = word_valid_now & found & pop_at[stop];
+    do_push = word_valid_now & found & push_at[stop];
+    new_group = ~open_before[stop];
+  end
+
+  assign pixel_add = {2'd0, candidate[0] & through[0]} + {2'd0, candidate[1] & through[1]}
+                   + {2'd0, candidate[2] & through[2]} + {2'd0, candidate[3] & through[3]};
+  assign seed_add = |(seed & candidate & through);
+  assign label_add = {1'b0, new_label[0]} + {1'b0, new_label[1]} + {1'b0, new_label[2]} + {1'b0, new_label[3]};
+
+  // slot table read at the queue head
+  assign head = slot_queue[0];
+  assign head_area = slot_area[head];
+  assign head_seed = slot_seed[head];
+  assign merge = do_pop & ~new_group & (head != root);
+
+  // lowest free slot
+  always_comb begin
+    fresh_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_free[i]) begin
+        fresh_slot = 5'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    if (!new_group) begin
+      push_slot = root;
+    end else if (do_pop) begin
+      push_slot = head;
+    end else begin
+      push_slot = fresh_slot;
+    end
+  end
+
+  // group totals at a close
+  assign final_area = base_area + {5'd0, group_pixels} + {9'd0, pixel_add};
+  assign final_seed = group_seed | seed_add;
+  assign continues = (group_pixels != 7'd0) | (pixel_add != 3'd0);
+
+  always_comb begin
+    referenced = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_valid[i] && slot_queue[i] == root) begin
+        referenced = 1'b1;
+      end
+    end
+  end
+
+  // slot queue, head in entry 0
+  assign queue_pad = {5'd0, slot_queue};
+  assign valid_pad = {1'b0, slot_valid};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_queue <= '0;
+      slot_valid <= '0;
+    end else if (start) begin
+      slot_valid <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        logic       kept;
+        logic       below;
+        logic [4:0] entry;
+        kept = do_pop ? valid_pad[i+1] : valid_pad[i];
+        entry = do_pop ? queue_pad[i+1] : queue_pad[i];
+        if (i == 0) begin
+          below = 1'b1;
+        end else begin
+          below = do_pop ? valid_pad[i] : valid_pad[i-1];
+        end
+        if (do_push && !kept && below) begin
+          slot_valid[i] <= 1'b1;
+          slot_queue[i] <= push_slot;
+        end else begin
+          slot_valid[i] <= kept;
+          slot_queue[i] <= (merge && entry == head) ? root : entry;
+        end
+      end
+    end
+  end
+
+  // slot table and open group
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= '1;
+      root <= '0;
+      base_area <= '0;
+      group_seed <= 1'b0;
+      group_pixels <= '0;
+      closed_valid <= 1'b0;
+      closed_seed <= 1'b0;
+      closed_area <= '0;
+    end else if (start) begin
+      slot_free <= '1;
+      group_pixels <= '0;
+      group_seed <= 1'b0;
+      base_area <= '0;
+      closed_valid <= 1'b0;
+    end else begin
+      closed_valid <= 1'b0;
+      if (do_close) begin
+        if (!continues && !referenced) begin
+          closed_valid <= 1'b1;
+          slot_free[root] <= 1'b1;
+        end
+        closed_seed <= final_seed;
+        closed_area <= final_area;
+        base_area <= '0;
+        group_seed <= 1'b0;
+        group_pixels <= '0;
+      end else if (new_group && (do_pop || do_push)) begin
+        root <= push_slot;
+        group_pixels <= {4'd0, pixel_add};
+        if (do_pop) begin
+          base_area <= head_area;
+          group_seed <= head_seed | seed_add;
+        end else begin
+          slot_free[fresh_slot] <= 1'b0;
+          base_area <= '0;
+          group_seed <= seed_add;
+        end
+      end else if (word_valid_now) begin
+        group_pixels <= group_pixels + {4'd0, pixel_add};
+        group_seed <= group_seed | seed_add | (merge & head_seed);
+        if (merge) begin
+          base_area <= base_area + head_area;
+          slot_free[head] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (do_close && (continues || referenced)) begin
+      slot_area[root] <= final_area;
+      slot_seed[root] <= final_seed;
+    end
+  end
+
+  // row position and previous row
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      column <= '0;
+      previous_row <= '0;
+      previous_last <= 1'b0;
+      current_last <= 1'b0;
+      label_count <= '0;
+      label_overflow <= 1'b0;
+    end else if (start) begin
+      word_index <= '0;
+      column <= '0;
+      previous_row <= '0;
+      label_count <= '0;
+      label_overflow <= 1'b0;
+    end else if (word_finished) begin
+      word_index <= word_index + 4'd1;
+      column <= '0;
+      previous_row <= {candidate, previous_row[63:4]};
+      previous_last <= previous_row[3];
+      current_last <= candidate[3];
+      if (!label_overflow) begin
+        if (label_count + {5'd0, label_add} > 7'd64) begin
+          label_overflow <= 1'b1;
+        end
+        label_count <= label_count + {5'd0, label_add};
+      end
+    end else if (word_valid_now) begin
+      column <= next_column;
+    end
+  end
+
+  // void totals
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      void_count <= '0;
+      total_area <= '0;
+      largest_area <= '0;
+    end else if (start) begin
+      void_count <= '0;
+      total_area <= '0;
+      largest_area <= '0;
+    end else if (closed_valid && closed_seed) begin
+      void_count <= void_count + 7'd1;
+      total_area <= total_area + closed_area;
+      if (closed_area > largest_area) begin
+        largest_area <= closed_area;
+      end
+    end
+  end
+
+  // activity
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (done) begin
+      active <= 1'b0;
+    end
+  end
+
+  assign done = active & ~segment_busy & (word_count == 6'd0) & ~word_valid_now & ~closed_valid;
+
+endmodule

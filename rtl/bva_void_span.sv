@@ -1,0 +1,108 @@
+module bva_void_span
+  import bva_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       start,
+  input  logic [4:0] radius,
+  input  logic [4:0] offset,
+  input  logic [5:0] center_x,
+  output logic       done,
+  output logic [5:0] left,
+  output logic [5:0] right
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RADIUS_SQUARE,
+    OFFSET_SQUARE,
+    DIFFERENCE,
+    ROOT,
+    BOUNDS
+  } state_t;
+
+  state_t      state;
+  logic [2:0]  bit_index;
+  logic [9:0]  remainder;
+  logic [9:0]  offset_square;
+  logic [4:0]  root;
+  logic [4:0]  square_in;
+  logic [9:0]  square;
+  logic [9:0]  trial;
+  logic [6:0]  left_wide;
+  logic [6:0]  right_wide;
+
+  // one squarer for both terms
+  assign square_in = (state == RADIUS_SQUARE) ? radius : offset;
+  assign square = square_in * square_in;
+
+  // digit-by-digit square root
+  // the trial term is (root << (bit + 1)) | (1 << 2 bit), both parts disjoint
+  assign trial = ({5'd0, root} << (bit_index + 3'd1)) | (10'd1 << {bit_index, 1'b0});
+
+  assign left_wide = {1'b0, center_x} - {2'b0, root};
+  assign right_wide = {1'b0, center_x} + {2'b0, root};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      bit_index <= '0;
+      remainder <= '0;
+      offset_square <= '0;
+      root <= '0;
+      done <= 1'b0;
+      left <= '0;
+      right <= '0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= RADIUS_SQUARE;
+          end
+        end
+
+        RADIUS_SQUARE: begin
+          remainder <= square;
+          state <= OFFSET_SQUARE;
+        end
+
+        OFFSET_SQUARE: begin
+          offset_square <= square;
+          state <= DIFFERENCE;
+        end
+
+        DIFFERENCE: begin
+          remainder <= remainder - offset_square;
+          root <= '0;
+          bit_index <= 3'd4;
+          state <= ROOT;
+        end
+
+        ROOT: begin
+          if (remainder >= trial) begin
+            remainder <= remainder - trial;
+            root[bit_index] <= 1'b1;
+          end
+          bit_index <= bit_index - 3'd1;
+          if (bit_index == 3'd0) begin
+            state <= BOUNDS;
+          end
+        end
+
+        BOUNDS: begin
+          left <= left_wide[6] ? 6'd0 : left_wide[5:0];
+          right <= right_wide[6] ? 6'd63 : right_wide[5:0];
+          done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
