@@ -14,8 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test controls
 # The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair; sign-off holds them at 0 in this mode.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# repair; sign-off, and the flow's check of the constraints, hold them at 0.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::hold_test_ports]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 }

@@ -4,7 +4,11 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db $out/3_1_global_place.odb
 set failures {}
 
-# constraints that match nothing
+# legal places first: supply pins off the rails read as open
+detailed_placement
+
+# constraints that match nothing, read as the sign-off reads them
+set ::hold_test_ports 1
 with_output_to_variable sdc_text { read_constraints }
 foreach line [split $sdc_text "\n"] {
     if {[regexp {STA-\d+|not found|matches nothing} $line]} {
@@ -68,8 +72,6 @@ foreach net {VPWR VGND} {
     }
 }
 
-# legal copy for the early sign-off
-detailed_placement
 write_def $out/ci/placed.def
 
 set channel [open $out/ci/checks.txt w]

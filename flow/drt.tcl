@@ -13,5 +13,9 @@ detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $drt(it
     -via_in_pin_bottom_layer $drt(via_in_pin_bottom) -via_in_pin_top_layer $drt(via_in_pin_top) -verbose 1
 check_antennas
 
-report_stage 6_route
+# timing and clock on extracted wires, the slow corner's rules for both
 save_stage 6_route
+extract_parasitics -for_timing -ext_model_file $::rcx_rules(slow)
+source $flow_dir/clock_report.tcl
+report_clock_tree 6_route
+report_stage 6_route

@@ -129,7 +129,9 @@ def main():
     core_width = core[2] - core[0]
     if row_span > core_width:
         fail(f"macro rows of {row_span:.1f} um do not fit the core width {core_width:.1f} um")
-    x_start = snap_near(core[0] + (core_width - row_span) / 2, site, core[0])
+    # macro steps on the site grid, never under the channel
+    pitch = round(math.ceil((width + CHANNEL) / site - 1e-6) * site, 3)
+    x_start = snap_near(core[0] + (core_width - 3 * pitch - width) / 2, site, core[0])
     south_y = round(core[1] + design["outer_south"], 3)
     north_y = round(core[3] - design["outer_north"] - height, 3)
 
@@ -137,7 +139,7 @@ def main():
     for row, y, members in (("north", north_y, NORTH_ROW), ("south", south_y, SOUTH_ROW)):
         for slot, (kind, index) in enumerate(members):
             macro = find_macro(macros, kind, index)
-            x = snap_near(x_start + slot * (width + CHANNEL), site, core[0])
+            x = round(x_start + slot * pitch, 3)
             placements.append((macro["name"], x, y, orient[row], row))
 
     # edge RAM: central band, west of the centre, top edge on the SRAM grid offset
@@ -162,8 +164,8 @@ def main():
     lines += ["", "# channel blockages"]
     for row, y in (("north", north_y), ("south", south_y)):
         for slot in range(3):
-            left = x_start + (slot + 1) * width + slot * CHANNEL
-            lines.append(f"create_blockage -region {{{left:.3f} {y:.3f} {left + CHANNEL:.3f} {y + height:.3f}}} -soft")
+            left = x_start + slot * pitch + width
+            lines.append(f"create_blockage -region {{{left:.3f} {y:.3f} {x_start + (slot + 1) * pitch:.3f} {y + height:.3f}}} -soft")
 
     # pin drivers: each at its macro pin, fixed and untouched
     placed_box = {name: (x, y, x + width, y + height, orientation) for name, x, y, orientation, _ in placements}
@@ -238,7 +240,7 @@ def main():
         fail(f"ports without a side: {sorted(left_over)}")
     middle_x = snap_near((die[0] + die[2]) / 2, 0.46, 0.23)
     middle_y = snap_near((band[0] + band[1]) / 2, 0.68, 0.34)
-    channel_left = x_start + 2 * width + CHANNEL
+    channel_left = x_start + pitch + width
     south_span = (round(channel_left + 4, 1), round(channel_left + CHANNEL - 4, 1))
     hor, ver = design["pin_layers"]["horizontal"], design["pin_layers"]["vertical"]
     lines += [

@@ -28,7 +28,7 @@ cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_grt.odb
 route: $(OUT)/6_route.odb
 fill: $(OUT)/7_fill.odb
-eco: $(OUT)/final.def
+eco: $(OUT)/final.def $(OUT)/power_sources.toml
 gds: $(OUT)/final.gds
 views: $(OUT)/views/bva.lef
 flow: views
@@ -81,6 +81,10 @@ $(OUT)/7_fill.odb: $(OUT)/6_route.odb $(call stamp,fill,$(STAGE_COMMON) flow/fil
 # ECO round, whose database is the final one
 $(OUT)/final.def: $(OUT)/7_fill.odb $(call stamp,eco,$(STAGE_COMMON) flow/eco.tcl)
 	$(call pnr,flow/eco.tcl,8_eco)
+
+# supply feed points for the sign-off's IR drop analysis
+$(OUT)/power_sources.toml: $(OUT)/final.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $(OUT)/final.def > $@
 
 # GDS merge
 $(OUT)/final.gds: $(OUT)/final.def $(call stamp,gds,flow/gds.py)

@@ -89,7 +89,10 @@ class Def:
         self.supply_layers = set()
         special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
         if special:
-            self.supply_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", special.group(1)))
+            # straps and rails only: via stacks and their fill patches touch every layer between
+            for layer, width, shape in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\S+))?", special.group(1)):
+                if int(width) > 0 and shape != "DRCFILL":
+                    self.supply_layers.add(layer)
 
 
 def parse_settings(path):
@@ -142,6 +145,26 @@ def trace_chains(design):
         clock_of[net] = found
         return found
 
+    def through_buffers(net):
+        """The first net behind buffers and lockup latches that reaches a scan input or output."""
+        frontier, visited = [net], {net}
+        for _ in range(6):
+            following = []
+            for current in frontier:
+                for inst, pin in loads(current):
+                    if not re.search(r"__(buf|clkbuf|dlygate|dlymetal|dlxtn|dlxtp)_", masters.get(inst, "")):
+                        continue
+                    out = pin_net.get((inst, "X")) or pin_net.get((inst, "Q"))
+                    if not out or out in visited:
+                        continue
+                    visited.add(out)
+                    terms = design.nets.get(out, [])
+                    if any(p == "SCD" for _, p in terms) or any(i == "PIN" and p.startswith("scan_out") for i, p in terms):
+                        return out
+                    following.append(out)
+            frontier = following
+        return None
+
     chains = []
     for port in sorted(p for p in design.pins if re.match(r"scan_in\[\d+\]$", p)):
         net = design.pins[port]["net"]
@@ -160,12 +183,7 @@ def trace_chains(design):
             if ends:
                 end = ends[0]
                 break
-            passes = [(inst, pin) for inst, pin in loads(net)
-                      if re.search(r"__(buf|clkbuf|dlygate|dlymetal|dlxtn|dlxtp)", masters.get(inst, ""))]
-            if not passes:
-                break
-            inst = passes[0][0]
-            net = pin_net.get((inst, "X")) or pin_net.get((inst, "Q"))
+            net = through_buffers(net)
         chains.append({"port": port, "end": end, "length": len(flops), "domains": domains})
     return chains
 
