@@ -128,7 +128,7 @@ A tile packet is 2,048 beats, one tile row in every 32 beats, rows from the top 
      - gain
      - unsigned 1.7 fixed point (128 is a gain of 1.0)
 
-A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence. A long packet cut by a reset after its 2,048th beat keeps that result.
+A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence. A long packet cut by rst_link_n after its 2,048th beat keeps that result.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +248,9 @@ rst_core_n and rst_link_n are asserted asynchronously and released synchronously
    * - after either reset
      - s_axis_tready rises only when both domains are out of reset and the block can take a beat. The first beat accepted after a reset starts a new packet. m_axis_tvalid stays low while the core domain is in reset.
 
-The outcome for a tile whose last beat is accepted shortly before rst_link_n asserts does not depend on synchronizer latency: the beat has entered the link FIFO, which rst_link_n does not clear, and the core domain finishes the tile. A tile that is cut by rst_link_n is closed by a marker that the link side writes into the FIFO when its reset is released, so the discarded tile does not hold up later tiles for longer than the reset lasts.
+The outcome for a tile whose last beat is accepted shortly before rst_link_n asserts does not depend on synchronizer latency: the beat is taken into an input register and then into the link FIFO, neither of which rst_link_n clears, and the core domain finishes the tile. A tile that is cut by rst_link_n is closed by a marker that the link side writes into the FIFO when its reset is released, so the discarded tile does not hold up later tiles for longer than the reset lasts.
+
+The source must hold s_axis_tvalid low while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which rst_link_n and rst_core_n are both high. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
 
 Shared resources and ordering
 -----------------------------

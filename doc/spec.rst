@@ -200,12 +200,12 @@ All nine macros are 512x32 with one read-write port (port 0) and one read port (
 
 Every SRAM starts with unknown contents. After rst_core_n is released the peak finder runs one clear pass over the vote banks before the first tile's votes, and nothing reads a tile-buffer or edge-list word that the current tile did not write.
 
-Tiles alternate between the two halves of the tile and edge buffers. Tile N is written into half h = N mod 2 during its period, analysed in the next, and releases the half when its result is queued. A tile that finds its half still in use waits with s_axis_tready low.
+Tiles alternate between the two halves of the tile and edge buffers. Tile N is written into half h = N mod 2 during its period, analysed in the next, and releases the half when its result is queued. Every tile packet counts in N, a discarded one too: it keeps its turn, passes through the accumulator's scan and clear and through the analysis without a result, and the analysis then releases its half. A tile that finds its half still in use waits with s_axis_tready low.
 
 Accumulator pipeline
 --------------------
 
-A lane fetches an edge word and then casts one vote a cycle for 32 cycles. The crossbar sends each vote to the collision queue of its bank. A queue takes every vote that reaches it in a cycle, in lane order, and issues one vote a cycle to its bank, the earliest in the cycle after the vote was written. A queue's room is its free entries at the start of the cycle. When a queue lacks room for all the votes that reach it in a cycle, no lane advances in that cycle, and every lane presents the same vote again in the next. The queue depth is 4, which is the least for four lanes under this rule: the Murphi model of the crossbar (see :doc:`vote_models`) deadlocks with one entry fewer than the lanes as soon as every lane votes for one bank.
+A lane fetches an edge word and then casts one vote a cycle for 32 cycles. The crossbar sends each vote to the collision queue of its bank. A queue takes every vote that reaches it in a cycle, in lane order, and issues one vote a cycle to its bank, the earliest in the cycle after the vote was written. A queue's room is its free entries at the start of the cycle. When a queue lacks room for all the votes that reach it in a cycle, no lane advances and no queue takes a vote in that cycle, and every lane presents the same vote again in the next. The queue depth is 4, which is the least for four lanes under this rule: the Murphi model of the crossbar (see :doc:`vote_models`) deadlocks with one entry fewer than the lanes as soon as every lane votes for one bank.
 
 A vote that leaves its queue in cycle 1 presents its word address to port 1, which registers it at the edge that ends cycle 1. The word is read in cycle 2 and captured at the end of it. Compare, increment and the forward mux act in cycle 3, and port 0 registers the whole incremented word at the edge that ends cycle 3, the fourth edge after issue, and writes it in cycle 4. A vote's read therefore misses the writes of the votes one and two stages ahead of it, and meets the second one at the same falling edge. Forwarding compares the word address with those of the two pipeline stages ahead and takes the newest matching word, so no count depends on a missed or colliding read.
 
