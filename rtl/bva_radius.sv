@@ -73,14 +73,15 @@ module bva_radius
   logic [2:0]  step;
   logic [15:0] factor;
   logic [20:0] product;
-  logic        product_bit;
+  logic [7:0]  multiplier;
   logic [15:0] product_addend;
   logic [20:0] product_next;
 
   // clock gate
+  // the clock also runs in reset, so that a reset held from power-up reaches these registers
   bva_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | (phase != IDLE)),
+    .enable    (start | (phase != IDLE) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -133,9 +134,8 @@ module bva_radius
   assign in_range = (bin_index >= low_bin) & (bin_index != 5'd31);
 
   // acceptance product 181 x accept_fraction x radius, built msb first
-  assign product_bit = (phase == FACTOR) ? accept_fraction[3'd7 - step] : radius[3'd4 - step];
   assign product_addend = (phase == FACTOR) ? {8'd0, SQRT_HALF_CIRCLE} : factor;
-  assign product_next = {product[19:0], 1'b0} + (product_bit ? {5'd0, product_addend} : 21'd0);
+  assign product_next = {product[19:0], 1'b0} + (multiplier[7] ? {5'd0, product_addend} : 21'd0);
   assign done = (phase == DECIDE);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -156,6 +156,7 @@ module bva_radius
       rim_count <= '0;
       factor <= '0;
       product <= '0;
+      multiplier <= '0;
     end else begin
       if (phase == SCAN) begin
         histogram <= {9'd0, histogram[BINS-1:1]};
@@ -204,16 +205,19 @@ module bva_radius
             phase <= FACTOR;
             step <= '0;
             product <= '0;
+            multiplier <= accept_fraction;
           end
         end
 
         FACTOR: begin
           rim_count <= {1'b0, best_below} + {1'b0, best_count} + {1'b0, best_above};
           product <= product_next;
+          multiplier <= {multiplier[6:0], 1'b0};
           step <= step + 3'd1;
           if (step == 3'd7) begin
             factor <= product_next[15:0];
             product <= '0;
+            multiplier <= {radius, 3'd0};
             phase <= PRODUCT;
             step <= '0;
           end
@@ -221,6 +225,7 @@ module bva_radius
 
         PRODUCT: begin
           product <= product_next;
+          multiplier <= {multiplier[6:0], 1'b0};
           step <= step + 3'd1;
           if (step == 3'd4) begin
             phase <= DECIDE;

@@ -45,15 +45,25 @@ module bva_void_label
   logic [63:0] previous_row;
   logic        previous_last;
   logic        current_last;
+  logic        shifting;
+  logic [3:0]  next_candidate;
+  logic [3:0]  next_index;
+  logic [4:0]  next_row;
+  logic        next_previous_last;
+  logic        next_current_last;
   logic        first_word;
   logic        last_word;
   logic [5:0]  above;
   logic [4:0]  here;
+  logic [4:0]  next_open;
+  logic [4:0]  next_close;
+  logic [3:0]  next_pop;
+  logic [3:0]  next_push;
 
   // column events
   logic [4:0]  close_at;
-  logic [4:0]  pop_at;
-  logic [4:0]  push_at;
+  logic [3:0]  pop_at;
+  logic [3:0]  push_at;
   logic [4:0]  open_before;
   logic [4:0]  event_at;
   logic [3:0]  through;
@@ -100,9 +110,11 @@ module bva_void_label
   logic        closed_seed;
   logic [11:0] closed_area;
 
+  // clock gate
+  // the clock also runs in reset, so that a reset held from power-up reaches these registers
   bva_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | active),
+    .enable    (start | active | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -143,27 +155,47 @@ module bva_void_label
     end
   end
 
-  // neighbourhood of the word
+  // events of the next word, decoded as it is loaded
   // above[0] and here[0] are column -1, above[5] is column 4
-  assign first_word = (word_index == 4'd0);
-  assign last_word = (word_index == 4'd15);
-  assign above = {~last_word & previous_row[4], previous_row[3:0], ~first_word & previous_last};
-  assign here = {candidate, ~first_word & current_last};
+  assign shifting = word_finished;
+  assign next_candidate = word_store[read_pointer][3:0];
+  assign next_index = shifting ? word_index + 4'd1 : word_index;
+  assign first_word = (next_index == 4'd0);
+  assign last_word = (next_index == 4'd15);
+  assign next_row = shifting ? previous_row[8:4] : previous_row[4:0];
+  assign next_previous_last = shifting ? previous_row[3] : previous_last;
+  assign next_current_last = shifting ? candidate[3] : current_last;
+  assign above = {~last_word & next_row[4], next_row[3:0], ~first_word & next_previous_last};
+  assign here = {next_candidate, ~first_word & next_current_last};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic occupied;
       occupied = above[i+1] | here[i+1];
-      open_before[i] = above[i] | here[i];
-      close_at[i] = ~occupied & open_before[i];
-      pop_at[i] = above[i+1] & ~above[i];
-      push_at[i] = here[i+1] & ~here[i];
+      next_open[i] = above[i] | here[i];
+      next_close[i] = ~occupied & next_open[i];
+      next_pop[i] = above[i+1] & ~above[i];
+      next_push[i] = here[i+1] & ~here[i];
       new_label[i] = here[i+1] & ~here[i] & ~above[i] & ~above[i+1] & ~above[i+2];
     end
-    open_before[4] = above[4] | here[4];
-    close_at[4] = last_word & open_before[4];
-    pop_at[4] = 1'b0;
-    push_at[4] = 1'b0;
+    next_open[4] = above[4] | here[4];
+    next_close[4] = last_word & next_open[4];
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_before <= '0;
+      close_at <= '0;
+      pop_at <= '0;
+      push_at <= '0;
+      label_add <= '0;
+    end else if (load_word) begin
+      open_before <= next_open;
+      close_at <= next_close;
+      pop_at <= next_pop;
+      push_at <= next_push;
+      label_add <= {1'b0, new_label[0]} + {1'b0, new_label[1]} + {1'b0, new_label[2]} + {1'b0, new_label[3]};
+    end
   end
 
   // one event column a cycle, together with the quiet columns before it
@@ -174,8 +206,8 @@ module bva_void_label
     logic [2:0] stop;
     found = 1'b0;
     stop = end_column;
+    event_at = close_at | {1'b0, pop_at | push_at};
     for (int i = 0; i < 5; i++) begin
-      event_at[i] = close_at[i] | pop_at[i] | push_at[i];
       if (!found && (3'(i) >= column) && (3'(i) <= end_column) && event_at[i]) begin
         found = 1'b1;
         stop = 3'(i);
@@ -187,15 +219,14 @@ module bva_void_label
     word_finished = word_valid_now & (stop == end_column);
     next_column = stop + 3'd1;
     do_close = word_valid_now & found & close_at[stop];
-    do_pop = word_valid_now & found & pop_at[stop];
-    do_push = word_valid_now & found & push_at[stop];
+    do_pop = word_valid_now & found & (stop != 3'd4) & pop_at[stop[1:0]];
+    do_push = word_valid_now & found & (stop != 3'd4) & push_at[stop[1:0]];
     new_group = ~open_before[stop];
   end
 
   assign pixel_add = {2'd0, candidate[0] & through[0]} + {2'd0, candidate[1] & through[1]}
                    + {2'd0, candidate[2] & through[2]} + {2'd0, candidate[3] & through[3]};
   assign seed_add = |(seed & candidate & through);
-  assign label_add = {1'b0, new_label[0]} + {1'b0, new_label[1]} + {1'b0, new_label[2]} + {1'b0, new_label[3]};
 
   // slot table read at the queue head
   assign head = slot_queue[0];

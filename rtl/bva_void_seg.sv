@@ -48,6 +48,7 @@ module bva_void_seg
 
   typedef enum logic [2:0] {
     IDLE,
+    SETUP,
     PRE,
     MAIN,
     FLUSH,
@@ -80,10 +81,16 @@ module bva_void_seg
 
   logic [4:0]  judged_radius;
   logic        judged_none;
+  logic [4:0]  tile_radius;
   logic [6:0]  first_row_wide;
   logic [6:0]  last_row_wide;
   logic [5:0]  first_row;
   logic [5:0]  last_row;
+  logic [3:0]  phase_next;
+  logic        read_new;
+  logic        update_new;
+  logic        centre_new;
+  logic        excess_new;
   logic [1:0]  pre_index;
   logic [5:0]  row;
   logic [5:0]  enter_row;
@@ -119,12 +126,7 @@ module bva_void_seg
   logic [10:0]           right_1;
   logic [10:0]           right_2;
   logic [12:0]           middle_sum;
-  logic [10:0]           part_left_1;
-  logic [11:0]           part_left_23;
-  logic [10:0]           part_left_3;
-  logic [10:0]           part_right_0;
-  logic [11:0]           part_right_01;
-  logic [10:0]           part_right_2;
+  logic [3:0][12:0]      side_sum;
   logic [3:0][13:0]      window_sum;
 
   logic [3:0]            excess_word;
@@ -145,9 +147,10 @@ module bva_void_seg
   endfunction
 
   // clock gate
+  // the clock also runs in reset, so that a reset held from power-up reaches these registers
   bva_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | (state != IDLE)),
+    .enable    (start | (state != IDLE) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -155,8 +158,6 @@ module bva_void_seg
   assign busy = (state != IDLE);
 
   // judged rows
-  assign judged_none = (radius <= {2'd0, margin});
-  assign judged_radius = radius - {2'd0, margin};
   assign first_row_wide = {1'b0, center_y} - {2'b0, judged_radius};
   assign last_row_wide = {1'b0, center_y} + {2'b0, judged_radius};
   assign first_row = first_row_wide[6] ? 6'd0 : first_row_wide[5:0];
@@ -230,6 +231,9 @@ module bva_void_seg
       outstanding <= '0;
       low_threshold <= '0;
       high_threshold <= '0;
+      tile_radius <= '0;
+      judged_radius <= '0;
+      judged_none <= 1'b1;
       span_row <= '0;
       span_start <= 1'b0;
       span_ready <= 1'b0;
@@ -251,23 +255,30 @@ module bva_void_seg
       case (state)
         IDLE: begin
           if (start) begin
-            phase <= 4'd15;
-            pass_now <= '0;
-            pass_before <= '0;
-            pre_index <= '0;
-            row <= first_row;
-            split_done <= 1'b0;
-            outstanding <= '0;
+            state <= SETUP;
+            tile_radius <= radius;
+            judged_radius <= radius - {2'd0, margin};
+            judged_none <= (radius <= {2'd0, margin});
             low_threshold <= {1'b0, void_low, 5'd0} + {2'b0, void_low, 4'd0} + {6'd0, void_low};
             high_threshold <= {1'b0, void_high, 5'd0} + {2'b0, void_high, 4'd0} + {6'd0, void_high};
-            span_row <= first_row;
-            span_ready <= 1'b0;
-            if (judged_none) begin
-              state <= AREA_WAIT;
-            end else begin
-              state <= PRE;
-              span_start <= 1'b1;
-            end
+          end
+        end
+
+        SETUP: begin
+          phase <= 4'd15;
+          pass_now <= '0;
+          pass_before <= '0;
+          pre_index <= '0;
+          row <= first_row;
+          split_done <= 1'b0;
+          outstanding <= '0;
+          span_row <= first_row;
+          span_ready <= 1'b0;
+          if (judged_none) begin
+            state <= AREA_WAIT;
+          end else begin
+            state <= PRE;
+            span_start <= 1'b1;
           end
         end
 
@@ -343,8 +354,8 @@ module bva_void_seg
   bva_void_area u_area (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .start    (start & (state == IDLE)),
-    .radius   (radius),
+    .start    (state == SETUP),
+    .radius   (tile_radius),
     .center_x (center_x),
     .center_y (center_y),
     .busy     (area_busy),
@@ -353,19 +364,36 @@ module bva_void_seg
 
   // stage pass selection
   // stage k works on the word issued k cycles earlier, which belongs to the previous pass while phase < k
-  assign read_first_odd = (phase >= 4'd2) ? pass_now.first_row[0] : pass_before.first_row[0];
-  assign read_second_odd = (phase >= 4'd2) ? pass_now.second_row[0] : pass_before.second_row[0];
-  assign update_first_en = (phase >= 4'd3) ? pass_now.first_en : pass_before.first_en;
-  assign update_second_en = (phase >= 4'd3) ? pass_now.second_en : pass_before.second_en;
-  assign update_second_sub = (phase >= 4'd3) ? pass_now.second_sub : pass_before.second_sub;
-  assign update_clear = (phase >= 4'd3) ? pass_now.clear : pass_before.clear;
-  assign centre_en = (phase >= 4'd5) ? pass_now.centre_en : pass_before.centre_en;
-  assign centre_row = (phase >= 4'd5) ? pass_now.centre_row : pass_before.centre_row;
-  assign excess_centre_odd = (phase >= 4'd7) ? pass_now.centre_row[0] : pass_before.centre_row[0];
-  assign excess_out_en = (phase >= 4'd7) ? pass_now.out_en : pass_before.out_en;
-  assign excess_judged = (phase >= 4'd7) ? pass_now.judged : pass_before.judged;
-  assign excess_left = (phase >= 4'd7) ? pass_now.left : pass_before.left;
-  assign excess_right = (phase >= 4'd7) ? pass_now.right : pass_before.right;
+  // whether stage k already works on the current pass, phase >= k, from registers
+  assign phase_next = (state == SETUP) ? 4'd15 : phase + 4'd1;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_new <= 1'b0;
+      update_new <= 1'b0;
+      centre_new <= 1'b0;
+      excess_new <= 1'b0;
+    end else begin
+      read_new <= phase_next >= 4'd2;
+      update_new <= phase_next >= 4'd3;
+      centre_new <= phase_next >= 4'd5;
+      excess_new <= phase_next >= 4'd7;
+    end
+  end
+
+  assign read_first_odd = read_new ? pass_now.first_row[0] : pass_before.first_row[0];
+  assign read_second_odd = read_new ? pass_now.second_row[0] : pass_before.second_row[0];
+  assign update_first_en = update_new ? pass_now.first_en : pass_before.first_en;
+  assign update_second_en = update_new ? pass_now.second_en : pass_before.second_en;
+  assign update_second_sub = update_new ? pass_now.second_sub : pass_before.second_sub;
+  assign update_clear = update_new ? pass_now.clear : pass_before.clear;
+  assign centre_en = centre_new ? pass_now.centre_en : pass_before.centre_en;
+  assign centre_row = centre_new ? pass_now.centre_row : pass_before.centre_row;
+  assign excess_centre_odd = excess_new ? pass_now.centre_row[0] : pass_before.centre_row[0];
+  assign excess_out_en = excess_new ? pass_now.out_en : pass_before.out_en;
+  assign excess_judged = excess_new ? pass_now.judged : pass_before.judged;
+  assign excess_left = excess_new ? pass_now.left : pass_before.left;
+  assign excess_right = excess_new ? pass_now.right : pass_before.right;
 
   // tile reads
   always_comb begin
@@ -420,17 +448,13 @@ module bva_void_seg
   always_ff @(posedge gated_clk) begin
     middle_sum <= {2'd0, column_sum[14][0]} + {2'd0, column_sum[14][1]}
                 + {2'd0, column_sum[14][2]} + {2'd0, column_sum[14][3]};
-    part_left_1 <= left_1;
-    part_left_23 <= {1'b0, left_2} + {1'b0, left_3};
-    part_left_3 <= left_3;
-    part_right_0 <= right_0;
-    part_right_01 <= {1'b0, right_0} + {1'b0, right_1};
-    part_right_2 <= right_2;
-
-    window_sum[0] <= {1'b0, middle_sum} + {3'd0, part_left_1} + {2'd0, part_left_23};
-    window_sum[1] <= {1'b0, middle_sum} + {2'd0, part_left_23} + {3'd0, part_right_0};
-    window_sum[2] <= {1'b0, middle_sum} + {3'd0, part_left_3} + {2'd0, part_right_01};
-    window_sum[3] <= {1'b0, middle_sum} + {2'd0, part_right_01} + {3'd0, part_right_2};
+    side_sum[0] <= {1'b0, left_1} + {1'b0, left_2} + {1'b0, left_3};
+    side_sum[1] <= {1'b0, left_2} + {1'b0, left_3} + {1'b0, right_0};
+    side_sum[2] <= {1'b0, left_3} + {1'b0, right_0} + {1'b0, right_1};
+    side_sum[3] <= {1'b0, right_0} + {1'b0, right_1} + {1'b0, right_2};
+    for (int i = 0; i < 4; i++) begin
+      window_sum[i] <= {1'b0, middle_sum} + {1'b0, side_sum[i]};
+    end
   end
 
   // excess over the local mean, 49 p - S
@@ -446,7 +470,14 @@ module bva_void_seg
       excess[i] <= (pixel << 5) + (pixel << 4) + pixel - {1'b0, window_sum[i]};
       judged[i] <= excess_judged & (x >= excess_left) & (x <= excess_right);
     end
-    excess_out <= excess_out_en;
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      excess_out <= 1'b0;
+    end else begin
+      excess_out <= excess_out_en;
+    end
   end
 
   // candidates and seeds

@@ -23,13 +23,13 @@ module bva_void_span
   } state_t;
 
   state_t      state;
-  logic [2:0]  bit_index;
   logic [9:0]  remainder;
   logic [9:0]  offset_square;
-  logic [4:0]  root;
+  logic [9:0]  result;
+  logic [9:0]  one;
+  logic [9:0]  trial;
   logic [4:0]  square_in;
   logic [9:0]  square;
-  logic [9:0]  trial;
   logic [6:0]  left_wide;
   logic [6:0]  right_wide;
 
@@ -37,20 +37,19 @@ module bva_void_span
   assign square_in = (state == RADIUS_SQUARE) ? radius : offset;
   assign square = square_in * square_in;
 
-  // digit-by-digit square root
-  // the trial term is (root << (bit + 1)) | (1 << 2 bit), both parts disjoint
-  assign trial = ({5'd0, root} << (bit_index + 3'd1)) | (10'd1 << {bit_index, 1'b0});
+  // digit-by-digit square root, two result bits of the square a step
+  assign trial = result | one;
 
-  assign left_wide = {1'b0, center_x} - {2'b0, root};
-  assign right_wide = {1'b0, center_x} + {2'b0, root};
+  assign left_wide = {1'b0, center_x} - {2'b0, result[4:0]};
+  assign right_wide = {1'b0, center_x} + {2'b0, result[4:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      bit_index <= '0;
       remainder <= '0;
       offset_square <= '0;
-      root <= '0;
+      result <= '0;
+      one <= '0;
       done <= 1'b0;
       left <= '0;
       right <= '0;
@@ -75,18 +74,20 @@ module bva_void_span
 
         DIFFERENCE: begin
           remainder <= remainder - offset_square;
-          root <= '0;
-          bit_index <= 3'd4;
+          result <= '0;
+          one <= 10'd256;
           state <= ROOT;
         end
 
         ROOT: begin
           if (remainder >= trial) begin
             remainder <= remainder - trial;
-            root[bit_index] <= 1'b1;
+            result <= {1'b0, result[9:1]} | one;
+          end else begin
+            result <= {1'b0, result[9:1]};
           end
-          bit_index <= bit_index - 3'd1;
-          if (bit_index == 3'd0) begin
+          one <= {2'b0, one[9:2]};
+          if (one[0]) begin
             state <= BOUNDS;
           end
         end

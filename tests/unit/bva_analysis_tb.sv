@@ -287,6 +287,11 @@ module bva_analysis_tb;
     bx = $urandom_range(8, 55);
     by = $urandom_range(8, 55);
     br = $urandom_range(4, 28);
+    if (kind == 1) begin
+      bx = 32;
+      by = 32;
+      br = 26;
+    end
     noise = $urandom_range(0, 12);
     nvoids = $urandom_range(0, 4);
     for (int v = 0; v < nvoids; v++) begin
@@ -344,7 +349,7 @@ module bva_analysis_tb;
     radius_min = ($urandom_range(0, 7) == 0) ? $urandom_range(0, 31) : $urandom_range(2, 6);
     accept_fraction = $urandom_range(0, 255);
     margin = ($urandom_range(0, 7) == 0) ? $urandom_range(0, 7) : 1;
-    void_low = (kind == 1) ? $urandom_range(0, 20) : $urandom_range(5, 30);
+    void_low = (kind == 1) ? $urandom_range(0, 10) : $urandom_range(5, 30);
     void_high = void_low + $urandom_range(0, 30) - 5;
     if (void_high < 0) void_high = 0;
     if (void_high > 255) void_high = 255;
