@@ -292,8 +292,13 @@ module bva_analysis_tb;
       by = 32;
       br = 26;
     end
-    noise = $urandom_range(0, 12);
-    nvoids = $urandom_range(0, 4);
+    if (kind == 3) begin
+      bx = 31;
+      by = 33;
+      br = 30;
+    end
+    noise = (kind == 3) ? 2 : $urandom_range(0, 12);
+    nvoids = (kind == 3) ? 3 : $urandom_range(0, 4);
     for (int v = 0; v < nvoids; v++) begin
       vx[v] = bx + $urandom_range(0, 2 * br) - br;
       vy[v] = by + $urandom_range(0, 2 * br) - br;
@@ -320,6 +325,7 @@ module bva_analysis_tb;
       1: edge_count = 256;
       default: edge_count = $urandom_range(1, 255);
     endcase
+    if (kind == 3) edge_count = 192;
     for (int e = 0; e < edge_count; e++) begin
       if ($urandom_range(0, 3) == 0) begin
         edge_xy[e][0] = $urandom_range(0, 63);
@@ -339,7 +345,10 @@ module bva_analysis_tb;
         edge_xy[e][1] = clampi(ey, 0, 63);
       end
     end
-    if ($urandom_range(0, 9) == 0) begin
+    if (kind == 3) begin
+      cx = bx;
+      cy = by;
+    end else if ($urandom_range(0, 9) == 0) begin
       cx = $urandom_range(0, 63);
       cy = $urandom_range(0, 63);
     end else begin
@@ -353,6 +362,12 @@ module bva_analysis_tb;
     void_high = void_low + $urandom_range(0, 30) - 5;
     if (void_high < 0) void_high = 0;
     if (void_high > 255) void_high = 255;
+    if (kind == 3) begin
+      margin = 0;
+      radius_min = 4;
+      void_low = 10;
+      void_high = 20;
+    end
   endtask
 
   task automatic load_half(input int h);
@@ -435,7 +450,7 @@ module bva_analysis_tb;
     end
   end
 
-  task automatic send_tile(input int k);
+  task automatic send_tile(input int k, input int budget);
     int h;
     int discard;
     int framing;
@@ -444,11 +459,11 @@ module bva_analysis_tb;
     logic [61:0] f;
     h = k % 2;
     while (half_busy[h]) @(posedge clk);
-    kind = (k % 7 == 3) ? 1 : ((k % 11 == 5) ? 2 : 0);
+    kind = budget ? 3 : ((k % 7 == 3) ? 1 : ((k % 11 == 5) ? 2 : 0));
     make_tile(kind);
     load_half(h);
-    discard = ($urandom_range(0, 9) == 0) ? 1 : 0;
-    framing = ($urandom_range(0, 9) == 0) ? 1 : 0;
+    discard = (!budget && $urandom_range(0, 9) == 0) ? 1 : 0;
+    framing = (!budget && $urandom_range(0, 9) == 0) ? 1 : 0;
     edge_overflow = (edge_count == 256 && $urandom_range(0, 1) == 1) ? 1 : 0;
     contexts[h].active = 1'b1;
     contexts[h].complete = 1'b1;
@@ -507,12 +522,26 @@ module bva_analysis_tb;
     for (int k = 0; k < TILES; k++) begin
       grant_gaps = (k % 4) * 25;
       ready_rate = (k % 3 == 0) ? 30 : 100;
-      send_tile(k);
+      send_tile(k, 0);
     end
     while (half_busy != 2'b00 || expected.size() != 0) @(posedge clk);
+
+    // budget: a ball of radius 30 with 192 rim points, no back-pressure
+    max_cycles = 0;
+    grant_gaps = 12;
+    ready_rate = 100;
+    for (int k = TILES; k < TILES + 4; k++) begin
+      send_tile(k, 1);
+      while (half_busy != 2'b00) @(posedge clk);
+    end
+    $display("budget tiles: longest analysis %0d cycles", max_cycles);
+    if (max_cycles > 2200) begin
+      $display("ERROR: analysis over its budget of 2,200 cycles");
+      errors++;
+    end
+    while (expected.size() != 0) @(posedge clk);
     repeat (10) @(posedge clk);
-    $display("tiles %0d beats %0d void tiles %0d overflow tiles %0d longest analysis %0d cycles",
-             TILES, beats, void_tiles, overflow_tiles, max_cycles);
+    $display("tiles %0d beats %0d void tiles %0d overflow tiles %0d", TILES + 4, beats, void_tiles, overflow_tiles);
     if (errors == 0 && void_tiles > 0 && overflow_tiles > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
