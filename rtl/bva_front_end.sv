@@ -58,7 +58,6 @@ module bva_front_end
   logic          abort_marker;
   logic          abort;
   logic          long_packet;
-  logic          drain_end;
 
   logic          step_clk;
 
@@ -89,9 +88,7 @@ module bva_front_end
   logic          overflow;
   logic          closing;
   logic          closing_half;
-  logic          closing_held;
   logic          close_now;
-  logic          close_held;
 
   logic [15:0]   pixels;
   logic [1:0][10:0] magnitude;
@@ -118,13 +115,12 @@ module bva_front_end
   assign tile_start = take & (packet_state == PACKET_IDLE) & ~in_marker & ~in_config;
   assign start_step = tile_start & ~in_last;
   assign last_beat = beat_count == LAST_BEAT;
-  assign abort_marker = take & in_marker & ((packet_state == PACKET_TILE) | (packet_state == PACKET_DRAIN));
+  assign abort_marker = take & in_marker & (packet_state == PACKET_TILE);
   assign abort_short = take & ~in_marker & in_last & (packet_state == PACKET_TILE) & ~last_beat;
   assign abort = abort_marker | abort_short;
   assign beat_step = take & ~in_marker & (packet_state == PACKET_TILE) & (last_beat | ~in_last);
   assign long_packet = beat_step & last_beat & ~in_last;
-  assign drain_end = take & ~in_marker & in_last & (packet_state == PACKET_DRAIN);
-  assign flush_step = deciding & ~pending & (packet_state != PACKET_TILE) & ~start_step & ~abort_marker;
+  assign flush_step = deciding & ~pending & (packet_state != PACKET_TILE) & ~start_step;
   assign step = start_step | beat_step | flush_step;
 
   // packet state
@@ -363,27 +359,18 @@ module bva_front_end
   end
 
   // tile close
-  // a long packet is complete only once its extra beats are drained, so that
-  // a marker in the drain can still discard it
   assign close_now = closing & ~pending & ~(abort & (closing_half == front_half));
-  assign close_held = close_now & (packet_state == PACKET_DRAIN) & (closing_half == front_half) & ~drain_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= 1'b0;
       closing_half <= 1'b0;
-      closing_held <= 1'b0;
     end else begin
       if (consume & decided_last) begin
         closing <= 1'b1;
         closing_half <= decided_half;
       end else if (close_now | (abort & (closing_half == front_half))) begin
         closing <= 1'b0;
-      end
-      if (close_held) begin
-        closing_held <= 1'b1;
-      end else if (drain_end | abort_marker) begin
-        closing_held <= 1'b0;
       end
     end
   end
@@ -423,9 +410,7 @@ module bva_front_end
         if ((abort_short | long_packet) & front) begin
           contexts[h].framing_error <= 1'b1;
         end
-        if ((abort_short & front)
-            | (close_now & (closing_half == 1'(h)) & ~close_held)
-            | (drain_end & front & closing_held)) begin
+        if ((abort_short & front) | (close_now & (closing_half == 1'(h)))) begin
           contexts[h].complete <= 1'b1;
         end
         if (abort_marker & front) begin

@@ -24,15 +24,17 @@ module bva_link_rx
   logic [4:0]            write_bin;
   logic [4:0]            write_gray;
   logic [4:0]            write_bin_next;
-  logic [4:0]            write_gray_next;
   logic [4:0]            read_gray_link;
+  logic [4:0]            read_bin_link;
+  logic [4:0]            held_next;
   logic                  core_up_link;
   logic                  marker_done;
   logic                  marker_write;
+  logic                  accept;
+  logic                  beat_valid;
+  logic [FIFO_WIDTH-1:0] beat_data;
   logic                  write_en;
   logic                  full;
-  logic                  full_next;
-  logic [FIFO_WIDTH-1:0] write_data;
 
   logic [4:0]            read_bin;
   logic [4:0]            read_gray;
@@ -42,18 +44,40 @@ module bva_link_rx
   logic                  store_valid;
   logic                  load;
 
+  // input register
+  // neither it nor the pointers are cleared by rst_link_n, so an accepted beat is never lost
+  assign accept = s_axis_tvalid & s_axis_tready;
+
+  always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
+    if (!link_ptr_rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (accept) begin
+      beat_data <= {1'b0, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    end
+  end
+
   // write side
-  assign full = write_gray == {~read_gray_link[4:3], read_gray_link[2:0]};
-  assign marker_write = ~marker_done & core_up_link & ~full;
-  assign write_en = marker_write | (s_axis_tvalid & s_axis_tready);
-  assign write_data = marker_write ? MARKER_ENTRY : {1'b0, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  // a held beat always finds room, because ready counted it
+  assign read_bin_link = {read_gray_link[4],
+                          ^read_gray_link[4:3],
+                          ^read_gray_link[4:2],
+                          ^read_gray_link[4:1],
+                          ^read_gray_link[4:0]};
+  assign full = (write_bin - read_bin_link) == 5'd16;
+  assign marker_write = ~marker_done & core_up_link & ~beat_valid & ~full;
+  assign write_en = beat_valid | marker_write;
   assign write_bin_next = write_bin + {4'd0, write_en};
-  assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
-  assign full_next = write_gray_next == {~read_gray_link[4:3], read_gray_link[2:0]};
+  assign held_next = write_bin_next + {4'd0, accept} - read_bin_link;
 
   always_ff @(posedge clk_link) begin
     if (write_en) begin
-      store[write_bin[3:0]] <= write_data;
+      store[write_bin[3:0]] <= beat_valid ? beat_data : MARKER_ENTRY;
     end
   end
 
@@ -63,19 +87,19 @@ module bva_link_rx
       write_gray <= '0;
     end else begin
       write_bin <= write_bin_next;
-      write_gray <= write_gray_next;
+      write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
   end
 
   // marker and ready
-  // tready is registered, so it looks at the pointer after this cycle's write
+  // ready is registered, so it counts this cycle's beat and write
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       marker_done <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       marker_done <= marker_done | marker_write;
-      s_axis_tready <= (marker_done | marker_write) & core_up_link & ~full_next;
+      s_axis_tready <= (marker_done | marker_write) & core_up_link & (held_next != 5'd16);
     end
   end
 

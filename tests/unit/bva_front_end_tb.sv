@@ -200,7 +200,8 @@ module bva_front_end_tb;
     int cx = 20 + int'($urandom_range(23));
     int cy = 20 + int'($urandom_range(23));
     int radius = 8 + int'($urandom_range(14));
-    t.kind = kind;
+    // a long packet cut after its 2,048th beat keeps its framing-error result
+    t.kind = (kind == KIND_CUT && length > 2048) ? KIND_LONG : kind;
     t.ball_id = 16'($urandom);
     t.cfg = model_cfg;
     for (int y = 0; y < size; y++) begin
