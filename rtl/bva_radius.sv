@@ -52,6 +52,9 @@ module bva_radius
   logic       distance_valid;
   logic [10:0] distance;
   logic [BINS-1:0] bin_hit;
+  logic        bin_valid;
+  logic [4:0]  bin;
+  logic [4:0]  bin_next;
   logic [BINS-1:0] bin_reached;
 
   logic [5:0] edge_x;
@@ -90,7 +93,7 @@ module bva_radius
   assign edge_rd_en = (phase == READ) & (issue_count != edge_count);
   assign edge_rd_addr = {half, issue_count[7:0]};
   assign granted = edge_rd_en & edge_rd_grant;
-  assign read_busy = fetch_1 | fetch_2 | near_valid | square_valid | distance_valid | (|bin_hit);
+  assign read_busy = fetch_1 | fetch_2 | near_valid | square_valid | distance_valid | bin_valid;
 
   // distance pipeline
   // only words fetched by this unit are taken from the shared read bus
@@ -110,18 +113,29 @@ module bva_radius
       near_valid <= 1'b0;
       square_valid <= 1'b0;
       distance_valid <= 1'b0;
-      bin_hit <= '0;
+      bin_valid <= 1'b0;
     end else begin
       fetch_1 <= granted;
       fetch_2 <= fetch_1;
       near_valid <= fetch_2 & ~offset_x[5] & ~offset_y[5];
       square_valid <= near_valid;
       distance_valid <= square_valid;
-      bin_hit <= distance_valid ? (bin_reached & ~{bin_reached[BINS-2:0], 1'b0}) : '0;
+      bin_valid <= distance_valid & bin_reached[BINS-1];
+    end
+  end
+
+  // bin number, the count of bins the distance passes
+  assign bin_hit = bin_reached & ~{bin_reached[BINS-2:0], 1'b0};
+
+  always_comb begin
+    bin_next = '0;
+    for (int k = 0; k < BINS; k++) begin
+      bin_next = bin_next | ({5{bin_hit[k]}} & 5'(k));
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    bin <= bin_next;
     near_x <= offset_x[4:0];
     near_y <= offset_y[4:0];
     square_x <= near_x * near_x;
@@ -161,10 +175,9 @@ module bva_radius
       if (phase == SCAN) begin
         histogram <= {9'd0, histogram[BINS-1:1]};
       end else begin
-        for (int k = 0; k < BINS; k++) begin
-          if (bin_hit[k]) begin
-            histogram[k] <= histogram[k] + 9'd1;
-          end
+        // one shared incrementer
+        if (bin_valid) begin
+          histogram[bin] <= histogram[bin] + 9'd1;
         end
       end
 

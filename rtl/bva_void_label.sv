@@ -92,9 +92,13 @@ module bva_void_label
   // slot queue and table
   logic [SLOTS-1:0][4:0] slot_queue;
   logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS:0][4:0]   queue_pad;
-  logic [SLOTS:0]        valid_pad;
+  logic [4:0]            head_pointer;
+  logic [4:0]            tail_pointer;
+  logic [4:0]            next_head_pointer;
+  logic [4:0]            next_head_raw;
   logic [4:0]            head;
+  logic [4:0]            compare_slot;
+  logic [SLOTS-1:0]      slot_match;
   logic                  merge;
   logic                  referenced;
   logic [SLOTS-1:0]      slot_free;
@@ -229,7 +233,6 @@ module bva_void_label
   assign seed_add = |(seed & candidate & through);
 
   // slot table read at the queue head
-  assign head = slot_queue[0];
   assign head_area = slot_area[head];
   assign head_seed = slot_seed[head];
   assign merge = do_pop & ~new_group & (head != root);
@@ -259,45 +262,48 @@ module bva_void_label
   assign final_seed = group_seed | seed_add;
   assign continues = (group_pixels != 7'd0) | (pixel_add != 3'd0);
 
+  // slot queue, a ring with the head slot held in a register
+  // one comparison a entry serves the relabelling at a merge and the reference check at a close
+  assign compare_slot = do_close ? root : head;
+
   always_comb begin
-    referenced = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_valid[i] && slot_queue[i] == root) begin
-        referenced = 1'b1;
-      end
+      slot_match[i] = slot_valid[i] & (slot_queue[i] == compare_slot);
     end
   end
 
-  // slot queue, head in entry 0
-  assign queue_pad = {5'd0, slot_queue};
-  assign valid_pad = {1'b0, slot_valid};
+  assign referenced = |slot_match;
+  assign next_head_pointer = head_pointer + {4'd0, do_pop};
+  assign next_head_raw = (do_push && tail_pointer == next_head_pointer) ? push_slot : slot_queue[next_head_pointer];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_queue <= '0;
       slot_valid <= '0;
+      head_pointer <= '0;
+      tail_pointer <= '0;
+      head <= '0;
     end else if (start) begin
       slot_valid <= '0;
+      head_pointer <= '0;
+      tail_pointer <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        logic       kept;
-        logic       below;
-        logic [4:0] entry;
-        kept = do_pop ? valid_pad[i+1] : valid_pad[i];
-        entry = do_pop ? queue_pad[i+1] : queue_pad[i];
-        if (i == 0) begin
-          below = 1'b1;
-        end else begin
-          below = do_pop ? valid_pad[i] : valid_pad[i-1];
-        end
-        if (do_push && !kept && below) begin
+        if (do_push && tail_pointer == 5'(i)) begin
           slot_valid[i] <= 1'b1;
           slot_queue[i] <= push_slot;
         end else begin
-          slot_valid[i] <= kept;
-          slot_queue[i] <= (merge && entry == head) ? root : entry;
+          if (do_pop && head_pointer == 5'(i)) begin
+            slot_valid[i] <= 1'b0;
+          end
+          if (merge && slot_match[i]) begin
+            slot_queue[i] <= root;
+          end
         end
       end
+      head_pointer <= next_head_pointer;
+      tail_pointer <= tail_pointer + {4'd0, do_push};
+      head <= (merge && next_head_raw == head) ? root : next_head_raw;
     end
   end
 
