@@ -1,0 +1,169 @@
+`timescale 1ns/1ps
+
+module bva_result_pack_tb;
+
+  localparam int RESULTS = 300;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [41:0] in_fields;
+  logic        in_ratio_en;
+  logic [11:0] in_total_area;
+  logic [11:0] in_largest_area;
+  logic [11:0] in_ball_area;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+
+  logic [63:0] expected [$];
+  int          errors = 0;
+  int          beats = 0;
+  int          full_seen = 0;
+  int          saturated = 0;
+  int          ready_rate = 50;
+
+  always #6.6665 clk = ~clk;
+
+  bva_result_pack dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_fields       (in_fields),
+    .in_ratio_en     (in_ratio_en),
+    .in_total_area   (in_total_area),
+    .in_largest_area (in_largest_area),
+    .in_ball_area    (in_ball_area),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready)
+  );
+
+  function automatic int ratio(input int area, input int ball);
+    int q;
+    q = (1024 * area) / ball;
+    return q > 1023 ? 1023 : q;
+  endfunction
+
+  // random results, with areas at the edges of the division
+  task automatic offer(input int k);
+    int ball;
+    int total;
+    int largest;
+    int enable;
+    logic [63:0] beat;
+    case (k % 6)
+      0: ball = 1;
+      1: ball = 4095;
+      default: ball = $urandom_range(1, 4095);
+    endcase
+    case (k % 5)
+      0: total = ball;
+      1: total = 0;
+      default: total = $urandom_range(0, ball);
+    endcase
+    largest = (k % 7 == 0) ? total : $urandom_range(0, total);
+    enable = (k % 9 == 4) ? 0 : 1;
+    if (enable != 0 && total == ball) saturated++;
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_fields = {$urandom, $urandom};
+    in_ratio_en = enable[0];
+    in_total_area = 12'(total);
+    in_largest_area = 12'(largest);
+    in_ball_area = 12'(ball);
+    beat = '0;
+    beat[28:0] = in_fields[28:0];
+    beat[61:49] = in_fields[41:29];
+    if (enable != 0) begin
+      beat[38:29] = 10'(ratio(total, ball));
+      beat[48:39] = 10'(ratio(largest, ball));
+    end
+    while (!in_ready) begin
+      if (m_axis_tvalid && dut.entry_valid[3]) full_seen++;
+      @(negedge clk);
+    end
+    expected.push_back(beat);
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_fields = {$urandom, $urandom};
+    in_total_area = 12'($urandom);
+    in_largest_area = 12'($urandom);
+    in_ball_area = 12'($urandom);
+  endtask
+
+  // sink with random readiness, order, sequence and holding checks
+  logic [63:0] held_data;
+  logic        held = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!m_axis_tlast) begin
+        $display("ERROR: tlast low");
+        errors++;
+      end
+      if (held && !m_axis_tvalid) begin
+        $display("ERROR: tvalid fell without a transfer");
+        errors++;
+      end
+      if (held && m_axis_tdata != held_data) begin
+        $display("ERROR: tdata changed while waiting");
+        errors++;
+      end
+      held <= m_axis_tvalid & ~m_axis_tready;
+      held_data <= m_axis_tdata;
+      if (m_axis_tvalid && m_axis_tready) begin
+        logic [63:0] want;
+        if (expected.size() == 0) begin
+          $display("ERROR: unexpected beat %h", m_axis_tdata);
+          errors++;
+        end else begin
+          want = expected.pop_front();
+          want[63:62] = 2'(beats);
+          if (m_axis_tdata !== want) begin
+            $display("ERROR: beat %0d got %h want %h", beats, m_axis_tdata, want);
+            errors++;
+          end
+        end
+        beats++;
+      end
+    end
+    m_axis_tready <= ($urandom_range(0, 99) < ready_rate);
+  end
+
+  initial begin
+    in_fields = '0;
+    in_ratio_en = 1'b0;
+    in_total_area = '0;
+    in_largest_area = '0;
+    in_ball_area = 12'd1;
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    for (int k = 0; k < RESULTS; k++) begin
+      ready_rate = (k < RESULTS / 2) ? 5 : 90;
+      offer(k);
+    end
+    while (expected.size() != 0) @(posedge clk);
+    repeat (5) @(posedge clk);
+    if (m_axis_tvalid) begin
+      $display("ERROR: tvalid high with an empty queue");
+      errors++;
+    end
+    $display("results %0d beats %0d waits on a full queue %0d saturated ratios %0d", RESULTS, beats, full_seen, saturated);
+    if (errors == 0 && beats == RESULTS && full_seen > 0 && saturated > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(13.333 * 200000);
+    $display("ERROR: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
