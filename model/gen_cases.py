@@ -237,18 +237,18 @@ def smoke():
 
 def workload():
     case = Case("workload", 2, "Eight tiles in a row, each with 192 to 256 edge points, for the sustained "
-                "throughput and the power activity.")
-    balls = [
+                "throughput and the power activity. The six tiles of one period repeat from the seventh on, "
+                "so that the interval from the second result to the eighth spans one whole period and the "
+                "content-dependent latency of each tile cancels out of the mean.")
+    period = [
         Ball(25, (0, 0), voids=[(3, 5, -6), (4, -7, 4)], seed=21),
         Ball(26, (0.25, -0.5), voids=[(5, -3, -8)], seed=22),
         Ball(27, (-0.5, 0.25), voids=[(3, 8, 3), (3, -6, -6)], seed=23),
         Ball(25, (0.5, 0.5), voids=[(4, 0, 7), (3, -9, -2)], seed=24),
         Ball(28, (0, 0.25), voids=[(4, 6, -5)], seed=25),
         Ball(24, (-0.25, 0), voids=[(3, 4, 4), (3, -5, -4), (3, 6, -7)], seed=26),
-        Ball(26, (0.5, 0), voids=[(6, -2, 3)], seed=27),
-        Ball(27, (0, -0.5), voids=[(4, 7, 6), (3, -8, 1)], seed=28),
     ]
-    for ball in balls:
+    for ball in period + period[:2]:
         text = f"radius {ball.radius}, {len(ball.voids)} voids"
         case.tile(text, ball.image(), accepted=1, void_count=len(ball.voids), edge_points=RIM_POINTS,
                   edge_overflow=0)
