@@ -10,8 +10,8 @@ module bva_tb;
   localparam int LINK_PHASE_PS = 7319;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int STRAY_CYCLES = 6000;
-  localparam int IDLE_LIMIT = 60000;
-  localparam int LONG_STALL = 16000;
+  localparam int IDLE_LIMIT = 50000;
+  localparam int LONG_STALL = 30000;
   localparam int MAX_ERRORS = 10;
   localparam int WORKLOAD_TILE_CYCLES = 3072;
   localparam int WORKLOAD_EDGE_POINTS = 192;
@@ -82,7 +82,9 @@ module bva_tb;
   longint      core_cycle = 0;
   longint      last_progress = 0;
   int          beats_sent = 0;
+  int          ingress_waits = 0;
   int          tiles_started = 0;
+  bit          tile_packet = 1'b0;
   bit          packet_start = 1'b1;
   realtime     last_handshake = 0.0;
   int          expect_next = 0;
@@ -96,6 +98,7 @@ module bva_tb;
   int          stall_left = 0;
   bit          long_stall_done = 1'b0;
   longint      result_cycle [MAX_RESULTS];
+  longint      tile_end_cycle [MAX_RESULTS];
   int          result_edge_points [MAX_RESULTS];
   int unsigned random_state = 32'h1;
 
@@ -235,7 +238,7 @@ module bva_tb;
       stall_left--;
       return 1'b0;
     end
-    if (!long_stall_done && received >= 2) begin
+    if (!long_stall_done && received >= 1) begin
       long_stall_done = 1'b1;
       stall_left = LONG_STALL;
       return 1'b0;
@@ -360,12 +363,22 @@ module bva_tb;
       end
       offer(beat);
 
-      do @(posedge clk_link); while (s_axis_tready !== 1'b1);
+      @(posedge clk_link);
+      while (s_axis_tready !== 1'b1) begin
+        ingress_waits++;
+        @(posedge clk_link);
+      end
 
       beats_sent++;
       last_handshake = $realtime;
       last_progress = core_cycle;
-      if (packet_start && !beat_file[beat][80]) tiles_started++;
+      if (packet_start && !beat_file[beat][80]) begin
+        tile_packet = 1'b1;
+        tiles_started++;
+      end else if (packet_start) begin
+        tile_packet = 1'b0;
+      end
+      if (tile_packet && beat_file[beat][81] && tiles_started <= MAX_RESULTS) tile_end_cycle[tiles_started - 1] = core_cycle;
       packet_start = beat_file[beat][81];
       #(DRIVE_DELAY);
     end
@@ -382,6 +395,10 @@ module bva_tb;
     if (received < 4 || received > MAX_RESULTS) begin
       fail($sformatf("workload needs 4 to %0d results to measure, got %0d", MAX_RESULTS, received));
       return;
+    end
+    for (int i = 1; i < received; i++) begin
+      $display("bench: result %0d at clk_core cycle %0d, %0d after the one before, %0d after its last beat, %0d edge points",
+               i, result_cycle[i], result_cycle[i] - result_cycle[i - 1], result_cycle[i] - tile_end_cycle[i], result_edge_points[i]);
     end
     span = result_cycle[received - 1] - result_cycle[1];
     tile_cycles = int'(span / longint'(received - 2));
@@ -447,7 +464,8 @@ module bva_tb;
     repeat (STRAY_CYCLES) @(posedge clk_core);
 
     if (workload) report_workload();
-    $display("bench: %0d beats sent, %0d results received, %0d dropped by core resets", beats_sent, received, dropped);
+    $display("bench: %0d beats sent in %0d link cycles with s_axis_tready low, %0d results received, %0d dropped by core resets",
+             beats_sent, ingress_waits, received, dropped);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors", errors);
     end else begin
