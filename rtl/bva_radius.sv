@@ -33,7 +33,7 @@ module bva_radius
   } phase_t;
 
   localparam int BINS = 32;
-  localparam logic [7:0] SQRT_HALF_CIRCLE = 8'd181;
+  localparam logic [7:0] RIM_FACTOR = 8'd181;
 
   logic       gated_clk;
   phase_t     phase;
@@ -102,6 +102,7 @@ module bva_radius
   assign offset_x = (edge_x >= center_x) ? edge_x - center_x : center_x - edge_x;
   assign offset_y = (edge_y >= center_y) ? edge_y - center_y : center_y - edge_y;
 
+  // 4 d2 < (2k + 1)^2 holds exactly when d2 <= k (k + 1)
   for (genvar k = 0; k < BINS; k++) begin : g_bin
     assign bin_reached[k] = distance <= 11'(k * (k + 1));
   end
@@ -124,7 +125,7 @@ module bva_radius
     end
   end
 
-  // bin number, the count of bins the distance passes
+  // first bin reached
   assign bin_hit = bin_reached & ~{bin_reached[BINS-2:0], 1'b0};
 
   always_comb begin
@@ -148,7 +149,8 @@ module bva_radius
   assign in_range = (bin_index >= low_bin) & (bin_index != 5'd31);
 
   // acceptance product 181 x accept_fraction x radius, built msb first
-  assign product_addend = (phase == FACTOR) ? {8'd0, SQRT_HALF_CIRCLE} : factor;
+  // both sides of 65536 rim >= 1448 accept_fraction r are divided by 8
+  assign product_addend = (phase == FACTOR) ? {8'd0, RIM_FACTOR} : factor;
   assign product_next = {product[19:0], 1'b0} + (multiplier[7] ? {5'd0, product_addend} : 21'd0);
   assign done = (phase == DECIDE);
 

@@ -20,9 +20,9 @@ module bva_void_label
   output logic        label_overflow
 );
 
-  // groups are runs of columns holding a candidate in the previous or the current row,
-  // and everything in a group is 8-connected; each run of the previous row carries the slot
-  // of its void in a queue, in column order, followed by the runs of the current row
+  // a group is a run of columns with a candidate in the previous or the current row, and all of it is
+  // 8-connected. The slot queue holds the slot of each run of the previous row in column order, followed
+  // by the runs of the current row. A void closes when its group leaves no run and the queue names it no more.
   localparam int FIFO_DEPTH = 32;
   localparam int SLOTS = 32;
 
@@ -263,7 +263,7 @@ module bva_void_label
   assign continues = (group_pixels != 7'd0) | (pixel_add != 3'd0);
 
   // slot queue, a ring with the head slot held in a register
-  // one comparison a entry serves the relabelling at a merge and the reference check at a close
+  // one comparison an entry serves the relabelling at a merge and the reference check at a close
   assign compare_slot = do_close ? root : head;
 
   always_comb begin

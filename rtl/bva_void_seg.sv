@@ -164,11 +164,12 @@ module bva_void_seg
   assign last_row = last_row_wide[6] ? 6'd63 : last_row_wide[5:0];
 
   // pass sequence
-  // a row step adds row y + 3 and removes row y - 4, both clamped; when both sit in one macro
-  // and differ, the step takes two passes because port 0 gives one row a macro
+  // the pre passes sum rows y0 - 4 to y0 + 2, then each row step adds row y + 3 and removes row y - 4,
+  // all clamped. Port 0 reads one row of a macro, so a step whose two rows differ in one macro takes two passes.
   assign enter_row = clamp_row({2'd0, row} + 8'd3);
   assign leave_row = clamp_row({2'd0, row} - 8'd4);
   assign split_row = (enter_row[0] == leave_row[0]) & (enter_row != leave_row);
+  // an output pass starts only when the labeller's 32-word queue can take its 16 words
   assign room = (outstanding <= 6'd16);
   assign period_end = (phase == 4'd15);
 
@@ -364,7 +365,6 @@ module bva_void_seg
 
   // stage pass selection
   // stage k works on the word issued k cycles earlier, which belongs to the previous pass while phase < k
-  // whether stage k already works on the current pass, phase >= k, from registers
   assign phase_next = (state == SETUP) ? 4'd15 : phase + 4'd1;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -37,7 +37,7 @@ module bva_void_span
   assign square_in = (state == RADIUS_SQUARE) ? radius : offset;
   assign square = square_in * square_in;
 
-  // digit-by-digit square root, two result bits of the square a step
+  // digit-by-digit square root
   assign trial = result | one;
 
   assign left_wide = {1'b0, center_x} - {2'b0, result[4:0]};
