@@ -30,11 +30,11 @@ module bva_front_end
     PACKET_DRAIN
   } packet_state_t;
 
-  // the beat that starts deciding: its pair reaches the decision point then
+  // deciding starts when the tile's first pair reaches the decision point
   localparam logic [10:0] DECIDE_START_BEAT = 11'd40;
   localparam logic [10:0] DECIDE_FIRST_INDEX = 11'd2016;
   localparam logic [10:0] DECIDE_LAST_INDEX = 11'd2015;
-  localparam logic [10:0] LAST_BEAT = 11'd2047;
+  localparam logic [10:0] LAST_BEAT = 11'(TILE_BEATS - 1);
 
   packet_state_t packet_state;
   logic          next_half;
@@ -99,7 +99,7 @@ module bva_front_end
   // input entry
   assign in_marker = fifo_data[FIFO_MARKER];
   assign in_last = fifo_data[FIFO_LAST];
-  assign in_config = fifo_data[80];
+  assign in_config = fifo_data[64 + 16];
   assign front_half = ~next_half;
 
   // ready depends on state only, so no path runs from fifo_valid or fifo_data to it
@@ -398,7 +398,7 @@ module bva_front_end
         contexts[h].framing_error <= in_last;
         contexts[h].edge_overflow <= 1'b0;
         contexts[h].edge_count <= '0;
-        contexts[h].ball_id <= fifo_data[79:64];
+        contexts[h].ball_id <= fifo_data[64 +: 16];
         contexts[h].cfg <= committed;
       end else begin
         if (edge_en & (edge_addr[8] == 1'(h))) begin
