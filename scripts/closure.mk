@@ -1,0 +1,117 @@
+# closure checks on the flow's final layout: clock tree, layer RC table, stage margins
+
+CLOSURE         := $(BUILD)/closure
+CLOSURE_LAYOUT  := $(CLOSURE)/layout
+CLOSURE_THREADS ?= 4
+PDK_ROOT        ?= /opt/pdk
+RCX_RUN         ?= openroad -exit -no_init
+CUT_LEF         := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+LAYER_RC_TABLE  ?= flow/layer_rc.tcl
+STAGE_RECORD    ?= runs/stage_wns.csv
+CLOCK_CORNERS   := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
+CLOCK_INSERTION_MAX ?= 3.2
+CLOCK_SKEW_MAX  ?= 0.6
+CLOCK_MACROS    ?= 9
+
+CLOSURE_ENV = $(FLOW_ENV) THREADS=$(CLOSURE_THREADS) FLOW_DIR=$(abspath flow)
+CLOSURE_RUN = bva-$$(date -u -r $(CLOSURE_LAYOUT)/final.def +%Y%m%d-%H%M)
+CLOSURE_STAMP := $(CLOSURE_LAYOUT)/copied
+
+.PHONY: clock-check clock-check-bad layer-rc-fit layer-rc-check layer-rc-check-bad stage-record margins-check \
+	margins-check-bad closure-force
+
+# Work on a copy, because the flow may rewrite its databases meanwhile. The
+# copy has no make prerequisite on the flow's files, so no check starts a
+# layout run; it is refreshed whenever the flow's final DEF differs.
+$(CLOSURE_STAMP): closure-force
+	@test -f $(OUT)/final.def -a -f $(OUT)/final.odb || { echo "closure: no final layout in $(OUT)"; exit 1; }
+	@if [ ! -f $@ ] || ! cmp -s $(OUT)/final.def $(CLOSURE_LAYOUT)/final.def; then \
+	    mkdir -p $(CLOSURE_LAYOUT)/reports; \
+	    cp -p $(OUT)/final.def $(OUT)/final.odb $(CLOSURE_LAYOUT)/; \
+	    for report in 3_place 4_cts 5_grt; do \
+	        if [ -f $(OUT)/reports/$$report.txt ]; then cp -p $(OUT)/reports/$$report.txt $(CLOSURE_LAYOUT)/reports/; \
+	        else rm -f $(CLOSURE_LAYOUT)/reports/$$report.txt; fi; \
+	    done; \
+	    tail -n 1 $(CLOSURE_LAYOUT)/final.def | grep -q "END DESIGN" || { echo "closure: $(OUT)/final.def is cut short"; exit 1; }; \
+	    touch $@; \
+	    echo "closure: copied the final layout of $(OUT)"; \
+	fi
+
+closure-force:
+
+# extraction by the kit's rules, slow (max), typical (nom) and fast (min)
+$(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) scripts/layer_rc_extract.tcl
+	mkdir -p $(@D) $(CLOSURE)/logs
+	$(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) CUT_LEF=$(CUT_LEF) RC_CORNER=$* SPEF=$(abspath $@) \
+	    $(RCX_RUN) scripts/layer_rc_extract.tcl > $(CLOSURE)/logs/extract_$*.log 2>&1 \
+	    || { tail -20 $(CLOSURE)/logs/extract_$*.log; rm -f $@; exit 1; }
+
+# clock tree
+CLOCK_SPEFS := $(foreach entry,$(CLOCK_CORNERS),$(CLOSURE)/spef/$(lastword $(subst :, ,$(entry))).spef)
+
+define clock_session
+$(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) CLOCK=clk_core MACROS=$(CLOCK_MACROS) \
+    CLOCK_CORNER=$(1) SPEF=$(abspath $(CLOSURE))/spef/$(2).spef SINKS_CSV=$(abspath $(CLOSURE))/clock/$(1)_sinks.csv \
+    INSERTION_MAX=$(3) SKEW_MAX=$(4) $(PNR_RUN) scripts/check_clock_tree.tcl
+endef
+
+clock-check: $(CLOCK_SPEFS)
+	mkdir -p $(CLOSURE)/clock
+	status=0; \
+	for entry in $(CLOCK_CORNERS); do \
+	    corner=$${entry%%:*}; role=$${entry##*:}; \
+	    $(call clock_session,$${corner},$${role},$(CLOCK_INSERTION_MAX),$(CLOCK_SKEW_MAX)) \
+	        > $(CLOSURE)/clock/$$corner.log 2>&1 || status=1; \
+	    grep -q "^clock check $$corner: PASS" $(CLOSURE)/clock/$$corner.log || status=1; \
+	    if grep -q "^clock check $$corner" $(CLOSURE)/clock/$$corner.log; then \
+	        sed -n "/^clock check $$corner/,\$$p" $(CLOSURE)/clock/$$corner.log; \
+	    else tail -5 $(CLOSURE)/clock/$$corner.log; fi; \
+	done; \
+	exit $$status
+
+# passes only if the check fails an insertion limit of 1.0 ns at the slow corner
+clock-check-bad: $(CLOSURE)/spef/slow.spef
+	mkdir -p $(CLOSURE)/clock
+	if $(call clock_session,ss_100C_1v60,slow,1.0,$(CLOCK_SKEW_MAX)) > $(CLOSURE)/clock/bad.log 2>&1; then \
+	    echo "clock-check-bad: the check passed a 1.0 ns insertion limit"; exit 1; fi
+	grep "FAIL insertion" $(CLOSURE)/clock/bad.log
+
+# layer RC table, fitted at the slow corner
+layer-rc-fit: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
+	$(CLOSURE_ENV) $(PYTHON) scripts/fit_layer_rc.py --pnr "$(PNR_RUN)" --tech $(TECH_DIR)/tech.json \
+	    --odb $(CLOSURE_LAYOUT)/final.odb --def $(CLOSURE_LAYOUT)/final.def --spef $(CLOSURE)/spef/slow.spef \
+	    --run $(CLOSURE_RUN) --work $(CLOSURE)/layer_rc_fit --out $(LAYER_RC_TABLE)
+
+LAYER_RC_CHECK = $(CLOSURE_ENV) $(PYTHON) scripts/check_layer_rc.py --pnr "$(PNR_RUN)" --odb $(CLOSURE_LAYOUT)/final.odb \
+	--spef $(CLOSURE)/spef/slow.spef --sdc $(SDC_FUNC) --table $(LAYER_RC_TABLE)
+
+layer-rc-check: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
+	$(LAYER_RC_CHECK) --work $(CLOSURE)/layer_rc_check
+
+# passes only if the check fails the table scaled by 1.2
+layer-rc-check-bad: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
+	if $(LAYER_RC_CHECK) --scale 1.2 --work $(CLOSURE)/layer_rc_check_bad > $(CLOSURE)/layer_rc_check_bad.log 2>&1; then \
+	    echo "layer-rc-check-bad: the check passed a table scaled by 1.2"; exit 1; fi
+	cat $(CLOSURE)/layer_rc_check_bad.log
+	grep -q "FAIL worst error\|FAIL median error" $(CLOSURE)/layer_rc_check_bad.log
+
+# stage margins: one row a full run, then the last three runs against the guard bands
+stage-record: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef $(CLOSURE)/spef/fast.spef
+	mkdir -p $(CLOSURE)/logs
+	$(CLOSURE_ENV) LAYOUT_ODB=$(abspath $(CLOSURE_LAYOUT)/final.odb) SPEF_SLOW=$(abspath $(CLOSURE))/spef/slow.spef \
+	    SPEF_FAST=$(abspath $(CLOSURE))/spef/fast.spef $(PNR_RUN) scripts/stage_wns.tcl > $(CLOSURE)/logs/stage_wns.log 2>&1 \
+	    || { tail -20 $(CLOSURE)/logs/stage_wns.log; exit 1; }
+	$(PYTHON) scripts/check_margins.py record --reports $(CLOSURE_LAYOUT)/reports --layout $(CLOSURE_LAYOUT)/final.def \
+	    --routed $(CLOSURE)/logs/stage_wns.log --settings flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
+
+margins-check:
+	$(PYTHON) scripts/check_margins.py check --record $(STAGE_RECORD)
+
+# passes only if the check fails a record of the first run alone
+margins-check-bad:
+	mkdir -p $(CLOSURE)
+	test -f $(STAGE_RECORD)
+	head -n 3 $(STAGE_RECORD) > $(CLOSURE)/stage_wns_short.csv
+	if $(PYTHON) scripts/check_margins.py check --record $(CLOSURE)/stage_wns_short.csv > $(CLOSURE)/margins_bad.log; then \
+	    echo "margins-check-bad: the check passed a record of one run"; exit 1; fi
+	cat $(CLOSURE)/margins_bad.log
