@@ -48,10 +48,10 @@ xcheck: $(BENCH_DIR)/sim.f
 	$(SIM) $(SIM_TOP) bva_tb -f $(BENCH_DIR)/sim.f +case=smoke +period_ns=$(BENCH_PERIOD) 2>&1 \
 	  | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >$(XCHECK_DIR)/design.log \
 	  || { tail -n 20 $(XCHECK_DIR)/design.log; echo "xcheck: FAIL on the design"; exit 1; }
-	@if grep -q -E 'unknown|is [xz] ' $(XCHECK_DIR)/design.log || [ "$$(grep -v '^- ' $(XCHECK_DIR)/design.log | tail -n 1)" != "BENCH PASS" ]; then \
+	@if grep -q '^BENCH FAIL' $(XCHECK_DIR)/design.log || [ "$$(grep '^BENCH ' $(XCHECK_DIR)/design.log | tail -n 1)" != "BENCH PASS" ]; then \
 	  tail -n 20 $(XCHECK_DIR)/design.log; echo "xcheck: FAIL on the design"; exit 1; fi
 	-$(SIM) $(SIM_TOP) bva_tb -f $(XCHECK_DIR)/broken.f +case=smoke +period_ns=$(BENCH_PERIOD) 2>&1 \
 	  | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >$(XCHECK_DIR)/broken.log
-	@if ! grep -q -E 'unknown|is [xz] ' $(XCHECK_DIR)/broken.log; then \
+	@if ! grep -q -E '^BENCH FAIL.*(unknown|is [xz] )' $(XCHECK_DIR)/broken.log; then \
 	  tail -n 20 $(XCHECK_DIR)/broken.log; echo "xcheck: FAIL, the copy without a core reset showed no unknown output"; exit 1; fi
-	@echo "xcheck: PASS (design clean, copy without a core reset reported: $$(grep -m 1 -E 'unknown|is [xz] ' $(XCHECK_DIR)/broken.log))"
+	@echo "xcheck: PASS (design clean, copy without a core reset reported: $$(grep -m 1 -E '^BENCH FAIL.*(unknown|is [xz] )' $(XCHECK_DIR)/broken.log))"

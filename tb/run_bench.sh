@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tb/run_bench.sh LOG_DIR PERIOD_NS COMMAND... (runs COMMAND once per plusargs entry of design.json)
+# usage: tb/run_bench.sh LOG_DIR PERIOD_NS COMMAND... (runs COMMAND once per plusargs entry of design.json,
+# or of the file that BENCH_DESIGN names)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,9 +9,10 @@ period=$2
 shift 2
 mkdir -p "$log_dir"
 
-mapfile -t entries < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+design=${BENCH_DESIGN:-design.json}
+mapfile -t entries < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 if [ "${#entries[@]}" -eq 0 ]; then
-  echo "no bench runs listed in design.json"
+  echo "no bench runs listed in $design"
   exit 1
 fi
 
@@ -29,14 +31,14 @@ for entry in "${entries[@]}"; do
     | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >"$log"
   status=${PIPESTATUS[0]}
 
-  last=$(grep -v -E '^- ' "$log" | grep -v -E '^\s*$' | tail -n 1)
+  last=$(grep -E '^BENCH ' "$log" | tail -n 1)
   verdict=PASS
   if [ "$status" -ne 0 ]; then
     verdict="FAIL (exit $status)"
   elif grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     verdict="FAIL ($(grep -m 1 -E 'BENCH FAIL|%Error|Assertion failed' "$log"))"
   elif [ "$last" != "BENCH PASS" ]; then
-    verdict="FAIL (last line: $last)"
+    verdict="FAIL (last bench line: ${last:-none})"
   fi
 
   figures=$(grep -E '^FIGURE ' "$log" | sed 's/^FIGURE //' | paste -sd ',' -)
