@@ -43,8 +43,9 @@ module bva_vote_lane
   logic [11:0] diff2;
   logic [11:0] error;
   logic [4:0]  step;
-
   logic        last;
+
+  logic        next_due;
   logic        load;
   logic        move_on;
   logic [7:0]  source_x;
@@ -60,22 +61,25 @@ module bva_vote_lane
   logic        y_moves;
   logic [7:0]  x_stepped;
   logic [7:0]  y_stepped;
+  logic [11:0] error_moved;
+  logic [11:0] error_kept;
   logic [11:0] error_stepped;
 
-  assign last = step == 5'(VOTE_STEPS - 1);
-  assign load = advance & ~stop & next_valid & (~busy | last);
+  assign next_due = next_valid & (~busy | last);
+  assign load = advance & ~stop & next_due;
   assign move_on = advance & ~stop & busy & ~last;
   assign take = load;
 
   // a new point takes its first step in the cycle it is loaded
-  assign source_x = load ? {2'b00, next_x} : x;
-  assign source_y = load ? {2'b00, next_y} : y;
-  assign source_major_x = load ? next_major_x : major_x;
-  assign source_x_negative = load ? next_x_negative : x_negative;
-  assign source_y_negative = load ? next_y_negative : y_negative;
-  assign source_minor2 = load ? next_minor2 : minor2;
-  assign source_diff2 = load ? next_diff2 : diff2;
-  assign source_error = load ? next_error : error;
+  // the source is chosen without the stall and stop, which arrive late and only enable the registers
+  assign source_x = next_due ? {2'b00, next_x} : x;
+  assign source_y = next_due ? {2'b00, next_y} : y;
+  assign source_major_x = next_due ? next_major_x : major_x;
+  assign source_x_negative = next_due ? next_x_negative : x_negative;
+  assign source_y_negative = next_due ? next_y_negative : y_negative;
+  assign source_minor2 = next_due ? next_minor2 : minor2;
+  assign source_diff2 = next_due ? next_diff2 : diff2;
+  assign source_error = next_due ? next_error : error;
 
   // bresenham step
   // error holds 2e + 2|minor| - |major| of the coming step, so its sign bit decides the minor move
@@ -92,12 +96,11 @@ module bva_vote_lane
     if (y_moves) begin
       y_stepped = source_y_negative ? source_y - 8'd1 : source_y + 8'd1;
     end
-    if (minor_move) begin
-      error_stepped = source_error + source_diff2;
-    end else begin
-      error_stepped = source_error + {1'b0, source_minor2};
-    end
   end
+
+  assign error_moved = source_error + source_diff2;
+  assign error_kept = source_error + {1'b0, source_minor2};
+  assign error_stepped = minor_move ? error_moved : error_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,6 +143,7 @@ module bva_vote_lane
       y <= y_stepped;
       error <= error_stepped;
       step <= load ? 5'd0 : step + 5'd1;
+      last <= ~load & (step == 5'(VOTE_STEPS - 2));
     end
     if (load) begin
       major_x <= next_major_x;

@@ -71,7 +71,10 @@ module bva_accum_tb;
   int          expect_x [TILES];
   int          expect_y [TILES];
   int          ready_delay [TILES];
+  int          release_delay [TILES];
   int          tile_start [TILES];
+  int          vote_start [TILES];
+  bit          started [TILES];
   int          reads [TILES];
 
   int          produced = 0;
@@ -80,6 +83,13 @@ module bva_accum_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (dut.vote_start && finished < TILES) begin
+      vote_start[finished] <= cycle;
+      if (!started[finished]) begin
+        $display("tile %0d: votes start before its first beat", finished);
+        errors++;
+      end
+    end
   end
 
   function automatic logic [31:0] edge_word(int x, int y, int hx, int hy);
@@ -210,6 +220,7 @@ module bva_accum_tb;
     while (contexts[h].active) @(negedge clk);
     @(negedge clk);
     contexts[h].active = 1'b1;
+    started[t] = 1'b1;
     contexts[h].complete = 1'b0;
     contexts[h].discard = 1'b0;
     contexts[h].edge_count = '0;
@@ -284,6 +295,29 @@ module bva_accum_tb;
     end
   end
 
+  // scan reads keep 3 cycles from vote issues on each side
+  int last_issue = -100;
+  int last_scan = -100;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (|dut.vote_valid) begin
+        if (cycle - last_scan < 3) begin
+          $display("vote issued %0d cycles after a scan read", cycle - last_scan);
+          errors++;
+        end
+        last_issue <= cycle;
+      end
+      if (dut.scan_valid) begin
+        if (cycle - last_issue < 3) begin
+          $display("scan read %0d cycles after a vote issue", cycle - last_issue);
+          errors++;
+        end
+        last_scan <= cycle;
+      end
+    end
+  end
+
   function automatic int nonzero_words();
     int n = 0;
     for (int w = 0; w < 512; w++) begin
@@ -327,14 +361,14 @@ module bva_accum_tb;
       $display("tile %0d: %0d vote words not cleared", t, nonzero_words());
       errors++;
     end
-    $display("tile %0d: %0d points, centre (%0d, %0d)%s, %0d cycles from its start", t, points[t], center_x, center_y, cut[t] ? " discarded" : "", cycle - tile_start[t]);
+    $display("tile %0d: %0d points, centre (%0d, %0d)%s, %0d cycles from its first beat, %0d from its first vote", t, points[t], center_x, center_y, cut[t] ? " discarded" : "", cycle - tile_start[t], cycle - vote_start[t]);
     center_ready = 1'b1;
     @(negedge clk);
     center_ready = 1'b0;
     finished++;
     fork
       begin
-        repeat (20 + $urandom_range(200)) @(negedge clk);
+        repeat (release_delay[t]) @(negedge clk);
         contexts[h].active = 1'b0;
         contexts[h].complete = 1'b0;
         contexts[h].discard = 1'b0;
@@ -349,13 +383,17 @@ module bva_accum_tb;
       cut[t] = 1'b0;
       spacing[t] = 0;
       ready_delay[t] = $urandom_range(4);
+      release_delay[t] = 20 + $urandom_range(200);
       reads[t] = 0;
+      started[t] = 1'b0;
     end
 
     // tile plan
     make_ball(0, 40, 1);
     make_ball(1, 192, 2);
     spacing[1] = 14;
+    // the analysis holds half 1 while an empty tile passes in half 0
+    release_delay[1] = 1500;
     make_ball(2, 0, 0);
     make_ball(3, 100, 1);
     cut[3] = 1'b1;
