@@ -473,7 +473,10 @@ class PortModel:
         self.tiles = []
 
     def reset(self, kind):
-        # a packet in progress is lost at either reset
+        # a packet in progress is lost at either reset, but a tile packet already past its
+        # 2,048th beat is complete and keeps its framing-error result at a link reset
+        if kind == LINK_RESET and self.packet and not self.packet_is_config and len(self.packet) >= TILE_BEATS:
+            self.finish_tile(self.packet, unterminated=True)
         self.packet = []
         if kind == CORE_RESET:
             self.config = dict(DEFAULTS)
@@ -500,9 +503,9 @@ class PortModel:
             config = write_register(config, (beat.tdata >> 32) & 0xFF, beat.tdata & 0xFFFFFFFF)
         self.config = config
 
-    def finish_tile(self, beats):
+    def finish_tile(self, beats, unterminated=False):
         record = TileRecord(self.packet_ordinal, self.packet_ball_id, self.packet_config, len(beats),
-                            len(beats) != TILE_BEATS)
+                            unterminated or len(beats) != TILE_BEATS)
         if record.framing_error:
             record.fields = framing_error_fields(record.ball_id)
         else:

@@ -343,13 +343,15 @@ def review():
 
 
 def link_reset():
-    case = Case("link_reset", 6, "rst_link_n in a tile while it votes, after a tlast handshake, and released "
-                "at eight phases of clk_link.")
+    case = Case("link_reset", 6, "rst_link_n in a tile while it votes, after a tlast handshake, in the drain "
+                "of a long packet, and released at eight phases of clk_link.")
     case.tile("radius 25 cut at beat 1,536", Ball(25, seed=61).image(), cut=1536, result=False)
     case.reset(LINK, 5_000, 200_000)
     case.tile("radius 12, three pixels off centre", Ball(12, (3, 0), seed=62).image(), centre=near(35, 32),
               accepted=1)
     case.tile("radius 16, reset one link cycle after its tlast", Ball(16, (0, 0.5), seed=63).image(), accepted=1)
+    case.tile("long packet of 2,100 beats cut at beat 2,060, after the tile is complete",
+              Ball(14, seed=72).image(), length=2100, cut=2060, framing_error=1)
     for phase in range(8):
         delay = 20_000 if phase == 0 else 40_000
         case.reset(LINK, delay, 100_000 + 2_500 * phase)
