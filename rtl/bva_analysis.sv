@@ -177,6 +177,7 @@ module bva_analysis
     .center_y       (tile_y),
     .radius         (radius),
     .margin         (contexts[half].cfg.void_margin),
+    .invert         (contexts[half].cfg.invert),
     .void_low       (contexts[half].cfg.void_low),
     .void_high      (contexts[half].cfg.void_high),
     .busy           (segment_busy),

@@ -11,6 +11,7 @@ module bva_void_seg
   input  logic [5:0]       center_y,
   input  logic [4:0]       radius,
   input  logic [2:0]       margin,
+  input  logic             invert,
   input  logic [7:0]       void_low,
   input  logic [7:0]       void_high,
   output logic             busy,
@@ -101,6 +102,7 @@ module bva_void_seg
   logic [5:0]  outstanding;
   logic        room;
   logic        load_out;
+  logic        dark_voids;
   logic [13:0] low_threshold;
   logic [13:0] high_threshold;
 
@@ -230,6 +232,7 @@ module bva_void_seg
       split_done <= 1'b0;
       drain_count <= '0;
       outstanding <= '0;
+      dark_voids <= 1'b0;
       low_threshold <= '0;
       high_threshold <= '0;
       tile_radius <= '0;
@@ -260,6 +263,7 @@ module bva_void_seg
             tile_radius <= radius;
             judged_radius <= radius - {2'd0, margin};
             judged_none <= (radius <= {2'd0, margin});
+            dark_voids <= invert;
             low_threshold <= {1'b0, void_low, 5'd0} + {2'b0, void_low, 4'd0} + {6'd0, void_low};
             high_threshold <= {1'b0, void_high, 5'd0} + {2'b0, void_high, 4'd0} + {6'd0, void_high};
           end
@@ -457,17 +461,23 @@ module bva_void_seg
     end
   end
 
-  // excess over the local mean, 49 p - S
+  // excess over the local mean, 49 p - S, or S - 49 p for dark voids
   assign excess_word = phase - 4'd7;
   assign centre_data = tile_p1_rdata[{half, excess_centre_odd}];
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
       logic [14:0] pixel;
+      logic [14:0] scaled;
       logic [5:0]  x;
       pixel = {7'd0, centre_data[8*i +: 8]};
+      scaled = (pixel << 5) + (pixel << 4) + pixel;
       x = {excess_word, 2'(i)};
-      excess[i] <= (pixel << 5) + (pixel << 4) + pixel - {1'b0, window_sum[i]};
+      if (dark_voids) begin
+        excess[i] <= {1'b0, window_sum[i]} - scaled;
+      end else begin
+        excess[i] <= scaled - {1'b0, window_sum[i]};
+      end
       judged[i] <= excess_judged & (x >= excess_left) & (x <= excess_right);
     end
   end

@@ -109,6 +109,7 @@ module bva_analysis_tb;
   int margin;
   int void_low;
   int void_high;
+  int invert;
 
   // expected results
   logic [63:0] expected [$];
@@ -179,7 +180,7 @@ module bva_analysis_tb;
           for (int dy = -3; dy <= 3; dy++)
             for (int dx = -3; dx <= 3; dx++)
               sum += pix[clampi(y + dy, 0, 63)][clampi(x + dx, 0, 63)];
-          excess = 49 * pix[y][x] - sum;
+          excess = (invert != 0) ? sum - 49 * pix[y][x] : 49 * pix[y][x] - sum;
           if (excess >= 49 * void_low) begin
             cand[y][x] = 1;
             if (excess >= 49 * void_high) seed[y][x] = 1;
@@ -362,6 +363,13 @@ module bva_analysis_tb;
     void_high = void_low + $urandom_range(0, 30) - 5;
     if (void_high < 0) void_high = 0;
     if (void_high > 255) void_high = 255;
+    invert = 0;
+    if (kind == 0 && $urandom_range(0, 3) == 0) begin
+      invert = 1;
+      for (int y = 0; y < size; y++)
+        for (int x = 0; x < size; x++)
+          pix[y][x] = 255 - pix[y][x];
+    end
     if (kind == 3) begin
       margin = 0;
       radius_min = 4;
@@ -473,7 +481,7 @@ module bva_analysis_tb;
     contexts[h].edge_count = 9'(edge_count);
     contexts[h].ball_id = 16'(k * 977 + 5);
     contexts[h].cfg.edge_threshold = 11'($urandom);
-    contexts[h].cfg.invert = 1'($urandom);
+    contexts[h].cfg.invert = 1'(invert);
     contexts[h].cfg.radius_min = 5'(radius_min);
     contexts[h].cfg.accept_fraction = 8'(accept_fraction);
     contexts[h].cfg.void_margin = 3'(margin);
