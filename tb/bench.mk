@@ -8,7 +8,7 @@ BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.
 BENCH_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
 
-.PHONY: bench bench-poppy xcheck
+.PHONY: bench bench-poppy xcheck bank-selftest
 
 bench: $(BENCH_BIN)
 	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
@@ -55,3 +55,22 @@ xcheck: $(BENCH_DIR)/sim.f
 	@if ! grep -q -E '^BENCH FAIL.*(unknown|is [xz] )' $(XCHECK_DIR)/broken.log; then \
 	  tail -n 20 $(XCHECK_DIR)/broken.log; echo "xcheck: FAIL, the copy without a core reset showed no unknown output"; exit 1; fi
 	@echo "xcheck: PASS (design clean, copy without a core reset reported: $$(grep -m 1 -E '^BENCH FAIL.*(unknown|is [xz] )' $(XCHECK_DIR)/broken.log))"
+
+# the vote bank unit bench must fail on a write moved to the fifth edge and on 2-cycle scan gaps
+BANK_DIR := $(BENCH_DIR)/bank_variants
+
+bank-selftest:
+	$(PYTHON) tb/bank_variants.py $(BANK_DIR)
+	@for variant in late gap2; do \
+	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module bva_vote_bank_tb \
+	    -Mdir $(BANK_DIR)/$$variant -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) \
+	    $(BANK_DIR)/bva_vote_bank_$${variant}_tb.sv >$(BANK_DIR)/$$variant.build.log 2>&1 \
+	    || { tail -n 20 $(BANK_DIR)/$$variant.build.log; exit 1; }; \
+	  $(BANK_DIR)/$$variant/Vbva_vote_bank_tb 2>&1 | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' \
+	    >$(BANK_DIR)/$$variant.log || true; \
+	  if grep -q '^BENCH FAIL' $(BANK_DIR)/$$variant.log; then \
+	    echo "bank-selftest: $$variant fails as it must: $$(grep -m 1 '^BENCH FAIL' $(BANK_DIR)/$$variant.log)"; \
+	  else \
+	    echo "bank-selftest: FAIL, variant $$variant passed"; exit 1; \
+	  fi; \
+	done
