@@ -8,7 +8,7 @@ BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.
 BENCH_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
 
-.PHONY: bench bench-poppy xcheck bank-selftest
+.PHONY: bench bench-poppy xcheck bank-selftest bench-selftest
 
 bench: $(BENCH_BIN)
 	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
@@ -19,6 +19,21 @@ $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
 	  --top-module bva_tb -Mdir $(BENCH_DIR)/verilator -DFUNCTIONAL -DUNIT_DELAY= \
 	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# the testbench must fail on a wrong, a missing and an extra expected result
+SELFTEST_DIR := $(BENCH_DIR)/selftest
+
+bench-selftest: $(BENCH_BIN)
+	$(PYTHON) tb/case_variants.py $(SELFTEST_DIR)
+	@for variant in flipped missing extra; do \
+	  $(BENCH_BIN) +case=../../$(SELFTEST_DIR)/$$variant +period_ns=$(BENCH_PERIOD) 2>&1 \
+	    | sed -E '/^ *[0-9]+ (Reading|Writing) /d; /WARNING: Writing and reading addr0/d' >$(SELFTEST_DIR)/$$variant.log || true; \
+	  if grep -q '^BENCH FAIL' $(SELFTEST_DIR)/$$variant.log; then \
+	    echo "bench-selftest: $$variant fails as it must: $$(grep -m 1 '^BENCH FAIL' $(SELFTEST_DIR)/$$variant.log)"; \
+	  else \
+	    echo "bench-selftest: FAIL, variant $$variant passed"; exit 1; \
+	  fi; \
+	done
 
 # simulator runs take their command from tools/tools.mk
 $(BENCH_DIR)/sim.f: $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
