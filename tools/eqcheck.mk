@@ -1,16 +1,17 @@
 # equivalence checking (eqcheck against a gatesyn reference) and the scan shift simulator
 
-PDK_ROOT      ?= /opt/pdk
-EQCHECK       ?= eqcheck
-EQCHECK_REF   ?= gatesyn ref
-EQUIV_THREADS ?= $(THREADS)
-EQUIV_BUDGET  ?= 3600
-EQUIV_DIR     := $(BUILD)/dft/equiv
-EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                 $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+PDK_ROOT       ?= /opt/pdk
+EQCHECK        ?= eqcheck
+EQCHECK_REF    ?= gatesyn ref
+EQUIV_THREADS  ?= $(THREADS)
+EQUIV_BUDGET   ?= 1200
+EQUIV_GOLDEN_X ?= free
+EQUIV_DIR      := $(BUILD)/dft/equiv
+EQUIV_LIBERTY  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # four-state simulation of the stitched netlist; scripts/scan_shift_sim.py adds the file list
-SCAN_SIM      ?= poppy sim -nospecify --top scan_shift_tb
+SCAN_SIM       ?= poppy sim -nospecify --top scan_shift_tb
 
 # $(call equiv_run,NAME,NETLIST,JOB TEMPLATE,REMOVED PORTS,PREPARE OPTIONS,EXPECTED EXIT)
 # eqcheck refuses paths through build/'s link and inputs in its own folder,
@@ -23,7 +24,7 @@ define equiv_run
 	    || { tail -20 $$work/ref.log; exit 1; }; \
 	$(PYTHON) tools/eqcheck/prepare.py --template tools/eqcheck/$(3) --design design.json --netlist $(2) \
 	    --work $$work $(addprefix --liberty ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(4)) \
-	    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) $(5); \
+	    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --golden-x $(EQUIV_GOLDEN_X) $(5); \
 	start=$$(date +%s); \
 	status=0; (cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1) || status=$$?; \
 	grep -h 'Verdict' $$work/run.log | tail -1 || tail -20 $$work/run.log; \

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-# kinds of findings under which an x of the reference may take any value
+# findings that put an x into the reference
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 GATE_SWAPS = {"nand2": "nor2", "nor2": "nand2"}
 
@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--liberty", type=Path, action="append", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--mutate", action="store_true", help="change one gate of the copy")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
     args = parser.parse_args()
@@ -67,11 +68,12 @@ def main():
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
 
+    # free is the stricter claim: the netlist must agree whatever an x of the reference holds
     kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
     loose = sorted(kinds & X_FINDINGS)
-    golden_x = "dont_care" if loose else "free"
-    if loose:
-        print(f"eqcheck prepare: the reference has {', '.join(loose)}; golden_x is dont_care")
+    if loose and args.golden_x == "free":
+        print(f"eqcheck prepare: the reference has {', '.join(loose)}; golden_x stays free "
+              f"(dont_care lets an x take any value)")
 
     text = args.netlist.read_text()
     for port in args.remove_port:
@@ -84,7 +86,7 @@ def main():
     values = {
         "TOP": top,
         "LIBERTY": ", ".join(f"'{path.resolve()}'" for path in args.liberty),
-        "GOLDEN_X": golden_x,
+        "GOLDEN_X": args.golden_x,
         "CLOCKS": ", ".join(f"'{clock}'" for clock in clocks),
         "BUDGET": str(args.budget),
         "THREADS": str(args.threads),
