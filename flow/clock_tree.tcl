@@ -19,8 +19,12 @@ namespace eval clock_tree {
         leaf_load 0.35
         max_load 0.35
         wire_cap 0.00025
-        tune_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+        tune_sizes {sky130_fd_sc_hd__clkinv_16 1.0 sky130_fd_sc_hd__clkinv_8 0.2 sky130_fd_sc_hd__clkinv_4 0.1 sky130_fd_sc_hd__clkinv_2 0.05 sky130_fd_sc_hd__clkinv_1 0.025}
+        leaf_sizes {sky130_fd_sc_hd__clkinv_16 1.0 sky130_fd_sc_hd__clkinv_8 0.08 sky130_fd_sc_hd__clkinv_4 0.04 sky130_fd_sc_hd__clkinv_2 0.02}
         tune_tolerance 0.03
+        pad_cell sky130_fd_sc_hd__clkinv_2
+        pad_step 0.10
+        pad_pairs 8
     }
     variable pin_caps {}
     variable count 0
@@ -209,6 +213,12 @@ proc clock_tree::build_clock {port} {
 # latest arrival at the leaves below an inverter's output, at one scene
 proc clock_tree::leaf_arrival {inst scene} {
     set latest 0.0
+    if {[string match "*_l0_*" [$inst getName]]} {
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+        regexp {r ([-0-9.e]+):([-0-9.e]+)} $text -> early late
+        return [expr {($early + $late) / 2}]
+    }
     set nets [list [[$inst findITerm Y] getNet]]
     while {[llength $nets]} {
         set next {}
@@ -220,7 +230,7 @@ proc clock_tree::leaf_arrival {inst scene} {
                     continue
                 }
                 if {![string match "*_l0_*" [$cell getName]]} {
-                    if {[regexp {_l\d+_} [$cell getName]]} {
+                    if {[string match "*__clkinv_*" [[$cell getMaster] getName]]} {
                         lappend next [[$cell findITerm Y] getNet]
                     }
                     continue
@@ -237,7 +247,20 @@ proc clock_tree::leaf_arrival {inst scene} {
     return $latest
 }
 
-# slow the early branches: smaller inverters at the given levels, the upper first
+# sizes whose drive keeps the slew sharp at the cell's estimated load; leaves keep it sharpest
+proc clock_tree::sizes_for {inst table} {
+    lassign [load [lmap iterm [sinks [[$inst findITerm Y] getNet]] { item $iterm }]] cap
+    set sizes {}
+    foreach {size most} $table {
+        if {$cap <= $most} {
+            lappend sizes $size
+        }
+    }
+    return $sizes
+}
+
+# slow the early branches: smaller inverters at the given levels, the upper
+# first; leaves only as far as their load allows
 proc clock_tree::balance {port levels scene} {
     variable settings
     set block [ord::get_db_block]
@@ -246,18 +269,27 @@ proc clock_tree::balance {port levels scene} {
             if {![regexp "^${port}_(tree|gate)_l${level}_" [$inst getName]]} continue
             set inst
         }]
+        if {![llength $nodes]} {
+            continue
+        }
+
         set arrivals [dict create]
         foreach inst $nodes {
             dict set arrivals [$inst getName] [leaf_arrival $inst $scene]
         }
-        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        # the target is the latest leaf of the whole clock
+        set target [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+            if {![regexp "^${port}_(tree|gate)_l0_" [$inst getName]]} continue
+            leaf_arrival $inst $scene
+        }]]
         set changed 0
         foreach inst $nodes {
             if {$target - [dict get $arrivals [$inst getName]] < $settings(tune_tolerance)} {
                 continue
             }
+            set sizes [sizes_for $inst [expr {$level == 0 ? $settings(leaf_sizes) : $settings(tune_sizes)}]]
             set best [$inst getMaster]
-            foreach size [lrange $settings(tune_sizes) 1 end] {
+            foreach size [lrange $sizes 1 end] {
                 set original [$inst getMaster]
                 $inst swapMaster [[ord::get_db] findMaster $size]
                 if {[leaf_arrival $inst $scene] > $target} {
@@ -266,10 +298,37 @@ proc clock_tree::balance {port levels scene} {
                 }
                 set best [$inst getMaster]
             }
-            if {[$best getName] ne [lindex $settings(tune_sizes) 0]} {
+            if {[$best getName] ne [lindex $sizes 0]} {
                 incr changed
             }
         }
         puts "clock tree: $port level $level, [llength $nodes] inverters, $changed made smaller to meet [format %.3f $target] ns"
     }
+}
+
+# pairs of small inverters ahead of the leaves that stay early after sizing
+proc clock_tree::pad {port scene} {
+    variable settings
+    set block [ord::get_db_block]
+    set leaves [lmap inst [$block getInsts] {
+        if {![regexp "^${port}_(tree|gate)_l0_" [$inst getName]]} continue
+        set inst
+    }]
+    set target [tcl::mathfunc::max {*}[lmap inst $leaves { leaf_arrival $inst $scene }]]
+    set pairs 0
+    foreach leaf $leaves {
+        for {set added 0} {$added < $settings(pad_pairs)} {incr added} {
+            if {$target - [leaf_arrival $leaf $scene] < $settings(pad_step)} {
+                break
+            }
+            lassign [$leaf getLocation] x y
+            set x [expr {double($x) / [micron]}]
+            set y [expr {double($y) / [micron]}]
+            set input [$leaf findITerm A]
+            set first [driver $settings(pad_cell) ${port}_pad [list $input] $x $y]
+            driver $settings(pad_cell) ${port}_pad [list $first] $x $y
+            incr pairs
+        }
+    }
+    puts "clock tree: $port, $pairs inverter pairs ahead of early leaves to meet [format %.3f $target] ns"
 }

@@ -24,8 +24,12 @@ source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
 # even out the branches at the slow corner, then legalize the resized cells
-clock_tree::balance clk_core {3 2 1} slow
-clock_tree::balance clk_link {2 1} slow
+foreach port {clk_core clk_link} {
+    clock_tree::balance $port {3 2 1} slow
+    clock_tree::pad $port slow
+    clock_tree::balance $port {0} slow
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_2_balanced

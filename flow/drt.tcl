@@ -15,7 +15,11 @@ check_antennas
 
 # timing and clock on extracted wires, the slow corner's rules for both
 save_stage 6_route
-extract_parasitics -for_timing -ext_model_file $::rcx_rules(slow)
+extract_parasitics -ext_model_file $::rcx_rules(slow)
+write_spef $out/6_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/6_route.spef
+}
 source $flow_dir/clock_report.tcl
 report_clock_tree 6_route
 report_stage 6_route

@@ -65,14 +65,14 @@ $(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMO
 	$(call pnr,flow/place_repair.tcl,3_place)
 
 # clock tree
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,cts,$(STAGE_COMMON) flow/cts.tcl flow/clock_report.tcl)
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,cts,$(STAGE_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl)
 	$(call pnr,flow/cts.tcl,4_cts)
 
 # routing
-$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_report.tcl)
+$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_tree.tcl flow/clock_report.tcl)
 	$(call pnr,flow/grt.tcl,5_grt)
 
-$(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.tcl)
+$(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.tcl flow/clock_report.tcl)
 	$(call pnr,flow/drt.tcl,6_route)
 
 $(OUT)/7_fill.odb: $(OUT)/6_route.odb $(call stamp,fill,$(STAGE_COMMON) flow/fill.tcl)
@@ -94,6 +94,8 @@ $(OUT)/final.gds: $(OUT)/final.def $(call stamp,gds,flow/gds.py)
 
 # hand-off views: netlist, LEF, SPEF and SDC, then Liberty one corner a session
 $(OUT)/views/bva.lef: $(OUT)/final.gds $(call stamp,views,$(STAGE_COMMON) flow/views.tcl flow/views_liberty.tcl)
+	mkdir -p $(OUT)/views
+	cp $(OUT)/final.gds $(OUT)/views/$(DESIGN).gds
 	$(call pnr,flow/views.tcl,10_views)
 	$(call pnr,flow/views_liberty.tcl,10_views_slow,VIEW_CORNER=slow)
 	$(call pnr,flow/views_liberty.tcl,10_views_typical,VIEW_CORNER=typical)

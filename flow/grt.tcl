@@ -21,8 +21,9 @@ report_clock_tree 5_1_grt
 
 # routed clock wires run longer than the placement's estimate: even the branches out again
 source $flow_dir/clock_tree.tcl
-clock_tree::balance clk_core {3 2 1} slow
-clock_tree::balance clk_link {2 1} slow
+foreach port {clk_core clk_link} {
+    clock_tree::balance $port {3 2 1 0} slow
+}
 report_clock_tree 5_2_balanced
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(grt_setup_margin) -skip_pin_swap

@@ -12,8 +12,8 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 write_sdc $views/$design.sdc
 
 # parasitics for each corner, by the kit's extraction rules
-foreach {corner rules} [list slow $::rcx_rules(slow) fast $::rcx_rules(fast)] {
+foreach corner {slow typical fast} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $views/${design}_$corner.spef
+    extract_parasitics -ext_model_file $::rcx_rules($corner)
+    write_spef $views/${design}_$::corner_name($corner).spef
 }

@@ -30,6 +30,8 @@ read_sdc $view_sdc
 source $::rc_script
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::rcx_rules($corner)
+extract_parasitics -ext_model_file $::rcx_rules($corner)
+write_spef $out/views/${design}_$::corner_name($corner)_view.spef
+read_spef $out/views/${design}_$::corner_name($corner)_view.spef
 write_timing_model -library_name ${design}_$::corner_name($corner) -cell_name $design \
     $out/views/${design}_$::corner_name($corner).lib
