@@ -1,0 +1,281 @@
+Verification
+============
+
+The top-level testbench (tb/bva_tb.sv, module bva_tb) drives bva at its ports only, from the Interface and the Specification, and checks every result beat against the reference model's. It instantiates the design once as ``dut``, with every port connected, and holds scan_en, test_mode and scan_in at 0. Each run loads one case from tests/cases (see :doc:`model` for the case generator and the formats of beats.hex, events.hex and expect.hex). Verilator builds it with ``--binary --timing``, and the same source runs in the simulator in four states.
+
+Testbench
+---------
+
+Clocks
+~~~~~~
+
+clk_core has the period given by +period_ns (13.333 ns by default), split into whole picoseconds. clk_link has a period of 20.000 ns and its first rising edge at 7.319 ns. Three clk_core periods are 1 ps short of two clk_link periods, so the phase between the clocks drifts through a run.
+
+Plusargs
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - +case=NAME
+     - none, required
+     - loads tests/cases/NAME
+   * - +period_ns=P
+     - 13.333
+     - clk_core period in ns
+   * - +gaps=1
+     - 0
+     - random idle cycles on s_axis_tvalid between beats
+   * - +stall=1
+     - 0
+     - random m_axis_tready, and one long stall
+   * - +seed=N
+     - 1
+     - seed of the bench's own random generator
+   * - +test=workload
+     - none
+     - back-to-back beats, m_axis_tready high, throughput figures
+
+The random generator is a 32-bit xorshift seeded from +seed, so a run repeats exactly in either simulator.
+
+Ingress
+~~~~~~~
+
+The beats of beats.hex are sent in file order. Every stream input changes 0.1 ns after a rising clk_link edge, because Verilator runs a nonblocking assignment in an initial block as a blocking one, which would race the design at the edge. A beat is held until a rising edge sees s_axis_tready high. With +gaps=1, s_axis_tvalid goes low before a beat for 1 to 8 cycles with a probability of 1/4, and for 200 cycles with a probability of 1/512.
+
+The bench counts tile packets as it sends them. A beat starts a packet when it is the first of the file, follows a beat with tlast, or follows a reset event, and the packet is a tile packet when tuser[16] of that beat is low. This count is the ordinal of expect.hex.
+
+Reset events
+~~~~~~~~~~~~
+
+At time 0 both resets are asserted. rst_link_n is released 3.1 ns after the sixth rising clk_link edge, and rst_core_n 5.3 ns after the fourth rising clk_core edge that follows, so the two releases fall at unrelated phases.
+
+An event of events.hex is applied once every beat before its index has been accepted. s_axis_tvalid is low from that handshake on. The reset is asserted at the event's delay after the handshake and released after its hold time. The next beat is offered at the release, so s_axis_tvalid is already high in the first clk_link cycle after the reset. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
+
+Egress
+~~~~~~
+
+m_axis_tready is driven at the rising clk_core edge. It is high in every cycle unless +stall=1 is given. With +stall=1 it is high in a random half of the cycles, and it is held low for 30,000 cycles from the first result beat received. That stall is longer than ten tile periods, so the result queue fills and the block holds s_axis_tready low (the review run with +stall=1 saw s_axis_tready low for 8,914 clk_link cycles).
+
+Checks
+~~~~~~
+
+Every failed check prints a line starting with ``BENCH FAIL``, with the simulation time. A run stops after ten of them. A mismatching result beat is printed with its fields decoded, both as received and as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - the result beat equals the next expected one in bits [61:0]
+     - every m_axis transfer
+   * - sequence [63:62] equals the bench's count of results since the last core reset, modulo 4
+     - every m_axis transfer
+   * - a result beat arrives only while one is expected
+     - every m_axis transfer
+   * - m_axis_tlast is high
+     - every clk_core cycle with m_axis_tvalid high
+   * - m_axis_tvalid stays high and m_axis_tdata unchanged after a cycle with m_axis_tvalid high and m_axis_tready low
+     - every clk_core cycle out of reset
+   * - m_axis_tvalid and m_axis_tlast are known (0 or 1)
+     - every clk_core cycle out of reset
+   * - s_axis_tready is known
+     - every clk_link cycle with both resets released
+   * - s_axis_tready is 0, and m_axis_tvalid is 0 for rst_core_n, 1 ps after a reset is asserted
+     - every reset event
+   * - s_axis_tready is 0 while either reset is asserted, and m_axis_tvalid is 0 while rst_core_n is asserted
+     - every clock edge from the fourth edge of that clock in reset
+   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order
+     - at load
+
+The checks during reset wait for the fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. The check 1 ps after an event's assertion covers the outcome that both outputs fall at once.
+
+A run ends when every beat has been sent, every event applied and every expected result received. m_axis_tready is then held high for 6,000 more clk_core cycles, in which any further result beat fails the run. The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` with the number of errors otherwise.
+
+Two watchdogs stop a run that hangs. One fails it after 50,000 clk_core cycles in which no beat is accepted, no result arrives and no reset is applied. The other bounds the simulated time by 2 ms plus 200 ns per beat, 50 us per expected result and the delays and holds of the events.
+
+Runs
+----
+
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Findings
+   * - +case=smoke
+     - varied balls with the reset configuration, back-to-back beats
+     -
+   * - +case=smoke +gaps=1 +stall=1 +seed=1
+     - the same with ingress gaps, random m_axis_tready and the long stall
+     -
+   * - +case=config +gaps=1 +stall=1 +seed=2
+     - configuration packets between tiles, high bits and unknown addresses, invert, radius_min above the ball
+     - R4
+   * - +case=framing +gaps=1 +stall=1 +seed=3
+     - short, long and one-beat packets, a flat tile, edge_overflow and label_overflow
+     -
+   * - +case=review
+     - the review balls of R1, R2, R3, R4 and R7
+     - R1, R2, R3, R4, R7
+   * - +case=review +stall=1 +seed=4
+     - the same with the result queue full and s_axis_tready held low
+     - R1, R2, R3, R4, R7
+   * - +case=link_reset
+     - rst_link_n at beat 1,536 of a voting tile followed by a smaller off-centre ball, in the drain of a long packet after its 2,048th beat, and released at eight phases of clk_link
+     - R5, R6
+   * - +case=link_reset +gaps=1 +stall=1 +seed=5
+     - the same with gaps and back-pressure
+     - R5, R6
+   * - +case=core_reset
+     - rst_core_n in a tile after a configuration packet, and released at eight phases of clk_link
+     - R6
+   * - +case=core_reset +gaps=1 +stall=1 +seed=6
+     - the same, with results waiting for m_axis_tready when rst_core_n is asserted
+     - R6
+   * - +case=workload +test=workload
+     - eight tiles of 192 to 256 edge points back to back, the throughput figures and the power activity
+     - R10
+
+The release phases of the reset cases step by 2.5 ns over one clk_link period. Every reset is asserted in mid-traffic with the other domain running, and every release is followed by a beat in the first clk_link cycle, as the requirement asks for each reset alone.
+
+Figures
+-------
+
+The workload run prints two figures and fails when either misses its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measure
+     - Limit
+   * - tile_cycles
+     - clk_core cycles from the second result beat to the last, over the number of intervals, rounded down
+     - at most 3,072
+   * - edge_points
+     - fewest edge_points over the results after the first two
+     - at least 192
+
+The first two tiles are left out because they fill the pipeline. The workload case repeats its first tiles at its end, so that the tile latency, which depends on the tile's content, cancels out of the mean. The log lists the interval and the latency from its last beat of every measured result.
+
+Vote bank unit bench
+--------------------
+
+tests/unit/bva_vote_bank_tb.sv tests one bva_vote_bank with its bva_sram for design-review finding R8. The bench issues votes and scan reads at the bank's ports and keeps a count of every counter. In each vote's issue cycle port 1 must present the vote's word, and two cycles later port 0 must write the whole word with both counts as they stand after that vote. A scan read must present its word at once and write zero two cycles later, and the memory and scan_data must then hold the counted word. A port 0 write that no vote or scan asked for fails the run.
+
+The sequence is:
+
+- a reset and a clear pass of all 512 words, with contents unknown, then a first vote to word 511 three cycles after the last scan read,
+- pairs of votes to one word 1, 2 and 3 slots apart, to one counter and to both counters of the word, with idle cycles or votes to other words between,
+- runs of eight back-to-back votes to one counter and of alternating counters,
+- a last vote to word 0 with the scan pass starting from word 0 three cycles later,
+- 600 random votes over words 0, 1, 2, 255, 510 and 511 with random idle cycles,
+- 701 and 234 votes to the two counters of one word, past eight bits,
+- one vote to every word,
+- a reset with votes in flight, a clear pass, and a short tile.
+
+These include the bank-pipeline counterexamples of :doc:`vote_models`: two votes to one counter back to back and with an empty cycle between, a tile whose last vote goes to word 0 with the scan at the least gap, and a first vote to word 511 at the least gap after a clear pass, both after reset and between tiles. The crossbar counterexamples need the vote generator and are not in this bench.
+
+``make bank-selftest`` builds two broken copies of the bench. In one, port 0 of the RAM takes its inputs a cycle late, as with the launch register of R8. In the other, the scan and the first vote of a tile keep a gap of 2 cycles. Both must fail. The first fails at the first pair of votes 3 slots apart, where the second vote writes 0x00000001 instead of 0x00000002, and the second at the first scan read of a word voted 2 cycles before.
+
+Simulator and four-state runs
+-----------------------------
+
+``make bench-poppy`` runs the same entries in the simulator, which runs in four states. ``make xcheck`` runs the smoke case there and passes only when no check fails, so that no control output (s_axis_tready, m_axis_tvalid, m_axis_tlast) is unknown once the reset has acted. It then runs the same case on a copy of rtl/bva.sv, made under build/tb/xcheck, in which the core reset synchronizer gets a constant 1 instead of rst_core_n, and passes only when that run reports an unknown control output.
+
+The simulator's SRAM model prints a line for every access. Its parameters are not overridden, and the make rules delete those lines from the logs.
+
+Self-tests
+~~~~~~~~~~
+
+``make bench-selftest`` runs the Verilator build on three copies of the smoke case, made under build/tb/selftest, with one expected result changed in one bit, with the last one missing, and with one more than the tiles give. Each must fail, by the result compare, by the check for unexpected results and by the watchdog.
+
+Results
+-------
+
+The runs below were made with ``make bench THREADS=2`` and ``make bench-poppy THREADS=2`` on the RTL of this revision, with the eleven runs listed above. The times are wall-clock seconds of the Verilator run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Simulator
+     - Seconds
+     - clk_link cycles with a beat waiting
+   * - +case=smoke
+     - pass
+     - pass
+     - 1
+     - 4
+   * - +case=smoke +gaps=1 +stall=1 +seed=1
+     - pass
+     - pass
+     - 1
+     - 4
+   * - +case=config +gaps=1 +stall=1 +seed=2
+     - pass
+     - pass
+     - 2
+     - 4
+   * - +case=framing +gaps=1 +stall=1 +seed=3
+     - pass
+     - pass
+     - 1
+     - 41
+   * - +case=review
+     - pass
+     - pass
+     - 1
+     - 4
+   * - +case=review +stall=1 +seed=4
+     - pass
+     - pass
+     - 2
+     - 8,914
+   * - +case=link_reset
+     - pass
+     - pass
+     - 2
+     - 31
+   * - +case=link_reset +gaps=1 +stall=1 +seed=5
+     - pass
+     - pass
+     - 2
+     - 31
+   * - +case=core_reset
+     - pass
+     - pass
+     - 2
+     - 44
+   * - +case=core_reset +gaps=1 +stall=1 +seed=6
+     - pass
+     - pass
+     - 2
+     - 44
+   * - +case=workload +test=workload
+     - pass
+     - pass
+     - 1
+     - 4
+
+The last column counts the clk_link cycles in which a beat was offered and s_axis_tready was low. The eleven Verilator runs took 17 s together, and the simulator runs 14 s. The workload run gave tile_cycles 3063 and edge_points 226 in both. In the core_reset runs the bench dropped 1 expected result at the first rst_core_n, and 2 with +stall=1, where a result was still waiting for m_axis_tready.
+
+``make xcheck``, ``make bench-selftest`` and ``make bank-selftest`` passed. Under ``make unit`` the vote bank unit bench ended with ``BENCH PASS``, but the runner counted it, like every other unit bench, as failed, because it judges the last line of the log and Verilator prints its $finish report after that line.
+
+Not covered
+-----------
+
+- The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven on purpose. The top-level cases reach bank contention only as their tiles happen to give it.
+- Scan shift and test_mode, which stay at 0 here and have a simulation of their own.
+- A reset asserted while a beat is offered, or in the cycle of a handshake. Events come between beats, with s_axis_tvalid low.
+- rst_link_n one link cycle after a tlast handshake (the second test of R5). The link_reset case of this revision asserts it 20 ns after a handshake only in the drain of a long packet, and 40 ns after the last beat of a tile for the release phases.
+- A long packet cut by rst_core_n after its 2,048th beat.
+- Clock periods other than the nominal ones, and clock jitter.
+- The busy output of the vote bank, which the unit bench leaves unchecked.
