@@ -63,6 +63,15 @@
     "seconds": 30,
     "plusargs": [
       "+case=smoke",
+      "+case=smoke +gaps=1 +stall=1 +seed=1",
+      "+case=config +gaps=1 +stall=1 +seed=2",
+      "+case=framing +gaps=1 +stall=1 +seed=3",
+      "+case=review",
+      "+case=review +stall=1 +seed=4",
+      "+case=link_reset",
+      "+case=link_reset +gaps=1 +stall=1 +seed=5",
+      "+case=core_reset",
+      "+case=core_reset +gaps=1 +stall=1 +seed=6",
       "+case=workload +test=workload"
     ]
   },

@@ -350,6 +350,7 @@ def link_reset():
     case.tile("radius 12, three pixels off centre", Ball(12, (3, 0), seed=62).image(), centre=near(35, 32),
               accepted=1)
     case.tile("radius 16, reset one link cycle after its tlast", Ball(16, (0, 0.5), seed=63).image(), accepted=1)
+    case.reset(LINK, 20_000, 100_000)
     case.tile("long packet of 2,100 beats cut at beat 2,060, after the tile is complete",
               Ball(14, seed=72).image(), length=2100, cut=2060, framing_error=1)
     for phase in range(8):

@@ -24,7 +24,8 @@ for bench in "${benches[@]}"; do
   if verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
        -Mdir "$dir" $cells $sram $rtl "$bench" >"$out/$name.build.log" 2>&1 \
      && timeout 300 "$dir/V$name" >"$out/$name.log" 2>&1 \
-     && [ "$(tail -n 1 "$out/$name.log")" = "BENCH PASS" ]; then
+     && ! grep -q "BENCH FAIL" "$out/$name.log" \
+     && [ "$(grep "^BENCH" "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "PASS $name"
   else
