@@ -8,5 +8,6 @@ SYNTH_LINT := gatesyn lint
 PNR_RUN := laypnr -exit
 
 # simulation and equivalence
-SIM := poppy
+SIM := poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2
+SIM_TOP := --top
 EQUIV := eqcheck
