@@ -275,20 +275,25 @@ proc bva_scan::stitch_chains {} {
             set place [center $inst]
         }
 
-        # the RTL ties scan_out low: its drivers go, and a buffer takes the last Q
+        # the RTL ties scan_out low: the port leaves the tie net, which goes
+        # with its drivers once nothing else reads it
         set scan_out [$block findBTerm "scan_out\[$index\]"]
-        set net [$scan_out getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_out\[$index\]"]
-            $scan_out connect $net
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                $iterm disconnect
+        set tie [$scan_out getNet]
+        if {$tie ne "NULL"} {
+            $scan_out disconnect
+            $tie rename "[$tie getName]_tie"
+            set driver [driver_of $tie]
+            if {$driver ne "NULL" && [llength [$tie getITerms]] == 1 && ![llength [$tie getBTerms]]} {
+                set inst [$driver getInst]
+                $driver disconnect
                 remove_dead $inst
             }
+            if {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} {
+                odb::dbNet_destroy $tie
+            }
         }
+        set net [odb::dbNet_create $block "scan_out\[$index\]"]
+        $scan_out connect $net
         set last [lindex $chain end]
         set cell [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
         $cell setLocation {*}[$last getLocation]
