@@ -53,13 +53,12 @@ proc bva_scan::replace_flops {} {
     # scan enable net, behind a port buffer if the floorplan added one
     set scan_en [[$block findBTerm scan_en] getNet]
     while {[llength [$scan_en getITerms]] == 1} {
-        set sink [lindex [$scan_en getITerms] 0]
-        set driver [$sink getInst]
-        set cell [sta::find_liberty_cell [[$driver getMaster] getName]]
+        set buffer [[lindex [$scan_en getITerms] 0] getInst]
+        set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
         if {$cell eq "NULL" || ![sta::liberty_cell_property $cell is_buffer]} {
             break
         }
-        set scan_en [[$driver getFirstOutput] getNet]
+        set scan_en [[$buffer getFirstOutput] getNet]
     }
 
     # swap
