@@ -211,14 +211,14 @@ module bva_peak_finder
     end
   end
 
-  logic       row_valid;
-  logic [5:0] row_pair;
+  logic        row_valid;
+  logic [5:0]  row_pair;
   logic [11:0] row_upper;
   logic [11:0] row_lower;
-  logic [5:0] row_upper_x;
-  logic [5:0] row_lower_x;
-  logic       upper_far;
-  logic       lower_far;
+  logic [5:0]  row_upper_x;
+  logic [5:0]  row_lower_x;
+  logic        upper_far;
+  logic        lower_far;
 
   assign upper_far = pick_upper[1] > pick_upper[0];
   assign lower_far = pick_lower[1] > pick_lower[0];
@@ -241,13 +241,13 @@ module bva_peak_finder
 
   // row 2p - 1 comes first in raster order, so the lower row needs a larger sum
   // no upper row before pair 1, no lower row in the closing pair 32
-  logic       upper_in_tile;
-  logic       lower_in_tile;
-  logic       take_lower;
-  logic       candidate_valid;
+  logic        upper_in_tile;
+  logic        lower_in_tile;
+  logic        take_lower;
+  logic        candidate_valid;
   logic [11:0] candidate_score;
-  logic [5:0] candidate_x;
-  logic [5:0] candidate_y;
+  logic [5:0]  candidate_x;
+  logic [5:0]  candidate_y;
 
   assign upper_in_tile = row_pair != 6'd0;
   assign lower_in_tile = ~row_pair[5];
@@ -270,7 +270,7 @@ module bva_peak_finder
   // running best
   // candidates of two rows interleave, so a tie goes to the earlier position
   logic [11:0] best_score;
-  logic       candidate_wins;
+  logic        candidate_wins;
 
   assign candidate_wins = scoring & candidate_valid & ((candidate_score > best_score) | ((candidate_score == best_score) & ({candidate_y, candidate_x} < {center_y, center_x})));
 

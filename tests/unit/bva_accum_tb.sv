@@ -60,6 +60,53 @@ module bva_accum_tb;
   int errors = 0;
   int cycle = 0;
 
+  // a copy with its clock gates held open must behave the same, cycle for cycle
+  logic        open_edge_rd_en;
+  logic [8:0]  open_edge_rd_addr;
+  logic        open_center_valid;
+  logic        open_center_half;
+  logic        open_center_discard;
+  logic [5:0]  open_center_x;
+  logic [5:0]  open_center_y;
+
+  bva_accum dut_open (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .contexts       (contexts),
+    .edge_rd_en     (open_edge_rd_en),
+    .edge_rd_addr   (open_edge_rd_addr),
+    .edge_rd_data   (edge_rd_data),
+    .center_valid   (open_center_valid),
+    .center_ready   (center_ready),
+    .center_half    (open_center_half),
+    .center_discard (open_center_discard),
+    .center_x       (open_center_x),
+    .center_y       (open_center_y)
+  );
+
+  initial begin
+    force dut_open.gen_enable = 1'b1;
+    force dut_open.peak_enable = 1'b1;
+  end
+
+  int gate_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && gate_errors < 10) begin
+      if (open_edge_rd_en != edge_rd_en || (edge_rd_en && open_edge_rd_addr != edge_rd_addr)) begin
+        $display("cycle %0d: edge read differs with the clock gates open", cycle);
+        gate_errors++;
+        errors++;
+      end
+      if (open_center_valid != center_valid || (center_valid && {open_center_half, open_center_discard, open_center_x, open_center_y} != {center_half, center_discard, center_x, center_y})) begin
+        $display("cycle %0d: centre differs with the clock gates open", cycle);
+        gate_errors++;
+        errors++;
+      end
+    end
+  end
+
   // per tile: points, expected counters and centre
   logic [31:0] words [TILES][256];
   int          points [TILES];
