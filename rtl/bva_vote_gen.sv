@@ -30,9 +30,9 @@ module bva_vote_gen
   assign fetch = run & ~stop & (fetch_index < edge_count) & ~claimed[fetch_lane];
   assign fetched_all = fetch_index == edge_count;
 
-  logic [1:0] read_lane;
+  logic [1:0] request_lane;
   logic       read_valid;
-  logic [1:0] read_lane_next;
+  logic [1:0] read_lane;
   logic       data_valid;
   logic [1:0] data_lane;
 
@@ -70,14 +70,14 @@ module bva_vote_gen
   always_ff @(posedge clk) begin
     if (fetch) begin
       edge_rd_addr <= {half, fetch_index[7:0]};
-      read_lane <= fetch_lane;
+      request_lane <= fetch_lane;
     end
-    read_lane_next <= read_lane;
-    data_lane <= read_lane_next;
+    read_lane <= request_lane;
+    data_lane <= read_lane;
   end
 
   // point set-up, stage a: step signs and magnitudes
-  // the step is (-hx, -hy), or (hx, hy) with invert; a zero component steps +1
+  // the step is (-hx, -hy), or (hx, hy) with invert, and a zero component steps +1
   logic [5:0] data_x;
   logic [5:0] data_y;
   logic [9:0] data_hx;
