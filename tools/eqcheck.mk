@@ -1,17 +1,18 @@
 # equivalence checking (eqcheck against a gatesyn reference) and the scan shift simulator
 
-PDK_ROOT       ?= /opt/pdk
-EQCHECK        ?= eqcheck
-EQCHECK_REF    ?= gatesyn ref
-EQUIV_THREADS  ?= $(THREADS)
-EQUIV_BUDGET   ?= 1200
-EQUIV_GOLDEN_X ?= free
-EQUIV_DIR      := $(BUILD)/dft/equiv
-EQUIV_LIBERTY  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-                  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+PDK_ROOT         ?= /opt/pdk
+EQCHECK          ?= eqcheck
+EQCHECK_REF      ?= gatesyn ref
+EQUIV_THREADS    ?= $(THREADS)
+EQUIV_BUDGET     ?= 1200
+EQUIV_GOLDEN_X   ?= free
+EQUIV_DIR        := $(BUILD)/dft/equiv
+EQUIV_CI_NETLIST ?= $(OUT)/ci/placed.v
+EQUIV_LIBERTY    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # four-state simulation of the stitched netlist; scripts/scan_shift_sim.py adds the file list
-SCAN_SIM       ?= poppy sim -nospecify --top scan_shift_tb
+SCAN_SIM         ?= poppy sim -nospecify --top scan_shift_tb
 
 # $(call equiv_run,NAME,NETLIST,JOB TEMPLATE,REMOVED PORTS,PREPARE OPTIONS,EXPECTED EXIT)
 # eqcheck refuses paths through build/'s link and inputs in its own folder,
@@ -40,8 +41,9 @@ equiv: equiv-synth equiv-ci
 equiv-synth: $(OUT)/synth.v
 	$(call equiv_run,synth,$<,synth.yaml,,,0)
 
-# scan in functional mode: scan_en and test_mode held low, scan_out compared on neither side
-equiv-ci: $(OUT)/ci/placed.v
+# scan in functional mode: scan_en and test_mode held low, scan_out compared on neither side;
+# EQUIV_CI_NETLIST can name any later netlist of the layout
+equiv-ci: $(EQUIV_CI_NETLIST)
 	$(call equiv_run,ci,$<,placed.yaml,scan_out,,0)
 
 # one gate of a copy changed: passes only if eqcheck finds the difference
