@@ -72,6 +72,7 @@
       "+case=link_reset +gaps=1 +stall=1 +seed=5",
       "+case=core_reset",
       "+case=core_reset +gaps=1 +stall=1 +seed=6",
+      "+case=edges",
       "+case=workload +test=workload"
     ]
   },

@@ -195,6 +195,14 @@ def check_value(tile, name):
         return len(tile.analysis.edges)
     if name == "centre":
         return tile.analysis.centre
+    if name == "disc_bottom":
+        return tile.analysis.centre[1] + tile.analysis.radius
+    if name == "void_extent":
+        rows, columns = np.nonzero(tile.analysis.void_maps["voids"])
+        return (int(columns.max()), int(rows.max())) if len(rows) else None
+    if name == "rim_balance":
+        histogram, radius = tile.analysis.histogram, tile.analysis.radius
+        return histogram[radius + 1] - histogram[radius - 1]
     return tile.fields[name]
 
 
@@ -381,7 +389,28 @@ def core_reset():
     return case
 
 
-CASES = [smoke, workload, config, framing, review, link_reset, core_reset]
+def edges():
+    case = Case("edges", 8, "Balls at the tile's edges and one whose result hangs on a few votes. Voids reach "
+                "column 63 and row 63, a disc runs past the last row, and an arc votes out through the bottom, "
+                "so that the clamps, the void at the tile border and the votes leaving the tile all reach the "
+                "result. The last ball's diameter is odd by two rim points, so that a lost or misplaced vote "
+                "near its centre changes the result.")
+    case.tile("radius 14 in the lower right corner, void in the corner",
+              Ball(14, (24, 24), voids=[(3, 5, 5)], seed=81).image(), void_count=1, void_extent=(63, 63),
+              disc_bottom=between(64, 70))
+    case.tile("radius 14 at the right edge, void reaching column 63",
+              Ball(14, (22, 0), voids=[(3, 9, 0)], seed=82).image(), accepted=1, void_count=1,
+              void_extent=lambda extent: extent[0] == 63)
+    case.tile("radius 14 at the bottom edge, disc past row 63", Ball(14, (0, 20), voids=[(3, 0, -4)], seed=83).image(),
+              accepted=1, void_count=1, disc_bottom=between(64, 70))
+    case.tile("arc of a radius-25 ball centred seven rows below the tile", Ball(25, (0, MIDDLE + 7), seed=84).image(),
+              centre=lambda centre: centre[1] >= 60, accepted=0)
+    case.tile("radius 30, two pixels off centre, odd diameter by two rim points",
+              Ball(30, (2, -2), seed=97).image(), accepted=1, diameter=61, rim_balance=2)
+    return case
+
+
+CASES = [smoke, workload, config, framing, review, link_reset, core_reset, edges]
 
 
 # files

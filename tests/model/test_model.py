@@ -13,7 +13,7 @@ import cycle_model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["smoke", "workload", "config", "framing", "review", "link_reset", "core_reset"]
+CASE_NAMES = ["smoke", "workload", "config", "framing", "review", "link_reset", "core_reset", "edges"]
 
 # reported over true void area, by void radius (doc/model.rst)
 R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.70, 0.90), 8: (0.45, 0.62), 11: (0.33, 0.46)}
@@ -277,6 +277,19 @@ def test_cases_match_the_generator(tmp_path):
 def test_generator_stops_on_a_wrong_property():
     case = gen_cases.Case("check", 99, "")
     case.tile("void-free ball claimed to hold a void", gen_cases.Ball(15, seed=1).image(), void_count=1)
+    with pytest.raises(ValueError):
+        case.expected()
+
+
+@pytest.mark.parametrize("check", [
+    {"void_extent": (63, 63)},
+    {"disc_bottom": gen_cases.between(64, 70)},
+    {"rim_balance": 40},
+])
+def test_generator_stops_on_a_wrong_edge_property(check):
+    ball = gen_cases.Ball(14, (0, 0), voids=[(3, 2, 2)], seed=1)
+    case = gen_cases.Case("check", 99, "")
+    case.tile("centred ball claimed to reach the tile's edges", ball.image(), **check)
     with pytest.raises(ValueError):
         case.expected()
 
