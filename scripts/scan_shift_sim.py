@@ -92,7 +92,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command; the file list follows it")
     parser.add_argument("--break", dest="broken", type=int, metavar="CHAIN",
                         help="tie one link of this chain low in a copy of the netlist and expect that chain to fail")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds")
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains, BENCH, SRAM_MODEL] + CELL_MODELS:
