@@ -173,7 +173,7 @@ The results below were taken on a netlist written (write_verilog) from the stitc
      - 0
      - pass
 
-The simulation took 3.5 s, and the whole target 7 s.
+The simulation took 3.5 s, and the whole target 7 s. The same simulation passed on the netlists written from the same layout after the clock tree (4_cts.odb) and after detailed routing (6_route.odb), with the tree's buffers and the hold repair's delay cells in place, each in under 2 s of simulation.
 
 Equivalence
 -----------
@@ -223,4 +223,4 @@ Both checks compare free registers from any power-up state of the netlist, with 
      - 1, not equivalent
      - 9 s
 
-These were run with BUILD=build/dft/flow on the same layout as the shift simulation. The reference of this RTL has two findings of kind x, and both proofs pass with golden_x free all the same. The checker drops 61,198 cells of the placed netlist that have no function (56,868 tap cells and 4,330 end caps).
+These were run with BUILD=build/dft/flow on the same layout as the shift simulation. ``make equiv-ci`` with EQUIV_CI_NETLIST naming the netlist of the routed layout (6_route.odb) also passed, in 101 s. There the checker also set aside 116 cells that only load a net, such as antenna diodes. The reference of this RTL has two findings of kind x, and both proofs pass with golden_x free all the same. The checker drops 61,198 cells of the placed netlist that have no function (56,868 tap cells and 4,330 end caps).
