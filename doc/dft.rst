@@ -138,7 +138,7 @@ The step writes build/bva/scan_chains.json (for each chain its index, clock, len
 Shift simulation
 ----------------
 
-``make scan-sim`` (scripts/scan.mk) runs scripts/scan_shift_sim.py with the testbench tests/scan/scan_shift_tb.sv on the stitched netlist (SCAN_NETLIST, by default build/bva/ci/placed.v) and its scan_chains.json (SCAN_CHAINS). The netlist is simulated with the PDK's cell models (with FUNCTIONAL defined and UNIT_DELAY empty) and the SRAM model, in four states from unknown register values. The testbench holds scan_en, test_mode, rst_core_n and rst_link_n high and every other input low, and runs both clocks at 40 ns, clk_link a quarter period behind clk_core. Each chain gets its own PRBS-31 sequence on scan_in, driven and sampled at the falling edge. The bit driven in cycle c must appear at scan_out in cycle c + L exactly, where L is the chain's recorded length, for the length of the longest chain of its domain plus 64 cycles. An unknown value counts as a mismatch. The run passes only if all eight chains are compared without a mismatch.
+``make scan-sim`` (scripts/scan.mk) runs scripts/scan_shift_sim.py with the testbench tests/scan/scan_shift_tb.sv on the stitched netlist (SCAN_NETLIST, by default build/bva/ci/placed.v) and its scan_chains.json (SCAN_CHAINS). The netlist is simulated with the PDK's cell models (with FUNCTIONAL defined and UNIT_DELAY empty) and the SRAM model, in four states from unknown register values. The testbench holds scan_en, test_mode, rst_core_n and rst_link_n high and every other input low, and runs both clocks at 40 ns, clk_link a quarter period behind clk_core. Each chain gets its own PRBS-31 sequence on scan_in, driven and sampled at the falling edge. The bit driven in cycle c must appear at scan_out in cycle c + L exactly, where L is the chain's recorded length, for as many cycles as the longest chain has registers, plus 64. An unknown value counts as a mismatch. The run passes only if all eight chains are compared without a mismatch.
 
 ``make scan-sim-broken`` ties the SCD pin of the middle flop of chain 3 (SCAN_BROKEN) low in a copy of the netlist, and passes only if chain 3 fails and no other chain does.
 
