@@ -73,6 +73,7 @@ foreach net {VPWR VGND} {
 }
 
 write_def $out/ci/placed.def
+write_verilog $out/ci/placed.v
 
 set channel [open $out/ci/checks.txt w]
 foreach failure $failures {

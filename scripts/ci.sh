@@ -38,6 +38,7 @@ step unit_benches make unit THREADS="$threads"
 # flow through global placement, then equivalence of its netlist with the RTL
 step flow_to_placement make ci-flow THREADS="$threads"
 step equivalence make equiv-ci THREADS="$threads"
+step scan_shift make scan-sim THREADS="$threads"
 
 # constraints and taps on the placed layout, and the floorplan and scan targets
 step signoff_early signoff run signoff/bva.toml --early build/bva/ci/placed.def -j "$threads" --out build/signoff/ci_early
