@@ -61,6 +61,69 @@ module bva_analysis_tb;
     .m_axis_tready  (m_axis_tready)
   );
 
+  // a copy with every clock gate held open through scan_en must match cycle for cycle,
+  // which shows that no gate enable is low while its registers must change
+  logic             open_center_ready;
+  logic             open_edge_rd_en;
+  logic [8:0]       open_edge_rd_addr;
+  logic [3:0]       open_tile_p0_en;
+  logic [3:0][8:0]  open_tile_p0_addr;
+  logic [3:0]       open_tile_p1_en;
+  logic [3:0][8:0]  open_tile_p1_addr;
+  logic [1:0]       open_half_release;
+  logic [63:0]      open_tdata;
+  logic             open_tlast;
+  logic             open_tvalid;
+  int               gate_mismatches = 0;
+
+  bva_analysis dut_open (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b1),
+    .contexts       (contexts),
+    .center_valid   (center_valid),
+    .center_ready   (open_center_ready),
+    .center_half    (center_half),
+    .center_discard (center_discard),
+    .center_x       (center_x),
+    .center_y       (center_y),
+    .edge_rd_en     (open_edge_rd_en),
+    .edge_rd_addr   (open_edge_rd_addr),
+    .edge_rd_grant  (edge_rd_grant),
+    .edge_rd_data   (edge_rd_data),
+    .tile_p0_en     (open_tile_p0_en),
+    .tile_p0_addr   (open_tile_p0_addr),
+    .tile_p0_rdata  (tile_p0_rdata),
+    .tile_p1_en     (open_tile_p1_en),
+    .tile_p1_addr   (open_tile_p1_addr),
+    .tile_p1_rdata  (tile_p1_rdata),
+    .half_release   (open_half_release),
+    .m_axis_tdata   (open_tdata),
+    .m_axis_tlast   (open_tlast),
+    .m_axis_tvalid  (open_tvalid),
+    .m_axis_tready  (m_axis_tready)
+  );
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (open_center_ready !== center_ready || open_edge_rd_en !== edge_rd_en
+          || (edge_rd_en && open_edge_rd_addr !== edge_rd_addr)
+          || open_tile_p0_en !== tile_p0_en || open_tile_p1_en !== tile_p1_en
+          || open_half_release !== half_release || open_tvalid !== m_axis_tvalid
+          || (m_axis_tvalid && open_tdata !== m_axis_tdata)) begin
+        if (gate_mismatches == 0) $display("ERROR: the copy with open clock gates differs at cycle %0d", cycle);
+        gate_mismatches++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if ((tile_p0_en[i] && open_tile_p0_addr[i] !== tile_p0_addr[i])
+            || (tile_p1_en[i] && open_tile_p1_addr[i] !== tile_p1_addr[i])) begin
+          if (gate_mismatches == 0) $display("ERROR: the copy with open clock gates reads elsewhere at cycle %0d", cycle);
+          gate_mismatches++;
+        end
+      end
+    end
+  end
+
   // memories with the wrapper's timing: address in cycle t, data in t + 2
   logic [31:0] tile_mem [4][512];
   logic [31:0] edge_mem [512];
@@ -550,7 +613,8 @@ module bva_analysis_tb;
     while (expected.size() != 0) @(posedge clk);
     repeat (10) @(posedge clk);
     $display("tiles %0d beats %0d void tiles %0d overflow tiles %0d", TILES + 4, beats, void_tiles, overflow_tiles);
-    if (errors == 0 && void_tiles > 0 && overflow_tiles > 0) $display("BENCH PASS");
+    if (gate_mismatches != 0) $display("ERROR: %0d cycles differ from the copy with open clock gates", gate_mismatches);
+    if (errors == 0 && gate_mismatches == 0 && void_tiles > 0 && overflow_tiles > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end
