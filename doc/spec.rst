@@ -232,12 +232,12 @@ Schedule
      - 2,048
    * - radius histogram, 192 points
      - about 200
-   * - void segmentation, up to 70 rows at 12 cycles
-     - about 840
+   * - void segmentation, up to 65 row steps at 16 cycles
+     - about 1,150
    * - labels and ratios
      - about 100
 
-The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192).
+A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The worst analysis of a tile, from its centre to its result, measured on the analysis unit's own bench, takes 1,497 cycles. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192).
 
 Clocks, resets and modes
 ------------------------
