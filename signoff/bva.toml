@@ -2,10 +2,13 @@ include = "signoff/bva.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/bva"
+
 [files]
-synth = "build/bva/synth.v"
-def = "build/bva/final.def"
-gds = "build/bva/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -29,3 +32,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
 reason = "board resets, asserted asynchronously and released through bva_reset_sync in each domain they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["scan_shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets inactive through the shift"
