@@ -264,6 +264,9 @@ proc clock_tree::sizes_for {inst table} {
 proc clock_tree::balance {port levels scene} {
     variable settings
     set block [ord::get_db_block]
+    if {![llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] "^${port}_(tree|gate)_l0_"]]} {
+        return
+    }
     foreach level $levels {
         set nodes [lmap inst [$block getInsts] {
             if {![regexp "^${port}_(tree|gate)_l${level}_" [$inst getName]]} continue
@@ -314,6 +317,9 @@ proc clock_tree::pad {port scene} {
         if {![regexp "^${port}_(tree|gate)_l0_" [$inst getName]]} continue
         set inst
     }]
+    if {![llength $leaves]} {
+        return
+    }
     set target [tcl::mathfunc::max {*}[lmap inst $leaves { leaf_arrival $inst $scene }]]
     set pairs 0
     foreach leaf $leaves {

@@ -5,12 +5,24 @@ read_db $out/3_place.odb
 read_constraints
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
-# trees of our own: the tool's tree came out 4.3 ns deep at the slow corner
+# The tool's tree with clock inverters came out 3.57 ns deep with 0.13 ns of
+# skew at the slow corner, against 3.67 ns and 0.59 ns for the tree of
+# flow/clock_tree.tcl ("designed"), which stays here for other outlines.
+set cts(tree) stock
+set cts(max_skew) 0.3
+set cts(sink_cluster_size) 40
+set cts(sink_cluster_diameter) 120
+
 source $flow_dir/clock_tree.tcl
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-foreach port {clk_core clk_link} {
-    foreach net [clock_tree::build_clock $port] {
-        assign_ndr -ndr clock_trunk -net $net
+if {$cts(tree) eq "stock"} {
+    clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers -max_skew $cts(max_skew) \
+        -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter)
+} else {
+    create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+    foreach port {clk_core clk_link} {
+        foreach net [clock_tree::build_clock $port] {
+            assign_ndr -ndr clock_trunk -net $net
+        }
     }
 }
 global_connect
@@ -23,16 +35,18 @@ estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
-# even out the branches at the slow corner, then legalize the resized cells
-foreach port {clk_core clk_link} {
-    clock_tree::balance $port {3 2 1} slow
-    clock_tree::pad $port slow
-    clock_tree::balance $port {0} slow
+# our own tree: even out the branches at the slow corner, then legalize
+if {$cts(tree) ne "stock"} {
+    foreach port {clk_core clk_link} {
+        clock_tree::balance $port {3 2 1} slow
+        clock_tree::pad $port slow
+        clock_tree::balance $port {0} slow
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    report_clock_tree 4_2_balanced
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
-report_clock_tree 4_2_balanced
 
 repair_timing -setup -setup_margin $repair(cts_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(cts_hold_margin)

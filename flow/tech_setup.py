@@ -82,14 +82,18 @@ SYNTH_DONT_USE = [
 ]
 
 # clock tree cells: the kit offers every clkbuf and clkinv
-CLOCK_BUFFERS = ["sky130_fd_sc_hd__clkbuf_4", "sky130_fd_sc_hd__clkbuf_8", "sky130_fd_sc_hd__clkbuf_16"]
+CLOCK_BUFFERS = ["sky130_fd_sc_hd__clkinv_16", "sky130_fd_sc_hd__clkinv_8",
+                 "sky130_fd_sc_hd__clkbuf_16", "sky130_fd_sc_hd__clkbuf_8"]
 CLOCK_ROOT = "sky130_fd_sc_hd__clkbuf_16"
 CLOCK_REMOVED = {
     "sky130_fd_sc_hd__clkbuf_1": "too weak for the 150 ps clock slew over the block's 3 mm spans",
     "sky130_fd_sc_hd__clkbuf_2": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkinv_*": "a tree of buffers keeps every leaf's polarity without counting levels",
+    "sky130_fd_sc_hd__clkbuf_4": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkinv_1": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkinv_2": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkinv_4": "too weak for the 150 ps clock slew over the block's 3 mm spans",
     "sky130_fd_sc_hd__clkinvlp_*": "low-power inverters are slow and unbalanced",
-    "sky130_fd_sc_hd__clkdlybuf4s*": "delay cells; balancing is left to the tree's own buffers",
+    "sky130_fd_sc_hd__clkdlybuf4s*": "delay cells; balancing is left to the tree's own cells",
 }
 
 FILL_CELLS = ["sky130_fd_sc_hd__fill_8", "sky130_fd_sc_hd__fill_4", "sky130_fd_sc_hd__fill_2", "sky130_fd_sc_hd__fill_1"]
