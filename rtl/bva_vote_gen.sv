@@ -53,7 +53,7 @@ module bva_vote_gen
         fetch_lane <= fetch_lane + 2'd1;
       end
       for (int l = 0; l < LANES; l++) begin
-        if (stop | start) begin
+        if (stop) begin
           claimed[l] <= 1'b0;
         end else if (fetch & (fetch_lane == 2'(l))) begin
           claimed[l] <= 1'b1;
