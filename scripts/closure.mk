@@ -22,10 +22,12 @@ CLOSURE_STAMP := $(CLOSURE_LAYOUT)/copied
 
 # Work on a copy, because the flow may rewrite its databases meanwhile. The
 # copy has no make prerequisite on the flow's files, so no check starts a
-# layout run; it is refreshed whenever the flow's final DEF differs.
+# layout run. It is refreshed whenever the flow's final DEF differs, unless
+# CLOSURE_KEEP=1 holds an existing copy.
 $(CLOSURE_STAMP): closure-force
-	@test -f $(OUT)/final.def -a -f $(OUT)/final.odb || { echo "closure: no final layout in $(OUT)"; exit 1; }
-	@if [ ! -f $@ ] || ! cmp -s $(OUT)/final.def $(CLOSURE_LAYOUT)/final.def; then \
+	@test -f $(OUT)/final.def -a -f $(OUT)/final.odb || test -f $@ -a "$(CLOSURE_KEEP)" = 1 \
+	    || { echo "closure: no final layout in $(OUT)"; exit 1; }
+	@if [ ! -f $@ ] || { [ "$(CLOSURE_KEEP)" != 1 ] && ! cmp -s $(OUT)/final.def $(CLOSURE_LAYOUT)/final.def; }; then \
 	    mkdir -p $(CLOSURE_LAYOUT)/reports; \
 	    cp -p $(OUT)/final.def $(OUT)/final.odb $(CLOSURE_LAYOUT)/; \
 	    for report in 3_place 4_cts 5_grt; do \

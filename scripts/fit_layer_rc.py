@@ -203,16 +203,17 @@ def read_probes(folder):
 
 # fitting
 
-def solve(matrix, target, names):
-    """Least squares weighted by the inverse square root of each extracted value."""
-    weight = 1.0 / numpy.sqrt(target)
+def solve(matrix, target, names, extracted=None):
+    """Least squares weighted by the inverse square root of each net's extracted value."""
+    extracted = target if extracted is None else extracted
+    weight = 1.0 / numpy.sqrt(extracted)
     solution, _, rank, _ = numpy.linalg.lstsq(matrix * weight[:, None], target * weight, rcond=None)
     if rank < len(names):
         fail(f"the nets do not separate {', '.join(names)}")
     for name, value in zip(names, solution):
         if value <= 0:
             fail(f"fitted value of {name} is {value:.4g}, not positive")
-    errors = (matrix @ solution - target) / target
+    errors = (matrix @ solution - target) / extracted
     return dict(zip(names, solution)), errors
 
 
@@ -288,11 +289,19 @@ def main():
     capacitance = numpy.array([extracted[name]["c"] for name in names])
     resistance = numpy.array([extracted[name]["r"] for name in names])
 
-    # table: values that make the global-route estimate of each net match its extraction
+    # vias: against the routed layout, where every cut is counted
+    routed_lengths = numpy.array([[routed[name]["lengths"].get(l, 0.0) for l in LAYERS] for name in names])
+    routed_cuts = numpy.array([[routed[name]["cuts"].get(c, 0) for c in CUTS] for name in names])
+    physical_cap, physical_cap_errors = solve(routed_lengths, capacitance, LAYERS)
+    physical_res, physical_res_errors = solve(numpy.hstack([routed_lengths, routed_cuts]), resistance, LAYERS + CUTS)
+
+    # wires: values that make the global-route estimate of each net match its extraction
     lengths = numpy.array([[estimated[name][l] for l in LAYERS] for name in names])
     cuts = numpy.array([[estimated[name][c] for c in CUTS] for name in names])
     layer_cap, cap_errors = solve(lengths, capacitance, LAYERS)
-    layer_res, res_errors = solve(numpy.hstack([lengths, cuts]), resistance, LAYERS + CUTS)
+    via_res = cuts @ numpy.array([physical_res[c] for c in CUTS])
+    layer_res, res_errors = solve(lengths, resistance - via_res, LAYERS, resistance)
+    layer_res.update({c: physical_res[c] for c in CUTS})
 
     # placement estimates: one value a kind of net, against the Steiner length
     wire = {}
@@ -304,12 +313,6 @@ def main():
         wire[kind] = (solve(span, resistance[chosen], [f"{kind} wire resistance"])[0][f"{kind} wire resistance"],
                       solve(span, capacitance[chosen], [f"{kind} wire capacitance"])[0][f"{kind} wire capacitance"],
                       len(chosen))
-
-    # physical values, against the routed lengths, for the report only
-    routed_lengths = numpy.array([[routed[name]["lengths"].get(l, 0.0) for l in LAYERS] for name in names])
-    routed_cuts = numpy.array([[routed[name]["cuts"].get(c, 0) for c in CUTS] for name in names])
-    physical_cap, physical_cap_errors = solve(routed_lengths, capacitance, LAYERS)
-    physical_res, physical_res_errors = solve(numpy.hstack([routed_lengths, routed_cuts]), resistance, LAYERS + CUTS)
 
     stock = stock_values(Path(tech["rc_script"]))
     report = [
