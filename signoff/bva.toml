@@ -38,3 +38,24 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["scan_shift"]
 reason = "in test mode the reset synchronizers are bypassed and the tester holds both resets inactive through the shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.read_gray", "u_link_rx.write_gray"]
+reason = "Gray-coded pointers of the link FIFO, each through a two-flop bva_sync into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.core_up"]
+reason = "level flag of the core side, set one cycle after the core reset releases, through a two-flop bva_sync into clk_link"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx.store"]
+to = ["u_link_rx.rd_data"]
+reason = "link FIFO words, loaded into clk_core only when the synchronized write pointer shows the entry written"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "every result is a one-beat packet, so tlast is high on every beat"
