@@ -1,0 +1,301 @@
+Timing closure
+==============
+
+bva's clk_core tree reaches 10,707 sinks across a core over 3 mm wide, 18 of them the clock pins of the nine SRAM macros, and its stages repair timing on estimated wires before the layout is routed. Three targets of the specification cover this and are not measured by sign-off: the clock tree's insertion delay and skew over every sink, the layer RC table that the estimates use, and the guard band of each stage. The project measures them with its own scripts on the final layout of a full flow run. ``make`` copies the layout (build/bva/final.def and final.odb, with the stage reports) to build/closure/layout/ before any check, since the flow may rewrite its databases meanwhile, and refreshes the copy whenever the flow's final DEF differs. ``CLOSURE_KEEP=1`` holds the copy.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Output under build/closure/
+   * - ``clock-check``
+     - clk_core insertion delay and skew over every sink, at each corner
+     - clock/CORNER.log, clock/CORNER_sinks.csv
+   * - ``layer-rc-fit``
+     - fits flow/layer_rc.tcl to the extraction of the final layout
+     - layer_rc_fit/fit.txt, layer_rc_fit/nets.csv
+   * - ``layer-rc-check``
+     - global-route against extracted delay of the 1,000 worst setup paths
+     - layer_rc_check/paths.csv
+   * - ``stage-record``
+     - appends the run's stage slacks to runs/stage_wns.csv
+     - record logs in logs/
+   * - ``margins-check``
+     - holds the last three recorded runs to the stage guard bands
+     - printed only
+   * - ``clock-check-bad``, ``layer-rc-check-bad``, ``margins-check-bad``
+     - run each check on a bad input, and pass only if the check fails
+     - clock/bad.log, layer_rc_check_bad.log, margins_bad.log
+
+Every check exits non-zero on a miss, and also on a missing file, a report that it cannot read, or a session that stops. Each uses at most four threads (``CLOSURE_THREADS``).
+
+Extraction
+----------
+
+All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the extractor and method of sign-off's timing. Each corner has the kit's OpenRCX rules of its calibre set. The flow's technology LEF gives no cut resistance, so before extracting, ``scripts/layer_rc_extract.tcl`` sets each cut layer's resistance from the kit's nominal LEF (mcon 9.30, via 4.50, via2 3.41, via3 3.41 and via4 0.38 ohm). Without it the extractor would take every via as a short. At 98,000 instances one corner takes about a minute and 0.65 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM view
+     - Rules
+   * - ss_100C_1v60 (slow)
+     - sky130_fd_sc_hd__ss_100C_1v60
+     - TT, 1.8 V, 25 C
+     - rules.openrcx.sky130A.max.calibre
+   * - tt_025C_1v80 (typical)
+     - sky130_fd_sc_hd__tt_025C_1v80
+     - TT, 1.8 V, 25 C
+     - rules.openrcx.sky130A.nom.calibre
+   * - ff_n40C_1v95 (fast)
+     - sky130_fd_sc_hd__ff_n40C_1v95
+     - TT, 1.8 V, 25 C
+     - rules.openrcx.sky130A.min.calibre
+
+Before timing, every check requires parasitics on every net that has a load. The timer also lists drivers of unused carry outputs, spare tie outputs and unread ports, which have no wire to extract, and these are left out.
+
+Clock tree
+----------
+
+The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of skew at every corner. ``scripts/check_clock_tree.tcl`` reads the final DEF with one corner's cell library and the SRAM's typical view, the functional SDC with ``::clock_tree_built`` set, so that clocks are propagated, and the corner's extracted SPEF. Its sinks are the clock pins of every register that clk_core reaches, through the clock gates too, and the clk0 and clk1 pins of the nine SRAM instances, which it counts (18 are required). For each sink it takes the arrival of clk_core's rising edge and writes it to CORNER_sinks.csv. Insertion delay is the latest late arrival and skew is the latest minus the earliest late arrival, both with the SDC's 5% late derate. A sink without an arrival fails the check.
+
+The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
+
+.. list-table:: clk_core on run bva-20261221-1101 (final.def f7a67a90859a)
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Insertion
+     - Skew
+     - SRAM clock pins
+     - Verdict
+   * - ss_100C_1v60
+     - 10,707
+     - 4.383 ns
+     - 1.004 ns
+     - 3.379 to 3.769 ns
+     - fails both
+   * - tt_025C_1v80
+     - 10,707
+     - 2.580 ns
+     - 0.633 ns
+     - 1.946 to 2.166 ns
+     - fails skew
+   * - ff_n40C_1v95
+     - 10,707
+     - 1.785 ns
+     - 0.458 ns
+     - 1.335 to 1.487 ns
+     - passes
+
+At every corner the latest sink is u_front_end.edge_data[20] and at the slow and typical corners the earliest is vote RAM 0's clk0, so the SRAM pins sit at the early end of the spread. The run before it, bva-20261221-1055, came closer with another tree:
+
+.. list-table:: clk_core on run bva-20261221-1055
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Verdict
+   * - ss_100C_1v60
+     - 3.898 ns
+     - 0.628 ns
+     - fails both
+   * - tt_025C_1v80
+     - 2.249 ns
+     - 0.427 ns
+     - passes
+   * - ff_n40C_1v95
+     - 1.545 ns
+     - 0.311 ns
+     - passes
+
+``make clock-check-bad`` runs the slow corner with an insertion limit of 1.0 ns and passes only if the check fails it. On run bva-20261221-1101 the check printed ``FAIL insertion 4.383 ns over 1.000``.
+
+Layer RC table
+--------------
+
+The stages estimate wire resistance and capacitance from the placement (``estimate_parasitics -placement``) and from the global routes (``estimate_parasitics -global_routing``), by the values of flow/layer_rc.tcl. The table is generated by ``scripts/fit_layer_rc.py`` from the final layout of one run, and says which run in its first line.
+
+Derivation
+~~~~~~~~~~
+
+A global route is not the detailed route. On run bva-20261221-1101 the global routes of 38,499 nets were 10% longer than the routed wires and lay on other layers: 37% more met3, 19% more met2 and 25% less met4. Per-layer values fitted to the routed wires therefore made the estimates of a development layout's 1,000 worst paths 1.9% slow at the median and up to 12% slow on single paths. The table is fitted instead to the lengths that the estimates themselves use.
+
+``scripts/layer_rc_probe.tcl`` finds these lengths on the final database. Each of four probes gives one routing layer a capacitance of 1 fF/um and one cut layer a resistance of 1 kohm, with every other value zero, and writes the global-route estimate as SPEF. A net's capacitance is then its estimated length on that layer, and its resistance its estimated number of those cuts. A fifth probe does the same for the placement estimate (the Steiner length of each net). The DEF gives each net's routed length by layer and its routed cuts, and the slow corner's SPEF gives its extracted total resistance and capacitance. ``layer_rc_fit/nets.csv`` holds all of these for every routed net.
+
+The fit is by least squares over every routed net, each weighted by the inverse square root of its extracted value, which lies between fitting the long nets alone (unweighted) and the short nets alone (relative error):
+
+- The cut resistances are fitted against the routed lengths and routed cuts, where every cut is counted. They come out within 6% of the kit's values.
+- Layer capacitance is fitted against the estimated lengths.
+- Layer resistance is fitted against the estimated lengths, on the extracted resistance less the estimated cuts times their fitted values.
+- The signal and clock wire values are fitted against the Steiner length of signal and clock nets.
+
+Every value must come out positive, or the fit stops. The per-layer resistances of the table are not the metals' own: the global route puts on met3 much of what the router lays on met1, so met3 takes a higher value and met1 a lower one. The routed-length fit gives the physical values.
+
+.. list-table:: flow/layer_rc.tcl, fitted to run bva-20261221-1101 at the slow corner (max RC)
+   :header-rows: 1
+
+   * - Layer
+     - Table, ohm/um
+     - Table, fF/um
+     - Routed-length fit, ohm/um
+     - Routed-length fit, fF/um
+     - Platform, ohm/um
+     - Platform, fF/um
+   * - met1
+     - 1.0948
+     - 0.1430
+     - 1.6761
+     - 0.1712
+     - 0.8929
+     - 0.1724
+   * - met2
+     - 0.9150
+     - 0.1458
+     - 1.6693
+     - 0.1604
+     - 0.8929
+     - 0.1362
+   * - met3
+     - 0.6743
+     - 0.1648
+     - 0.2315
+     - 0.1806
+     - 0.1567
+     - 0.2150
+   * - met4
+     - 0.3592
+     - 0.1697
+     - 0.2315
+     - 0.1595
+     - 0.1567
+     - 0.1481
+   * - signal wire
+     - 1.3366
+     - 0.1717
+     -
+     -
+     - (met1)
+     - (met1)
+   * - clock wire
+     - 0.9459
+     - 0.1557
+     -
+     -
+     - (met3)
+     - (met3)
+
+.. list-table:: Cut resistance, ohm a cut
+   :header-rows: 1
+
+   * - Cut
+     - Table
+     - Kit's nominal LEF
+     - Platform
+   * - mcon
+     - 9.524
+     - 9.30
+     - 9.249
+   * - via
+     - 4.682
+     - 4.50
+     - 4.500
+   * - via2
+     - 3.597
+     - 3.41
+     - 3.369
+   * - via3
+     - 3.460
+     - 3.41
+     - 0.377
+
+The table has one set of values for every corner. The place-and-route tool's global-route estimates do not follow ``set_layer_rc -corner``: on a development layout, a net estimated at 1.26 fF with equal values at both corners was estimated at 5.21 fF at the slow corner and 2.60 fF at the fast one once the fast values of met1 and met2 alone were halved. The values are fitted at the slow corner, where setup is repaired, so hold estimates at the fast corner use max-RC wires, which lengthens fast-corner data paths a little. The hold guard bands cover that.
+
+Check
+~~~~~
+
+``scripts/check_layer_rc.py`` times the final database twice at the slow corner in the place-and-route tool (``scripts/layer_rc_paths.tcl``), with the functional SDC and scan_en and test_mode held at 0 as sign-off holds them. The first session reads the extracted SPEF and reports the 1,000 worst setup paths, one to an endpoint. The second sources the table under test, runs ``estimate_parasitics -global_routing`` on the global routes that the database keeps, and times each of those paths again through every pin and edge of the path. A path that cannot be found again fails the check. The path delay is the data arrival at the endpoint less the arrival at the launch pin, so it leaves out the clock tree. The specification's limits are 5% on every path and 2% on the median of the absolute errors.
+
+.. list-table:: Global-route against extracted delay, 1,000 worst setup paths of run bva-20261221-1101
+   :header-rows: 1
+
+   * - Table
+     - Median error
+     - Worst error
+     - Paths over 5%
+     - Verdict
+   * - flow/layer_rc.tcl
+     - 0.35%
+     - -3.02%
+     - 0
+     - passes
+   * - platform values
+     - 1.33%
+     - +9.37%
+     - 9
+     - fails
+   * - flow/layer_rc.tcl scaled by 1.2 (``layer-rc-check-bad``)
+     - 3.08%
+     - +10.62%
+     - 28
+     - fails
+
+The largest error of the fitted table is on u_link_rx.rd_data[81] to u_front_end.edge_data[24] (9.030 ns extracted, 8.757 ns estimated). On two development layouts of an earlier netlist the fitted table missed on up to ten paths from the tile RAMs' port 1, by up to 8.6%. The router laid their long nets in the outer channel on met1 where the global route had them on met3, so the estimate had too much capacitance and too little resistance on them. None of those paths is among the 1,000 worst of run bva-20261221-1101. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
+
+Stage margins
+-------------
+
+Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stage's worst slack may exceed the routed, extracted worst slack by no more than its guard, for setup and for hold, on each of the last three full runs.
+
+.. list-table:: Guard bands in flow/settings.tcl
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+   * - placement
+     - 0.0 ns (``place_setup_margin``)
+     - none
+   * - clock tree
+     - 0.0 ns (``cts_setup_margin``)
+     - 0.10 ns (``cts_hold_margin``)
+   * - global route
+     - 0.0 ns (``grt_setup_margin``)
+     - 0.05 ns (``grt_hold_margin``)
+
+``make stage-record`` takes the worst setup and hold slack of each stage from its report (``worst slack max`` and ``worst slack min`` in reports/3_place.txt, 4_cts.txt and 5_grt.txt), worst over the slow and fast corners as the stage timed them. The routed slack comes from ``scripts/stage_wns.tcl``, which loads the stages' own libraries, corners and SDC, reads the extracted SPEF of the slow corner (max RC) and of the fast corner (min RC) onto the final database, and reports the same two figures. The record refuses a run whose stage reports are newer than its final DEF, since they belong to a later run, and records each final layout once. Each row of runs/stage_wns.csv holds the run, the layout's hash, the checkout at the time of recording, the eight slacks and the guard bands in force.
+
+``make margins-check`` then compares the last three rows. Fewer than three recorded runs fail the check, as does a missing guard. ``make margins-check-bad`` runs it on the record's first row alone and passes only if it fails.
+
+.. list-table:: Recorded runs, stage worst slack less routed worst slack, ns
+   :header-rows: 1
+
+   * - Run
+     - Placement setup
+     - Placement hold
+     - Clock tree setup
+     - Clock tree hold
+     - Global route setup
+     - Global route hold
+   * - bva-20261221-1109
+     - -0.248
+     - -0.012
+     - -0.020
+     - +0.010
+     - -0.073
+     - +0.012
+
+Run bva-20261221-1109 is within every guard that exists. The check still fails: only one run is recorded, and placement has no hold guard. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard. These runs used the platform's RC values, since the stages did not yet source flow/layer_rc.tcl.
+
+What was not run
+----------------
+
+- The table was fitted at the slow corner only, and no hold path was checked against it.
+- The clock check covers the functional mode only. The scan-shift clocks were not measured.
+- Sign-off's own SPEF was not compared with this extraction.
+- The margins check has not passed, because three full runs have not been recorded.
