@@ -120,7 +120,7 @@ The reset values give sensible results on these tiles. Void-free balls of radius
 Void measurement
 ~~~~~~~~~~~~~~~~
 
-A flat void whose radius is larger than about 4 px is reported as its rim only, because a pixel whose whole 7x7 window lies in the void equals its own mean and is not a candidate. The void is still found as one region. The table gives the reported area over the true area (the void's coverage of the tile), over four void positions, two ball offsets and two noise seeds in a radius-25 ball with the reset values. The void ratio follows the area by the same factor. tests/model holds R1 to the tolerance column.
+A flat void whose radius is larger than about 4 px has candidates only in a band along its rim, because a pixel whose whole 7x7 window lies in the void equals its own mean. The band is one region, and its row spans count the pixels it encloses. The table gives the reported area over the true area (the void's coverage of the tile), over four void positions, two ball offsets and two noise seeds in a radius-25 ball with the reset values. The void ratio follows the area by the same factor. tests/model holds R1 to the tolerance column.
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +137,19 @@ A flat void whose radius is larger than about 4 px is reported as its rim only, 
      - 0.85 to 1.20
    * - 5
      - 79
-     - 60 to 65
-     - 0.76 to 0.83
-     - 0.70 to 0.90
+     - 76 to 80
+     - 0.97 to 1.02
+     - 0.90 to 1.10
    * - 8
      - 201
-     - 100 to 115
-     - 0.50 to 0.57
-     - 0.45 to 0.62
+     - 194 to 204
+     - 0.96 to 1.01
+     - 0.90 to 1.10
    * - 11
      - 380
-     - 143 to 156
-     - 0.38 to 0.41
-     - 0.33 to 0.46
+     - 369 to 377
+     - 0.97 to 0.99
+     - 0.90 to 1.10
 
 Cycle model
 -----------

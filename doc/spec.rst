@@ -143,9 +143,11 @@ A pixel is inside the ball when d2 <= r^2, with d2 now the squared distance of t
 
 Voids are judged only within r - m of the centre (m = void_margin), because a centre on the pixel grid puts background pixels just outside the rim, whose mean the dark ball pulls down. A pixel is judged when r > m and d2 <= (r - m)^2. For a judged pixel p, S is the sum of the 49 pixels of its 7x7 window, with coordinates outside the tile clamped to the nearest tile pixel. Its excess is E = 49 p - S, or S - 49 p with invert set, since voids are then darker than the ball. The pixel is a void candidate when E >= 49 t_low, and a seed when also E >= 49 t_high (t_low = void_low, t_high = void_high).
 
-A void is an 8-connected region of candidates that contains at least one seed. Its area is its number of pixels. void_count is the number of voids, the total void area is the sum of their areas, and the largest void area is the largest of them (0 when there is none).
+A void is an 8-connected region of candidates that contains at least one seed. void_count is the number of voids, the total void area is the sum of their areas, and the largest void area is the largest of them (0 when there is none).
 
-The low threshold keeps a void wider than the window in one piece, because its rim is a connected ring of candidates. Where a void's brightness is flat for more than three pixels from its edge, the pixels there equal their own mean and are not counted, so the area of a large flat void is under-reported. The reference model measures the reported area of one flat void in a radius-25 ball, with the reset configuration, within these bounds of the true area (see :doc:`model`):
+A void's area is measured by its row spans. Rows are taken from the top. After row y, the candidates of rows 0 to y form regions (8-connected, using those rows only). Every such region that has a candidate in row y adds, to the void it ends up in, the number of columns from its leftmost to its rightmost candidate in row y. A void's area is the sum of these additions over all rows. A ring of candidates therefore counts the pixels it encloses, while a region that is open upward (a U shape) counts only the columns between its arms in the rows where they are already joined.
+
+The low threshold keeps a void wider than the window in one piece, because its rim is a connected ring of candidates. Where a void's brightness is flat for more than three pixels from its edge, the pixels there equal their own mean and are not candidates, but the ring encloses them, so they are counted in the area. The reference model measures the reported area of one flat void in a radius-25 ball, with the reset configuration, within these bounds of the true area (see :doc:`model`):
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +157,11 @@ The low threshold keeps a void wider than the window in one piece, because its r
    * - 3
      - 0.85 to 1.20
    * - 5
-     - 0.70 to 0.90
+     - 0.90 to 1.10
    * - 8
-     - 0.45 to 0.62
+     - 0.90 to 1.10
    * - 11
-     - 0.33 to 0.46
+     - 0.90 to 1.10
 
 The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set and void_count and both ratios are reported as 0.
 

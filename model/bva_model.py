@@ -305,6 +305,57 @@ def connected_regions(candidate):
     return regions, count
 
 
+def row_runs(row):
+    runs = []
+    x = 0
+    while x < SIZE:
+        if row[x]:
+            start = x
+            while x < SIZE and row[x]:
+                x += 1
+            runs.append((start, x - 1))
+        else:
+            x += 1
+    return runs
+
+
+def span_areas(candidate, regions):
+    # for every row y, each region of the candidates in rows 0 to y that reaches row y adds the
+    # columns from its leftmost to its rightmost candidate in row y to the final region it joins
+    parent = []
+
+    def root(run):
+        while parent[run] != run:
+            parent[run] = parent[parent[run]]
+            run = parent[run]
+        return run
+
+    above = []
+    contributions = []
+    for y in range(SIZE):
+        here = []
+        for start, end in row_runs(candidate[y]):
+            run = len(parent)
+            parent.append(run)
+            here.append((start, end, run))
+            for upper_start, upper_end, upper_run in above:
+                if upper_start <= end + 1 and upper_end >= start - 1:
+                    parent[root(upper_run)] = root(run)
+        extent = {}
+        for start, end, run in here:
+            group = root(run)
+            first, last, member = extent.get(group, (start, end, run))
+            extent[group] = (min(first, start), max(last, end), member)
+        for first, last, member in extent.values():
+            contributions.append((member, y, first, last - first + 1))
+        above = here
+    areas = {}
+    for member, y, first, width in contributions:
+        final = regions[y, first]
+        areas[final] = areas.get(final, 0) + width
+    return areas
+
+
 def find_voids(pixels, cx, cy, radius, margin, low, high, invert=0):
     p = np.asarray(pixels, dtype=np.int64)
     d2 = squared_distances(cx, cy)
@@ -319,12 +370,13 @@ def find_voids(pixels, cx, cy, radius, margin, low, high, invert=0):
     seed = candidate & (excess >= 49 * high)
 
     regions, count = connected_regions(candidate)
+    spans = span_areas(candidate, regions)
     voids = np.zeros((SIZE, SIZE), dtype=np.int64)
     areas = []
     for label in range(1, count + 1):
         region = regions == label
         if (region & seed).any():
-            areas.append(int(region.sum()))
+            areas.append(int(spans[label]))
             voids[region] = len(areas)
     return {
         "inside": inside,

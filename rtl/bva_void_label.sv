@@ -23,6 +23,8 @@ module bva_void_label
   // a group is a run of columns with a candidate in the previous or the current row, and all of it is
   // 8-connected. The slot queue holds the slot of each run of the previous row in column order, followed
   // by the runs of the current row. A void closes when its group leaves no run and the queue names it no more.
+  // A slot's area leaves out its span in the row it was last written in. That span is added when the slot
+  // is read in a later row, which saves a sweep of the table at every row end.
   localparam int FIFO_DEPTH = 32;
   localparam int SLOTS = 32;
 
@@ -41,6 +43,7 @@ module bva_void_label
 
   // row position
   logic [3:0]  word_index;
+  logic        row_odd;
   logic [2:0]  column;
   logic [63:0] previous_row;
   logic        previous_last;
@@ -74,20 +77,31 @@ module bva_void_label
   logic        do_pop;
   logic        do_push;
   logic        new_group;
-  logic [2:0]  pixel_add;
+  logic        span_any;
+  logic [1:0]  span_low;
+  logic [1:0]  span_high;
   logic        seed_add;
   logic [3:0]  new_label;
   logic [1:0]  label_add;
   logic [6:0]  label_count;
 
-  // open group
+  // open group, with the row span of its root slot
   logic [4:0]  root;
   logic [11:0] base_area;
   logic        group_seed;
-  logic [6:0]  group_pixels;
-  logic [11:0] final_area;
+  logic        group_spanned;
+  logic [5:0]  group_first;
+  logic [5:0]  group_last;
+  logic [11:0] carried_area;
+  logic        carried_spanned;
+  logic [5:0]  carried_first;
+  logic [5:0]  carried_last;
+  logic [13:0] area_sum;
   logic        final_seed;
-  logic        continues;
+  logic        final_spanned;
+  logic [5:0]  final_first;
+  logic [5:0]  final_last;
+  logic        released;
 
   // slot queue and table
   logic [SLOTS-1:0][4:0] slot_queue;
@@ -106,13 +120,24 @@ module bva_void_label
   logic [4:0]            push_slot;
   logic [SLOTS-1:0][11:0] slot_area;
   logic [SLOTS-1:0]      slot_seed;
+  logic [SLOTS-1:0]      slot_spanned;
+  logic [SLOTS-1:0]      slot_row_odd;
+  logic [SLOTS-1:0][5:0] slot_first;
+  logic [SLOTS-1:0][5:0] slot_last;
   logic [11:0]           head_area;
   logic                  head_seed;
+  logic                  head_current;
+  logic                  head_spanned;
+  logic [5:0]            head_first;
+  logic [5:0]            head_last;
+  logic [6:0]            head_width;
+  logic                  head_stale;
 
   // closed voids
   logic        closed_valid;
   logic        closed_seed;
   logic [11:0] closed_area;
+  logic [12:0] total_sum;
 
   // clock gate
   // the clock also runs in reset, so that a reset held from power-up reaches these registers
@@ -228,13 +253,36 @@ module bva_void_label
     new_group = ~open_before[stop];
   end
 
-  assign pixel_add = {2'd0, candidate[0] & through[0]} + {2'd0, candidate[1] & through[1]}
-                   + {2'd0, candidate[2] & through[2]} + {2'd0, candidate[3] & through[3]};
+  // candidates of the current row in this cycle's columns
+  always_comb begin
+    logic [3:0] taken;
+    taken = candidate & through;
+    span_any = |taken;
+    span_low = 2'd3;
+    span_high = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (taken[i]) begin
+        span_low = 2'(i);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (taken[i]) begin
+        span_high = 2'(i);
+      end
+    end
+  end
+
   assign seed_add = |(seed & candidate & through);
 
   // slot table read at the queue head
   assign head_area = slot_area[head];
   assign head_seed = slot_seed[head];
+  assign head_current = (slot_row_odd[head] == row_odd);
+  assign head_spanned = slot_spanned[head] & head_current;
+  assign head_first = slot_first[head];
+  assign head_last = slot_last[head];
+  assign head_width = {1'b0, head_last} - {1'b0, head_first} + 7'd1;
+  assign head_stale = slot_spanned[head] & ~head_current;
   assign merge = do_pop & ~new_group & (head != root);
 
   // lowest free slot
@@ -257,10 +305,46 @@ module bva_void_label
     end
   end
 
-  // group totals at a close
-  assign final_area = base_area + {5'd0, group_pixels} + {9'd0, pixel_add};
+  // area and span carried into this cycle: the open group's, the popped slot's or both at a merge
+  // areas saturate at 4095, which gives a ratio of 1023 for any ball area
+  assign area_sum = (new_group ? 14'd0 : {2'd0, base_area}) + {2'd0, head_area}
+                  + (head_stale ? {7'd0, head_width} : 14'd0);
+
+  always_comb begin
+    if (new_group) begin
+      carried_area = '0;
+      carried_spanned = 1'b0;
+      carried_first = head_first;
+      carried_last = head_last;
+      if (do_pop) begin
+        carried_area = (area_sum > 14'd4095) ? 12'd4095 : area_sum[11:0];
+        carried_spanned = head_spanned;
+      end
+    end else if (merge) begin
+      carried_area = (area_sum > 14'd4095) ? 12'd4095 : area_sum[11:0];
+      carried_spanned = group_spanned | head_spanned;
+      carried_first = group_first;
+      carried_last = group_last;
+      if (head_spanned && (!group_spanned || head_first < group_first)) begin
+        carried_first = head_first;
+      end
+      if (head_spanned && (!group_spanned || head_last > group_last)) begin
+        carried_last = head_last;
+      end
+    end else begin
+      carried_area = base_area;
+      carried_spanned = group_spanned;
+      carried_first = group_first;
+      carried_last = group_last;
+    end
+  end
+
+  // the span grows by this cycle's candidates, which lie right of every earlier one in the row
+  assign final_spanned = carried_spanned | span_any;
+  assign final_first = carried_spanned ? carried_first : {word_index, span_low};
+  assign final_last = span_any ? {word_index, span_high} : carried_last;
   assign final_seed = group_seed | seed_add;
-  assign continues = (group_pixels != 7'd0) | (pixel_add != 3'd0);
+  assign released = do_close & ~final_spanned & ~referenced;
 
   // slot queue, a ring with the head slot held in a register
   // one comparison an entry serves the relabelling at a merge and the reference check at a close
@@ -314,44 +398,49 @@ module bva_void_label
       root <= '0;
       base_area <= '0;
       group_seed <= 1'b0;
-      group_pixels <= '0;
+      group_spanned <= 1'b0;
+      group_first <= '0;
+      group_last <= '0;
       closed_valid <= 1'b0;
       closed_seed <= 1'b0;
       closed_area <= '0;
     end else if (start) begin
       slot_free <= '1;
-      group_pixels <= '0;
       group_seed <= 1'b0;
+      group_spanned <= 1'b0;
       base_area <= '0;
       closed_valid <= 1'b0;
     end else begin
       closed_valid <= 1'b0;
       if (do_close) begin
-        if (!continues && !referenced) begin
+        if (released) begin
           closed_valid <= 1'b1;
           slot_free[root] <= 1'b1;
         end
         closed_seed <= final_seed;
-        closed_area <= final_area;
+        closed_area <= base_area;
         base_area <= '0;
         group_seed <= 1'b0;
-        group_pixels <= '0;
+        group_spanned <= 1'b0;
       end else if (new_group && (do_pop || do_push)) begin
         root <= push_slot;
-        group_pixels <= {4'd0, pixel_add};
+        base_area <= carried_area;
+        group_spanned <= final_spanned;
+        group_first <= final_first;
+        group_last <= final_last;
         if (do_pop) begin
-          base_area <= head_area;
           group_seed <= head_seed | seed_add;
         end else begin
           slot_free[fresh_slot] <= 1'b0;
-          base_area <= '0;
           group_seed <= seed_add;
         end
       end else if (word_valid_now) begin
-        group_pixels <= group_pixels + {4'd0, pixel_add};
+        base_area <= carried_area;
+        group_spanned <= final_spanned;
+        group_first <= final_first;
+        group_last <= final_last;
         group_seed <= group_seed | seed_add | (merge & head_seed);
         if (merge) begin
-          base_area <= base_area + head_area;
           slot_free[head] <= 1'b1;
         end
       end
@@ -359,9 +448,13 @@ module bva_void_label
   end
 
   always_ff @(posedge gated_clk) begin
-    if (do_close && (continues || referenced)) begin
-      slot_area[root] <= final_area;
+    if (do_close && !released) begin
+      slot_area[root] <= base_area;
       slot_seed[root] <= final_seed;
+      slot_spanned[root] <= final_spanned;
+      slot_row_odd[root] <= row_odd;
+      slot_first[root] <= final_first;
+      slot_last[root] <= final_last;
     end
   end
 
@@ -369,6 +462,7 @@ module bva_void_label
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
+      row_odd <= 1'b0;
       column <= '0;
       previous_row <= '0;
       previous_last <= 1'b0;
@@ -377,12 +471,16 @@ module bva_void_label
       label_overflow <= 1'b0;
     end else if (start) begin
       word_index <= '0;
+      row_odd <= 1'b0;
       column <= '0;
       previous_row <= '0;
       label_count <= '0;
       label_overflow <= 1'b0;
     end else if (word_finished) begin
       word_index <= word_index + 4'd1;
+      if (word_index == 4'd15) begin
+        row_odd <= ~row_odd;
+      end
       column <= '0;
       previous_row <= {candidate, previous_row[63:4]};
       previous_last <= previous_row[3];
@@ -399,6 +497,8 @@ module bva_void_label
   end
 
   // void totals
+  assign total_sum = {1'b0, total_area} + {1'b0, closed_area};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       void_count <= '0;
@@ -410,7 +510,7 @@ module bva_void_label
       largest_area <= '0;
     end else if (closed_valid && closed_seed) begin
       void_count <= void_count + 7'd1;
-      total_area <= total_area + closed_area;
+      total_area <= (total_sum > 13'd4095) ? 12'd4095 : total_sum[11:0];
       if (closed_area > largest_area) begin
         largest_area <= closed_area;
       end

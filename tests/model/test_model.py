@@ -16,7 +16,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["smoke", "workload", "config", "framing", "review", "link_reset", "core_reset", "edges"]
 
 # reported over true void area, by void radius (doc/model.rst)
-R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.70, 0.90), 8: (0.45, 0.62), 11: (0.33, 0.46)}
+R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.90, 1.10), 8: (0.90, 1.10), 11: (0.90, 1.10)}
 R1_POSITIONS = [(3, -2), (-4, 1), (0, 5), (2, 2)]
 R2_BALLS = [(radius, ox, oy) for radius in (15, 20, 25) for ox in (0, 0.25, 0.5) for oy in (0, 0.25, 0.5)]
 

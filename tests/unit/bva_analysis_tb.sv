@@ -181,6 +181,7 @@ module bva_analysis_tb;
   int          overflow_tiles = 0;
   int          void_tiles = 0;
   int          max_cycles = 0;
+  int          enclosing_voids = 0;
 
   function automatic int clampi(input int v, input int lo, input int hi);
     return v < lo ? lo : (v > hi ? hi : v);
@@ -201,8 +202,14 @@ module bva_analysis_tb;
     int cand [64][64];
     int seed [64][64];
     int mark [64][64];
+    int reached [64][64];
     int stack_x [4096];
     int stack_y [4096];
+    int regions;
+    int region_area [4097];
+    int region_seeded [4097];
+    int region_pixels [4097];
+    int enclosing;
     int labels;
     int voids;
     int total;
@@ -238,6 +245,7 @@ module bva_analysis_tb;
         cand[y][x] = 0;
         seed[y][x] = 0;
         mark[y][x] = 0;
+        reached[y][x] = 0;
         if (r > margin && (x - cx) ** 2 + (y - cy) ** 2 <= rj * rj) begin
           sum = 0;
           for (int dy = -3; dy <= 3; dy++)
@@ -268,34 +276,33 @@ module bva_analysis_tb;
     end
     label_overflow = labels > 64 ? 1 : 0;
 
-    voids = 0;
-    total = 0;
-    largest = 0;
+    // regions of the whole tile, numbered from 1 in mark
+    regions = 0;
     for (int y = 0; y < size; y++) begin
       for (int x = 0; x < size; x++) begin
         if (cand[y][x] != 0 && mark[y][x] == 0) begin
           int top;
-          int size;
-          int seeded;
+          regions++;
+          region_area[regions] = 0;
+          region_pixels[regions] = 0;
+          region_seeded[regions] = 0;
           top = 1;
-          size = 0;
-          seeded = 0;
           stack_x[0] = x;
           stack_y[0] = y;
-          mark[y][x] = 1;
+          mark[y][x] = regions;
           while (top > 0) begin
             int px;
             int py;
             top--;
             px = stack_x[top];
             py = stack_y[top];
-            size++;
-            if (seed[py][px] != 0) seeded = 1;
+            region_pixels[regions]++;
+            if (seed[py][px] != 0) region_seeded[regions] = 1;
             for (int ny = py - 1; ny <= py + 1; ny++) begin
               for (int nx = px - 1; nx <= px + 1; nx++) begin
                 if (nx >= 0 && nx < 64 && ny >= 0 && ny < 64) begin
                   if (cand[ny][nx] != 0 && mark[ny][nx] == 0) begin
-                    mark[ny][nx] = 1;
+                    mark[ny][nx] = regions;
                     stack_x[top] = nx;
                     stack_y[top] = ny;
                     top++;
@@ -304,12 +311,59 @@ module bva_analysis_tb;
               end
             end
           end
-          if (seeded != 0) begin
-            voids++;
-            total += size;
-            if (size > largest) largest = size;
-          end
         end
+      end
+    end
+
+    // row spans: after row y, each region of rows 0 to y that reaches row y adds its span in row y
+    for (int y = 0; y < size; y++) begin
+      for (int x = 0; x < size; x++) begin
+        if (cand[y][x] != 0 && reached[y][x] != y + 1) begin
+          int top;
+          int first;
+          int last;
+          top = 1;
+          first = x;
+          last = x;
+          stack_x[0] = x;
+          stack_y[0] = y;
+          reached[y][x] = y + 1;
+          while (top > 0) begin
+            int px;
+            int py;
+            top--;
+            px = stack_x[top];
+            py = stack_y[top];
+            if (py == y && px < first) first = px;
+            if (py == y && px > last) last = px;
+            for (int ny = py - 1; ny <= py + 1; ny++) begin
+              for (int nx = px - 1; nx <= px + 1; nx++) begin
+                if (nx >= 0 && nx < 64 && ny >= 0 && ny <= y) begin
+                  if (cand[ny][nx] != 0 && reached[ny][nx] != y + 1) begin
+                    reached[ny][nx] = y + 1;
+                    stack_x[top] = nx;
+                    stack_y[top] = ny;
+                    top++;
+                  end
+                end
+              end
+            end
+          end
+          region_area[mark[y][x]] += last - first + 1;
+        end
+      end
+    end
+
+    voids = 0;
+    total = 0;
+    largest = 0;
+    enclosing = 0;
+    for (int v = 1; v <= regions; v++) begin
+      if (region_seeded[v] != 0) begin
+        voids++;
+        total += region_area[v];
+        if (region_area[v] > largest) largest = region_area[v];
+        if (region_area[v] > region_pixels[v]) enclosing++;
       end
     end
     if (label_overflow != 0) begin
@@ -319,6 +373,7 @@ module bva_analysis_tb;
       overflow_tiles++;
     end else if (voids > 0) begin
       void_tiles++;
+      enclosing_voids += enclosing;
     end
     ratio_total = (1024 * total) / area;
     ratio_largest = (1024 * largest) / area;
@@ -366,7 +421,7 @@ module bva_analysis_tb;
     for (int v = 0; v < nvoids; v++) begin
       vx[v] = bx + $urandom_range(0, 2 * br) - br;
       vy[v] = by + $urandom_range(0, 2 * br) - br;
-      vr[v] = $urandom_range(0, 6);
+      vr[v] = ($urandom_range(0, 3) == 0) ? $urandom_range(7, 12) : $urandom_range(0, 6);
     end
     for (int y = 0; y < size; y++) begin
       for (int x = 0; x < size; x++) begin
@@ -612,9 +667,11 @@ module bva_analysis_tb;
     end
     while (expected.size() != 0) @(posedge clk);
     repeat (10) @(posedge clk);
-    $display("tiles %0d beats %0d void tiles %0d overflow tiles %0d", TILES + 4, beats, void_tiles, overflow_tiles);
+    $display("tiles %0d beats %0d void tiles %0d overflow tiles %0d voids larger than their candidates %0d",
+             TILES + 4, beats, void_tiles, overflow_tiles, enclosing_voids);
     if (gate_mismatches != 0) $display("ERROR: %0d cycles differ from the copy with open clock gates", gate_mismatches);
-    if (errors == 0 && gate_mismatches == 0 && void_tiles > 0 && overflow_tiles > 0) $display("BENCH PASS");
+    if (errors == 0 && gate_mismatches == 0 && void_tiles > 0 && overflow_tiles > 0 && enclosing_voids > 0)
+      $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end
