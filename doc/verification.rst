@@ -184,6 +184,15 @@ These include the bank-pipeline counterexamples of :doc:`vote_models`: two votes
 
 ``make bank-selftest`` builds two broken copies of the bench. In one, port 0 of the RAM takes its inputs a cycle late, as with the launch register of R8. In the other, the scan and the first vote of a tile keep a gap of 2 cycles. Both must fail. The first fails at the first pair of votes 3 slots apart, where the second vote writes 0x00000001 instead of 0x00000002, and the second at the first scan read of a word voted 2 cycles before.
 
+Void labeller unit bench
+------------------------
+
+tests/unit/bva_void_label_tb.sv drives one bva_void_label with candidate and seed maps, a row of 16 words at a time whenever no more than 16 words wait in its queue, with random gaps between rows and an empty row at the end, as the segmenter sends them. The expected results follow the Specification's rules directly. Regions are found by flood fill, and for every row y a flood fill restricted to rows 0 to y gives each region's span in row y. The unit saturates its areas at 4095, which leaves both ratios unchanged, so the bench compares void_count, total_area and largest_area after saturation, and label_overflow on every tile.
+
+The 600 maps are, in turn, concentric rings with or without a spoke that joins them (totals past 4095), noise of 2% to 40% density within a disc, and mixes of discs, rings, half rings open in each direction, combs with teeth up or down, square spirals and bars, with a little noise. Seeds are every candidate or a random 1% to 20% of them. The run passes when every tile matches and more than half of them are checked without label_overflow, and when it has seen a tile with label_overflow, a void larger than its number of candidates and a saturated total.
+
+The bench was run once on the labeller that counted pixels and on three broken copies of the span labeller: without the span added when a slot is read in a later row, without the leftmost column of the merged slot at a merge, and with a total that wraps instead of saturating. All four failed.
+
 Simulator and four-state runs
 -----------------------------
 
