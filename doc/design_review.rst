@@ -74,3 +74,50 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - assertion of the bound in the reference model
 
 The review found the memory halves, the two-vote forwarding depth (with the orientation of R8), the tile schedule, the outline, the pin counts per edge, the half-cycle SRAM read path and the I/O budgets to close. It judged the clock insertion delay tight (about 2.9 to 3.1 ns estimated against 3.2 ns), and that figure is measured on every clock tree.
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in six places (the link reset and its marker, the per-half tile context, the centre as the largest 3x3 window sum, Bresenham stepping, the result fields and overflow rules, and the ownership of the shared RAM ports). These were reviewed the same way, by a reviewer who had no part in them and was given the requirements, the plan, the first review and the specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - rst_link_n asserted within about a nanosecond of the clk_link edge that takes a beat: s_axis_tready clears at once but the FIFO pointer is not reset, so the pointer can advance over a half-written entry and lose a tlast
+     - serious
+     - an input register, which only rst_core_n clears, takes every accepted beat before the FIFO; the source holds s_axis_tvalid low while rst_link_n is asserted, as AXI4-Stream requires
+     - unit bench of the link receiver (about 40 resets at random phases, order of beats and markers); testbench runs ``link_reset``
+   * - S2
+     - a tile cut by rst_link_n never has a result, and its half was released only when a result was queued, so the tile two later waited for ever
+     - serious
+     - every tile packet counts in the alternation; a discarded tile passes through the accumulator and the analysis without a result, and the analysis then releases its half
+     - testbench runs ``link_reset`` and ``core_reset`` (tiles after each cut tile)
+   * - S3
+     - a flat void of radius 14 (31% of the ball) was reported as about 10%, so a ball that should be rejected passed
+     - serious
+     - a void's area counts, in every row, the columns between its leftmost and rightmost candidates after the row's merges, so a ring counts what it encloses
+     - model test R1 with its bounds in the specification; testbench run ``review``
+   * - S4
+     - the text let a queue with room take a vote in a cycle in which another queue stalled the lanes, and the same vote again in the next cycle
+     - minor
+     - no queue takes a vote in a stall cycle
+     - Murphi model of the crossbar; accumulator unit bench with every lane on one counter
+   * - S5
+     - a long packet cut by rst_core_n after its 2,048th beat was said both to keep and to lose its result
+     - minor
+     - only rst_link_n leaves that result
+     - testbench run ``link_reset`` (rst_link_n in the drain of a long packet)
+   * - S6
+     - a source that resumes a packet after rst_core_n sends the rest of a configuration packet, which was then committed as a new packet
+     - minor
+     - the interface states that the rest of a resumed packet is taken as a new packet, and that the source must start a new packet after either reset
+     - not driven by the testbench, whose cut packets are not resumed
+
+The reviewer found the marker order, the FIFO's behaviour when full at a release, both reset orders, the centre hand-off, the RAM port ownership, the vote and scan gaps, the contention at four lanes and four entries (at most 2,773 cycles a tile), Bresenham stepping within 32 steps up to radius 31, the 3x3 window sums within the scan, the result fields, the diameter rule (0.18 px mean error over 87 balls) and the mirrored void test to close.
