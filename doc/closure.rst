@@ -92,27 +92,48 @@ The SRAM pin capacitance comes from the typical view at every corner, so the slo
      - 1.335 to 1.487 ns
      - passes
 
-At every corner the latest sink is u_front_end.edge_data[20] and at the slow and typical corners the earliest is vote RAM 0's clk0, so the SRAM pins sit at the early end of the spread. The run before it, bva-20261221-1055, came closer with another tree:
+At every corner the latest sink is u_front_end.edge_data[20] and at the slow and typical corners the earliest is vote RAM 0's clk0, so the SRAM pins sit at the early end of the spread. The runs before and after it used other trees:
 
-.. list-table:: clk_core on run bva-20261221-1055
+.. list-table:: clk_core on runs bva-20261221-1055 and bva-20261221-1109
    :header-rows: 1
 
-   * - Corner
+   * - Run
+     - Corner
      - Insertion
      - Skew
      - Verdict
-   * - ss_100C_1v60
+   * - bva-20261221-1055
+     - ss_100C_1v60
      - 3.898 ns
      - 0.628 ns
      - fails both
-   * - tt_025C_1v80
+   * - bva-20261221-1055
+     - tt_025C_1v80
      - 2.249 ns
      - 0.427 ns
      - passes
-   * - ff_n40C_1v95
+   * - bva-20261221-1055
+     - ff_n40C_1v95
      - 1.545 ns
      - 0.311 ns
      - passes
+   * - bva-20261221-1109
+     - ss_100C_1v60
+     - 3.875 ns
+     - 0.316 ns
+     - fails insertion
+   * - bva-20261221-1109
+     - tt_025C_1v80
+     - 2.183 ns
+     - 0.166 ns
+     - passes
+   * - bva-20261221-1109
+     - ff_n40C_1v95
+     - 1.465 ns
+     - 0.109 ns
+     - passes
+
+The flow's own clock report of run bva-20261221-1109 gave 3.540 ns of insertion at the slow corner, on the place-and-route tool's extraction. The check gives 3.717 ns on that same SPEF and 3.875 ns on OpenRCX's, so the flow's report reads low by about 0.3 ns against this check.
 
 ``make clock-check-bad`` runs the slow corner with an insertion limit of 1.0 ns and passes only if the check fails it. On run bva-20261221-1101 the check printed ``FAIL insertion 4.383 ns over 1.000``.
 
@@ -245,7 +266,7 @@ Check
      - 28
      - fails
 
-The largest error of the fitted table is on u_link_rx.rd_data[81] to u_front_end.edge_data[24] (9.030 ns extracted, 8.757 ns estimated). On two development layouts of an earlier netlist the fitted table missed on up to ten paths from the tile RAMs' port 1, by up to 8.6%. The router laid their long nets in the outer channel on met1 where the global route had them on met3, so the estimate had too much capacitance and too little resistance on them. None of those paths is among the 1,000 worst of run bva-20261221-1101. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
+The largest error of the fitted table is on u_link_rx.rd_data[81] to u_front_end.edge_data[24] (9.030 ns extracted, 8.757 ns estimated). On two development layouts of an earlier netlist the fitted table missed on up to ten paths from the tile RAMs' port 1, by up to 8.6%. The router laid their long nets in the outer channel on met1 where the global route had them on met3, so the estimate had too much capacitance and too little resistance on them. None of those paths is among the 1,000 worst of run bva-20261221-1101. On the next full run, bva-20261221-1109, the same table gave a median error of 0.58% and a worst of +2.79%, with no path over 5%. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
 
 Stage margins
 -------------

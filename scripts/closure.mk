@@ -2,20 +2,10 @@
 
 CLOSURE         := $(BUILD)/closure
 CLOSURE_LAYOUT  := $(CLOSURE)/layout
+CLOSURE_STAMP   := $(CLOSURE_LAYOUT)/copied
 CLOSURE_THREADS ?= 4
-PDK_ROOT        ?= /opt/pdk
-RCX_RUN         ?= openroad -exit -no_init
-CUT_LEF         := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-LAYER_RC_TABLE  ?= flow/layer_rc.tcl
-STAGE_RECORD    ?= runs/stage_wns.csv
-CLOCK_CORNERS   := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
-CLOCK_INSERTION_MAX ?= 3.2
-CLOCK_SKEW_MAX  ?= 0.6
-CLOCK_MACROS    ?= 9
-
 CLOSURE_ENV = $(FLOW_ENV) THREADS=$(CLOSURE_THREADS) FLOW_DIR=$(abspath flow)
 CLOSURE_RUN = bva-$$(date -u -r $(CLOSURE_LAYOUT)/final.def +%Y%m%d-%H%M)
-CLOSURE_STAMP := $(CLOSURE_LAYOUT)/copied
 
 .PHONY: clock-check clock-check-bad layer-rc-fit layer-rc-check layer-rc-check-bad stage-record margins-check \
 	margins-check-bad closure-force
@@ -42,6 +32,10 @@ $(CLOSURE_STAMP): closure-force
 closure-force:
 
 # extraction by the kit's rules, slow (max), typical (nom) and fast (min)
+PDK_ROOT ?= /opt/pdk
+RCX_RUN  ?= openroad -exit -no_init
+CUT_LEF  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 $(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) scripts/layer_rc_extract.tcl
 	mkdir -p $(@D) $(CLOSURE)/logs
 	$(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) CUT_LEF=$(CUT_LEF) RC_CORNER=$* SPEF=$(abspath $@) \
@@ -49,6 +43,10 @@ $(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) scripts/layer_rc_extract.tcl
 	    || { tail -20 $(CLOSURE)/logs/extract_$*.log; rm -f $@; exit 1; }
 
 # clock tree
+CLOCK_CORNERS       := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
+CLOCK_INSERTION_MAX ?= 3.2
+CLOCK_SKEW_MAX      ?= 0.6
+CLOCK_MACROS        ?= 9
 CLOCK_SPEFS := $(foreach entry,$(CLOCK_CORNERS),$(CLOSURE)/spef/$(lastword $(subst :, ,$(entry))).spef)
 
 define clock_session
@@ -79,6 +77,8 @@ clock-check-bad: $(CLOSURE)/spef/slow.spef
 	grep "FAIL insertion" $(CLOSURE)/clock/bad.log
 
 # layer RC table, fitted at the slow corner
+LAYER_RC_TABLE ?= flow/layer_rc.tcl
+
 layer-rc-fit: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
 	$(CLOSURE_ENV) $(PYTHON) scripts/fit_layer_rc.py --pnr "$(PNR_RUN)" --tech $(TECH_DIR)/tech.json \
 	    --odb $(CLOSURE_LAYOUT)/final.odb --def $(CLOSURE_LAYOUT)/final.def --spef $(CLOSURE)/spef/slow.spef \
@@ -98,6 +98,8 @@ layer-rc-check-bad: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
 	grep -q "FAIL worst error\|FAIL median error" $(CLOSURE)/layer_rc_check_bad.log
 
 # stage margins: one row a full run, then the last three runs against the guard bands
+STAGE_RECORD ?= runs/stage_wns.csv
+
 stage-record: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef $(CLOSURE)/spef/fast.spef
 	mkdir -p $(CLOSURE)/logs
 	$(CLOSURE_ENV) LAYOUT_ODB=$(abspath $(CLOSURE_LAYOUT)/final.odb) SPEF_SLOW=$(abspath $(CLOSURE))/spef/slow.spef \
