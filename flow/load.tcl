@@ -28,23 +28,27 @@ proc read_constraints {} {
 proc report_stage {stage} {
     set report $::out/reports/$stage.txt
     file mkdir [file dirname $report]
-    set metrics [dict create stage $stage]
-    foreach corner {slow fast} {
-        dict set metrics wns_$corner [format %.3f [sta::worst_slack_cmd max]]
+    set lines [list "stage $stage"]
+    foreach {scene kind} {slow max slow min fast max fast min} {
+        with_output_to_variable text { report_checks -path_delay $kind -scene $scene -format end -group_path_count 1 }
+        set worst {}
+        foreach line [split $text "\n"] {
+            if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+                lappend worst $slack
+            }
+        }
+        set value [expr {[llength $worst] ? [format %.3f [tcl::mathfunc::min {*}$worst]] : "none"}]
+        lappend lines "worst $kind slack at $scene $value"
     }
-    with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
-    with_output_to_variable hold_text { report_worst_slack -min -digits 3 }
     with_output_to_variable tns_text { report_tns -digits 3 }
+    with_output_to_variable hold_tns_text { report_tns -min -digits 3 }
     with_output_to_variable area_text { report_design_area }
+    lappend lines [string trim $tns_text] "hold [string trim $hold_tns_text]" [string trim $area_text]
+    lappend lines "instances [llength [[ord::get_db_block] getInsts]]"
     set channel [open $report w]
-    puts $channel "stage $stage"
-    puts $channel [string trim $setup_text]
-    puts $channel [string trim $hold_text]
-    puts $channel [string trim $tns_text]
-    puts $channel [string trim $area_text]
-    puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
+    puts $channel [join $lines "\n"]
     close $channel
-    puts [string trim "$setup_text\n$hold_text\n$tns_text\n$area_text"]
+    puts [join $lines "\n"]
 }
 
 proc save_stage {stage} {
