@@ -1,0 +1,247 @@
+Floorplan and power grid
+========================
+
+bva is one flat sky130hd block with nine 512x32 SRAM macros
+(sky130_sram_2kbyte_1rw1r_32x512_8, 683.10 x 416.54 um each). The floorplan
+places eight of them in two rows along the north and south core edges and the
+edge RAM in the central band, so that the front end, the vote pipelines and
+the analysis units sit between the macros that they read and write. The
+floorplan is built by ``flow/floorplan.py`` from a dump of the synthesized
+design, and every object in it is found by its master or by a pattern on its
+instance name.
+
+Outline
+-------
+
+The core is a rectangle 1.5 times as wide as it is tall, sized for a starting
+utilization of 45%. Utilization is the synthesized standard-cell area plus the
+macro area over the core area, as the floorplan initialization counts it. The
+nine macros take 2.561 mm2. ``flow/outline.py`` computes the outline from the area report
+of each synthesis until RTL freeze, when its output is committed as
+``flow/outline.tcl`` with the hash of the netlist that it came from.
+
+The core height is a whole number of 2.72 um rows, and the bottom margin is a
+whole number of rows too. Both are chosen so that the top edge of each SRAM row
+lies 0.8 to 1.6 um above a multiple of 6.9 um from the die origin. SRAM pins
+were seen to route cleanly in that window and to overflow at 2.5 and 3.6 um.
+
+The table gives the outline computed from the netlist with sha256
+a5c2eef6962346c1 (32,415 cells, 12,584 of them registers).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells
+     - 411,707 um2
+   * - macros
+     - 2,560,863 um2
+   * - core
+     - 3,147.78 x 2,099.84 um (6.610 mm2, aspect 1.499)
+   * - die
+     - 3,167.10 x 2,105.28 um
+   * - starting utilization
+     - 44.97%
+   * - outer channels
+     - 16.32 um (south, 6 rows), 24.48 um (north, 9 rows)
+   * - SRAM top edges above the 6.9 um grid
+     - 0.88 um (south row), 1.18 um (north row)
+
+Macro rows
+----------
+
+Each row holds four macros, tile RAMs to the west, at a step of 743.36 um (the
+macro width and a 60 um channel, rounded up to the 0.46 um site), so a row
+spans 2,913.2 um and is centred in the core. The north row holds tile RAMs 0
+and 1 and vote RAMs 0 and 1, the south row tile RAMs 2 and 3 and vote RAMs 2
+and 3. The edge RAM stands about halfway up the central band, its top edge on
+the same 6.9 um window, with its east edge 30 um west of the core centre,
+which leaves the middle column free for the clock's way in from the south
+pin. Soft placement blockages cover the channels between row
+macros, so that global placement leaves them to routing and to the SRAM pin
+drivers.
+
+.. list-table:: Macro orientation
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Port 0 faces
+   * - north row
+     - R0 (DEF N)
+     - south, the central band
+   * - south row
+     - MX (DEF FS)
+     - north, the central band
+   * - edge RAM
+     - R0 (DEF N)
+     - port 0 controls west, port 1 controls east
+
+The orientation was checked on the macro's LEF rather than assumed. In R0 all
+port 0 pins lie on the bottom edge (din0, dout0, addr0[1:0], wmask0) and the
+lower part of the west edge (addr0[8:2], csb0, web0, clk0), and port 1 pins lie
+on the top edge (dout1, addr1[1:0], clk1) and the east edge (addr1[6:2], csb1).
+R0 in the north row therefore faces port 0 to the central band, and MX in the
+south row does the same. ``flow/floorplan.py`` recomputes this from the pin
+shapes at every run and stops if no orientation faces port 0 inward.
+
+Outer channels
+--------------
+
+Port 1's read data, addr1[1:0] and clk1 leave each row macro on its outer edge.
+A macro flush with the core edge would leave those pins on the core boundary,
+with no row for the read-capture registers or for the inverters that must
+drive addr1[1:0] at the pin. Each row therefore stands off the core edge by an
+outer channel of standard-cell rows, at least 14 um deep, since shorter rows
+beside a macro get no tap cells. ``flow/outline.py`` picks the two depths,
+from 6 to 16 rows, together with the core height, so that both rows' top edges
+fall in the 6.9 um window.
+
+SRAM pin drivers
+----------------
+
+Each addr0, addr1 and wmask0 pin of every macro (198 pins) is driven by an
+inv_8 of its wrapper, strong enough for the macro's 0.04 ns transition limit
+at the slow corner only when it stands at the pin. The floorplan keeps
+these cells as built (dont_touch), and after global placement the flow moves
+each one into the first row or site column outside the macro's 2 um halo, in
+line with its pin, then fixes it.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+   * - west
+     - s_axis_* (ingress), clk_link at the middle of the central band
+     - 85
+     - met3
+   * - east
+     - m_axis_* (egress)
+     - 67
+     - met3
+   * - south
+     - scan_*, rst_*, test_mode, clk_core at the middle of the edge
+     - 21
+     - met2
+
+The stream pins are restricted to the central band, 60 um clear of the macro
+rows, and the south pins to the middle channel of the south row, through which
+clk_core also enters. Signals are routed on met1 to met4 only.
+
+Power grid
+----------
+
+The supplies are VPWR and VGND, which the SRAM supply pins vccd1 and vssd1 join.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - met1
+     - rails along every row
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - straps between the macros, cut at their halos
+     - 1.6 um
+     - 54.4 um
+   * - met5
+     - straps across the whole block, block pins
+     - 1.6 um
+     - 27.2 um
+
+Each SRAM has a supply ring on met3 and met4. The met5 straps pass over the
+macros, which have no met5 obstruction, and join the ring's met4 sides by
+via4, about 15 straps of each net over every macro. The met4 pitch leaves
+about 94% of the met4 tracks between the macros to signals.
+
+The block is fed where a chip's grid meets it. Its own met4 routing keeps a
+chip's met4 from crossing it, so current enters at the west and east ends of
+each met5 strap, and these points are given to the sign-off's IR drop analysis
+(``make eco`` writes them to ``build/bva/power_sources.toml``).
+
+The static drop is held to 3% of 1.80 V, 54 mV on each rail. A met5 strap has
+0.0178 ohm/um (0.0285 ohm/sq at 1.6 um) and 56.4 ohm over the 3,167 um die;
+fed at both ends and loaded evenly with a current I, it drops I x 56.4 / 8 at
+its middle, 7.0 mV per mA. The SRAMs draw 4 mA each at 1.80 V, 36 mA in all,
+spread over about 15 straps each, which adds about 0.27 mA to a strap that
+crosses a macro. The met5 drop stays under 14 mV while a strap carries under
+2 mA, which the 77 straps of each net allow up to about 150 mA in all, four
+times the SRAMs' share, and that leaves most of the budget for the via stacks,
+the met4 straps and the rails. The sign-off's IR check, with the workload's power and the feed
+points above, gives the figure that counts.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge and its tree serves about
+11,000 sinks: registers, the registers behind the clock gates, and the 18 SRAM
+clock pins. Its targets are an insertion delay of at most 3.2 ns and a skew of
+at most 0.6 ns at every corner. ``flow/clock_report.tcl`` measures both over
+every clk_core sink at the slow and the fast corner, the SRAM pins included,
+taking each sink's arrival midway between its early and late arrival. The
+flow writes the figures to ``build/bva/reports/STAGE_clock.txt``.
+
+Three trees were built on the same placement. The tool's tree is bounded to
+0.3 ns of skew, and the flow gives it clock inverters besides the clock
+buffers, which took 0.13 ns off the insertion. The tree of
+``flow/clock_tree.tcl``, which the clock stage can build instead, is built by
+location. A root at the pin drives a trunk to the centre of the sinks, each
+level below splits its sinks by medians under a fanout and a load, clock
+gates join the level that gives their registers the same stage count, and
+early branches are slowed by smaller inverters and by inverter pairs ahead of
+their leaves. On this design it gave no shorter insertion and more skew than
+the tool's tree.
+
+.. list-table:: clk_core trees on the 31,169-cell netlist (insertion / skew, ns)
+   :header-rows: 1
+
+   * - Tree
+     - Slow, after the tree
+     - Slow, routed and extracted
+     - Fast, routed and extracted
+   * - tool's tree, clock buffers only
+     - 3.71 / 0.20
+     - 3.68 / 0.32
+     - 1.44 / 0.11
+   * - tool's tree, clock buffers and inverters (the flow's)
+     - 3.58 / 0.13
+     - 3.54 / 0.31
+     - 1.44 / 0.12
+   * - tree built by location
+     - 3.67 / 0.59
+     - 3.68 / 0.61
+     - 1.56 / 0.32
+
+On the netlist of the outline table the flow's tree measured 3.74 ns of
+insertion and 0.44 ns of skew at the slow corner after routing, and 1.54 ns
+and 0.19 ns at the fast corner. Skew is within its target at both corners. No tree meets the 3.2 ns insertion
+target at the slow corner, which they miss by 0.35 to 0.55 ns. The farthest
+sinks lie about 3.6 mm of Manhattan distance from the pin, and at
+ss_100C_1v60 each stage of a clock inverter or buffer driving a few hundred um
+of wire takes 0.3 to 0.45 ns. At the fast corner the insertion is about
+1.45 ns. The routed figures are extracted with the kit's slow-corner rules
+for both corners, so the fast-corner wire delays are slightly pessimistic.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/settings.tcl`` to
+this floorplan: the aspect ratio and utilization, the nine macros and their
+row orientations, the outer channels, the 60 um channels and the 2 um
+keep-out, the side and layer of every pin, the routing layers, and the eight
+scan chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced to
+one register. CI runs it on ``build/bva/ci/placed.def``.
+``tests/cases/floorplan_bad/make_case.py`` writes a placed DEF with a
+mirrored north macro, a 40 um channel, an ingress pin on the east edge and no
+scan chains, which the check fails.
