@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/bva_func.sdc",
-      "constraints/bva_scan_shift.sdc"
+      "constraints/bva_func.sdc"
     ]
   },
   "goal": {

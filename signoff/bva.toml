@@ -59,3 +59,37 @@ reason = "link FIFO words, loaded into clk_core only when the synchronized write
 what = "constant_output"
 names = ["m_axis_tlast"]
 reason = "every result is a one-beat packet, so tlast is high on every beat"
+
+# scan ports: chain 0 on clk_link, chains 1 to 7 on clk_core
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# scan shift: the functional budgets at the ports, and a fifth of the 40 ns shift period on the scan ports
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["scan_shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axis_t*"
+modes = ["scan_shift"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "m_axis_t*"
+modes = ["scan_shift"]
+output_ns = [0.0, 5.3]
