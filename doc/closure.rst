@@ -289,7 +289,7 @@ Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stag
      - 0.0 ns (``grt_setup_margin``)
      - 0.05 ns (``grt_hold_margin``)
 
-``make stage-record`` takes the worst setup and hold slack of each stage from its report (``worst slack max`` and ``worst slack min`` in reports/3_place.txt, 4_cts.txt and 5_grt.txt), worst over the slow and fast corners as the stage timed them. The routed slack comes from ``scripts/stage_wns.tcl``, which loads the stages' own libraries, corners and SDC, reads the extracted SPEF of the slow corner (max RC) and of the fast corner (min RC) onto the final database, and reports the same two figures. The record refuses a run whose stage reports are newer than its final DEF, since they belong to a later run, and records each final layout once. Each row of runs/stage_wns.csv holds the run, the layout's hash, the checkout at the time of recording, the eight slacks and the guard bands in force.
+``make stage-record`` takes the worst setup and hold slack of each stage from its report (the ``worst max slack at CORNER`` and ``worst min slack at CORNER`` lines of reports/3_place.txt, 4_cts.txt and 5_grt.txt), worst over the slow and fast corners. The routed slack comes from ``scripts/stage_wns.tcl``, which loads the stages' own libraries, corners and SDC, reads the extracted SPEF of the slow corner (max RC) and of the fast corner (min RC) onto the final database, and writes the same report with the stages' own procedure (build/closure/reports/routed.txt). The record refuses a run whose stage reports are newer than its final DEF, since they belong to a later run, and records each final layout once. Each row of runs/stage_wns.csv holds the run, the layout's hash, the checkout at the time of recording, the eight slacks and the guard bands in force.
 
 ``make margins-check`` then compares the last three rows. Fewer than three recorded runs fail the check, as does a missing guard. ``make margins-check-bad`` runs it on the record's first row alone and passes only if it fails.
 
@@ -310,8 +310,15 @@ Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stag
      - +0.010
      - -0.073
      - +0.012
+   * - bva-20261221-1137
+     - -0.350
+     - -0.020
+     - -0.120
+     - +0.020
+     - -0.010
+     - +0.010
 
-Run bva-20261221-1109 is within every guard that exists. The check still fails: only one run is recorded, and placement has no hold guard. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard. These runs used the platform's RC values, since the stages did not yet source flow/layer_rc.tcl.
+Both recorded runs are within every guard that exists. The check still fails: only two runs are recorded, and placement has no hold guard. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard. The stage reports of run bva-20261221-1137 give slacks to 0.01 ns. These runs used the platform's RC values, since the stages did not yet source flow/layer_rc.tcl.
 
 What was not run
 ----------------

@@ -25,12 +25,16 @@ def fail(message, step="margins check"):
 
 
 def worst_slacks(text, source):
+    """Worst setup and hold slack over the corners of a stage report."""
     slacks = {}
     for kind, word in KINDS:
-        found = re.findall(rf"^worst slack {word}\s+(-?\d+(?:\.\d+)?)\s*$", text, re.M)
-        if len(found) != 1:
-            fail(f"{source}: expected one 'worst slack {word}' line, found {len(found)}", "stage record")
-        slacks[kind] = float(found[0])
+        found = re.findall(rf"^worst {word} slack at (\S+) (\S+)\s*$", text, re.M)
+        if not found:
+            fail(f"{source}: no 'worst {word} slack at CORNER' line", "stage record")
+        try:
+            slacks[kind] = min(float(value) for _, value in found)
+        except ValueError:
+            fail(f"{source}: a 'worst {word} slack' line has no number", "stage record")
     return slacks
 
 

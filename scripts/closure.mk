@@ -102,11 +102,12 @@ STAGE_RECORD ?= runs/stage_wns.csv
 
 stage-record: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef $(CLOSURE)/spef/fast.spef
 	mkdir -p $(CLOSURE)/logs
+	rm -f $(CLOSURE)/reports/routed.txt
 	$(CLOSURE_ENV) LAYOUT_ODB=$(abspath $(CLOSURE_LAYOUT)/final.odb) SPEF_SLOW=$(abspath $(CLOSURE))/spef/slow.spef \
-	    SPEF_FAST=$(abspath $(CLOSURE))/spef/fast.spef $(PNR_RUN) scripts/stage_wns.tcl > $(CLOSURE)/logs/stage_wns.log 2>&1 \
-	    || { tail -20 $(CLOSURE)/logs/stage_wns.log; exit 1; }
+	    SPEF_FAST=$(abspath $(CLOSURE))/spef/fast.spef ROUTED_DIR=$(abspath $(CLOSURE)) \
+	    $(PNR_RUN) scripts/stage_wns.tcl > $(CLOSURE)/logs/stage_wns.log 2>&1 || { tail -20 $(CLOSURE)/logs/stage_wns.log; exit 1; }
 	$(PYTHON) scripts/check_margins.py record --reports $(CLOSURE_LAYOUT)/reports --layout $(CLOSURE_LAYOUT)/final.def \
-	    --routed $(CLOSURE)/logs/stage_wns.log --settings flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
+	    --routed $(CLOSURE)/reports/routed.txt --settings flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
 
 margins-check:
 	$(PYTHON) scripts/check_margins.py check --record $(STAGE_RECORD)

@@ -1,4 +1,4 @@
-# worst setup and hold slack of the routed layout on extracted parasitics, with the stages' corners and constraints
+# worst setup and hold slack of the routed layout on extracted parasitics, timed and reported as the stages do
 
 source [file join $::env(FLOW_DIR) load.tcl]
 read_db $::env(LAYOUT_ODB)
@@ -14,5 +14,6 @@ if {[llength $unannotated] > 0} {
     exit 1
 }
 
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# the stages' own report, into the closure folder
+set ::out $::env(ROUTED_DIR)
+report_stage routed
