@@ -28,7 +28,6 @@ all: flow
 
 -include flow/flow.mk
 -include tb/bench.mk
--include scripts/checks.mk
 
 help:
 	@echo "make bench      RTL testbench runs (simulator)"
@@ -51,3 +50,8 @@ unit:
 
 -include tools/eqcheck.mk
 -include scripts/scan.mk
+-include scripts/closure.mk
+
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh

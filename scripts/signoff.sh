@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# full sign-off: the layout from this checkout, the sign-off command, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+log_dir=build/signoff_checks
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# layout to hand-off views, ECO stage included
+step flow make flow THREADS="$threads"
+
+# the sign-off command
+step signoff signoff run signoff/bva.toml -j "$threads"
+
+# targets that the sign-off command does not measure
+step clock_tree make clock-check THREADS="$threads"
+step layer_rc make layer-rc-check THREADS="$threads"
+step stage_record make stage-record THREADS="$threads"
+step stage_margins make margins-check
+step floorplan_targets python3 scripts/check_floorplan.py build/bva/final.def
+
+# scan shift through every chain, four-state reset check, equivalence of the synthesized netlist
+step scan_shift make scan-sim SCAN_NETLIST=build/bva/views/bva.v THREADS="$threads"
+step four_state make xcheck THREADS="$threads"
+step equivalence make equiv-synth THREADS="$threads"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
