@@ -317,13 +317,29 @@ Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stag
      - +0.020
      - -0.010
      - +0.010
+   * - bva-20261221-1143
+     - -0.370
+     - -0.020
+     - -0.130
+     - +0.020
+     - +0.020
+     - 0.000
+   * - bva-20261221-1145
+     - -0.280
+     - -0.030
+     - -0.030
+     - +0.010
+     - +0.030
+     - +0.010
 
-Both recorded runs are within every guard that exists. The check still fails: only two runs are recorded, and placement has no hold guard. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard. The stage reports of run bva-20261221-1137 give slacks to 0.01 ns. These runs used the platform's RC values, since the stages did not yet source flow/layer_rc.tcl.
+The margins check fails on the last three runs for two reasons. Placement has no hold guard, and global route's setup slack exceeded the routed one by 0.02 ns on run bva-20261221-1143 and by 0.03 ns on run bva-20261221-1145, over its guard of 0. Every other figure is within its guard, and every setup figure of placement and clock tree is below the routed one. The flow produced the layout of run bva-20261221-1143 a second time at 11:47, and the record kept it once. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard.
+
+These runs estimated their wires with the platform's RC values, since the stages did not yet source flow/layer_rc.tcl. In the layer RC check of run bva-20261221-1101, the worst estimated slack of the 1,000 paths was 1.340 ns with the platform's values and 1.364 ns with the fitted table, against 1.419 ns extracted. The stage reports of these runs give slacks to 0.01 ns.
 
 What was not run
 ----------------
 
 - The table was fitted at the slow corner only, and no hold path was checked against it.
 - The clock check covers the functional mode only. The scan-shift clocks were not measured.
-- Sign-off's own SPEF was not compared with this extraction.
-- The margins check has not passed, because three full runs have not been recorded.
+- No run with the fitted table in the stages was recorded, so the guard bands were not measured with it.
+- The routed slack and the clock figures use this extraction, not the SPEF that sign-off writes.
