@@ -102,11 +102,31 @@ SRAM pin drivers
 ----------------
 
 Each addr0, addr1 and wmask0 pin of every macro (198 pins) is driven by an
-inv_8 of its wrapper, strong enough for the macro's 0.04 ns transition limit
-at the slow corner only when it stands at the pin. The floorplan keeps
-these cells as built (dont_touch), and after global placement the flow moves
-each one into the first row or site column outside the macro's 2 um halo, in
-line with its pin, then fixes it.
+inv_8 of its wrapper, which can meet the macro's 0.04 ns transition limit at
+the slow corner only at the pin and only from a sharp input. The floorplan
+keeps these cells and the inverter ahead of each as built (dont_touch). After
+global placement the flow moves each inv_8 into the first row or site column
+outside the macro's 2 um halo, in line with its pin, with the cell ahead of it
+one step further out, and fixes both. That cell is raised from inv_2 to inv_8,
+and a buf_4 placed beside it takes the long wire from the logic, so the last
+stage sees a sharp edge.
+
+.. list-table:: Worst transition at the SRAM address and mask pins, slow corner, routed
+   :header-rows: 1
+
+   * - Arrangement
+     - Worst
+   * - inv_8 moved up to 48 um from the pin by legalization, inv_2 ahead of it
+     - 0.211 ns
+   * - inv_8 at the pin, inv_2 ahead of it
+     - 0.093 ns
+   * - inv_8 at the pin, inv_8 and buf_4 ahead of it
+     - 0.051 ns
+
+The last arrangement still leaves 178 of the 198 pins between 0.040 and
+0.051 ns, so the limit is not met. An inv_16 ahead of the last stage gave the
+same figures, which puts the remainder on the last stage and its wire to the
+pin.
 
 Pins
 ----

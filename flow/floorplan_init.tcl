@@ -42,10 +42,25 @@ foreach inst [$block getInsts] {
             continue
         }
         foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set cell [$other getInst]
-                lappend drivers "{\"name\": [quoted [$cell getName]], \"master\": [quoted [[$cell getMaster] getName]], \"macro\": [quoted [$inst getName]], \"pin\": [quoted [[$iterm getMTerm] getName]], \"fanout\": [llength [$net getITerms]]}"
+            if {![$other isOutputSignal]} {
+                continue
             }
+            # and the cell ahead of it, if that drives it alone
+            set cell [$other getInst]
+            set before ""
+            set before_width 0
+            foreach input [$cell getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach source [[$input getNet] getITerms] {
+                    if {[$source isOutputSignal] && [llength [[$input getNet] getITerms]] == 2} {
+                        set before [[$source getInst] getName]
+                        set before_width [um [[[$source getInst] getMaster] getWidth]]
+                    }
+                }
+            }
+            lappend drivers "{\"name\": [quoted [$cell getName]], \"master\": [quoted [[$cell getMaster] getName]], \"macro\": [quoted [$inst getName]], \"pin\": [quoted [[$iterm getMTerm] getName]], \"fanout\": [llength [$net getITerms]], \"width\": [um [[$cell getMaster] getWidth]], \"before\": [quoted $before], \"before_width\": $before_width}"
         }
     }
 }
