@@ -7,11 +7,13 @@ set layers(clock) met3-met4
 # keep-out round the macros, for rows, taps and the grid
 set floorplan(macro_halo) 2.0
 
-# repair guard bands by stage, in ns, and electrical margins in percent
-set repair(place_setup_margin) 0.0
-set repair(cts_setup_margin) 0.0
+# guard bands by stage, in ns, which each stage's repair also aims for, and electrical margins in percent
+# placement repairs no hold; its hold guard covers what the tree and the routes take
+set repair(place_setup_margin) 0.10
+set repair(place_hold_margin) 0.05
+set repair(cts_setup_margin) 0.10
 set repair(cts_hold_margin) 0.10
-set repair(grt_setup_margin) 0.0
+set repair(grt_setup_margin) 0.10
 set repair(grt_hold_margin) 0.05
 set repair(slew_margin) 20
 set repair(cap_margin) 20
