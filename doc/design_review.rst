@@ -55,7 +55,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R9
      - no register drives the SRAMs' addr and wmask pins within their 0.04 ns transition limit (sdfxtp_4 gives 78 ps)
      - serious
-     - an inv_8 inside the SRAM wrapper drives each such pin and is placed at it
+     - a strong inverter inside the SRAM wrapper drives each such pin and is placed at it (an inv_8 at first; an inv_16 since the inv_8 reached 0.051 ns at the slow corner)
      - sign-off electrical check at every corner; max-transition report of the placed layout
    * - R10
      - one-entry queues at four lanes needed 4,230 cycles for a 184-point ring, over the 3,072-cycle period

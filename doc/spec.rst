@@ -178,7 +178,7 @@ A tile with a framing error (see :doc:`interface`) still passes through the accu
 Memories
 --------
 
-All nine macros are 512x32 with one read-write port (port 0) and one read port (port 1). The SRAM wrapper (bva_sram) registers read data at the first rising edge after the macro's falling-edge read, so a read address presented in cycle t gives data in cycle t + 2. Each addr0, addr1 and wmask0 pin is driven by an inv_8 inside the wrapper, placed at the pin, because the macro's view limits their transition to 0.04 ns.
+All nine macros are 512x32 with one read-write port (port 0) and one read port (port 1). The SRAM wrapper (bva_sram) registers read data at the first rising edge after the macro's falling-edge read, so a read address presented in cycle t gives data in cycle t + 2. Each addr0, addr1 and wmask0 pin is driven by an inv_16 inside the wrapper, placed at the pin, because the macro's view limits their transition to 0.04 ns. An inv_8 there reached 0.051 ns at the slow corner (see :doc:`floorplan`).
 
 .. list-table::
    :header-rows: 1

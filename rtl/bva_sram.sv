@@ -25,17 +25,17 @@ module bva_sram #(
   logic        p1_read_q;
 
   // strong drivers at the slew-limited pins
-  // the macro's view allows 0.04 ns of transition on addr and wmask, which only an inv_8 next to the pin meets
+  // the macro's view allows 0.04 ns of transition on addr and wmask, which only a large inverter right at the pin meets
   for (genvar i = 0; i < 9; i++) begin : g_addr
-    sky130_fd_sc_hd__inv_2 u_addr0_buf (.A(p0_addr[i]), .Y(addr0_mid[i]));
-    sky130_fd_sc_hd__inv_8 u_addr0_drv (.A(addr0_mid[i]), .Y(addr0_pin[i]));
-    sky130_fd_sc_hd__inv_2 u_addr1_buf (.A(p1_addr[i]), .Y(addr1_mid[i]));
-    sky130_fd_sc_hd__inv_8 u_addr1_drv (.A(addr1_mid[i]), .Y(addr1_pin[i]));
+    sky130_fd_sc_hd__inv_4 u_addr0_buf (.A(p0_addr[i]), .Y(addr0_mid[i]));
+    sky130_fd_sc_hd__inv_16 u_addr0_drv (.A(addr0_mid[i]), .Y(addr0_pin[i]));
+    sky130_fd_sc_hd__inv_4 u_addr1_buf (.A(p1_addr[i]), .Y(addr1_mid[i]));
+    sky130_fd_sc_hd__inv_16 u_addr1_drv (.A(addr1_mid[i]), .Y(addr1_pin[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_wmask
-    sky130_fd_sc_hd__inv_2 u_wmask0_buf (.A(p0_wmask[i]), .Y(wmask0_mid[i]));
-    sky130_fd_sc_hd__inv_8 u_wmask0_drv (.A(wmask0_mid[i]), .Y(wmask0_pin[i]));
+    sky130_fd_sc_hd__inv_4 u_wmask0_buf (.A(p0_wmask[i]), .Y(wmask0_mid[i]));
+    sky130_fd_sc_hd__inv_16 u_wmask0_drv (.A(wmask0_mid[i]), .Y(wmask0_pin[i]));
   end
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
