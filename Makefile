@@ -48,7 +48,7 @@ ci:
 unit:
 	THREADS=$(THREADS) bash scripts/unit.sh
 
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include scripts/scan.mk
 -include scripts/closure.mk
 

@@ -178,7 +178,7 @@ The simulation took 3.5 s, and the whole target 7 s. The same simulation passed 
 Equivalence
 -----------
 
-``make equiv`` (tools/eqcheck.mk) proves two netlists equal to the RTL. ``make equiv-synth`` takes the synthesized netlist build/bva/synth.v. ``make equiv-ci`` takes the CI flow's last netlist, build/bva/ci/placed.v, which holds the scan flops, the chains and the placement's buffers. Scan is compared in functional mode only, so the second check holds scan_en and test_mode at 0 and takes scan_out off both the reference and a copy of the netlist. The shift mode is covered by the shift simulation.
+``make equiv`` (tools/equivalence.mk) proves two netlists equal to the RTL. ``make equiv-synth`` takes the synthesized netlist build/bva/synth.v. ``make equiv-ci`` takes the CI flow's last netlist, build/bva/ci/placed.v, which holds the scan flops, the chains and the placement's buffers. Scan is compared in functional mode only, so the second check holds scan_en and test_mode at 0 and takes scan_out off both the reference and a copy of the netlist. The shift mode is covered by the shift simulation.
 
 .. list-table::
    :header-rows: 1

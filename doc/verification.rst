@@ -196,7 +196,7 @@ The bench was run once on the labeller that counted pixels and on three broken c
 Simulator and four-state runs
 -----------------------------
 
-``make bench-poppy`` runs the same entries in the simulator, which runs in four states. ``make xcheck`` runs the smoke case there and passes only when no check fails, so that no control output (s_axis_tready, m_axis_tvalid, m_axis_tlast) is unknown once the reset has acted. It then runs the same case on a copy of rtl/bva.sv, made under build/tb/xcheck, in which the core reset synchronizer gets a constant 1 instead of rst_core_n, and passes only when that run reports an unknown control output.
+``make bench-sim`` runs the same entries in the simulator, which runs in four states. ``make xcheck`` runs the smoke case there and passes only when no check fails, so that no control output (s_axis_tready, m_axis_tvalid, m_axis_tlast) is unknown once the reset has acted. It then runs the same case on a copy of rtl/bva.sv, made under build/tb/xcheck, in which the core reset synchronizer gets a constant 1 instead of rst_core_n, and passes only when that run reports an unknown control output.
 
 The simulator's SRAM model prints a line for every access. Its parameters are not overridden, and the make rules delete those lines from the logs.
 
@@ -208,7 +208,7 @@ Self-tests
 Results
 -------
 
-The runs below were made with ``make bench THREADS=2`` and ``make bench-poppy THREADS=2`` on the RTL of this revision, with the eleven runs listed above. The times are wall-clock seconds of the Verilator run.
+The runs below were made with ``make bench THREADS=2`` and ``make bench-sim THREADS=2`` on the RTL of this revision, with the eleven runs listed above. The times are wall-clock seconds of the Verilator run.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-# scan shift simulation of the stitched netlist; SCAN_SIM comes from tools/eqcheck.mk
+# scan shift simulation of the stitched netlist; SCAN_SIM comes from tools/equivalence.mk
 
 SCAN_NETLIST ?= $(OUT)/ci/placed.v
 SCAN_CHAINS  ?= $(OUT)/scan_chains.json

@@ -8,7 +8,7 @@ BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.
 BENCH_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
 
-.PHONY: bench bench-poppy xcheck bank-selftest bench-selftest
+.PHONY: bench bench-sim xcheck bank-selftest bench-selftest
 
 bench: $(BENCH_BIN)
 	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
@@ -40,7 +40,7 @@ $(BENCH_DIR)/sim.f: $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$@
 
-bench-poppy: $(BENCH_DIR)/sim.f
+bench-sim: $(BENCH_DIR)/sim.f
 	@test -n "$(SIM)" || { echo "SIM is not set (tools/tools.mk)"; exit 1; }
 	bash tb/run_bench.sh $(BENCH_DIR)/sim_runs $(BENCH_PERIOD) $(SIM) $(SIM_TOP) bva_tb -f $(BENCH_DIR)/sim.f
 
