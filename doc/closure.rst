@@ -1,7 +1,7 @@
 Timing closure
 ==============
 
-bva's clk_core tree reaches 10,707 sinks across a core over 3 mm wide, 18 of them the clock pins of the nine SRAM macros, and its stages repair timing on estimated wires before the layout is routed. Three targets of the specification cover this and are not measured by sign-off: the clock tree's insertion delay and skew over every sink, the layer RC table that the estimates use, and the guard band of each stage. The project measures them with its own scripts on the final layout of a full flow run. ``make`` copies the layout (build/bva/final.def and final.odb, with the stage reports) to build/closure/layout/ before any check, since the flow may rewrite its databases meanwhile, and refreshes the copy whenever the flow's final DEF differs. ``CLOSURE_KEEP=1`` holds the copy.
+bva's clk_core tree reaches about 11,000 sinks across a core over 3 mm wide, 18 of them the clock pins of the nine SRAM macros, and its stages repair timing on estimated wires before the layout is routed. Three targets of the specification cover this and are not measured by sign-off: the clock tree's insertion delay and skew over every sink, the layer RC table that the estimates use, and the guard band of each stage. The project measures them with its own scripts on the final layout of a full flow run. ``make`` copies the layout (build/bva/final.def and final.odb, with the stage reports) to build/closure/layout/ before any check, since the flow may rewrite its databases meanwhile, and refreshes the copy whenever the flow's final DEF differs. ``CLOSURE_KEEP=1`` holds the copy.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -64,7 +64,9 @@ The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of ske
 
 The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
 
-.. list-table:: clk_core on run bva-20261221-1101 (final.def f7a67a90859a)
+The latest full run at the time of writing, bva-20261221-1147 (final.def db32eba5d4e9, the same layout as run bva-20261221-1143), gave:
+
+.. list-table:: clk_core on run bva-20261221-1147
    :header-rows: 1
 
    * - Corner
@@ -74,68 +76,57 @@ The SRAM pin capacitance comes from the typical view at every corner, so the slo
      - SRAM clock pins
      - Verdict
    * - ss_100C_1v60
-     - 10,707
-     - 4.383 ns
-     - 1.004 ns
-     - 3.379 to 3.769 ns
-     - fails both
+     - 11,162
+     - 4.401 ns
+     - 0.450 ns
+     - 4.019 to 4.349 ns
+     - fails insertion
    * - tt_025C_1v80
-     - 10,707
-     - 2.580 ns
-     - 0.633 ns
-     - 1.946 to 2.166 ns
-     - fails skew
+     - 11,162
+     - 2.471 ns
+     - 0.253 ns
+     - 2.265 to 2.446 ns
+     - passes
    * - ff_n40C_1v95
-     - 10,707
-     - 1.785 ns
-     - 0.458 ns
-     - 1.335 to 1.487 ns
+     - 11,162
+     - 1.672 ns
+     - 0.174 ns
+     - 1.538 to 1.642 ns
      - passes
 
-At every corner the latest sink is u_front_end.edge_data[20] and at the slow and typical corners the earliest is vote RAM 0's clk0, so the SRAM pins sit at the early end of the spread. The runs before and after it used other trees:
+At every corner the earliest sink is u_analysis.u_result_pack.sequence_count[0], and the latest lies in u_analysis. The slow corner misses the insertion limit by 1.2 ns, while skew is within its limit at every corner. The earlier runs used other trees:
 
-.. list-table:: clk_core on runs bva-20261221-1055 and bva-20261221-1109
+.. list-table:: clk_core on earlier runs, slow and typical corners
    :header-rows: 1
 
    * - Run
-     - Corner
-     - Insertion
-     - Skew
-     - Verdict
+     - Sinks
+     - Insertion, ss
+     - Skew, ss
+     - Insertion, tt
+     - Skew, tt
    * - bva-20261221-1055
-     - ss_100C_1v60
+     - 10,707
      - 3.898 ns
      - 0.628 ns
-     - fails both
-   * - bva-20261221-1055
-     - tt_025C_1v80
      - 2.249 ns
      - 0.427 ns
-     - passes
-   * - bva-20261221-1055
-     - ff_n40C_1v95
-     - 1.545 ns
-     - 0.311 ns
-     - passes
+   * - bva-20261221-1101
+     - 10,707
+     - 4.383 ns
+     - 1.004 ns
+     - 2.580 ns
+     - 0.633 ns
    * - bva-20261221-1109
-     - ss_100C_1v60
+     - 10,707
      - 3.875 ns
      - 0.316 ns
-     - fails insertion
-   * - bva-20261221-1109
-     - tt_025C_1v80
      - 2.183 ns
      - 0.166 ns
-     - passes
-   * - bva-20261221-1109
-     - ff_n40C_1v95
-     - 1.465 ns
-     - 0.109 ns
-     - passes
 
-The flow's own clock report of run bva-20261221-1109 gave 3.540 ns of insertion at the slow corner, on the place-and-route tool's extraction. The check gives 3.717 ns on that same SPEF and 3.875 ns on OpenRCX's, so the flow's report reads low by about 0.3 ns against this check.
+Every fast-corner figure of these runs passed. The flow's own clock report of run bva-20261221-1109 gave 3.540 ns of insertion at the slow corner, on the place-and-route tool's extraction. The check gives 3.717 ns on that same SPEF and 3.875 ns on OpenRCX's, so the flow's report reads low by about 0.3 ns against this check.
 
-``make clock-check-bad`` runs the slow corner with an insertion limit of 1.0 ns and passes only if the check fails it. On run bva-20261221-1101 the check printed ``FAIL insertion 4.383 ns over 1.000``.
+``make clock-check-bad`` runs the slow corner with an insertion limit of 1.0 ns and passes only if the check fails it. On run bva-20261221-1147 the check printed ``FAIL insertion 4.401 ns over 1.000``.
 
 Layer RC table
 --------------
@@ -145,7 +136,7 @@ The stages estimate wire resistance and capacitance from the placement (``estima
 Derivation
 ~~~~~~~~~~
 
-A global route is not the detailed route. On run bva-20261221-1101 the global routes of 38,499 nets were 10% longer than the routed wires and lay on other layers: 37% more met3, 19% more met2 and 25% less met4. Per-layer values fitted to the routed wires therefore made the estimates of a development layout's 1,000 worst paths 1.9% slow at the median and up to 12% slow on single paths. The table is fitted instead to the lengths that the estimates themselves use.
+A global route is not the detailed route. On run bva-20261221-1147 the global routes of 39,147 nets were 9% longer than the routed wires and lay on other layers: 32% more met3, 19% more met2 and 24% less met4. Per-layer values fitted to the routed wires therefore made the estimates of a development layout's 1,000 worst paths 1.9% slow at the median and up to 12% slow on single paths. The table is fitted instead to the lengths that the estimates themselves use.
 
 ``scripts/layer_rc_probe.tcl`` finds these lengths on the final database. Each of four probes gives one routing layer a capacitance of 1 fF/um and one cut layer a resistance of 1 kohm, with every other value zero, and writes the global-route estimate as SPEF. A net's capacitance is then its estimated length on that layer, and its resistance its estimated number of those cuts. A fifth probe does the same for the placement estimate (the Steiner length of each net). The DEF gives each net's routed length by layer and its routed cuts, and the slow corner's SPEF gives its extracted total resistance and capacitance. ``layer_rc_fit/nets.csv`` holds all of these for every routed net.
 
@@ -158,7 +149,7 @@ The fit is by least squares over every routed net, each weighted by the inverse 
 
 Every value must come out positive, or the fit stops. The per-layer resistances of the table are not the metals' own: the global route puts on met3 much of what the router lays on met1, so met3 takes a higher value and met1 a lower one. The routed-length fit gives the physical values.
 
-.. list-table:: flow/layer_rc.tcl, fitted to run bva-20261221-1101 at the slow corner (max RC)
+.. list-table:: flow/layer_rc.tcl, fitted to run bva-20261221-1147 at the slow corner (max RC)
    :header-rows: 1
 
    * - Layer
@@ -169,43 +160,43 @@ Every value must come out positive, or the fit stops. The per-layer resistances 
      - Platform, ohm/um
      - Platform, fF/um
    * - met1
-     - 1.0948
-     - 0.1430
-     - 1.6761
-     - 0.1712
+     - 1.1227
+     - 0.1441
+     - 1.6767
+     - 0.1711
      - 0.8929
      - 0.1724
    * - met2
-     - 0.9150
-     - 0.1458
+     - 0.9143
+     - 0.1453
      - 1.6693
-     - 0.1604
+     - 0.1600
      - 0.8929
      - 0.1362
    * - met3
-     - 0.6743
-     - 0.1648
-     - 0.2315
-     - 0.1806
+     - 0.6316
+     - 0.1680
+     - 0.2312
+     - 0.1761
      - 0.1567
      - 0.2150
    * - met4
-     - 0.3592
-     - 0.1697
-     - 0.2315
-     - 0.1595
+     - 0.4639
+     - 0.1651
+     - 0.2318
+     - 0.1576
      - 0.1567
      - 0.1481
    * - signal wire
      - 1.3366
-     - 0.1717
+     - 0.1708
      -
      -
      - (met1)
      - (met1)
    * - clock wire
-     - 0.9459
-     - 0.1557
+     - 1.0283
+     - 0.1569
      -
      -
      - (met3)
@@ -219,21 +210,23 @@ Every value must come out positive, or the fit stops. The per-layer resistances 
      - Kit's nominal LEF
      - Platform
    * - mcon
-     - 9.524
+     - 9.515
      - 9.30
      - 9.249
    * - via
-     - 4.682
+     - 4.688
      - 4.50
      - 4.500
    * - via2
-     - 3.597
+     - 3.616
      - 3.41
      - 3.369
    * - via3
-     - 3.460
+     - 3.418
      - 3.41
      - 0.377
+
+Against the extraction, the table's estimate of each net's capacitance has a median error of 10.6% and its resistance 9.4%. The routed-length fit reaches 10.8% and 0.4%, but only for the routed wires, which the stages never see.
 
 The table has one set of values for every corner. The place-and-route tool's global-route estimates do not follow ``set_layer_rc -corner``: on a development layout, a net estimated at 1.26 fF with equal values at both corners was estimated at 5.21 fF at the slow corner and 2.60 fF at the fast one once the fast values of met1 and met2 alone were halved. The values are fitted at the slow corner, where setup is repaired, so hold estimates at the fast corner use max-RC wires, which lengthens fast-corner data paths a little. The hold guard bands cover that.
 
@@ -242,31 +235,59 @@ Check
 
 ``scripts/check_layer_rc.py`` times the final database twice at the slow corner in the place-and-route tool (``scripts/layer_rc_paths.tcl``), with the functional SDC and scan_en and test_mode held at 0 as sign-off holds them. The first session reads the extracted SPEF and reports the 1,000 worst setup paths, one to an endpoint. The second sources the table under test, runs ``estimate_parasitics -global_routing`` on the global routes that the database keeps, and times each of those paths again through every pin and edge of the path. A path that cannot be found again fails the check. The path delay is the data arrival at the endpoint less the arrival at the launch pin, so it leaves out the clock tree. The specification's limits are 5% on every path and 2% on the median of the absolute errors.
 
-.. list-table:: Global-route against extracted delay, 1,000 worst setup paths of run bva-20261221-1101
+.. list-table:: Global-route against extracted delay, 1,000 worst setup paths
    :header-rows: 1
 
-   * - Table
+   * - Run
+     - Table
      - Median error
      - Worst error
      - Paths over 5%
      - Verdict
-   * - flow/layer_rc.tcl
+   * - bva-20261221-1147
+     - flow/layer_rc.tcl (fitted to this run)
+     - 0.40%
+     - -6.26%
+     - 1
+     - fails
+   * - bva-20261221-1147
+     - fitted to run bva-20261221-1101
+     - 0.40%
+     - -6.55%
+     - 1
+     - fails
+   * - bva-20261221-1147
+     - platform values
+     - 1.89%
+     - +6.02%
+     - 2
+     - fails
+   * - bva-20261221-1147
+     - flow/layer_rc.tcl scaled by 1.2 (``layer-rc-check-bad``)
+     - 4.24%
+     - +7.96%
+     - 39
+     - fails
+   * - bva-20261221-1109
+     - fitted to run bva-20261221-1101
+     - 0.58%
+     - +2.79%
+     - 0
+     - passes
+   * - bva-20261221-1101
+     - fitted to run bva-20261221-1101
      - 0.35%
      - -3.02%
      - 0
      - passes
-   * - platform values
+   * - bva-20261221-1101
+     - platform values
      - 1.33%
      - +9.37%
      - 9
      - fails
-   * - flow/layer_rc.tcl scaled by 1.2 (``layer-rc-check-bad``)
-     - 3.08%
-     - +10.62%
-     - 28
-     - fails
 
-The largest error of the fitted table is on u_link_rx.rd_data[81] to u_front_end.edge_data[24] (9.030 ns extracted, 8.757 ns estimated). On two development layouts of an earlier netlist the fitted table missed on up to ten paths from the tile RAMs' port 1, by up to 8.6%. The router laid their long nets in the outer channel on met1 where the global route had them on met3, so the estimate had too much capacitance and too little resistance on them. None of those paths is among the 1,000 worst of run bva-20261221-1101. On the next full run, bva-20261221-1109, the same table gave a median error of 0.58% and a worst of +2.79%, with no path over 5%. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
+The fitted table holds the median well inside its limit on every run. The one path that misses on run bva-20261221-1147 runs from tile RAM 2's port 1 (g_tile[2].u_tile_ram.u_macro/clk1) to g_tile[2].u_tile_ram.p1_rdata[8], 2.560 ns extracted and 2.392 ns estimated. Its first nets run in the strip between the die edge and the south macro row, on met1 in the global route and on met3 in the detailed route (net5592, 139 um against 133 um), so the estimate gives them too little capacitance, and no value per layer can mend that. On two development layouts of an earlier netlist up to ten such port-1 paths missed, by up to 8.6%, with the layers swapped the other way. The layer of these nets follows the router, so the remedy lies in the routing of that strip and not in the table. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
 
 Stage margins
 -------------
