@@ -147,7 +147,7 @@ The fit is by least squares over every routed net, each weighted by the inverse 
 - Layer resistance is fitted against the estimated lengths, on the extracted resistance less the estimated cuts times their fitted values.
 - The signal and clock wire values are fitted against the Steiner length of signal and clock nets.
 
-Every value must come out positive, or the fit stops. The per-layer resistances of the table are not the metals' own: the global route puts on met3 much of what the router lays on met1, so met3 takes a higher value and met1 a lower one. The routed-length fit gives the physical values.
+Every value must come out positive, or the fit stops. The per-layer resistances of the table are not the metals' own, because the global route and the router put many nets on different layers, met1 and met3 above all. The routed-length fit gives the physical values.
 
 .. list-table:: flow/layer_rc.tcl, fitted to run bva-20261221-1147 at the slow corner (max RC)
    :header-rows: 1
@@ -228,7 +228,7 @@ Every value must come out positive, or the fit stops. The per-layer resistances 
 
 Against the extraction, the table's estimate of each net's capacitance has a median error of 10.6% and its resistance 9.4%. The routed-length fit reaches 10.8% and 0.4%, but only for the routed wires, which the stages never see.
 
-The table has one set of values for every corner. The place-and-route tool's global-route estimates do not follow ``set_layer_rc -corner``: on a development layout, a net estimated at 1.26 fF with equal values at both corners was estimated at 5.21 fF at the slow corner and 2.60 fF at the fast one once the fast values of met1 and met2 alone were halved. The values are fitted at the slow corner, where setup is repaired, so hold estimates at the fast corner use max-RC wires, which lengthens fast-corner data paths a little. The hold guard bands cover that.
+The table has one set of values for every corner. The place-and-route tool's global-route estimates do not follow ``set_layer_rc -corner``: on a development layout, a net estimated at 1.26 fF with equal values at both corners was estimated at 5.21 fF at the slow corner and 2.60 fF at the fast one once the fast values of met1 and met2 alone were halved. The values are fitted at the slow corner, where setup is repaired, so the fast corner's estimates use max-RC wires and make hold look slightly better than the extraction will. The margins check holds each stage's hold slack to the extracted one.
 
 Check
 ~~~~~
