@@ -294,21 +294,23 @@ Stage margins
 
 Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stage's worst slack may exceed the routed, extracted worst slack by no more than its guard, for setup and for hold, on each of the last three full runs.
 
-.. list-table:: Guard bands in flow/settings.tcl
+.. list-table:: Guard bands in flow/settings.tcl from run bva-20261221-1153 on
    :header-rows: 1
 
    * - Stage
      - Setup
      - Hold
    * - placement
-     - 0.0 ns (``place_setup_margin``)
-     - none
+     - 0.10 ns (``place_setup_margin``)
+     - 0.05 ns (``place_hold_margin``)
    * - clock tree
-     - 0.0 ns (``cts_setup_margin``)
+     - 0.10 ns (``cts_setup_margin``)
      - 0.10 ns (``cts_hold_margin``)
    * - global route
-     - 0.0 ns (``grt_setup_margin``)
+     - 0.10 ns (``grt_setup_margin``)
      - 0.05 ns (``grt_hold_margin``)
+
+The runs before bva-20261221-1153 had guards of 0 for setup at every stage and none for hold at placement.
 
 ``make stage-record`` takes the worst setup and hold slack of each stage from its report (the ``worst max slack at CORNER`` and ``worst min slack at CORNER`` lines of reports/3_place.txt, 4_cts.txt and 5_grt.txt), worst over the slow and fast corners. The routed slack comes from ``scripts/stage_wns.tcl``, which loads the stages' own libraries, corners and SDC, reads the extracted SPEF of the slow corner (max RC) and of the fast corner (min RC) onto the final database, and writes the same report with the stages' own procedure (build/closure/reports/routed.txt). The record refuses a run whose stage reports are newer than its final DEF, since they belong to a later run, and records each final layout once. Each row of runs/stage_wns.csv holds the run, the layout's hash, the checkout at the time of recording, the eight slacks and the guard bands in force.
 
@@ -352,8 +354,22 @@ Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stag
      - +0.010
      - +0.030
      - +0.010
+   * - bva-20261221-1153
+     - -0.370
+     - -0.020
+     - -0.130
+     - +0.020
+     - +0.020
+     - 0.000
+   * - bva-20261221-1207
+     - +0.010
+     - +0.040
+     - +0.050
+     - +0.020
+     - -0.020
+     - +0.020
 
-The margins check fails on the last three runs for two reasons. Placement has no hold guard, and global route's setup slack exceeded the routed one by 0.02 ns on run bva-20261221-1143 and by 0.03 ns on run bva-20261221-1145, over its guard of 0. Every other figure is within its guard, and every setup figure of placement and clock tree is below the routed one. The flow produced the layout of run bva-20261221-1143 a second time at 11:47, and the record kept it once. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over its 0.05 ns guard.
+Runs bva-20261221-1153 and bva-20261221-1207 are within every guard. The check still fails on the last three runs, because the third of them, bva-20261221-1145, ran with the earlier guards: placement had no hold guard, and global route's setup slack exceeded the routed one by 0.03 ns over a guard of 0, as it did on run bva-20261221-1143 by 0.02 ns. The closest figure to its guard on run bva-20261221-1207 is placement hold, 0.04 ns of a 0.05 ns guard. The flow produced the layout of run bva-20261221-1143 a second time at 11:47, and the record kept it once. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over the 0.05 ns guard.
 
 These runs estimated their wires with the platform's RC values, since the stages did not yet source flow/layer_rc.tcl. In the layer RC check of run bva-20261221-1101, the worst estimated slack of the 1,000 paths was 1.340 ns with the platform's values and 1.364 ns with the fitted table, against 1.419 ns extracted. The stage reports of these runs give slacks to 0.01 ns.
 
