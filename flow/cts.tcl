@@ -12,10 +12,12 @@ set cts(tree) stock
 set cts(max_skew) 0.3
 set cts(sink_cluster_size) 40
 set cts(sink_cluster_diameter) 120
+# slow-corner aim at the register clock pins, which keeps the typical corner's under 150 ps after routing
+set cts(max_slew) 0.150
 
 source $flow_dir/clock_tree.tcl
 if {$cts(tree) eq "stock"} {
-    clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers -max_skew $cts(max_skew) \
+    clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
         -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter)
 } else {
     create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}

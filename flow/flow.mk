@@ -18,7 +18,7 @@ mkdir -p $(LOGS) $(OUT)/reports
 $(3) $(FLOW_ENV) $(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow
+.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze
 
 tech: $(TECH_DIR)/tech.json
 synth: $(OUT)/synth.v
@@ -47,6 +47,11 @@ $(OUT)/synth.v: $(TECH_DIR)/tech.json $(call stamp,synth,$(FLOW_RTL) $(DESIGN_JS
 # outline, computed from the synthesized area until it is committed at RTL freeze
 $(OUT)/outline.tcl: $(OUT)/synth.v flow/outline.py
 	$(PYTHON) flow/outline.py --area $(OUT)/synth_area.txt --netlist $(OUT)/synth.v --tech $(TECH_DIR)/tech.json -o $@
+
+# at RTL freeze: write the committed outline from the last synthesis
+outline-freeze: $(OUT)/synth.v flow/outline.py
+	$(PYTHON) flow/outline.py --frozen --area $(OUT)/synth_area.txt --netlist $(OUT)/synth.v --tech $(TECH_DIR)/tech.json \
+		-o flow/outline.tcl
 
 # floorplan: outline, macros, drivers, taps, grid, pins
 FLOORPLAN_INPUTS := $(STAGE_COMMON) flow/floorplan_init.tcl flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \

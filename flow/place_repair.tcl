@@ -93,6 +93,19 @@ foreach name $::sram_pin_ahead {
     set_dont_touch $buffer
 }
 
+# port buffers; dont_touch keeps them through the later repairs, which would
+# otherwise take out a buffer between a port and a single load
+set existing {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] 1
+}
+buffer_ports
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_tie_fanout -separation 5 $::tie_cell/LO
