@@ -64,7 +64,7 @@ The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of ske
 
 The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
 
-The latest full run at the time of writing, bva-20261221-1147 (final.def db32eba5d4e9, the same layout as run bva-20261221-1143), gave:
+Run bva-20261221-1147 (final.def db32eba5d4e9, the same layout as run bva-20261221-1143), from which the layer RC table is fitted, gave:
 
 .. list-table:: clk_core on run bva-20261221-1147
    :header-rows: 1
@@ -94,9 +94,9 @@ The latest full run at the time of writing, bva-20261221-1147 (final.def db32eba
      - 1.538 to 1.642 ns
      - passes
 
-At every corner the earliest sink is u_analysis.u_result_pack.sequence_count[0], and the latest lies in u_analysis. The slow corner misses the insertion limit by 1.2 ns, while skew is within its limit at every corner. The earlier runs used other trees:
+At every corner the earliest sink is u_analysis.u_result_pack.sequence_count[0], and the latest lies in u_analysis. The slow corner misses the insertion limit by 1.2 ns, while skew is within its limit at every corner. The other runs used other trees:
 
-.. list-table:: clk_core on earlier runs, slow and typical corners
+.. list-table:: clk_core on other runs, slow and typical corners
    :header-rows: 1
 
    * - Run
@@ -123,6 +123,12 @@ At every corner the earliest sink is u_analysis.u_result_pack.sequence_count[0],
      - 0.316 ns
      - 2.183 ns
      - 0.166 ns
+   * - bva-20261221-1207
+     - 11,162
+     - 4.209 ns
+     - 0.608 ns
+     - 2.388 ns
+     - 0.367 ns
 
 Every fast-corner figure of these runs passed. The flow's own clock report of run bva-20261221-1109 gave 3.540 ns of insertion at the slow corner, on the place-and-route tool's extraction. The check gives 3.717 ns on that same SPEF and 3.875 ns on OpenRCX's, so the flow's report reads low by about 0.3 ns against this check.
 
@@ -244,6 +250,18 @@ Check
      - Worst error
      - Paths over 5%
      - Verdict
+   * - bva-20261221-1207
+     - flow/layer_rc.tcl (fitted to run bva-20261221-1147)
+     - 0.61%
+     - -10.98%
+     - 1
+     - fails
+   * - bva-20261221-1207
+     - fitted to this run
+     - 0.60%
+     - -10.79%
+     - 1
+     - fails
    * - bva-20261221-1147
      - flow/layer_rc.tcl (fitted to this run)
      - 0.40%
@@ -287,7 +305,7 @@ Check
      - 9
      - fails
 
-The fitted table holds the median well inside its limit on every run. The one path that misses on run bva-20261221-1147 runs from tile RAM 2's port 1 (g_tile[2].u_tile_ram.u_macro/clk1) to g_tile[2].u_tile_ram.p1_rdata[8], 2.560 ns extracted and 2.392 ns estimated. Its first nets run in the strip between the die edge and the south macro row, on met1 in the global route and on met3 in the detailed route (net5592, 139 um against 133 um), so the estimate gives them too little capacitance, and no value per layer can mend that. On two development layouts of an earlier netlist up to ten such port-1 paths missed, by up to 8.6%, with the layers swapped the other way. The layer of these nets follows the router, so the remedy lies in the routing of that strip and not in the table. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
+The fitted table holds the median well inside its limit on every run, and every path that misses it is a tile RAM read path. The one on run bva-20261221-1147 runs from tile RAM 2's port 1 (g_tile[2].u_tile_ram.u_macro/clk1) to g_tile[2].u_tile_ram.p1_rdata[8], 2.560 ns extracted and 2.392 ns estimated. Its first nets run in the strip between the die edge and the south macro row, on met1 in the global route and on met3 in the detailed route (net5592, 139 um against 133 um), so the estimate gives them too little capacitance, and no value per layer can mend that. On run bva-20261221-1207 the one path that misses runs from tile RAM 3's port 0 to g_tile[3].u_tile_ram.p0_rdata[21], 2.197 ns extracted and 1.956 ns estimated. Its net net3941 has 440 um of global route, nearly all on met1, against 484 um routed over met1, met2 and met3, so the table gives it 63 fF where the extraction has 82 fF. A table fitted to that run itself misses the path by the same amount. On two development layouts of an earlier netlist up to ten SRAM read paths missed, by up to 8.6%, most with met1 and met3 swapped the other way. The layer and length of these nets follow the router, so the remedy lies in their routing, or in capture registers nearer the macro pins, and not in the table. The paths that start at an SRAM pin rest on its typical view, so their delays are estimates at the slow corner.
 
 Stage margins
 -------------
