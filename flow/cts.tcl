@@ -8,6 +8,9 @@ set_placement_padding -masters $::tie_cell -left 1 -right 1
 # The tool's tree with clock inverters came out 3.57 ns deep with 0.13 ns of
 # skew at the slow corner, against 3.67 ns and 0.59 ns for the tree of
 # flow/clock_tree.tcl ("designed"), which stays here for other outlines.
+# Six clock gates feed 9,475 of the 11,162 clk_core sinks, each through a tree
+# of its own below the gate: copies of the gates near their registers let one
+# tree spread the clock over the die instead of two in a row.
 set cts(tree) stock
 set cts(max_skew) 0.3
 set cts(sink_cluster_size) 40
@@ -18,7 +21,8 @@ set cts(max_slew) 0.150
 source $flow_dir/clock_tree.tcl
 if {$cts(tree) eq "stock"} {
     clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
-        -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter)
+        -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
+        -clone_clock_gates
 } else {
     create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
     foreach port {clk_core clk_link} {

@@ -7,12 +7,13 @@ set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 source $out/floorplan_drivers.tcl
 
-# The last stage meets the SRAM pins' 0.04 ns only from a sharp input: the
-# cell ahead of it takes the last stage's size, and a buffer ahead of that one
-# takes the long wire from the logic. An inv_16 ahead gained nothing more.
+# The macro's 0.04 ns limit is a 10-90% slew, 0.030 ns in the cells' 20-80%
+# terms, and inv_16 rises in 0.034 ns into the pin at the slow corner. The
+# balanced clkinv_16 rises in about 0.030 ns, so both inverters of each pin take
+# it. A buffer ahead of them takes the long wire from the logic.
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
-set strong [[[ord::get_db_block] findInst [lindex $::sram_pin_drivers 0]] getMaster]
-foreach name $::sram_pin_ahead {
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+foreach name [concat $::sram_pin_drivers $::sram_pin_ahead] {
     set inst [[ord::get_db_block] findInst $name]
     $inst setDoNotTouch 0
     $inst swapMaster $strong
@@ -61,7 +62,7 @@ foreach name $::sram_pin_drivers {
     set taken [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
     set pieces [expr {[dict exists $segments $y] ? [dict get $segments $y] : {}}]
     set moved ""
-    for {set shift 0} {$shift <= 40} {incr shift} {
+    for {set shift 0} {$shift <= 80} {incr shift} {
         foreach candidate [list [expr {$x - $shift * $site_width}] [expr {$x + $shift * $site_width}]] {
             if {[inside $pieces $candidate $width] && ![overlaps $taken $candidate $width]} {
                 set moved $candidate
