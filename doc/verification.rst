@@ -138,6 +138,9 @@ The runs are the plusargs entries of design.json, each run once with +period_ns=
    * - +case=core_reset +gaps=1 +stall=1 +seed=6
      - the same, with results waiting for m_axis_tready when rst_core_n is asserted
      - R6
+   * - +case=edges
+     - balls at the tile's edges and corners (window clamping at rows and columns 0 and 63, discs past the last row, votes leaving the tile), voids touching the judged disc, and a large ball whose diameter rests on two rim points
+     -
    * - +case=workload +test=workload
      - eight tiles of 192 to 256 edge points back to back, the throughput figures and the power activity
      - R10
@@ -208,7 +211,7 @@ Self-tests
 Results
 -------
 
-The runs below were made with ``make bench THREADS=2`` and ``make bench-sim THREADS=2`` on the RTL of this revision, with the eleven runs listed above. The times are wall-clock seconds of the Verilator run.
+The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THREADS=4`` on the frozen RTL (the revision that drives the SRAM pins with inv_16). Every run passed in both simulators. The twelve Verilator runs took 15 s together and the simulator runs 18 s. The workload run gave tile_cycles 3063 and edge_points 226 in both.
 
 .. list-table::
    :header-rows: 1
@@ -216,75 +219,71 @@ The runs below were made with ``make bench THREADS=2`` and ``make bench-sim THRE
    * - Run
      - Verilator
      - Simulator
-     - Seconds
-     - clk_link cycles with a beat waiting
    * - +case=smoke
      - pass
      - pass
-     - 1
-     - 4
    * - +case=smoke +gaps=1 +stall=1 +seed=1
      - pass
      - pass
-     - 1
-     - 4
    * - +case=config +gaps=1 +stall=1 +seed=2
      - pass
      - pass
-     - 2
-     - 4
    * - +case=framing +gaps=1 +stall=1 +seed=3
      - pass
      - pass
-     - 1
-     - 41
    * - +case=review
      - pass
      - pass
-     - 1
-     - 4
    * - +case=review +stall=1 +seed=4
      - pass
      - pass
-     - 2
-     - 8,914
    * - +case=link_reset
      - pass
      - pass
-     - 2
-     - 31
    * - +case=link_reset +gaps=1 +stall=1 +seed=5
      - pass
      - pass
-     - 2
-     - 31
    * - +case=core_reset
      - pass
      - pass
-     - 2
-     - 44
    * - +case=core_reset +gaps=1 +stall=1 +seed=6
      - pass
      - pass
-     - 2
-     - 44
+   * - +case=edges
+     - pass
+     - pass
    * - +case=workload +test=workload
      - pass
      - pass
-     - 1
-     - 4
 
-The last column counts the clk_link cycles in which a beat was offered and s_axis_tready was low. The eleven Verilator runs took 17 s together, and the simulator runs 14 s. The workload run gave tile_cycles 3063 and edge_points 226 in both. In the core_reset runs the bench dropped 1 expected result at the first rst_core_n, and 2 with +stall=1, where a result was still waiting for m_axis_tready.
+``make xcheck``, ``make unit`` (11 unit benches, all pass) and the self-tests passed on the same revision.
 
-``make xcheck``, ``make bench-selftest`` and ``make bank-selftest`` passed. Under ``make unit`` the vote bank unit bench ended with ``BENCH PASS``, but the runner counted it, like every other unit bench, as failed, because it judges the last line of the log and Verilator prints its $finish report after that line.
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL covered 99.1% of the lines and 98.3% of the branches. It caught 18 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with its time-outs raised sevenfold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test can show it
+   * - span done flag of the void segmenter stuck at 1
+     - each row's span is done six phases before the flag is read, and the first row's during the four passes before it
+   * - a_y[3] of the vote generator inverted while held
+     - only the next stage reads a_y, and only in the cycle after it is loaded
+   * - center_ready also high while the radius unit runs
+     - the radius step lasts at most about 340 cycles after a hand-over, and the next centre needs the 537-cycle scan first
+   * - clock-gate enable of the void labeller stuck at 1
+     - it changes power only
+   * - the front end's lower-pair byte mask also writes the upper bytes
+     - the upper pair of the same word is written on the next step, and only complete tiles are analysed
 
 Not covered
 -----------
 
-- The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven on purpose. The top-level cases reach bank contention only as their tiles happen to give it.
-- Scan shift and test_mode, which stay at 0 here and have a simulation of their own.
+- The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven by the top-level testbench, whose cases reach bank contention only as their tiles give it. The accumulator's own unit bench drives them.
+- Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
 - A reset asserted while a beat is offered, or in the cycle of a handshake. Events come between beats, with s_axis_tvalid low.
-- rst_link_n one link cycle after a tlast handshake (the second test of R5). The link_reset case of this revision asserts it 20 ns after a handshake only in the drain of a long packet, and 40 ns after the last beat of a tile for the release phases.
-- A long packet cut by rst_core_n after its 2,048th beat.
+- A long packet cut by rst_core_n after its 2,048th beat, and a packet that the source resumes after a reset.
 - Clock periods other than the nominal ones, and clock jitter.
-- The busy output of the vote bank, which the unit bench leaves unchecked.
