@@ -261,7 +261,7 @@ The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THRE
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL covered 99.1% of the lines and 98.3% of the branches. It caught 18 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with its time-outs raised sevenfold:
+``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL covered 99.1% of the lines and 98.3% of the branches. It caught 18 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with the configuration's patience raised from 3 to 20:
 
 .. list-table::
    :header-rows: 1
