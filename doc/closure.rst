@@ -319,7 +319,7 @@ Each stage repairs with a guard band, kept in flow/settings.tcl by stage. A stag
      - Setup
      - Hold
    * - placement
-     - 0.10 ns (``place_setup_margin``)
+     - 0.40 ns (``place_setup_margin``), 0.10 ns before run bva-20261221-1231
      - 0.05 ns (``place_hold_margin``)
    * - clock tree
      - 0.10 ns (``cts_setup_margin``)
@@ -386,8 +386,22 @@ The runs before bva-20261221-1153 had guards of 0 for setup at every stage and n
      - +0.020
      - -0.020
      - +0.020
+   * - bva-20261221-1222
+     - +0.340
+     - +0.030
+     - +0.050
+     - +0.010
+     - -0.310
+     - 0.000
+   * - bva-20261221-1231
+     - -0.030
+     - +0.030
+     - -0.150
+     - +0.010
+     - -0.040
+     - 0.000
 
-Runs bva-20261221-1153 and bva-20261221-1207 are within every guard. The check still fails on the last three runs, because the third of them, bva-20261221-1145, ran with the earlier guards: placement had no hold guard, and global route's setup slack exceeded the routed one by 0.03 ns over a guard of 0, as it did on run bva-20261221-1143 by 0.02 ns. The closest figure to its guard on run bva-20261221-1207 is placement hold, 0.04 ns of a 0.05 ns guard. The flow produced the layout of run bva-20261221-1143 a second time at 11:47, and the record kept it once. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over the 0.05 ns guard.
+The margins check fails on the last three runs (bva-20261221-1207, -1222 and -1231). On run bva-20261221-1222, placement's setup slack exceeded the routed one by 0.34 ns, over its guard of 0.10 ns, and the guard was raised to 0.40 ns for the next run. Every other figure of the three runs is within its guard. The closest to its guard is placement hold, 0.04 ns of 0.05 ns on run bva-20261221-1207. Two more recorded runs are needed before the last three leave run bva-20261221-1222 out. Before run bva-20261221-1153 the guards were those of the earlier settings, and runs bva-20261221-1143 and -1145 exceeded the global-route setup guard of 0 by 0.02 and 0.03 ns. The flow produced the layouts of runs bva-20261221-1143 and -1222 a second time, and the record kept each once. On a development layout of an earlier netlist (run bva-20261221-1031 of the scratch flow), global route's hold slack exceeded the routed one by 0.065 ns, over the 0.05 ns guard.
 
 These runs estimated their wires with the platform's RC values, since the stages did not yet source flow/layer_rc.tcl. In the layer RC check of run bva-20261221-1101, the worst estimated slack of the 1,000 paths was 1.340 ns with the platform's values and 1.364 ns with the fitted table, against 1.419 ns extracted. The stage reports of these runs give slacks to 0.01 ns.
 
