@@ -18,7 +18,7 @@ mkdir -p $(LOGS) $(OUT)/reports
 $(3) $(FLOW_ENV) $(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze
+.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze power-sources flow-again picture
 
 tech: $(TECH_DIR)/tech.json
 synth: $(OUT)/synth.v
@@ -31,7 +31,12 @@ fill: $(OUT)/7_fill.odb
 eco: $(OUT)/final.def $(OUT)/power_sources.toml
 gds: $(OUT)/final.gds
 views: $(OUT)/views/bva.lef
-flow: views
+flow: views $(OUT)/power_sources.toml
+
+# the whole layout again from the floorplan on, with synthesis kept
+flow-again:
+	rm -f $(OUT)/2_1_init.odb $(OUT)/2_floorplan.odb
+	$(MAKE) flow
 
 # technology set-up
 $(TECH_DIR)/tech.json: $(call stamp,tech,flow/tech_setup.py)
@@ -87,9 +92,20 @@ $(OUT)/7_fill.odb: $(OUT)/6_route.odb $(call stamp,fill,$(STAGE_COMMON) flow/fil
 $(OUT)/final.def: $(OUT)/7_fill.odb $(call stamp,eco,$(STAGE_COMMON) flow/eco.tcl)
 	$(call pnr,flow/eco.tcl,8_eco)
 
-# supply feed points for the sign-off's IR drop analysis
+# supply feed points for the sign-off's IR drop analysis; power-sources refreshes the committed copy
 $(OUT)/power_sources.toml: $(OUT)/final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(OUT)/final.def > $@
+
+power-sources: $(OUT)/power_sources.toml
+	cp $< signoff/bva_power.toml
+
+# layout picture, drawn by OpenROAD's GUI without a display
+PICTURE_RUN ?= openroad -exit -no_init
+picture: $(OUT)/layout.png
+
+$(OUT)/layout.png: $(OUT)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(abspath $(TECH_DIR)) DEF_FILE=$(abspath $<) PNG_FILE=$(abspath $@) \
+		$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # GDS merge
 $(OUT)/final.gds: $(OUT)/final.def $(call stamp,gds,flow/gds.py)

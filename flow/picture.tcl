@@ -1,8 +1,8 @@
-# layout picture of a DEF: openroad -exit picture.tcl, with DEF_FILE and PNG_FILE set
+# layout picture of the DEF in DEF_FILE, written to PNG_FILE
 
 source $::env(TECH_DIR)/tech.tcl
 read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_def $::env(DEF_FILE)
-save_image -resolution 2.5 $::env(PNG_FILE)
+save_image -resolution 6 $::env(PNG_FILE)
