@@ -1,0 +1,12 @@
+run,layout,stage_reached,setup_wns_ss_ns,setup_wns_ff_ns,setup_tns_ns,hold_wns_ss_ns,hold_wns_ff_ns,overflow,drc,design_area_um2,utilization_pct,clk_core_insertion_ss_ns,clk_core_skew_ss_ns,source,decided
+bva-20261221-1055,,route,,,,,,,,,,3.898,0.628,clock check in the reference manual's closure section; stage reports not kept,first routed run
+bva-20261221-1101,,route,,,,,,,,,,4.383,1.004,clock check in the reference manual's closure section; stage reports not kept,
+bva-20261221-1109,7505e1214cee,route,1.501,,,0.093,,,,,,3.875,0.316,stage record (worst of both corners) and clock check,tool's tree with clock inverters taken
+bva-20261221-1137,89abe1bedccf,route,1.190,,,0.080,,,,,,,,stage record,
+bva-20261221-1143,db32eba5d4e9,route,1.170,,,0.080,,,,,,,,stage record,
+bva-20261221-1145,2b4c4ec26cce,route,1.050,,,0.090,,,,,,,,stage record,
+bva-20261221-1153,89ad09298c68,views,1.10,4.97,0.000,0.43,0.09,18 tracks on 15 edges,0,3186727,48,4.079,0.433,flow reports,inv_8 at the SRAM pins: 178 of 198 over 0.040 ns (worst 0.051 ns)
+bva-20261221-1207,fd775d62c73b,views,1.89,5.05,0.000,0.42,0.09,20 tracks on 19 edges,0,3191128,48,3.843,0.549,flow reports; sign-off check3,port buffers and a 150 ps clock slew aim; frozen outline; inv_16 RTL
+bva-20261221-1222,85f457d63c98,views,1.36,4.96,0.000,0.48,0.11,18 tracks on 16 edges,0,3191724,48,3.739,0.340,flow reports,clkinv_16 at the SRAM pins and copies of the clock gates
+bva-20261221-1222 rerun,85f457d63c98,views,1.36,4.96,0.000,0.48,0.11,18 tracks on 16 edges,0,3191724,48,3.739,0.340,flow reports,rerun from the floorplan: the same final DEF as bva-20261221-1222
+bva-20261221-1231,5602ca0d7bf4,views,1.74,4.88,0.000,0.47,0.10,18 tracks on 17 edges,0,3194420,48,3.633,0.412,flow reports; sign-off check5,final run: placement setup guard 0.40 ns
