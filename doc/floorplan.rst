@@ -16,17 +16,19 @@ Outline
 The core is a rectangle 1.5 times as wide as it is tall, sized for a starting
 utilization of 45%. Utilization is the synthesized standard-cell area plus the
 macro area over the core area, as the floorplan initialization counts it. The
-nine macros take 2.561 mm2. ``flow/outline.py`` computes the outline from the area report
-of each synthesis until RTL freeze, when its output is committed as
-``flow/outline.tcl`` with the hash of the netlist that it came from.
+nine macros take 2.561 mm2. ``flow/outline.py`` computes the outline from the
+area report of a synthesis. The RTL is frozen, and ``make outline-freeze`` wrote
+the outline of its synthesis to ``flow/outline.tcl``, which carries the
+netlist's hash. The flow reads that file whenever it exists, so later
+syntheses no longer move the outline.
 
 The core height is a whole number of 2.72 um rows, and the bottom margin is a
 whole number of rows too. Both are chosen so that the top edge of each SRAM row
 lies 0.8 to 1.6 um above a multiple of 6.9 um from the die origin. SRAM pins
 were seen to route cleanly in that window and to overflow at 2.5 and 3.6 um.
 
-The table gives the outline computed from the netlist with sha256
-a5c2eef6962346c1 (32,415 cells, 12,584 of them registers).
+The table gives the frozen outline, computed from the netlist with sha256
+a53679a5247ff20d (32,539 cells, 12,584 of them registers).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -34,15 +36,15 @@ a5c2eef6962346c1 (32,415 cells, 12,584 of them registers).
    * - Quantity
      - Value
    * - standard cells
-     - 411,707 um2
+     - 414,174 um2
    * - macros
      - 2,560,863 um2
    * - core
-     - 3,147.78 x 2,099.84 um (6.610 mm2, aspect 1.499)
+     - 3,149.16 x 2,099.84 um (6.613 mm2, aspect 1.500)
    * - die
-     - 3,167.10 x 2,105.28 um
+     - 3,168.48 x 2,105.28 um
    * - starting utilization
-     - 44.97%
+     - 44.99%
    * - outer channels
      - 16.32 um (south, 6 rows), 24.48 um (north, 9 rows)
    * - SRAM top edges above the 6.9 um grid
@@ -102,31 +104,43 @@ SRAM pin drivers
 ----------------
 
 Each addr0, addr1 and wmask0 pin of every macro (198 pins) is driven by an
-inv_8 of its wrapper, which can meet the macro's 0.04 ns transition limit at
-the slow corner only at the pin and only from a sharp input. The floorplan
-keeps these cells and the inverter ahead of each as built (dont_touch). After
-global placement the flow moves each inv_8 into the first row or site column
-outside the macro's 2 um halo, in line with its pin, with the cell ahead of it
-one step further out, and fixes both. That cell is raised from inv_2 to inv_8,
-and a buf_4 placed beside it takes the long wire from the logic, so the last
-stage sees a sharp edge.
+inverter of its wrapper, with an inverter ahead of it. The macro's Liberty
+limits their transition to 0.04 ns, measured from 10% to 90% of the swing. The
+sky130hd cells measure from 20% to 80%, so the limit is 0.030 ns in their terms,
+which only a strong, balanced inverter right at the pin reaches at the slow
+corner. The floorplan keeps both inverters as built (dont_touch). After global
+placement the flow swaps both to clkinv_16, moves the last one into the first
+row or site column outside the macro's 2 um halo, in line with its pin, with
+the one ahead a step further out, and fixes both. A buf_4 placed beside them
+takes the long wire from the logic.
 
 .. list-table:: Worst transition at the SRAM address and mask pins, slow corner, routed
    :header-rows: 1
 
    * - Arrangement
      - Worst
+     - Pins over 0.040 ns
    * - inv_8 moved up to 48 um from the pin by legalization, inv_2 ahead of it
      - 0.211 ns
-   * - inv_8 at the pin, inv_2 ahead of it
-     - 0.093 ns
-   * - inv_8 at the pin, inv_8 and buf_4 ahead of it
+     - 198
+   * - inv_8 at the pin, inv_8 and buf_4 ahead (run bva-20261221-1153)
      - 0.051 ns
+     - 178
+   * - inv_16 at the pin, inv_16 and buf_4 ahead (run bva-20261221-1207)
+     - 0.046 ns
+     - 178
+   * - clkinv_16 at the pin, clkinv_16 and buf_4 ahead (run bva-20261221-1222)
+     - 0.042 ns
+     - 15
+   * - the same, final run bva-20261221-1231
+     - 0.042 ns
+     - 14
 
-The last arrangement still leaves 178 of the 198 pins between 0.040 and
-0.051 ns, so the limit is not met. An inv_16 ahead of the last stage gave the
-same figures, which puts the remainder on the last stage and its wire to the
-pin.
+The inv_16 pulls up more weakly than it pulls down, and its rise into the pin
+(0.034 ns in the cells' terms) sets the figure. The clkinv_16 rises in about
+0.030 ns into the same load. The pins still over see a slower input or lie
+further from the pin, and the limit is not met at the slow corner. The
+typical and fast corners pass (0.029 and 0.023 ns on run bva-20261221-1231).
 
 Pins
 ----
@@ -188,7 +202,9 @@ about 94% of the met4 tracks between the macros to signals.
 The block is fed where a chip's grid meets it. Its own met4 routing keeps a
 chip's met4 from crossing it, so current enters at the west and east ends of
 each met5 strap, and these points are given to the sign-off's IR drop analysis
-(``make eco`` writes them to ``build/bva/power_sources.toml``).
+(``make eco`` writes them to ``build/bva/power_sources.toml``, and
+``make power-sources`` copies them to ``signoff/bva_power.toml``, which the
+sign-off configuration includes).
 
 The static drop is held to 3% of 1.80 V, 54 mV on each rail. A met5 strap has
 0.0178 ohm/um (0.0285 ohm/sq at 1.6 um) and 56.4 ohm over the 3,167 um die;
@@ -243,15 +259,48 @@ the tool's tree.
      - 3.68 / 0.61
      - 1.56 / 0.32
 
-On the netlist of the outline table the flow's tree measured 3.74 ns of
-insertion and 0.44 ns of skew at the slow corner after routing, and 1.54 ns
-and 0.19 ns at the fast corner. Skew is within its target at both corners. No tree meets the 3.2 ns insertion
-target at the slow corner, which they miss by 0.35 to 0.55 ns. The farthest
-sinks lie about 3.6 mm of Manhattan distance from the pin, and at
+On the frozen netlist the flow builds the tool's tree with two more settings.
+The leaves aim at 150 ps of slew at the slow corner (``cts(max_slew)``), which
+keeps the clock pins under the sign-off's 150 ps at the typical corner and
+makes every stage faster. The six clock gates, which feed 9,475 of the sinks
+through trees of their own, may be copied near their registers
+(``-clone_clock_gates``), so that less of the clock is spread twice, once to
+the gate and once below it.
+
+.. list-table:: clk_core on the frozen netlist, routed and extracted (insertion / skew, ns)
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Slow
+     - Fast
+   * - bva-20261221-1153
+     - tool's tree with inverters
+     - 4.079 / 0.433
+     - 1.668 / 0.196
+   * - bva-20261221-1207
+     - and a 150 ps slew aim
+     - 3.843 / 0.549
+     - 1.618 / 0.285
+   * - bva-20261221-1222
+     - and copies of the clock gates (the flow's)
+     - 3.739 / 0.340
+     - 1.519 / 0.136
+   * - bva-20261221-1231
+     - the flow's, after a change of the placement's setup guard
+     - 3.633 / 0.412
+     - 1.490 / 0.202
+
+Skew is within its target at both corners. No tree meets the 3.2 ns insertion
+target at the slow corner, which the flow's tree misses by 0.43 ns on the
+final run. The
+farthest sinks lie about 3.6 mm of Manhattan distance from the pin, and at
 ss_100C_1v60 each stage of a clock inverter or buffer driving a few hundred um
-of wire takes 0.3 to 0.45 ns. At the fast corner the insertion is about
-1.45 ns. The routed figures are extracted with the kit's slow-corner rules
-for both corners, so the fast-corner wire delays are slightly pessimistic.
+of wire takes 0.2 to 0.4 ns. The tool made only two or three copies of the gates,
+which were still reached 1.66 to 1.88 ns before the last register, and every free
+branch is padded to the gated ones. The routed figures are extracted with the
+kit's slow-corner rules for both corners, so the fast-corner wire delays are
+slightly pessimistic.
 
 Checks
 ------

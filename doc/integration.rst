@@ -20,11 +20,15 @@ Hand-off views
    * - timing
      - bva_ss_100C_1v60.lib, bva_tt_025C_1v80.lib, bva_ff_n40C_1v95.lib
    * - netlist
-     - bva.v
+     - bva.v, without fill, tap, end cap and decap cells
    * - parasitics
-     - bva.spef
+     - bva_ss_100C_1v60.spef, bva_tt_025C_1v80.spef, bva_ff_n40C_1v95.spef, extracted with the kit's max, nominal and min rules
    * - constraints
-     - constraints/bva_func.sdc and constraints/bva_scan_shift.sdc
+     - bva.sdc, the functional mode as the layout was timed, and constraints/bva_func.sdc and constraints/bva_scan_shift.sdc
+   * - Liberty set-up
+     - bva_view.sdc, the functional constraints without the driving cells, from which the Liberty views are made
+
+The files named \*_view.spef are the parasitics that each Liberty session extracts for itself, and are not handed over.
 
 The Liberty views are written one corner a session, so that each carries its own corner's clock-to-output delays. The SRAM macros have a typical timing view only, so every figure that involves an SRAM pin is an estimate at the slow and fast corners, timed with a 10% derate on the macro.
 
