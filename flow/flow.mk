@@ -7,7 +7,7 @@ DESIGN_JSON ?= design.json
 FLOW_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 LOGS        := $(OUT)/logs
 OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline.tcl)
-STAGE_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FUNC)
+STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/layer_rc.tcl $(SDC_FUNC)
 
 FLOW_ENV = OUT=$(abspath $(OUT)) DESIGN=$(DESIGN) TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(THREADS) \
 	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE))

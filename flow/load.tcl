@@ -20,7 +20,7 @@ foreach corner {slow fast} {
 
 proc read_constraints {} {
     read_sdc $::env(SDC)
-    source $::rc_script
+    source $::flow_dir/layer_rc.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal $::layers(signal) -clock $::layers(clock)
 }
@@ -30,7 +30,7 @@ proc report_stage {stage} {
     file mkdir [file dirname $report]
     set lines [list "stage $stage"]
     foreach {scene kind} {slow max slow min fast max fast min} {
-        with_output_to_variable text { report_checks -path_delay $kind -scene $scene -format end -group_path_count 1 }
+        with_output_to_variable text { report_checks -path_delay $kind -scene $scene -format end -group_path_count 1 -digits 3 }
         set worst {}
         foreach line [split $text "\n"] {
             if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
