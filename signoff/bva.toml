@@ -1,4 +1,4 @@
-include = "signoff/bva.limits.toml"
+include = ["signoff/bva.limits.toml", "signoff/bva_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -93,3 +93,7 @@ input_ns = [0.0, 5.3]
 name = "m_axis_t*"
 modes = ["scan_shift"]
 output_ns = [0.0, 5.3]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits addr and wmask to 0.04 ns from 10 to 90% of the swing, which no sky130hd cell meets on every pin at the slow corner (an inv_16 at the pin reaches 0.042 to 0.046 ns); the pins are held to the SDC's 0.045 ns and meet 0.04 ns at the typical and fast corners"
