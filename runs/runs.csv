@@ -10,3 +10,6 @@ bva-20261221-1207,fd775d62c73b,views,1.89,5.05,0.000,0.42,0.09,20 tracks on 19 e
 bva-20261221-1222,85f457d63c98,views,1.36,4.96,0.000,0.48,0.11,18 tracks on 16 edges,0,3191724,48,3.739,0.340,flow reports,clkinv_16 at the SRAM pins and copies of the clock gates
 bva-20261221-1222 rerun,85f457d63c98,views,1.36,4.96,0.000,0.48,0.11,18 tracks on 16 edges,0,3191724,48,3.739,0.340,flow reports,rerun from the floorplan: the same final DEF as bva-20261221-1222
 bva-20261221-1231,5602ca0d7bf4,views,1.74,4.88,0.000,0.47,0.10,18 tracks on 17 edges,0,3194420,48,3.633,0.412,flow reports; sign-off check5,final run: placement setup guard 0.40 ns
+bva-20261221-1247,d96565f6fd29,views,1.681,5.07,0.000,0.433,0.107,,,,,4.516,0.474,flow reports (route stage) and stage record,guard-band run 1 of 3 at the final settings: placement draw 2
+bva-20261221-1250,06d2fcebc629,views,1.92,5.104,0.000,0.482,0.099,,,,,3.881,0.520,flow reports (route stage) and stage record,guard-band run 2 of 3 at the final settings: placement draw 3
+bva-20261221-1254,4e3522d7ffea,views,2.042,5.108,0.000,0.462,0.09,12 tracks on 11 edges,0,3208248,49,4.245,0.607,flow reports; clock check (make clock-check); sign-off run final2,final run at the final settings (placement draw 1) with the fitted layer RC table in every stage
