@@ -405,6 +405,25 @@ The margins check fails on the last three runs (bva-20261221-1207, -1222 and -12
 
 These runs estimated their wires with the platform's RC values, since the stages did not yet source flow/layer_rc.tcl. In the layer RC check of run bva-20261221-1101, the worst estimated slack of the 1,000 paths was 1.340 ns with the platform's values and 1.364 ns with the fitted table, against 1.419 ns extracted. The stage reports of these runs give slacks to 0.01 ns.
 
+Final layout
+------------
+
+Runs bva-20261221-1247, -1250 and -1254 are the flow at its final settings with three placement draws, every stage estimating with flow/layer_rc.tcl and reporting slack to the picosecond. Run -1254 is the final layout. On these three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree, run -1254
+     - insertion 4.245, 2.397 and 1.619 ns and skew 0.607, 0.355 and 0.250 ns at ss, tt and ff; the SRAM clock pins arrive at 3.846 to 4.119 ns at ss; fails at ss
+   * - layer RC, run -1254
+     - median error 0.53%, worst -3.30%, no path over 5% of the 1,000; passes
+   * - stage margins, runs -1247, -1250 and -1254
+     - every stage within its guard, placement hold closest at 0.042 of 0.05 ns; passes
+
+The clock check's ss figure on its own extraction is 0.35 ns above the flow's report of the same run (3.895 ns), as on the earlier runs.
+
 What was not run
 ----------------
 
