@@ -27,7 +27,7 @@ step() {
 }
 
 # sign-off of the sources: lock, design, bench and mutants
-step signoff_function signoff run signoff/bva.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_function
+step signoff_function signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
 # reference model
 step model python3 -m pytest -q tests/model
