@@ -85,7 +85,8 @@ class Def:
             if not match:
                 continue
             self.nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
-            self.routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+            # a wire has a second point; an entry with one point and a via name is a via
+            self.routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\([^)]*\)\s+\(", entry))
         self.supply_layers = set()
         special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
         if special:
@@ -148,13 +149,13 @@ def trace_chains(design):
     def through_buffers(net):
         """The first net behind buffers and lockup latches that reaches a scan input or output."""
         frontier, visited = [net], {net}
-        for _ in range(6):
+        for _ in range(16):
             following = []
             for current in frontier:
                 for inst, pin in loads(current):
-                    if not re.search(r"__(buf|clkbuf|dlygate|dlymetal|dlxtn|dlxtp)_", masters.get(inst, "")):
+                    if not re.search(r"__(buf|bufbuf|bufinv|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|dlxtn|dlxtp)_", masters.get(inst, "")):
                         continue
-                    out = pin_net.get((inst, "X")) or pin_net.get((inst, "Q"))
+                    out = pin_net.get((inst, "X")) or pin_net.get((inst, "Y")) or pin_net.get((inst, "Q"))
                     if not out or out in visited:
                         continue
                     visited.add(out)
