@@ -123,9 +123,45 @@ Still failing
 -------------
 
 The best routed figure is 3.633 ns at the slow corner (run
-bva-20261221-1231, the final run), 0.43 ns over the 3.2 ns target. Skew
+bva-20261221-1231), 0.43 ns over the 3.2 ns target. The final layout, run
+bva-20261221-1254, has 3.895 ns by the flow's report and 4.245 ns with 0.607 ns
+of skew by the project's clock check (see guard_band_runs.rst). Skew
 (0.41 ns) and the fast corner (1.49 ns) meet their targets. What limits it is the gates' own
 subtrees: a tree in which each gate drives its registers from near them would
 spread the clock once. The tool copies too few gates for that, so the next
 step is a copy of each gate per leaf cluster, made in the flow before the tree
 is built, and proved equal to the RTL. That was not tried.
+
+Gates at the root
+-----------------
+
+One more trial, in a scratch build of the final settings and not kept in the
+flow, placed the six clock gates beside the clk_core pin before the tree and
+built it without gate copies. At the clock-tree stage it gave 3.623 ns of
+insertion and 0.185 ns of skew at the slow corner, against 3.737 ns and 0.198 ns
+for the final settings at the same stage, so too little to keep. The clock path
+to the latest register shows why: the tool still reaches each gate through six
+levels (2.22 ns, of which 0.43 ns in the root buffer), because it balances the
+gates against the ungated registers spread over the die, and the gate and its
+own four levels add 1.58 ns below that.
+
+.. code-block:: text
+
+   0.183    0.183 ^ clk_core (in)
+   0.429    0.612 ^ clkbuf_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+   0.402    1.014 ^ clkbuf_1_1_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+   0.295    1.309 ^ clkbuf_2_2_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+   0.336    1.645 ^ clkbuf_3_3_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+   0.339    1.984 ^ clkbuf_4_6__f_clk_core/X (sky130_fd_sc_hd__clkbuf_16)
+   0.237    2.222 ^ clkbuf_leaf_5_clk_core/X (sky130_fd_sc_hd__clkbuf_8)
+   0.336    2.558 ^ u_analysis.u_void_seg.u_clock_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   0.402    2.960 ^ clkbuf_0__00579_/X (sky130_fd_sc_hd__clkbuf_16)
+   0.260    3.220 v clkbuf_2_0_0__00579_/Y (sky130_fd_sc_hd__clkinv_16)
+   0.232    3.452 ^ clkbuf_3_1__f__00579_/Y (sky130_fd_sc_hd__clkinv_16)
+   0.351    3.803 ^ clkbuf_leaf_15__00579_/X (sky130_fd_sc_hd__clkbuf_16)
+
+The next step follows from it: split the clock at the root by hand (the gates
+and one buffer for the ungated registers on the root net), and build only the
+trees below them (``clock_tree_synthesis -clk_nets``), which the tool then
+does not balance against each other, so their depths must be matched by
+cluster size. That was not tried.
