@@ -173,6 +173,14 @@ class Case:
         self.configs.append((len(self.beats), text))
         self.beats += config_beats(writes, ball_id=0x5A00 | len(self.configs))
 
+    def resumed(self, text, beats, **checks):
+        # the rest of a packet that a reset cut, sent on by a source that was not reset: the block takes
+        # it as a new packet, and when its first beat has tuser[16] low, as a tile packet
+        if not beats[0].tuser >> 16 & 1:
+            self.notes.append(TileNote(self.tile_count, beats[0].tuser & 0xFFFF, text, checks, len(beats)))
+            self.tile_count += 1
+        self.beats += beats
+
     def reset(self, kind, delay_ps, hold_ps):
         self.events.append(model.ResetEvent(kind, len(self.beats), delay_ps, hold_ps))
 
@@ -370,8 +378,8 @@ def link_reset():
 
 
 def core_reset():
-    case = Case("core_reset", 7, "rst_core_n in mid-traffic after a configuration packet, and released at "
-                "eight phases of clk_link.")
+    case = Case("core_reset", 7, "rst_core_n in mid-traffic after a configuration packet, released at "
+                "eight phases of clk_link, and packets that the source resumes after it.")
     case.configure("radius_min 16, accept_fraction 250, edge_threshold 200",
                    [(REG["radius_min"], 16), (REG["accept_fraction"], 250), (REG["edge_threshold"], 200)])
     for k in range(3):
@@ -386,6 +394,22 @@ def core_reset():
         ball = Ball(10 + phase, (0.5, 0), seed=71 + phase)
         case.tile(f"radius {ball.radius} with the default configuration after release phase {phase}",
                   ball.image(), diameter=between(2 * ball.radius - 1, 2 * ball.radius + 1), accepted=1)
+
+    # packets resumed after rst_core_n alone: the rest of a configuration packet, whose first beat has
+    # tuser[16] low, is a short tile packet with a framing-error result, and the configuration stays at
+    # its reset values; the rest of a cut tile is a short tile packet too
+    writes = config_beats([(REG["radius_min"], 20), (REG["void_low"], 4), (REG["void_high"], 6)], ball_id=0x5AF0)
+    case.beats += writes[:1]
+    case.reset(CORE, 100_000_000, 200_000)
+    case.resumed("the last two beats of a configuration packet cut by rst_core_n", writes[1:], framing_error=1)
+    case.tile("radius 14 after the resumed configuration", Ball(14, seed=82).image(), accepted=1)
+    cut = Ball(18, seed=80)
+    rest = tile_beats(encode(cut.image(), np.random.default_rng([7, 99])), 0x70F0, model.TILE_BEATS, None)
+    case.resumed("radius 18 cut by rst_core_n at beat 700", rest[:700], result=False)
+    case.reset(CORE, 5_000, 200_000)
+    case.resumed("the last 1,348 beats of that tile", rest[700:], framing_error=1)
+    case.tile("radius 16 with the reset configuration after the resumed packets", Ball(16, seed=81).image(),
+              accepted=1, diameter=between(31, 33))
     return case
 
 
