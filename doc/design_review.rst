@@ -121,3 +121,33 @@ The specification changed the plan in six places (the link reset and its marker,
      - not driven by the testbench, whose cut packets are not resumed
 
 The reviewer found the marker order, the FIFO's behaviour when full at a release, both reset orders, the centre hand-off, the RAM port ownership, the vote and scan gaps, the contention at four lanes and four entries (at most 2,773 cycles a tile), Bresenham stepping within 32 steps up to radius 31, the 3x3 window sums within the scan, the result fields, the diameter rule (0.18 px mean error over 87 balls) and the mirrored void test to close.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, in which nothing was run, raised four cases. Each was checked against the specification and the design as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - No.
+     - Case
+     - Outcome
+     - Covered by
+   * - P1
+     - a flat 15x15 void is measured as its rim, at least 36% too small
+     - fixed with S3: each void's area counts the columns between its leftmost and rightmost candidates in every row
+     - model test R1; void labeller unit bench (600 maps of rings, half rings and combs); testbench run ``review``
+   * - P2
+     - with invert set, a void darker than a bright ball is not found
+     - fixed: invert mirrors the void test (S - 49 p) as well as the vote direction
+     - testbench run ``config`` (an inverted ball with one dark void, reported as one void)
+   * - P3
+     - after rst_core_n alone, a source that was not reset sends the rest of its packet, which the block takes as a new one
+     - settled in the interface: the rest of a resumed packet is a packet of its own, so the rest of a configuration packet (whose first beat has tuser[16] low) and the rest of a tile each give a framing-error result, and the configuration stays at its reset values; the source should start a new packet after either reset
+     - testbench run ``core_reset`` (a configuration packet and a tile resumed after rst_core_n)
+   * - P4
+     - rst_link_n asserted in clk_core just before an edge could corrupt an edge-list write of the tile that must finish
+     - does not apply: rst_link_n clears only clk_link registers, through its synchronizer on clk_link, and reaches no clk_core register; the front end learns of a link reset from the marker in the FIFO
+     - sign-off crossings check (the raw resets reach only their synchronizer chains)
