@@ -269,3 +269,8 @@ clk_core and clk_link are asynchronous. The only data crossing is the link FIFO.
 Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears only the link side's packet state and s_axis_tready, through a synchronizer on clk_link, and leaves the FIFO pointers alone, so that beats already accepted are kept. When its reset is released the link side writes a marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
 
 The modes are func and scan_shift. All registers are muxed-D scan flops in eight chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced by length within each domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind bva_clock_gate, with SCE on scan_en, one for each unit that idles between tiles. In test_mode the reset synchronizers are bypassed so that the resets are controlled from their ports.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d8ae22 (the SRAM wrapper with inv_16 pin drivers). Synthesis of that RTL gives 32,539 cells, 12,584 of them registers, and 2,975,037 um2 of cell and macro area (414,191 um2 of standard cells and 2,560,846 um2 in the nine macros). At 45% starting utilization and 1.5:1 this fixes the core at 3,149.16 x 2,099.84 um (6,612,732 um2) and the die at 3,168.48 x 2,105.28 um (6,670,538 um2), written in flow/outline.tcl. The test cases and benches may change after the freeze. A later change to the RTL needs a reason from a report, a review or a failing test.
