@@ -128,15 +128,16 @@ def row(name, figures):
 def main():
     parser = argparse.ArgumentParser(description="accumulator cycles of the workload tiles and a ring")
     parser.add_argument("--case", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "workload"))
+    parser.add_argument("--lanes", type=int, default=LANES, help="vote lanes, 3 or 4")
     arguments = parser.parse_args()
 
     print(f"{'tile':<24} {'points':>6} {'votes':>6} {'stalls':>6} {'voting':>6} {'total':>6} {'margin':>6} {'of T':>7}")
     results = []
     for tile in case_tiles(arguments.case):
-        figures = accumulator_cycles(tile.analysis.words, tile.config["invert"])
+        figures = accumulator_cycles(tile.analysis.words, tile.config["invert"], lanes=arguments.lanes)
         results.append(figures)
         print(row(f"workload tile {tile.ordinal}", figures))
-    ring = accumulator_cycles(ring_words())
+    ring = accumulator_cycles(ring_words(), lanes=arguments.lanes)
     print(row("ring of 192 points", ring))
 
     worst = max(results + [ring], key=lambda figures: figures["total"])
