@@ -8,7 +8,7 @@ Layout of run bva-20261221-1254: tile and vote RAMs in rows along the north and 
 
 ## Targets and results
 
-Figures are from the final layout, run bva-20261221-1254, and its sign-off run, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout, run bva-20261221-1254, its sign-off run (runs/final_signoff.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -17,20 +17,20 @@ Figures are from the final layout, run bva-20261221-1254, and its sign-off run, 
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
 | Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,539 after synthesis with 4 lanes (32,055 with 3) | met, 12% under the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +2.04 ns (stage report) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.09 ns | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +2.138 ns | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.073 ns | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
 | clk_core insertion delay, every corner, SRAM pins included | at most 3.2 ns | ss 4.245, tt 2.397, ff 1.619 ns | **missed at ss** |
 | clk_core skew, every corner | at most 0.6 ns | ss 0.607, tt 0.355, ff 0.250 ns | **missed at ss by 7 ps** |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | IR_FIGURE | IR_STATUS |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.46% (8.3 mV) on each rail, fed at the 154 ends of the met5 straps | met |
 | Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.30%, median 0.53% | met |
 | Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs -1247, -1250, -1254) | met |
-| DRC and LVS | clean | DRC_FIGURE | DRC_STATUS |
+| DRC and LVS, routing and antennas | clean | clean | met |
 | Mutants caught by the testbench | 85% of 30 and 70% of 20 in control logic | 25 of 30 (83.3%), 18 of 20 (90%) | **missed by one** |
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze).
 
-**The block is not signed off.** The sign-off command gives VERDICT_LINE. The open items stand in signoff/pending with their figures and causes:
+**The block is not signed off.** The sign-off command gives SIGNOFF OPEN: 28 checks pass and the mutant check is open (runs/final_signoff.rst). The open items stand in signoff/pending with their figures and causes:
 
 - clk_core insertion delay at the slow corner is 4.245 ns against 3.2 ns, with skew 0.607 ns against 0.6 ns. Four clock-tree structures were tried (the tool's tree with buffers, with clock inverters, a designed trunk from the south-middle pin, and a tree aimed at 150 ps slew with copies of the clock gates). The best routed figure was 3.633 ns (run bva-20261221-1231, by the flow's own report). Six clock gates feed 9,475 of the 11,162 sinks, so their registers get the clock spread twice, and the ungated branches are padded to match. See runs/clock_trees.rst.
 - Five mutants over all modules survive. Each changes no output (doc/verification.rst gives the reason for each), and the sign-off command's proof of that does not finish on this design.
