@@ -1,8 +1,10 @@
-Final run, bva-20261221-1231
-============================
+Run bva-20261221-1231
+=====================
 
-Run bva-20261221-1231 is ``make flow`` on the frozen RTL and outline with the
-flow's final settings: port buffers, a 150 ps slew aim for the clock tree,
+Run bva-20261221-1231 was the last run before the stages took the fitted layer
+RC table and the three guard-band draws (see guard_band_runs.rst, whose run
+bva-20261221-1254 is the final layout). It is ``make flow`` on the frozen RTL
+and outline with these settings: port buffers, a 150 ps slew aim for the clock tree,
 copies of the clock gates, clkinv_16 at the SRAM address and mask pins, and a
 placement setup guard of 0.40 ns. Its synth.v, final.def and final.gds are
 copied to build/final.
