@@ -43,7 +43,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks above, about 25 minutes |
+| `make ci` | the landing checks above, about 13 minutes at 4 threads in a fresh clone |
 | `make bench`, `make bench-sim` | the testbench runs in Verilator and in the simulator |
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
