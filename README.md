@@ -32,14 +32,17 @@ The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um
 
 **The block is not signed off.** The sign-off command gives SIGNOFF OPEN: 28 checks pass and the mutant check is open (runs/final_signoff.rst). The open items stand in signoff/pending with their figures and causes:
 
-- clk_core insertion delay at the slow corner is 4.245 ns against 3.2 ns, with skew 0.607 ns against 0.6 ns. Four clock-tree structures were tried (the tool's tree with buffers, with clock inverters, a designed trunk from the south-middle pin, and a tree aimed at 150 ps slew with copies of the clock gates). The best routed figure was 3.633 ns (run bva-20261221-1231, by the flow's own report). Six clock gates feed 9,475 of the 11,162 sinks, so their registers get the clock spread twice, and the ungated branches are padded to match. See runs/clock_trees.rst.
+- clk_core insertion delay at the slow corner is 4.245 ns against 3.2 ns, with skew 0.607 ns against 0.6 ns. Four clock-tree structures were tried in full runs (the tool's tree with buffers, with clock inverters, a designed trunk from the south-middle pin, and a tree aimed at 150 ps slew with copies of the clock gates), and a fifth, the clock gates moved to the root, at the clock-tree stage. The best routed figure was 3.633 ns (run bva-20261221-1231, by the flow's own report). Six clock gates feed 9,475 of the 11,162 sinks, and the tool reaches each gate through the full depth of the top tree before the gate's own tree, so the gated registers get the clock spread twice. See runs/clock_trees.rst.
 - Five mutants over all modules survive. Each changes no output (doc/verification.rst gives the reason for each), and the sign-off command's proof of that does not finish on this design.
+- The locked limits set the planned size to 74,000 cells, twice the requirements' 37,000. The design meets either, and the row stands in signoff/pending as a note.
+
+The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
 ## Building and testing
 
 The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD, Yosys, KLayout, Magic, Netgen and Verilator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
