@@ -6,27 +6,9 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+source scripts/steps.sh
 
-step() {
-  local name=$1
-  shift
-  local log="$log_dir/$name.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 20 "$log" | sed 's/^/    /'
-  fi
-}
-
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
 # reference model
@@ -44,6 +26,4 @@ step scan_shift make scan-sim THREADS="$threads"
 step signoff_early signoff run signoff/bva.toml --early build/bva/ci/placed.def -j "$threads" --out build/signoff/ci_early
 step floorplan_targets python3 scripts/check_floorplan.py build/bva/ci/placed.def
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

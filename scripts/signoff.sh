@@ -6,25 +6,7 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 log_dir=build/signoff_checks
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local log="$log_dir/$name.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 20 "$log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # layout to hand-off views, ECO stage included
 step flow make flow THREADS="$threads"
@@ -44,6 +26,4 @@ step scan_shift make scan-sim SCAN_NETLIST=build/bva/views/bva.v THREADS="$threa
 step four_state make xcheck THREADS="$threads"
 step equivalence make equiv-synth THREADS="$threads"
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
