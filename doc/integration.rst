@@ -55,7 +55,7 @@ Clocks
      - tester
      - as above
 
-The clk_core tree inside the block is built to at most 3.2 ns of insertion delay with at most 0.6 ns of skew over every sink, the SRAM clock pins included, so that the chip level can balance it with the classifier and the DRAM interface. The measured figures are in :doc:`closure`.
+The specification asks for at most 3.2 ns of clk_core insertion delay with at most 0.6 ns of skew over every sink, the SRAM clock pins included, so that the chip level can balance the block with the classifier and the DRAM interface. The final layout (run bva-20261221-1254) meets that at the typical and fast corners (2.397 and 1.619 ns of insertion, 0.355 and 0.250 ns of skew) but not at the slow corner, where it has 4.245 ns of insertion and 0.607 ns of skew. Until the tree is improved, the chip's clock plan must take these figures, which :doc:`closure` derives.
 
 Resets
 ------
