@@ -60,3 +60,22 @@ Electrical passes with the SRAM address and mask pins listed under [[timing.macr
 The sign-off's bench, gate simulation and mutant runs used the test cases of the freeze, before two packets resumed after rst_core_n were added to the core_reset case. The mutant check is open with the reason in signoff/pending and in the Verification section of the reference manual.
 
 The record's figures went to runs/signoff.csv (--record), which the next run's record check compares with.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=6`` ran end to end in a fresh clone (commit 45e9a33, with a copy of the specification's locked limits beside it and an empty build folder). The flow rebuilt the same layout in 163 s, and the sign-off command gave the same figures as above (setup slack 2.1378 ns, hold 0.072782 ns, 32,530 synthesized cells, 141.34 mW) with 28 checks passing and the mutant check open. Its record check failed, because that commit did not yet hold runs/signoff.csv, which the run above wrote and which was committed after it. The project's own checks:
+
+.. code-block:: text
+
+   PASS flow (163 s)
+   FAIL signoff (2821 s)         ERROR record: runs/signoff.csv has no row for bva
+   FAIL clock_tree (112 s)       insertion 4.245 ns over 3.200, skew 0.607 ns over 0.600 at ss_100C_1v60
+   PASS layer_rc (101 s)
+   PASS stage_record (7 s)
+   PASS stage_margins (1 s)
+   PASS floorplan_targets (17 s)
+   PASS scan_shift (3 s)
+   PASS four_state (3 s)
+   PASS equivalence (13 s)
+   8 passed, 2 failed

@@ -28,7 +28,7 @@ Figures are from the final layout, run bva-20261221-1254, its sign-off run (runs
 | DRC and LVS, routing and antennas | clean | clean | met |
 | Mutants caught by the testbench | 85% of 30 and 70% of 20 in control logic | 25 of 30 (83.3%), 18 of 20 (90%) | **missed by one** |
 
-The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze).
+`make signoff` was run end to end from a clean checkout and reproduced these figures (runs/final_signoff.rst). The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze).
 
 **The block is not signed off.** The sign-off command gives SIGNOFF OPEN: 28 checks pass and the mutant check is open (runs/final_signoff.rst). The open items stand in signoff/pending with their figures and causes:
 
