@@ -79,3 +79,33 @@ From a clean checkout
    PASS four_state (3 s)
    PASS equivalence (13 s)
    8 passed, 2 failed
+
+Congestion
+----------
+
+.. image:: bva-20261221-1254_congestion.png
+   :width: 480
+
+The global route's last report (build/bva/reports/5_grt_congestion.rpt) lists 10 gcells over their adjusted capacity by one or two tracks, all with free tracks left, drawn in red over the macros by ``python3 scripts/congestion_map.py build/bva/final.def build/bva/reports/5_grt_congestion.rpt PNG``. They sit at the two lower corners of the edge RAM, where the front end's and the void segmenter's buses pass it. The detailed route left no violation.
+
+What to fix next, by class
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Item
+     - Next step
+   * - clock tree
+     - clk_core insertion 4.245 ns and skew 0.607 ns at ss
+     - split the clock at the root by hand (the six gates and one buffer for the ungated registers) and build only the trees below them, with their depths matched by cluster size (runs/clock_trees.rst)
+   * - verification
+     - five mutants that change no output
+     - none by test; the command's proof does not finish on this design
+   * - routing
+     - 10 gcells over capacity at the edge RAM's lower corners
+     - a soft blockage or a wider channel below the edge RAM, if a later change adds wires there
+   * - specification
+     - the locked cell count of 74,000
+     - none in the design; the locked limit is twice the requirements' plan
