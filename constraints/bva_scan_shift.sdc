@@ -16,7 +16,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
+# both clocks come from the chip's clock tree
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core clk_link}]
 set_load 0.020 [all_outputs]
 
 # derates

@@ -86,7 +86,7 @@ The block meets these budgets at its pins, counted from the mean clock arrival a
      - clk_core
      - 5.3 ns input delay
 
-Inputs are timed with a sky130_fd_sc_hd__buf_2 driver and outputs with a 20 fF load.
+The clock ports clk_core and clk_link are timed with a sky130_fd_sc_hd__clkbuf_8 driver, which stands for the chip's clock tree. Every other input is timed with a sky130_fd_sc_hd__buf_2 driver, and outputs with a 20 fF load.
 
 Power
 -----

@@ -1,7 +1,7 @@
 # BGA void analyzer: limits from its specification
 kind = "block"
 kit = "sky130hd"
-cells = 74000                     # twice the planned 37,000 standard cells
+cells = 37000                     # planned standard cells
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -80,7 +80,18 @@ max = 3072
 figure = "bench_edge_points"
 min = 192
 
+# both clocks come from the chip's clock tree, not from logic
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# outline fixed at RTL freeze: 3,168.48 x 2,105.28 um die
+[[goal]]
+figure = "die_area_um2"
+min = 6670000
+max = 6671000

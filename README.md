@@ -34,7 +34,6 @@ Figures are from the final layout, run bva-20261221-1254, its sign-off run (runs
 
 - clk_core insertion delay at the slow corner is 4.245 ns against 3.2 ns, with skew 0.607 ns against 0.6 ns. Four clock-tree structures were tried in full runs (the tool's tree with buffers, with clock inverters, a designed trunk from the south-middle pin, and a tree aimed at 150 ps slew with copies of the clock gates), and a fifth, the clock gates moved to the root, at the clock-tree stage. The best routed figure was 3.633 ns (run bva-20261221-1231, by the flow's own report). Six clock gates feed 9,475 of the 11,162 sinks, and the tool reaches each gate through the full depth of the top tree before the gate's own tree, so the gated registers get the clock spread twice. See runs/clock_trees.rst.
 - Five mutants over all modules survive. Each changes no output (doc/verification.rst gives the reason for each), and the sign-off command's proof of that does not finish on this design.
-- The locked limits set the planned size to 74,000 cells, twice the requirements' 37,000. The design meets either, and the row stands in signoff/pending as a note.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
