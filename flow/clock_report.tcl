@@ -1,6 +1,6 @@
 # clk_core insertion delay and skew over every sink, the SRAM clock pins included
-# a sink's arrival is taken midway between its early and late arrival, as the
-# sign-off's mean clock arrival takes it
+# a sink's arrival is its late arrival, with the constraints' derates, as the
+# specification defines insertion delay
 
 proc clock_sink_arrivals {clock corner} {
     set sinks {}
@@ -16,7 +16,7 @@ proc clock_sink_arrivals {clock corner} {
     foreach pin $sinks {
         with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
         if {[regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
-            lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+            lappend arrivals [list [get_full_name $pin] $late]
         }
     }
     return [list [llength $sinks] $arrivals]

@@ -1,340 +1,333 @@
-# clock trees built by location
+# clk_core top tree, built by location
 #
-# A root cell at the clock pin drives a trunk to one inverter at the centre of
-# the sinks. Below it every level is built over all sinks at once, splitting
-# them by medians into groups under a fanout and a load, so every register
-# sees the same number of stages. Clock inverters are used for their speed:
-# each register sees an even number of them. A clock gate stands at the top
-# of its own tree and joins the main tree where its registers see about the
-# same delay.
+# The sinks are split by medians into regions of equal count. Each region gets
+# a tap buffer, and below it a copy of every clock gate that has registers
+# there, or a free-running buffer for the ungated sinks, each with at most
+# group_size sinks. The taps hang on a tree of clkbuf_16 with a fanout of
+# about four, every node at the centre of what it drives, so each sink sees
+# the same number of stages from the pin. The tree builder then adds only the
+# leaf level under each gate copy and free buffer.
 
 namespace eval clock_tree {
     variable settings
     array set settings {
         inverter sky130_fd_sc_hd__clkinv_16
-        root_inverter sky130_fd_sc_hd__clkinv_8
         buffer sky130_fd_sc_hd__clkbuf_16
-        leaf_size 80
+        free_buffer sky130_fd_sc_hd__clkbuf_8
+        gate_master sky130_fd_sc_hd__sdlclkp_4
+        leaf_buffer sky130_fd_sc_hd__clkbuf_8
         fanout 4
-        leaf_load 0.35
-        max_load 0.35
-        wire_cap 0.00025
-        tune_sizes {sky130_fd_sc_hd__clkinv_16 1.0 sky130_fd_sc_hd__clkinv_8 0.2 sky130_fd_sc_hd__clkinv_4 0.1 sky130_fd_sc_hd__clkinv_2 0.05 sky130_fd_sc_hd__clkinv_1 0.025}
-        leaf_sizes {sky130_fd_sc_hd__clkinv_16 1.0 sky130_fd_sc_hd__clkinv_8 0.08 sky130_fd_sc_hd__clkinv_4 0.04 sky130_fd_sc_hd__clkinv_2 0.02}
-        tune_tolerance 0.03
-        pad_cell sky130_fd_sc_hd__clkinv_2
-        pad_step 0.10
-        pad_pairs 8
+        leaf_size 20
+        leaf_span 80
+        group_size 6
+        group_span 300
+        top_fanouts {4 8}
+        top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+        light_cells {}
+        pad_cell sky130_fd_sc_hd__clkbuf_8
+        pad_window 0.40
     }
-    variable pin_caps {}
-    variable count 0
+    variable leaf_nets {}
+    variable top_nets {}
 }
 
-proc clock_tree::micron {} {
-    [ord::get_db_tech] getDbUnitsPerMicron
-}
-
-proc clock_tree::item {iterm} {
-    variable pin_caps
-    lassign [$iterm getAvgXY] ok x y
-    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $pin_caps $key]} {
-        dict set pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
-    }
-    list $iterm [expr {double($x) / [micron]}] [expr {double($y) / [micron]}] [dict get $pin_caps $key]
-}
-
-proc clock_tree::sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
-            lappend found $iterm
-        }
+proc clock_tree::master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+        error "clock tree: no master $name"
     }
     return $found
 }
 
-# wire of a group from its centre, by the usual square-root estimate of a tree over n points
-proc clock_tree::load {items} {
-    variable settings
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set wire [expr {max($width + $height, 0.8 * sqrt([llength $items] * ($width + 5.0) * ($height + 5.0)))}]
-    set pins [tcl::mathop::+ {*}[lmap item $items { lindex $item 3 }]]
-    list [expr {$pins + $wire * $settings(wire_cap)}] $width $height
+proc clock_tree::point {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
 }
 
-# split items by medians until each group is under the fanout and the load
-proc clock_tree::split {items size limit} {
-    lassign [load $items] cap width height
-    set count [llength $items]
-    if {$count <= $size && ($count < 3 || $cap <= $limit)} {
-        return [list $items]
+# every sink below a net, through the clock gates: {iterm gate x y}
+proc clock_tree::sinks {net gate} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::clock_tree::settings(gate_master)} {
+            set below [[$inst findITerm GCLK] getNet]
+            lappend found {*}[sinks $below $inst]
+            continue
+        }
+        lappend found [list $iterm $gate {*}[point $iterm]]
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $items]
-    set half [expr {$count / 2}]
-    concat [split [lrange $sorted 0 $half-1] $size $limit] [split [lrange $sorted $half end] $size $limit]
+    return $found
 }
 
 proc clock_tree::centre {items} {
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set xs [lmap item $items { lindex $item end-1 }]
+    set ys [lmap item $items { lindex $item end }]
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-# a new cell at x y that drives the given pins; returns its input pin, left on the pins' old net
-proc clock_tree::driver {cell name iterms x y} {
-    variable count
-    set block [ord::get_db_block]
-    set source [[lindex $iterms 0] getNet]
-    incr count
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$count]
-    set net [odb::dbNet_create $block ${name}_net_$count]
-    $net setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
+# split items by medians into count parts, the longer side first
+proc clock_tree::split {items count} {
+    if {$count <= 1 || [llength $items] < 2} {
+        return [list $items]
     }
-    foreach iterm [$inst getITerms] {
-        switch [[$iterm getMTerm] getIoType] {
-            OUTPUT { $iterm connect $net }
-            INPUT { if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $source; set input $iterm } }
+    set xs [lmap item $items { lindex $item end-1 }]
+    set ys [lmap item $items { lindex $item end }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? "end-1" : "end"}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $items] / 2}]
+    concat [split [lrange $sorted 0 $half-1] [expr {$count / 2}]] \
+        [split [lrange $sorted $half end] [expr {$count - $count / 2}]]
+}
+
+# split items by medians until each part is under a count and a span in microns
+proc clock_tree::split_within {items size span} {
+    set xs [lmap item $items { lindex $item end-1 }]
+    set ys [lmap item $items { lindex $item end }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set limit [expr {$span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {[llength $items] < 2 || ([llength $items] <= $size && $width + $height <= $limit)} {
+        return [list $items]
+    }
+    set index [expr {$width >= $height ? "end-1" : "end"}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $items] / 2}]
+    concat [split_within [lrange $sorted 0 $half-1] $size $span] [split_within [lrange $sorted $half end] $size $span]
+}
+
+# the buffer for a number of loads: light clusters get weaker cells, so that
+# every leaf and free stage takes about the same time
+proc clock_tree::sized {count cell} {
+    variable settings
+    foreach {limit light} $settings(light_cells) {
+        if {$count <= $limit} {
+            return $light
         }
     }
-    $inst setLocation [expr {round($x * [micron])}] [expr {round($y * [micron])}]
+    return $cell
+}
+
+proc clock_tree::place {inst x y} {
+    $inst setOrient R0
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    return $input
 }
 
-# macro clock pins get a leaf of their own, beside the pin
-proc clock_tree::level {items size limit cell name leaf} {
-    set groups {}
-    if {$leaf} {
-        set cells {}
-        foreach item $items {
-            if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
-                lappend groups [list $item]
-            } else {
-                lappend cells $item
-            }
+proc clock_tree::new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_tree::output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
-        set items $cells
     }
-    set next {}
-    foreach group [concat $groups [split $items $size $limit]] {
-        lassign [centre $group] x y
-        lappend next [item [driver $cell $name [lmap item $group { lindex $item 0 }] $x $y]]
-    }
-    return $next
+    error "clock tree: [$inst getName] has no output"
 }
 
-# inverter levels between a net and its sinks, down to one; returns the levels
-proc clock_tree::build {net name {entries {}}} {
+# a buffer or inverter at x y, from input to a new net of its name
+proc clock_tree::new_buffer {name master input x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [master $master] $name]
+    place $inst $x $y
+    [$inst findITerm A] connect $input
+    set net [new_net $name]
+    [output $inst] connect $net
+    return [list $inst $net]
+}
+
+# an inverter at the centre of its drivers, over the nodes of the next level
+proc clock_tree::top_node {port level index drivers fanouts} {
     variable settings
-    set items {}
+    variable top_nets
+    lassign [centre $drivers] x y
+    set name ${port}_top_${level}_$index
+    set cell [lindex $settings(top_cells) [expr {$level + 1}]]
+    set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
+    place $inst $x $y
+    set net [new_net $name]
+    [output $inst] connect $net
+    lappend top_nets $name
+    if {[llength $fanouts] == 0} {
+        foreach driver $drivers {
+            [lindex $driver 0] connect $net
+        }
+        return $inst
+    }
+    set child_index 0
+    foreach part [split $drivers [lindex $fanouts 0]] {
+        set child [top_node $port [expr {$level + 1}] ${index}_$child_index $part [lrange $fanouts 1 end]]
+        [$child findITerm A] connect $net
+        incr child_index
+    }
+    return $inst
+}
+
+# build the clk_core structure from the sinks up
+proc clock_tree::build_taps {port} {
+    variable settings
+    variable leaf_nets
+    variable top_nets
+    set block [ord::get_db_block]
+    if {[llength $settings(top_cells)] != [llength $settings(top_fanouts)] + 2} {
+        error "clock tree: top_cells needs a cell for the root, the centre and each level of top_fanouts"
+    }
+    set inverting [llength [lsearch -all $settings(top_cells) *clkinv*]]
+    if {$inverting % 2} {
+        error "clock tree: $inverting inverting cells in top_cells invert the clock"
+    }
+    set root_net [[$block findBTerm $port] getNet]
     set gates {}
-    foreach iterm [sinks $net] {
-        set key [$iterm getId]
-        if {[dict exists $entries $key]} {
-            dict set gates $key $iterm
-        } else {
-            lappend items [item $iterm]
-        }
-    }
-    set depth 0
-    set size $settings(leaf_size)
-    set limit $settings(leaf_load)
-    while {[llength $items] > 1 || [dict size $gates] || $depth == 0} {
-        dict for {key iterm} $gates {
-            if {[dict get $entries $key] == $depth} {
-                lappend items [item $iterm]
-                dict unset gates $key
-            }
-        }
-        set items [level $items $size $limit $settings(inverter) ${name}_l$depth [expr {$depth == 0}]]
-        incr depth
-        set size $settings(fanout)
-        set limit $settings(max_load)
-    }
-    list $depth [lindex $items 0 0]
-}
-
-proc clock_tree::build_clock {port} {
-    variable settings
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set net [$bterm getNet]
-
-    # gated trees first, with an even number of inverter levels; the gate
-    # stands for two stages, so it joins two levels above its tree's depth
-    set entries {}
-    foreach iterm [sinks $net] {
+    foreach iterm [$root_net getITerms] {
         set inst [$iterm getInst]
-        if {![string match "*__sdlclkp_*" [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-            continue
-        }
-        lassign [build [[$inst findITerm GCLK] getNet] ${port}_gate] levels top
-        lassign [item $top] top x y
-        if {$levels % 2} {
-            set top [driver $settings(inverter) ${port}_gate_l$levels [list $top] $x $y]
-            incr levels
-        }
-        $inst setLocation [expr {round($x * [micron])}] [expr {round($y * [micron])}]
-        $inst setPlacementStatus PLACED
-        dict set entries [$iterm getId] [expr {$levels + 2}]
-    }
-
-    lassign [build $net ${port}_tree $entries] levels top
-
-    # root at the pin, just inside the core; the trunk runs from it to the centre
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set inset [expr {5 * [micron]}]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    set cell [expr {$levels % 2 ? $settings(root_inverter) : $settings(buffer)}]
-    driver $cell ${port}_root [sinks $net] [expr {double($x) / [micron]}] [expr {double($y) / [micron]}]
-    puts "clock tree: $port with [expr {$levels + 1}] stages from the pin, [dict size $entries] clock gates"
-
-    # the trunk and the two levels below it get wide, spaced wires
-    set upper {}
-    foreach candidate [$block getNets] {
-        if {[regexp "^${port}_(root|tree_l(\\d+))_net_" [$candidate getName] -> kind level] &&
-            ($kind eq "root" || $level >= $levels - 2)} {
-            lappend upper [$candidate getName]
+        if {[[$inst getMaster] getName] eq $settings(gate_master)} {
+            lappend gates $inst
         }
     }
-    return $upper
-}
-
-# latest arrival at the leaves below an inverter's output, at one scene
-proc clock_tree::leaf_arrival {inst scene} {
-    set latest 0.0
-    if {[string match "*_l0_*" [$inst getName]]} {
-        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-        regexp {r ([-0-9.e]+):([-0-9.e]+)} $text -> early late
-        return [expr {($early + $late) / 2}]
+    set items [sinks $root_net {}]
+    foreach item $items {
+        [lindex $item 0] disconnect
     }
-    set nets [list [[$inst findITerm Y] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [sinks $net] {
-                set cell [$iterm getInst]
-                if {[string match "*__sdlclkp_*" [[$cell getMaster] getName]]} {
-                    lappend next [[$cell findITerm GCLK] getNet]
-                    continue
-                }
-                if {![string match "*_l0_*" [$cell getName]]} {
-                    if {[string match "*__clkinv_*" [[$cell getMaster] getName]]} {
-                        lappend next [[$cell findITerm Y] getNet]
-                    }
-                    continue
-                }
-                set pin [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]
-                with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-                if {[regexp {r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-                    set latest [expr {max($latest, ($early + $late) / 2)}]
-                }
+
+    # leaf buffers over clusters of each gate's registers, of the free
+    # registers, and one at each macro clock pin
+    set groups [dict create]
+    foreach item $items {
+        set inst [[lindex $item 0] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend groups macro $item
+        } else {
+            dict lappend groups [lindex $item 1] $item
+        }
+    }
+    set drivers {}
+    set group_index 0
+    dict for {gate members} $groups {
+        if {$gate eq "macro"} {
+            set clusters [split_within $members 1 0]
+        } else {
+            set clusters [split_within $members $settings(leaf_size) $settings(leaf_span)]
+        }
+        set leaves {}
+        set leaf_index 0
+        foreach cluster $clusters {
+            lassign [centre $cluster] x y
+            set name ${port}_leaf_${group_index}_$leaf_index
+            set leaf [odb::dbInst_create $block [master [sized [llength $cluster] $settings(leaf_buffer)]] $name]
+            place $leaf $x $y
+            set net [new_net $name]
+            [output $leaf] connect $net
+            foreach item $cluster {
+                [lindex $item 0] connect $net
             }
+            lappend leaf_nets $name
+            lappend leaves [list [$leaf findITerm A] $x $y]
+            incr leaf_index
         }
-        set nets $next
+
+        # a gate copy, or a free buffer, over each cluster of leaf buffers
+        set driver_index 0
+        foreach cluster [split_within $leaves $settings(group_size) $settings(group_span)] {
+            lassign [centre $cluster] x y
+            if {$gate eq "macro" || $gate eq ""} {
+                set name ${port}_free_${group_index}_$driver_index
+                set inst [odb::dbInst_create $block [master [sized [expr {4 * [llength $cluster]}] $settings(free_buffer)]] $name]
+                set input [$inst findITerm A]
+            } else {
+                set name [$gate getName]_copy_$driver_index
+                set inst [odb::dbInst_create $block [$gate getMaster] $name]
+                foreach pin {GATE SCE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set input [$inst findITerm CLK]
+            }
+            place $inst $x $y
+            set net [new_net $name]
+            [output $inst] connect $net
+            foreach leaf $cluster {
+                [lindex $leaf 0] connect $net
+            }
+            lappend drivers [list $input $x $y]
+            incr driver_index
+        }
+        incr group_index
     }
-    return $latest
+
+    # the original gates and their nets go
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        odb::dbInst_destroy $gate
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # inverters from the centre down, each level splitting its drivers by medians
+    set centre [top_node $port 0 0 $drivers $settings(top_fanouts)]
+
+    # root cell beside the pin, an inverter where that evens out the inversions
+    set pin_box [[$block findBTerm $port] getBBox]
+    set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
+    place $root [$pin_box xMin] [expr {[$pin_box yMax] + 20000}]
+    [$root findITerm A] connect $root_net
+    set trunk [new_net ${port}_trunk]
+    [output $root] connect $trunk
+    [$centre findITerm A] connect $trunk
+    lappend top_nets ${port}_trunk
+    return [list [llength $leaf_nets] [llength $drivers] [llength $settings(top_cells)]]
 }
 
-# sizes whose drive keeps the slew sharp at the cell's estimated load; leaves keep it sharpest
-proc clock_tree::sizes_for {inst table} {
-    lassign [load [lmap iterm [sinks [[$inst findITerm Y] getNet]] { item $iterm }]] cap
-    set sizes {}
-    foreach {size most} $table {
-        if {$cap <= $most} {
-            lappend sizes $size
-        }
+proc clock_tree::late_arrival {pin_name} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin_name] }
+    if {![regexp {\(clk_core \^\) r [-0-9.e]+:([-0-9.e]+)} $text -> late]} {
+        error "clock tree: no clk_core arrival at $pin_name"
     }
-    return $sizes
+    return $late
 }
 
-# slow the early branches: smaller inverters at the given levels, the upper
-# first; leaves only as far as their load allows
-proc clock_tree::balance {port levels scene} {
+# a pad buffer ahead of each leaf buffer whose sinks see the clock more than
+# pad_window before the latest, at the slow corner on estimated wires
+proc clock_tree::pad_early {} {
     variable settings
+    variable leaf_nets
     set block [ord::get_db_block]
-    if {![llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] "^${port}_(tree|gate)_l0_"]]} {
-        return
-    }
-    foreach level $levels {
-        set nodes [lmap inst [$block getInsts] {
-            if {![regexp "^${port}_(tree|gate)_l${level}_" [$inst getName]]} continue
-            set inst
-        }]
-        if {![llength $nodes]} {
-            continue
-        }
-
-        set arrivals [dict create]
-        foreach inst $nodes {
-            dict set arrivals [$inst getName] [leaf_arrival $inst $scene]
-        }
-        # the target is the latest leaf of the whole clock
-        set target [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-            if {![regexp "^${port}_(tree|gate)_l0_" [$inst getName]]} continue
-            leaf_arrival $inst $scene
-        }]]
-        set changed 0
-        foreach inst $nodes {
-            if {$target - [dict get $arrivals [$inst getName]] < $settings(tune_tolerance)} {
-                continue
-            }
-            set sizes [sizes_for $inst [expr {$level == 0 ? $settings(leaf_sizes) : $settings(tune_sizes)}]]
-            set best [$inst getMaster]
-            foreach size [lrange $sizes 1 end] {
-                set original [$inst getMaster]
-                $inst swapMaster [[ord::get_db] findMaster $size]
-                if {[leaf_arrival $inst $scene] > $target} {
-                    $inst swapMaster $original
-                    break
-                }
-                set best [$inst getMaster]
-            }
-            if {[$best getName] ne [lindex $sizes 0]} {
-                incr changed
-            }
-        }
-        puts "clock tree: $port level $level, [llength $nodes] inverters, $changed made smaller to meet [format %.3f $target] ns"
-    }
-}
-
-# pairs of small inverters ahead of the leaves that stay early after sizing
-proc clock_tree::pad {port scene} {
-    variable settings
-    set block [ord::get_db_block]
-    set leaves [lmap inst [$block getInsts] {
-        if {![regexp "^${port}_(tree|gate)_l0_" [$inst getName]]} continue
-        set inst
-    }]
-    if {![llength $leaves]} {
-        return
-    }
-    set target [tcl::mathfunc::max {*}[lmap inst $leaves { leaf_arrival $inst $scene }]]
-    set pairs 0
-    foreach leaf $leaves {
-        for {set added 0} {$added < $settings(pad_pairs)} {incr added} {
-            if {$target - [leaf_arrival $leaf $scene] < $settings(pad_step)} {
+    set arrivals {}
+    foreach name $leaf_nets {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set sink [$iterm getInst]
+                lappend arrivals [list $name [late_arrival [$sink getName]/[[$iterm getMTerm] getName]]]
                 break
             }
-            lassign [$leaf getLocation] x y
-            set x [expr {double($x) / [micron]}]
-            set y [expr {double($y) / [micron]}]
-            set input [$leaf findITerm A]
-            set first [driver $settings(pad_cell) ${port}_pad [list $input] $x $y]
-            driver $settings(pad_cell) ${port}_pad [list $first] $x $y
-            incr pairs
         }
     }
-    puts "clock tree: $port, $pairs inverter pairs ahead of early leaves to meet [format %.3f $target] ns"
+    set latest [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 1 }]]
+    set padded 0
+    foreach item $arrivals {
+        lassign $item name arrival
+        if {$arrival >= $latest - $settings(pad_window)} {
+            continue
+        }
+        set leaf [$block findInst $name]
+        set input [$leaf findITerm A]
+        set net [$input getNet]
+        lassign [$leaf getLocation] x y
+        $input disconnect
+        lassign [new_buffer ${name}_pad $settings(pad_cell) $net $x $y] pad pad_net
+        $input connect $pad_net
+        incr padded
+    }
+    return [list $padded $latest]
 }

@@ -5,31 +5,26 @@ read_db $out/3_place.odb
 read_constraints
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
-# The tool's tree with clock inverters came out 3.57 ns deep with 0.13 ns of
-# skew at the slow corner, against 3.67 ns and 0.59 ns for the tree of
-# flow/clock_tree.tcl ("designed"), which stays here for other outlines.
-# Six clock gates feed 9,475 of the 11,162 clk_core sinks, each through a tree
-# of its own below the gate: copies of the gates near their registers let one
-# tree spread the clock over the die instead of two in a row.
-set cts(tree) stock
-set cts(max_skew) 0.3
-set cts(sink_cluster_size) 40
-set cts(sink_cluster_diameter) 120
-# slow-corner aim at the register clock pins, which keeps the typical corner's under 150 ps after routing
-set cts(max_slew) 0.150
-
+# clk_core: top tree, gate copies and free buffers by script
 source $flow_dir/clock_tree.tcl
-if {$cts(tree) eq "stock"} {
-    clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers -max_skew $cts(max_skew) -max_slew $cts(max_slew) \
-        -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
-        -clone_clock_gates
-} else {
-    create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-    foreach port {clk_core clk_link} {
-        foreach net [clock_tree::build_clock $port] {
-            assign_ndr -ndr clock_trunk -net $net
-        }
-    }
+lassign [clock_tree::build_taps clk_core] leaves drivers levels
+puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels levels above them"
+global_connect
+detailed_placement
+
+# leaf level under each gate copy and free buffer, and the clk_link tree
+set cts(sink_cluster_size) 30
+set cts(sink_cluster_diameter) 100
+set cts(options) [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers \
+    -clk_nets [list clk_link] \
+    -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
+    {*}$cts(options)
+
+# the top tree's nets at twice the width and spacing
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach name $clock_tree::top_nets {
+    assign_ndr -ndr clock_trunk -net $name
 }
 global_connect
 detailed_placement
@@ -41,18 +36,13 @@ estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
-# our own tree: even out the branches at the slow corner, then legalize
-if {$cts(tree) ne "stock"} {
-    foreach port {clk_core clk_link} {
-        clock_tree::balance $port {3 2 1} slow
-        clock_tree::pad $port slow
-        clock_tree::balance $port {0} slow
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    report_clock_tree 4_2_balanced
-}
+# pad the early leaves of clk_core
+lassign [clock_tree::pad_early] padded latest
+puts "clock tree: $padded leaf buffers padded below a latest arrival of $latest ns"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_2_padded
 
 repair_timing -setup -setup_margin $repair(cts_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(cts_hold_margin)

@@ -10,7 +10,7 @@ OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline
 STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/layer_rc.tcl $(SDC_FUNC)
 
 FLOW_ENV = OUT=$(abspath $(OUT)) DESIGN=$(DESIGN) TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(THREADS) \
-	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE))
+	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE)) $(PNR_STAGE_OPTIONS)
 
 # run one layout step: $(call pnr,SCRIPT,LOG[,MORE ENVIRONMENT])
 define pnr
@@ -79,7 +79,7 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,cts,$(STAGE_COMMON) flow/cts.t
 	$(call pnr,flow/cts.tcl,4_cts)
 
 # routing
-$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_tree.tcl flow/clock_report.tcl)
+$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_report.tcl)
 	$(call pnr,flow/grt.tcl,5_grt)
 
 $(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.tcl flow/clock_report.tcl)

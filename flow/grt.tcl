@@ -19,11 +19,6 @@ estimate_parasitics -global_routing
 source $flow_dir/clock_report.tcl
 report_clock_tree 5_1_grt
 
-# routed clock wires run longer than the placement's estimate: even out our own tree again
-source $flow_dir/clock_tree.tcl
-foreach port {clk_core clk_link} {
-    clock_tree::balance $port {3 2 1 0} slow
-}
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(grt_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(grt_hold_margin)

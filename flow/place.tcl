@@ -8,14 +8,14 @@ set place(density) 0.60
 set place(pad_left) 1
 set place(pad_right) 1
 
-# placement draw; the guard-band runs repeat the flow with other draws
-set place(seed) [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+# the layout tool's own options, among them the placement draw
+set place(options) [expr {[info exists ::env(PLACE_OPTIONS)] ? $::env(PLACE_OPTIONS) : {}}]
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
-global_placement -timing_driven -density $place(density) -random_seed $place(seed) \
-    -pad_left $place(pad_left) -pad_right $place(pad_right)
+global_placement -timing_driven -density $place(density) \
+    -pad_left $place(pad_left) -pad_right $place(pad_right) {*}$place(options)
 
 if {[file exists $flow_dir/scan_stitch.tcl]} {
     source $flow_dir/scan_stitch.tcl
