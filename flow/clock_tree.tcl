@@ -21,7 +21,7 @@ namespace eval clock_tree {
         leaf_span 80
         group_size 6
         group_span 300
-        top_fanouts {4 8}
+        top_fanouts {4 4}
         top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
         light_cells {}
         pad_cell sky130_fd_sc_hd__clkbuf_8
@@ -298,10 +298,17 @@ proc clock_tree::late_arrival {pin_name} {
 
 # a pad buffer ahead of each leaf buffer whose sinks see the clock more than
 # pad_window before the latest, at the slow corner on estimated wires
-proc clock_tree::pad_early {} {
+proc clock_tree::pad_early {port} {
     variable settings
     variable leaf_nets
     set block [ord::get_db_block]
+    if {[llength $leaf_nets] == 0} {
+        foreach net [$block getNets] {
+            if {[string match ${port}_leaf_* [$net getName]] && ![string match *_pad [$net getName]]} {
+                lappend leaf_nets [$net getName]
+            }
+        }
+    }
     set arrivals {}
     foreach name $leaf_nets {
         set net [$block findNet $name]
@@ -325,7 +332,11 @@ proc clock_tree::pad_early {} {
         set net [$input getNet]
         lassign [$leaf getLocation] x y
         $input disconnect
-        lassign [new_buffer ${name}_pad $settings(pad_cell) $net $x $y] pad pad_net
+        set pad_name ${name}_pad
+        while {[$block findInst $pad_name] ne "NULL"} {
+            append pad_name _pad
+        }
+        lassign [new_buffer $pad_name $settings(pad_cell) $net $x $y] pad pad_net
         $input connect $pad_net
         incr padded
     }

@@ -37,7 +37,7 @@ source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
 # pad the early leaves of clk_core
-lassign [clock_tree::pad_early] padded latest
+lassign [clock_tree::pad_early clk_core] padded latest
 puts "clock tree: $padded leaf buffers padded below a latest arrival of $latest ns"
 global_connect
 detailed_placement

@@ -79,7 +79,7 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call stamp,cts,$(STAGE_COMMON) flow/cts.t
 	$(call pnr,flow/cts.tcl,4_cts)
 
 # routing
-$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_report.tcl)
+$(OUT)/5_grt.odb: $(OUT)/4_cts.odb $(call stamp,grt,$(STAGE_COMMON) flow/grt.tcl flow/clock_tree.tcl flow/clock_report.tcl)
 	$(call pnr,flow/grt.tcl,5_grt)
 
 $(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.tcl flow/clock_report.tcl)
