@@ -7,7 +7,9 @@ DESIGN_JSON ?= design.json
 FLOW_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 LOGS        := $(OUT)/logs
 OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline.tcl)
-STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/layer_rc.tcl $(SDC_FUNC)
+
+include flow/sky130hd/sky130hd.mk
+STAGE_COMMON := $(SKY130HD_STAGE_INPUTS) flow/load.tcl flow/settings.tcl $(SDC_FUNC)
 
 FLOW_ENV = OUT=$(abspath $(OUT)) DESIGN=$(DESIGN) TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(THREADS) \
 	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE))
@@ -18,7 +20,7 @@ mkdir -p $(LOGS) $(OUT)/reports
 $(3) $(FLOW_ENV) $(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze power-sources flow-again picture
+.PHONY: tech settings-dump synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze power-sources flow-again picture
 
 tech: $(TECH_DIR)/tech.json
 synth: $(OUT)/synth.v
@@ -38,9 +40,11 @@ flow-again:
 	rm -f $(OUT)/2_1_init.odb $(OUT)/2_floorplan.odb
 	$(MAKE) flow
 
-# technology set-up
-$(TECH_DIR)/tech.json: $(call stamp,tech,flow/tech_setup.py)
-	$(PYTHON) flow/tech_setup.py $(TECH_DIR)
+# settings and technology commands that a stage sees, in a session without a design
+settings-dump: $(TECH_DIR)/tech.json
+	mkdir -p $(LOGS)
+	$(FLOW_ENV) FLOW_DIR=$(abspath flow) DUMP_FILE=$(abspath $(OUT))/settings_dump.txt \
+		$(PNR_RUN) scripts/settings_dump.tcl > $(LOGS)/settings_dump.log 2>&1 || { tail -20 $(LOGS)/settings_dump.log; exit 1; }
 
 # synthesis
 $(OUT)/synth.v: $(TECH_DIR)/tech.json $(call stamp,synth,$(FLOW_RTL) $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC))

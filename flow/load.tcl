@@ -3,26 +3,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set out $::env(OUT)
 set design $::env(DESIGN)
-source $::env(TECH_DIR)/tech.tcl
-source $flow_dir/settings.tcl
 set_thread_count $::env(THREADS)
-
-read_lef $::tech_lef
-read_lef $::cell_lef
-read_lef $::sram_lef
-
-# the flow repairs at the slow and the fast corner; the SRAM view is typical at both
-define_corners slow fast
-foreach corner {slow fast} {
-    read_liberty -corner $corner $::cell_lib($corner)
-    read_liberty -corner $corner $::sram_repair_lib
-}
+source $flow_dir/sky130hd/load.tcl
+source $flow_dir/settings.tcl
 
 proc read_constraints {} {
     read_sdc $::env(SDC)
-    source $::flow_dir/layer_rc.tcl
-    set_dont_use $::dont_use
-    set_routing_layers -signal $::layers(signal) -clock $::layers(clock)
+    sky130hd::apply_settings
 }
 
 proc report_stage {stage} {

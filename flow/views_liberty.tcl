@@ -5,6 +5,7 @@ set out $::env(OUT)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 source $::env(TECH_DIR)/tech.tcl
+source $flow_dir/sky130hd/settings.tcl
 source $flow_dir/settings.tcl
 set_thread_count $::env(THREADS)
 

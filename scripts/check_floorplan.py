@@ -96,10 +96,11 @@ class Def:
                     self.supply_layers.add(layer)
 
 
-def parse_settings(path):
+def parse_settings(paths):
     settings = {}
-    for name, key, value in re.findall(r"^set\s+(\w+)\((\w+)\)\s+(.+?)\s*$", path.read_text(), re.M):
-        settings[f"{name}.{key}"] = value.strip("{}")
+    for path in paths:
+        for name, key, value in re.findall(r"^set\s+(\w+)\((\w+)\)\s+(.+?)\s*$", path.read_text(), re.M):
+            settings[f"{name}.{key}"] = value.strip("{}")
     return settings
 
 
@@ -192,7 +193,8 @@ def trace_chains(design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
+    parser.add_argument("--settings", type=Path, nargs="+", help="settings files in the order the stages source them",
+                        default=[ROOT / "flow/sky130hd/settings.tcl", ROOT / "flow/settings.tcl"])
     args = parser.parse_args()
 
     failures = []

@@ -38,8 +38,8 @@ def worst_slacks(text, source):
     return slacks
 
 
-def guard_bands(settings):
-    text = settings.read_text()
+def guard_bands(paths):
+    text = "\n".join(path.read_text() for path in paths)
     guards = {}
     for stage, _ in STAGES:
         for kind, _ in KINDS:
@@ -136,7 +136,8 @@ def main():
     add.add_argument("--reports", type=Path, required=True, help="the flow's stage reports")
     add.add_argument("--layout", type=Path, required=True, help="the run's final DEF")
     add.add_argument("--routed", type=Path, required=True, help="worst slacks of the routed, extracted layout")
-    add.add_argument("--settings", type=Path, required=True, help="the flow's settings, with the guard bands")
+    add.add_argument("--settings", type=Path, nargs="+", required=True,
+                     help="the flow's settings files with the guard bands, in the order the stages source them")
     add.add_argument("--record", type=Path, required=True)
     add.add_argument("--run", required=True)
     judge = commands.add_parser("check")

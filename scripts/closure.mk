@@ -77,7 +77,7 @@ clock-check-bad: $(CLOSURE)/spef/slow.spef
 	grep "FAIL insertion" $(CLOSURE)/clock/bad.log
 
 # layer RC table, fitted at the slow corner
-LAYER_RC_TABLE ?= flow/layer_rc.tcl
+LAYER_RC_TABLE ?= flow/sky130hd/layer_rc.tcl
 
 layer-rc-fit: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
 	$(CLOSURE_ENV) $(PYTHON) scripts/fit_layer_rc.py --pnr "$(PNR_RUN)" --tech $(TECH_DIR)/tech.json \
@@ -107,7 +107,7 @@ stage-record: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef $(CLOSURE)/spef/fast.sp
 	    SPEF_FAST=$(abspath $(CLOSURE))/spef/fast.spef ROUTED_DIR=$(abspath $(CLOSURE)) \
 	    $(PNR_RUN) scripts/stage_wns.tcl > $(CLOSURE)/logs/stage_wns.log 2>&1 || { tail -20 $(CLOSURE)/logs/stage_wns.log; exit 1; }
 	$(PYTHON) scripts/check_margins.py record --reports $(CLOSURE_LAYOUT)/reports --layout $(CLOSURE_LAYOUT)/final.def \
-	    --routed $(CLOSURE)/reports/routed.txt --settings flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
+	    --routed $(CLOSURE)/reports/routed.txt --settings flow/sky130hd/settings.tcl flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
 
 margins-check:
 	$(PYTHON) scripts/check_margins.py check --record $(STAGE_RECORD)

@@ -1,0 +1,30 @@
+# sky130hd views, corners and settings for a layout session
+
+namespace eval sky130hd {
+    variable dir [file dirname [file normalize [info script]]]
+}
+source $::env(TECH_DIR)/tech.tcl
+source $sky130hd::dir/settings.tcl
+
+read_lef $::tech_lef
+read_lef $::cell_lef
+if {[info exists ::sram_lef]} {
+    read_lef $::sram_lef
+}
+
+# the flow repairs at the slow and the fast corner; the SRAM view is typical at both
+define_corners slow fast
+foreach corner {slow fast} {
+    read_liberty -corner $corner $::cell_lib($corner)
+    if {[info exists ::sram_repair_lib]} {
+        read_liberty -corner $corner $::sram_repair_lib
+    }
+}
+
+# estimate RC, excluded cells and routing layers; each read of the constraints calls it again
+proc sky130hd::apply_settings {} {
+    variable dir
+    source $dir/layer_rc.tcl
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::layers(signal) -clock $::layers(clock)
+}
