@@ -86,12 +86,12 @@ CLOCK_BUFFERS = ["sky130_fd_sc_hd__clkinv_16", "sky130_fd_sc_hd__clkinv_8",
                  "sky130_fd_sc_hd__clkbuf_16", "sky130_fd_sc_hd__clkbuf_8"]
 CLOCK_ROOT = "sky130_fd_sc_hd__clkbuf_16"
 CLOCK_REMOVED = {
-    "sky130_fd_sc_hd__clkbuf_1": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkbuf_2": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkbuf_4": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkinv_1": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkinv_2": "too weak for the 150 ps clock slew over the block's 3 mm spans",
-    "sky130_fd_sc_hd__clkinv_4": "too weak for the 150 ps clock slew over the block's 3 mm spans",
+    "sky130_fd_sc_hd__clkbuf_1": "too weak for the 150 ps clock slew over spans of millimetres",
+    "sky130_fd_sc_hd__clkbuf_2": "too weak for the 150 ps clock slew over spans of millimetres",
+    "sky130_fd_sc_hd__clkbuf_4": "too weak for the 150 ps clock slew over spans of millimetres",
+    "sky130_fd_sc_hd__clkinv_1": "too weak for the 150 ps clock slew over spans of millimetres",
+    "sky130_fd_sc_hd__clkinv_2": "too weak for the 150 ps clock slew over spans of millimetres",
+    "sky130_fd_sc_hd__clkinv_4": "too weak for the 150 ps clock slew over spans of millimetres",
     "sky130_fd_sc_hd__clkinvlp_*": "low-power inverters are slow and unbalanced",
     "sky130_fd_sc_hd__clkdlybuf4s*": "delay cells; balancing is left to the tree's own cells",
 }
