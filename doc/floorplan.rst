@@ -305,12 +305,13 @@ slightly pessimistic.
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/settings.tcl`` to
-this floorplan: the aspect ratio and utilization, the nine macros and their
-row orientations, the outer channels, the 60 um channels and the 2 um
-keep-out, the side and layer of every pin, the routing layers, and the eight
-scan chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced to
-one register. CI runs it on ``build/bva/ci/placed.def``.
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings
+(``flow/sky130hd/settings.tcl``, then ``flow/settings.tcl``) to this
+floorplan: the aspect ratio and utilization, the nine macros and their row
+orientations, the outer channels, the 60 um channels and the 2 um keep-out,
+the side and layer of every pin, the routing layers, and the eight scan
+chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced to one
+register. CI runs it on ``build/bva/ci/placed.def``.
 ``tests/cases/floorplan_bad/make_case.py`` writes a placed DEF with a
 mirrored north macro, a 40 um channel, an ingress pin on the east edge and no
 scan chains, which the check fails.
