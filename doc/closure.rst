@@ -362,7 +362,7 @@ A block takes the set-up without changing it:
 
 ``make settings-dump`` writes every global variable of a stage session, and each technology command that its loading and ``read_constraints`` run, to build/bva/settings_dump.txt. It runs in the layout tool on an empty design, and its diff shows what a change of the set-up changes.
 
-The set-up was moved out of flow/ without a change of setting. Before and after the move, build/tech differed only in the generator's path on the first line of tech.tcl and tracks.tcl and in the reason text of the six weak clock cells in tech.json, and the settings dump was the same. No layout stage was run after the move.
+The set-up was moved out of flow/ without a change of setting. Before and after the move, build/tech differed only in the generator's path on the first line of tech.tcl and tracks.tcl and in the reason text of the six weak clock cells in tech.json, and the settings dump was the same. The floorplan stage, run on one synthesized netlist before and after the move, wrote the same 2_floorplan.def byte for byte. No later stage was run.
 
 Technology set-up
 ~~~~~~~~~~~~~~~~~
