@@ -18,7 +18,7 @@ mkdir -p $(LOGS) $(OUT)/reports
 $(3) $(FLOW_ENV) $(PNR_RUN) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: tech synth floorplan place cts grt route fill eco gds views ci-flow outline-freeze power-sources flow-again picture
+.PHONY: tech synth floorplan place cts grt route fill eco gds views views-check-bad ci-flow outline-freeze power-sources flow-again picture
 
 tech: $(TECH_DIR)/tech.json
 synth: $(OUT)/synth.v
@@ -113,14 +113,39 @@ $(OUT)/final.gds: $(OUT)/final.def $(call stamp,gds,flow/gds.py)
 	$(PYTHON) flow/gds.py --tech $(TECH_DIR)/tech.json --def $(OUT)/final.def -o $@ > $(LOGS)/9_gds.log 2>&1 \
 		|| { tail -40 $(LOGS)/9_gds.log; exit 1; }
 
-# hand-off views: netlist, LEF, SPEF and SDC, then Liberty one corner a session
-$(OUT)/views/bva.lef: $(OUT)/final.gds $(call stamp,views,$(STAGE_COMMON) flow/views.tcl flow/views_liberty.tcl)
+# hand-off views: netlists, abstract, parasitics and constraints, then Liberty one corner a session,
+# then each view read back: port arcs of the Liberty against the routed block, and the constraints by mode
+VIEWS_INPUTS := $(STAGE_COMMON) $(SDC_SCAN) flow/views.tcl flow/views_liberty.tcl flow/views_arcs.tcl \
+	flow/views_sdc_check.tcl flow/views_check.py
+$(OUT)/views/bva.lef: $(OUT)/final.gds $(call stamp,views,$(VIEWS_INPUTS))
 	mkdir -p $(OUT)/views
 	cp $(OUT)/final.gds $(OUT)/views/$(DESIGN).gds
-	$(call pnr,flow/views.tcl,10_views)
+	$(call pnr,flow/views.tcl,10_views,SCAN_SDC=$(abspath $(SDC_SCAN)))
 	$(call pnr,flow/views_liberty.tcl,10_views_slow,VIEW_CORNER=slow)
 	$(call pnr,flow/views_liberty.tcl,10_views_typical,VIEW_CORNER=typical)
 	$(call pnr,flow/views_liberty.tcl,10_views_fast,VIEW_CORNER=fast)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_slow_routed,VIEW_CORNER=slow VIEW_SIDE=routed)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_slow_liberty,VIEW_CORNER=slow VIEW_SIDE=liberty)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_typical_routed,VIEW_CORNER=typical VIEW_SIDE=routed)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_typical_liberty,VIEW_CORNER=typical VIEW_SIDE=liberty)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_fast_routed,VIEW_CORNER=fast VIEW_SIDE=routed)
+	$(call pnr,flow/views_arcs.tcl,10_arcs_fast_liberty,VIEW_CORNER=fast VIEW_SIDE=liberty)
+	$(call pnr,flow/views_sdc_check.tcl,10_sdc_func,VIEW_MODE=func)
+	$(call pnr,flow/views_sdc_check.tcl,10_sdc_scan_shift,VIEW_MODE=scan_shift)
+	$(PYTHON) flow/views_check.py --views $(OUT)/views --reports $(OUT)/reports --tech $(TECH_DIR)/tech.json \
+		-o $(OUT)/reports/views_check.txt
+
+# the check must fail on a fast view, and its timing, that hold the slow corner's arcs
+views-check-bad: $(OUT)/views/bva.lef
+	rm -rf $(OUT)/views_bad && mkdir -p $(OUT)/views_bad/views $(OUT)/views_bad/reports
+	for file in $(OUT)/views/* $(OUT)/reports/views_*; do ln -s $$(realpath $$file) $(OUT)/views_bad/$$(basename $$(dirname $$file))/; done
+	rm $(OUT)/views_bad/views/$(DESIGN)_ff_n40C_1v95.lib $(OUT)/views_bad/reports/views_arcs_ff_n40C_1v95_liberty.txt
+	cp $(OUT)/views/$(DESIGN)_ss_100C_1v60.lib $(OUT)/views_bad/views/$(DESIGN)_ff_n40C_1v95.lib
+	cp $(OUT)/reports/views_arcs_ss_100C_1v60_liberty.txt $(OUT)/views_bad/reports/views_arcs_ff_n40C_1v95_liberty.txt
+	if $(PYTHON) flow/views_check.py --views $(OUT)/views_bad/views --reports $(OUT)/views_bad/reports \
+		--tech $(TECH_DIR)/tech.json --skip-gds > $(LOGS)/views_check_bad.log; then \
+		echo "views check passed a wrong fast view"; exit 1; fi
+	grep FAIL $(LOGS)/views_check_bad.log
 
 # CI: synthesis through global placement, with the placement checks
 $(OUT)/ci/placed.def: $(OUT)/3_1_global_place.odb $(call stamp,ci,$(STAGE_COMMON) flow/ci_checks.tcl)

@@ -15,9 +15,16 @@ read_liberty $::cell_lib($corner)
 read_liberty $::sram_lib
 read_db $out/final.odb
 
-# the driving cell of the clock port would count into every arc of the model
-set sdc_text [read [open $::env(SDC)]]
-set view_sdc $out/views/${design}_view.sdc
+# functional constraints without the drivers
+# A driving cell on the clock port would be counted into every arc of the
+# model, and the top adds its own. scan_en and test_mode stay free, so that
+# the model keeps arcs on the test ports too.
+set channel [open $::env(SDC)]
+set sdc_text [read $channel]
+close $channel
+set work $out/views_work
+file mkdir $work
+set view_sdc $work/${design}_liberty.sdc
 set channel [open $view_sdc w]
 foreach line [split $sdc_text "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -27,11 +34,7 @@ foreach line [split $sdc_text "\n"] {
 close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
-source $::rc_script
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::rcx_rules($corner)
-write_spef $out/views/${design}_$::corner_name($corner)_view.spef
-read_spef $out/views/${design}_$::corner_name($corner)_view.spef
+read_spef $out/views/${design}_$::corner_name($corner).spef
 write_timing_model -library_name ${design}_$::corner_name($corner) -cell_name $design \
     $out/views/${design}_$::corner_name($corner).lib

@@ -50,6 +50,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
+| `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
 | `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, scan shift, four-state reset and equivalence |
 
 build/ is where every result goes. Sign-off reads the layout from build/bva by default (`-D layout=FOLDER` points it elsewhere).
