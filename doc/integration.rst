@@ -1,36 +1,109 @@
 Integration
 ===========
 
-bva is delivered as a hard block: a GDS, its LEF abstract, Liberty views at the three corners, the routed netlist, SPEF and the constraints by mode. This section lists what the chip level must provide and what it can rely on. Port functions and the result format are in :doc:`interface`.
+bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
+(sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
+that places the block must provide and what it can rely on. Port functions and
+the result format are in :doc:`interface`. Unless a figure names another run,
+it comes from the final layout, run bva-20261221-1254.
 
 Hand-off views
 --------------
 
-``make views`` writes them under build/bva/views/ from the final layout.
+``make views`` writes the views under build/bva/views/ from the final layout
+and then reads each of them back.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Content
    * - layout
      - bva.gds
+     - the block with the cells' and the SRAMs' layout merged in
    * - abstract
      - bva.lef
+     - size, pins with antenna figures, supply pins, obstructions
    * - timing
      - bva_ss_100C_1v60.lib, bva_tt_025C_1v80.lib, bva_ff_n40C_1v95.lib
+     - one cell, bva, at each corner
    * - netlist
-     - bva.v, without fill, tap, end cap and decap cells
+     - bva.v
+     - routed netlist without supply pins, and without fill, tap, end cap and decap cells
+   * - netlist with supplies
+     - bva_pg.v
+     - the same with VPWR and VGND as ports and on every cell, taps and decaps included
    * - parasitics
-     - bva_ss_100C_1v60.spef, bva_tt_025C_1v80.spef, bva_ff_n40C_1v95.spef, extracted with the kit's max, nominal and min rules
+     - bva_ss_100C_1v60.spef, bva_tt_025C_1v80.spef, bva_ff_n40C_1v95.spef
+     - extracted with the kit's max, nominal and min rules
    * - constraints
-     - bva.sdc, the functional mode as the layout was timed, and constraints/bva_func.sdc and constraints/bva_scan_shift.sdc
-   * - Liberty set-up
-     - bva_view.sdc, the functional constraints without the driving cells, from which the Liberty views are made
+     - bva_func.sdc, bva_scan_shift.sdc
+     - the two modes as sign-off reads them
 
-The files named \*_view.spef are the parasitics that each Liberty session extracts for itself, and are not handed over.
+The GDS contains the layout of every cell it uses, so a top level needs no
+other file to stream it. The SRAM macros are merged in under their own name,
+sky130_sram_2kbyte_1rw1r_32x512_8, with the same shapes as the kit's
+libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds, and
+the standard cells under their names in the kit's sky130_fd_sc_hd.gds. A top
+that uses the same cells will meet these names twice when it merges, and must
+keep one copy rather than rename them, because the contents are equal. Pin
+shapes lie on the pin datatype (16) and on drawing (20), with a label on each
+signal pin. The top cell also holds six boxes on layer 14/0, which the kit's
+layer map does not name. They are the soft placement blockages of the
+channels between the macros, which the GDS merge carried over from the DEF.
+They make no mask, and a top level can delete them.
 
-The Liberty views are written one corner a session, so that each carries its own corner's clock-to-output delays. The SRAM macros have a typical timing view only, so every figure that involves an SRAM pin is an estimate at the slow and fast corners, timed with a 10% derate on the macro.
+The abstract blocks li1 and met1 to met4 over the whole block. met5 carries
+only the supply straps, which are pins, so it has no obstruction. Signal pins
+are on met2 and met3 at the block edge, and each has its gate or diffusion
+area and the partial metal areas of the routed net behind it for the top's
+antenna check.
+
+The Liberty views are written one corner a session, so that each holds its
+own corner's clock-to-output delays. They are made from the functional
+constraints without the set_driving_cell lines, because a driver on the clock
+port would be counted into every arc. scan_en and test_mode are left free for
+the views, which therefore carry arcs on the test ports too. The views give
+the clock tree's minimum and maximum path for each clock input, against which
+a top's clock tree can be balanced.
+
+The constraint files are copies of constraints/bva_func.sdc and
+constraints/bva_scan_shift.sdc in which the switches that the flow and
+sign-off set are resolved. Clocks are propagated, and the functional mode
+holds scan_en and test_mode at 0. The copies still source the sign-off helper
+(/opt/signoff/sdc.tcl), whose at_mean_arrival places every port budget on the
+block's mean register clock arrival, and they set ``::clock_tree_built``,
+without which the layout tool's copy of that helper adds no reference pin.
+
+Pins
+----
+
+.. list-table:: Pins by edge, coordinates of the pin centres from the block origin
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - Span
+   * - west
+     - met3
+     - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid, s_axis_tready, clk_link
+     - 85
+     - y = 683.1 to 884.3 um, clk_link at y = 1048.2 um
+   * - east
+     - met3
+     - m_axis_tdata, m_axis_tvalid, m_axis_tready, m_axis_tlast
+     - 67
+     - y = 734.7 to 827.2 um, m_axis_tlast at y = 957.8 um
+   * - south
+     - met2
+     - clk_core, rst_core_n, rst_link_n, scan_en, test_mode, scan_in, scan_out
+     - 21
+     - x = 1559.2 to 1601.5 um, clk_core at x = 1584.5 um
+
+The north edge has no pins. The supply pins are described under Power.
 
 Clocks
 ------
@@ -41,59 +114,250 @@ Clocks
    * - Clock
      - Period
      - Source
-     - Pin
    * - clk_core
      - 13.333 ns
      - chip clock, shared with the classifier and the DRAM interface
-     - south edge, at the middle
    * - clk_link
      - 20.000 ns
      - frame grabber, asynchronous to clk_core
-     - west edge, at the middle
    * - both, scan shift
      - 40.000 ns
      - tester
-     - as above
 
-The specification asks for at most 3.2 ns of clk_core insertion delay with at most 0.6 ns of skew over every sink, the SRAM clock pins included, so that the chip level can balance the block with the classifier and the DRAM interface. The final layout (run bva-20261221-1254) meets that at the typical and fast corners (2.397 and 1.619 ns of insertion, 0.355 and 0.250 ns of skew) but not at the slow corner, where it has 4.245 ns of insertion and 0.607 ns of skew. Until the tree is improved, the chip's clock plan must take these figures, which :doc:`closure` derives.
+The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of
+skew over every sink, the 18 SRAM clock pins included, so that the chip can
+balance the block with the classifier and the DRAM interface. The project's
+clock check (``make clock-check``) gave the insertion and skew below on run
+bva-20261221-1254. They will be replaced by those of the final run.
 
-Resets
-------
+.. csv-table:: Clock figures on run bva-20261221-1254
+   :header: "Corner", "clk_core insertion (latest sink)", "clk_core skew", "clk_core mean register arrival", "clk_link mean register arrival"
 
-rst_core_n and rst_link_n are asynchronous, active low, and can be driven from any source without synchronizing them first. Each is released inside the block through a two-flop synchronizer in every clock domain it clears. The outcome of each reset at the ports is in :doc:`interface`. test_mode bypasses the synchronizers.
+   ss_100C_1v60, 4.245 ns, 0.607 ns, 3.516 ns, 1.653 ns
+   tt_025C_1v80, 2.397 ns, 0.355 ns, 1.958 ns, 0.935 ns
+   ff_n40C_1v95, 1.619 ns, 0.250 ns, 1.322 ns, 0.636 ns
+
+The slow corner misses both limits, which :doc:`closure` derives and the
+pending list keeps open. Until the tree is improved, the chip's clock plan
+must take these figures. The mean register arrival, midway between early and
+late, is the time from which the port budgets count. It was measured by
+``make views`` (build/bva/reports/views_arcs_CORNER_routed.txt) with the
+constraints' derates and drivers, and leaves out the SRAM clock pins and the
+clock gates. The sign-off command gave 3.746 ns of mean clk_core arrival and
+0.579 ns of skew over the registers at ss_100C_1v60 on the same layout.
+
+The constraints assume a sky130_fd_sc_hd__clkbuf_8 driving clk_core and
+clk_link, which stands for the chip's clock tree, a sky130_fd_sc_hd__buf_2
+driving every other input, and a 20 fF load on every output. Run
+bva-20261221-1254 was laid out, and its clock check and sign-off taken, before
+the clock ports' driver changed from buf_2 to clkbuf_8, so its insertion and
+skew include a buf_2 at the clock port. The mean register arrivals, the port
+arcs and the read-back in this section use the present constraints on the
+same layout.
 
 Port timing
 -----------
 
-The block meets these budgets at its pins, counted from the mean clock arrival at its port registers:
+The budgets below are the time the chip may take outside the block. Each is
+measured at the block's pin from the clock edge at the mean register arrival
+of its clock (above), at every corner, and the block meets setup and hold for
+any arrival between the minimum and the maximum.
 
-.. list-table::
+.. list-table:: Budgets in functional mode
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
-   * - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid
+     - Minimum
+     - Maximum
+   * - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid (input)
      - clk_link
-     - 9.0 ns input delay
-   * - s_axis_tready
+     - 0.0 ns
+     - 9.0 ns
+   * - s_axis_tready (output)
      - clk_link
-     - 10.0 ns output delay
-   * - m_axis_tdata, m_axis_tlast, m_axis_tvalid
+     - 0.0 ns
+     - 10.0 ns
+   * - m_axis_tdata, m_axis_tlast, m_axis_tvalid (output)
      - clk_core
-     - 5.3 ns output delay
-   * - m_axis_tready
+     - 0.0 ns
+     - 5.3 ns
+   * - m_axis_tready (input)
      - clk_core
-     - 5.3 ns input delay
+     - 0.0 ns
+     - 5.3 ns
+   * - scan_in[0], scan_out[0]
+     - clk_link
+     - 0.0 ns
+     - 5.0 ns
+   * - scan_in[7:1], scan_out[7:1]
+     - clk_core
+     - 0.0 ns
+     - 3.3 ns
 
-The clock ports clk_core and clk_link are timed with a sky130_fd_sc_hd__clkbuf_8 driver, which stands for the chip's clock tree. Every other input is timed with a sky130_fd_sc_hd__buf_2 driver, and outputs with a 20 fF load.
+In scan shift the scan ports have 8.0 ns and the stream ports keep their
+functional budgets. rst_core_n and rst_link_n have no clock. Their paths to
+the clear pins are bounded to 13.333 ns and carry no hold check.
+
+Liberty views against the routed block
+--------------------------------------
+
+``make views`` times a few port arcs twice at each corner (flow/views_arcs.tcl):
+once on the routed database with that corner's SPEF, and once on the Liberty
+view with the abstract, in a wrapper of the same ports. Both take the drivers
+and load above and budgets of zero. The clock-to-output figure is the arrival
+at the pin after the clock edge at the clock pin, the setup figure is the
+period less the setup slack, and the hold figure is the negated hold slack.
+
+.. csv-table:: Port arcs, ns
+   :header: Corner, Arc, Liberty view, Routed block, Difference
+
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 5.421, 5.685, -0.264
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 5.364, 5.100, +0.265
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.257, 0.262, -0.005
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 1.001, 1.004, -0.003
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.947, 3.093, -0.146
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.885, 2.740, +0.145
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.324, 0.327, -0.003
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.650, 0.652, -0.002
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.947, 2.043, -0.096
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.898, 1.803, +0.095
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.348, 0.350, -0.002
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.485, 0.486, -0.001
+
+The setup and hold arcs of the views agree with the routed block within 5 ps
+at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
+check also times. The clock-to-output arcs hold delays without the
+constraints' 5% derate. The late arc is the block's own figure divided by
+1.05, and the early arc the block's figure divided by 0.95, within 7 ps at
+every corner. A single run of the routed side with the derate lines left out
+gave 5.414 ns late at ss_100C_1v60, against 5.421 ns in the view. A top that gives the bva
+instance the same 5% cell-delay derate as its own cells therefore gets the
+block's own clock-to-output figures. It must not derate the check arcs, which
+already hold the derate. The layout tool writes the views without the path
+exceptions that name -through or -to points. In bva these are the link FIFO
+crossings, which stay inside the block, so no port arc changes.
+
+Resets
+------
+
+rst_core_n and rst_link_n are asynchronous, active low, and can be driven from
+any source without synchronizing them first. Each is released inside the
+block through a two-flop synchronizer in every clock domain that it clears.
+Either can be asserted alone while the other clock runs. The Resets section of
+:doc:`interface` is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - At the ports
+     - Kept
+   * - rst_core_n
+     - s_axis_tready and m_axis_tvalid fall at once. Every tile not yet sent as a result, the results waiting for m_axis_tready, a configuration packet in progress and the beats in the link FIFO are discarded.
+     - none (the configuration returns to its reset values and sequence to 0)
+   * - rst_link_n
+     - s_axis_tready falls at once. A tile or configuration packet in progress is discarded and gives no result.
+     - every beat accepted before the assertion, the results of earlier tiles, and the configuration in effect
+
+After either reset, s_axis_tready rises only when both domains are out of
+reset and the block can take a beat, and m_axis_tvalid stays low while the
+core domain is in reset. The first beat accepted after a reset starts a new
+packet. The source must hold s_axis_tvalid low while rst_link_n is asserted,
+and must start a new packet after either reset. A packet that it resumes
+instead is read as a new packet from its first beat after the reset, so the
+rest of a cut tile gives one result with framing_error set, and the rest of a
+cut configuration packet is taken as a configuration packet of its own. The
+first result after rst_core_n carries sequence 0.
 
 Power
 -----
 
-The supplies are VPWR and VGND on met5 straps across the block, with met4 below. The static IR drop inside the block is held to 3% of the supply on each rail, at the workload's power plus 4 mA on each SRAM. A chip that instantiates the block must keep its own drop to the block's pins within its share of the chip's budget, because the drops of the levels add.
+The block has one supply pair, VPWR and VGND, which the SRAM supply pins vccd1
+and vssd1 join. The grid is described in :doc:`floorplan` (section Power grid).
+
+.. list-table:: Supply pins in the abstract
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width and pitch
+     - Access
+   * - met5
+     - 77 straps of each net, east to west from edge to edge, VGND from y = 16.32 um and VPWR from y = 29.92 um
+     - 1.6 um wide, 27.2 um pitch for each net
+     - from the west and east edges, or from met5 above the block
+   * - met4
+     - straps between the macros, north to south, cut at the macro halos (173 segments of VPWR and 172 of VGND)
+     - 1.6 um wide, 54.4 um pitch
+     - only by via4 from met5 in the gaps between the met5 straps, since met4 is obstructed
+
+The sign-off's IR drop analysis fed each net at the west and east ends of its
+77 met5 straps (signoff/bva_power.toml) and found a static drop of 0.459%
+(8.26 mV) on each net, at 141.3 mW of workload power including 7.2 mW on each
+SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
+feed both ends of every met5 strap, as the analysis did, and hold its own drop
+to those points within the chip's budget less the block's 3%, because the
+drops of the levels add. It must route no wire over the block on li1 to met4,
+and on met5 only between the straps.
 
 Test
 ----
 
-Eight scan chains run from scan_in[i] to scan_out[i], chain 0 on clk_link and chains 1 to 7 on clk_core, all on the south edge. In scan shift, scan_en and test_mode are high and both clocks run at 25 MHz. Chain lengths are in :doc:`dft`.
+Eight scan chains run from scan_in[i] to scan_out[i], all on the south edge.
+In the final layout chain 0 holds the 1,440 clk_link registers and chains 1 to
+7 hold 1,592 clk_core registers each. In functional mode scan_en and
+test_mode must be held low, which bva_func.sdc does by case analysis. In scan
+shift both are high and both clocks run at 40 ns with no phase relation,
+because no chain crosses between them. test_mode bypasses the reset
+synchronizers, so rst_core_n and rst_link_n act straight on the registers and
+must be held high through the shift. Chain order and the shift simulation are
+in :doc:`dft`.
+
+SRAM timing
+-----------
+
+The SRAM macro has a typical Liberty view only (TT, 1.80 V, 25 C), which the
+block's timing uses at every corner with a 10% derate on the macro's delays,
+twice that of the cells. At ss_100C_1v60 and ff_n40C_1v95 these figures are
+therefore estimates:
+
+- every path that starts or ends at an SRAM pin, among them the tile RAM read
+  paths that are the block's worst setup paths at the typical and fast corners
+- the clk_core insertion and skew above, whose latest sinks include the SRAM
+  clock pins (3.846 to 4.119 ns at ss_100C_1v60) on the typical view's pin
+  capacitance
+- the SRAMs' share of the power and IR drop figures
+
+The port arcs of the table above pass through no SRAM.
+
+Metal fill
+----------
+
+The block carries no metal fill. Its top cell has only the drawing, pin and
+label shapes of met1 to met5 and the block boundary, and the filler and decap
+cells in its rows are not density fill. The sign-off's DRC ran without the
+kit's density rules. The top level must fill every layer that the kit's
+density rules cover over the block's area too, keeping the kit's spacing to
+the block's shapes, and must run the density rules on the merged GDS.
+
+What was run
+------------
+
+The recipe of ``make views`` ran on a copy of the final layout of run
+bva-20261221-1254 (final.odb and final.gds), with make's ``-o`` option on
+final.gds so that the chain was not rebuilt. It took 70 to 80 s at four
+threads. The read-back (flow/views_check.py, written to
+build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
+port bits in the netlist, the LEF and each Liberty view, the supply pins on
+met4 and met5, the corner of each view, 41,047 nets in each SPEF against the
+netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
+the GDS with the kit's shapes. Both constraint files were read back on the
+routed block, with 2.042 ns of worst setup slack (func, ss_100C_1v60) and
+0.082 ns of worst hold slack (ff_n40C_1v95). ``make views-check-bad`` gives the
+check a fast view and a fast arc report taken from the slow corner, and the
+check failed on the view's conditions, its arcs and the corner order, as it
+should.
+
+``make views`` was not run on the whole chain. The abstract was not placed and
+routed in a top level, and the merged GDS was not checked for density.
