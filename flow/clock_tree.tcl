@@ -1,29 +1,24 @@
-# clk_core top tree, built by location
+# clk_core tree, built by location before the tree builder runs
 #
-# The sinks are split by medians into regions of equal count. Each region gets
-# a tap buffer, and below it a copy of every clock gate that has registers
-# there, or a free-running buffer for the ungated sinks, each with at most
-# group_size sinks. The taps hang on a tree of clkbuf_16 with a fanout of
-# about four, every node at the centre of what it drives, so each sink sees
-# the same number of stages from the pin. The tree builder then adds only the
-# leaf level under each gate copy and free buffer.
+# Every sink gets a leaf buffer over a small cluster, every leaf of a clock
+# gate a copy of that gate over a few leaves, and the free-running leaves a
+# buffer in the same place, so that the clock crosses the die once, above the
+# gates. Inverters at the centre of what they drive then split the gate copies
+# and free buffers by medians, level by level, so every sink sees the same
+# stages from the pin.
 
 namespace eval clock_tree {
     variable settings
     array set settings {
-        inverter sky130_fd_sc_hd__clkinv_16
-        buffer sky130_fd_sc_hd__clkbuf_16
         free_buffer sky130_fd_sc_hd__clkbuf_8
         gate_master sky130_fd_sc_hd__sdlclkp_4
         leaf_buffer sky130_fd_sc_hd__clkbuf_8
-        fanout 4
         leaf_size 20
         leaf_span 80
         group_size 6
         group_span 300
-        top_fanouts {4 4}
-        top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-        light_cells {}
+        top_fanouts {2 2 4 2}
+        top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
         pad_cell sky130_fd_sc_hd__clkbuf_8
         pad_window 0.40
     }
@@ -104,18 +99,6 @@ proc clock_tree::split_within {items size span} {
     concat [split_within [lrange $sorted 0 $half-1] $size $span] [split_within [lrange $sorted $half end] $size $span]
 }
 
-# the buffer for a number of loads: light clusters get weaker cells, so that
-# every leaf and free stage takes about the same time
-proc clock_tree::sized {count cell} {
-    variable settings
-    foreach {limit light} $settings(light_cells) {
-        if {$count <= $limit} {
-            return $light
-        }
-    }
-    return $cell
-}
-
 proc clock_tree::place {inst x y} {
     $inst setOrient R0
     $inst setLocation $x $y
@@ -147,7 +130,7 @@ proc clock_tree::new_buffer {name master input x y} {
     return [list $inst $net]
 }
 
-# an inverter at the centre of its drivers, over the nodes of the next level
+# a cell of the top tree at the centre of its drivers, over the nodes of the next level
 proc clock_tree::top_node {port level index drivers fanouts} {
     variable settings
     variable top_nets
@@ -175,7 +158,7 @@ proc clock_tree::top_node {port level index drivers fanouts} {
 }
 
 # build the clk_core structure from the sinks up
-proc clock_tree::build_taps {port} {
+proc clock_tree::build {port} {
     variable settings
     variable leaf_nets
     variable top_nets
@@ -224,7 +207,7 @@ proc clock_tree::build_taps {port} {
         foreach cluster $clusters {
             lassign [centre $cluster] x y
             set name ${port}_leaf_${group_index}_$leaf_index
-            set leaf [odb::dbInst_create $block [master [sized [llength $cluster] $settings(leaf_buffer)]] $name]
+            set leaf [odb::dbInst_create $block [master $settings(leaf_buffer)] $name]
             place $leaf $x $y
             set net [new_net $name]
             [output $leaf] connect $net
@@ -242,7 +225,7 @@ proc clock_tree::build_taps {port} {
             lassign [centre $cluster] x y
             if {$gate eq "macro" || $gate eq ""} {
                 set name ${port}_free_${group_index}_$driver_index
-                set inst [odb::dbInst_create $block [master [sized [expr {4 * [llength $cluster]}] $settings(free_buffer)]] $name]
+                set inst [odb::dbInst_create $block [master $settings(free_buffer)] $name]
                 set input [$inst findITerm A]
             } else {
                 set name [$gate getName]_copy_$driver_index
@@ -276,7 +259,7 @@ proc clock_tree::build_taps {port} {
     # inverters from the centre down, each level splitting its drivers by medians
     set centre [top_node $port 0 0 $drivers $settings(top_fanouts)]
 
-    # root cell beside the pin, an inverter where that evens out the inversions
+    # root cell beside the pin drives the trunk to the centre
     set pin_box [[$block findBTerm $port] getBBox]
     set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
     place $root [$pin_box xMin] [expr {[$pin_box yMax] + 20000}]

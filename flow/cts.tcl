@@ -7,8 +7,8 @@ set_placement_padding -masters $::tie_cell -left 1 -right 1
 
 # clk_core: top tree, gate copies and free buffers by script
 source $flow_dir/clock_tree.tcl
-lassign [clock_tree::build_taps clk_core] leaves drivers levels
-puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels levels above them"
+lassign [clock_tree::build clk_core] leaves drivers levels
+puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels levels of inverters"
 global_connect
 detailed_placement
 
