@@ -268,6 +268,8 @@ clk_core and clk_link are asynchronous. The only data crossing is the link FIFO.
 
 Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears only the link side's packet state and s_axis_tready, through a synchronizer on clk_link, and leaves the FIFO pointers alone, so that beats already accepted are kept. When its reset is released the link side writes a marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
 
+clk_core's insertion delay must be at most 3.2 ns and its skew at most 0.6 ns, at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The sinks are every register clock pin on clk_core, the registers behind the clock gates included, and the 18 SRAM clock pins. A sink's arrival is the late arrival of the rising edge at its pin, from an ideal edge at the clk_core port driven by a sky130_fd_sc_hd__clkbuf_8, on the routed layout's extracted parasitics, with the functional constraints' 5% late derate on cells and wires. Insertion delay is the latest such arrival, and skew is the latest minus the earliest. The flow's clock report, ``make clock-check`` and every figure in these documents use this definition.
+
 The modes are func and scan_shift. All registers are muxed-D scan flops in eight chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced by length within each domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind bva_clock_gate, with SCE on scan_en, one for each unit that idles between tiles. In test_mode the reset synchronizers are bypassed so that the resets are controlled from their ports.
 
 RTL freeze
