@@ -200,6 +200,8 @@ All nine macros are 512x32 with one read-write port (port 0) and one read port (
      - writes the incremented word, or zero in the clear pass
      - reads the word to increment, or the peak finder's scan
 
+In each tile RAM write the front end enables exactly the two bytes of one pixel pair (wmask0 0011 or 1100), and the other two bytes of the word keep their contents.
+
 Every SRAM starts with unknown contents. After rst_core_n is released the peak finder runs one clear pass over the vote banks before the first tile's votes, and nothing reads a tile-buffer or edge-list word that the current tile did not write.
 
 Tiles alternate between the two halves of the tile and edge buffers. Tile N is written into half h = N mod 2 during its period, analysed in the next, and releases the half when its result is queued. Every tile packet counts in N, a discarded one too: it keeps its turn, passes through the accumulator's scan and clear and through the analysis without a result, and the analysis then releases its half. A tile that finds its half still in use waits with s_axis_tready low.
@@ -208,6 +210,8 @@ Accumulator pipeline
 --------------------
 
 A lane fetches an edge word and then casts one vote a cycle for 32 cycles. The crossbar sends each vote to the collision queue of its bank. A queue takes every vote that reaches it in a cycle, in lane order, and issues one vote a cycle to its bank, the earliest in the cycle after the vote was written. A queue's room is its free entries at the start of the cycle. When a queue lacks room for all the votes that reach it in a cycle, no lane advances and no queue takes a vote in that cycle, and every lane presents the same vote again in the next. The queue depth is 4, which is the least for four lanes under this rule: the Murphi model of the crossbar (see :doc:`vote_models`) deadlocks with one entry fewer than the lanes as soon as every lane votes for one bank.
+
+The vote generator sets up a point in two register stages. The first is loaded when the point's edge word arrives from the edge RAM, and the second when the point moves on from the first. A stage holds its contents in every cycle in which it is not loaded.
 
 A vote that leaves its queue in cycle 1 presents its word address to port 1, which registers it at the edge that ends cycle 1. The word is read in cycle 2 and captured at the end of it. Compare, increment and the forward mux act in cycle 3, and port 0 registers the whole incremented word at the edge that ends cycle 3, the fourth edge after issue, and writes it in cycle 4. A vote's read therefore misses the writes of the votes one and two stages ahead of it, and meets the second one at the same falling edge. Forwarding compares the word address with those of the two pipeline stages ahead and takes the newest matching word, so no count depends on a missed or colliding read.
 
@@ -239,7 +243,7 @@ Schedule
    * - labels and ratios
      - about 100
 
-A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The worst analysis of a tile, from its centre to its result, measured on the analysis unit's own bench, takes 1,497 cycles. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192).
+A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The accumulator hands a centre to the analysis only while the radius unit is free, neither started nor running. Each row step of the void segmenter waits for the span of judged pixels in its row, and the span unit reports a span once for each row it is started on, after the row's bounds are computed. The worst analysis of a tile, from its centre to its result, measured on the analysis unit's own bench, takes 1,497 cycles. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192).
 
 Clocks, resets and modes
 ------------------------
@@ -268,7 +272,7 @@ clk_core and clk_link are asynchronous. The only data crossing is the link FIFO.
 
 Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears only the link side's packet state and s_axis_tready, through a synchronizer on clk_link, and leaves the FIFO pointers alone, so that beats already accepted are kept. When its reset is released the link side writes a marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
 
-The modes are func and scan_shift. All registers are muxed-D scan flops in eight chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced by length within each domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind bva_clock_gate, with SCE on scan_en, one for each unit that idles between tiles. In test_mode the reset synchronizers are bypassed so that the resets are controlled from their ports.
+The modes are func and scan_shift. All registers are muxed-D scan flops in eight chains, chain 0 on clk_link and chains 1 to 7 on clk_core, balanced by length within each domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind bva_clock_gate, with SCE on scan_en, one for each unit that idles between tiles. A gate is open while its unit works on a tile or is in reset, and closed otherwise, so every gate is closed once the block has finished its last tile. In test_mode the reset synchronizers are bypassed so that the resets are controlled from their ports.
 
 RTL freeze
 ----------
