@@ -54,7 +54,8 @@
   "bench": {
     "top": "bva_tb",
     "files": [
-      "tb/bva_tb.sv"
+      "tb/bva_tb.sv",
+      "tb/bva_unit_checks.sv"
     ],
     "inc": [],
     "data": [
