@@ -54,8 +54,7 @@
   "bench": {
     "top": "bva_tb",
     "files": [
-      "tb/bva_tb.sv",
-      "tb/bva_unit_checks.sv"
+      "tb/bva_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -27,6 +27,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by location after global placement"
 
+# the bound checks reach inside the design, which the main bench must not do
+[[extra_bench]]
+top = "bva_tb"
+files = ["tb/bva_tb.sv", "tb/bva_unit_checks.sv"]
+plusargs = [
+  "+case=smoke",
+  "+case=smoke +gaps=1 +stall=1 +seed=1",
+  "+case=config +gaps=1 +stall=1 +seed=2",
+  "+case=framing +gaps=1 +stall=1 +seed=3",
+  "+case=review",
+  "+case=review +stall=1 +seed=4",
+  "+case=link_reset",
+  "+case=link_reset +gaps=1 +stall=1 +seed=5",
+  "+case=core_reset",
+  "+case=core_reset +gaps=1 +stall=1 +seed=6",
+  "+case=edges",
+  "+case=workload +test=workload",
+]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]

@@ -2,6 +2,8 @@
 
 BENCH_DIR    := $(BUILD)/tb
 BENCH_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
+# bound checks that look inside the design, run by the sign-off command as an extra bench
+BENCH_CHECKS := tb/bva_unit_checks.sv
 BENCH_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])" 2>/dev/null)
 BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -13,11 +15,11 @@ BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
 bench: $(BENCH_BIN)
 	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
 
-$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module bva_tb -Mdir $(BENCH_DIR)/verilator -DFUNCTIONAL -DUNIT_DELAY= \
-	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$(BENCH_DIR)/verilator.log 2>&1 \
+	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) >$(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/verilator.log; exit 1; }
 
 # the testbench must fail on a wrong, a missing and an extra expected result
@@ -36,9 +38,9 @@ bench-selftest: $(BENCH_BIN)
 	done
 
 # simulator runs take their command from tools/tools.mk
-$(BENCH_DIR)/sim.f: $(RTL_FILES) $(BENCH_FILES) design.json tb/bench.mk
+$(BENCH_DIR)/sim.f: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) >$@
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) >$@
 
 bench-sim: $(BENCH_DIR)/sim.f
 	@test -n "$(SIM)" || { echo "SIM is not set (tools/tools.mk)"; exit 1; }

@@ -59,9 +59,10 @@ module bva_ram_check (
 endmodule
 
 // clock gates
-// the bench drains for 6,000 clk_core cycles after the last result, and every unit is idle by then
+// the bench drains for 6,000 clk_core cycles after the last expected result, and every gate must be
+// closed in the last 1,000 of them. The wait lets the bench report a result that comes late first
 module bva_gate_check #(
-  parameter int SETTLE_CYCLES = 1000
+  parameter int SETTLE_CYCLES = 5000
 ) (
   input logic CLK,
   input logic GATE,
