@@ -97,10 +97,41 @@ A run ends when every beat has been sent, every event applied and every expected
 
 Two watchdogs stop a run that hangs. One fails it after 50,000 clk_core cycles in which no beat is accepted, no result arrives and no reset is applied. The other bounds the simulated time by 2 ms plus 200 ns per beat, 50 us per expected result and the delays and holds of the events.
 
+Bound checks
+~~~~~~~~~~~~
+
+tb/bva_unit_checks.sv holds checks for rules of the Specification that no port shows, bound into the design with ``bind``. The sign-off command's design check requires that the main bench does not reach inside dut, so design.json lists tb/bva_tb.sv alone, and the sign-off configuration runs the checks as an extra bench of the same top (tb/bva_tb.sv with tb/bva_unit_checks.sv) over the same twelve runs. An extra bench counts for coverage and mutants but not at a release. ``make bench``, ``make bench-sim`` and ``make xcheck`` build the checks in. A failed check is reported with ``$error`` and a message that contains ``BENCH FAIL``.
+
+The mutant runs simulate a flattened netlist of the design, in which only the SRAM macros and the clock-gate cells remain instances and no other internal name survives. The first two checks are therefore bound to those kit cells, and only they reach the mutant runs. The unit checks act in the RTL runs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound to
+     - Check
+     - Specification
+   * - sky130_sram_2kbyte_1rw1r_32x512_8, tile and edge RAMs
+     - a tile RAM write enables bytes 0011 or 1100, and no port reads a word whose four bytes have not all been written since the start of the run
+     - Memories
+   * - sky130_fd_sc_hd__sdlclkp_4
+     - GATE and SCE are low at every falling clock edge from 5,000 cycles into the 6,000-cycle drain to the end of the run
+     - Clocks, resets and modes
+   * - bva_void_span
+     - done is high only after a start that no done has answered
+     - Schedule
+   * - bva_vote_gen
+     - stage a holds while no edge word arrives, and stage b while stage a passes no point on
+     - Accumulator pipeline
+   * - bva_analysis
+     - center_ready is high only while the radius unit is neither started nor running (its clock-gate enable low)
+     - Schedule
+
+The SRAM check tells the tile and edge RAMs from the vote banks by instance name, because the banks' clear pass after reset reads every word before it writes it. It samples the pins at the falling edge, where they hold the request that the macro registers at the next rising edge. Its rule on reads is weaker than the Specification's, which asks that every word read was written by the tile being analysed. The clock-gate check waits 5,000 cycles so that a result that arrives after the last expected one is reported by the bench first, as the self-test's missing-result variant needs. In every run of the design the gates close before the last result is received.
+
 Runs
 ----
 
-The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last.
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +239,32 @@ Self-tests
 
 ``make bench-selftest`` runs the Verilator build on three copies of the smoke case, made under build/tb/selftest, with one expected result changed in one bit, with the last one missing, and with one more than the tiles give. Each must fail, by the result compare, by the check for unexpected results and by the watchdog.
 
+Each bound check was seen to fail on the smoke case, in Verilator and in the simulator, on a copy of the RTL outside the repository with one change made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Check that failed
+   * - tile_mask of the lower pair 1111 (mutant 25)
+     - the SRAM check, at the first tile write
+   * - tile_p0_en of every tile RAM tied to 1 (mutant 96)
+     - the SRAM check, port 0 of tile RAM 0 reading word 0 just after reset
+   * - the vote fetch one word past the edge count
+     - the SRAM check, port 1 of the edge RAM
+   * - the void labeller's clock-gate enable tied to 1 (mutant 22)
+     - the clock-gate check, 5,001 cycles into the drain
+   * - done of bva_void_span tied to 1 (mutant 0)
+     - the span check
+   * - a_y[3] inverted while held (mutant 9), and b_y[0] inverted while held
+     - the vote generator's check of stage a, and of stage b
+   * - center_ready also high in the radius state (mutant 15)
+     - the centre hand-over check
+
 Results
 -------
 
-The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THREADS=4`` on the frozen RTL (the revision that drives the SRAM pins with inv_16). Every run passed in both simulators. The twelve Verilator runs took 15 s together and the simulator runs 18 s. The workload run gave tile_cycles 3063 and edge_points 226 in both.
+The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THREADS=4`` on the frozen RTL (the revision that drives the SRAM pins with inv_16), with the bound checks built in (commit 79ab18b). Every run passed in both simulators. The twelve Verilator runs took 14 to 22 s together and the simulator runs 20 to 21 s. The workload run gave tile_cycles 3063 and edge_points 226 in both.
 
 .. list-table::
    :header-rows: 1
@@ -256,28 +309,54 @@ The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THRE
      - pass
      - pass
 
-``make xcheck``, ``make unit`` (11 unit benches, all pass) and the self-tests passed on the same revision.
+``make xcheck``, ``make unit`` (11 unit benches, all pass) and the self-tests passed on the frozen RTL, and ``make xcheck`` and ``make bench-selftest`` again with the bound checks.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL covered 99.1% of the lines and 98.3% of the branches. It caught 18 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with the configuration's patience raised from 3 to 20:
+``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants --out build/so_mut -j 4`` at commit 79ab18b passed all five checks (SIGNOFF PARTIAL, since the others were left out) in 8 minutes. The main bench and the extra bench of the bound checks together gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Both benches
+     - Main bench alone, as at a release
+     - Bar
+   * - lines covered
+     - 99.0% (1,395 of 1,409)
+     - 99.0%
+     - 90%
+   * - branches covered
+     - 97.7% (639 of 654)
+     - 97.7%
+     - 90%
+   * - mutants over all modules
+     - 27 of 30 (90%)
+     - 25 of 30 (83.3%)
+     - 85%
+   * - control-logic mutants
+     - 18 of 20 (90%)
+     - 17 of 20 (85%)
+     - 70%
+
+The edges case was added for the first draw's survivors and caught seven of them. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
+
+Three mutants of the draw over all modules survive. Each breaks a rule of the Specification, and its bound check fails on it in the RTL runs. In the mutant runs only the ports, the macros and the clock-gate cells can be watched, and as far as the RTL could be read none of them changes there. The sign-off command's proof that they are equivalent does not finish on this design:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no test can show it
-   * - span done flag of the void segmenter stuck at 1
+     - Why no test of the mutant runs can show it
+   * - 0, done of the void segmenter's span unit stuck at 1
      - each row's span is done six phases before the flag is read, and the first row's during the four passes before it
-   * - a_y[3] of the vote generator inverted while held
-     - only the next stage reads a_y, and only in the cycle after it is loaded
-   * - center_ready also high while the radius unit runs
+   * - 9, a_y[3] of the vote generator inverted while held
+     - only stage b reads a_y, and only in the cycle after it is loaded
+   * - 15, center_ready also high while the radius unit runs
      - the radius step lasts at most about 340 cycles after a hand-over, and the next centre needs the 537-cycle scan first
-   * - clock-gate enable of the void labeller stuck at 1
-     - it changes power only
-   * - the front end's lower-pair byte mask also writes the upper bytes
-     - the upper pair of the same word is written on the next step, and only complete tiles are analysed
+
+Two mutants of the control draw survive, 99 (bit 0 of the phase constant of the void segmenter's SETUP state inverted) and 108 (word_valid_now of the labeller stuck at 1 in the load of group_first). Neither was analysed further, since the control draw passes.
 
 Not covered
 -----------
@@ -287,3 +366,4 @@ Not covered
 - A reset asserted while a beat is offered, or in the cycle of a handshake. Events come between beats, with s_axis_tvalid low.
 - A long packet cut by rst_core_n after its 2,048th beat, and a packet that the source resumes after a reset.
 - Clock periods other than the nominal ones, and clock jitter.
+- Whether a tile or edge RAM word read was written by the tile being analysed. The bound SRAM check only asks that it was written at some time in the run.
