@@ -252,6 +252,29 @@ The outcome for a tile whose last beat is accepted shortly before rst_link_n ass
 
 The source must hold s_axis_tvalid low while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which rst_link_n and rst_core_n are both high. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
 
+Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. s_axis_tready is low at the first two clk_link edges after either reset is released, and m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
+
+Reset during a transfer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset asserted while a beat is offered, whether s_axis_tready is high in that cycle (a handshake cycle) or low, keeps the beat from being taken in that cycle, because s_axis_tready falls at once. The beats accepted before the assertion are handled as the table above says. What then happens to the offered beat depends on the source, which rst_link_n resets and rst_core_n does not.
+
+.. list-table:: Reset outcome during a transfer
+   :header-rows: 1
+
+   * - Reset asserted while
+     - Outcome
+     - First transfer after the release
+   * - a beat is offered on s_axis, rst_link_n
+     - The beat is not taken, and the source drops s_axis_tvalid with the reset. The packet ends with the last beat accepted, so a tile whose last beat was accepted at the edge before the assertion produces its result, and a tile cut before its last beat is discarded without a result. Results waiting on m_axis stay valid and unchanged, and none is lost.
+     - the source's next beat, which starts a new packet
+   * - a beat is offered on s_axis, rst_core_n
+     - The beat is not taken. A source that is not reset keeps it offered through the reset, as AXI4-Stream requires. The packet in progress and every result not yet sent are discarded.
+     - the held beat, taken once s_axis_tready rises, as the first beat of a new packet. A beat from inside a tile packet therefore starts a short tile packet with a framing-error result, and the first beat of a packet starts that packet as usual.
+   * - a result is offered on m_axis with m_axis_tready low, rst_core_n
+     - m_axis_tvalid falls at once, and the result is lost with every other result not yet sent.
+     - the result of the first tile packet accepted after the release, with sequence 0
+
 Shared resources and ordering
 -----------------------------
 
