@@ -52,6 +52,7 @@ The model takes these readings where the Function section leaves a case open:
 - invert changes only the direction of the votes. The void test is the same for an inverted image, so the bright inside of the ball next to its dark surround, and the ball around a dark void, give candidates.
 - A tile packet that is longer than 2,048 beats and is cut by a reset after beat 2,048 is not defined, and no case contains one.
 - The ordinal of a tile packet counts every tile packet of the case, including one that a reset cuts.
+- A reset during a transfer is replayed before the beat at its index, as a reset between beats is, and a stall changes nothing in the results. A reset with s_axis_tready low can come a few beats earlier in the testbench, which gives the same results, because the cut tile is discarded either way and what the source sends on after rst_core_n is a framing error with the same ball ID.
 
 Case generator
 --------------
@@ -70,8 +71,8 @@ Each case directory of tests/cases holds three files for $readmemh and a README.
      - one ingress beat, 21 digits
      - [83] 1, [82] 0, [81] tlast, [80:64] tuser, [63:0] tdata
    * - events.hex
-     - one reset, 24 digits
-     - [95:88] kind (1 rst_link_n, 2 rst_core_n), [87:64] index of the beat before which it happens, [63:32] delay in ps after the last handshake, [31:0] hold time in ps
+     - one reset or stall, 24 digits
+     - [95:92] timing (0 between beats, 1 in a handshake cycle, 2 with s_axis_tready low), [91:88] kind (1 rst_link_n, 2 rst_core_n, 3 stall), [87:64] index of the beat before which it happens, [63:32] delay in ps after the last handshake, or after the clk_link edge for timings 1 and 2, [31:0] hold time in ps
    * - expect.hex
      - one result, 21 digits
      - [83:80] 1, [79:64] ordinal of the tile packet, [63:0] result beat with sequence 0
@@ -101,11 +102,11 @@ The generator checks each tile against the property that it is meant to exercise
      - 12
      - R1 (voids of radius 3, 5, 8 and 11 in a radius-25 ball), R2 and R3 (five void-free balls between pixels with accept_fraction 230, and a half-circle arc that is rejected), R4 (a void 10 px off centre) and R7 (a 0 to 255 edge)
    * - link_reset
-     - 11
-     - rst_link_n at beat 1,536 of a radius-25 ball followed by a radius-12 ball 3 px off centre (R5), a reset 20,000 ps after a tlast handshake, and releases at eight phases 2,500 ps apart, each followed by a tile
+     - 25
+     - rst_link_n at beat 1,536 of a radius-25 ball followed by a radius-12 ball 3 px off centre (R5), a reset 20,000 ps after a tlast handshake, and releases at eight phases 2,500 ps apart, each followed by a tile. Then rst_link_n in two handshake cycles, inside a tile and right after a tlast, and after a stall and eight one-beat packets, in a tile whose beat waits with s_axis_tready low
    * - core_reset
-     - 12
-     - rst_core_n at beat 1,000 of a tile that follows a configuration packet and three tiles, and releases at eight phases 2,500 ps apart, each followed by a tile under the reset values
+     - 31
+     - rst_core_n at beat 1,000 of a tile that follows a configuration packet and three tiles, releases at eight phases 2,500 ps apart, each followed by a tile under the reset values, and a configuration packet and a tile resumed after a reset. Then rst_core_n in a handshake cycle inside a tile, and after a stall and eight one-beat packets, in a tile whose beat waits with s_axis_tready low, each followed by the rest of the tile
    * - workload
      - 8
      - balls of radius 24 to 28 with one to three voids, 226 to 245 edge points each

@@ -53,12 +53,19 @@ Reset events
 
 At time 0 both resets are asserted. rst_link_n is released 3.1 ns after the sixth rising clk_link edge, and rst_core_n 5.3 ns after the fourth rising clk_core edge that follows, so the two releases fall at unrelated phases.
 
-An event of events.hex is applied once every beat before its index has been accepted. s_axis_tvalid is low from that handshake on. The reset is asserted at the event's delay after the handshake and released after its hold time. The next beat is offered at the release, so s_axis_tvalid is already high in the first clk_link cycle after the reset. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
+An event of events.hex is a reset or a stall. A reset between beats is applied once every beat before its index has been accepted. s_axis_tvalid is low from that handshake on, and the reset is asserted at the event's delay after the handshake. Two other kinds of event assert the reset while a beat is offered, at the event's delay after the clk_link edge that starts the cycle:
+
+- In a handshake cycle, the beat at the event's index is offered and the reset is asserted in the first cycle from then on in which s_axis_tready is high.
+- With s_axis_tready low, the reset is asserted in the first cycle in which a beat of the packet that the event cuts waits with s_axis_tready low and, during a stall, a result also waits on m_axis. The beat at the event's index is held back until then, because the model places it after the reset.
+
+A stall event holds m_axis_tready low from its beat until the next reset is released, so that the result queue fills and s_axis_tready falls.
+
+With rst_link_n the bench drops s_axis_tvalid at the assertion, as a source in reset must, and offers the beat at the event's index at the release, so that what is left of a cut packet is never sent. With rst_core_n alone an offered beat stays offered through the reset and is the next one taken. The reset is released after its hold time. A beat is offered, while any are left, and m_axis_tready is high in the first cycle after every release. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
 
 Egress
 ~~~~~~
 
-m_axis_tready is driven at the rising clk_core edge. It is high in every cycle unless +stall=1 is given. With +stall=1 it is high in a random half of the cycles, and it is held low for 30,000 cycles from the first result beat received. That stall is longer than ten tile periods, so the result queue fills and the block holds s_axis_tready low (the review run with +stall=1 saw s_axis_tready low for 8,914 clk_link cycles).
+m_axis_tready is driven at the rising clk_core edge. It is high in every cycle unless +stall=1 is given or a stall event holds it low, and it is high in the first two cycles after every release. With +stall=1 it is high in a random half of the cycles, and it is held low for 30,000 cycles from the first result beat received. That stall is longer than ten tile periods, so the result queue fills and the block holds s_axis_tready low (the review run with +stall=1 saw s_axis_tready low for 8,914 clk_link cycles).
 
 Checks
 ~~~~~~
@@ -87,11 +94,21 @@ Every failed check prints a line starting with ``BENCH FAIL``, with the simulati
    * - s_axis_tready is 0, and m_axis_tvalid is 0 for rst_core_n, 1 ps after a reset is asserted
      - every reset event
    * - s_axis_tready is 0 while either reset is asserted, and m_axis_tvalid is 0 while rst_core_n is asserted
-     - every clock edge from the fourth edge of that clock in reset
-   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order
+     - every clock edge in reset, from the fourth edge of the power-on reset
+   * - s_axis_tready is 0 at the first two clk_link edges after either reset is released, and m_axis_tvalid is 0 at the first two clk_core edges after rst_core_n is released
+     - every release
+   * - a beat is offered at the first clk_link edge after the release
+     - every reset event before the last beat
+   * - the port has taken exactly the beats that the bench sent (a beat is taken at a clk_link edge with s_axis_tvalid and s_axis_tready high)
+     - every reset event, and the end of the run
+   * - the reset falls at its delay after the clk_link edge that starts its cycle
+     - every reset event in a handshake cycle or with s_axis_tready low
+   * - a result waits on m_axis with m_axis_tready low
+     - every rst_core_n asserted during a stall
+   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order, an event that needs an offered beat has a beat of its own and a delay within the clk_link cycle, and a stall is followed by a reset
      - at load
 
-The checks during reset wait for the fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. The check 1 ps after an event's assertion covers the outcome that both outputs fall at once.
+The checks during the power-on reset wait for its fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. An edge at the instant of an assertion, as with the link_reset events 20 ns after a handshake, is left to the check 1 ps later, which also covers the outcome that both outputs fall at once. The checks after a release follow from the two-flop synchronizers, which hold the logic behind each port in reset for two edges.
 
 A run ends when every beat has been sent, every event applied and every expected result received. m_axis_tready is then held high for 6,000 more clk_core cycles, in which any further result beat fails the run. The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` with the number of errors otherwise.
 
@@ -127,13 +144,13 @@ The runs are the plusargs entries of design.json, each run once with +period_ns=
      - the same with the result queue full and s_axis_tready held low
      - R1, R2, R3, R4, R7
    * - +case=link_reset
-     - rst_link_n at beat 1,536 of a voting tile followed by a smaller off-centre ball, in the drain of a long packet after its 2,048th beat, and released at eight phases of clk_link
+     - rst_link_n at beat 1,536 of a voting tile followed by a smaller off-centre ball, in the drain of a long packet after its 2,048th beat, and released at eight phases of clk_link. Then rst_link_n in a handshake cycle 1 ns before the edge inside a tile, in the handshake cycle 0.3 ns after the edge that takes a tile's tlast, and with s_axis_tready low and results waiting on m_axis during a stall
      - R5, R6
    * - +case=link_reset +gaps=1 +stall=1 +seed=5
      - the same with gaps and back-pressure
      - R5, R6
    * - +case=core_reset
-     - rst_core_n in a tile after a configuration packet, and released at eight phases of clk_link
+     - rst_core_n in a tile after a configuration packet, released at eight phases of clk_link, and with a configuration packet and a tile resumed after it. Then rst_core_n in a handshake cycle 1 ns before the edge inside a tile, and with s_axis_tready low and a result offered with m_axis_tready low during a stall, each followed by the held beat and the rest of its tile
      - R6
    * - +case=core_reset +gaps=1 +stall=1 +seed=6
      - the same, with results waiting for m_axis_tready when rst_core_n is asserted
@@ -145,7 +162,7 @@ The runs are the plusargs entries of design.json, each run once with +period_ns=
      - eight tiles of 192 to 256 edge points back to back, the throughput figures and the power activity
      - R10
 
-The release phases of the reset cases step by 2.5 ns over one clk_link period. Every reset is asserted in mid-traffic with the other domain running, and every release is followed by a beat in the first clk_link cycle, as the requirement asks for each reset alone.
+The release phases of the reset cases step by 2.5 ns over one clk_link period. Every reset is asserted in mid-traffic with the other domain running, and every release is followed by a beat in the first clk_link cycle, as the requirement asks for each reset alone. The resets during a transfer check the outcomes of the Reset during a transfer table in :doc:`interface`. In all four runs the reset with s_axis_tready low came at beat 11 of the cut tile (counted from 0), after the eight one-beat packets of the stall.
 
 Figures
 -------
@@ -208,10 +225,36 @@ Self-tests
 
 ``make bench-selftest`` runs the Verilator build on three copies of the smoke case, made under build/tb/selftest, with one expected result changed in one bit, with the last one missing, and with one more than the tiles give. Each must fail, by the result compare, by the check for unexpected results and by the watchdog.
 
+The checks of the resets during a transfer were each seen to fail once on a scratch copy, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First failure
+   * - expected results that give the tile cut by rst_link_n in a handshake cycle a result, that drop the tile whose tlast came just before rst_link_n, that drop a result waiting on m_axis through rst_link_n, and that drop the result of the beat held through each rst_core_n
+     - the result compare, at the first result after the change
+   * - a testbench that keeps the expected results of a stall through rst_core_n
+     - the result compare, at the first result after the release
+   * - events.hex with an unknown timing, an offered-beat event sharing a beat, a delay of 25,000 ps, a wait for s_axis_tready low at the start of a packet, and a stall at the end
+     - the load checks
+   * - the design with the reset synchronizers bypassed
+     - s_axis_tready is 1 at clk_link edge 2 after a release
+   * - the design with rst_core_n taken off the link reset synchronizer
+     - s_axis_tready is 1 at the first clk_link edge in rst_core_n
+   * - the design with m_axis_tvalid high while the core reset is still held by its synchronizer
+     - m_axis_tvalid is 1 at clk_core edge 1 after the release
+   * - a testbench that asserts the handshake-cycle reset 10 ns late, in the next cycle
+     - the reset does not fall at its delay, and 24,977 beats were taken against 24,976 sent
+   * - a testbench that asserts rst_core_n in the stall without a result waiting
+     - no result waits on m_axis
+   * - a testbench that offers the next beat a cycle after the release
+     - no beat is offered at the first clk_link edge after the release
+
 Results
 -------
 
-The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THREADS=4`` on the frozen RTL (the revision that drives the SRAM pins with inv_16). Every run passed in both simulators. The twelve Verilator runs took 15 s together and the simulator runs 18 s. The workload run gave tile_cycles 3063 and edge_points 226 in both.
+The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THREADS=4`` on the frozen RTL (the revision that drives the SRAM pins with inv_16), with the resets during a transfer in the link_reset and core_reset cases. Every run passed in both simulators. The twelve Verilator runs took 18 s together and the simulator runs 19 s, against 15 s and 18 s before those resets were added. ``signoff run signoff/bva.toml --only lock,design,bench`` passed its 16 bench items in 27 s, build included, with 10.4 s of simulation. The workload run gave tile_cycles 3063 and edge_points 226 in both.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +299,12 @@ The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THRE
      - pass
      - pass
 
-``make xcheck``, ``make unit`` (11 unit benches, all pass) and the self-tests passed on the same revision.
+``make xcheck`` and ``make bench-selftest`` passed with the changed testbench. The gate-level runs of the sign-off command were not repeated with it. ``make unit`` (11 unit benches, all pass) was run on the same RTL before that change, which the unit benches do not use.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants`` on the frozen RTL covered 99.1% of the lines and 98.3% of the branches. It caught 18 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with the configuration's patience raised from 3 to 20:
+``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants -j 2`` on the frozen RTL, with the resets during a transfer, covered 99.0% of the lines and 97.7% of the branches in 131 s and took 14 minutes in all. It caught 17 of the 20 control-logic mutants (the bar is 14) and 25 of the 30 over all modules (83.3%, against a bar of 85%), so the mutant check fails and stands in the pending list. Each of the 50 mutants had the same verdict as in the sign-off run before those resets were added. The edges case was added for the first draw's survivors and caught seven of them. The five that survive change no output, as far as the RTL could be read, and the sign-off command's proof that they are equivalent does not finish on this design, also with the configuration's patience raised from 3 to 20:
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +327,6 @@ Not covered
 
 - The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven by the top-level testbench, whose cases reach bank contention only as their tiles give it. The accumulator's own unit bench drives them.
 - Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
-- A reset asserted while a beat is offered, or in the cycle of a handshake. Events come between beats, with s_axis_tvalid low.
-- A long packet cut by rst_core_n after its 2,048th beat, and a packet that the source resumes after a reset.
+- A long packet cut by rst_core_n after its 2,048th beat.
+- A reset asserted at the same instant as a clock edge, whose outcome the ports do not define, and both resets asserted together after the power-on reset.
 - Clock periods other than the nominal ones, and clock jitter.

@@ -14,6 +14,11 @@ WINDOW = 7
 
 LINK_RESET = 1
 CORE_RESET = 2
+STALL = 3
+
+# when a reset asserts, in the upper bits of an event's kind; the default is between beats
+IN_HANDSHAKE = 0x10
+READY_LOW = 0x20
 
 # address: (name, width)
 REGISTERS = {
@@ -572,11 +577,13 @@ def run_stream(beats, events):
     position = 0
     for index, beat in enumerate(beats):
         while position < len(pending) and pending[position].index <= index:
-            model.reset(pending[position].kind)
+            if pending[position].kind & 0xF != STALL:
+                model.reset(pending[position].kind & 0xF)
             position += 1
         model.beat(beat)
     for event in pending[position:]:
-        model.reset(event.kind)
+        if event.kind & 0xF != STALL:
+            model.reset(event.kind & 0xF)
     return model.tiles
 
 

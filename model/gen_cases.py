@@ -184,6 +184,9 @@ class Case:
     def reset(self, kind, delay_ps, hold_ps):
         self.events.append(model.ResetEvent(kind, len(self.beats), delay_ps, hold_ps))
 
+    def stall(self):
+        self.events.append(model.ResetEvent(STALL, len(self.beats), 0, 0))
+
     def expected(self):
         tiles = model.run_stream(self.beats, self.events)
         by_ordinal = {tile.ordinal: tile for tile in tiles}
@@ -232,8 +235,12 @@ def near(x, y, distance=1):
 
 LINK = model.LINK_RESET
 CORE = model.CORE_RESET
+STALL = model.STALL
+IN_HANDSHAKE = model.IN_HANDSHAKE
+READY_LOW = model.READY_LOW
 REG = model.ADDRESSES
 ACCEPT_90 = 230
+STALL_PACKETS = 8
 RIM_POINTS = between(192, 256)
 
 
@@ -374,6 +381,26 @@ def link_reset():
         case.reset(LINK, delay, 100_000 + 2_500 * phase)
         ball = Ball(10 + phase, (0.25 * phase - 1, 0.5), seed=64 + phase)
         case.tile(f"radius {ball.radius} after release phase {phase}", ball.image(), accepted=1)
+
+    # resets while a beat is offered: the source drops s_axis_tvalid with rst_link_n, and its next beat
+    # after the release is the first of a new packet
+    case.tile("radius 20 cut at beat 900, rst_link_n 1 ns before the edge that would take the next beat",
+              Ball(20, (0.5, -0.25), seed=91).image(), cut=900, result=False)
+    case.reset(LINK | IN_HANDSHAKE, 19_000, 150_000)
+    case.tile("radius 13, rst_link_n in the handshake cycle after its tlast", Ball(13, (-0.5, 0.25), seed=92).image(),
+              accepted=1)
+    case.reset(LINK | IN_HANDSHAKE, 300, 150_000)
+    case.tile("radius 15 after the release", Ball(15, (0.25, 0.25), seed=93).image(), accepted=1)
+
+    # m_axis_tready held low until the queue fills and s_axis_tready falls in the packet that the reset cuts
+    case.stall()
+    for k in range(STALL_PACKETS):
+        case.tile(f"one-beat packet {k} with m_axis_tready held low", Ball(10, seed=94).image(), length=1,
+                  framing_error=1)
+    case.tile("radius 21, cut by rst_link_n where s_axis_tready falls", Ball(21, seed=95).image(), cut=1024,
+              result=False)
+    case.reset(LINK | READY_LOW, 10_000, 150_000)
+    case.tile("radius 18 after the release", Ball(18, (0, -0.5), seed=96).image(), accepted=1)
     return case
 
 
@@ -410,6 +437,28 @@ def core_reset():
     case.resumed("the last 1,348 beats of that tile", rest[700:], framing_error=1)
     case.tile("radius 16 with the reset configuration after the resumed packets", Ball(16, seed=81).image(),
               accepted=1, diameter=between(31, 33))
+
+    # resets while a beat is offered: the source keeps the beat offered through rst_core_n, and the block
+    # takes it after the release as the first beat of a new packet
+    held = tile_beats(encode(Ball(19, (0.25, 0), seed=86).image(), np.random.default_rng([7, 98])), 0x70F1,
+                      model.TILE_BEATS, None)
+    case.resumed("radius 19 cut by rst_core_n 1 ns before the edge that would take beat 600", held[:600], result=False)
+    case.reset(CORE | IN_HANDSHAKE, 19_000, 200_000)
+    case.resumed("the rest of that tile from beat 600, held through the reset", held[600:], framing_error=1)
+    case.tile("radius 12, which lets that result leave before the stall", Ball(12, (0, 0.5), seed=87).image(),
+              accepted=1)
+
+    # m_axis_tready held low, so a result waits on m_axis and s_axis_tready falls in the packet that the reset cuts
+    case.stall()
+    for k in range(STALL_PACKETS):
+        case.tile(f"one-beat packet {k} with m_axis_tready held low", Ball(10, seed=88).image(), length=1,
+                  framing_error=1)
+    queued = tile_beats(encode(Ball(21, seed=89).image(), np.random.default_rng([7, 97])), 0x70F2,
+                        model.TILE_BEATS, None)
+    case.resumed("radius 21 cut by rst_core_n where s_axis_tready falls", queued[:1024], result=False)
+    case.reset(CORE | READY_LOW, 10_000, 200_000)
+    case.resumed("the rest of that tile from the beat held through the reset", queued[1024:], framing_error=1)
+    case.tile("radius 15 at the end", Ball(15, (0.5, 0.5), seed=90).image(), accepted=1)
     return case
 
 
@@ -475,12 +524,25 @@ def readme(case, tiles):
     if case.configs or case.events:
         lines += ["", "Configuration packets and resets, by the beat before which they come:", ""]
         items = [(index, f"configuration: {text}") for index, text in case.configs]
-        kinds = {LINK: "rst_link_n", CORE: "rst_core_n"}
-        items += [(event.index, f"{kinds[event.kind]}, {event.delay_ps} ps after the last handshake, "
-                                f"held {event.hold_ps} ps") for event in case.events]
+        items += [(event.index, event_text(event)) for event in case.events]
         for index, text in sorted(items, key=lambda item: item[0]):
             lines.append(f"- beat {index}: {text}")
     return "\n".join(lines) + "\n"
+
+
+def event_text(event):
+    if event.kind == STALL:
+        return "m_axis_tready held low until the next reset is released"
+    name = {LINK: "rst_link_n", CORE: "rst_core_n"}[event.kind & 0xF]
+    timing = event.kind & ~0xF
+    if timing == IN_HANDSHAKE:
+        when = f"in a handshake cycle of this beat, {event.delay_ps} ps after its clk_link edge"
+    elif timing == READY_LOW:
+        when = (f"when a beat of the cut packet waits with s_axis_tready low, {event.delay_ps} ps after that "
+                f"cycle's clk_link edge")
+    else:
+        when = f"{event.delay_ps} ps after the last handshake"
+    return f"{name}, {when}, held {event.hold_ps} ps"
 
 
 def write_case(case, root):
@@ -506,8 +568,9 @@ def main():
         case = known[name]()
         tiles = write_case(case, arguments.out)
         full = sum(1 for note in case.notes if note.beats == model.TILE_BEATS)
+        resets = sum(1 for event in case.events if event.kind != STALL)
         print(f"{case.name}: {len(case.notes)} tile packets ({full} whole), {len(case.beats)} beats, "
-              f"{len(case.events)} resets, {len(tiles)} results")
+              f"{resets} resets, {len(tiles)} results")
 
 
 if __name__ == "__main__":

@@ -18,6 +18,15 @@ module bva_tb;
 
   localparam logic [83:0] UNREAD = '1;
 
+  // event kinds in [91:88], and in [95:92] when a reset asserts
+  localparam logic [3:0] LINK_EVENT = 4'd1;
+  localparam logic [3:0] CORE_EVENT = 4'd2;
+  localparam logic [3:0] STALL_EVENT = 4'd3;
+  localparam logic [3:0] BETWEEN_BEATS = 4'd0;
+  localparam logic [3:0] IN_HANDSHAKE = 4'd1;
+  localparam logic [3:0] READY_LOW = 4'd2;
+  localparam int RELEASE_EDGES = 2;
+
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        clk_link = 1'b0;
@@ -64,6 +73,7 @@ module bva_tb;
   int beat_count = 0;
   int event_count = 0;
   int expect_count = 0;
+  int cut_start [MAX_EVENTS];
 
   // settings
   string case_name = "";
@@ -82,6 +92,7 @@ module bva_tb;
   longint      core_cycle = 0;
   longint      last_progress = 0;
   int          beats_sent = 0;
+  int          beats_taken = 0;
   int          ingress_waits = 0;
   int          tiles_started = 0;
   bit          tile_packet = 1'b0;
@@ -95,6 +106,14 @@ module bva_tb;
   logic [63:0] held_data = '0;
   int          core_reset_edges = 0;
   int          link_reset_edges = 0;
+  int          core_release_edges = 0;
+  int          link_release_edges = 0;
+  bit          link_access_due = 1'b0;
+  realtime     last_link_edge = 0.0;
+  realtime     last_assertion = -1.0;
+  bit          stall_forced = 1'b0;
+  int          offered_beat = 0;
+  bit          release_ready = 1'b0;
   int          stall_left = 0;
   bit          long_stall_done = 1'b0;
   longint      result_cycle [MAX_RESULTS];
@@ -133,6 +152,31 @@ module bva_tb;
     $finish;
   endtask
 
+  function automatic logic [3:0] event_kind(int index);
+    return event_file[index][91:88];
+  endfunction
+
+  function automatic logic [3:0] event_timing(int index);
+    return event_file[index][95:92];
+  endfunction
+
+  function automatic int event_beat(int index);
+    return int'(event_file[index][87:64]);
+  endfunction
+
+  // first beat of the packet that an event cuts
+  function automatic int cut_packet_start(int index);
+    int first;
+    first = event_beat(index) - 1;
+    while (first > 0 && !beat_file[first - 1][81]) begin
+      for (int i = 0; i < index; i++) begin
+        if (event_beat(i) == first && event_kind(i) != STALL_EVENT) return first;
+      end
+      first--;
+    end
+    return first;
+  endfunction
+
   // case loading
   task automatic load_case();
     string folder;
@@ -161,12 +205,29 @@ module bva_tb;
     for (int i = 0; i < MAX_EVENTS && !ended; i++) begin
       if (event_file[i] === {12{8'hff}}) fatal({folder, "events.hex is missing or has no end line"});
       else if (event_file[i] == '0) ended = 1'b1;
-      else if (!(event_file[i][95:88] inside {8'd1, 8'd2})) fatal($sformatf("events.hex line %0d has an unknown kind", i + 1));
+      else if (!(event_file[i][91:88] inside {LINK_EVENT, CORE_EVENT, STALL_EVENT})
+               || !(event_file[i][95:92] inside {BETWEEN_BEATS, IN_HANDSHAKE, READY_LOW})
+               || (event_file[i][91:88] == STALL_EVENT && event_file[i][95:92] != BETWEEN_BEATS)) begin
+        fatal($sformatf("events.hex line %0d has an unknown kind", i + 1));
+      end
       else if (event_file[i][87:64] > beat_count) fatal($sformatf("events.hex line %0d is beyond the last beat", i + 1));
       else if (i > 0 && event_file[i][87:64] < event_file[i - 1][87:64]) fatal($sformatf("events.hex line %0d is out of order", i + 1));
+      else if (i > 0 && event_file[i][87:64] == event_file[i - 1][87:64]
+               && (event_file[i][95:92] != BETWEEN_BEATS || event_file[i - 1][95:92] != BETWEEN_BEATS)) begin
+        fatal($sformatf("events.hex line %0d shares the beat of an event that needs it offered", i + 1));
+      end
+      else if (event_file[i][95:92] != BETWEEN_BEATS && (event_file[i][87:64] >= beat_count
+               || event_file[i][63:32] <= DRIVE_DELAY * 1000.0 || event_file[i][63:32] >= LINK_PERIOD_PS)) begin
+        fatal($sformatf("events.hex line %0d needs an offered beat of its own and a delay within the clk_link cycle", i + 1));
+      end
+      else if (event_file[i][95:92] == READY_LOW && (event_file[i][87:64] == 0 || beat_file[event_file[i][87:64] - 1][81])) begin
+        fatal($sformatf("events.hex line %0d waits for s_axis_tready low but cuts no packet", i + 1));
+      end
       else event_count++;
     end
     if (!ended) fatal("events.hex is longer than the bench can hold");
+    if (event_count > 0 && event_kind(event_count - 1) == STALL_EVENT) fatal("events.hex ends with a stall that no reset releases");
+    for (int i = 0; i < event_count; i++) cut_start[i] = event_file[i][95:92] == READY_LOW ? cut_packet_start(i) : 0;
 
     ended = 1'b0;
     for (int i = 0; i < MAX_RESULTS && !ended; i++) begin
@@ -233,6 +294,11 @@ module bva_tb;
   endtask
 
   function automatic bit next_tready();
+    if (release_ready) begin
+      release_ready = 1'b0;
+      return 1'b1;
+    end
+    if (stall_forced) return 1'b0;
     if (draining || workload || stall == 0) return 1'b1;
     if (stall_left > 0) begin
       stall_left--;
@@ -250,10 +316,20 @@ module bva_tb;
     core_cycle++;
     if (rst_core_n !== 1'b1) begin
       core_reset_edges++;
-      if (core_reset_edges > 3 && m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b while rst_core_n is asserted", m_axis_tvalid));
+      core_release_edges = RELEASE_EDGES;
+      if ((started || core_reset_edges > 3) && $realtime != last_assertion && m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid is %b while rst_core_n is asserted", m_axis_tvalid));
+      end
       hold_pending = 1'b0;
     end else if (started) begin
       core_reset_edges = 0;
+      if (core_release_edges > 0) begin
+        if (m_axis_tvalid !== 1'b0) begin
+          fail($sformatf("m_axis_tvalid is %b at clk_core edge %0d after rst_core_n was released", m_axis_tvalid,
+                         RELEASE_EDGES + 1 - core_release_edges));
+        end
+        core_release_edges--;
+      end
       if ($isunknown({m_axis_tvalid, m_axis_tlast})) begin
         fail($sformatf("m_axis_tvalid %b or m_axis_tlast %b is unknown", m_axis_tvalid, m_axis_tlast));
       end else begin
@@ -275,12 +351,29 @@ module bva_tb;
   end
 
   // reset checks at the ports
+  // the power-on reset is judged from its fourth edge, because the design starts from random contents
   always @(posedge clk_link) begin
+    last_link_edge = $realtime;
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) beats_taken++;
     if (rst_link_n !== 1'b1 || rst_core_n !== 1'b1) begin
       link_reset_edges++;
-      if (link_reset_edges > 3 && s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b while a reset is asserted", s_axis_tready));
+      link_release_edges = RELEASE_EDGES;
+      if ((started || link_reset_edges > 3) && $realtime != last_assertion && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b while a reset is asserted", s_axis_tready));
+      end
     end else if (started) begin
       link_reset_edges = 0;
+      if (link_release_edges > 0) begin
+        if (s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready is %b at clk_link edge %0d after a reset was released", s_axis_tready,
+                         RELEASE_EDGES + 1 - link_release_edges));
+        end
+        link_release_edges--;
+      end
+      if (link_access_due) begin
+        if (s_axis_tvalid !== 1'b1 && !sending_done) fail("no beat is offered at the first clk_link edge after a reset was released");
+        link_access_due = 1'b0;
+      end
       if ($isunknown(s_axis_tready)) fail($sformatf("s_axis_tready %b is unknown", s_axis_tready));
     end
   end
@@ -292,17 +385,29 @@ module bva_tb;
   endtask
 
   // reset events
-  task automatic apply_event(int index);
-    logic [7:0]  kind;
-    realtime     assert_at;
-    realtime     hold;
+  task automatic apply_event(int index, realtime assert_at);
+    logic [3:0] kind;
+    realtime    hold;
+    bit         beat_offered;
+    bit         result_waiting;
+    string      note;
 
-    kind = event_file[index][95:88];
-    assert_at = last_handshake + real'(event_file[index][63:32]) / 1000.0;
+    kind = event_kind(index);
     hold = real'(event_file[index][31:0]) / 1000.0;
     if (assert_at > $realtime) #(assert_at - $realtime);
 
-    if (kind == 8'd2) begin
+    beat_offered = s_axis_tvalid === 1'b1;
+    result_waiting = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+    if (event_timing(index) != BETWEEN_BEATS
+        && ($realtime - last_link_edge > real'(event_file[index][63:32]) / 1000.0 + 1ps
+            || $realtime - last_link_edge < real'(event_file[index][63:32]) / 1000.0 - 1ps)) begin
+      fail($sformatf("the reset does not fall %0d ps after the clk_link edge", event_file[index][63:32]));
+    end
+    if (kind == CORE_EVENT && stall_forced && !result_waiting) fail("no result waits on m_axis when rst_core_n is asserted in the stall");
+    if (beats_taken != beats_sent) fail($sformatf("%0d beats were taken at the port before the reset, and the bench sent %0d", beats_taken, beats_sent));
+
+    last_assertion = $realtime;
+    if (kind == CORE_EVENT) begin
       rst_core_n = 1'b0;
       while (expect_next < expect_count && int'(expect_file[expect_next][79:64]) < tiles_started) begin
         expect_next++;
@@ -311,23 +416,35 @@ module bva_tb;
       sequence_count = 0;
       hold_pending = 1'b0;
     end else begin
+      // the source holds s_axis_tvalid low while rst_link_n is asserted
       rst_link_n = 1'b0;
+      s_axis_tvalid = 1'b0;
     end
-    $display("bench: %s asserted before beat %0d at %0t, %0d tiles started, %0d results dropped so far",
-             kind == 8'd2 ? "rst_core_n" : "rst_link_n", beats_sent, $realtime, tiles_started, dropped);
-    check_reset_outputs(kind == 8'd2);
+    note = "";
+    if (beat_offered) note = $sformatf(" with beat %0d offered and s_axis_tready %b", offered_beat, s_axis_tready);
+    if (result_waiting) note = {note, " and a result waiting on m_axis"};
+    $display("bench: %s asserted after %0d beats at %0t%s, %0d tiles started, %0d results dropped so far",
+             kind == CORE_EVENT ? "rst_core_n" : "rst_link_n", beats_sent, $realtime, note, tiles_started, dropped);
+    check_reset_outputs(kind == CORE_EVENT);
 
     if (hold > 1ps) #(hold - 1ps);
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     packet_start = 1'b1;
     last_progress = core_cycle;
+
+    // both ports are offered a transfer in the first cycle after the release
+    stall_forced = 1'b0;
+    m_axis_tready <= 1'b1;
+    release_ready = 1'b1;
+    link_access_due = 1'b1;
   endtask
 
   // ingress
   // the stream is driven a short time after the clk_link edge, because Verilator runs a
   // nonblocking assignment in an initial block as a blocking one, which would race the edge
   task automatic offer(int index);
+    offered_beat = index;
     s_axis_tdata = beat_file[index][63:0];
     s_axis_tuser = beat_file[index][80:64];
     s_axis_tlast = beat_file[index][81];
@@ -343,11 +460,16 @@ module bva_tb;
       bit reset_before;
 
       reset_before = 1'b0;
-      while (event_index < event_count && int'(event_file[event_index][87:64]) == beat) begin
-        s_axis_tvalid = 1'b0;
-        apply_event(event_index);
+      while (event_index < event_count && event_beat(event_index) == beat && event_timing(event_index) == BETWEEN_BEATS) begin
+        if (event_kind(event_index) == STALL_EVENT) begin
+          stall_forced = 1'b1;
+          $display("bench: m_axis_tready held low from beat %0d at %0t", beat, $realtime);
+        end else begin
+          s_axis_tvalid = 1'b0;
+          apply_event(event_index, last_handshake + real'(event_file[event_index][63:32]) / 1000.0);
+          reset_before = 1'b1;
+        end
         event_index++;
-        reset_before = 1'b1;
       end
       if (beat == beat_count) break;
 
@@ -361,7 +483,39 @@ module bva_tb;
           #(DRIVE_DELAY);
         end
       end
+
+      // reset with s_axis_tready low, and during a stall with a result waiting on m_axis.
+      // a beat offered with s_axis_tready low is taken if it rises first, so the event's own beat,
+      // which the model puts after the reset, is offered only with the reset
+      if (event_index < event_count && event_timing(event_index) == READY_LOW
+          && beat > cut_start[event_index] && beat <= event_beat(event_index)) begin
+        while (s_axis_tready === 1'b0 || beat == event_beat(event_index)) begin
+          if (s_axis_tready === 1'b0 && (!stall_forced || m_axis_tvalid === 1'b1)) begin
+            offer(beat);
+            apply_event(event_index, last_link_edge + real'(event_file[event_index][63:32]) / 1000.0);
+            // a link source starts its next packet, a core source keeps its beat
+            if (event_kind(event_index) == LINK_EVENT) beat = event_beat(event_index);
+            event_index++;
+            break;
+          end
+          if (beat == event_beat(event_index)) s_axis_tvalid = 1'b0;
+          else if (s_axis_tready === 1'b0) offer(beat);
+          @(posedge clk_link);
+          #(DRIVE_DELAY);
+        end
+      end
       offer(beat);
+
+      // reset in a handshake cycle
+      if (event_index < event_count && event_timing(event_index) == IN_HANDSHAKE && event_beat(event_index) == beat) begin
+        while (s_axis_tready !== 1'b1) begin
+          @(posedge clk_link);
+          #(DRIVE_DELAY);
+        end
+        apply_event(event_index, last_link_edge + real'(event_file[event_index][63:32]) / 1000.0);
+        event_index++;
+        offer(beat);
+      end
 
       @(posedge clk_link);
       while (s_axis_tready !== 1'b1) begin
@@ -464,6 +618,7 @@ module bva_tb;
     repeat (STRAY_CYCLES) @(posedge clk_core);
 
     if (workload) report_workload();
+    if (beats_taken != beats_sent) fail($sformatf("%0d beats were taken at the port, and the bench sent %0d", beats_taken, beats_sent));
     $display("bench: %0d beats sent in %0d link cycles with s_axis_tready low, %0d results received, %0d dropped by core resets",
              beats_sent, ingress_waits, received, dropped);
     if (errors > 0) begin
