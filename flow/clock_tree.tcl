@@ -105,10 +105,21 @@ proc clock_tree::place {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# a net named after the cell that drives it, with _out, since a netlist keeps
+# nets and cells in one namespace
 proc clock_tree::new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
     $net setSigType CLOCK
     return $net
+}
+
+proc clock_tree::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock tree: [$net getName] has no driver"
 }
 
 proc clock_tree::output {inst} {
@@ -141,7 +152,7 @@ proc clock_tree::top_node {port level index drivers fanouts} {
     place $inst $x $y
     set net [new_net $name]
     [output $inst] connect $net
-    lappend top_nets $name
+    lappend top_nets [$net getName]
     if {[llength $fanouts] == 0} {
         foreach driver $drivers {
             [lindex $driver 0] connect $net
@@ -214,7 +225,7 @@ proc clock_tree::build {port} {
             foreach item $cluster {
                 [lindex $item 0] connect $net
             }
-            lappend leaf_nets $name
+            lappend leaf_nets [$net getName]
             lappend leaves [list [$leaf findITerm A] $x $y]
             incr leaf_index
         }
@@ -264,10 +275,10 @@ proc clock_tree::build {port} {
     set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
     place $root [$pin_box xMin] [expr {[$pin_box yMax] + 20000}]
     [$root findITerm A] connect $root_net
-    set trunk [new_net ${port}_trunk]
+    set trunk [new_net ${port}_root]
     [output $root] connect $trunk
     [$centre findITerm A] connect $trunk
-    lappend top_nets ${port}_trunk
+    lappend top_nets [$trunk getName]
     return [list [llength $leaf_nets] [llength $drivers] [llength $settings(top_cells)]]
 }
 
@@ -287,7 +298,7 @@ proc clock_tree::pad_early {port} {
     set block [ord::get_db_block]
     if {[llength $leaf_nets] == 0} {
         foreach net [$block getNets] {
-            if {[string match ${port}_leaf_* [$net getName]] && ![string match *_pad [$net getName]]} {
+            if {[string match ${port}_leaf_*_out [$net getName]] && ![string match *_pad_out [$net getName]]} {
                 lappend leaf_nets [$net getName]
             }
         }
@@ -310,12 +321,12 @@ proc clock_tree::pad_early {port} {
         if {$arrival >= $latest - $settings(pad_window)} {
             continue
         }
-        set leaf [$block findInst $name]
+        set leaf [driver [$block findNet $name]]
         set input [$leaf findITerm A]
         set net [$input getNet]
         lassign [$leaf getLocation] x y
         $input disconnect
-        set pad_name ${name}_pad
+        set pad_name [$leaf getName]_pad
         while {[$block findInst $pad_name] ne "NULL"} {
             append pad_name _pad
         }

@@ -8,11 +8,11 @@ set_placement_padding -masters $::tie_cell -left 1 -right 1
 # clk_core: top tree, gate copies and free buffers by script
 source $flow_dir/clock_tree.tcl
 lassign [clock_tree::build clk_core] leaves drivers levels
-puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels levels of inverters"
+puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels cells from the pin down to them"
 global_connect
 detailed_placement
 
-# leaf level under each gate copy and free buffer, and the clk_link tree
+# clk_link: the tree builder's own tree
 set cts(sink_cluster_size) 30
 set cts(sink_cluster_diameter) 100
 set cts(options) [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]

@@ -5,10 +5,11 @@ set layers(signal) met1-met4
 set layers(clock) met3-met4
 
 # guard bands by stage, in ns, which each stage's repair also aims for, and electrical margins in percent
-# placement repairs no hold; its hold guard covers what the tree and the routes take
+# placement repairs no hold; its hold guard covers what the tree and the routes take, which
+# was up to 0.056 ns with a tree built by location over three placement draws
 # placement times with ideal clocks, so its setup guard also covers what the routed tree takes
 set repair(place_setup_margin) 0.40
-set repair(place_hold_margin) 0.05
+set repair(place_hold_margin) 0.08
 set repair(cts_setup_margin) 0.10
 set repair(cts_hold_margin) 0.10
 set repair(grt_setup_margin) 0.10
