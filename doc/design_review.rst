@@ -118,7 +118,7 @@ The specification changed the plan in six places (the link reset and its marker,
      - a source that resumes a packet after rst_core_n sends the rest of a configuration packet, which was then committed as a new packet
      - minor
      - the interface states that the rest of a resumed packet is taken as a new packet, and that the source must start a new packet after either reset
-     - not driven by the testbench, whose cut packets are not resumed
+     - testbench run ``core_reset`` (a configuration packet and a tile resumed after rst_core_n)
 
 The reviewer found the marker order, the FIFO's behaviour when full at a release, both reset orders, the centre hand-off, the RAM port ownership, the vote and scan gaps, the contention at four lanes and four entries (at most 2,773 cycles a tile), Bresenham stepping within 32 steps up to radius 31, the 3x3 window sums within the scan, the result fields, the diameter rule (0.18 px mean error over 87 balls) and the mirrored void test to close.
 
@@ -151,3 +151,92 @@ A second reading of the plan and the requirements, in which nothing was run, rai
      - rst_link_n asserted in clk_core just before an edge could corrupt an edge-list write of the tile that must finish
      - does not apply: rst_link_n clears only clk_link registers, through its synchronizer on clk_link, and reaches no clk_core register; the front end learns of a link reset from the marker in the FIFO
      - sign-off crossings check (the raw resets reach only their synchronizer chains)
+
+Review of the clock tree plan
+-----------------------------
+
+The clk_core tree was changed from the tool's tree to one built by the flow's
+own script, with copies of the clock gates near their registers
+(:doc:`floorplan`, section Clock tree). The changed plan, the definition of
+insertion and skew in the specification and the script were read by a
+reviewer who had no part in them, with the requirements. The reviewer read
+an intermediate version (fanouts 4 and 4), and the outcome column says what
+became of each case in the final plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - C1
+     - the plan described fanouts of 4 and 4 and seven stages while the script had moved on, and the floorplan still gave midpoint arrivals
+     - serious
+     - fixed: the plan, the tables and the script describe one tree (fanouts 2, 2, 4 and 2, eight cells from the pin), and every figure is a late arrival
+     - runs bva-20261221-1543 (three draws), runs/clock_trees.rst
+   * - C2
+     - pads, not the structure, balance the tree (629 pads on 554 of 1,160 leaves on the reviewed draw), and the plan said otherwise
+     - serious
+     - stated in the plan: 522 pads on 475 leaves on the final layout, chosen at the slow corner; a free buffer matched to the gate copy's delay was not tried
+     - clock check at all three corners on three draws
+   * - C3
+     - a sixteenth's inverter drove 20 gate copies over up to 1 mm at a 0.7 ns slew, and its gate copies took 0.64 ns
+     - serious
+     - fixed: the last two levels split in four and then two, so that a tap drives about ten drivers; splitting by span as well was tried and was slower
+     - runs/clock_trees.rst, trials at the tree and at global route
+   * - C4
+     - insertion 3.29 to 3.32 ns at ss_100C_1v60, over 3.2 ns
+     - serious
+     - fixed by C3: 3.127 to 3.200 ns by the clock check over three draws; draw 2 has no margin
+     - ``make clock-check`` on runs bva-20261221-1543, -d2 and -d3
+   * - C5
+     - the integration notes gave the tool's tree with a buf_2 port driver, and no earliest arrival for balancing hold at the chip
+     - serious
+     - fixed: :doc:`integration` gives the latest late arrival, the earliest early arrival, the skew, the SRAM pins and the mean register arrival at each corner of the final layout
+     - ``make clock-check`` and ``make views`` on run bva-20261221-1543
+   * - C6
+     - the equivalence of the copied gates to the RTL was claimed but not run
+     - serious
+     - run: the sign-off command's equivalence check of the routed netlist, with 187 gate copies, passed
+     - sign-off run on bva-20261221-1543 (equiv)
+   * - C7
+     - the typical and fast corners were claimed to meet both targets without a measurement
+     - minor
+     - measured by the clock check on three draws
+     - ``make clock-check``
+   * - C8
+     - one pad round left the skew over 0.6 ns at the clock stage (0.61 to 0.65 ns), which the hold repair then worked on
+     - minor
+     - kept: a second round after global routing brings it to 0.455 to 0.487 ns, and hold passes at every corner in the sign-off run
+     - sign-off run on bva-20261221-1543 (slack)
+   * - C9
+     - table and text disagreed (skew said to meet at the clock stage, stage counts, run names that were no final DEF times)
+     - minor
+     - fixed in the plan and runs/clock_trees.rst; the three draws share the stem of one final DEF minute and carry -d2 and -d3
+     - runs/stage_wns.csv, runs/runs.csv
+   * - C10
+     - tree cells go to the raw centre of their drivers, which can lie inside a macro
+     - minor
+     - kept: legalization moves them; the centre inverter moved 27 um out of the edge RAM; no check of the displacement was added
+     - not covered
+   * - C11
+     - the floor used half the fitted met4 resistance without saying so
+     - minor
+     - fixed: the floor now uses the fitted 0.464 ohm a micron (2.2 to 2.3 ns with the derate)
+     - :doc:`floorplan`, section Floor
+   * - C12
+     - a comment said that the tree builder adds the leaf level under each gate copy
+     - minor
+     - fixed: the tree builder builds clk_link's tree alone
+     - flow/cts.tcl
+
+The reviewer found the definition of insertion and skew to cover every sink
+and corner, the polarity of every branch right, every sink clocked on its own
+branch (11,144 registers and 18 SRAM pins on clk_core leaves, 1,440 registers
+on clk_link), and hold positive after the pads. Not checked by the reviewer:
+the timing of the copied gates' enables, hold in scan shift across padded
+leaves, hold at the SRAM inputs behind padded SRAM clocks, and the clock
+power. The sign-off run on the final layout times the first three.

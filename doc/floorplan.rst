@@ -220,87 +220,107 @@ points above, gives the figure that counts.
 Clock tree
 ----------
 
-clk_core enters at the middle of the south edge and its tree serves about
-11,000 sinks: registers, the registers behind the clock gates, and the 18 SRAM
-clock pins. Its targets are an insertion delay of at most 3.2 ns and a skew of
-at most 0.6 ns at every corner. ``flow/clock_report.tcl`` measures both over
-every clk_core sink at the slow and the fast corner, the SRAM pins included,
-taking each sink's arrival midway between its early and late arrival. The
-flow writes the figures to ``build/bva/reports/STAGE_clock.txt``.
+clk_core enters at the middle of the south edge and serves 11,162 sinks: 1,669
+free-running registers, 9,475 registers behind the six clock gates, and the 18
+SRAM clock pins. Its targets are an insertion delay of at most 3.2 ns and a
+skew of at most 0.6 ns at every corner, as the specification defines them
+(section Clocks, resets and modes). ``flow/clock_report.tcl`` measures both at
+the slow and the fast corner after each stage, on the stage's own parasitics,
+and writes ``build/bva/reports/STAGE_clock.txt``. ``make clock-check`` measures
+them on the routed layout at all three corners with the kit's extraction rules,
+and its figures are the ones that count.
 
-Three trees were built on the same placement. The tool's tree is bounded to
-0.3 ns of skew, and the flow gives it clock inverters besides the clock
-buffers, which took 0.13 ns off the insertion. The tree of
-``flow/clock_tree.tcl``, which the clock stage can build instead, is built by
-location. A root at the pin drives a trunk to the centre of the sinks, each
-level below splits its sinks by medians under a fanout and a load, clock
-gates join the level that gives their registers the same stage count, and
-early branches are slowed by smaller inverters and by inverter pairs ahead of
-their leaves. On this design it gave no shorter insertion and more skew than
-the tool's tree.
+Floor
+~~~~~
 
-.. list-table:: clk_core trees on the 31,169-cell netlist (insertion / skew, ns)
-   :header-rows: 1
+The farthest sinks lie about 3.6 mm of Manhattan distance from the pin (the
+north-east registers at 3,130 x 2,090 um). At ss_100C_1v60 a clkinv_16
+repeating a met4 wire every 0.8 to 1.2 mm takes 0.27 to 0.37 ns a stage, or
+0.31 to 0.33 ns a millimetre, with a slew of 0.19 to 0.25 ns. These come from
+the library's tables and the fitted met4 values of 0.464 ohm and 0.165 fF a
+micron (``flow/sky130hd/layer_rc.tcl``), which hold for a minimum-width wire,
+so the double-width top nets do a little better. The wire alone then costs
+1.1 to 1.2 ns in four stages. Below it every gated register needs its clock
+gate (sdlclkp_4, 0.47 ns from CLK to GCLK at a 0.25 ns slew and 35 fF) and a
+leaf buffer (clkbuf_8 driving 20 flops, 0.38 ns), and the port's clkbuf_8
+driver adds 0.11 ns. The floor is therefore about 2.1 to 2.2 ns, or 2.2 to
+2.3 ns with the 5% late derate, which leaves about 0.9 ns of the 3.2 ns for
+fanning the clock out from one wire to some 300 gate copies and free buffers.
+Every branching stage carries more than a repeater's 0.17 pF, since the
+clkinv_16 input alone is 38 fF, and that is where the tree's time above the
+floor goes.
 
-   * - Tree
-     - Slow, after the tree
-     - Slow, routed and extracted
-     - Fast, routed and extracted
-   * - tool's tree, clock buffers only
-     - 3.71 / 0.20
-     - 3.68 / 0.32
-     - 1.44 / 0.11
-   * - tool's tree, clock buffers and inverters (the flow's)
-     - 3.58 / 0.13
-     - 3.54 / 0.31
-     - 1.44 / 0.12
-   * - tree built by location
-     - 3.67 / 0.59
-     - 3.68 / 0.61
-     - 1.56 / 0.32
+Structure
+~~~~~~~~~
 
-On the frozen netlist the flow builds the tool's tree with two more settings.
-The leaves aim at 150 ps of slew at the slow corner (``cts(max_slew)``), which
-keeps the clock pins under the sign-off's 150 ps at the typical corner and
-makes every stage faster. The six clock gates, which feed 9,475 of the sinks
-through trees of their own, may be copied near their registers
-(``-clone_clock_gates``), so that less of the clock is spread twice, once to
-the gate and once below it.
+``flow/clock_tree.tcl`` builds the clk_core tree from the placed sinks up, in
+the clock stage before the tool's tree builder, which then builds clk_link's
+tree alone:
 
-.. list-table:: clk_core on the frozen netlist, routed and extracted (insertion / skew, ns)
+1. The sinks of each clock gate, the free-running sinks and each SRAM clock
+   pin are split by medians into clusters of at most 20 sinks within 80 um of
+   half-perimeter, and each cluster gets a clkbuf_8 leaf buffer at its centre.
+   This gives 1,160 leaves.
+2. The leaves of each gate are split into groups of at most six within
+   300 um, and each group gets its own copy of the gate, with the gate's
+   enable and scan_en. The free-running leaves and the SRAM leaves get a
+   clkbuf_8 in the same way. The original gates are removed. This gives 187
+   gate copies and 126 free buffers, so that every register sees its gate
+   close by, and the clock crosses the die once, above the gates.
+3. clkinv_16 inverters at the centre of the drivers that they serve split the
+   313 drivers by medians: two halves, four quarters, then sixteen parts, and
+   two taps in each, so that a tap drives about ten drivers. A clkinv_16
+   beside the pin drives the trunk to the centre. The six inverters from the
+   pin cancel, and every sink is eight cells from the pin: six inverters, a
+   gate copy or free buffer, and a leaf buffer.
+4. After the tree, and again after global routing, every leaf whose sinks see
+   the clock more than 0.40 ns before the latest gets a clkbuf_8 ahead of it.
+   On the final layout 428 leaves were padded after the tree and 94 after
+   global routing, 47 of them for the second time, so 475 leaves carry one
+   pad and 47 two. The padding is the tree's balancing step. The pads are
+   chosen at the slow corner, and the fast and typical corners follow them
+   with less skew (below).
+
+The top nets are routed with a rule of twice the width and spacing on met3
+and met4. Each cell is placed at the centre of what it drives and then
+legalized, and the centre inverter, whose ideal place lies inside the edge RAM,
+moved 27 um to the row below its keep-out. The gate copies are proved equal to
+the RTL by the sign-off command's equivalence check of the routed netlist (run
+bva-20261221-1543).
+
+.. list-table:: clk_core by the clock check on three placement draws (insertion / skew, ns)
    :header-rows: 1
 
    * - Run
-     - Tree
-     - Slow
-     - Fast
-   * - bva-20261221-1153
-     - tool's tree with inverters
-     - 4.079 / 0.433
-     - 1.668 / 0.196
-   * - bva-20261221-1207
-     - and a 150 ps slew aim
-     - 3.843 / 0.549
-     - 1.618 / 0.285
-   * - bva-20261221-1222
-     - and copies of the clock gates (the flow's)
-     - 3.739 / 0.340
-     - 1.519 / 0.136
-   * - bva-20261221-1231
-     - the flow's, after a change of the placement's setup guard
-     - 3.633 / 0.412
-     - 1.490 / 0.202
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - bva-20261221-1254, the tool's tree (buf_2 at the port)
+     - 4.245 / 0.607
+     - 2.397 / 0.355
+     - 1.619 / 0.250
+   * - bva-20261221-1543, draw 1 (final)
+     - 3.128 / 0.444
+     - 1.795 / 0.252
+     - 1.224 / 0.169
+   * - bva-20261221-1543-d2, draw 2
+     - 3.200 / 0.426
+     - 1.835 / 0.236
+     - 1.247 / 0.166
+   * - bva-20261221-1543-d3, draw 3
+     - 3.127 / 0.455
+     - 1.772 / 0.235
+     - 1.195 / 0.151
 
-Skew is within its target at both corners. No tree meets the 3.2 ns insertion
-target at the slow corner, which the flow's tree misses by 0.43 ns on the
-final run. The
-farthest sinks lie about 3.6 mm of Manhattan distance from the pin, and at
-ss_100C_1v60 each stage of a clock inverter or buffer driving a few hundred um
-of wire takes 0.2 to 0.4 ns. The tool made only two or three copies of the gates,
-which were still reached 1.66 to 1.88 ns before the last register, and every free
-branch is padded to the gated ones. The routed figures are extracted with the
-kit's slow-corner rules for both corners, so the fast-corner wire delays are
-slightly pessimistic.
+Both targets are met at every corner on the three draws, and the draws move
+the slow corner's insertion by 0.07 ns, where the tool's tree moved by 0.64 ns
+(runs/clock_trees.rst). The margin is small: draw 2 reaches the limit at the
+slow corner. The latest sinks sit behind a tap inverter whose net spans a few
+hundred microns, and a gate copy whose delay grows with the tap's slew. The
+flow's own report after routing reads about 0.07 ns higher than the clock
+check (3.198 ns on draw 1), because it extracts with the layout tool's model.
+The SRAM clock pins' loads come from the typical-only SRAM view, so their
+arrivals at ss_100C_1v60 and ff_n40C_1v95 are estimates.
 
 Checks
 ------

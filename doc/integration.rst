@@ -126,34 +126,32 @@ Clocks
 
 The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of
 skew over every sink, the 18 SRAM clock pins included, so that the chip can
-balance the block with the classifier and the DRAM interface. The project's
-clock check (``make clock-check``) gave the insertion and skew below on run
-bva-20261221-1254. They will be replaced by those of the final run.
+balance the block with the classifier and the DRAM interface. Its definition
+(late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
+wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
+check (``make clock-check``) gave the figures below on the final layout, run
+bva-20261221-1543, and passed at every corner. The earliest arrival is the
+earliest early arrival over the same sinks, which the chip needs to balance
+hold against the block.
 
-.. csv-table:: Clock figures on run bva-20261221-1254
-   :header: "Corner", "clk_core insertion (latest sink)", "clk_core skew", "clk_core mean register arrival", "clk_link mean register arrival"
+.. csv-table:: clk_core on run bva-20261221-1543, ns
+   :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 4.245 ns, 0.607 ns, 3.516 ns, 1.653 ns
-   tt_025C_1v80, 2.397 ns, 0.355 ns, 1.958 ns, 0.935 ns
-   ff_n40C_1v95, 1.619 ns, 0.250 ns, 1.322 ns, 0.636 ns
+   ss_100C_1v60, 3.128, 2.428, 0.444, 2.709 to 2.974, 2.821, 1.403
+   tt_025C_1v80, 1.795, 1.396, 0.252, 1.557 to 1.716, 1.582, 0.799
+   ff_n40C_1v95, 1.224, 0.955, 0.169, 1.064 to 1.173, 1.070, 0.548
 
-The slow corner misses both limits, which :doc:`closure` derives and the
-pending list keeps open. Until the tree is improved, the chip's clock plan
-must take these figures. The mean register arrival, midway between early and
-late, is the time from which the port budgets count. It was measured by
-``make views`` (build/bva/reports/views_arcs_CORNER_routed.txt) with the
-constraints' derates and drivers, and leaves out the SRAM clock pins and the
-clock gates. The sign-off command gave 3.746 ns of mean clk_core arrival and
-0.579 ns of skew over the registers at ss_100C_1v60 on the same layout.
+The mean register arrival, midway between early and late, is the time from
+which the port budgets count. ``make views`` measures it
+(build/bva/reports/views_arcs_CORNER_routed.txt) with the constraints' derates
+and drivers, over the registers alone. The tree is built by the flow's own
+script (:doc:`floorplan`, section Clock tree): a copy of a clock gate sits
+within about 300 um of each register it clocks, so the chip sees no clock gate
+at the block's edge, and every sink is seven or eight cells from the pin.
 
 The constraints assume a sky130_fd_sc_hd__clkbuf_8 driving clk_core and
 clk_link, which stands for the chip's clock tree, a sky130_fd_sc_hd__buf_2
-driving every other input, and a 20 fF load on every output. Run
-bva-20261221-1254 was laid out, and its clock check and sign-off taken, before
-the clock ports' driver changed from buf_2 to clkbuf_8, so its insertion and
-skew include a buf_2 at the clock port. The mean register arrivals, the port
-arcs and the read-back in this section use the present constraints on the
-same layout.
+driving every other input, and a 20 fF load on every output.
 
 Port timing
 -----------
@@ -209,34 +207,33 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs, ns
+.. csv-table:: Port arcs on run bva-20261221-1543, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 5.421, 5.685, -0.264
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 5.364, 5.100, +0.265
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.257, 0.262, -0.005
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 1.001, 1.004, -0.003
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.947, 3.093, -0.146
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.885, 2.740, +0.145
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.324, 0.327, -0.003
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.650, 0.652, -0.002
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.947, 2.043, -0.096
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.898, 1.803, +0.095
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.348, 0.350, -0.002
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.485, 0.486, -0.001
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.969, 5.212, -0.243
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.852, 4.611, +0.241
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.434, 0.445, -0.011
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.773, 0.779, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.729, 2.862, -0.133
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.626, 2.495, +0.131
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.423, 0.429, -0.006
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.518, 0.522, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.800, 1.888, -0.088
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.743, 1.655, +0.088
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.415, 0.419, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.397, 0.400, -0.003
 
-The setup and hold arcs of the views agree with the routed block within 5 ps
+The setup and hold arcs of the views agree with the routed block within 12 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
 check also times. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
-1.05, and the early arc the block's figure divided by 0.95, within 7 ps at
-every corner. A single run of the routed side with the derate lines left out
-gave 5.414 ns late at ss_100C_1v60, against 5.421 ns in the view. A top that gives the bva
-instance the same 5% cell-delay derate as its own cells therefore gets the
-block's own clock-to-output figures. It must not derate the check arcs, which
-already hold the derate. The layout tool writes the views without the path
-exceptions that name -through or -to points. In bva these are the link FIFO
-crossings, which stay inside the block, so no port arc changes.
+1.05, and the early arc the block's figure divided by 0.95, within 5 ps at
+every corner. A top that gives the bva instance the same 5% cell-delay derate
+as its own cells therefore gets the block's own clock-to-output figures. It
+must not derate the check arcs, which already hold the derate. The layout tool
+writes the views without the path exceptions that name -through or -to
+points. In bva these are the link FIFO crossings, which stay inside the block,
+so no port arc changes.
 
 Resets
 ------
@@ -324,8 +321,8 @@ therefore estimates:
 
 - every path that starts or ends at an SRAM pin, among them the tile RAM read
   paths that are the block's worst setup paths at the typical and fast corners
-- the clk_core insertion and skew above, whose latest sinks include the SRAM
-  clock pins (3.846 to 4.119 ns at ss_100C_1v60) on the typical view's pin
+- the clk_core insertion and skew above, whose sinks include the SRAM clock
+  pins (2.709 to 2.974 ns at ss_100C_1v60) on the typical view's pin
   capacitance
 - the SRAMs' share of the power and IR drop figures
 
