@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261221-1254.
+it comes from the final layout, run bva-20261221-1543.
 
 Hand-off views
 --------------
@@ -290,8 +290,8 @@ and vssd1 join. The grid is described in :doc:`floorplan` (section Power grid).
      - only by via4 from met5 in the gaps between the met5 straps, since met4 is obstructed
 
 The sign-off's IR drop analysis fed each net at the west and east ends of its
-77 met5 straps (signoff/bva_power.toml) and found a static drop of 0.459%
-(8.26 mV) on each net, at 141.3 mW of workload power including 7.2 mW on each
+77 met5 straps (signoff/bva_power.toml) and found a static drop of 0.467%
+(8.41 mV) on each net, at 147.1 mW of workload power including 7.2 mW on each
 SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
 feed both ends of every met5 strap, as the analysis did, and hold its own drop
 to those points within the chip's budget less the block's 3%, because the
@@ -341,20 +341,19 @@ the block's shapes, and must run the density rules on the merged GDS.
 What was run
 ------------
 
-The recipe of ``make views`` ran on a copy of the final layout of run
-bva-20261221-1254 (final.odb and final.gds), with make's ``-o`` option on
-final.gds so that the chain was not rebuilt. It took 70 to 80 s at four
-threads. The read-back (flow/views_check.py, written to
+``make views`` ran as part of ``make flow`` on the final layout of run
+bva-20261221-1543. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 41,047 nets in each SPEF against the
+met4 and met5, the corner of each view, 42,256 nets in each SPEF against the
 netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
 the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 2.042 ns of worst setup slack (func, ss_100C_1v60) and
-0.082 ns of worst hold slack (ff_n40C_1v95). ``make views-check-bad`` gives the
+routed block, with 1.376 ns of worst setup slack (func, ss_100C_1v60, on the
+layout tool's extraction) and 0.090 ns of worst hold slack (ff_n40C_1v95).
+``make views-check-bad`` gives the
 check a fast view and a fast arc report taken from the slow corner, and the
 check failed on the view's conditions, its arcs and the corner order, as it
 should.
 
-``make views`` was not run on the whole chain. The abstract was not placed and
-routed in a top level, and the merged GDS was not checked for density.
+The abstract was not placed and routed in a top level, and the merged GDS was
+not checked for density.

@@ -13,3 +13,6 @@ bva-20261221-1231,5602ca0d7bf4,views,1.74,4.88,0.000,0.47,0.10,18 tracks on 17 e
 bva-20261221-1247,d96565f6fd29,views,1.681,5.07,0.000,0.433,0.107,,,,,4.516,0.474,flow reports (route stage) and stage record,guard-band run 1 of 3 at the final settings: placement draw 2
 bva-20261221-1250,06d2fcebc629,views,1.92,5.104,0.000,0.482,0.099,,,,,3.881,0.520,flow reports (route stage) and stage record,guard-band run 2 of 3 at the final settings: placement draw 3
 bva-20261221-1254,4e3522d7ffea,views,2.042,5.108,0.000,0.462,0.09,12 tracks on 11 edges,0,3208248,49,4.245,0.607,flow reports; clock check (make clock-check); sign-off run final2,final run at the final settings (placement draw 1) with the fitted layer RC table in every stage
+bva-20261221-1543,8c9fbc4025b6,views,1.378,4.992,0.000,0.471,0.085,41 tracks on 33 edges,0,3218851,49,3.128,0.444,flow reports; clock check (make clock-check); sign-off run final3,final run: clk_core tree built by script with copies of the clock gates (placement draw 1)
+bva-20261221-1543-d2,46dd30fff430,gds,1.611,4.948,0.000,0.367,0.068,38 tracks after the incremental route,0,3222187,49,3.200,0.426,flow reports; clock check; stage record,the same settings on placement draw 2
+bva-20261221-1543-d3,2a78171f8aff,gds,1.727,4.989,0.000,0.417,0.07,34 tracks on 31 edges,0,3220849,49,3.127,0.455,flow reports; clock check; stage record,the same settings on placement draw 3

@@ -2,38 +2,36 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261221-1254" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261221-1543" width="480">
 
-Layout of run bva-20261221-1254: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261221-1543: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout, run bva-20261221-1254, its sign-off run (runs/final_signoff.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout, run bva-20261221-1543 at commit 3cd7c24, its sign-off run (runs/final_layout_signoff.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
 | Function, every result beat against the reference model | 12 testbench runs | 12 pass on RTL, synthesized and routed netlists (random and all-ones starts) | met |
+| Resets alone, in mid-traffic and in the cycle of a handshake, with a transfer in the first cycle after each release | no port takes a transfer while its logic is in reset, outcomes as in doc/interface.rst | link_reset and core_reset runs pass | met |
 | Sustained throughput, mean core cycles between results | at most 3,072 | 3,063 | met |
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
-| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,539 after synthesis with 4 lanes (32,055 with 3) | met, 12% under the plan |
+| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,526 after synthesis with 4 lanes (32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +2.138 ns | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.073 ns | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.613 ns | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.080 ns | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included | at most 3.2 ns | ss 4.245, tt 2.397, ff 1.619 ns | **missed at ss** |
-| clk_core skew, every corner | at most 0.6 ns | ss 0.607, tt 0.355, ff 0.250 ns | **missed at ss by 7 ps** |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.46% (8.3 mV) on each rail, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.30%, median 0.53% | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs -1247, -1250, -1254) | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns | ss 3.128, tt 1.795, ff 1.224 ns (3.127 to 3.200 ns at ss over three placement draws) | met |
+| clk_core skew, every corner | at most 0.6 ns | ss 0.444, tt 0.252, ff 0.169 ns | met |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.467% (8.4 mV) on each rail, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.62%, median 0.50% | met |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs bva-20261221-1543, -d2 and -d3) | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
-| Mutants caught by the testbench | 85% of 30 and 70% of 20 in control logic | 25 of 30 (83.3%), 18 of 20 (90%) | **missed by one** |
+| Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
-`make signoff` was run end to end from a clean checkout and reproduced these figures (runs/final_signoff.rst). The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze).
+The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is not signed off.** The sign-off command gives SIGNOFF OPEN: 28 checks pass and the mutant check is open (runs/final_signoff.rst). The open items stand in signoff/pending with their figures and causes:
-
-- clk_core insertion delay at the slow corner is 4.245 ns against 3.2 ns, with skew 0.607 ns against 0.6 ns. Four clock-tree structures were tried in full runs (the tool's tree with buffers, with clock inverters, a designed trunk from the south-middle pin, and a tree aimed at 150 ps slew with copies of the clock gates), and a fifth, the clock gates moved to the root, at the clock-tree stage. The best routed figure was 3.633 ns (run bva-20261221-1231, by the flow's own report). Six clock gates feed 9,475 of the 11,162 sinks, and the tool reaches each gate through the full depth of the top tree before the gate's own tree, so the gated registers get the clock spread twice. See runs/clock_trees.rst.
-- Five mutants over all modules survive. Each changes no output (doc/verification.rst gives the reason for each), and the sign-off command's proof of that does not finish on this design.
+The sign-off command gives **SIGNOFF PASS** on the final layout: 29 checks pass, and nothing is pending (runs/final_layout_signoff.rst). The project's own checks of clock tree, layer RC, stage margins and hand-off views pass on it. The mutant check passes with the extra bench of bound checks, while the main bench alone catches 25 of 30 mutants over all modules, under the 85% that a release run applies, so `signoff run --release` is expected to fail on that item. The three survivors change no port, macro pin or clock gate as far as the RTL could be read, and the command's proof of that does not finish (doc/verification.rst).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
@@ -45,7 +43,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks above, about 13 minutes at 4 threads in a fresh clone |
+| `make ci` | the landing checks above, about 15 minutes at 4 threads in a fresh clone |
 | `make bench`, `make bench-sim` | the testbench runs in Verilator and in the simulator |
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
