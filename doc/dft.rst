@@ -88,7 +88,7 @@ Chain 0 contains every register clocked by clk_link, and chains 1 to 7 every reg
      - 1,527
      - 45.9
 
-The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells behind bva_clock_gate, with SCE on scan_en. While scan_en is high their latch holds the enable high, so every gated register shifts on each clk_core edge. The registers behind a gate belong to clk_core's chains, because the stitching traces each clock pin through the gates back to its port.
+The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells behind bva_clock_gate, with SCE on scan_en. While scan_en is high their latch holds the enable high, so every gated register shifts on each clk_core edge. The clock stage replaces the six gates by 187 copies near their registers (see :doc:`floorplan`, section Clock tree), each with the original's enable and scan_en, so the same holds for every copy. The scan chains are stitched before the tree is built and do not change. The registers behind a gate belong to clk_core's chains, because the stitching traces each clock pin through the gates back to its port.
 
 With test_mode high, bva_reset_sync passes its reset input to the clear pins, so holding rst_core_n and rst_link_n high keeps every register out of reset during the shift. The first stage of a synchronizer (stage1 of bva_sync and of bva_reset_sync) is never the last register of a chain, because a first stage that drives scan_out would be a crossing that reaches more than the next flop. Such a flop can sit anywhere else in a chain.
 

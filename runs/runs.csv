@@ -16,3 +16,4 @@ bva-20261221-1254,4e3522d7ffea,views,2.042,5.108,0.000,0.462,0.09,12 tracks on 1
 bva-20261221-1543,8c9fbc4025b6,views,1.378,4.992,0.000,0.471,0.085,41 tracks on 33 edges,0,3218851,49,3.128,0.444,flow reports; clock check (make clock-check); sign-off run final3,final run: clk_core tree built by script with copies of the clock gates (placement draw 1)
 bva-20261221-1543-d2,46dd30fff430,gds,1.611,4.948,0.000,0.367,0.068,38 tracks after the incremental route,0,3222187,49,3.200,0.426,flow reports; clock check; stage record,the same settings on placement draw 2
 bva-20261221-1543-d3,2a78171f8aff,gds,1.727,4.989,0.000,0.417,0.07,34 tracks on 31 edges,0,3220849,49,3.127,0.455,flow reports; clock check; stage record,the same settings on placement draw 3
+bva-20261221-1641,8c9fbc4025b6,views,1.378,4.992,0.000,0.471,0.085,41 tracks on 33 edges,0,3218851,49,3.128,0.444,make signoff from a clean checkout of commit 56fd480 (runs/release_1_0.rst),release 1.0: the same final DEF as bva-20261221-1543; SIGNOFF PASS and every project check passes; --release fails on mutants alone

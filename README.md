@@ -31,9 +31,19 @@ Figures are from the final layout, run bva-20261221-1543 at commit 3cd7c24, its 
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-The sign-off command gives **SIGNOFF PASS** on the final layout: 29 checks pass, and nothing is pending (runs/final_layout_signoff.rst). The project's own checks of clock tree, layer RC, stage margins and hand-off views pass on it. The mutant check passes with the extra bench of bound checks, while the main bench alone catches 25 of 30 mutants over all modules, under the 85% that a release run applies, so `signoff run --release` is expected to fail on that item. The three survivors change no port, macro pin or clock gate as far as the RTL could be read, and the command's proof of that does not finish (doc/verification.rst).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. `make signoff` from a clean checkout of the release commit rebuilt this layout and gave SIGNOFF PASS with 30 checks, and every project check passed (runs/release_1_0.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item alone (below).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.0
+
+Release 1.0 is commit 56fd480. `make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks passed, nothing pending), and the project's own checks passed: clock tree at all three corners, layer RC, stage margins, floorplan targets, scan shift through all eight chains, the four-state reset check and the equivalence of the synthesized netlist. Its figures match the table above (runs/release_1_0.rst).
+
+`signoff run signoff/bva.toml --release` at the same commit gave SIGNOFF FAIL with one miss:
+
+- Mutants over all modules, main bench alone: 25 of 30 (83.3%) against at least 85%. The surviving mutants 0, 9, 15, 22 and 25 each break a rule of the specification that the bound checks of the extra bench see, and none changes a port as far as the RTL could be read. The command's proof that they change no output does not finish on this design. The other release items, 29 in all, pass.
+
+Not in the release: metal fill (the top level must fill the block's area, doc/integration.rst), a top-level trial of the abstract, and simulation of the 3-lane variant.
 
 ## Building and testing
 
