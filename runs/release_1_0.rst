@@ -5,8 +5,9 @@ Release 1.0
 release commit, in a fresh clone beside a copy of the locked limits, with
 ``THREADS=8``. It rebuilt the layout from synthesis to GDS and the hand-off
 views in 239 s, ran the sign-off command (2,736 s) and then the project's own
-checks. The rebuilt final DEF is the same file as that of run
-bva-20261221-1543 (hash 8c9fbc4025b6), so the stage record kept that run once.
+checks. Its layout is run bva-20261221-1641 in runs/runs.csv. The rebuilt
+final DEF is the same file as that of run bva-20261221-1543 (hash
+8c9fbc4025b6), so the stage record kept that layout once.
 The runner ended:
 
 .. code-block:: text
