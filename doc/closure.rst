@@ -64,6 +64,8 @@ The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of ske
 
 The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
 
+The runs below used the tool's clock tree. The final layout, with the tree built by ``flow/clock_tree.tcl``, passes at every corner (section Final layout).
+
 Run bva-20261221-1147 (final.def db32eba5d4e9, the same layout as run bva-20261221-1143), from which the layer RC table is fitted, gave:
 
 .. list-table:: clk_core on run bva-20261221-1147
