@@ -3,27 +3,42 @@
 # Every sink gets a leaf buffer over a small cluster, every leaf of a clock
 # gate a copy of that gate over a few leaves, and the free-running leaves a
 # buffer in the same place, so that the clock crosses the die once, above the
-# gates. Inverters at the centre of what they drive then split the gate copies
-# and free buffers by medians, level by level, so every sink sees the same
-# stages from the pin.
+# gates. Inverters split the gate copies and free buffers by medians, level by
+# level, so every sink sees the same stages from the pin. The early branches
+# are then balanced with slower cells of the same kinds, and a pad ahead of a
+# leaf is the last resort.
 
 namespace eval clock_tree {
     variable settings
     array set settings {
-        free_buffer sky130_fd_sc_hd__clkbuf_8
+        free_buffer sky130_fd_sc_hd__clkbuf_4
         gate_master sky130_fd_sc_hd__sdlclkp_4
         leaf_buffer sky130_fd_sc_hd__clkbuf_8
-        leaf_size 20
-        leaf_span 80
-        group_size 6
-        group_span 300
+        leaf_size 16
+        leaf_span 120
+        group_size 4
+        group_span 150
         top_fanouts {2 2 4 2}
         top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-        pad_cell sky130_fd_sc_hd__clkbuf_8
+        top_passes 3
+        remote_gap 350
+        remote_size 12
+        leaf_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+        free_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+        gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+        max_slew 0.45
+        balance_window 0.25
+        speed_window 0.10
+        speed_rounds 3
+        guard_tree 0.15
+        guard_routed 0.02
+        pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
         pad_window 0.40
     }
     variable leaf_nets {}
     variable top_nets {}
+    variable node
+    variable leaf_pin
 }
 
 proc clock_tree::master {name} {
@@ -99,6 +114,55 @@ proc clock_tree::split_within {items size span} {
     concat [split_within [lrange $sorted 0 $half-1] $size $span] [split_within [lrange $sorted $half end] $size $span]
 }
 
+# split items into count parts of nearly equal size, cutting the longer side
+# at the share of each half
+proc clock_tree::split_parts {items count} {
+    if {$count <= 1 || [llength $items] < 2} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item end-1 }]
+    set ys [lmap item $items { lindex $item end }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? "end-1" : "end"}]
+    set sorted [lsort -integer -index $index $items]
+    set left [expr {$count / 2}]
+    set cut [expr {max(1, int(round([llength $items] * double($left) / $count)))}]
+    concat [split_parts [lrange $sorted 0 $cut-1] $left] [split_parts [lrange $sorted $cut end] [expr {$count - $left}]]
+}
+
+# split items where they lie more than gap microns apart in x or in y
+proc clock_tree::split_gap {items gap} {
+    set limit [expr {$gap * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set best 0
+    foreach index {end-1 end} {
+        set sorted [lsort -integer -index $index $items]
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+            if {$step > $best} {
+                set best $step
+                set cut [list $sorted $i]
+            }
+        }
+    }
+    if {$best <= $limit} {
+        return [list $items]
+    }
+    lassign $cut sorted i
+    concat [split_gap [lrange $sorted 0 $i-1] $gap] [split_gap [lrange $sorted $i end] $gap]
+}
+
+# clusters of at most size items, as few as the count allows, each then split
+# again by medians until it lies within span microns of half-perimeter
+proc clock_tree::clusters {items size span} {
+    set count [expr {int(ceil([llength $items] / double($size)))}]
+    set result {}
+    foreach part [split_parts $items $count] {
+        lappend result {*}[split_within $part $size $span]
+    }
+    return $result
+}
+
 proc clock_tree::place {inst x y} {
     $inst setOrient R0
     $inst setLocation $x $y
@@ -141,29 +205,117 @@ proc clock_tree::new_buffer {name master input x y} {
     return [list $inst $net]
 }
 
-# a cell of the top tree at the centre of its drivers, over the nodes of the next level
-proc clock_tree::top_node {port level index drivers fanouts} {
+# the top tree as a plan before any cell is made: node(ID,children) holds
+# node IDs, node(ID,drivers) the drivers {iterm x y} below the last level
+proc clock_tree::top_plan {id drivers fanouts} {
+    variable node
     variable settings
-    variable top_nets
-    lassign [centre $drivers] x y
-    set name ${port}_top_${level}_$index
-    set cell [lindex $settings(top_cells) [expr {$level + 1}]]
-    set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
-    place $inst $x $y
-    set net [new_net $name]
-    [output $inst] connect $net
-    lappend top_nets [$net getName]
+    lassign [centre $drivers] node($id,x) node($id,y)
+    set node($id,children) {}
+    set node($id,drivers) {}
     if {[llength $fanouts] == 0} {
-        foreach driver $drivers {
-            [lindex $driver 0] connect $net
+        set node($id,drivers) $drivers
+        return
+    }
+    # small groups of drivers cut off by a macro get a branch of their own
+    # two levels above the drivers, so that no tap drives across a macro
+    set remote {}
+    if {[llength $fanouts] == 2} {
+        set main {}
+        foreach group [split_gap $drivers $settings(remote_gap)] {
+            if {[llength $group] <= $settings(remote_size)} {
+                lappend remote $group
+            } else {
+                lappend main {*}$group
+            }
         }
-        return $inst
+        if {[llength $main] > 0} {
+            set drivers $main
+        } else {
+            set remote {}
+        }
     }
     set child_index 0
     foreach part [split $drivers [lindex $fanouts 0]] {
-        set child [top_node $port [expr {$level + 1}] ${index}_$child_index $part [lrange $fanouts 1 end]]
-        [$child findITerm A] connect $net
+        set child ${id}_$child_index
+        top_plan $child $part [lrange $fanouts 1 end]
+        lappend node($id,children) $child
         incr child_index
+    }
+    foreach group $remote {
+        set child ${id}_$child_index
+        top_plan $child $group {1}
+        set node($child,remote) 1
+        lappend node($id,children) $child
+        incr child_index
+    }
+}
+
+proc clock_tree::median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count % 2} {
+        return [lindex $sorted [expr {$count / 2}]]
+    }
+    expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+
+# each node moves to the median of its parent and its children in x and in
+# y, so that the clock runs from the parent to each child along a shortest
+# path where the node has two children, and not out to the centre of a
+# subtree and back; a remote branch does not pull its parent
+proc clock_tree::top_refine {id parent_x parent_y} {
+    variable node
+    if {[info exists node($id,remote)]} {
+        # beside its parent, so that the parent's net carries no remote wire
+        set node($id,x) $parent_x
+        set node($id,y) $parent_y
+        foreach child $node($id,children) {
+            top_refine $child $node($id,x) $node($id,y)
+        }
+        return
+    }
+    set xs [list $parent_x]
+    set ys [list $parent_y]
+    foreach child $node($id,children) {
+        if {![info exists node($child,remote)]} {
+            lappend xs $node($child,x)
+            lappend ys $node($child,y)
+        }
+    }
+    if {[llength $node($id,drivers)]} {
+        # a tap sits at the centre of its drivers' box, nearest the farthest of them
+        set xs [lmap driver $node($id,drivers) { lindex $driver 1 }]
+        set ys [lmap driver $node($id,drivers) { lindex $driver 2 }]
+        set node($id,x) [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set node($id,y) [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        return
+    }
+    set node($id,x) [expr {round([median $xs])}]
+    set node($id,y) [expr {round([median $ys])}]
+    foreach child $node($id,children) {
+        top_refine $child $node($id,x) $node($id,y)
+    }
+}
+
+# a cell of the top tree for each planned node, over the nodes of the next level
+proc clock_tree::top_node {port level id} {
+    variable settings
+    variable top_nets
+    variable node
+    set name ${port}_top_${level}_[string range $id 2 end]
+    set cell [lindex $settings(top_cells) [expr {$level + 1}]]
+    set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
+    place $inst $node($id,x) $node($id,y)
+    set net [new_net $name]
+    [output $inst] connect $net
+    lappend top_nets [$net getName]
+    foreach driver $node($id,drivers) {
+        [lindex $driver 0] connect $net
+    }
+    foreach child $node($id,children) {
+        set child_inst [top_node $port [expr {$level + 1}] $child]
+        [$child_inst findITerm A] connect $net
     }
     return $inst
 }
@@ -211,7 +363,7 @@ proc clock_tree::build {port} {
         if {$gate eq "macro"} {
             set clusters [split_within $members 1 0]
         } else {
-            set clusters [split_within $members $settings(leaf_size) $settings(leaf_span)]
+            set clusters [clusters $members $settings(leaf_size) $settings(leaf_span)]
         }
         set leaves {}
         set leaf_index 0
@@ -232,7 +384,7 @@ proc clock_tree::build {port} {
 
         # a gate copy, or a free buffer, over each cluster of leaf buffers
         set driver_index 0
-        foreach cluster [split_within $leaves $settings(group_size) $settings(group_span)] {
+        foreach cluster [clusters $leaves $settings(group_size) $settings(group_span)] {
             lassign [centre $cluster] x y
             if {$gate eq "macro" || $gate eq ""} {
                 set name ${port}_free_${group_index}_$driver_index
@@ -267,13 +419,22 @@ proc clock_tree::build {port} {
         }
     }
 
-    # inverters from the centre down, each level splitting its drivers by medians
-    set centre [top_node $port 0 0 $drivers $settings(top_fanouts)]
+    # inverters from the centre down, each level splitting its drivers by
+    # medians, placed between their parent and their children
+    set pin_box [[$block findBTerm $port] getBBox]
+    set root_x [$pin_box xMin]
+    set root_y [expr {[$pin_box yMax] + 20000}]
+    variable node
+    array unset node
+    top_plan n_0 $drivers $settings(top_fanouts)
+    for {set pass 0} {$pass < $settings(top_passes)} {incr pass} {
+        top_refine n_0 $root_x $root_y
+    }
+    set centre [top_node $port 0 n_0]
 
     # root cell beside the pin drives the trunk to the centre
-    set pin_box [[$block findBTerm $port] getBBox]
     set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
-    place $root [$pin_box xMin] [expr {[$pin_box yMax] + 20000}]
+    place $root $root_x $root_y
     [$root findITerm A] connect $root_net
     set trunk [new_net ${port}_root]
     [output $root] connect $trunk
@@ -290,35 +451,179 @@ proc clock_tree::late_arrival {pin_name} {
     return $late
 }
 
-# a pad buffer ahead of each leaf buffer whose sinks see the clock more than
-# pad_window before the latest, at the slow corner on estimated wires
-proc clock_tree::pad_early {port} {
-    variable settings
+# the leaf nets, found by name in a later stage's session
+proc clock_tree::find_leaf_nets {port} {
     variable leaf_nets
-    set block [ord::get_db_block]
     if {[llength $leaf_nets] == 0} {
-        foreach net [$block getNets] {
-            if {[string match ${port}_leaf_*_out [$net getName]] && ![string match *_pad_out [$net getName]]} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[string match ${port}_leaf_*_out [$net getName]] && ![string match *_pad*_out [$net getName]]} {
                 lappend leaf_nets [$net getName]
             }
         }
     }
-    set arrivals {}
-    foreach name $leaf_nets {
-        set net [$block findNet $name]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set sink [$iterm getInst]
-                lappend arrivals [list $name [late_arrival [$sink getName]/[[$iterm getMTerm] getName]]]
-                break
-            }
+    return $leaf_nets
+}
+
+# the gate copy or free buffer above a leaf, through any pads
+proc clock_tree::upstream {leaf} {
+    set inst $leaf
+    while {1} {
+        set inst [driver [[$inst findITerm A] getNet]]
+        if {![string match *_pad* [$inst getName]]} {
+            return $inst
         }
     }
-    set latest [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 1 }]]
+}
+
+# the late arrival at each leaf's latest sink, whose pin stands for the leaf
+proc clock_tree::leaf_arrivals {leaves} {
+    variable leaf_pin
+    set block [ord::get_db_block]
+    set result {}
+    foreach name $leaves {
+        if {![info exists leaf_pin($name)]} {
+            set latest -1
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set arrival [late_arrival $pin]
+                if {$arrival > $latest} {
+                    set latest $arrival
+                    set leaf_pin($name) $pin
+                }
+            }
+        }
+        dict set result $name [late_arrival $leaf_pin($name)]
+    }
+    return $result
+}
+
+# swap a cell to each slower master in turn while its latest sink stays
+# within guard of the latest arrival and its output slew within max_slew,
+# and stop once that sink is no earlier than target
+proc clock_tree::slow_down {inst masters leaves latest target guard} {
+    variable settings
+    set current [lsearch -exact $masters [[$inst getMaster] getName]]
+    if {$current < 0} {
+        return 0
+    }
+    set swaps 0
+    foreach name [lrange $masters [expr {$current + 1}] end] {
+        set previous [[$inst getMaster] getName]
+        $inst swapMaster [master $name]
+        set arrivals [dict values [leaf_arrivals $leaves]]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        if {$late > $latest - $guard || [get_property [get_pins [$inst getName]/[[[output $inst] getMTerm] getName]] slew_max_rise] > $settings(max_slew)} {
+            $inst swapMaster [master $previous]
+            break
+        }
+        incr swaps
+        if {$late >= $target} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# swap a cell to each faster master in turn while that makes its latest sink earlier
+proc clock_tree::speed_up_cell {inst masters leaves} {
+    set current [lsearch -exact $masters [[$inst getMaster] getName]]
+    if {$current <= 0} {
+        return 0
+    }
+    set before [tcl::mathfunc::max {*}[dict values [leaf_arrivals $leaves]]]
+    set swaps 0
+    for {set index [expr {$current - 1}]} {$index >= 0} {incr index -1} {
+        set previous [[$inst getMaster] getName]
+        $inst swapMaster [master [lindex $masters $index]]
+        set late [tcl::mathfunc::max {*}[dict values [leaf_arrivals $leaves]]]
+        if {$late >= $before - 0.005} {
+            $inst swapMaster [master $previous]
+            break
+        }
+        set before $late
+        incr swaps
+    }
+    return $swaps
+}
+
+# the latest branches first get stronger leaf buffers, free buffers and gate
+# copies, where that makes them earlier, before the rest are balanced to them
+proc clock_tree::speed_up {port} {
+    variable settings
+    set block [ord::get_db_block]
+    set leaves [find_leaf_nets $port]
+    set swaps 0
+    for {set round 0} {$round < $settings(speed_rounds)} {incr round} {
+        set arrivals [leaf_arrivals $leaves]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set below [dict create]
+        foreach name $leaves {
+            if {[dict get $arrivals $name] >= $latest - $settings(speed_window)} {
+                set leaf [driver [$block findNet $name]]
+                incr swaps [speed_up_cell $leaf $settings(leaf_cells) [list $name]]
+                dict set below [[upstream $leaf] getName] 1
+            }
+        }
+        foreach name [dict keys $below] {
+            set members {}
+            foreach leaf_net $leaves {
+                if {[[upstream [driver [$block findNet $leaf_net]]] getName] eq $name} {
+                    lappend members $leaf_net
+                }
+            }
+            set masters [expr {[string match *_copy_* $name] ? $settings(gate_cells) : $settings(free_cells)}]
+            incr swaps [speed_up_cell [$block findInst $name] $masters $members]
+        }
+    }
+    return $swaps
+}
+
+# balance the early branches of a tree without adding stages where a slower
+# cell will do: first each gate copy and free buffer whose leaves are all
+# early, then each early leaf buffer, and only then a pad ahead of a leaf
+# that is still more than pad_window early, with its own cell slowed too
+proc clock_tree::balance {port stage} {
+    variable settings
+    set block [ord::get_db_block]
+    set guard $settings(guard_$stage)
+    set leaves [find_leaf_nets $port]
+    set arrivals [leaf_arrivals $leaves]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set target [expr {$latest - $settings(balance_window)}]
+    set below [dict create]
+    foreach name $leaves {
+        set leaf [driver [$block findNet $name]]
+        dict lappend below [[upstream $leaf] getName] $name
+    }
+    set drivers_slowed 0
+    dict for {name members} $below {
+        set early [tcl::mathfunc::max {*}[lmap member $members { dict get $arrivals $member }]]
+        if {$early >= $target} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set masters [expr {[string match *_copy_* $name] ? $settings(gate_cells) : $settings(free_cells)}]
+        if {[slow_down $inst $masters $members $latest $target $guard]} {
+            incr drivers_slowed
+        }
+    }
+    set arrivals [leaf_arrivals $leaves]
+    set leaves_slowed 0
+    foreach name $leaves {
+        if {[dict get $arrivals $name] >= $target} {
+            continue
+        }
+        if {[slow_down [driver [$block findNet $name]] $settings(leaf_cells) [list $name] $latest $target $guard]} {
+            incr leaves_slowed
+        }
+    }
+    set arrivals [leaf_arrivals $leaves]
     set padded 0
-    foreach item $arrivals {
-        lassign $item name arrival
-        if {$arrival >= $latest - $settings(pad_window)} {
+    foreach name $leaves {
+        if {[dict get $arrivals $name] >= $latest - $settings(pad_window)} {
             continue
         }
         set leaf [driver [$block findNet $name]]
@@ -330,9 +635,12 @@ proc clock_tree::pad_early {port} {
         while {[$block findInst $pad_name] ne "NULL"} {
             append pad_name _pad
         }
-        lassign [new_buffer $pad_name $settings(pad_cell) $net $x $y] pad pad_net
+        lassign [new_buffer $pad_name [lindex $settings(pad_cells) 0] $net $x $y] pad pad_net
         $input connect $pad_net
+        slow_down $pad $settings(pad_cells) [list $name] $latest $target $guard
         incr padded
     }
-    return [list $padded $latest]
+    set arrivals [leaf_arrivals $leaves]
+    set values [dict values $arrivals]
+    return [list $drivers_slowed $leaves_slowed $padded [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
 }

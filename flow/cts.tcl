@@ -21,8 +21,9 @@ clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers \
     -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
     {*}$cts(options)
 
-# the top tree's nets at twice the width and spacing
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# the top tree's nets at twice the spacing; at twice the width they read
+# slower at the kit's extraction on every draw
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
 foreach name $clock_tree::top_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -36,13 +37,14 @@ estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
-# pad the early leaves of clk_core
-lassign [clock_tree::pad_early clk_core] padded latest
-puts "clock tree: $padded leaf buffers padded below a latest arrival of $latest ns"
+# balance the early branches of clk_core
+set swaps [clock_tree::speed_up clk_core]
+lassign [clock_tree::balance clk_core tree] drivers_slowed leaves_slowed padded latest earliest
+puts "clock tree: $swaps cells made stronger on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
 global_connect
 detailed_placement
 estimate_parasitics -placement
-report_clock_tree 4_2_padded
+report_clock_tree 4_2_balanced
 
 repair_timing -setup -setup_margin $repair(cts_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(cts_hold_margin)

@@ -19,16 +19,17 @@ estimate_parasitics -global_routing
 source $flow_dir/clock_report.tcl
 report_clock_tree 5_1_grt
 
-# routed clock wires differ from the placement's estimate: pad the early leaves again
+# routed clock wires differ from the placement's estimate: balance the early branches again
 source $flow_dir/clock_tree.tcl
-lassign [clock_tree::pad_early clk_core] padded latest
-puts "clock tree: $padded leaf buffers padded below a latest arrival of $latest ns"
+set swaps [clock_tree::speed_up clk_core]
+lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest
+puts "clock tree: $swaps cells made stronger on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
 detailed_placement
 global_connect
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_clock_tree 5_2_padded
+report_clock_tree 5_2_balanced
 
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(grt_setup_margin) -skip_pin_swap
