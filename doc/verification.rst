@@ -385,21 +385,38 @@ Mutants and coverage
 
 The edges case was added for the first draw's survivors and caught seven of them. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
 
-Three mutants of the draw over all modules survive. Each breaks a rule of the Specification, and its bound check fails on it in the RTL runs. In the mutant runs only the ports, the macros and the clock-gate cells can be watched, and as far as the RTL could be read none of them changes there. The sign-off command's proof that they are equivalent does not finish on this design:
+Three mutants of the draw over all modules survive, and at a release, where only the main bench counts, five. Each breaks a rule of the Specification, and its bound check fails on it in the RTL runs. In the mutant runs only the ports, the macros and the clock-gate cells can be watched.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command replaces a survivor when it proves that the mutant changes no output. For each survivor it runs two proofs, a model check of whether the change reaches any output and an equivalence proof of the outputs, each under a CPU limit. ``signoff run signoff/bva.toml --release`` (``build/signoff/rel_p30``, with ``patience`` raised from 3 to 30 for that run only) wrote both proofs' command lines and logs under ``mutants/proofs``. Every survivor's proof ran under ``prlimit --cpu=20`` (the reach proof under ``--cpu=18``), and every log but one is empty, because the process was stopped by the limit before it printed a line. The reach proof of mutant 25 found in 0.25 s that the change does reach a register in the first cycle, which says nothing about the outputs, and its equivalence proof was stopped too. A run of ``--only mutants`` with ``patience`` at 100 (``build/signoff/mut100``) wrote the same limits of 20 and 18 s, so ``patience`` does not reach these proofs, and no setting of the configuration can give them more time. This is a limitation of the command, and ``patience`` stays at 3 in signoff/bva.toml, since a larger value only lengthens the time-outs of the other checks. The outcome, survivor by survivor:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no test of the mutant runs can show it
+     - Proof
+     - Outcome at the ports
    * - 0, done of the void segmenter's span unit stuck at 1
-     - each row's span is done six phases before the flag is read, and the first row's during the four passes before it
+     - stopped at 20 s, empty log
+     - none: each row's span is done six phases before the flag is read, and the first row's during the four passes before it
    * - 9, a_y[3] of the vote generator inverted while held
-     - only stage b reads a_y, and only in the cycle after it is loaded
+     - stopped at 20 s, empty log
+     - none: only stage b reads a_y, and only in the cycle after it is loaded
    * - 15, center_ready also high while the radius unit runs
-     - the radius step lasts at most about 340 cycles after a hand-over, and the next centre needs the 537-cycle scan first
+     - stopped at 20 s, empty log
+     - none: the radius step lasts at most about 340 cycles after a hand-over, and the next centre needs the 512-cycle scan and the vote first
+   * - 22, the void labeller's clock-gate enable stuck at 1
+     - stopped at 20 s, empty log
+     - none: while the labeller is idle every register already holds what its next-state logic would load, so the extra edges change nothing; only the rule that every gate is closed after the last tile (section Clocks, resets and modes) is broken, at the gate cell
+   * - 25, the lower-pair tile mask also writes the upper bytes
+     - reach proof: the change reaches a register in frame 0; equivalence proof stopped at 20 s
+     - none: the upper pair of the same word is written in the next beat and overwrites the two extra bytes; a lower write without its upper pair comes only from a short, cut or reset tile, which is never analysed, and no word is read before the tile that wrote it is complete (section Memories)
 
-Two mutants of the control draw survive, 99 (bit 0 of the phase constant of the void segmenter's SETUP state inverted) and 108 (word_valid_now of the labeller stuck at 1 in the load of group_first). Neither was analysed further, since the control draw passes.
+No survivor has a counterexample, so none gave a new bench case. The reasons in the last column come from reading the RTL and from a monitor of each condition over the twelve runs of the main bench, kept outside the repository, which never saw the condition under which the mutant would show. Copies of the RTL with mutants 22 and 25 made by hand passed all twelve runs. Since no port shows any of the five, no test at the ports can catch them, and the release bar over all modules (26 of 30) stays missed unless the command's proofs are given the time to finish or another draw is made.
+
+Two mutants of the control draw survive, 99 (bit 0 of the phase constant of the void segmenter's SETUP state inverted) and 108 (word_valid_now of the labeller stuck at 1 in the load of group_first). Their proofs were stopped at the same limit. Neither was analysed further, since the control draw passes at a release too (17 of 20 against 14).
 
 Not covered
 -----------
