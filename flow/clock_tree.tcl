@@ -16,17 +16,20 @@ namespace eval clock_tree {
         leaf_buffer sky130_fd_sc_hd__clkbuf_8
         leaf_size 16
         leaf_span 120
-        group_size 4
-        group_span 150
-        top_fanouts {2 2 4 2}
+        group_size 3
+        group_span 100
+        top_fanouts {2 2 4 3}
         top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
         top_passes 3
         remote_gap 350
+        top_load 0.17
+        top_wire_cap 0.0002
+        top_input_cap 0.038
         remote_size 12
         leaf_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
         free_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
         gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
-        max_slew 0.45
+        max_slew 0.21
         balance_window 0.25
         speed_window 0.10
         speed_rounds 3
@@ -246,6 +249,7 @@ proc clock_tree::top_plan {id drivers fanouts} {
         set child ${id}_$child_index
         top_plan $child $group {1}
         set node($child,remote) 1
+        set node(${child}_0,remote_tap) 1
         lappend node($id,children) $child
         incr child_index
     }
@@ -289,6 +293,11 @@ proc clock_tree::top_refine {id parent_x parent_y} {
         set ys [lmap driver $node($id,drivers) { lindex $driver 2 }]
         set node($id,x) [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
         set node($id,y) [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        if {[info exists node($id,remote_tap)]} {
+            # halfway out, so that the long wire is split between two cells
+            set node($id,x) [expr {($node($id,x) + $parent_x) / 2}]
+            set node($id,y) [expr {($node($id,y) + $parent_y) / 2}]
+        }
         return
     }
     set node($id,x) [expr {round([median $xs])}]
@@ -298,26 +307,74 @@ proc clock_tree::top_refine {id parent_x parent_y} {
     }
 }
 
-# a cell of the top tree for each planned node, over the nodes of the next level
+# children of a node in groups whose load, each child's cells' inputs and
+# the wire out to it, stays within top_load; each group gets a cell of its own
+proc clock_tree::top_groups {id} {
+    variable settings
+    variable node
+    set per_um [expr {$settings(top_wire_cap) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach child $node($id,children) {
+        top_groups $child
+    }
+    set groups {}
+    set group {}
+    set load 0.0
+    foreach child [lsort -command [list clock_tree::by_angle $id] $node($id,children)] {
+        set distance [expr {abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y))}]
+        set child_load [expr {[llength $node($child,groups)] * $settings(top_input_cap) + $distance * $per_um}]
+        if {[llength $group] && $load + $child_load > $settings(top_load)} {
+            lappend groups $group
+            set group {}
+            set load 0.0
+        }
+        lappend group $child
+        set load [expr {$load + $child_load}]
+    }
+    if {[llength $group] || [llength $groups] == 0} {
+        lappend groups $group
+    }
+    set node($id,groups) $groups
+}
+
+proc clock_tree::by_angle {id first second} {
+    variable node
+    set a [expr {atan2($node($first,y) - $node($id,y), $node($first,x) - $node($id,x))}]
+    set b [expr {atan2($node($second,y) - $node($id,y), $node($second,x) - $node($id,x))}]
+    expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}
+}
+
+# the cells of the top tree for each planned node, over the nodes of the next level
 proc clock_tree::top_node {port level id} {
     variable settings
     variable top_nets
     variable node
-    set name ${port}_top_${level}_[string range $id 2 end]
     set cell [lindex $settings(top_cells) [expr {$level + 1}]]
-    set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
-    place $inst $node($id,x) $node($id,y)
-    set net [new_net $name]
-    [output $inst] connect $net
-    lappend top_nets [$net getName]
-    foreach driver $node($id,drivers) {
-        [lindex $driver 0] connect $net
+    set cells {}
+    set group_index 0
+    foreach group $node($id,groups) {
+        set name ${port}_top_${level}_[string range $id 2 end]
+        if {$group_index > 0} {
+            append name _s$group_index
+        }
+        set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
+        place $inst $node($id,x) $node($id,y)
+        set net [new_net $name]
+        [output $inst] connect $net
+        lappend top_nets [$net getName]
+        if {$group_index == 0} {
+            foreach driver $node($id,drivers) {
+                [lindex $driver 0] connect $net
+            }
+        }
+        foreach child $group {
+            foreach child_inst [top_node $port [expr {$level + 1}] $child] {
+                [$child_inst findITerm A] connect $net
+            }
+        }
+        lappend cells $inst
+        incr group_index
     }
-    foreach child $node($id,children) {
-        set child_inst [top_node $port [expr {$level + 1}] $child]
-        [$child_inst findITerm A] connect $net
-    }
-    return $inst
+    return $cells
 }
 
 # build the clk_core structure from the sinks up
@@ -430,7 +487,8 @@ proc clock_tree::build {port} {
     for {set pass 0} {$pass < $settings(top_passes)} {incr pass} {
         top_refine n_0 $root_x $root_y
     }
-    set centre [top_node $port 0 n_0]
+    top_groups n_0
+    set centres [top_node $port 0 n_0]
 
     # root cell beside the pin drives the trunk to the centre
     set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
@@ -438,7 +496,9 @@ proc clock_tree::build {port} {
     [$root findITerm A] connect $root_net
     set trunk [new_net ${port}_root]
     [output $root] connect $trunk
-    [$centre findITerm A] connect $trunk
+    foreach centre $centres {
+        [$centre findITerm A] connect $trunk
+    }
     lappend top_nets [$trunk getName]
     return [list [llength $leaf_nets] [llength $drivers] [llength $settings(top_cells)]]
 }
@@ -515,7 +575,7 @@ proc clock_tree::slow_down {inst masters leaves latest target guard} {
         $inst swapMaster [master $name]
         set arrivals [dict values [leaf_arrivals $leaves]]
         set late [tcl::mathfunc::max {*}$arrivals]
-        if {$late > $latest - $guard || [get_property [get_pins [$inst getName]/[[[output $inst] getMTerm] getName]] slew_max_rise] > $settings(max_slew)} {
+        if {$late > $latest - $guard || [output_slew $inst] > $settings(max_slew)} {
             $inst swapMaster [master $previous]
             break
         }
@@ -643,4 +703,36 @@ proc clock_tree::balance {port stage} {
     set arrivals [leaf_arrivals $leaves]
     set values [dict values $arrivals]
     return [list $drivers_slowed $leaves_slowed $padded [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+}
+
+proc clock_tree::output_slew {inst} {
+    get_property [get_pins [$inst getName]/[[[output $inst] getMTerm] getName]] slew_max_rise
+}
+
+# a clock cell whose output slew passes max_slew gets the next stronger
+# master of its kind, until it is within the limit or the strongest
+proc clock_tree::repair_slew {port} {
+    variable settings
+    set swaps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match ${port}_leaf_*_pad* $name]} {
+            set masters $settings(pad_cells)
+        } elseif {[string match ${port}_leaf_* $name]} {
+            set masters $settings(leaf_cells)
+        } elseif {[string match ${port}_free_* $name]} {
+            set masters $settings(free_cells)
+        } elseif {[string match *_copy_* $name]} {
+            set masters $settings(gate_cells)
+        } else {
+            continue
+        }
+        set index [lsearch -exact $masters [[$inst getMaster] getName]]
+        while {$index > 0 && [output_slew $inst] > $settings(max_slew)} {
+            incr index -1
+            $inst swapMaster [master [lindex $masters $index]]
+            incr swaps
+        }
+    }
+    return $swaps
 }

@@ -39,8 +39,9 @@ report_clock_tree 4_1_tree
 
 # balance the early branches of clk_core
 set swaps [clock_tree::speed_up clk_core]
+set slew_swaps [clock_tree::repair_slew clk_core]
 lassign [clock_tree::balance clk_core tree] drivers_slowed leaves_slowed padded latest earliest
-puts "clock tree: $swaps cells made stronger on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: $slew_swaps cells made stronger for slew, $swaps on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
 global_connect
 detailed_placement
 estimate_parasitics -placement

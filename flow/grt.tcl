@@ -22,8 +22,9 @@ report_clock_tree 5_1_grt
 # routed clock wires differ from the placement's estimate: balance the early branches again
 source $flow_dir/clock_tree.tcl
 set swaps [clock_tree::speed_up clk_core]
+set slew_swaps [clock_tree::repair_slew clk_core]
 lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest
-puts "clock tree: $swaps cells made stronger on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: $slew_swaps cells made stronger for slew, $swaps on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
 detailed_placement
 global_connect
 global_route -start_incremental
