@@ -60,7 +60,7 @@ Before timing, every check requires parasitics on every net that has a load. The
 Clock tree
 ----------
 
-The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of skew at every corner. ``scripts/check_clock_tree.tcl`` reads the final DEF with one corner's cell library and the SRAM's typical view, the functional SDC with ``::clock_tree_built`` set, so that clocks are propagated, and the corner's extracted SPEF. Its sinks are the clock pins of every register that clk_core reaches, through the clock gates too, and the clk0 and clk1 pins of the nine SRAM instances, which it counts (18 are required). For each sink it takes the arrival of clk_core's rising edge and writes it to CORNER_sinks.csv. Insertion delay is the latest late arrival and skew is the latest minus the earliest late arrival, both with the SDC's 5% late derate. A sink without an arrival fails the check.
+The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of skew at every corner. Release 1.1 holds the tree to 3.05 ns and 0.5 ns, and ``make clock-check`` applies those limits at every corner (``CLOCK_INSERTION_MAX`` and ``CLOCK_SKEW_MAX`` give others). ``scripts/check_clock_tree.tcl`` reads the final DEF with one corner's cell library and the SRAM's typical view, the functional SDC with ``::clock_tree_built`` set, so that clocks are propagated, and the corner's extracted SPEF. Its sinks are the clock pins of every register that clk_core reaches, through the clock gates too, and the clk0 and clk1 pins of the nine SRAM instances, which it counts (18 are required). For each sink it takes the arrival of clk_core's rising edge and writes it to CORNER_sinks.csv. Insertion delay is the latest late arrival and skew is the latest minus the earliest late arrival, both with the SDC's 5% late derate. A sink without an arrival fails the check.
 
 The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
 

@@ -44,8 +44,9 @@ $(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) scripts/layer_rc_extract.tcl
 
 # clock tree
 CLOCK_CORNERS       := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
-CLOCK_INSERTION_MAX ?= 3.2
-CLOCK_SKEW_MAX      ?= 0.6
+# release 1.1's own targets, 0.15 ns and 0.1 ns inside the specification's 3.2 ns and 0.6 ns
+CLOCK_INSERTION_MAX ?= 3.05
+CLOCK_SKEW_MAX      ?= 0.5
 CLOCK_MACROS        ?= 9
 CLOCK_SPEFS := $(foreach entry,$(CLOCK_CORNERS),$(CLOSURE)/spef/$(lastword $(subst :, ,$(entry))).spef)
 
