@@ -315,23 +315,23 @@ These runs estimated their wires with the platform's RC values, since the stages
 Final layout
 ------------
 
-Runs bva-20261221-1543, -1543-d2 and -1543-d3 are the flow at its final settings with three placement draws and the clk_core tree built by ``flow/clock_tree.tcl``. They were laid out side by side and wrote their final DEF in the same minute, so the second and third carry the draw in their names. Run bva-20261221-1543 is the final layout. On these three runs:
+Runs bva-20261221-2119, -2119-d2 and -2119-d3 are the flow at its final settings with three placement draws and the clk_core tree of release 1.1 built by ``flow/clock_tree.tcl``. They were laid out side by side and wrote their final DEF in the same minute, so the second and third carry the draw in their names. Run bva-20261221-2119 is the final layout. On these three runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - clock tree, runs -1543, -d2 and -d3
-     - insertion 3.128, 3.200 and 3.127 ns and skew 0.444, 0.426 and 0.455 ns at ss; tt 1.772 to 1.835 ns and 0.235 to 0.252 ns; ff 1.195 to 1.247 ns and 0.151 to 0.169 ns; the SRAM clock pins arrive at 2.709 to 2.974 ns at ss on the final layout; passes on all three
-   * - layer RC, run -1543
-     - median error 0.50%, worst -3.62%, no path over 5% of the 1,000; passes with the table fitted to run bva-20261221-1147, so it was not refitted
-   * - stage margins, runs -1543, -d2 and -d3
-     - every stage within its guard, placement hold closest at 0.056 of 0.08 ns (draw 3); passes
+   * - clock tree, runs -2119, -d2 and -d3
+     - insertion 2.640, 2.641 and 2.595 ns and skew 0.423, 0.430 and 0.435 ns at ss; tt 1.460 to 1.488 ns and 0.226 to 0.234 ns; ff 1.005 to 1.020 ns and 0.155 to 0.160 ns; the SRAM clock pins arrive at 2.248 to 2.495 ns at ss on the final layout; passes on all three against release 1.1's limits of 3.05 and 0.5 ns
+   * - layer RC, run -2119
+     - median error 0.31%, worst +3.93%, no path over 5% of the 1,000; passes with the table fitted to run bva-20261221-1147, so it was not refitted
+   * - stage margins, runs -2119, -d2 and -d3
+     - every stage within its guard, placement hold closest at 0.061 of 0.08 ns (draw 2); passes
 
-The placement hold guard was raised from 0.05 to 0.08 ns for these runs, because the built tree took 0.024 to 0.056 ns of the placement's hold slack by the routed layout, against up to 0.042 ns for the tool's tree. Placement repairs no hold, so the guard changes no layout, and the three stage records were taken with it. The flow's own clock report after routing reads 0.03 to 0.07 ns above the clock check (3.198, 3.240 and 3.196 ns), on the layout tool's extraction.
+No guard was changed for these runs. The flow's own clock report after routing reads 0.02 to 0.06 ns below the clock check (2.595, 2.618 and 2.537 ns), on the layout tool's extraction. The intermediate structure F of the tree (runs bva-20261221-2040, -d2 and -d3, runs/clock_trees.rst) met the clock targets, but its layer RC median error reached the 2% limit, its draw 2 exceeded the tree stage's setup guard by 0.192 ns (the stage read 0.292 ns above the routed slack), and its sign-off failed on clock-pin slew at the typical corner.
 
-The final layout of the tool's tree, run bva-20261221-1254, gave 4.245 ns and 0.607 ns at ss by the same check (runs/clock_trees.rst).
+Release 1.0's final layout, run bva-20261221-1543, gave 3.128 ns and 0.444 ns at ss by the same check, and the tool's tree of run bva-20261221-1254 gave 4.245 ns and 0.607 ns (runs/clock_trees.rst).
 
 Flow set-up
 -----------
@@ -504,7 +504,7 @@ Each stage's repair aims for its guard band, and the margins check holds each st
      - electrical repair at placement and after global route
      - first set-up
 
-The runs before bva-20261221-1153 had guards of 0 for setup at every stage and none for hold at placement. Runs bva-20261221-1247, -1250 and -1254 held every guard of that time (run record Guard-band runs), and runs bva-20261221-1543, -d2 and -d3 hold every guard of the final settings, as section Final layout sums up.
+The runs before bva-20261221-1153 had guards of 0 for setup at every stage and none for hold at placement. Runs bva-20261221-1247, -1250 and -1254 held every guard of that time (run record Guard-band runs), and runs bva-20261221-1543, -d2 and -d3 held every guard of release 1.0's settings, and runs bva-20261221-2119, -d2 and -d3 hold every guard of the final settings, as section Final layout sums up.
 
 Layer RC table
 ~~~~~~~~~~~~~~
@@ -593,5 +593,5 @@ What was not run
 
 - The table was fitted at the slow corner only, and no hold path was checked against it.
 - The clock check covers the functional mode only. The scan-shift clocks were not measured.
-- The guard bands were measured with the fitted table in the stages on six runs only (bva-20261221-1247, -1250 and -1254 with the tool's tree, bva-20261221-1543, -d2 and -d3 with the built tree).
+- The guard bands were measured with the fitted table in the stages on fifteen runs only (bva-20261221-1247, -1250 and -1254 with the tool's tree, and bva-20261221-1543, -2027, -2040 and -2119 with three draws each of the built trees).
 - The routed slack and the clock figures use this extraction, not the SPEF that sign-off writes.

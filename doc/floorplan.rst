@@ -239,7 +239,7 @@ repeating a met4 wire every 0.8 to 1.2 mm takes 0.27 to 0.37 ns a stage, or
 0.31 to 0.33 ns a millimetre, with a slew of 0.19 to 0.25 ns. These come from
 the library's tables and the fitted met4 values of 0.464 ohm and 0.165 fF a
 micron (``flow/sky130hd/layer_rc.tcl``), which hold for a minimum-width wire,
-so the double-width top nets do a little better. The wire alone then costs
+as the top nets are. The wire alone then costs
 1.1 to 1.2 ns in four stages. Below it every gated register needs its clock
 gate (sdlclkp_4, 0.47 ns from CLK to GCLK at a 0.25 ns slew and 35 fF) and a
 leaf buffer (clkbuf_8 driving 20 flops, 0.38 ns), and the port's clkbuf_8
@@ -257,36 +257,55 @@ Structure
 the clock stage before the tool's tree builder, which then builds clk_link's
 tree alone:
 
-1. The sinks of each clock gate, the free-running sinks and each SRAM clock
-   pin are split by medians into clusters of at most 20 sinks within 80 um of
-   half-perimeter, and each cluster gets a clkbuf_8 leaf buffer at its centre.
-   This gives 1,160 leaves.
-2. The leaves of each gate are split into groups of at most six within
-   300 um, and each group gets its own copy of the gate, with the gate's
-   enable and scan_en. The free-running leaves and the SRAM leaves get a
-   clkbuf_8 in the same way. The original gates are removed. This gives 187
-   gate copies and 126 free buffers, so that every register sees its gate
+1. The sinks of each clock gate and the free-running sinks are split by
+   medians into as few clusters of at most 16 sinks as their count allows,
+   each then split again until it lies within 120 um of half-perimeter, and
+   each SRAM clock pin gets a cluster of its own. Each cluster gets a
+   clkbuf_8 leaf buffer at its centre. This gives 917 leaves on the final
+   layout, 586 of them over 16 sinks.
+2. The leaves of each gate are split in the same way into groups of at most
+   three within 100 um, about 30 fF, and each group gets its own copy of the
+   gate, with the gate's enable and scan_en. The free-running leaves and the
+   SRAM leaves get a clkbuf_4, whose delay at that load is close to the gate
+   copy's. The original gates are removed. This gives 263 gate copies and 146
+   free buffers on the final layout, so that every register sees its gate
    close by, and the clock crosses the die once, above the gates.
-3. clkinv_16 inverters at the centre of the drivers that they serve split the
-   313 drivers by medians: two halves, four quarters, then sixteen parts, and
-   two taps in each, so that a tap drives about ten drivers. A clkinv_16
-   beside the pin drives the trunk to the centre. The six inverters from the
-   pin cancel, and every sink is eight cells from the pin: six inverters, a
-   gate copy or free buffer, and a leaf buffer.
-4. After the tree, and again after global routing, every leaf whose sinks see
-   the clock more than 0.40 ns before the latest gets a clkbuf_8 ahead of it.
-   On the final layout 428 leaves were padded after the tree and 94 after
-   global routing, 47 of them for the second time, so 475 leaves carry one
-   pad and 47 two. The padding is the tree's balancing step. The pads are
-   chosen at the slow corner, and the fast and typical corners follow them
-   with less skew (below).
+3. clkinv_16 inverters split the 409 drivers by medians: two halves, four
+   quarters, then sixteen parts, and three taps in each, so that a tap drives
+   about eight drivers. Each inverter sits at the median of its parent and
+   its children, so that the clock runs along a shortest path to each child
+   rather than out to a subtree's centre and back, and each tap at the centre
+   of its drivers. Small groups of drivers that lie more than 350 um from the
+   rest of their quarter, beyond a macro row, get a branch of their own from
+   the quarter's inverter, whose first inverter stands beside it and whose
+   tap stands halfway out. An inverter whose children load it with more than
+   0.17 pF (their inputs and 0.2 fF a micron of wire out to them) is split
+   into cells side by side, each driving a share of the children. A clkinv_16
+   beside the pin drives the trunk to the centre. The six inverting levels
+   from the pin cancel, and every sink is eight cells from the pin, nine
+   behind a pad: six inverters, a gate copy or free buffer, and a leaf buffer.
+   The final layout has 116 top inverters.
+4. After the tree, and again after global routing, the latest branches get a
+   clkbuf_16 leaf or a stronger free buffer or gate copy where that makes
+   them earlier, and any clock cell whose output slew passes 0.21 ns at the
+   slow corner gets a stronger master. Then every gate copy or free buffer
+   whose leaves are all more than 0.25 ns early is swapped for a slower cell
+   of its kind, then every early leaf buffer, down to clkbuf_1, while the
+   output slew stays under 0.21 ns and no sink passes the latest. Only a leaf
+   still more than 0.40 ns early gets a pad (clkbuf_2 or a clock delay cell).
+   On the final layout 248 drivers and 217 leaf buffers were slowed after the
+   tree and 36 and 21 after global routing, and 191 and 21 leaves were padded.
+   The balancing is done at the slow corner, and the fast and typical corners
+   follow it with less skew (below).
 
-The top nets are routed with a rule of twice the width and spacing on met3
-and met4. Each cell is placed at the centre of what it drives and then
-legalized, and the centre inverter, whose ideal place lies inside the edge RAM,
-moved 27 um to the row below its keep-out. The gate copies are proved equal to
-the RTL by the sign-off command's equivalence check of the routed netlist (run
-bva-20261221-1543).
+The 0.21 ns bound at the slow corner stands for the sign-off's limit of 150 ps
+on the registers' clock pins at the typical corner, since the library's
+clock cells switch about 0.64 times as fast there. The top nets are routed at
+twice the spacing on met3 and met4, and at the minimum width, since at the
+kit's extraction the wider wire read 0.03 to 0.05 ns slower on every draw
+(runs/clock_trees.rst). Each cell is placed where step 3 puts it and then
+legalized. The gate copies are proved equal to the RTL by the sign-off
+command's equivalence check of the routed netlist.
 
 .. list-table:: clk_core by the clock check on three placement draws (insertion / skew, ns)
    :header-rows: 1
@@ -299,28 +318,45 @@ bva-20261221-1543).
      - 4.245 / 0.607
      - 2.397 / 0.355
      - 1.619 / 0.250
-   * - bva-20261221-1543, draw 1 (final)
+   * - bva-20261221-1543, release 1.0, draw 1
      - 3.128 / 0.444
      - 1.795 / 0.252
      - 1.224 / 0.169
-   * - bva-20261221-1543-d2, draw 2
+   * - bva-20261221-1543-d2, release 1.0, draw 2
      - 3.200 / 0.426
      - 1.835 / 0.236
      - 1.247 / 0.166
-   * - bva-20261221-1543-d3, draw 3
+   * - bva-20261221-1543-d3, release 1.0, draw 3
      - 3.127 / 0.455
      - 1.772 / 0.235
      - 1.195 / 0.151
+   * - bva-20261221-2119, draw 1 (final)
+     - 2.640 / 0.423
+     - 1.485 / 0.233
+     - 1.020 / 0.159
+   * - bva-20261221-2119-d2, draw 2
+     - 2.641 / 0.430
+     - 1.488 / 0.234
+     - 1.020 / 0.160
+   * - bva-20261221-2119-d3, draw 3
+     - 2.595 / 0.435
+     - 1.460 / 0.226
+     - 1.005 / 0.155
 
-Both targets are met at every corner on the three draws, and the draws move
-the slow corner's insertion by 0.07 ns, where the tool's tree moved by 0.64 ns
-(runs/clock_trees.rst). The margin is small: draw 2 reaches the limit at the
-slow corner. The latest sinks sit behind a tap inverter whose net spans a few
-hundred microns, and a gate copy whose delay grows with the tap's slew. The
-flow's own report after routing reads about 0.07 ns higher than the clock
-check (3.198 ns on draw 1), because it extracts with the layout tool's model.
-The SRAM clock pins' loads come from the typical-only SRAM view, so their
-arrivals at ss_100C_1v60 and ff_n40C_1v95 are estimates.
+Both targets are met at every corner on the three draws, and so are the
+release's own targets of 3.05 ns and 0.5 ns at the slow corner, by 0.409 ns
+and 0.065 ns at the least. The flow's own report after routing reads up to
+0.06 ns lower than the clock check (2.595 ns on draw 1), because it extracts
+with the layout tool's model. The SRAM clock pins' loads come from the
+typical-only SRAM view, so their arrivals at ss_100C_1v60 and ff_n40C_1v95
+are estimates.
+
+The registers' clock pins see at most 138, 131 and 142 ps of slew at the
+typical corner on the three draws. Some inputs of the tree's own cells and
+some SRAM clock pins see more: 30, 33 and 20 pins over 150 ps, at most 202 ps,
+where a long top wire ends at several split cells or a tap drives free
+buffers far apart. The sign-off does not hold these pins to 150 ps, and no
+trial of runs/clock_trees.rst brought all of them under it.
 
 Checks
 ------

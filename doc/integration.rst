@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261221-1543.
+it comes from the final layout, run bva-20261221-2119.
 
 Hand-off views
 --------------
@@ -130,24 +130,25 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261221-1543, and passed at every corner. The earliest arrival is the
+bva-20261221-2119, and passed at every corner against release 1.1's own limits
+of 3.05 ns and 0.5 ns. The earliest arrival is the
 earliest early arrival over the same sinks, which the chip needs to balance
 hold against the block.
 
-.. csv-table:: clk_core on run bva-20261221-1543, ns
+.. csv-table:: clk_core on run bva-20261221-2119, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 3.128, 2.428, 0.444, 2.709 to 2.974, 2.821, 1.403
-   tt_025C_1v80, 1.795, 1.396, 0.252, 1.557 to 1.716, 1.582, 0.799
-   ff_n40C_1v95, 1.224, 0.955, 0.169, 1.064 to 1.173, 1.070, 0.548
+   ss_100C_1v60, 2.640, 2.006, 0.423, 2.248 to 2.495, 2.237, 1.391
+   tt_025C_1v80, 1.485, 1.132, 0.233, 1.279 to 1.419, 1.258, 0.796
+   ff_n40C_1v95, 1.020, 0.779, 0.159, 0.883 to 0.973, 0.864, 0.550
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
 (build/bva/reports/views_arcs_CORNER_routed.txt) with the constraints' derates
 and drivers, over the registers alone. The tree is built by the flow's own
 script (:doc:`floorplan`, section Clock tree): a copy of a clock gate sits
-within about 300 um of each register it clocks, so the chip sees no clock gate
-at the block's edge, and every sink is seven or eight cells from the pin.
+within about 100 um of each register it clocks, so the chip sees no clock gate
+at the block's edge, and every sink is eight to nine cells from the pin.
 
 The constraints assume a sky130_fd_sc_hd__clkbuf_8 driving clk_core and
 clk_link, which stands for the chip's clock tree, a sky130_fd_sc_hd__buf_2
@@ -207,27 +208,27 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261221-1543, ns
+.. csv-table:: Port arcs on run bva-20261221-2119, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.969, 5.212, -0.243
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.852, 4.611, +0.241
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.434, 0.445, -0.011
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.773, 0.779, -0.006
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.729, 2.862, -0.133
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.626, 2.495, +0.131
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.423, 0.429, -0.006
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.518, 0.522, -0.004
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.800, 1.888, -0.088
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.743, 1.655, +0.088
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.415, 0.419, -0.004
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.397, 0.400, -0.003
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.558, 4.780, -0.223
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.440, 4.219, +0.221
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.475, 0.479, -0.003
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.743, 0.747, -0.004
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.480, 2.600, -0.121
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.375, 2.256, +0.119
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.441, 0.442, -0.002
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.509, 0.511, -0.002
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.636, 1.715, -0.080
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.578, 1.498, +0.080
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.419, 0.420, -0.001
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.398, 0.400, -0.002
 
-The setup and hold arcs of the views agree with the routed block within 12 ps
+The setup and hold arcs of the views agree with the routed block within 15 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
 check also times. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
-1.05, and the early arc the block's figure divided by 0.95, within 5 ps at
+1.05, and the early arc the block's figure divided by 0.95, within 10 ps at
 every corner. A top that gives the bva instance the same 5% cell-delay derate
 as its own cells therefore gets the block's own clock-to-output figures. It
 must not derate the check arcs, which already hold the derate. The layout tool
@@ -322,7 +323,7 @@ therefore estimates:
 - every path that starts or ends at an SRAM pin, among them the tile RAM read
   paths that are the block's worst setup paths at the typical and fast corners
 - the clk_core insertion and skew above, whose sinks include the SRAM clock
-  pins (2.709 to 2.974 ns at ss_100C_1v60) on the typical view's pin
+  pins (2.248 to 2.495 ns at ss_100C_1v60) on the typical view's pin
   capacitance
 - the SRAMs' share of the power and IR drop figures
 
@@ -342,14 +343,14 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261221-1543. The read-back (flow/views_check.py, written to
+bva-20261221-2119. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 42,256 nets in each SPEF against the
+met4 and met5, the corner of each view, 42,065 nets in each SPEF against the
 netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
 the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.376 ns of worst setup slack (func, ss_100C_1v60, on the
-layout tool's extraction) and 0.090 ns of worst hold slack (ff_n40C_1v95).
+routed block, with 1.682 ns of worst setup slack (func, ss_100C_1v60, on the
+layout tool's extraction) and 0.078 ns of worst hold slack (ff_n40C_1v95).
 ``make views-check-bad`` gives the
 check a fast view and a fast arc report taken from the slow corner, and the
 check failed on the view's conditions, its arcs and the corner order, as it

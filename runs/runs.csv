@@ -15,5 +15,14 @@ bva-20261221-1250,06d2fcebc629,views,1.92,5.104,0.000,0.482,0.099,,,,,3.881,0.52
 bva-20261221-1254,4e3522d7ffea,views,2.042,5.108,0.000,0.462,0.09,12 tracks on 11 edges,0,3208248,49,4.245,0.607,flow reports; clock check (make clock-check); sign-off run final2,final run at the final settings (placement draw 1) with the fitted layer RC table in every stage
 bva-20261221-1543,8c9fbc4025b6,views,1.378,4.992,0.000,0.471,0.085,41 tracks on 33 edges,0,3218851,49,3.128,0.444,flow reports; clock check (make clock-check); sign-off run final3,final run: clk_core tree built by script with copies of the clock gates (placement draw 1)
 bva-20261221-1543-d2,46dd30fff430,gds,1.611,4.948,0.000,0.367,0.068,38 tracks after the incremental route,0,3222187,49,3.200,0.426,flow reports; clock check; stage record,the same settings on placement draw 2
-bva-20261221-1543-d3,2a78171f8aff,gds,1.727,4.989,0.000,0.417,0.07,34 tracks on 31 edges,0,3220849,49,3.127,0.455,flow reports; clock check; stage record,the same settings on placement draw 3
+bva-20261221-1543-d3,2a78171f8aff,gds,1.727,4.989,0.000,0.417,0.07,34 tracks on 31 edges,0,3220849,49,3.127,0.455,flow reports; clock check; stage record,structure F on placement draw 3
 bva-20261221-1641,8c9fbc4025b6,views,1.378,4.992,0.000,0.471,0.085,41 tracks on 33 edges,0,3218851,49,3.128,0.444,make signoff from a clean checkout of commit 56fd480 (runs/release_1_0.rst),release 1.0: the same final DEF as bva-20261221-1543; SIGNOFF PASS and every project check passes; --release fails on mutants alone
+bva-20261221-2027,7e5df0e95a25,gds,2.009,5.051,0.000,0.403,0.063,,0,,,3.093,0.461,flow routed report; clock check; stage record; other flow reports not kept,structure E of runs/clock_trees.rst (placement draw 1): 0.043 ns over the release target of 3.05 ns at the clock check
+bva-20261221-2027-d2,90adb2cd9ecd,gds,1.779,5.059,0.000,0.408,0.081,,0,,,3.070,0.421,flow routed report; clock check; stage record; other flow reports not kept,structure E on placement draw 2
+bva-20261221-2027-d3,a9c69993e772,gds,1.107,4.989,0.000,0.474,0.084,,0,,,3.079,0.396,flow routed report; clock check; stage record; other flow reports not kept,structure E on placement draw 3
+bva-20261221-2040,02024ade3f31,views,1.885,5.024,0.000,0.408,0.079,59 tracks on 51 edges,0,3208995,49,3.020,0.457,flow reports; clock check (make clock-check); sign-off run final5 stopped after the clocks check,structure F of runs/clock_trees.rst (placement draw 1): the clock targets met at the clock check; its sign-off run (final5) failed on clock-pin slew at the typical corner (1742 pins over 150 ps)
+bva-20261221-2040-d2,63181f8feac3,gds,1.143,5.135,0.000,0.453,0.089,26 tracks on 23 edges,0,3203949,48,2.950,0.449,flow reports; clock check; stage record,structure F on placement draw 2
+bva-20261221-2040-d3,981fa94ec5e0,gds,1.323,5.134,0.000,0.465,0.070,28 tracks on 22 edges,0,3203354,48,2.975,0.402,flow reports; clock check; stage record,structure F on placement draw 3
+bva-20261221-2119,a0d8e3055550,views,1.684,5.061,0.000,0.446,0.080,29 tracks on 27 edges,0,3215179,49,2.640,0.423,flow reports; clock check (make clock-check); sign-off run final6,release 1.1 final run: structure H of runs/clock_trees.rst (placement draw 1)
+bva-20261221-2119-d2,f789c9e15e6e,gds,0.956,5.135,0.000,0.387,0.065,14 tracks on 12 edges,0,3212269,49,2.641,0.430,flow reports; clock check; stage record,the same settings on placement draw 2
+bva-20261221-2119-d3,f25eac0f61d6,gds,1.394,5.051,0.000,0.402,0.070,23 tracks on 19 edges,0,3212309,49,2.595,0.435,flow reports; clock check; stage record,the same settings on placement draw 3
