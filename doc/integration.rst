@@ -291,9 +291,9 @@ and vssd1 join. The grid is described in :doc:`floorplan` (section Power grid).
      - only by via4 from met5 in the gaps between the met5 straps, since met4 is obstructed
 
 The sign-off's IR drop analysis fed each net at the west and east ends of its
-77 met5 straps (signoff/bva_power.toml) and found a static drop of 0.467%
-(8.41 mV) on each net, at 147.1 mW of workload power including 7.2 mW on each
-SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
+77 met5 straps (signoff/bva_power.toml) and found a static drop of at most
+0.464% (8.35 mV) on each net, at 144.4 mW of workload power including 7.2 mW
+on each SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
 feed both ends of every met5 strap, as the analysis did, and hold its own drop
 to those points within the chip's budget less the block's 3%, because the
 drops of the levels add. It must route no wire over the block on li1 to met4,

@@ -334,3 +334,351 @@ padding, a placement that gathers each unit next to its macros (item e of the
 plan), since the tree already moves by less than 0.1 ns between draws, and a
 split of the top levels by span as well as count, which made the tree worse at
 the tap level (above).
+
+Release 1.1: margin and clock power
+-----------------------------------
+
+Release 1.0's tree met the 3.2 ns limit at ss_100C_1v60 with no margin (draw 2
+at 3.200 ns) and took 17.9 mW of the block's 147.1 mW. Release 1.1 aims at
+3.05 ns of insertion and 0.5 ns of skew at ss_100C_1v60 on every draw, and at
+most 14.0 mW of clock power at the sign-off workload.
+
+Where the time went
+~~~~~~~~~~~~~~~~~~~
+
+The Floor subsection of the floorplan reference puts the floor at 2.2 to
+2.3 ns with the late derate. Draw 2 of release 1.0 reached 3.240 ns by the
+flow's routed report, and its latest sink's path (routed, late arrivals at
+ss_100C_1v60, flow extraction) shows where the 0.9 ns above the floor went:
+
+.. code-block:: text
+
+   clk_core_root                 clkinv_16   (1584,   22)  in 0.109
+   clk_core_top_0_0              clkinv_16   (1388,  835)            out 0.749
+   clk_core_top_1_0_1            clkinv_16   (2012,  933)  in 0.814, slew 0.399
+   clk_core_top_2_0_1_0          clkinv_16   (2012,  645)            out 1.562
+   clk_core_top_3_0_1_0_1        clkinv_16   (1622,  808)  in 1.598, slew 0.417
+   clk_core_top_4_0_1_0_1_0      clkinv_16   (1505,  794)            out 2.130
+   u_analysis.u_radius...copy_*  sdlclkp_4   (1508,  835)  6 leaves, 0.622
+   clk_core_leaf_4_6             clkbuf_8    (1605,  857)  14 flops, 0.477, input slew 0.396
+   u_analysis.u_radius.product[0]                           3.240
+
+Three parts stand out, each with what a change could recover:
+
+- The top tree's cells sat at the centroid of what they drove, so the clock
+  ran out to a subtree's centre and back. The driver above the latest sink
+  lies 120 um from the centre inverter, but its clock travelled about
+  1.7 mm. Over all 313 drivers the top paths were 2.65 mm long at the median
+  against 1.46 mm in a straight line, at about 0.24 ns a millimetre. Placing
+  each cell between its parent and its children can recover 0.1 to 0.2 ns on
+  the latest paths.
+- A gate copy drove up to six leaves over 300 um, about 70 fF, which took
+  0.62 ns against the floor's 0.47 ns, and its 0.40 ns slew slowed the leaf
+  behind it by another 0.09 ns. Drivers bounded to about 40 fF can recover
+  about 0.25 ns.
+- The 665 pad buffers of draw 2 balanced the early leaves at the cost of a
+  clkbuf_8 each. They add no insertion, but about 3.3 mW (an estimate of run
+  bva-20261221-1543-d2 with the sign-off workload's activities, by a script
+  outside the flow; on draw 1 the sign-off gave its 522 pads 2.8 mW), and the early leaves
+  were early mainly because the free-running branches had a clkbuf_8 where
+  the gated ones had the slower gate copy.
+
+Attempts
+~~~~~~~~
+
+Each structure was judged on draw 2 (or on all three) at the tree stage and
+at global route, by the flow's clock report (late arrivals at ss_100C_1v60,
+the stage's own parasitics), before any was routed. Release 1.0's tree gave
+2.967 / 0.574 ns and 3.307 / 0.487 ns there on draw 2.
+
+.. list-table:: clk_core at ss_100C_1v60, insertion / skew, ns
+   :header-rows: 1
+
+   * - Structure
+     - Draw
+     - After the tree
+     - Global route
+   * - A: leaf clusters of up to 20 sinks in 80 um split into equal parts;
+       gate copies and free buffers over up to 4 leaves in 150 um; clkbuf_4
+       free buffers; top cells at the median of parent and children;
+       balancing by slower cells before any pad
+     - 2
+     - 2.852 / 0.399
+     - 3.217 / 0.399
+   * - A with leaf clusters within 120 um
+     - 2
+     - 2.838 / 0.402
+     - 3.181 / 0.400
+   * - A with gate copies over up to 6 leaves in 200 um
+     - 2
+     - 3.025 / 0.402
+     - 3.438 / 0.401
+   * - B: A within 120 um, the latest branches' leaf and free buffers made
+       stronger first, and balancing after the tree held 0.15 ns under the
+       latest
+     - 2
+     - 2.863 / 0.400
+     - 3.159 / 0.387
+   * - B with leaves of up to 16 sinks
+     - 2
+     - 2.823 / 0.404
+     - 3.073 / 0.381
+   * - C: B with 16 sinks, gate copies made stronger too
+     - 1, 2, 3
+     - 2.799, 2.823, 2.719
+     - 3.275, 3.060, 3.202
+   * - C with taps split to 400 um
+     - 1, 2, 3
+     - 3.291, 3.366, 3.418
+     - 3.522 to 3.697
+   * - C with taps split where their drivers lie more than 150 um apart
+     - 1, 2, 3
+     - 3.291, 3.239, 3.194
+     - 3.522, 3.446, 3.426
+   * - C with groups of up to 12 drivers beyond a 200 um gap on a branch of
+       their own from the level above the taps
+     - 1, 2, 3
+     - 3.287, 3.310, 3.286
+     - 3.574, 3.502, 3.559
+   * - D: the same beyond a 350 um gap, the parent placed without them
+     - 1, 2, 3
+     - 2.883, 3.010, 2.981
+     - 3.119, 3.208, 3.184
+   * - D with the top nets at twice the spacing only
+     - 1, 2, 3
+     - 2.895, 3.061, 3.035
+     - 2.962, 3.099, 3.100
+   * - E: that with each tap at the centre of its drivers' box
+     - 1, 2, 3
+     - 2.927, 3.001, 2.973
+     - 3.002, 3.067, 3.079
+
+
+Structure E read faster than D at global route, but E's routed layouts
+(runs bva-20261221-2027, -d2 and -d3) read 3.093, 3.070 and 3.079 ns at the
+clock check, 0.02 to 0.04 ns over the target. The kit's extraction gave the
+top tree 0.08 ns more than the flow's own on draw 1, 0.05 ns of it before the
+first level. On the latest path the quadrant inverter's net also carried the
+wire out to three remote branches (fanout 7, 0.53 ns slew at the next
+inputs). The
+same runs with the top nets at twice the width and spacing read 3.143,
+3.109 and 3.111 ns, so the wider wire is slower at the kit's extraction on
+every draw, and the flow keeps twice the spacing alone.
+
+Structure F places each remote branch's first inverter beside its parent, so
+that the parent's net carries only that inverter's input and the branch's own
+inverter drives the wire round the macro. Routed on the three draws (runs
+bva-20261221-2040, -d2 and -d3) it read 3.020, 2.950 and 2.975 ns with 0.457,
+0.449 and 0.402 ns of skew at the clock check, within both targets, and
+12.3 mW of clock power on draw 1. The sign-off run of draw 1 (``--out
+build/signoff/final5``, stopped after the clocks check) failed on clock-pin
+slew at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 576 s
+           fail slew/func/tt_025C_1v80: 284.13 ps (at most 150), u_front_end.u_suppress.level[33][13]$_DFF_P_/CLK; 1742 of 12584 pins over
+
+The slowed cells were allowed 0.45 ns of slew at the slow corner, which is
+about 0.29 ns at the typical corner, and the flow judges neither the typical
+corner nor this limit. Every clock pin over 150 ps lay behind a leaf buffer
+slowed to clkbuf_1, clkbuf_2 or clkbuf_4, behind a gate copy slowed to
+sdlclkp_2 or sdlclkp_1, behind a gate copy driving four leaves, or on a top
+net: the quarter inverter's net with its remote branches, and taps of nine or
+ten drivers. The clk_link tree, built by the tool with a slew aim of 0.150 ns
+at the slow corner, had pins at up to 170 ps too.
+
+The slew at the typical corner is about 0.64 of that at the slow corner for
+these cells (the library's tables), so the flow now holds every clock cell's
+output to 0.21 ns at the slow corner when it slows or sizes it, and gives a
+cell that exceeds it a stronger master first; the gate copies drive at most
+three leaves within 100 um; and clk_link's tree aims at 0.120 ns. Each routed
+trial was then read by a script outside the flow with the typical library and
+the kit's typical extraction, as the sign-off reads it, over every pin that
+carries a clock. The sign-off's slew item counts the registers' clock pins
+(12,584 of them); the table gives those where they were read apart, and
+every clock pin, the inputs of the tree's own cells and the SRAM clock pins
+included.
+
+.. list-table:: Trials on draw 1 to the routed layout (insertion / skew at ss_100C_1v60 by the clock check, ns; clock-pin slew at tt_025C_1v80)
+   :header-rows: 1
+
+   * - Structure
+     - Clock check
+     - Register clock pins, worst
+     - Clock pins of any kind over 150 ps, worst
+   * - G: F with the slew bound, gate copies over up to 3 leaves in 100 um,
+       48 taps (fanouts 2, 2, 4 and 3)
+     - 2.994 / 0.400
+     - not read
+     - 83, 291 ps, the quarter inverters' nets
+   * - H: G with each top inverter split into cells beside each other, each
+       driving children of at most 0.17 pF of estimated load (kept)
+     - 2.640 / 0.423
+     - 138 ps
+     - 30, 202 ps, inputs of top inverters, gate copies and free buffers
+   * - H with the taps split by load too
+     - 2.613 / 0.415
+     - not read
+     - 16, 192 ps
+   * - the same at twice the width and spacing
+     - 2.608 / 0.409
+     - not read
+     - 19, 201 ps
+   * - the same with a level of one child after the centre and a clkbuf_16
+       at the root
+     - 2.837 / 0.415
+     - not read
+     - 14, 207 ps
+   * - H with taps split and a load of 0.21 pF
+     - 2.583 / 0.388
+     - not read
+     - 5, 196 ps
+   * - H with at most two cells to a node
+     - 2.770 / 0.438
+     - not read
+     - 47, 312 ps
+   * - H with a node's cells limited by the wire that reaches it
+     - 3.018 / 0.460
+     - 153 ps (an SRAM clock pin)
+     - 21, 267 ps
+   * - the top tree of release 1.0 (cells at their drivers' centroid, one
+       cell a node, twice the width) over the new gate copies
+     - 3.162 / 0.433
+     - not read
+     - 99, 275 ps, the taps
+
+Splitting a heavy inverter into cells side by side shortens the tree by about
+0.35 ns, since no cell drives more than its share, but every cell adds 38 fF
+at the far end of the wire that reaches it, and on the longest wires the
+inputs of the split cells reach 150 to 200 ps at the typical corner. No
+variant brought every clock pin under 150 ps, and the registers' pins, which
+the sign-off holds to 150 ps, stay at 142 ps or less with H on all three
+draws. H is kept. The inputs of the tree's own cells and the SRAM clock pins
+over 150 ps (30, 33 and 20 pins on the three draws, at most 202 ps) are
+listed as a weakness in the floorplan reference. Routed on the three draws:
+
+.. list-table:: clk_core by the clock check (insertion / skew, ns)
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - Global route (flow)
+     - Routed (flow)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - bva-20261221-2119
+     - 1
+     - 2.648 / 0.412
+     - 2.595 / 0.425
+     - 2.640 / 0.423
+     - 1.485 / 0.233
+     - 1.020 / 0.159
+   * - bva-20261221-2119-d2
+     - 2
+     - 2.689 / 0.415
+     - 2.618 / 0.440
+     - 2.641 / 0.430
+     - 1.488 / 0.234
+     - 1.020 / 0.160
+   * - bva-20261221-2119-d3
+     - 3
+     - 2.589 / 0.417
+     - 2.537 / 0.423
+     - 2.595 / 0.435
+     - 1.460 / 0.226
+     - 1.005 / 0.155
+
+Every draw meets 3.05 ns and 0.5 ns at the slow corner, by 0.409 ns and
+0.065 ns at the least. The three runs share one name stem because they were
+laid out side by side and wrote their final DEF in the same minute. The
+register clock pins reach at most 138, 131 and 142 ps at the typical corner
+on the three draws.
+
+The latest sink's clock path on draw 1, routed, at the kit's extraction
+(late arrivals at ss_100C_1v60, ns):
+
+.. code-block:: text
+
+   clk_core_root                  clkinv_16   (1584,   22)  in 0.109
+   clk_core_top_0_0               clkinv_16   (1584,  794)  one of 2 cells   out 0.636
+   clk_core_top_1_0_1             clkinv_16   (1918,  802)  in 0.652
+   clk_core_top_2_0_1_0_s3        clkinv_16   (1928,  702)  one of 5 cells   out 1.132
+   clk_core_top_3_0_1_0_2         clkinv_16   (1940,  705)  in 1.135
+   clk_core_top_4_0_1_0_2_0       clkinv_16   (1933,  541)  11 drivers       out 1.492
+   u_analysis.u_void_label.u_clock_gate.u_cell_copy_25
+                                  sdlclkp_4   (1873,  555)  3 leaves, 0.428
+   clk_core_leaf_3_60_pad         clkdlybuf4s15_2           pad, 0.419
+   clk_core_leaf_3_60             clkbuf_8    (1869,  530)  16 flops, 0.296
+   u_analysis.u_void_label.slot_first[167]                    2.640
+
+The clock reaches the gate copies and free buffers at 1.5 ns, against 2.0 to
+2.1 ns on release 1.0's latest paths, and the latest sink is now a branch
+that the balancing slowed to meet the others. The top paths run 2.11 mm at
+the median against 1.46 mm in a straight line (2.65 mm before).
+
+Balancing and clock power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree and again after global routing the flow gives the latest
+branches stronger cells where that makes them earlier, gives any clock cell
+over 0.21 ns of slew a stronger master, then slows every gate copy or free
+buffer whose leaves are all more than 0.25 ns early (to sdlclkp_2 or
+sdlclkp_1, or clkbuf_2 and the clock delay cells), then every early leaf
+buffer (down to clkbuf_1), each only while its output slew stays within
+0.21 ns and its sinks stay under the latest. After the tree the latest is held
+0.15 ns off, since global routing moves the branches by up to that much. Only
+a leaf still more than 0.40 ns early gets a pad. On draw 1 this made 60 and 48
+cells stronger, and 22 more for slew after global routing, slowed 248 and 36
+drivers and 217 and 21 leaf buffers, and padded 191 and 21 leaves.
+
+Clock power at the sign-off workload, by kind of cell (``scripts/clock_power.py``
+on the sign-off runs' power tables, tt_025C_1v80, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 (bva-20261221-1543)
+     - Structure F (bva-20261221-2040)
+     - Release 1.1 (bva-20261221-2119)
+   * - top inverters
+     - 56 cells, 2.783
+     - 66 cells, 2.688
+     - 116 cells, 3.889
+   * - gate copies
+     - 187 cells, 1.299
+     - 179 cells, 1.005
+     - 263 cells, 1.331
+   * - free buffers
+     - 126 cells, 1.535
+     - 129 cells, 1.013
+     - 146 cells, 1.062
+   * - leaf buffers
+     - 1,160 cells, 7.944
+     - 917 cells, 5.922
+     - 917 cells, 6.565
+   * - pad buffers
+     - 522 cells, 2.788
+     - 58 cells, 0.165
+     - 212 cells, 0.390
+   * - clk_link tree and other clock cells
+     - 69 cells, 1.530
+     - 71 cells, 1.553
+     - 160 cells, 1.811
+   * - clock total
+     - 17.880
+     - 12.346
+     - 15.048
+
+Structure F met the 14.0 mW target with 12.3 mW, mostly by slowing the early
+leaf buffers and gate copies instead of padding them, and by building 243
+fewer leaves. The slew bound that the sign-off calls for gives back part of
+it: fewer cells can be slowed (the leaf buffers' power rose by 0.64 mW), the
+split top inverters add 50 cells and 1.2 mW, and clk_link's tree at a slew aim
+of 0.120 ns grew from 71 to 160 cells (0.26 mW). Release 1.1 therefore misses
+the power target by 1.0 mW, at 15.0 mW against release 1.0's 17.9 mW. A split
+of the top tree that bounds the slew with fewer cells than H's, and a leaf
+buffer between clkbuf_4 and clkbuf_8 in strength (the library has none), were
+not tried.

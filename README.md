@@ -2,13 +2,13 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261221-1543" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261221-2119" width="480">
 
-Layout of run bva-20261221-1543: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261221-2119: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout, run bva-20261221-1543 at commit 3cd7c24, its sign-off run (runs/final_layout_signoff.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout of release 1.1, run bva-20261221-2119 at commit 9d4bcab, its sign-off run (runs/final_layout_signoff_1_1.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -18,20 +18,21 @@ Figures are from the final layout, run bva-20261221-1543 at commit 3cd7c24, its 
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
 | Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,526 after synthesis with 4 lanes (32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.613 ns | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.080 ns | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.908 ns (release 1.0: +1.613) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.081 ns (release 1.0: +0.080) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns | ss 3.128, tt 1.795, ff 1.224 ns (3.127 to 3.200 ns at ss over three placement draws) | met |
-| clk_core skew, every corner | at most 0.6 ns | ss 0.444, tt 0.252, ff 0.169 ns | met |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.467% (8.4 mV) on each rail, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.62%, median 0.50% | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs bva-20261221-1543, -d2 and -d3) | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; release 1.1 at most 3.05 ns on every draw | ss 2.640, tt 1.485, ff 1.020 ns (2.595 to 2.641 ns at ss over three placement draws; release 1.0: 3.127 to 3.200) | met |
+| clk_core skew, every corner | at most 0.6 ns; release 1.1 at most 0.5 ns | ss 0.423, tt 0.233, ff 0.159 ns (0.423 to 0.435 ns at ss over three draws) | met |
+| Clock power at the sign-off workload (scripts/clock_power.py) | release 1.1 at most 14.0 mW | 15.0 mW of 144.4 mW (release 1.0: 17.9 of 147.1); run bva-20261221-2040 of an earlier tree reached 12.3 mW but failed the sign-off's clock-pin slew | **missed** |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.464% (8.35 mV) at most, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.93%, median 0.31% | met |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs bva-20261221-2119, -d2 and -d3) | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. `make signoff` from a clean checkout of the release commit rebuilt this layout and gave SIGNOFF PASS with 30 checks, and every project check passed (runs/release_1_0.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item alone (below).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The sign-off of the final layout (run bva-20261221-2119) gave SIGNOFF PASS with 29 checks, and `make signoff` from a clean checkout of the release commit rebuilds it and adds the project's own checks (runs/release_1_1.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.1 also misses its own clock power target.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
