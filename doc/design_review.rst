@@ -240,3 +240,14 @@ on clk_link), and hold positive after the pads. Not checked by the reviewer:
 the timing of the copied gates' enables, hold in scan shift across padded
 leaves, hold at the SRAM inputs behind padded SRAM clocks, and the clock
 power. The sign-off run on the final layout times the first three.
+
+Release 1.1 changed the tree again (runs/clock_trees.rst, section Release 1.1),
+and the changed tree was not read by a reviewer. Against the cases above: the
+free buffers are now clkbuf_4, close to a gate copy's delay, and the balancing
+slows cells before it adds a pad, so that C2's pads fell to 212 on the final
+layout, run bva-20261221-2119; C3 and C4 gave way to gate copies over at most
+three leaves and split top inverters, with 2.595 to 2.641 ns of insertion over
+three draws; C6 was run again, the sign-off's equivalence check passing on run
+bva-20261221-2119 with 263 gate copies; and C10 still holds, since the split
+top inverters are placed together and legalized apart. The clock power that
+the reviewer did not check is now measured by kind of cell.
