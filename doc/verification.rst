@@ -357,7 +357,7 @@ The runs below were made with ``make bench THREADS=4`` and ``make bench-sim THRE
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants --out build/so_mut -j 4`` at commit 79ab18b passed all five checks (SIGNOFF PARTIAL, since the others were left out) in 8 minutes. The main bench and the extra bench of the bound checks together gave the figures below. A run of the main bench alone with the resets during a transfer added (``-j 2``, 14 minutes) gave each of the 50 mutants the same verdict as before they were added. The sign-off of the final layout (run bva-20261221-1543), the clean-checkout sign-off of release 1.0 and its ``--release`` run gave the same figures.
+``signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants --out build/so_mut -j 4`` at commit 79ab18b passed all five checks (SIGNOFF PARTIAL, since the others were left out) in 8 minutes. The main bench and the extra bench of the bound checks together gave the figures below. A run of the main bench alone with the resets during a transfer added (``-j 2``, 14 minutes) gave each of the 50 mutants the same verdict as before they were added. The sign-offs of release 1.0's layout (run bva-20261221-1543) and of release 1.1's (run bva-20261221-2119), the clean-checkout sign-offs of both releases and their ``--release`` runs gave the same figures.
 
 .. list-table::
    :header-rows: 1

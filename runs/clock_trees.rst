@@ -538,15 +538,56 @@ included.
      - 2.770 / 0.438
      - not read
      - 47, 312 ps
+   * - the same at twice the width and spacing
+     - 2.750 / 0.416
+     - not read
+     - 52, 322 ps
+   * - H with at most two cells to a node and to a tap
+     - 2.829 / 0.436
+     - not read
+     - 40, 311 ps
+   * - the same at twice the width and spacing
+     - 2.787 / 0.409
+     - not read
+     - 47, 319 ps
+   * - H with taps split and a load of 0.25 pF
+     - 2.803 / 0.434
+     - not read
+     - 15, 193 ps
+   * - the same at twice the width and spacing
+     - 2.800 / 0.508
+     - not read
+     - 19, 188 ps
+   * - H with taps split and a load of 0.21 pF at twice the width and spacing
+     - 2.597 / 0.422
+     - not read
+     - 14, 220 ps
+   * - H with taps split and a load of 0.13 pF at twice the width and spacing
+     - 2.653 / 0.417
+     - not read
+     - 43, 227 ps
+   * - the level of one child after the centre at twice the width and spacing
+     - 2.827 / 0.411
+     - not read
+     - 20, 207 ps
    * - H with a node's cells limited by the wire that reaches it
      - 3.018 / 0.460
      - 153 ps (an SRAM clock pin)
      - 21, 267 ps
+   * - the same at twice the width and spacing
+     - 2.957 / 0.384
+     - not read
+     - 23, 275 ps
    * - the top tree of release 1.0 (cells at their drivers' centroid, one
        cell a node, twice the width) over the new gate copies
      - 3.162 / 0.433
      - not read
      - 99, 275 ps, the taps
+   * - the same with 48 taps (draw 2; the draw 1 run stopped when the disk
+       filled)
+     - 3.285 / 0.427
+     - not read
+     - 104, 266 ps
 
 Splitting a heavy inverter into cells side by side shortens the tree by about
 0.35 ns, since no cell drives more than its share, but every cell adds 38 fF

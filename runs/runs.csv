@@ -26,3 +26,4 @@ bva-20261221-2040-d3,981fa94ec5e0,gds,1.323,5.134,0.000,0.465,0.070,28 tracks on
 bva-20261221-2119,a0d8e3055550,views,1.684,5.061,0.000,0.446,0.080,29 tracks on 27 edges,0,3215179,49,2.640,0.423,flow reports; clock check (make clock-check); sign-off run final6,release 1.1 final run: structure H of runs/clock_trees.rst (placement draw 1)
 bva-20261221-2119-d2,f789c9e15e6e,gds,0.956,5.135,0.000,0.387,0.065,14 tracks on 12 edges,0,3212269,49,2.641,0.430,flow reports; clock check; stage record,the same settings on placement draw 2
 bva-20261221-2119-d3,f25eac0f61d6,gds,1.394,5.051,0.000,0.402,0.070,23 tracks on 19 edges,0,3212309,49,2.595,0.435,flow reports; clock check; stage record,the same settings on placement draw 3
+bva-20261221-2255,a0d8e3055550,views,1.684,5.061,0.000,0.446,0.080,29 tracks on 27 edges,0,3215179,49,2.640,0.423,make signoff from a clean checkout of commit 6c6842d (runs/release_1_1.rst),release 1.1: the same final DEF as bva-20261221-2119; SIGNOFF PASS and every project check passes; --release fails on mutants alone

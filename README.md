@@ -36,9 +36,37 @@ The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
+## Release 1.1
+
+Release 1.1 is commit 6c6842d. It changes only the clk_core tree and its balancing (flow/clock_tree.tcl) and the slew aim of clk_link's tree; the RTL, outline, pins, macro placement, constraints and testbench are those of release 1.0. `make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks passed, nothing pending), rebuilt the final DEF of run bva-20261221-2119 byte for byte, and every project check passed: clock tree at all three corners against release 1.1's limits, layer RC, stage margins, floorplan targets, scan shift through all eight chains, the four-state reset check and the equivalence of the synthesized netlist.
+
+`signoff run signoff/bva.toml --release` at the same commit gave SIGNOFF FAIL with 29 passed and one miss, the mutants over all modules by the main bench alone (25 of 30, 83.3%, against at least 85%), as at release 1.0 (runs/release_1_1.rst).
+
+| Figure | Release 1.0 (run bva-20261221-1543) | Release 1.1 (run bva-20261221-2119) |
+| --- | --- | --- |
+| clk_core insertion at ss_100C_1v60, three placement draws | 3.127 to 3.200 ns | 2.595 to 2.641 ns (target at most 3.05) |
+| clk_core skew at ss_100C_1v60, three draws | 0.426 to 0.455 ns | 0.423 to 0.435 ns (target at most 0.5) |
+| clk_core insertion and skew at tt and ff (final layout) | 1.795 / 0.252 and 1.224 / 0.169 ns | 1.485 / 0.233 and 1.020 / 0.159 ns |
+| clock power at the sign-off workload | 17.9 mW | 15.0 mW (target at most 14.0: missed) |
+| total power | 147.1 mW | 144.4 mW |
+| setup slack, func, ss_100C_1v60 | +1.613 ns | +1.908 ns |
+| hold slack, ff_n40C_1v95 | +0.080 ns | +0.081 ns |
+| register clock-pin slew at tt_025C_1v80 | 110.6 ps | 137.7 ps (limit 150) |
+| pad buffers in the tree | 522 | 212 |
+| static IR drop | 0.467% | 0.464% |
+
+Setup gained 0.30 ns and hold held within 1 ps (runs/final_layout_signoff_1_1.rst). Items 7 and 8 hold on runs bva-20261221-2119, -d2 and -d3: layer RC median 0.31% and worst +3.93% with the existing table, and every stage within its guard with no guard changed.
+
+Misses of release 1.1, each with its best figure and what limits it (runs/clock_trees.rst, section Release 1.1):
+
+- Clock power: 15.0 mW against 14.0 mW. An earlier tree (structure F, runs bva-20261221-2040, -d2 and -d3) reached 12.3 mW and 2.95 to 3.02 ns, but its sign-off failed on clock-pin slew at the typical corner (1,742 register pins over 150 ps), because its balancing slowed cells to 0.45 ns of slew. Holding every clock cell to 0.21 ns at the slow corner allows fewer slowed cells, the top inverters split to bound their load add 50 cells, and clk_link's tree at a slew aim of 0.120 ns grew by 89 cells. Nineteen variants of the top tree were routed on draw 1 to find a slew-bounded tree (runs/clock_trees.rst lists them); the power of those other than the kept one was not measured.
+- Mutants at a release: unchanged from release 1.0, 25 of 30 by the main bench alone. Every survivor's proof is stopped by a 20 s CPU limit of the sign-off command that `patience` does not reach (3, 30 and 100 were run), and none of the five changes a port (doc/verification.rst, section Proofs of the survivors). This is a limitation of the command for this design; the project lists it here, since a pending row can only hold an item that fails in a normal run.
+
+Some inputs of the tree's own cells and some SRAM clock pins see more than 150 ps of slew at the typical corner (30, 33 and 20 pins on the three draws, at most 202 ps); the sign-off holds only the registers' clock pins to that limit (doc/floorplan.rst, section Structure).
+
 ## Release 1.0
 
-Release 1.0 is commit 56fd480. `make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks passed, nothing pending), and the project's own checks passed: clock tree at all three corners, layer RC, stage margins, floorplan targets, scan shift through all eight chains, the four-state reset check and the equivalence of the synthesized netlist. Its figures match the table above (runs/release_1_0.rst).
+Release 1.0 is commit 56fd480. `make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks passed, nothing pending), and the project's own checks passed: clock tree at all three corners, layer RC, stage margins, floorplan targets, scan shift through all eight chains, the four-state reset check and the equivalence of the synthesized netlist. Its figures are in runs/release_1_0.rst and in the release 1.0 column above.
 
 `signoff run signoff/bva.toml --release` at the same commit gave SIGNOFF FAIL with one miss:
 
