@@ -55,7 +55,7 @@ Release 1.1 is commit 6c6842d. It changes only the clk_core tree and its balanci
 | pad buffers in the tree | 522 | 212 |
 | static IR drop | 0.467% | 0.464% |
 
-Setup gained 0.30 ns and hold held within 1 ps (runs/final_layout_signoff_1_1.rst). Items 7 and 8 hold on runs bva-20261221-2119, -d2 and -d3: layer RC median 0.31% and worst +3.93% with the existing table, and every stage within its guard with no guard changed.
+Setup gained 0.30 ns and hold held within 1 ps (runs/final_layout_signoff_1_1.rst). The layer RC and stage guard-band targets hold on runs bva-20261221-2119, -d2 and -d3: layer RC median 0.31% and worst +3.93% with the existing table, and every stage within its guard with no guard changed.
 
 Misses of release 1.1, each with its best figure and what limits it (runs/clock_trees.rst, section Release 1.1):
 
