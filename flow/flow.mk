@@ -65,7 +65,7 @@ outline-freeze: $(OUT)/synth.v flow/outline.py
 # floorplan: outline, macros, drivers, taps, grid, pins
 FLOORPLAN_INPUTS := $(STAGE_COMMON) flow/floorplan_init.tcl flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
 	$(wildcard flow/scan_replace.tcl)
-$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(OUTLINE) $(call stamp,floorplan,$(FLOORPLAN_INPUTS) $(OUTLINE))
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(call stamp,floorplan,$(FLOORPLAN_INPUTS) $(OUTLINE)) | $(OUTLINE)
 	$(call pnr,flow/floorplan_init.tcl,2_1_init)
 	$(PYTHON) flow/floorplan.py $(OUT)/floorplan_dump.json -o $(OUT)/floorplan_place.tcl \
 		--drivers $(OUT)/floorplan_drivers.tcl --report $(OUT)/floorplan.json
@@ -75,7 +75,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/synth.v $(OUTLINE) $(call stamp,floorplan,$(FLOOR
 $(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb $(call stamp,global_place,$(STAGE_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl))
 	$(call pnr,flow/place.tcl,3_1_global_place)
 
-$(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMON) flow/place_repair.tcl)
+$(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMON) flow/place_repair.tcl flow/spares.tcl)
 	$(call pnr,flow/place_repair.tcl,3_place)
 
 # clock tree
@@ -97,7 +97,7 @@ $(OUT)/final.def: $(OUT)/7_fill.odb $(call stamp,eco,$(STAGE_COMMON) flow/eco.tc
 	$(call pnr,flow/eco.tcl,8_eco)
 
 # supply feed points for the sign-off's IR drop analysis; power-sources refreshes the committed copy
-$(OUT)/power_sources.toml: $(OUT)/final.def flow/power_sources.py
+$(OUT)/power_sources.toml: $(OUT)/final.def $(call stamp,power_sources,flow/power_sources.py)
 	$(PYTHON) flow/power_sources.py $(OUT)/final.def > $@
 
 power-sources: $(OUT)/power_sources.toml
@@ -107,7 +107,7 @@ power-sources: $(OUT)/power_sources.toml
 PICTURE_RUN ?= openroad -exit -no_init
 picture: $(OUT)/layout.png
 
-$(OUT)/layout.png: $(OUT)/final.def flow/picture.tcl
+$(OUT)/layout.png: $(OUT)/final.def $(call stamp,picture,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(abspath $(TECH_DIR)) DEF_FILE=$(abspath $<) PNG_FILE=$(abspath $@) \
 		$(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 

@@ -111,7 +111,13 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_tie_fanout -separation 5 $::tie_cell/LO
 repair_tie_fanout -separation 5 $::tie_cell/HI
+detailed_placement
 
+# spare groups where the legal registers lie, after the tie repair, which
+# would split their ties
+source $flow_dir/spares.tcl
+lassign [spares::insert] spare_groups spare_cells
+puts "spares: $spare_groups groups, $spare_cells cells and their ties"
 detailed_placement
 improve_placement
 check_placement -verbose

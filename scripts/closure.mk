@@ -121,3 +121,21 @@ margins-check-bad:
 	if $(PYTHON) scripts/check_margins.py check --record $(CLOSURE)/stage_wns_short.csv > $(CLOSURE)/margins_bad.log; then \
 	    echo "margins-check-bad: the check passed a record of one run"; exit 1; fi
 	cat $(CLOSURE)/margins_bad.log
+
+# spare groups: kinds, area, share of the synthesized cells, ties, and each register's distance to the nearest group
+SPARE_REACH ?= 200
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --tech $(TECH_DIR)/tech.json --synth-cells $(OUT)/synth_cells.txt \
+	--reach $(SPARE_REACH)
+
+.PHONY: spares-check spares-check-bad
+spares-check: $(CLOSURE_STAMP)
+	mkdir -p $(CLOSURE)/spares
+	$(SPARES_CHECK) --def $(CLOSURE_LAYOUT)/final.def --groups-csv $(CLOSURE)/spares/groups.csv -o $(CLOSURE)/spares/spares.txt
+
+# passes only if the check fails the layout without the groups of the west third of the die
+spares-check-bad: $(CLOSURE_STAMP)
+	mkdir -p $(CLOSURE)/spares
+	$(PYTHON) scripts/drop_spares.py $(CLOSURE_LAYOUT)/final.def --cut 1050 -o $(CLOSURE)/spares/west_removed.def
+	if $(SPARES_CHECK) --def $(CLOSURE)/spares/west_removed.def -o $(CLOSURE)/spares/bad.txt > $(CLOSURE)/spares/bad.log; then \
+	    echo "spares-check-bad: the check passed a layout without the west third's groups"; exit 1; fi
+	grep "FAIL register" $(CLOSURE)/spares/bad.log
