@@ -112,7 +112,92 @@ if {[llength $macro_rows] > 0} {
     puts [format "  SRAM clock pins %.3f to %.3f ns" [lindex $macro_sorted 0 3] [lindex $macro_sorted end 3]]
 }
 
+# slew at every pin of both clocks' networks: tree cell inputs, clock
+# gates, registers and the SRAM clock pins, found from the ports down
+proc clock_pins {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            lappend found [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName]]
+            set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+            set passes [expr {[string match *dlclkp* [[$inst getMaster] getName]]}]
+            if {$cell ne "NULL" && ([sta::liberty_cell_property $cell is_buffer] || [sta::liberty_cell_property $cell is_inverter])} {
+                set passes 1
+            }
+            if {$passes} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set slews {}
+foreach port {clk_core clk_link} {
+    foreach entry [clock_pins $port] {
+        lassign $entry name net
+        set pin [get_pins $name]
+        set slew 0.0
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value]} {
+                fail "no slew at $name"
+            }
+            set slew [expr {max($slew, $value)}]
+        }
+        lappend slews [list $slew $name $net $port]
+    }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set slew_limit [expr {[info exists ::env(SLEW_MAX)] ? $::env(SLEW_MAX) : ""}]
+puts [format "  clock pins %d on clk_core and clk_link, worst slew %.4f ns%s" [llength $slews] [lindex $slews 0 0] \
+    [expr {$slew_limit eq "" ? "" : [format " (limit %.3f)" $slew_limit]}]]
+foreach entry [lrange $slews 0 9] {
+    lassign $entry slew name net port
+    set dbnet [[ord::get_db_block] findNet $net]
+    set wire [$dbnet getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set driver "port"
+    foreach iterm [$dbnet getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+    }
+    puts [format "    %.4f %s on %s, %.0f um, from %s" $slew $name $net $length $driver]
+}
+if {[info exists ::env(SLEWS_CSV)]} {
+    set channel [open $::env(SLEWS_CSV) w]
+    puts $channel "pin,net,clock,slew_ns"
+    foreach entry $slews {
+        lassign $entry slew name net port
+        puts $channel "$name,$net,$port,$slew"
+    }
+    close $channel
+}
+
 set misses {}
+if {$slew_limit ne ""} {
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > $slew_limit} {
+            incr over
+        }
+    }
+    if {$over > 0} {
+        lappend misses [format "%d clock pins over %.3f ns, %s at %.4f ns" $over $slew_limit [lindex $slews 0 1] [lindex $slews 0 0]]
+    }
+}
 if {$insertion > $insertion_max} {
     lappend misses [format "insertion %.3f ns over %.3f" $insertion $insertion_max]
 }

@@ -48,12 +48,16 @@ CLOCK_CORNERS       := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
 CLOCK_INSERTION_MAX ?= 3.05
 CLOCK_SKEW_MAX      ?= 0.5
 CLOCK_MACROS        ?= 9
+# every clock pin of both clocks, at the typical corner only
+CLOCK_SLEW_MAX      ?= 0.150
+CLOCK_SLEW_CORNER   := tt_025C_1v80
 CLOCK_SPEFS := $(foreach entry,$(CLOCK_CORNERS),$(CLOSURE)/spef/$(lastword $(subst :, ,$(entry))).spef)
 
 define clock_session
 $(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) CLOCK=clk_core MACROS=$(CLOCK_MACROS) \
     CLOCK_CORNER=$(1) SPEF=$(abspath $(CLOSURE))/spef/$(2).spef SINKS_CSV=$(abspath $(CLOSURE))/clock/$(1)_sinks.csv \
-    INSERTION_MAX=$(3) SKEW_MAX=$(4) $(PNR_RUN) scripts/check_clock_tree.tcl
+    INSERTION_MAX=$(3) SKEW_MAX=$(4) SLEW_MAX=$(5) SLEWS_CSV=$(abspath $(CLOSURE))/clock/$(1)_slews.csv \
+    $(PNR_RUN) scripts/check_clock_tree.tcl
 endef
 
 clock-check: $(CLOCK_SPEFS)
@@ -61,7 +65,8 @@ clock-check: $(CLOCK_SPEFS)
 	status=0; \
 	for entry in $(CLOCK_CORNERS); do \
 	    corner=$${entry%%:*}; role=$${entry##*:}; \
-	    $(call clock_session,$${corner},$${role},$(CLOCK_INSERTION_MAX),$(CLOCK_SKEW_MAX)) \
+	    slew_max=; [ $$corner = $(CLOCK_SLEW_CORNER) ] && slew_max=$(CLOCK_SLEW_MAX); \
+	    $(call clock_session,$${corner},$${role},$(CLOCK_INSERTION_MAX),$(CLOCK_SKEW_MAX),$$slew_max) \
 	        > $(CLOSURE)/clock/$$corner.log 2>&1 || status=1; \
 	    grep -q "^clock check $$corner: PASS" $(CLOSURE)/clock/$$corner.log || status=1; \
 	    if grep -q "^clock check $$corner" $(CLOSURE)/clock/$$corner.log; then \
@@ -73,7 +78,7 @@ clock-check: $(CLOCK_SPEFS)
 # passes only if the check fails an insertion limit of 1.0 ns at the slow corner
 clock-check-bad: $(CLOSURE)/spef/slow.spef
 	mkdir -p $(CLOSURE)/clock
-	if $(call clock_session,ss_100C_1v60,slow,1.0,$(CLOCK_SKEW_MAX)) > $(CLOSURE)/clock/bad.log 2>&1; then \
+	if $(call clock_session,ss_100C_1v60,slow,1.0,$(CLOCK_SKEW_MAX),) > $(CLOSURE)/clock/bad.log 2>&1; then \
 	    echo "clock-check-bad: the check passed a 1.0 ns insertion limit"; exit 1; fi
 	grep "FAIL insertion" $(CLOSURE)/clock/bad.log
 
