@@ -10,7 +10,7 @@ PNR_RUN := laypnr -exit
 # options of laypnr's own, which the stages append to OpenROAD's commands:
 # the placement draw, and the slew aim of the clk_link tree at the slow corner
 PLACE_SEED ?= 1
-PNR_STAGE_OPTIONS = PLACE_OPTIONS="-random_seed $(PLACE_SEED)" CTS_OPTIONS="-max_slew 0.120"
+PNR_STAGE_OPTIONS = PLACE_OPTIONS="-random_seed $(PLACE_SEED)" CTS_OPTIONS="-max_slew 0.150"
 
 # simulation and equivalence
 SIM := poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2
