@@ -19,17 +19,28 @@ namespace eval clock_tree {
         group_size 3
         group_span 100
         top_fanouts {2 2 4 3}
-        top_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+        trunk_cell sky130_fd_sc_hd__clkinv_16
+        top_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
         top_passes 3
         remote_gap 350
         top_load 0.17
         top_wire_cap 0.0002
         top_input_cap 0.038
         remote_size 12
+        remote_span 250
         leaf_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
         free_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
         gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
         max_slew 0.21
+        max_slew_top 0.22
+        max_passes 6
+        split_gain 0.8
+        split_load 0.21
+        split_wire_cap 0.00016
+        trim_slew 0.19
+        top_slow_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+        link_inverters {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+        link_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
         balance_window 0.25
         speed_window 0.10
         speed_rounds 3
@@ -245,11 +256,15 @@ proc clock_tree::top_plan {id drivers fanouts} {
         lappend node($id,children) $child
         incr child_index
     }
+    # a long row of remote drivers gets a tap for each part of it
     foreach group $remote {
         set child ${id}_$child_index
-        top_plan $child $group {1}
+        set parts [llength [split_within $group $settings(remote_size) $settings(remote_span)]]
+        top_plan $child $group [list $parts]
         set node($child,remote) 1
-        set node(${child}_0,remote_tap) 1
+        for {set part 0} {$part < $parts} {incr part} {
+            set node(${child}_$part,remote_tap) 1
+        }
         lappend node($id,children) $child
         incr child_index
     }
@@ -279,8 +294,10 @@ proc clock_tree::top_refine {id parent_x parent_y} {
         }
         return
     }
-    set xs [list $parent_x]
-    set ys [list $parent_y]
+    # the centre lies midway between its children, since the trunk has an
+    # inverter of its own and the longest hop then halves
+    set xs [expr {$id eq "n_0" ? {} : [list $parent_x]}]
+    set ys [expr {$id eq "n_0" ? {} : [list $parent_y]}]
     foreach child $node($id,children) {
         if {![info exists node($child,remote)]} {
             lappend xs $node($child,x)
@@ -386,7 +403,7 @@ proc clock_tree::build {port} {
     if {[llength $settings(top_cells)] != [llength $settings(top_fanouts)] + 2} {
         error "clock tree: top_cells needs a cell for the root, the centre and each level of top_fanouts"
     }
-    set inverting [llength [lsearch -all $settings(top_cells) *clkinv*]]
+    set inverting [llength [lsearch -all [concat $settings(top_cells) $settings(trunk_cell)] *clkinv*]]
     if {$inverting % 2} {
         error "clock tree: $inverting inverting cells in top_cells invert the clock"
     }
@@ -490,17 +507,23 @@ proc clock_tree::build {port} {
     top_groups n_0
     set centres [top_node $port 0 n_0]
 
-    # root cell beside the pin drives the trunk to the centre
+    # root buffer beside the pin and an inverter halfway up the trunk, since
+    # no one cell drives the whole trunk and the centre within the slew limit
     set root [odb::dbInst_create $block [master [lindex $settings(top_cells) 0]] ${port}_root]
     place $root $root_x $root_y
     [$root findITerm A] connect $root_net
-    set trunk [new_net ${port}_root]
-    [output $root] connect $trunk
+    set root_out [new_net ${port}_root]
+    [output $root] connect $root_out
+    set trunk_inst [odb::dbInst_create $block [master $settings(trunk_cell)] ${port}_trunk]
+    place $trunk_inst [expr {($root_x + $node(n_0,x)) / 2}] [expr {($root_y + $node(n_0,y)) / 2}]
+    [$trunk_inst findITerm A] connect $root_out
+    set trunk [new_net ${port}_trunk]
+    [output $trunk_inst] connect $trunk
     foreach centre $centres {
         [$centre findITerm A] connect $trunk
     }
-    lappend top_nets [$trunk getName]
-    return [list [llength $leaf_nets] [llength $drivers] [llength $settings(top_cells)]]
+    lappend top_nets [$root_out getName] [$trunk getName]
+    return [list [llength $leaf_nets] [llength $drivers] [expr {[llength $settings(top_cells)] + 1}]]
 }
 
 proc clock_tree::late_arrival {pin_name} {
@@ -563,8 +586,11 @@ proc clock_tree::leaf_arrivals {leaves} {
 # swap a cell to each slower master in turn while its latest sink stays
 # within guard of the latest arrival and its output slew within max_slew,
 # and stop once that sink is no earlier than target
-proc clock_tree::slow_down {inst masters leaves latest target guard} {
+proc clock_tree::slow_down {inst masters leaves latest target guard {limit {}}} {
     variable settings
+    if {$limit eq ""} {
+        set limit $settings(max_slew)
+    }
     set current [lsearch -exact $masters [[$inst getMaster] getName]]
     if {$current < 0} {
         return 0
@@ -575,7 +601,7 @@ proc clock_tree::slow_down {inst masters leaves latest target guard} {
         $inst swapMaster [master $name]
         set arrivals [dict values [leaf_arrivals $leaves]]
         set late [tcl::mathfunc::max {*}$arrivals]
-        if {$late > $latest - $guard || [output_slew $inst] > $settings(max_slew)} {
+        if {$late > $latest - $guard || [load_slew $inst] > $limit} {
             $inst swapMaster [master $previous]
             break
         }
@@ -653,6 +679,48 @@ proc clock_tree::balance {port stage} {
     set arrivals [leaf_arrivals $leaves]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set target [expr {$latest - $settings(balance_window)}]
+
+    # top inverters whose every leaf is early first, the largest branches
+    # first, since a weaker one there slows many leaves and lightens its parent
+    set above [dict create]
+    foreach name $leaves {
+        set inst [upstream [driver [$block findNet $name]]]
+        while {1} {
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set inst NULL
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+            if {$inst eq "NULL"} {
+                break
+            }
+            if {[string match ${port}_top_* [$inst getName]]} {
+                dict lappend above [$inst getName] $name
+            }
+        }
+    }
+    set top_slowed 0
+    foreach name [lsort -command [list apply {{above first second} {
+        expr {[llength [dict get $above $second]] - [llength [dict get $above $first]]}
+    }} $above] [dict keys $above]] {
+        set members [dict get $above $name]
+        set early [tcl::mathfunc::max {*}[dict values [leaf_arrivals $members]]]
+        if {$early >= $target} {
+            continue
+        }
+        if {[slow_down [$block findInst $name] $settings(top_slow_cells) $members $latest $target $guard $settings(max_slew_top)]} {
+            incr top_slowed
+        }
+    }
+    set arrivals [leaf_arrivals $leaves]
     set below [dict create]
     foreach name $leaves {
         set leaf [driver [$block findNet $name]]
@@ -660,7 +728,7 @@ proc clock_tree::balance {port stage} {
     }
     set drivers_slowed 0
     dict for {name members} $below {
-        set early [tcl::mathfunc::max {*}[lmap member $members { dict get $arrivals $member }]]
+        set early [tcl::mathfunc::max {*}[dict values [leaf_arrivals $members]]]
         if {$early >= $target} {
             continue
         }
@@ -702,37 +770,220 @@ proc clock_tree::balance {port stage} {
     }
     set arrivals [leaf_arrivals $leaves]
     set values [dict values $arrivals]
-    return [list $drivers_slowed $leaves_slowed $padded [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+    return [list $drivers_slowed $leaves_slowed $padded [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] $top_slowed]
 }
 
-proc clock_tree::output_slew {inst} {
-    get_property [get_pins [$inst getName]/[[[output $inst] getMTerm] getName]] slew_max_rise
-}
-
-# a clock cell whose output slew passes max_slew gets the next stronger
-# master of its kind, until it is within the limit or the strongest
-proc clock_tree::repair_slew {port} {
-    variable settings
-    set swaps 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match ${port}_leaf_*_pad* $name]} {
-            set masters $settings(pad_cells)
-        } elseif {[string match ${port}_leaf_* $name]} {
-            set masters $settings(leaf_cells)
-        } elseif {[string match ${port}_free_* $name]} {
-            set masters $settings(free_cells)
-        } elseif {[string match *_copy_* $name]} {
-            set masters $settings(gate_cells)
-        } else {
+# the worst slew at the loads of a cell's output, where the clock pins see it
+proc clock_tree::load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[output $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    return $worst
+}
+
+# the masters a clock cell may take, strongest first, or none for a cell
+# outside the clock's tree
+proc clock_tree::kind_masters {port inst} {
+    variable settings
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$port ne "clk_core"} {
+        if {![string match clkbuf_*_$port $name] && ![string match clkbuf_*_${port}_r* $name]} {
+            return {}
+        }
+        return [expr {[string match *clkinv* $master] ? $settings(link_inverters) : $settings(link_buffers)}]
+    }
+    if {[string match ${port}_leaf_*_pad* $name]} {
+        return $settings(pad_cells)
+    } elseif {[string match ${port}_leaf_* $name]} {
+        return $settings(leaf_cells)
+    } elseif {[string match ${port}_free_* $name]} {
+        return $settings(free_cells)
+    } elseif {[string match *_copy_* $name]} {
+        return $settings(gate_cells)
+    } elseif {[string match ${port}_top_* $name]} {
+        return $settings(top_slow_cells)
+    } elseif {[string match ${port}_root* $name] || [string match ${port}_trunk* $name]} {
+        return [list $master]
+    }
+    return {}
+}
+
+# estimated load of a part of a net: pins and the box from the driver over them
+proc clock_tree::part_load {x y part} {
+    variable settings
+    set xs [concat $x [lmap load $part { lindex $load 2 }]]
+    set ys [concat $y [lmap load $part { lindex $load 3 }]]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set pins [tcl::mathop::+ 0.0 {*}[lmap load $part { lindex $load 1 }]]
+    expr {$pins + $span * $settings(split_wire_cap) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# a copy of a cell beside it, on the same inputs, that takes part of its loads:
+# the cut, along x or y, that leaves the smaller of the two estimated loads
+proc clock_tree::split_cell {inst} {
+    variable settings
+    set block [ord::get_db_block]
+    set net [[output $inst] getNet]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set cap [get_property [get_property $pin liberty_port] capacitance]
+        lappend loads [list $iterm $cap {*}[point $iterm]]
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set whole [part_load $x $y $loads]
+    set best {}
+    foreach index {2 3} {
+        set sorted [lsort -integer -index $index $loads]
+        for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+            set first [lrange $sorted 0 $cut-1]
+            set second [lrange $sorted $cut end]
+            set cost [expr {max([part_load $x $y $first], [part_load $x $y $second])}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $second]
+            }
+        }
+    }
+    # a long wire to loads in one place gains little from a copy, unless
+    # one cell can drive the wire out to any single load of it
+    set single [tcl::mathfunc::max {*}[lmap load $loads { part_load $x $y [list $load] }]]
+    if {[lindex $best 0] > $settings(split_gain) * $whole && $single > $settings(split_load)} {
+        return 0
+    }
+    set index 1
+    while {[$block findInst [$inst getName]_r$index] ne "NULL"} {
+        incr index
+    }
+    set name [$inst getName]_r$index
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    place $copy $x $y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [new_net $name]
+    [output $copy] connect $copy_net
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $copy_net setNonDefaultRule $rule
+    }
+    foreach load [lindex $best 1] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    return 1
+}
+
+# top inverters with light loads take a smaller master while their loads
+# stay well within the limit, nearest the sinks first, which lightens the
+# nets above them
+proc clock_tree::trim_top {port} {
+    variable settings
+    set cells [lsort -decreasing [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match ${port}_top_* [$inst getName]] ? [list [string length [$inst getName]] $inst] : [continue]}
+    }]]
+    set swaps 0
+    foreach cell $cells {
+        set inst [lindex $cell 1]
+        set masters $settings(top_slow_cells)
         set index [lsearch -exact $masters [[$inst getMaster] getName]]
-        while {$index > 0 && [output_slew $inst] > $settings(max_slew)} {
-            incr index -1
-            $inst swapMaster [master [lindex $masters $index]]
+        while {$index >= 0 && $index < [llength $masters] - 1} {
+            set previous [[$inst getMaster] getName]
+            $inst swapMaster [master [lindex $masters [expr {$index + 1}]]]
+            if {[load_slew $inst] > $settings(trim_slew)} {
+                $inst swapMaster [master $previous]
+                break
+            }
+            incr index
             incr swaps
         }
     }
     return $swaps
+}
+
+# a clock cell whose loads see more than max_slew gets the next stronger
+# master of its kind, and at the strongest a copy beside it that takes part
+# of its loads; each copy loads the net above, so passes repeat until none
+# changes
+proc clock_tree::repair_slew {port} {
+    variable settings
+    set swaps 0
+    set copies 0
+    for {set pass 0} {$pass < $settings(max_passes)} {incr pass} {
+        set changed 0
+        set cells {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set masters [kind_masters $port $inst]
+            if {[llength $masters]} {
+                lappend cells [list $inst $masters]
+            }
+        }
+        # cells nearest the sinks first, so that each cell is judged on the
+        # copies below it
+        set heights [dict create]
+        foreach cell $cells {
+            dict set heights [lindex $cell 0] 0
+        }
+        for {set round 0} {$round < 16} {incr round} {
+            set raised 0
+            foreach cell $cells {
+                set inst [lindex $cell 0]
+                foreach iterm [[[output $inst] getNet] getITerms] {
+                    set load [$iterm getInst]
+                    if {![$iterm isOutputSignal] && [dict exists $heights $load]
+                            && [dict get $heights $load] + 1 > [dict get $heights $inst]} {
+                        dict set heights $inst [expr {[dict get $heights $load] + 1}]
+                        set raised 1
+                    }
+                }
+            }
+            if {!$raised} {
+                break
+            }
+        }
+        set order [lsort -command [list apply {{heights first second} {
+            expr {[dict get $heights [lindex $first 0]] - [dict get $heights [lindex $second 0]]}
+        }} $heights] $cells]
+        foreach cell $order {
+            lassign $cell inst masters
+            set index [lsearch -exact $masters [[$inst getMaster] getName]]
+            if {$index < 0} {
+                continue
+            }
+            set limit [expr {[llength $masters] == 1 || $masters eq $settings(top_slow_cells) ? $settings(max_slew_top) : $settings(max_slew)}]
+            while {$index > 0 && [load_slew $inst] > $limit} {
+                incr index -1
+                $inst swapMaster [master [lindex $masters $index]]
+                incr swaps
+                incr changed
+            }
+            if {$index == 0 && [load_slew $inst] > $limit && [split_cell $inst]} {
+                incr copies
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [list $swaps $copies]
 }

@@ -21,6 +21,15 @@ clock_tree_synthesis -root_buf $::clock_root -buf_list $::clock_buffers \
     -sink_clustering_size $cts(sink_cluster_size) -sink_clustering_max_diameter $cts(sink_cluster_diameter) \
     {*}$cts(options)
 
+# the clk_link tree's first buffer halfway to its pin, so that neither the
+# port's wire nor the buffer's own output carries the whole distance
+set link_pin [[[ord::get_db_block] findBTerm clk_link] getBBox]
+foreach iterm [[[[ord::get_db_block] findBTerm clk_link] getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {(2 * $x + [$link_pin xMin] + [$link_pin xMax]) / 4}] [expr {(2 * $y + [$link_pin yMin] + [$link_pin yMax]) / 4}]
+}
+
 # the top tree's nets at twice the spacing; at twice the width they read
 # slower at the kit's extraction on every draw
 create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
@@ -38,10 +47,13 @@ source $flow_dir/clock_report.tcl
 report_clock_tree 4_1_tree
 
 # balance the early branches of clk_core
+set trimmed [clock_tree::trim_top clk_core]
 set swaps [clock_tree::speed_up clk_core]
-set slew_swaps [clock_tree::repair_slew clk_core]
-lassign [clock_tree::balance clk_core tree] drivers_slowed leaves_slowed padded latest earliest
-puts "clock tree: $slew_swaps cells made stronger for slew, $swaps on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
+lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
+lassign [clock_tree::balance clk_core tree] drivers_slowed leaves_slowed padded latest earliest top_slowed
+puts "clock tree: $slew_swaps cells made stronger and $slew_copies copied for slew, $swaps on the latest branches; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: clk_link $link_swaps cells made stronger and $link_copies copied for slew, $trimmed clk_core top inverters made smaller"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -22,14 +22,28 @@ report_clock_tree 5_1_grt
 # routed clock wires differ from the placement's estimate: balance the early branches again
 source $flow_dir/clock_tree.tcl
 set swaps [clock_tree::speed_up clk_core]
-set slew_swaps [clock_tree::repair_slew clk_core]
-lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest
-puts "clock tree: $slew_swaps cells made stronger for slew, $swaps on the latest branches; $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
+lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
+lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest top_slowed
+puts "clock tree: $slew_swaps cells made stronger and $slew_copies copied for slew, $swaps on the latest branches; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: clk_link $link_swaps cells made stronger and $link_copies copied for slew"
 detailed_placement
 global_connect
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# new copies had no routes when they were judged: judge them on their own
+lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
+lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
+puts "clock tree: on routed copies, $slew_swaps cells made stronger and $slew_copies copied, clk_link $link_swaps and $link_copies"
+if {$slew_swaps + $slew_copies + $link_swaps + $link_copies > 0} {
+    detailed_placement
+    global_connect
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_clock_tree 5_2_balanced
 
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)

@@ -11,11 +11,11 @@ import re
 import sys
 
 KINDS = [
-    ("top inverters", re.compile(r"^clk_core_(root|top_)")),
+    ("top inverters", re.compile(r"^clk_core_(root|trunk|top_)")),
     ("pad buffers", re.compile(r"^clk_core_leaf_.*_pad")),
     ("leaf buffers", re.compile(r"^clk_core_leaf_")),
     ("free buffers", re.compile(r"^clk_core_free_")),
-    ("gate copies", re.compile(r"_copy_\d+$")),
+    ("gate copies", re.compile(r"_copy_\d+(_r\d+)*$")),
 ]
 OTHER = "clk_link tree and other clock cells"
 
