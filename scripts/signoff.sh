@@ -20,6 +20,7 @@ step layer_rc make layer-rc-check THREADS="$threads"
 step stage_record make stage-record THREADS="$threads"
 step stage_margins make margins-check
 step floorplan_targets python3 scripts/check_floorplan.py build/bva/final.def
+step spares make spares-check
 
 # scan shift through every chain, four-state reset check, equivalence of the synthesized netlist
 step scan_shift make scan-sim SCAN_NETLIST=build/bva/views/bva.v THREADS="$threads"
