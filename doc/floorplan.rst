@@ -261,46 +261,57 @@ tree alone:
    medians into as few clusters of at most 16 sinks as their count allows,
    each then split again until it lies within 120 um of half-perimeter, and
    each SRAM clock pin gets a cluster of its own. Each cluster gets a
-   clkbuf_8 leaf buffer at its centre. This gives 917 leaves on the final
-   layout, 586 of them over 16 sinks.
+   clkbuf_8 leaf buffer at its centre. This gives 920 leaves on the final
+   layout.
 2. The leaves of each gate are split in the same way into groups of at most
    three within 100 um, about 30 fF, and each group gets its own copy of the
    gate, with the gate's enable and scan_en. The free-running leaves and the
    SRAM leaves get a clkbuf_4, whose delay at that load is close to the gate
-   copy's. The original gates are removed. This gives 263 gate copies and 146
-   free buffers on the final layout, so that every register sees its gate
-   close by, and the clock crosses the die once, above the gates.
-3. clkinv_16 inverters split the 409 drivers by medians: two halves, four
-   quarters, then sixteen parts, and three taps in each, so that a tap drives
-   about eight drivers. Each inverter sits at the median of its parent and
-   its children, so that the clock runs along a shortest path to each child
-   rather than out to a subtree's centre and back, and each tap at the centre
-   of its drivers. Small groups of drivers that lie more than 350 um from the
-   rest of their quarter, beyond a macro row, get a branch of their own from
-   the quarter's inverter, whose first inverter stands beside it and whose
-   tap stands halfway out. An inverter whose children load it with more than
-   0.17 pF (their inputs and 0.2 fF a micron of wire out to them) is split
-   into cells side by side, each driving a share of the children. A clkinv_16
-   beside the pin drives the trunk to the centre. The six inverting levels
-   from the pin cancel, and every sink is eight cells from the pin, nine
-   behind a pad: six inverters, a gate copy or free buffer, and a leaf buffer.
-   The final layout has 116 top inverters.
-4. After the tree, and again after global routing, the latest branches get a
-   clkbuf_16 leaf or a stronger free buffer or gate copy where that makes
-   them earlier, and any clock cell whose output slew passes 0.21 ns at the
-   slow corner gets a stronger master. Then every gate copy or free buffer
-   whose leaves are all more than 0.25 ns early is swapped for a slower cell
-   of its kind, then every early leaf buffer, down to clkbuf_1, while the
-   output slew stays under 0.21 ns and no sink passes the latest. Only a leaf
-   still more than 0.40 ns early gets a pad (clkbuf_2 or a clock delay cell).
-   On the final layout 248 drivers and 217 leaf buffers were slowed after the
-   tree and 36 and 21 after global routing, and 191 and 21 leaves were padded.
-   The balancing is done at the slow corner, and the fast and typical corners
-   follow it with less skew (below).
+   copy's. The original gates are removed. This gives 416 gate copies and free
+   buffers at the build, and 261 gate copies and 158 free buffers on the final
+   layout after the slew repair's copies, so that every register sees its
+   gate close by, and the clock crosses the die once, above the gates.
+3. clkinv_16 inverters split the gate copies and free buffers by medians: two
+   halves, four quarters, then sixteen parts, and three taps in each, so that
+   a tap drives about eight drivers. Each inverter sits at the median of its
+   parent and its children, so that the clock runs along a shortest path to
+   each child rather than out to a subtree's centre and back, and each tap at
+   the centre of its drivers. The centre is the exception: it lies midway
+   between its two children, because the trunk has an inverter of its own and
+   the longest hop from the centre then falls from about 850 um to about
+   600 um. Small groups of drivers that lie more than 350 um from the rest of
+   their quarter, beyond a macro row, get a branch of their own from the
+   quarter's inverter, whose first inverter stands beside it, with a tap for
+   each 250 um of the row, halfway out. An inverter whose children load it
+   with more than 0.17 pF (their inputs and 0.2 fF a micron of wire out to
+   them) is split into cells side by side, each driving a share of the
+   children. A clkbuf_16 beside the pin and a clkinv_16 halfway up the trunk
+   drive the trunk to the centre. The six inverting levels from the pin
+   cancel, and every sink is nine cells from the pin, ten behind a pad.
+4. After the tree, and again after global routing, every clock cell of both
+   clocks is held to a slew at its loads of 0.21 ns at the slow corner (0.22 ns
+   for the top inverters): a weaker cell gets the next stronger master of its
+   kind, and a cell at its strongest gets a copy beside it, on the same input,
+   that takes the part of its loads that leaves the smaller estimated load,
+   where the two parts lie apart or where one cell drives the wire out to any
+   single load. Cells nearest the sinks go first, since each copy loads the
+   net above. Top inverters whose loads stay under 0.19 ns take clkinv_8 or
+   clkinv_4. Then the latest branches get a clkbuf_16 leaf or a stronger free
+   buffer or gate copy where that makes them earlier. The balancing slows
+   every top inverter whose leaves are all more than 0.25 ns early, then every
+   such gate copy or free buffer, then every early leaf buffer, down to
+   clkbuf_1, while the slew at the loads stays within its bound and no sink
+   passes the latest. Only a leaf still more than 0.40 ns early gets a pad
+   (clkbuf_2 or a clock delay cell). The balancing is done at the slow corner,
+   and the fast and typical corners follow it with less skew (below).
+5. clk_link's tree is the tool's, at a slew aim of 0.150 ns; its first buffer
+   is moved halfway to the clk_link pin, and the slew repair of step 4 holds
+   its cells too.
 
-The 0.21 ns bound at the slow corner stands for the sign-off's limit of 150 ps
-on the registers' clock pins at the typical corner, since the library's
-clock cells switch about 0.64 times as fast there. The top nets are routed at
+The bounds at the slow corner stand for the limit of 150 ps on every clock
+pin at the typical corner: there a top net's slew is 0.60 to 0.66 of the slow
+corner's and a leaf net's up to 0.72, and the flow's estimate after global
+routing reads within 3% of the kit's extraction. The top nets are routed at
 twice the spacing on met3 and met4, and at the minimum width, since at the
 kit's extraction the wider wire read 0.03 to 0.05 ns slower on every draw
 (runs/clock_trees.rst). Each cell is placed where step 3 puts it and then
@@ -330,33 +341,112 @@ command's equivalence check of the routed netlist.
      - 3.127 / 0.455
      - 1.772 / 0.235
      - 1.195 / 0.151
-   * - bva-20261221-2119, draw 1 (final)
+   * - bva-20261221-2119, release 1.1, draw 1
      - 2.640 / 0.423
      - 1.485 / 0.233
      - 1.020 / 0.159
-   * - bva-20261221-2119-d2, draw 2
+   * - bva-20261221-2119-d2, release 1.1, draw 2
      - 2.641 / 0.430
      - 1.488 / 0.234
      - 1.020 / 0.160
-   * - bva-20261221-2119-d3, draw 3
+   * - bva-20261221-2119-d3, release 1.1, draw 3
      - 2.595 / 0.435
      - 1.460 / 0.226
      - 1.005 / 0.155
+   * - bva-20261222-0344, draw 1 (final)
+     - 2.793 / 0.391
+     - 1.580 / 0.219
+     - 1.083 / 0.159
+   * - bva-20261222-0344-d2, draw 2
+     - 2.795 / 0.426
+     - 1.581 / 0.233
+     - 1.077 / 0.160
+   * - bva-20261222-0344-d3, draw 3
+     - 2.756 / 0.439
+     - 1.566 / 0.244
+     - 1.080 / 0.177
 
 Both targets are met at every corner on the three draws, and so are the
-release's own targets of 3.05 ns and 0.5 ns at the slow corner, by 0.409 ns
-and 0.065 ns at the least. The flow's own report after routing reads up to
-0.06 ns lower than the clock check (2.595 ns on draw 1), because it extracts
-with the layout tool's model. The SRAM clock pins' loads come from the
-typical-only SRAM view, so their arrivals at ss_100C_1v60 and ff_n40C_1v95
-are estimates.
+release's own targets of 3.05 ns and 0.5 ns at the slow corner, by 0.255 ns
+and 0.061 ns at the least. The trunk's second cell and the slew repair's
+copies cost about 0.15 ns of insertion against release 1.1. The flow's own
+report after routing reads 0.05 ns lower than the clock check (2.746 ns on
+draw 1), because it extracts with the layout tool's model. The SRAM clock
+pins' loads come from the typical-only SRAM view, so their arrivals at
+ss_100C_1v60 and ff_n40C_1v95 are estimates.
 
-The registers' clock pins see at most 138, 131 and 142 ps of slew at the
-typical corner on the three draws. Some inputs of the tree's own cells and
-some SRAM clock pins see more: 30, 33 and 20 pins over 150 ps, at most 202 ps,
-where a long top wire ends at several split cells or a tap drives free
-buffers far apart. The sign-off does not hold these pins to 150 ps, and no
-trial of runs/clock_trees.rst brought all of them under it.
+Every clock pin of both clocks (14,278, 14,292 and 14,222 pins on the three
+draws: tree cell inputs, clock gates, registers and the SRAM clock pins) sees
+at most 143.8, 145.6 and 141.9 ps of slew at the typical corner, within the
+limit of 150 ps that ``make clock-check`` holds; the registers' own pins see
+at most 140.5, 134.1 and 139.8 ps. The worst pins are a free buffer at the end
+of a 1,307 um remote tap wire (draw 1), a trunk inverter's copy (draw 2) and a
+remote tap (draw 3). Release 1.1 had 30, 33 and 20 pins over 150 ps, at most
+202 ps (runs/clock_trees.rst, section Release 1.2).
+
+Spare cells
+-----------
+
+The block carries spare cells so that a logic fix after tape-out costs metal
+masks only. ``flow/spares.tcl`` inserts them in the placement stage, after the
+first legalization and the tie fan-out repair, as groups of one fixed mix. The
+mix follows the synthesized netlist's own cell usage:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix (cells of the kind in the synthesized netlist)
+   * - inv_2
+     - 2
+     - an inverted condition or a repeater (inv_1 to inv_16, 2,219)
+   * - buf_2
+     - 1
+     - a buffer or hold delay on a rerouted net
+   * - nand2_1, nor2_1
+     - 2 each
+     - any two-input term with the inverters (1,941 and 801)
+   * - nand3_1, nor3_1
+     - 1 each
+     - a three-input decode of a state or count (162 and 106)
+   * - a21oi_1, o21ai_1
+     - 1 each
+     - an AND-OR or OR-AND term added to a condition (523 and 1,078)
+   * - xor2_1
+     - 1
+     - a compare, parity or count bit (388, with 344 xnor2_1)
+   * - mux2_1
+     - 1
+     - a two-way select on a data path (synthesis maps most selects into a22o)
+   * - sdfxtp_1
+     - 1
+     - a register without reset, the kind of 10,361 of the design's registers
+   * - sdfrtp_1
+     - 1
+     - a register with asynchronous reset, the kind of 1,657 registers
+   * - conb_1
+     - 2
+     - the group's own ties, one for the gates and one for the flops
+
+Every input of a spare is tied low through its group's tie cells, and every
+output is open. The flops' clock, data, scan and reset pins are tied low too,
+so a spare flop is held in reset, is no clock sink, toggles nothing and is in
+no scan chain, since the chains are stitched before the spares exist. Spare
+gates and the tie cells and nets are dont_touch. Spare flops are not, because
+a dont_touch flop stops the tree builder. The spares check finds every group's mix and ties unchanged on the final layout.
+
+The groups go where the legalized registers are. The registers are counted in
+20 um bins, and a greedy cover picks the bin centre that reaches most
+uncovered registers within 160 um of Manhattan distance, bin by bin, until
+every register is reached. With the bin's own size that puts every register
+within 180 um of a group's site before legalization, and ``make spares-check``
+holds the final layout to 200 um from each register to the centre of the
+nearest group. The check also counts the spares by kind with their area,
+their share of the synthesized standard cells (2 to 4%), each group's mix, and
+every spare pin's tie, and it reads the local density that the spares add.
+``make spares-check-bad`` removes the groups of the die's west third from a
+copy of the final DEF and sees the check fail.
 
 Checks
 ------

@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261221-2119.
+it comes from the final layout, run bva-20261222-0344.
 
 Hand-off views
 --------------
@@ -130,17 +130,18 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261221-2119, and passed at every corner against release 1.1's own limits
-of 3.05 ns and 0.5 ns. The earliest arrival is the
+bva-20261222-0344, and passed at every corner against the release's own limits
+of 3.05 ns and 0.5 ns, with every clock pin of both clocks within 150 ps of
+slew at tt_025C_1v80 (at most 143.8 ps). The earliest arrival is the
 earliest early arrival over the same sinks, which the chip needs to balance
 hold against the block.
 
-.. csv-table:: clk_core on run bva-20261221-2119, ns
+.. csv-table:: clk_core on run bva-20261222-0344, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.640, 2.006, 0.423, 2.248 to 2.495, 2.237, 1.391
-   tt_025C_1v80, 1.485, 1.132, 0.233, 1.279 to 1.419, 1.258, 0.796
-   ff_n40C_1v95, 1.020, 0.779, 0.159, 0.883 to 0.973, 0.864, 0.550
+   ss_100C_1v60, 2.793, 2.174, 0.391, 2.481 to 2.678, 2.435, 1.187
+   tt_025C_1v80, 1.580, 1.231, 0.219, 1.411 to 1.510, 1.363, 0.673
+   ff_n40C_1v95, 1.083, 0.836, 0.159, 0.962 to 1.032, 0.929, 0.462
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -148,7 +149,7 @@ which the port budgets count. ``make views`` measures it
 and drivers, over the registers alone. The tree is built by the flow's own
 script (:doc:`floorplan`, section Clock tree): a copy of a clock gate sits
 within about 100 um of each register it clocks, so the chip sees no clock gate
-at the block's edge, and every sink is eight to nine cells from the pin.
+at the block's edge, and every sink is nine to ten cells from the pin.
 
 The constraints assume a sky130_fd_sc_hd__clkbuf_8 driving clk_core and
 clk_link, which stands for the chip's clock tree, a sky130_fd_sc_hd__buf_2
@@ -208,21 +209,21 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261221-2119, ns
+.. csv-table:: Port arcs on run bva-20261222-0344, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.558, 4.780, -0.223
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.440, 4.219, +0.221
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.475, 0.479, -0.003
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.743, 0.747, -0.004
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.480, 2.600, -0.121
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.375, 2.256, +0.119
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.441, 0.442, -0.002
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.509, 0.511, -0.002
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.636, 1.715, -0.080
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.578, 1.498, +0.080
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.419, 0.420, -0.001
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.398, 0.400, -0.002
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.371, 4.585, -0.214
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.338, 4.119, +0.219
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.513, 0.523, -0.011
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.656, 0.662, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.393, 2.511, -0.118
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.355, 2.237, +0.119
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.480, 0.486, -0.006
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.441, 0.445, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.596, 1.674, -0.078
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.566, 1.488, +0.079
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.457, 0.461, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.341, 0.344, -0.003
 
 The setup and hold arcs of the views agree with the routed block within 15 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
@@ -312,6 +313,38 @@ synchronizers, so rst_core_n and rst_link_n act straight on the registers and
 must be held high through the shift. Chain order and the shift simulation are
 in :doc:`dft`.
 
+Spare cells
+-----------
+
+The block carries 70 spare groups for metal-only changes, placed where the
+registers are, so that every register of the final layout lies within 200 um
+of a group. Each group holds the same mix (:doc:`floorplan`, section Spare
+cells): two inv_2, a buf_2, two nand2_1, two nor2_1, a nand3_1, a nor3_1, an
+a21oi_1, an o21ai_1, an xor2_1, a mux2_1, an sdfxtp_1 and an sdfrtp_1, with two
+conb_1 ties. The hand-off netlist and the GDS contain them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - spare cell
+     - spare_G_KIND_N, for example spare_12_nand2_1_0
+   * - tie of the gates, and its net
+     - spare_G_tie_gates, spare_G_tie_gates_lo
+   * - tie of the flops, and its net
+     - spare_G_tie_flops, spare_G_tie_flops_lo
+
+Every spare input is on its group's LO net and every output is open. The
+spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
+are held in reset and belong to no scan chain. A change that uses a spare
+first clears its dont_touch (the gates and ties carry it, the flops do not),
+moves the inputs from the tie net to the new drivers, and routes the output;
+a spare flop takes its clock from the nearest leaf buffer of its clock and
+its reset from the domain's synchronized reset. ``doc/spare_groups.csv``
+lists each group's centre and cell count on the final layout, written by
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261222-0344.
+
 SRAM timing
 -----------
 
@@ -343,14 +376,17 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261221-2119. The read-back (flow/views_check.py, written to
+bva-20261222-0344. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 42,065 nets in each SPEF against the
+met4 and met5, the corner of each view, 41,973 nets in each SPEF against the
 netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
 the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.682 ns of worst setup slack (func, ss_100C_1v60, on the
-layout tool's extraction) and 0.078 ns of worst hold slack (ff_n40C_1v95).
+routed block, with 1.372 ns of worst setup slack (func, ss_100C_1v60, on the
+layout tool's extraction) and 0.077 ns of worst hold slack (ff_n40C_1v95).
+The read-back lists the 140 spare flops' clock pins as unclocked, which they
+are by design, and rst_core_n and rst_link_n without an input delay, since
+they are asynchronous resets.
 ``make views-check-bad`` gives the
 check a fast view and a fast arc report taken from the slow corner, and the
 check failed on the view's conditions, its arcs and the corner order, as it
