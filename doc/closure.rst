@@ -315,23 +315,25 @@ These runs estimated their wires with the platform's RC values, since the stages
 Final layout
 ------------
 
-Runs bva-20261221-2119, -2119-d2 and -2119-d3 are the flow at its final settings with three placement draws and the clk_core tree of release 1.1 built by ``flow/clock_tree.tcl``. They were laid out side by side and wrote their final DEF in the same minute, so the second and third carry the draw in their names. Run bva-20261221-2119 is the final layout. On these three runs:
+Runs bva-20261222-0344, -0344-d2 and -0344-d3 are the flow of release 1.2 with three placement draws: the spare cells and the slew-bounded clk_core tree (:doc:`floorplan`, sections Clock tree and Spare cells). They were laid out side by side and wrote their final DEF in the same minute, so the second and third carry the draw in their names. Run bva-20261222-0344 is the final layout. On these three runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - clock tree, runs -2119, -d2 and -d3
-     - insertion 2.640, 2.641 and 2.595 ns and skew 0.423, 0.430 and 0.435 ns at ss; tt 1.460 to 1.488 ns and 0.226 to 0.234 ns; ff 1.005 to 1.020 ns and 0.155 to 0.160 ns; the SRAM clock pins arrive at 2.248 to 2.495 ns at ss on the final layout; passes on all three against release 1.1's limits of 3.05 and 0.5 ns
-   * - layer RC, run -2119
-     - median error 0.31%, worst +3.93%, no path over 5% of the 1,000; passes with the table fitted to run bva-20261221-1147, so it was not refitted
-   * - stage margins, runs -2119, -d2 and -d3
-     - every stage within its guard, placement hold closest at 0.061 of 0.08 ns (draw 2); passes
+   * - clock tree, runs -0344, -d2 and -d3
+     - insertion 2.793, 2.795 and 2.756 ns and skew 0.391, 0.426 and 0.439 ns at ss; tt 1.566 to 1.581 ns and 0.219 to 0.244 ns; ff 1.077 to 1.083 ns and 0.159 to 0.177 ns; every clock pin within 150 ps at tt (at most 143.8, 145.6 and 141.9 ps); passes on all three against the release's limits of 3.05 and 0.5 ns
+   * - spares, runs -0344, -d2 and -d3
+     - 70, 72 and 65 groups (1,050, 1,080 and 975 spare cells, 3.23%, 3.32% and 3.00% of the synthesized standard cells); every register within 175.0, 181.6 and 180.1 um of a group; passes
+   * - layer RC, runs -0344, -d2 and -d3
+     - median error 0.52%, 0.56% and 0.94%, worst +3.07%, +4.83% and +4.29%; passes with the table fitted to run bva-20261221-1147, so it was not refitted
+   * - stage margins, runs -0344, -d2 and -d3
+     - fails on run -0344: the tree stage read 1.734 ns of setup slack against 1.623 ns routed, 0.111 ns over its guard of 0.100 ns; every other stage of the three runs is within its guard
 
-No guard was changed for these runs. The flow's own clock report after routing reads 0.02 to 0.06 ns below the clock check (2.595, 2.618 and 2.537 ns), on the layout tool's extraction. The intermediate structure F of the tree (runs bva-20261221-2040, -d2 and -d3, runs/clock_trees.rst) met the clock targets, but its layer RC median error reached the 2% limit, its draw 2 exceeded the tree stage's setup guard by 0.192 ns (the stage read 0.292 ns above the routed slack), and its sign-off failed on clock-pin slew at the typical corner.
+No guard was changed. The tree stage times the new tree on placement estimates. On the routed final layout the worst path (u_analysis.u_void_label.head[2] to base_area[2]) sees its launch clock 0.34 ns after its capture clock, through a clkinv_16 tap with 12 loads against a clkinv_8 tap with 6 under the same level-3 inverter, which the estimate is likely to have placed closer together; the tree stage's own worst path was not compared with it. Draws 2 and 3 read the tree stage 0.476 and 0.432 ns below routed. No ECO of the final database was tried for the 11 ps, so the miss stands for this release. The flow's own clock report after routing reads 0.05 ns below the clock check (2.746 ns on draw 1), on the layout tool's extraction.
 
-Release 1.0's final layout, run bva-20261221-1543, gave 3.128 ns and 0.444 ns at ss by the same check, and the tool's tree of run bva-20261221-1254 gave 4.245 ns and 0.607 ns (runs/clock_trees.rst).
+Release 1.1's final layout, run bva-20261221-2119, gave 2.640 ns and 0.423 ns at ss by the same check, with 30 clock pins over 150 ps at tt, and release 1.0's, run bva-20261221-1543, 3.128 ns and 0.444 ns (runs/clock_trees.rst).
 
 Flow set-up
 -----------

@@ -723,3 +723,181 @@ the power target by 1.0 mW, at 15.0 mW against release 1.0's 17.9 mW. A split
 of the top tree that bounds the slew with fewer cells than H's, and a leaf
 buffer between clkbuf_4 and clkbuf_8 in strength (the library has none), were
 not tried.
+
+Release 1.2: every clock pin within slew
+----------------------------------------
+
+Release 1.1 held the registers' clock pins to 150 ps at tt_025C_1v80, but 30,
+33 and 20 other clock pins per draw were over it: inputs of the tree's own
+cells and SRAM clock pins, up to 202 ps. ``make clock-check`` now reads every
+pin of both clock networks at the typical corner and fails any over 150 ps; on
+release 1.1's final layout (run bva-20261221-2119) it fails 30 pins.
+
+Where the slew came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst pins of release 1.1, draw 1, at the kit's extraction (slow and
+typical corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire
+     - Loads
+     - ss_100C_1v60
+     - tt_025C_1v80
+   * - clk_core_top_4_0_1_1_3_2, remote tap
+     - 1,667 um
+     - 7 free buffers in two rows 450 um apart
+     - 0.324
+     - 0.202
+   * - clk_core_top_2_0_1_1_s1, level 2 to 3
+     - 925 um
+     - 3 clkinv_16 side by side
+     - 0.279
+     - 0.178
+   * - clk_core_top_0_0_s1, centre to west half
+     - 853 um
+     - 2 clkinv_16 side by side
+     - 0.273
+     - 0.172
+   * - clk_core_top_1_0_1, level 1 to 2
+     - 134 um
+     - 5 clkinv_16 side by side
+     - 0.233
+     - 0.154
+   * - clk_core_leaf_1_16, SRAM clock pin
+     - short
+     - 1 SRAM clk0
+     - 0.246
+     - 0.149
+
+Two causes cover them. The flow's slew repair swapped a leaf, gate copy or
+free buffer for a stronger one when its output pin passed 0.21 ns, but it
+never looked at the top inverters, which are all clkinv_16 already, and it
+read the driver's pin rather than the loads'. The top inverters' nets, long
+wires out to several clkinv_16 inputs side by side (38 fF each), therefore
+kept whatever slew the build gave them. The flow's own estimate after global
+routing read these nets within 3% of the kit's extraction (median ratio 0.97),
+so the flow could see every one of them. At the typical corner the slew of a
+top net is 0.60 to 0.66 of the slow corner's, and of a leaf net up to 0.72.
+
+The fix
+~~~~~~~
+
+The slew repair now reads the worst slew at each cell's loads and covers every
+clock cell of both clocks, top inverters and the clk_link tree included, with
+a bound of 0.21 ns at the slow corner for leaves, gate copies, free buffers
+and the clk_link cells, and 0.22 ns for top inverters. A cell that is already
+at its strongest gets a copy beside it, on the same input, that takes the part
+of its loads that leaves the smaller estimated load. Copies load the net
+above, so cells nearest the sinks are repaired first and the passes repeat. A
+copy is made only where it helps: where the two parts lie apart, or where one
+cell can drive the wire out to any single load. The repair runs after the tree
+and again after global routing, once more on the new copies' routes.
+
+Three changes of structure took the long top wires that no copy shortens:
+
+- The root is a clkbuf_16 beside the pin and a clkinv_16 stands halfway up the
+  trunk, and the centre lies midway between its two children instead of at
+  their median with the trunk, so that the west hop falls from about 850 um to
+  about 600 um.
+- A remote row of drivers beyond a macro row gets a tap for each 250 um of the
+  row, each halfway out.
+- clk_link's first buffer moves halfway to its pin, since the tree builder
+  left it 473 um from the pin on one draw.
+
+The copies cost clock power, which two further steps give back: top inverters
+whose loads stay under 0.19 ns take clkinv_8 or clkinv_4, which also lightens
+the nets above them, and the balance slows whole early branches at their top
+inverters before it touches gate copies, free buffers and leaves. The
+clk_link tree's slew aim went back from 0.120 to 0.150 ns (tools/README.rst),
+since the repair now holds its pins, which saved about 40 cells and 0.35 mW.
+
+Attempts
+~~~~~~~~
+
+Each row was routed on the three placement draws of release 1.1 with the
+flow's files at that state (trial builds, not named runs), and measured by
+``make clock-check`` and by a clock power estimate at tt_025C_1v80 with the
+sign-off's activities (kit extraction), which read 15.03 mW on release 1.1's
+layout against the sign-off's 15.05 mW. Attempts B to J carry the spare cells.
+
+.. list-table:: Clock pins over 150 ps at tt, worst pin, and clock figures at ss (draws 1 / 2 / 3)
+   :header-rows: 1
+
+   * - Attempt
+     - Pins over
+     - Worst (ps)
+     - Insertion (ns)
+     - Skew (ns)
+     - Clock power (mW)
+   * - release 1.1
+     - 30 / 33 / 20
+     - 202 / 182 / 175
+     - 2.640 / 2.641 / 2.595
+     - 0.423 / 0.430 / 0.435
+     - 15.03 (draw 1)
+   * - A: repair on load pins, copies, buffer root and trunk inverter
+     - 2 / 8 / 6
+     - 168 / 170 / 162
+     - 2.827 / 2.747 / 2.718
+     - 0.474 / 0.471 / 0.410
+     - clk_core only 14.48 / 14.38 / 13.92
+   * - B: A, spares, centre between its children, remote taps per 400 um
+     - 11 / 4 / 5
+     - 184 / 158 / 180
+     - 2.866 / 2.801 / 2.771
+     - 0.431 / 0.449 / 0.422
+     - clk_core only 13.61 / 13.77 / 14.07
+   * - C: B, early top inverters slowed first, copies down to 0.21 pF
+     - 6 / 3 / 2
+     - 260 / 156 / 164
+     - 2.881 / 2.775 / 2.724
+     - 0.444 / 0.467 / 0.424
+     - clk_core only 14.03 / 14.01 / 13.90
+   * - D: C, light top inverters made smaller, remote taps nearer their row
+     - 12 / 3 / 2
+     - 175 / 202 / 162
+     - 2.811 / 2.796 / 2.714
+     - 0.420 / 0.430 / 0.456
+     - clk_core only 13.73 / 13.69 / 13.69
+   * - E: D, remote taps halfway again, per 250 um, top bound 0.22 ns
+     - 8 / 0 / 0
+     - 179 / 145 / 141
+     - 2.798 / 2.843 / 2.799
+     - 0.449 / 0.471 / 0.462
+     - 15.70 (draw 2)
+   * - F: E, wire priced at 0.16 fF/um for copies, clk_link aim 0.150 ns
+     - 1 / 0 / 2
+     - 172 / 147 / 151
+     - 2.781 / 2.792 / 2.801
+     - 0.405 / 0.436 / 0.474
+     - 15.71 / 15.63 / 15.28
+   * - G: F, copies halfway to their part, clk_link's first buffer beside its pin, one speed-up round, light top inverters down to 0.205 ns
+     - 13 / 4 / 5
+     - 253 / 173 / 177
+     - 3.230 / 3.027 / 2.998
+     - 0.544 / 0.542 / 0.534
+     - 15.34 / 15.35 / 15.34
+   * - H: F, copies halfway only where their part lies over 500 um off and no port feeds them, clk_link's first buffer beside its pin
+     - 7 / 1 / 2
+     - 299 / 154 / 175
+     - 2.866 / 2.884 / 2.818
+     - 0.483 / 0.542 / 0.542
+     - 15.97 / 15.37 / 15.38
+   * - I: F, clk_link's first buffer beside its pin
+     - 0 / 0 / 2
+     - 147 / 149 / 164
+     - 2.760 / 2.766 / 2.785
+     - 0.375 / 0.449 / 0.454
+     - 15.68 / 15.71 / 15.34
+
+A copy moved out along its wire (G, H) took the wire onto the net above it,
+where the trunk and the centre then split again into parallel wires, and the
+skew limit was missed. Moving clk_link's first buffer all the way to its pin
+(I) moved its 690 um onto the buffer's own output, which a clkbuf_16 drives
+more slowly than the port's clkbuf_8 drives a short stub, so the kept flow
+moves it halfway. Remote taps for each 150 um of a row instead of 250 um
+changed only draw 3 of I (2 pins, 166 ps, skew 0.385 ns) and were not kept.
