@@ -392,35 +392,399 @@ Proofs of the survivors
 
 The sign-off command replaces a survivor when it proves that the mutant changes no output. For each survivor it runs two proofs, a model check of whether the change reaches any output and an equivalence proof of the outputs, each under a CPU limit. ``signoff run signoff/bva.toml --release`` (``build/signoff/rel_p30``, with ``patience`` raised from 3 to 30 for that run only) wrote both proofs' command lines and logs under ``mutants/proofs``. Every survivor's proof ran under ``prlimit --cpu=20`` (the reach proof under ``--cpu=18``), and every log but one is empty, because the process was stopped by the limit before it printed a line. The reach proof of mutant 25 found in 0.25 s that the change does reach a register in the first cycle, which says nothing about the outputs, and its equivalence proof was stopped too. A run of ``--only mutants`` with ``patience`` at 100 (``build/signoff/mut100``) wrote the same limits of 20 and 18 s, so ``patience`` does not reach these proofs, and no setting of the configuration can give them more time. This is a limitation of the command, and ``patience`` stays at 3 in signoff/bva.toml, since a larger value only lengthens the time-outs of the other checks. The outcome, survivor by survivor:
 
+The project's own checks (formal/survivors) therefore answer the command's question with more time. Each survivor is compared with the original design by a model checker. The question is whether the mutant, as mutants.csv places it, changes any output port of bva for some input sequence, when both designs start with every register and every memory word at zero and see the same inputs in every cycle. The scripts are in formal/survivors. ``formal/survivors/run.sh MUTANTS_DIR BUILD_DIR`` takes the folder that ``signoff run signoff/bva.toml --only mutants --out DIR`` writes, runs every check listed in formal/survivors/checks.txt, four at a time, and collects the outcomes in BUILD_DIR/results.txt. Yosys builds the netlists and ABC runs the checks.
+
+Netlists
+^^^^^^^^
+
+Both designs are built from rtl.json of the mutant run, the design as the sign-off command read and flattened it. mutate.py inserts the change at the cell, pin and bit that mutants.csv names for it, behind a select bit that is 0 in the original and 1 in the mutant, so that both copies come from one netlist and keep the same register names. ``crosscheck.sh`` compares each copy with the sign-off's own mutant (mutated.v with the same number chosen) as a miter of the whole design with free read data. Mutants 0, 9, 15, 17, 22, 25 and 108 were proved equal to the sign-off's. The check of mutant 99 was undecided after 1,800 s, and its difference at the ports below was found with mutated.v itself.
+
+Clocks, resets and modes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model has one global step. clk_core and clk_link are replaced by two inputs, tick_core and tick_link, each 1 in a step that holds a rising edge of that clock. Any combination can occur in any step, so every order of the two clocks' rising edges is covered, coincident edges included, and either clock can stop for any number of steps. A register on clk_core loads only in a core tick and a register on clk_link only in a link tick. Each clock-gate cell becomes an enable, GATE at the rising edge, which is the value its latch holds at that edge because GATE comes from registers and inputs of the same clock. A synchronizer samples the other domain's value at its edge, so metastability is not modelled.
+
+rst_core_n and rst_link_n are inputs like any other. An asynchronous reset or load acts in the step in which it is asserted, with or without a clock edge. scan_en and test_mode are held at 0, as in functional use, and scan_in is left free.
+
+Every register starts at 0. The RTL's undefined constants (out-of-range array reads and the write multiplexers of register arrays) are 0 in both copies.
+
+Memories
+^^^^^^^^
+
+The nine SRAM macros are removed from the netlist, and their dout0 and dout1 become inputs shared by both copies. The pins that decide what a macro stores and returns are compared in every core tick: the chip select of each port, the write enable, the address of a selected port, the write mask of a write and each data byte that the mask enables. Equal pins in every tick give equal contents and equal read data in both copies, so a proof with these free read data holds for the real memories. A counterexample can be spurious, because the read data are free and because a write that is later overwritten already counts as a difference.
+
+For the tile RAMs the last-write check is exact instead. The original alone is checked, with a flag for one word at an address chosen freely in the first step. A write to the word with the given mask sets the flag, and any other write to it clears the flag. A read of the word while the flag is set, or in the tick of such a write, fails the check. The read data stay free, which only widens what the original can do.
+
+A read of a word in the core tick in which port 0 writes it returns the old contents. The macro's own model leaves that case to the order of two always blocks.
+
+Scope
+^^^^^
+
+Most checks keep only the registers of the blocks that the argument needs. Every other register is removed, its output becomes an input shared by both copies and its next value is compared between the copies, together with the outputs and the macro pins. Since the removed registers can take any value in any step, a proof at a smaller scope also holds for the whole design. A counterexample at a smaller scope can rest on values that the rest of the design never produces, and it says nothing about the ports until it is repeated with the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - Registers kept
+   * - gen_ab
+     - stages a and b of the vote generator, with data_valid and read_valid
+   * - seg
+     - the void segmenter, with its span and area units
+   * - seg_control
+     - the segmenter's state, phase, pass count, row, span unit and outstanding count
+   * - label
+     - the void labeller
+   * - seg_label
+     - the void segmenter and the void labeller
+   * - accum_analysis
+     - the accumulator and the analysis
+   * - core
+     - the front end, the accumulator, the analysis and the SRAM capture registers
+   * - front_end
+     - the front end
+   * - all
+     - every register
+
+Forms of the check
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Design checked
+     - Fails when
+   * - miter
+     - original and mutant side by side
+     - an output, a compared macro pin or the next value of a removed register differs
+   * - step
+     - the original, with a second copy of the logic that the change reaches, the change on in that copy
+     - in a state that the original reaches, the mutant's next state, outputs or macro pins would differ from the original's
+   * - watch
+     - the original
+     - it reaches a condition given for the mutant
+   * - last write
+     - the original, with the last-write flag
+     - a tile RAM word is read while its last write used the given mask
+
+A step check that passes proves the miter, by induction over the steps, since both designs then stay in the same state. It fails whenever the mutant's state departs from the original's, even where no output ever shows the difference. A watch condition is derived from the RTL for one mutant, and the reasoning that it suffices is given with the mutant below.
+
+ABC runs every check. Each check first merges registers that are equal in every reachable state (``&scl; &lcorr; &scorr``) and then runs property-directed reachability (``pdr``), which either proves the property or returns a counterexample from the initial state. Bounded model checking (``bmc3``) searches for counterexamples. Each run is limited by ``prlimit --cpu=N`` and by ``timeout`` at N plus a tenth plus 60 s of wall time. A run that ends without a proof or a counterexample in its log is undecided, and undecided is not a pass.
+
+Caught mutant
+^^^^^^^^^^^^^
+
+Mutant 17 (stage1 of the link receiver's core-up synchronizer stuck at 0), which the smoke run catches, was checked as a miter with every register kept and free read data. bmc3 found a counterexample of 7 steps in 2.0 s of CPU time. It starts from the zero state, in which both reset synchronizers hold their domains in reset. In step 6 the original raises s_axis_tready and the mutant holds it low, since core_up never reaches the link domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - rst_core_n
+     - rst_link_n
+     - tick_core
+     - tick_link
+     - s_axis_tready (original, mutant)
+   * - 0
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0, 0
+   * - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0, 0
+   * - 2
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0, 0
+   * - 3, 4
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0, 0
+   * - 5
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0, 0
+   * - 6
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1, 0
+
+Bench runs compared at the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every survivor was also simulated in all twelve runs of the main bench, in the simulator, as the sign-off's netlist (mutated.v with the macros' and kit cells' models) once with the mutant chosen and once with none, and every change of every output port was logged with its time. For mutants 0, 9, 15, 22, 25 and 108 the logs are identical to the original's in all twelve runs. For mutant 99 they differ in all twelve. The result beats carry the same values in the same order, but each one comes 200 ns (15 clk_core cycles) later than in the original. In +case=smoke the original raises m_axis_tvalid with the first result at 57,565 ns and the mutant at 57,765 ns. The bench checks the values and order of the result beats and not their cycle, so it passes. These runs start from the bench's power-on reset rather than from registers at zero. The comparison was run by hand, and its scripts are not in the repository.
+
+Results
+^^^^^^^
+
+The table gives every check that was run, with the CPU time that ABC used. Steps count from 0. A failure with registers removed is a trace of the reduced design and says nothing about the ports. "gla, pdr" first abstracts the design by gate-level abstraction (``&gla``, a quarter of the limit) and then runs pdr on the abstraction, whose counterexamples are not checked on the design. A run marked stopped was ended before its limit to give its core to another check, and it is undecided like a run at its limit. Every run on the watch and step forms was made on the original with free read data.
+
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Proof
-     - Outcome at the ports
-   * - 0, done of the void segmenter's span unit stuck at 1
-     - stopped at 20 s, empty log
-     - none: each row's span is done six phases before the flag is read, and the first row's during the four passes before it
-   * - 9, a_y[3] of the vote generator inverted while held
-     - stopped at 20 s, empty log
-     - none: only stage b reads a_y, and only in the cycle after it is loaded
-   * - 15, center_ready also high while the radius unit runs
-     - stopped at 20 s, empty log
-     - none: the radius step lasts at most about 340 cycles after a hand-over, and the next centre needs the 512-cycle scan and the vote first
-   * - 22, the void labeller's clock-gate enable stuck at 1
-     - stopped at 20 s, empty log
-     - none: while the labeller is idle every register already holds what its next-state logic would load, so the extra edges change nothing; only the rule that every gate is closed after the last tile (section Clocks, resets and modes) is broken, at the gate cell
-   * - 25, the lower-pair tile mask also writes the upper bytes
-     - reach proof: the change reaches a register in frame 0; equivalence proof stopped at 20 s
-     - none: the upper pair of the same word is written in the next beat and overwrites the two extra bytes; a lower write without its upper pair comes only from a short, cut or reset tile, which is never analysed, and no word is read before the tile that wrote it is complete (section Memories)
+     - Outcome
+   * - 0
+     - proved (watch)
+   * - 9
+     - proved (miter)
+   * - 15
+     - undecided
+   * - 22
+     - proved (step)
+   * - 25
+     - undecided
+   * - 99
+     - counterexample at the ports, every result 15 clk_core cycles late
+   * - 108
+     - undecided
 
-No survivor has a counterexample, so none gave a new bench case. The reasons in the last column come from reading the RTL and from a monitor of each condition over the twelve runs of the main bench, kept outside the repository, which never saw the condition under which the mutant would show. Copies of the RTL with mutants 22 and 25 made by hand passed all twelve runs. Since no port shows any of the five, no test at the ports can catch them, and the release bar over all modules (26 of 30) stays missed unless the command's proofs are given the time to finish or another draw is made.
 
-Two mutants of the control draw survive, 99 (bit 0 of the phase constant of the void segmenter's SETUP state inverted) and 108 (word_valid_now of the labeller stuck at 1 in the load of group_first). Their proofs were stopped at the same limit. Neither was analysed further, since the control draw passes at a release too (17 of 20 against 14).
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Form
+     - Scope
+     - Engine
+     - CPU limit (s)
+     - CPU used (s)
+     - Outcome
+   * - 0
+     - watch
+     - seg
+     - pdr
+     - 5,400
+     - 8.2
+     - proved
+   * - 0
+     - miter
+     - seg_control
+     - pdr
+     - 2,400
+     - 2,398
+     - undecided at the limit
+   * - 0
+     - miter
+     - seg
+     - gla, pdr
+     - 3,000
+     - 755
+     - undecided, counterexample of the abstraction only
+   * - 0
+     - miter
+     - seg
+     - pdr
+     - 2,400
+     - 2,399
+     - undecided at the limit
+   * - 9
+     - miter
+     - gen_ab
+     - pdr
+     - 600
+     - 0.6
+     - proved
+   * - 15
+     - watch
+     - accum_analysis
+     - pdr
+     - 7,200, stopped
+     - 3,714
+     - undecided
+   * - 15
+     - watch
+     - core
+     - pdr
+     - 6,900
+     - 6,892
+     - undecided at the limit
+   * - 15
+     - watch
+     - core
+     - gla, pdr
+     - 4,500
+     - 1,131
+     - undecided, counterexample of the abstraction only
+   * - 17
+     - miter
+     - all
+     - bmc
+     - 600
+     - 2.0
+     - counterexample in step 6 (caught mutant)
+   * - 22
+     - miter
+     - label
+     - pdr
+     - 240
+     - 5.2
+     - fails in step 2 with registers removed
+   * - 22
+     - miter
+     - seg_label
+     - pdr
+     - 6,000, stopped
+     - 662
+     - undecided
+   * - 22
+     - step
+     - seg_label
+     - pdr
+     - 600
+     - 251
+     - proved
+   * - 25
+     - miter
+     - front_end
+     - pdr
+     - 600
+     - 9.6
+     - fails in step 5 with registers removed, write mask 0011 against 1111
+   * - 25
+     - last write 0011
+     - core
+     - pdr
+     - 9,000, stopped
+     - 4,349
+     - undecided
+   * - 25
+     - last write 0011
+     - core
+     - gla, pdr
+     - 4,500
+     - 1,134
+     - undecided, counterexample of the abstraction only
+   * - 99
+     - miter
+     - seg
+     - pdr
+     - 240
+     - 3.9
+     - fails in step 4 with registers removed
+   * - 108
+     - miter
+     - label
+     - pdr
+     - 6,000, stopped
+     - 688
+     - undecided
+   * - 108
+     - miter
+     - label
+     - bmc
+     - 1,800, stopped
+     - 1,074
+     - undecided, no difference in 12 steps
+   * - 108
+     - miter
+     - seg_label
+     - gla, pdr
+     - 3,000
+     - 770
+     - undecided, counterexample of the abstraction only
+   * - 108
+     - step
+     - label
+     - pdr
+     - 600
+     - 1.3
+     - fails in step 0 with registers removed
+   * - 108
+     - watch
+     - label
+     - pdr
+     - 600
+     - 3.7
+     - fails in step 4 with registers removed
+   * - 108
+     - watch
+     - seg_label
+     - pdr
+     - 5,400, stopped
+     - 2,937
+     - undecided
+   * - 108
+     - watch
+     - seg_label
+     - gla, pdr
+     - 4,500
+     - 2,357
+     - undecided, the abstraction holds for 95 steps
+   * - 108
+     - idle watch
+     - seg_label
+     - pdr
+     - 2,400
+     - 2,398
+     - undecided at the limit
+
+Mutant 0 (done of the void segmenter's span unit stuck at 1). span_ready is read only in MAIN, in the last cycle of a period (phase 15), when there is room and the row is either not split or its split pass is done. pass_next and load_out, which it feeds, act only in that cycle. The mutant sets span_ready in every cycle except the one after a clear, and the original from span done to the next clear, so the two can differ where it is read only if the original reads 0 there. The watch proves, with the segmenter kept, that the original never reads span_ready at 0.
+
+Mutant 9 (a_y[3] of the vote generator inverted while held). The miter of stages a and b is proved directly. b loads a_y only when a_valid is set, and a_valid is set only in the cycle after a_y was loaded.
+
+Mutant 15 (center_ready also high while the analysis is in RADIUS). center_ready is read only by the accumulator, in S_CENTER, and the mutant's differs only in RADIUS, so both designs stay equal as long as the original never has the accumulator in S_CENTER while the analysis is in RADIUS. The watch is that condition. The check needs the front end, because the length of the radius step depends on the edge count, which the front end caps at 256 words a half, and with the front end removed the edge count is free.
+
+Mutant 22 (the void labeller's clock-gate enable stuck at 1). The step check proves that, in every state that the original reaches with the segmenter and the labeller kept, a core tick with the labeller's gate closed leaves every labeller register at its value under its own next-state logic. The extra clock edges of the mutant therefore change nothing. With the labeller alone, the miter fails in step 2 on a word that the removed segmenter offers to an idle labeller, which the segmenter does not do.
+
+Mutant 25 (the lower-pair tile mask also writes the upper bytes). With free read data the miter fails at the first lower-pair write, since the write masks differ (0011 against 1111), as expected of this change. The two copies' tile RAMs differ only in the upper bytes of words whose last write was a lower-pair write, because both write the same bytes 0 and 1 in every write and an upper-pair write makes bytes 2 and 3 equal again. The last-write check asks whether the original ever reads such a word.
+
+Mutant 99 (phase loaded with 14 instead of 15 in SETUP). The miter of the segmenter fails in step 4: in the first pass the original reads both tile RAMs of the half in a cycle in which the mutant reads neither. The bench runs above show the difference at the ports. Every result leaves 15 clk_core cycles late, with the same values, so only a check of the cycle in which each result leaves would catch it. The specification bounds the results' rate (a mean interval of at most 3,072 cycles, measured by the workload run, :doc:`spec`, section Schedule), which the mutant still meets, and gives no cycle for each result, so no bench case was added for it. It stays a survivor of the command's control draw, and the gap is listed under Not covered.
+
+Mutant 108 (word_valid_now stuck at 1 in the load of group_first). group_first is read only through carried_first, and that only matters while group_spanned is set. group_spanned is set only by the branches that also load group_first, the same in both designs, so the designs differ where it matters only if the original reaches a cycle without a word, with group_spanned set, the labeller active and not starting, in which final_first differs from group_first. The step check fails in step 0, since the mutant loads group_first in cycles without a word while group_spanned is clear, where it is not read. The watch is the condition above. With the labeller alone it fails in step 4, after a word that sets group_spanned followed by a cycle without a word that opens a new group. In the twelve bench runs of the RTL the labeller never had a cycle without a word while group_spanned was set. The idle watch asks for that stronger rule (a cycle without a word, with group_spanned set and the labeller active and not starting), which would prove the mutant as well.
+
+Running the checks
+^^^^^^^^^^^^^^^^^^
+
+``formal/survivors/prove.sh MUTANTS_DIR BUILD_DIR MUTANT SCOPE ENGINE CPU_SECONDS`` runs one check, with ENGINE pdr, bmc or gla and SCOPE a name from formal/survivors/scopes.txt or ``all``. It writes the netlists, the checked design (miter.aig), the ABC log, its command line and the outcome into BUILD_DIR/mMUTANT_SCOPE_FORM. The form is set in the environment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Form
+   * - none
+     - miter
+   * - STEP=1
+     - step
+   * - WATCH='net=value,...|...'
+     - watch, the condition being groups of terms joined by ``|``, the terms of a group joined by ``,`` (net=value, net!=value or net!=net)
+   * - LAST_WRITE=0011
+     - last write, with the write mask as bits 3 to 0
+   * - BMC_DEPTH=N
+     - the depth of bmc (200 unless given)
+
+``formal/survivors/trace.py RUN_DIR ENGINE`` replays a counterexample in Yosys and lists, step by step, the resets, the ticks and every compared output that differs.
+
+Not covered
+^^^^^^^^^^^
+
+- Metastability in the synchronizers, clock periods and any timing inside a cycle.
+- A read of an SRAM word in the cycle in which it is written, taken as returning the old contents.
+- The RTL's undefined constants, taken as 0 in both copies.
+- scan_en and test_mode at 1.
+- A trace of mutant 99 from the zero state. Its difference at the ports was found in simulation, from the bench's power-on reset.
+
+The command's ``--release`` verdict is unchanged by these proofs, since it counts only its own. Three survivors are proved to change no port (0, 9 and 22), three are undecided at their limits (15, 25 and 108), which is not a pass, and one (99, of the control draw) changes when the results leave but not what they hold.
 
 Not covered
 -----------
 
+- The cycle in which each result leaves, which the specification does not fix: mutant 99 of the control draw delays every result by 15 clk_core cycles and passes every bench run.
 - The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven by the top-level testbench, whose cases reach bank contention only as their tiles give it. The accumulator's own unit bench drives them.
 - Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
 - A long packet cut by rst_core_n after its 2,048th beat.
