@@ -251,3 +251,5 @@ three draws; C6 was run again, the sign-off's equivalence check passing on run
 bva-20261221-2119 with 263 gate copies; and C10 still holds, since the split
 top inverters are placed together and legalized apart. The clock power that
 the reviewer did not check is now measured by kind of cell.
+
+Release 1.2 changed the tree once more and added spare cells (runs/clock_trees.rst, section Release 1.2, and :doc:`floorplan`, section Spare cells), and neither was read by a reviewer. Against the cases above: the slew repair now copies top inverters beside themselves, so C10 holds for the copies too; C6 was run again, the sign-off's equivalence and RTL checks passing on run bva-20261222-0344 with 261 gate copies, several of them copies made by the repair, and with the spares, whose outputs are open; and C2's pads fell to 42.

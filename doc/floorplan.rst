@@ -448,6 +448,48 @@ every spare pin's tie, and it reads the local density that the spares add.
 ``make spares-check-bad`` removes the groups of the die's west third from a
 copy of the final DEF and sees the check fail.
 
+On the final layout, run bva-20261222-0344, the 70 groups hold 1,050 spare
+cells (3.23% of the synthesized standard cells, 3.66% with the 140 ties) in
+9,284 um2, and the farthest register lies 175.0 um from a group; draws 2 and 3
+have 72 and 65 groups and 181.6 and 180.1 um. The spares add local density
+where they stand, read in 40 um bins of logic area over free row area:
+
+.. list-table:: Local density on run bva-20261222-0344
+   :header-rows: 1
+
+   * - Bins
+     - Count
+     - Densest
+     - Bins with spares
+     - Densest with spares, before and after
+     - Most added
+   * - all
+     - 1,232
+     - 69.6%
+     - 107, 5 of them in the densest 5% (from 58.2%)
+     - 60.5% to 68.8% (void labeller)
+     - 16.0 points
+   * - mostly vote accumulator cells (vote generator, lanes, queues, banks, peak finder)
+     - 245
+     - 69.6%
+     - 25, 3 of them in the group's densest 10% (from 55.3%)
+     - up to 66.3% after
+     - 16.0 points
+   * - three or more clock leaf buffers
+     - 80
+     - 63.3%
+     - 14, 3 of them in the group's densest 10% (from 59.2%)
+     - up to 66.3% after
+     - 13.1 points
+
+No bin with spares passes the layout's densest bin, which holds no spare.
+Global routing ends with 33 gcell edges 35 tracks over their adjusted
+capacity, all with free tracks left and none short of tracks, in the south
+outer channel under vote RAM 3, where the remote taps' wires meet the port-1
+data, and at the west side of the edge RAM; the nearest group centre lies
+49 um from any of them. The detailed route and the sign-off's routing and DRC
+checks are clean.
+
 Checks
 ------
 

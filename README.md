@@ -2,13 +2,13 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261221-2119" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261222-0344" width="480">
 
-Layout of run bva-20261221-2119: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261222-0344: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.1, run bva-20261221-2119 at commit 9d4bcab, its sign-off run (runs/final_layout_signoff_1_1.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout of release 1.2, run bva-20261222-0344 at commit 080f388, its sign-off run (runs/final_layout_signoff_1_2.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -18,15 +18,17 @@ Figures are from the final layout of release 1.1, run bva-20261221-2119 at commi
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
 | Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,526 after synthesis with 4 lanes (32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.908 ns (release 1.0: +1.613) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.081 ns (release 1.0: +0.080) | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.624 ns (release 1.1: +1.908) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.080 ns (release 1.1: +0.081) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; release 1.1 at most 3.05 ns on every draw | ss 2.640, tt 1.485, ff 1.020 ns (2.595 to 2.641 ns at ss over three placement draws; release 1.0: 3.127 to 3.200) | met |
-| clk_core skew, every corner | at most 0.6 ns; release 1.1 at most 0.5 ns | ss 0.423, tt 0.233, ff 0.159 ns (0.423 to 0.435 ns at ss over three draws) | met |
-| Clock power at the sign-off workload (scripts/clock_power.py) | release 1.1 at most 14.0 mW | 15.0 mW of 144.4 mW (release 1.0: 17.9 of 147.1); run bva-20261221-2040 of an earlier tree reached 12.3 mW but failed the sign-off's clock-pin slew | **missed** |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.464% (8.35 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.93%, median 0.31% | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage within its guard (runs bva-20261221-2119, -d2 and -d3) | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.793, tt 1.580, ff 1.083 ns (2.756 to 2.795 ns at ss over three placement draws; release 1.1: 2.595 to 2.641) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.391, tt 0.219, ff 0.159 ns (0.391 to 0.439 ns at ss over three draws) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | at most 143.8, 145.6 and 141.9 ps (release 1.1: 30, 33 and 20 pins over, up to 202 ps) | met |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,050 cells (3.23%) in 70 groups, at most 175.0 um (180.1 and 181.6 um on draws 2 and 3) | met |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; release 1.2 not above release 1.1's 15.05 mW | 15.66 mW of 144.9 mW (release 1.1: 15.05 of 144.4) | **missed** (both) |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.37 mV) at most, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.07, 4.83 and 4.29%, median 0.52, 0.56 and 0.94% on three draws | met |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | tree stage of run bva-20261222-0344 0.111 ns over its 0.100 ns setup guard; every other stage of -0344, -d2 and -d3 within its guard | **missed** by 11 ps |
 | DRC and LVS, routing and antennas | clean | clean | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
@@ -35,6 +37,35 @@ The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um
 **The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The sign-off of the final layout (run bva-20261221-2119) gave SIGNOFF PASS with 29 checks, and `make signoff` from a clean checkout of the release commit rebuilds it and adds the project's own checks (runs/release_1_1.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.1 also misses its own clock power target.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT. It re-spins the base layers once, so that later fixes cost metal masks only: spare cells go in, and the clock tree is rebuilt so that every clock pin is within slew. The RTL, outline, pins, macro placement, constraints and testbench are those of release 1.1. Its final database is build/bva/final.odb of run bva-20261222-0344 (DEF hash c4bb117d60f6, runs/release_1_2.rst), and every metal-only change after it starts from that database, with the spare groups listed in doc/integration.rst, section Spare cells.
+
+CLEAN_VERDICT
+
+RELEASE_VERDICT
+
+| Figure | Release 1.1 (run bva-20261221-2119) | Release 1.2 (run bva-20261222-0344) |
+| --- | --- | --- |
+| spare cells | none | 1,050 in 70 groups: 140 inv_2, 70 buf_2, 140 nand2_1, 140 nor2_1, 70 nand3_1, 70 nor3_1, 70 a21oi_1, 70 o21ai_1, 70 xor2_1, 70 mux2_1, 70 sdfxtp_1, 70 sdfrtp_1, with 140 conb_1 ties |
+| spare area | none | 9,284 um2 with the ties (8,758 without) |
+| farthest register from a spare group | none | 175.0 um (180.1 and 181.6 um on draws 2 and 3; limit 200) |
+| utilization, final | 49% (3,215,179 um2) | 49% (3,219,641 um2) |
+| worst clock-pin slew at tt_025C_1v80, every pin of both clocks | 202 ps, 30 pins over 150 | 143.8 ps (145.6 and 141.9 ps on draws 2 and 3) |
+| clk_core insertion / skew at ss_100C_1v60, three draws | 2.595 to 2.641 / 0.423 to 0.435 ns | 2.756 to 2.795 / 0.391 to 0.439 ns |
+| clk_core insertion / skew at tt and ff, final layout | 1.485 / 0.233 and 1.020 / 0.159 ns | 1.580 / 0.219 and 1.083 / 0.159 ns |
+| clock power | 15.05 mW | 15.66 mW |
+| total power | 144.4 mW | 144.9 mW |
+| setup slack, func, ss_100C_1v60 | +1.908 ns | +1.624 ns |
+| hold slack, ff_n40C_1v95 | +0.081 ns | +0.080 ns |
+
+Misses of release 1.2, each with its best figure and what limits it:
+
+- Clock power: 15.66 mW, above release 1.1's 15.05 mW and the 14.0 mW target. The slew repair's copies and the trunk's second cell took the top inverters from 116 to 158 cells and from 3.89 to 4.82 mW; fewer pads (0.30 mW) and clk_link's tree at its old slew aim (0.18 mW) gave part of it back. Nine routed attempts on three draws each are in runs/clock_trees.rst, section Release 1.2; the best that met the slew on every draw is the kept one, and the lowest clock power, 15.28 mW on draw 3 of attempt F, left two clock pins at 151 ps. A split of a long top wire by a repeater at its far end, which would end the parallel wires of the copies, was not tried, since it adds a stage to every path.
+- Stage guard bands: on the final layout the tree stage read 1.734 ns of setup slack against 1.623 ns routed, 11 ps over its 0.100 ns guard (doc/closure.rst, section Final layout). The tree stage times the rebuilt tree on placement estimates; no ECO of the final database was tried.
+- Setup fell from +1.908 to +1.624 ns. The worst path is now u_analysis.u_void_label.head[2] to base_area[2], 0.200 ns longer in its data path than release 1.1's worst and with 0.074 ns more local skew between two taps under one inverter (runs/final_layout_signoff_1_2.rst).
+- Mutants at a release: the command still proves no survivor within its 20 s CPU limit. The project's own proofs (doc/verification.rst, section Proofs of the survivors) proved that mutants 0, 9 and 22 change no port, left 15, 25 and 108 undecided at limits of up to 9,000 s of CPU, which is not a pass, and found that mutant 99 of the control draw delays every result by 15 clk_core cycles with the same values. The specification fixes the results' rate and not the cycle of each result, so no bench case was added for it.
 
 ## Release 1.1
 
