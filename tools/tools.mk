@@ -8,9 +8,13 @@ SYNTH_LINT := gatesyn lint
 PNR_RUN := laypnr -exit
 
 # options of laypnr's own, which the stages append to OpenROAD's commands:
-# the placement draw, and the slew aim of the clk_link tree at the slow corner
+# the placement draw, the slew aim of the clk_link tree at the slow corner,
+# the second detailed route of detoured top clock nets without timing-driven
+# layer choice, and the ECO round's hold repair of missed ends only, with no
+# cell moved
 PLACE_SEED ?= 1
-PNR_STAGE_OPTIONS = PLACE_OPTIONS="-random_seed $(PLACE_SEED)" CTS_OPTIONS="-max_slew 0.150"
+PNR_STAGE_OPTIONS = PLACE_OPTIONS="-random_seed $(PLACE_SEED)" CTS_OPTIONS="-max_slew 0.150" \
+	REROUTE_OPTIONS="-no_timing" ECO_HOLD_OPTIONS="-hold_missed_only -skip_cell_moves"
 
 # simulation and equivalence
 SIM := poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2
