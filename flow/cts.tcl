@@ -59,12 +59,37 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_2_balanced
 
+# time the clock on global routes from here on, since the placement's
+# estimate misjudged the skew between sibling taps by up to 0.14 ns on the
+# worst setup paths, and balance the tree again on them
+foreach {layer adjustment} $grt(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/reports/4_cts_congestion.rpt
+estimate_parasitics -global_routing
+report_clock_tree 4_3_routed
+
+global_route -start_incremental
+set swaps [clock_tree::speed_up clk_core]
+lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
+lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
+lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest top_slowed
+puts "clock tree: on global routes, $slew_swaps cells made stronger and $slew_copies copied for slew, $swaps on the latest branches; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: on global routes, clk_link $link_swaps cells made stronger and $link_copies copied for slew"
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_tree 4_4_balanced
+
+global_route -start_incremental
 repair_timing -setup -setup_margin $repair(cts_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(cts_hold_margin)
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_tree 4_cts
 report_stage 4_cts
 save_stage 4_cts

@@ -13,6 +13,41 @@ detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $drt(it
     -via_in_pin_bottom_layer $drt(via_in_pin_bottom) -via_in_pin_top_layer $drt(via_in_pin_top) -verbose 1
 check_antennas
 
+# The router picks layers by slack, and in one corridor of parallel top wires
+# it led a clock net off its guides onto met1 (0.31 ns of slew at ss). Top
+# nets over the tree's slew aim on extracted wires are routed again alone,
+# without timing, so that they keep to their guides' layers, and at the
+# default spacing, since the double spacing sent one round a 40% detour.
+extract_parasitics -ext_model_file $::rcx_rules(slow)
+write_spef $out/6_route.spef
+read_spef -corner slow $out/6_route.spef
+set drt(detoured) {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+            && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $route(clock_transition)} {
+            lappend drt(detoured) [$net getName]
+            break
+        }
+    }
+}
+set drt(reroute_options) [expr {[info exists ::env(REROUTE_OPTIONS)] ? $::env(REROUTE_OPTIONS) : {}}]
+puts "detailed route: [llength $drt(detoured)] top clock nets over $route(clock_transition) ns routed again: $drt(detoured)"
+if {[llength $drt(detoured)] > 0} {
+    foreach name $drt(detoured) {
+        set net [[ord::get_db_block] findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        $net setNonDefaultRule NULL
+    }
+    detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $drt(iterations) \
+        -via_in_pin_bottom_layer $drt(via_in_pin_bottom) -via_in_pin_top_layer $drt(via_in_pin_top) \
+        {*}$drt(reroute_options) -verbose 1
+    check_antennas
+}
+
 # timing and clock on extracted wires, the slow corner's rules for both
 save_stage 6_route
 extract_parasitics -ext_model_file $::rcx_rules(slow)

@@ -92,8 +92,14 @@ $(OUT)/6_route.odb: $(OUT)/5_grt.odb $(call stamp,drt,$(STAGE_COMMON) flow/drt.t
 $(OUT)/7_fill.odb: $(OUT)/6_route.odb $(call stamp,fill,$(STAGE_COMMON) flow/fill.tcl)
 	$(call pnr,flow/fill.tcl,7_fill)
 
+# extraction of the filled layout by the closure checks' rules, for the ECO round
+$(OUT)/eco/%.spef: $(OUT)/7_fill.odb $(call stamp,eco_extract,scripts/layer_rc_extract.tcl)
+	mkdir -p $(@D) $(LOGS)
+	$(FLOW_ENV) LAYOUT_DEF=$(abspath $(OUT))/7_fill.def CUT_LEF=$(CUT_LEF) RC_CORNER=$* SPEF=$(abspath $@) \
+	    $(RCX_RUN) scripts/layer_rc_extract.tcl > $(LOGS)/8_extract_$*.log 2>&1 || { tail -20 $(LOGS)/8_extract_$*.log; rm -f $@; exit 1; }
+
 # ECO round, whose database is the final one
-$(OUT)/final.def: $(OUT)/7_fill.odb $(call stamp,eco,$(STAGE_COMMON) flow/eco.tcl)
+$(OUT)/final.def: $(OUT)/7_fill.odb $(OUT)/eco/slow.spef $(OUT)/eco/fast.spef $(call stamp,eco,$(STAGE_COMMON) flow/eco.tcl)
 	$(call pnr,flow/eco.tcl,8_eco)
 
 # supply feed points for the sign-off's IR drop analysis; power-sources refreshes the committed copy

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_constraints
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
-set grt(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set grt(antenna_iterations) 5
 set grt(antenna_ratio_margin) 30
 
@@ -19,13 +18,14 @@ estimate_parasitics -global_routing
 source $flow_dir/clock_report.tcl
 report_clock_tree 5_1_grt
 
-# routed clock wires differ from the placement's estimate: balance the early branches again
+# balance the early branches again on the new routes; the latest branches
+# were sped up on global routes in the tree stage, and a second round here
+# made 199 cells stronger for 15 ps of insertion and 0.3 mW of clock power
 source $flow_dir/clock_tree.tcl
-set swaps [clock_tree::speed_up clk_core]
 lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
 lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
 lassign [clock_tree::balance clk_core routed] drivers_slowed leaves_slowed padded latest earliest top_slowed
-puts "clock tree: $slew_swaps cells made stronger and $slew_copies copied for slew, $swaps on the latest branches; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
+puts "clock tree: $slew_swaps cells made stronger and $slew_copies copied for slew; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
 puts "clock tree: clk_link $link_swaps cells made stronger and $link_copies copied for slew"
 detailed_placement
 global_connect

@@ -115,6 +115,12 @@ stage-record: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef $(CLOSURE)/spef/fast.sp
 	$(PYTHON) scripts/check_margins.py record --reports $(CLOSURE_LAYOUT)/reports --layout $(CLOSURE_LAYOUT)/final.def \
 	    --routed $(CLOSURE)/reports/routed.txt --settings flow/sky130hd/settings.tcl flow/settings.tcl --record $(STAGE_RECORD) --run $(CLOSURE_RUN)
 
+# each stage's worst setup paths beside the same paths at the other stages, with clock arrivals and local skew
+.PHONY: stage-paths
+stage-paths: $(CLOSURE_STAMP) $(CLOSURE)/spef/slow.spef
+	$(CLOSURE_ENV) $(PYTHON) scripts/stage_paths.py --pnr "$(PNR_RUN)" --run $(OUT) --odb $(CLOSURE_LAYOUT)/final.odb \
+	    --spef $(CLOSURE)/spef/slow.spef --work $(CLOSURE)/stage_paths --name $(CLOSURE_RUN)
+
 margins-check:
 	$(PYTHON) scripts/check_margins.py check --record $(STAGE_RECORD)
 

@@ -4,6 +4,12 @@
 set layers(signal) met1-met4
 set layers(clock) met3-met4
 
+# global route: capacity kept back on the lower layers, which the tree stage's and the global route's estimates share
+set grt(adjustment) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# slew at the slow corner above which a top clock net is routed again by its guides, the tree's own aim for its top wires
+set route(clock_transition) 0.22
+
 # guard bands by stage, in ns, which each stage's repair also aims for, and electrical margins in percent
 # placement repairs no hold; its hold guard covers what the tree and the routes take, which
 # was up to 0.056 ns with a tree built by location over three placement draws
@@ -14,5 +20,7 @@ set repair(cts_setup_margin) 0.10
 set repair(cts_hold_margin) 0.10
 set repair(grt_setup_margin) 0.10
 set repair(grt_hold_margin) 0.05
+# the ECO round's hold target on extracted wires, above the sign-off's +0.080 ns at ff_n40C_1v95
+set repair(eco_hold_margin) 0.09
 set repair(slew_margin) 20
 set repair(cap_margin) 20
