@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--reach", type=float, default=200.0)
     parser.add_argument("--share", default="0.02,0.04")
     parser.add_argument("--bin", type=float, default=40.0, help="density bin in microns")
+    parser.add_argument("--used", help="file of spare cells that ECOs have taken, one name a line")
     parser.add_argument("--groups-csv")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -163,6 +164,16 @@ def main():
         lines.append(f"{master:30s}{kinds[master]:6d}  {area[master]:9.1f}")
     lines.append(f"{'total':30s}{sum(kinds.values()):6d}  {sum(area.values()):9.1f}")
 
+    # spares taken by ECOs are wired into the logic, so they are exempt from
+    # the tie check; each must be a spare and must no longer be fully tied
+    used = set()
+    if args.used:
+        with open(args.used) as listing:
+            used = {line.split("#")[0].strip() for line in listing} - {""}
+        unknown = sorted(name for name in used if name not in components or not name.startswith(args.prefix))
+        if unknown:
+            fail(f"{len(unknown)} cells listed as used are not spares of this layout, {unknown[0]} first")
+
     # every input tied to the group's own tie cell, every output open
     tie_nets = {}
     for group, members in groups.items():
@@ -171,20 +182,35 @@ def main():
                 tie_nets[pins.get((name, "LO"))] = group
     tie_nets.pop(None, None)
     loose = []
+    still_tied = []
     for group, members in groups.items():
         for name, master, _ in members:
+            if master == args.tie:
+                continue
+            wrong = []
             for pin, direction in directions.get(master, {}).items():
                 if pin in ("VPWR", "VGND", "VPB", "VNB"):
                     continue
                 net = pins.get((name, pin))
-                if master == args.tie:
-                    continue
                 if direction == "INPUT" and tie_nets.get(net) != group:
-                    loose.append(f"{name}/{pin} on {net}")
+                    wrong.append(f"{name}/{pin} on {net}")
                 elif direction == "OUTPUT" and net is not None:
-                    loose.append(f"{name}/{pin} drives {net}")
+                    wrong.append(f"{name}/{pin} drives {net}")
+            if name in used:
+                if not wrong:
+                    still_tied.append(name)
+            else:
+                loose.extend(wrong)
     if loose:
         fail(f"{len(loose)} spare pins not tied to their group's tie cell or not open, {loose[0]} first")
+    if still_tied:
+        fail(f"{len(still_tied)} spares listed as used are still tied and open, {still_tied[0]} first")
+    if args.used:
+        free = {group: sum(1 for name, master, _ in members if master != args.tie and name not in used)
+                for group, members in groups.items()}
+        fewest = min(free, key=free.get)
+        lines.append(f"spares used by ECOs {len(used)} in {sum(1 for group in groups if any(name in used for name, _, _ in groups[group]))} groups, "
+                     f"fewest left in a group {free[fewest]} (group {fewest})")
 
     # group centres, and the distance from every register to the nearest
     centres = {}

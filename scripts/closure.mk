@@ -137,11 +137,39 @@ margins-check-bad:
 SPARE_REACH ?= 200
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --tech $(TECH_DIR)/tech.json --synth-cells $(OUT)/synth_cells.txt \
 	--reach $(SPARE_REACH)
+# an ECO lists the spare cells that it takes here, one name a line
+SPARES_USED := eco/spares_used.txt
 
-.PHONY: spares-check spares-check-bad
+.PHONY: spares-check spares-check-bad spares-check-used
 spares-check: $(CLOSURE_STAMP)
 	mkdir -p $(CLOSURE)/spares
-	$(SPARES_CHECK) --def $(CLOSURE_LAYOUT)/final.def --groups-csv $(CLOSURE)/spares/groups.csv -o $(CLOSURE)/spares/spares.txt
+	$(SPARES_CHECK) --def $(CLOSURE_LAYOUT)/final.def $(if $(wildcard $(SPARES_USED)),--used $(SPARES_USED)) \
+	    --groups-csv $(CLOSURE)/spares/groups.csv -o $(CLOSURE)/spares/spares.txt
+
+# the leaf buffers of clk_core with the clock gate above each, for an ECO that clocks a spare flop
+.PHONY: clock-leaves
+clock-leaves: $(CLOSURE_STAMP)
+	mkdir -p $(CLOSURE)/clock
+	$(PYTHON) scripts/clock_leaves.py $(CLOSURE_LAYOUT)/final.def -o $(CLOSURE)/clock/leaves.csv
+
+# passes only if the check fails a spare wired into the logic without a used
+# list, passes it with one, and fails a used list that names a spare still tied
+spares-check-used: $(CLOSURE_STAMP)
+	mkdir -p $(CLOSURE)/spares
+	$(PYTHON) scripts/use_spare.py $(CLOSURE_LAYOUT)/final.def --spare spare_0_nand2_1_0 --signal rst_core_n \
+	    -o $(CLOSURE)/spares/used.def
+	echo spare_0_nand2_1_0 > $(CLOSURE)/spares/used_list.txt
+	echo spare_0_nand2_1_1 > $(CLOSURE)/spares/used_wrong.txt
+	if $(SPARES_CHECK) --def $(CLOSURE)/spares/used.def -o $(CLOSURE)/spares/used_unlisted.txt > $(CLOSURE)/spares/used_unlisted.log; then \
+	    echo "spares-check-used: the check passed a spare wired in without a used list"; exit 1; fi
+	grep "FAIL .*not tied" $(CLOSURE)/spares/used_unlisted.log
+	$(SPARES_CHECK) --def $(CLOSURE)/spares/used.def --used $(CLOSURE)/spares/used_list.txt -o $(CLOSURE)/spares/used_listed.txt \
+	    > $(CLOSURE)/spares/used_listed.log || { cat $(CLOSURE)/spares/used_listed.log; exit 1; }
+	grep "spares used by ECOs" $(CLOSURE)/spares/used_listed.log
+	if $(SPARES_CHECK) --def $(CLOSURE)/spares/used.def --used $(CLOSURE)/spares/used_wrong.txt -o $(CLOSURE)/spares/used_wrong_report.txt \
+	    > $(CLOSURE)/spares/used_wrong.log; then \
+	    echo "spares-check-used: the check passed a used list that names a spare still tied"; exit 1; fi
+	grep "FAIL .*still tied" $(CLOSURE)/spares/used_wrong.log
 
 # passes only if the check fails the layout without the groups of the west third of the die
 spares-check-bad: $(CLOSURE_STAMP)
