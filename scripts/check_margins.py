@@ -74,7 +74,12 @@ def record(args):
         print(f"stage record: layout {layout} is already recorded")
         return
 
-    commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+    # the record's own new rows do not make the sources dirty
+    commit = subprocess.run(["git", "describe", "--always"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                              f":(exclude){args.record}"], capture_output=True, text=True)
+    if commit and (changed.returncode != 0 or changed.stdout.strip()):
+        commit += "-dirty"
     row = {"run": args.run, "layout": layout, "commit": commit or "unknown"}
     for (stage, _), path in zip(STAGES, reports):
         for kind, value in worst_slacks(path.read_text(), path).items():
