@@ -335,6 +335,128 @@ No guard was changed. The tree stage times the new tree on placement estimates. 
 
 Release 1.1's final layout, run bva-20261221-2119, gave 2.640 ns and 0.423 ns at ss by the same check, with 30 clock pins over 150 ps at tt, and release 1.0's, run bva-20261221-1543, 3.128 ns and 0.444 ns (runs/clock_trees.rst).
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL, outline, pins, macro placement, constraints and spare groups of release 1.2 and changes how the tree stage times the clock, how the top clock trunks are routed, and adds a hold round to the ECO stage. Runs bva-20261222-0747, -0747-d2 and -0747-d3 are its three placement draws, built from the committed tree of commit a26fee0 (the stage record's commit column names 3dd14a5 and 933cf30, which change no flow file after it). Run bva-20261222-0747 is the final layout. Its layout was rebuilt byte for byte from the same commit (final.def hash 58b09795697f, and 7cbd6d7e842e and 88342e693b80 on draws 2 and 3) before the figures below that name build/closure were taken.
+
+Where the estimate parted from the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make stage-paths`` (``scripts/stage_paths.py`` with ``scripts/stage_paths.tcl``) takes the 100 worst setup paths of each stage (the tree stage's and global route's databases with their own estimates, and the routed database with the slow extracted SPEF), times every path of the union at every stage, and writes each pair's slack, launch and capture clock arrival, local skew (launch less capture, with the common path taken off) and data path, with a summary of each stage less routed (build/closure/stage_paths/summary.txt). Ports are left out of the local skew.
+
+On release 1.2's final layout (run bva-20261222-0344) the tree stage timed the built tree on placement estimates of the clock nets. On the routed worst path the tree stage read a launch arrival of 2.547 ns and a capture arrival of 2.288 ns, against 2.652 and 2.310 ns routed: 0.116 ns of local skew at the tree stage against 0.192 ns routed. The data path was within a few ps. The estimate had placed two sibling taps under one level-3 inverter too close together in delay: the routed launch tap (clkinv_16, 12 loads) ran slower than the capture tap (clkinv_8, 6 loads) than the placement estimate of their wires showed. Global route was within 0.1 ns of routed on every pair. So the cause lay in how the tree stage timed the clock nets, with the sibling taps' spread as the part that it misjudged, and not in the data path.
+
+Fix
+~~~
+
+- The tree stage (flow/cts.tcl) now routes globally once the tree is balanced, estimates every net from its global route, clock nets included, and does its slew repair, balance and setup and hold repair on those estimates inside an incremental global route. Its report (reports/4_cts.txt) is taken on the global routes. The global-route layer adjustments that it needs are now in the sky130hd set-up (``grt(adjustment)``), read by both stages.
+- Global route (flow/grt.tcl) no longer upsizes cells for speed after its repair: on draw 1 that made 199 cells stronger for 15 ps of slack and 0.3 mW.
+- No guard band was changed.
+
+The tree's structure, and so the sibling taps' spread, is that of release 1.2: the fix removes the estimate's error, not the spread. Local skew on the worst paths rose (below), and setup still improved, since the repairs now see it.
+
+Result on the three draws
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Stage worst slack less routed worst slack, ns (runs/stage_wns.csv; guards in brackets)
+   :header-rows: 1
+
+   * - Run
+     - Placement setup (0.40)
+     - Placement hold (0.08)
+     - Tree stage setup (0.10)
+     - Tree stage hold (0.10)
+     - Global route setup (0.10)
+     - Global route hold (0.05)
+     - Routed setup, hold
+   * - bva-20261222-0747
+     - -0.482
+     - +0.022
+     - -0.542
+     - +0.010
+     - +0.013
+     - -0.016
+     - 1.846, 0.091
+   * - bva-20261222-0747-d2
+     - -0.176
+     - +0.029
+     - -0.232
+     - +0.009
+     - -0.103
+     - -0.015
+     - 1.647, 0.091
+   * - bva-20261222-0747-d3
+     - -0.527
+     - +0.025
+     - -0.674
+     - +0.010
+     - -0.027
+     - -0.020
+     - 2.007, 0.090
+
+``make margins-check`` passes on these three runs. The tree stage now reads 0.23 to 0.67 ns below routed, since part of the setup repair is still to come at global route, and global route reads within 0.013 ns above routed at worst. On draw 1, stage-paths gives over 147 pairs: tree stage less routed, launch median -0.054 ns, capture -0.039 ns and local skew -0.001 ns (range -0.103 to +0.051); global route less routed, local skew median -0.004 ns (range -0.085 to +0.112) and data path +0.012 ns. The tree stage's worst path (void_seg area left[0] to area[11], 1.299 ns) is not the routed one (void_label column[2] to head[2], 1.847 ns), because the tree stage's data paths are 0.57 ns longer at the median before global route's repair.
+
+Local skew on the worst paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Local skew, launch arrival less capture arrival with the common path taken off, on the register paths among the 100 worst routed setup paths:
+
+.. list-table:: Local skew, ns
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.2 (runs bva-20261222-0344, -d2, -d3), median and worst
+     - Release 1.3 (runs bva-20261222-0747, -d2, -d3), median and worst
+   * - 1
+     - 0.103, 0.314
+     - 0.127, 0.347 (69 register paths, 48 over 0.100 ns)
+   * - 2
+     - 0.120, 0.295
+     - 0.169, 0.377
+   * - 3
+     - 0.133, 0.359
+     - 0.122, 0.395
+
+The figures of release 1.3's draws 2 and 3 come from stage-paths runs on trial layouts of the same commit with the same final DEF hashes as the recorded ones. Local skew did not fall: the tree is release 1.2's, and its taps under one parent still differ in drive and load. Setup rose all the same (1.846 ns against 1.623 ns routed on draw 1), because the tree stage and global route now repair against the routed skew. Balancing sibling taps by drive and load, a change of flow/clock_tree.tcl, was not tried in this release.
+
+Detoured clock trunks
+~~~~~~~~~~~~~~~~~~~~~
+
+On draw 1 the timing-driven router put 407 um of clk_core_top_0_0_r1_out on met1, among four parallel top wires of 600 um whose guides lay on met3 and met4, and the top inverters' loads then missed 150 ps at tt. flow/drt.tcl now extracts the routed database in the same session, and every top clock net with a non-default rule whose load slew at the slow corner exceeds ``route(clock_transition)`` (0.22 ns, sky130hd set-up) has its wires destroyed and its rule taken off, and is routed again with the router's timing-driven layer choice off (``REROUTE_OPTIONS``, tools/). The attempts that led there are in runs/clock_trees.rst, section Release 1.3.
+
+Hold ECO
+~~~~~~~~
+
+The worst hold paths of draw 1 are shift paths of the peak finder's history registers (u_accum.u_peak_finder.history0[453] to [489], Q to D) across two copies of the root inverter. Detailed routing made their capture clock later than global route had: 0.075 ns of hold slack at global route fell to 0.041 ns routed, below release 1.2's 0.080 ns. The ECO stage (flow/eco.tcl) now reads the fill stage's layout extracted by the kit's rules at the slow and fast corners (eco/slow.spef and eco/fast.spef, by ``scripts/layer_rc_extract.tcl``), removes the fillers, and repairs hold on the missed ends only, with the margin ``repair(eco_hold_margin)`` of 0.09 ns and no cell moved (``ECO_HOLD_OPTIONS``, tools/). It then legalises the new buffers, routes incrementally, runs the detailed router and places the fillers again. It inserted 43, 5 and 54 hold buffers on the three draws; the router's DRC after the ECO is clean on all three (reports/8_eco_drc.rpt), and routed hold is 0.091, 0.091 and 0.090 ns. This round changes the base layers and is not a metal-only change.
+
+Layer RC on draws 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the existing table (fitted to run bva-20261221-1147), ``make layer-rc-check`` passes on the final layout and fails on draws 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Median error
+     - Worst error
+     - Paths over 5%
+   * - bva-20261222-0747
+     - 0.22%
+     - +2.48%
+     - 0, pass
+   * - bva-20261222-0747-d2
+     - 0.36%
+     - -6.31%
+     - 1, fail
+   * - bva-20261222-0747-d3
+     - 0.92%
+     - +5.59%
+     - 3, fail
+
+On draw 2 the one path is vote RAM 0's read port (u_accum.u_vote_ram0.u_macro/clk1 to u_accum.u_vote_ram0.p1_rdata[18]), 2.390 ns extracted and 2.240 ns estimated, with 3.19 ns of slack. Its error lies in three buffered nets (the loads of rebuffer651, rebuffer7940 and rebuffer649 take 0.04, 0.07 and 0.03 ns longer extracted), the same kind of SRAM read path as in section Derivation, where the router's layers differ from the global route's. On draw 3 the three paths run from the m_axis_tready port to u_analysis.u_result_pack.entry registers, about 3.5 ns each, estimated up to 5.6% slow. A table refitted to the final layout by ``make layer-rc-fit`` was checked against the same three layouts: 2.14% worst on draw 1, -5.78% on draw 2 (the same path) and 4.85% on draw 3, with a median of 1.25% at most. Since it still failed draw 2 and would have changed every stage's estimates, it was not committed, and the layouts were not run with it. The layer RC target therefore holds on the final layout and is **missed** on draws 2 and 3 of release 1.3; release 1.2's draws passed with the same table.
+
 Flow set-up
 -----------
 

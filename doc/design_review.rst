@@ -253,3 +253,91 @@ top inverters are placed together and legalized apart. The clock power that
 the reviewer did not check is now measured by kind of cell.
 
 Release 1.2 changed the tree once more and added spare cells (runs/clock_trees.rst, section Release 1.2, and :doc:`floorplan`, section Spare cells), and neither was read by a reviewer. Against the cases above: the slew repair now copies top inverters beside themselves, so C10 holds for the copies too; C6 was run again, the sign-off's equivalence and RTL checks passing on run bva-20261222-0344 with 261 gate copies, several of them copies made by the repair, and with the spares, whose outputs are open; and C2's pads fell to 42.
+
+Review of release 1.2's tree and spares
+---------------------------------------
+
+For release 1.3 a reviewer who had no part in them read the specification,
+:doc:`floorplan` (sections Clock tree and Spare cells), flow/clock_tree.tcl
+and flow/spares.tcl, with parts of the other flow scripts, for about ten
+minutes, and hunted faults in scan shift with the rebuilt tree and the clock
+gates in test mode, hold at ff after the slew copies, the spares in scan
+insertion, equivalence, the hand-off netlist and LEF, and what an ECO that
+takes a spare must rewire. The reviewer ran no tool. It found no fault in
+scan shift or in hold with the slew copies; the sign-off's timing of the
+scan-shift mode and of hold at ff passes on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An ECO that takes a spare gate moves an input off the group's tie
+       net, and ``make spares-check`` then fails the layout, since it
+       requires every spare input tied: the check blocks the very change
+       the spares are for.
+     - serious
+     - fixed: scripts/check_spares.py takes ``--used``, a list of the spares
+       taken (eco/spares_used.txt, read by ``make spares-check`` when
+       present); listed spares are exempt from the tie check, a listed
+       spare still fully tied fails, and the spares left in each group are
+       reported
+     - ``make spares-check-used`` wires spare_0_nand2_1_0's A pin onto
+       rst_core_n in a copy of the final layout and shows the three cases:
+       fails without the list, passes with it, fails with a list naming a
+       still-tied spare; run on run bva-20261222-0747
+   * - R2
+     - The recipe for a spare flop leaves it out of scan, gives no guidance
+       on which clock branch to take (a leaf under another unit's gate
+       stops it when that unit idles), and the stitch's clock trace stops
+       at the conb tie, so a rewired flop's chain cannot be found from the
+       scripts.
+     - serious
+     - fixed in part: doc/integration.rst, section Spare cells, lists the
+       rewiring (clock from a leaf under the same gate, reset after the
+       test_mode bypass, SCE on scan_en, SCD spliced into a chain of its
+       clock with scan_chains.json updated and ``make scan-sim`` rerun);
+       doc/clock_leaves.csv (``make clock-leaves``) gives every leaf buffer
+       with the gate above it
+     - open in part: no trial ECO has put a spare flop into a chain and run
+       the scan simulation on it
+   * - R3
+     - The ECO stage could not complete a metal-only change (no
+       incremental route or refill after an edit), and nothing checks that
+       a change left the base layers alone.
+     - serious
+     - fixed in part: flow/eco.tcl now routes incrementally, runs the
+       detailed router and places the fillers again after its edits; the
+       guard for a metal-only change is the sign-off command's ``[frozen]``
+       table keeping base_layers, pins and outline against release 1.3's
+       final DEF, documented in doc/integration.rst
+     - the ECO round ran on the three draws of release 1.3 with 43, 5 and
+       54 hold buffers and a clean router DRC; open in part: the
+       ``[frozen]`` guard has not been run on a trial metal-only change
+   * - R4
+     - The spare flops carry no dont_touch, so a repair could resize or
+       remove them.
+     - minor
+     - not changed: a dont_touch spare flop stops the tree builder
+       (ODB-0370), so the flops stay free; ``make spares-check`` reports the
+       spare cells of each kind (140 flops on the final layout)
+     - open; not tried again in this release
+   * - R5
+     - doc/dft.rst says nothing of the 140 spare flops and gives stale
+       counts of scan flops and gate copies.
+     - minor
+     - fixed: doc/dft.rst states that the spare flops are in no chain and
+       gives the counts of run bva-20261222-0747
+     - doc/dft.rst, section Counts on the final layout
+   * - R6
+     - The flow repairs no hold in scan shift; only sign-off times that
+       mode.
+     - minor
+     - not changed: the sign-off's scan_shift mode times hold at every
+       corner and passes on the final layout
+     - open as a flow gap; sign-off covers it

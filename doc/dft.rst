@@ -135,6 +135,16 @@ flow/scan_stitch.tcl runs in the global placement step, right after global_place
 
 The step writes build/bva/scan_chains.json (for each chain its index, clock, length, ports, first and last flop, wire length and every flop in order) and build/bva/reports/scan_stitch.txt.
 
+Counts on the final layout
+--------------------------
+
+On release 1.3's final layout, run bva-20261222-0747, the stitching step's scan_chains.json lists 12,584 scan flops: 1,440 in chain 0 and 1,592 in each of chains 1 to 7. The chain table above comes from the earlier runs it names, with 12,129 flops. The clock stage made 258 copies of the six clock gates (166 sdlclkp_4, 49 sdlclkp_2 and 43 sdlclkp_1), each with the original's enable and scan_en.
+
+Spare flops
+~~~~~~~~~~~
+
+The 140 spare flops of the spare groups (70 sdfxtp_1 and 70 sdfrtp_1, :doc:`floorplan`, section Spare cells) are placed after the chains are stitched and belong to no chain. Their CLK, D, SCD and SCE pins, and RESET_B on sdfrtp_1, are tied low, so they hold their reset value and take no part in shift or capture. A metal-only change that puts one into use must also put it on a chain of its clock, or state the loss of coverage (:doc:`integration`, section Spare cells).
+
 Shift simulation
 ----------------
 

@@ -365,10 +365,26 @@ command's equivalence check of the routed netlist.
      - 2.756 / 0.439
      - 1.566 / 0.244
      - 1.080 / 0.177
+   * - bva-20261222-0747, release 1.3, draw 1 (final)
+     - 2.734 / 0.349
+     - 1.545 / 0.191
+     - 1.049 / 0.131
+   * - bva-20261222-0747-d2, release 1.3, draw 2
+     - 2.757 / 0.428
+     - 1.564 / 0.225
+     - 1.069 / 0.158
+   * - bva-20261222-0747-d3, release 1.3, draw 3
+     - 2.740 / 0.413
+     - 1.539 / 0.217
+     - 1.057 / 0.159
 
 Both targets are met at every corner on the three draws, and so are the
 release's own targets of 3.05 ns and 0.5 ns at the slow corner, by 0.255 ns
-and 0.061 ns at the least. The trunk's second cell and the slew repair's
+and 0.061 ns at the least. Release 1.3 keeps the tree and meets them on its three
+draws by 0.293 ns and 0.072 ns at the least; its tree stage times the tree on
+global routes, and detoured top clock nets are routed again (:doc:`closure`,
+section Release 1.3). Every clock pin is within 150 ps at tt on its draws
+(141.6, 144.8 and 142.1 ps). The trunk's second cell and the slew repair's
 copies cost about 0.15 ns of insertion against release 1.1. The flow's own
 report after routing reads 0.05 ns lower than the clock check (2.746 ns on
 draw 1), because it extracts with the layout tool's model. The SRAM clock
@@ -448,11 +464,18 @@ every spare pin's tie, and it reads the local density that the spares add.
 ``make spares-check-bad`` removes the groups of the die's west third from a
 copy of the final DEF and sees the check fail.
 
-On the final layout, run bva-20261222-0344, the 70 groups hold 1,050 spare
-cells (3.23% of the synthesized standard cells, 3.66% with the 140 ties) in
-9,284 um2, and the farthest register lies 175.0 um from a group; draws 2 and 3
-have 72 and 65 groups and 181.6 and 180.1 um. The spares add local density
-where they stand, read in 40 um bins of logic area over free row area:
+On release 1.3's final layout, run bva-20261222-0747, the 70 groups hold
+1,050 spare cells (3.23% of the synthesized standard cells, 3.66% with the 140
+ties) in 9,284 um2, and the farthest register lies 174.9 um from a group;
+draws 2 and 3 reach 181.6 and 180.1 um. In 40 um bins of logic area over free
+row area, its most crowded bin holds 71.4% and the most crowded 5% of bins
+start at 58.7%; 107 bins hold spares, 5 of them among the most crowded 5%, and
+the spares add at most 16.0 points to a bin. The densest bin with spares, in
+the void labeller, goes from 64.3% to 72.6%, above the most crowded bin
+without spares. The router's DRC after the ECO round is clean on it.
+The table below was read on release 1.2's final layout, run
+bva-20261222-0344 (70 groups, 175.0 um, 72 and 65 groups and 181.6 and 180.1 um
+on draws 2 and 3); it was not read again by module on run bva-20261222-0747:
 
 .. list-table:: Local density on run bva-20261222-0344
    :header-rows: 1

@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261222-0344.
+it comes from the final layout, run bva-20261222-0747.
 
 Hand-off views
 --------------
@@ -130,18 +130,18 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261222-0344, and passed at every corner against the release's own limits
+bva-20261222-0747, and passed at every corner against the release's own limits
 of 3.05 ns and 0.5 ns, with every clock pin of both clocks within 150 ps of
-slew at tt_025C_1v80 (at most 143.8 ps). The earliest arrival is the
+slew at tt_025C_1v80 (at most 141.6 ps). The earliest arrival is the
 earliest early arrival over the same sinks, which the chip needs to balance
 hold against the block.
 
-.. csv-table:: clk_core on run bva-20261222-0344, ns
+.. csv-table:: clk_core on run bva-20261222-0747, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.793, 2.174, 0.391, 2.481 to 2.678, 2.435, 1.187
-   tt_025C_1v80, 1.580, 1.231, 0.219, 1.411 to 1.510, 1.363, 0.673
-   ff_n40C_1v95, 1.083, 0.836, 0.159, 0.962 to 1.032, 0.929, 0.462
+   ss_100C_1v60, 2.734, 2.158, 0.349, 2.511 to 2.645, 2.430, 1.197
+   tt_025C_1v80, 1.545, 1.226, 0.191, 1.425 to 1.494, 1.359, 0.679
+   ff_n40C_1v95, 1.049, 0.830, 0.131, 0.971 to 1.023, 0.925, 0.465
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -209,21 +209,21 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261222-0344, ns
+.. csv-table:: Port arcs on run bva-20261222-0747, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.371, 4.585, -0.214
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.338, 4.119, +0.219
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.513, 0.523, -0.011
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.656, 0.662, -0.006
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.393, 2.511, -0.118
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.355, 2.237, +0.119
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.480, 0.486, -0.006
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.441, 0.445, -0.004
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.596, 1.674, -0.078
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.566, 1.488, +0.079
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.457, 0.461, -0.004
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.341, 0.344, -0.003
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.396, 4.611, -0.215
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.386, 4.164, +0.222
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.677, 0.688, -0.011
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.505, 0.511, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.406, 2.525, -0.118
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.382, 2.262, +0.120
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.565, 0.571, -0.006
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.362, 0.366, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.600, 1.679, -0.079
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.576, 1.497, +0.079
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.511, 0.515, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.291, 0.294, -0.003
 
 The setup and hold arcs of the views agree with the routed block within 15 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
@@ -337,13 +337,40 @@ conb_1 ties. The hand-off netlist and the GDS contain them.
 
 Every spare input is on its group's LO net and every output is open. The
 spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
-are held in reset and belong to no scan chain. A change that uses a spare
-first clears its dont_touch (the gates and ties carry it, the flops do not),
-moves the inputs from the tie net to the new drivers, and routes the output;
-a spare flop takes its clock from the nearest leaf buffer of its clock and
-its reset from the domain's synchronized reset. ``doc/spare_groups.csv``
+are held in reset and belong to no scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
-``make spares-check`` (``scripts/check_spares.py``) from run bva-20261222-0344.
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261222-0747.
+
+A metal-only change that takes a spare must rewire it as follows:
+
+- Clear its dont_touch (the gates and ties carry it, the flops do not), move
+  each input from the tie net to its new driver and route the output. Inputs
+  that the change leaves unused stay on the tie net.
+- Clock a spare flop from a leaf buffer under the same clock gate as the
+  registers that it joins, or from a free-running leaf if they are
+  free-running. ``doc/clock_leaves.csv`` (``make clock-leaves``, written by
+  ``scripts/clock_leaves.py`` from run bva-20261222-0747) gives every leaf buffer of
+  clk_core with its output net, place, sink count and the gate above it. A
+  leaf under another unit's gate stops the flop whenever that unit is idle.
+- Take RESET_B from the same reset net as the registers that it joins, which
+  is the reset after the test_mode bypass of bva_reset_sync.
+- Put the flop on a scan chain of its clock: SCE on scan_en, and SCD spliced
+  between two neighbouring registers of the chain, whose lengths and order in
+  scan_chains.json then change by one. ``make scan-sim`` must pass on the
+  changed netlist and list. A flop left out of the chains is a loss of scan
+  coverage that the change must state.
+- List every spare taken, one name a line, in ``eco/spares_used.txt``. The
+  spares check then exempts those cells from its tie check, fails if a listed
+  cell is still fully tied, and reports the spares left in each group
+  (``make spares-check-used`` shows each case).
+- Sign the change off with a ``[frozen]`` table in its own sign-off
+  configuration, whose start is release 1.3's final DEF and which keeps
+  base_layers, pins and outline, with the spares taken under except. That is
+  the sign-off command's test that the change is metal-only.
+
+The ECO round (``flow/eco.tcl``) routes a change incrementally after its
+edits, then places filler cells again. In release 1.3 it carries only the
+hold repair of :doc:`closure`, section Hold ECO, which is a base-layer change.
 
 SRAM timing
 -----------
@@ -376,14 +403,14 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261222-0344. The read-back (flow/views_check.py, written to
+bva-20261222-0747. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 41,973 nets in each SPEF against the
+met4 and met5, the corner of each view, 42,189 nets in each SPEF against the
 netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
 the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.372 ns of worst setup slack (func, ss_100C_1v60, on the
-layout tool's extraction) and 0.077 ns of worst hold slack (ff_n40C_1v95).
+routed block, with 1.616 ns of worst setup slack (func, ss_100C_1v60, on the
+layout tool's extraction) and 0.101 ns of worst hold slack (ff_n40C_1v95).
 The read-back lists the 140 spare flops' clock pins as unclocked, which they
 are by design, and rst_core_n and rst_link_n without an input delay, since
 they are asynchronous resets.

@@ -901,3 +901,81 @@ skew limit was missed. Moving clk_link's first buffer all the way to its pin
 more slowly than the port's clkbuf_8 drives a short stub, so the kept flow
 moves it halfway. Remote taps for each 150 um of a row instead of 250 um
 changed only draw 3 of I (2 pins, 166 ps, skew 0.385 ns) and were not kept.
+
+Release 1.3: tree stage on global routes
+----------------------------------------
+
+Release 1.3 keeps release 1.2's tree structure (flow/clock_tree.tcl is
+unchanged) and changes how the tree stage times it, how its top wires are
+routed and how global route repairs (doc/closure.rst, section Release 1.3).
+The attempts below were each built on draw 1, and the kept ones on all three
+draws; pins over means clock pins over 150 ps at tt_025C_1v80 by
+``make clock-check``. Clock power is the scratch estimate of the analysis
+flow on the typical extracted SPEF with the sign-off workload's activities,
+which read 15.637 mW on release 1.2's final layout against 15.66 mW at its
+sign-off; it is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - Outcome
+   * - A: tree stage times the tree and repairs on global routes of every
+       net, clock nets included (kept)
+     - the stage margins hold on three draws; on draw 1 the tree stage's
+       local skew on the worst pairs is within -0.103 to +0.051 ns of routed
+   * - B: detailed route of the non-default-rule clock nets first
+       (``-first_nets``)
+     - no effect: the routed database was byte for byte the same, the
+       top net kept 407 um of met1 and the top inverter's loads missed
+       150 ps at tt
+   * - C: a clock-path transition limit of 0.22 ns set before routing
+     - the router moved the met1 detour to another trunk: 0.190 ns at tt
+   * - D: nets whose load slew at ss exceeds 0.22 ns routed again without
+       timing-driven layer choice, rule kept
+     - an 878 um detour remained: 0.157 ns at tt
+   * - E: as D, with the non-default rule taken off those nets (kept)
+     - every clock pin within 150 ps: 141.6, 144.8 and 142.1 ps on the
+       three draws
+   * - F: a clkbuf_16 repeater at the far end of top wires over 400 um, in
+       place of side-by-side copies
+     - insertion read 3.795 and 3.108 ns at ss, over the 3.05 ns limit,
+       with 902 pads; reverted. The stage-path analysis had
+       placed the setup loss in sibling-tap skew, not in the top wires, so
+       it gave no support for the repeater beyond this one trial
+   * - G: no upsizing for speed after global route's repair (kept)
+     - 199 fewer upsized cells on draw 1 for 15 ps of setup; about
+       -0.35 mW in the scratch estimate
+   * - H: as G, and no upsizing for speed in the tree stage's routed pass
+     - clock power 15.53, 15.44 and 15.11 mW, but setup on draw 1 fell to
+       1.695 ns and skew on draw 3 rose to 0.506 ns, over 0.5 ns; reverted
+
+.. list-table:: Kept flow on three draws (runs bva-20261222-0747, -d2, -d3)
+   :header-rows: 1
+
+   * - Figure
+     - Draw 1
+     - Draw 2
+     - Draw 3
+   * - Insertion at ss, ns
+     - 2.734
+     - 2.757
+     - 2.740
+   * - Skew at ss, ns
+     - 0.349
+     - 0.428
+     - 0.413
+   * - Worst clock pin slew at tt, ps
+     - 141.6
+     - 144.8
+     - 142.1
+   * - Clock power, scratch estimate, mW
+     - 15.669
+     - 15.649
+     - 15.331
+
+On draw 1 the scratch estimate splits as leaf buffers 6.690 mW, top
+inverters 4.831, gate copies 1.348, free buffers 1.083, clk_link's tree
+1.635 and pads 0.083. The sign-off figure of the final layout, by kind, is in
+runs/final_layout_signoff_1_3.rst.
