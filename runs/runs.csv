@@ -31,3 +31,4 @@ bva-20261222-0344,c4bb117d60f6,views,1.374,4.977,0.000,0.412,0.077,35 tracks on 
 bva-20261222-0344-d2,584bf3fd90a5,gds,1.578,4.999,0.000,0.471,0.079,20 tracks on 18 edges,0,3222850,49,2.795,0.426,flow reports; clock check; spares check; stage record,the same settings on placement draw 2
 bva-20261222-0344-d3,5556c52c7242,gds,1.885,5.062,0.000,0.326,0.076,18 tracks on 15 edges,0,3222955,49,2.756,0.439,flow reports; clock check; spares check; stage record,the same settings on placement draw 3
 bva-20261222-0435,c4bb117d60f6,views,1.374,4.977,0.000,0.412,0.077,35 tracks on 33 edges,0,3219641,49,2.793,0.391,make signoff from a clean checkout of commit c2d5e66 (runs/release_1_2.rst),release 1.2: the same final DEF as bva-20261222-0344; SIGNOFF PASS; every project check but the stage margins passes; --release fails on mutants alone
+bva-20261222-0747,58b09795697f,views,1.848,,0.000,,0.093,,0,,49,2.734,0.349,make signoff from a clean checkout of commit 89d1209 (runs/release_1_3.rst),release 1.3: SIGNOFF PASS and every project check passes; --release fails on mutants alone

@@ -18,17 +18,17 @@ Figures are from the final layout of release 1.2, run bva-20261222-0344 at commi
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
 | Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,526 after synthesis with 4 lanes (32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.624 ns (release 1.1: +1.908) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.080 ns (release 1.1: +0.081) | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.848 ns (release 1.2: +1.624) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.093 ns (release 1.2: +0.080) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
 | clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.793, tt 1.580, ff 1.083 ns (2.756 to 2.795 ns at ss over three placement draws; release 1.1: 2.595 to 2.641) | met |
 | clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.391, tt 0.219, ff 0.159 ns (0.391 to 0.439 ns at ss over three draws) | met |
 | Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | at most 143.8, 145.6 and 141.9 ps (release 1.1: 30, 33 and 20 pins over, up to 202 ps) | met |
 | Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,050 cells (3.23%) in 70 groups, at most 175.0 um (180.1 and 181.6 um on draws 2 and 3) | met |
-| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; release 1.2 not above release 1.1's 15.05 mW | 15.66 mW of 144.9 mW (release 1.1: 15.05 of 144.4) | **missed** (both) |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; release 1.3 not above release 1.2's 15.66 mW | 15.674 mW of 145.1 mW (release 1.2: 15.66 of 144.9) | **missed** (all) |
 | Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.37 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 3.07, 4.83 and 4.29%, median 0.52, 0.56 and 0.94% on three draws | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | tree stage of run bva-20261222-0344 0.111 ns over its 0.100 ns setup guard; every other stage of -0344, -d2 and -d3 within its guard | **missed** by 11 ps |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 2.48, -6.31 and +5.59%, median 0.22, 0.36 and 0.92% on three draws | met on the final layout, **missed** on draws 2 and 3 |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261222-0747, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
@@ -37,6 +37,31 @@ The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um
 **The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The sign-off of the final layout (run bva-20261222-0344) gave SIGNOFF PASS with 29 checks, and `make signoff` from a clean checkout of the release commit rebuilds it byte for byte and adds the project's own checks (runs/release_1_2.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.2 also misses the clock power targets and, by 11 ps, one stage guard band.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.3
+
+Release 1.3 is commit 89d1209. Its final database is build/bva/final.odb of run bva-20261222-0747 (DEF hash 58b09795697f, runs/release_1_3.rst), and every later metal-only change starts from it, in place of release 1.2's. It keeps release 1.2's RTL, outline, pins, macro placement, constraints, spare groups and testbench. The tree stage now times the tree on global routes, detoured top clock nets are routed again, and the ECO stage repairs hold on extracted wires (doc/closure.rst, section Release 1.3).
+
+`make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks) and rebuilt run bva-20261222-0747 byte for byte, and all eleven project checks passed, stage margins included. `signoff run signoff/bva.toml --release` at the same commit gave SIGNOFF FAIL with 29 passed, the mutant bar alone failing as before. CI (`bash .ci/run`, fresh clone, empty HOME, 4 threads) gave 8 passed, 0 failed.
+
+| Figure | Release 1.2 (run bva-20261222-0344) | Release 1.3 (run bva-20261222-0747) |
+| --- | --- | --- |
+| stage margins, three draws | tree stage 11 ps over its setup guard | every stage within its guard (tree stage setup 0.23 to 0.67 ns below routed) |
+| setup / hold slack | +1.624 / +0.080 ns | +1.848 / +0.093 ns |
+| local skew, 100 worst routed setup paths, median / worst (draw 1) | 0.103 / 0.314 ns | 0.127 / 0.347 ns |
+| insertion / skew at ss, three draws | 2.756 to 2.795 / 0.391 to 0.439 ns | 2.734 to 2.757 / 0.349 to 0.428 ns |
+| worst clock-pin slew at tt, three draws | 143.8, 145.6, 141.9 ps | 141.6, 144.8, 142.1 ps |
+| clock / total power | 15.66 / 144.9 mW | 15.67 / 145.1 mW |
+| spares, farthest register | 1,050 cells, 175.0 um | 1,050 cells, 174.9 um |
+| utilization, final | 49% | 49% |
+
+Misses of release 1.3:
+
+- Clock power 15.674 mW, 0.014 mW above release 1.2's 15.66 mW, and above the 15.05 and 14.0 mW targets. Attempts A to H are in runs/clock_trees.rst, section Release 1.3; the far-end repeater (F) broke the insertion limit.
+- Layer RC fails on draws 2 and 3 (-6.31% and +5.59%, one SRAM read path and three m_axis_tready paths); it passes on the final layout. A refit table still failed draw 2 (doc/closure.rst, section Release 1.3).
+- Setup did not reach release 1.1's +1.908 ns; local skew on the worst paths rose, since the tree's sibling taps were not rebalanced.
+- Review findings R2 and R3 are open in part, R4 and R6 open (doc/design_review.rst).
+- Mutant bar at a release, as before.
 
 ## Release 1.2
 
