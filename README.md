@@ -34,7 +34,7 @@ Figures are from the final layout of release 1.2, run bva-20261222-0344 at commi
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The sign-off of the final layout (run bva-20261222-0344) gave SIGNOFF PASS with 29 checks, and `make signoff` from a clean checkout of the release commit rebuilds it byte for byte and adds the project's own checks (runs/release_1_2.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.2 also misses the clock power targets and, by 11 ps, one stage guard band.
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.2 also misses the clock power targets and, by 11 ps, one stage guard band.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
@@ -65,7 +65,7 @@ Misses of release 1.3:
 
 ## Release 1.2
 
-Release 1.2 is commit c2d5e66. It re-spins the base layers once, so that later fixes cost metal masks only: spare cells go in, and the clock tree is rebuilt so that every clock pin is within slew. The RTL, outline, pins, macro placement, constraints and testbench are those of release 1.1. Its final database is build/bva/final.odb of run bva-20261222-0344 (DEF hash c4bb117d60f6, runs/release_1_2.rst), and every metal-only change after it starts from that database, with the spare groups listed in doc/integration.rst, section Spare cells.
+Release 1.2 is commit c2d5e66. It re-spins the base layers once, so that later fixes cost metal masks only: spare cells go in, and the clock tree is rebuilt so that every clock pin is within slew. The RTL, outline, pins, macro placement, constraints and testbench are those of release 1.1. Its final database is build/bva/final.odb of run bva-20261222-0344 (DEF hash c4bb117d60f6, runs/release_1_2.rst), the start of metal-only changes until release 1.3, with the spare groups listed in doc/integration.rst, section Spare cells.
 
 `make signoff` from a clean checkout of it gave **SIGNOFF PASS** (30 checks passed, nothing pending) and rebuilt the final database of run bva-20261222-0344 byte for byte. Ten of the project's eleven checks passed: clock tree at all three corners with every clock pin within 150 ps at tt, layer RC, stage record, floorplan targets, spares, scan shift, the four-state reset check and the equivalence of the synthesized netlist. The stage margins check failed, 11 ps over the tree stage's setup guard on the final draw (below).
 
