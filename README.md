@@ -34,7 +34,7 @@ Figures are from the final layout of release 1.2, run bva-20261222-0344 at commi
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.2 also misses the clock power targets and, by 11 ps, one stage guard band.
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.3 also misses the clock power targets by 0.014 mW against release 1.2 and the layer RC target on placement draws 2 and 3 (section Release 1.3).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
