@@ -13,6 +13,8 @@ EQUIV_LIBERTY    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_s
 
 # four-state simulation of the stitched netlist; scripts/scan_shift_sim.py adds the file list
 SCAN_SIM         ?= poppy sim -nospecify --top scan_shift_tb
+# the same for the scan test patterns; scripts/atpg/pattern_sim.py adds the file list
+PATTERN_SIM      ?= poppy sim -nospecify --top scan_pattern_tb
 
 # $(call equiv_run,NAME,NETLIST,JOB TEMPLATE,REMOVED PORTS,PREPARE OPTIONS,EXPECTED EXIT)
 # eqcheck refuses paths through build/'s link and inputs in its own folder,
