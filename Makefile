@@ -51,6 +51,7 @@ unit:
 -include tools/equivalence.mk
 -include scripts/scan.mk
 -include scripts/closure.mk
+-include scripts/atpg.mk
 
 .PHONY: signoff
 signoff:

@@ -27,4 +27,11 @@ step scan_shift make scan-sim SCAN_NETLIST=build/bva/views/bva.v THREADS="$threa
 step four_state make xcheck THREADS="$threads"
 step equivalence make equiv-synth THREADS="$threads"
 
+# stuck-at patterns of the hand-off netlist: generation, simulation, the two bad cases, sampled classes
+step atpg make atpg
+step scan_patterns make scan-patterns THREADS="$threads"
+step scan_patterns_bad make scan-patterns-bad THREADS="$threads"
+step atpg_crosscheck make atpg-crosscheck THREADS="$threads"
+step atpg_crosscheck_bad make atpg-crosscheck-bad THREADS="$threads"
+
 summary
