@@ -332,7 +332,10 @@ scan-shift mode and of hold at ff passes on the final layout.
        counts of scan flops and gate copies.
      - minor
      - fixed: doc/dft.rst states that the spare flops are in no chain and
-       gives the counts of run bva-20261222-0747
+       gives the counts of run bva-20261222-0747. Its count of gate copies
+       (258, by name) differed from the clock-power script's 261 until
+       release 1.4: the tree's load split adds a copy named
+       u_cell_copy_N_r1 beside three void_seg copies, so 261 is the count
      - doc/dft.rst, section Counts on the final layout
    * - R6
      - The flow repairs no hold in scan shift; only sign-off times that
@@ -341,3 +344,48 @@ scan-shift mode and of hold at ff passes on the final layout.
      - not changed: the sign-off's scan_shift mode times hold at every
        corner and passes on the final layout
      - open as a flow gap; sign-off covers it
+
+Review of the scan test protocol
+--------------------------------
+
+For release 1.4 a reviewer who had no part in it read the requirements' section Clocks, :doc:`dft` (with the new section Manufacturing test: Test protocol, Timing basis and Unknown values), :doc:`interface` (section Resets) and, to work cases through, the RTL of the resets, synchronizers, SRAM wrapper, clock gate and link receiver and both constraint files, for about ten minutes, before any pattern was made. It hunted faults in the reset synchronizers' loaded values, the clock-gate copies in capture, the link FIFO crossing in a one-domain capture, SRAM read data and the wrapper registers, the spare flops, the scan_out buffers, chain 0 against chains 1 to 7 and the timing basis. It found no serious fault: with test_mode high no loaded synchronizer value clears a domain, the gate latch holds GATE through the capture pulse, every crossing starts at a register unchanged for 80 ns, and dout reaches only the read registers, whose masking matches the RTL. It ran no timing, and it did not read the generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The timing basis put the output strobe 55 ns after the last shift edge; the edge is at 20 ns and the strobe at 40 + 15 ns, so it is 35 ns.
+     - minor
+     - fixed in :doc:`dft`, section Timing basis
+     - the protocol's cycle table; ``make scan-patterns`` strobes the outputs at that time
+   * - P2
+     - The timing basis said that the scan_shift mode does not bound the reset ports, but bva_scan_shift.sdc has a 13.333 ns maximum delay from them with test_mode held at 1. Whether it applies without an input delay on the ports was not shown.
+     - minor
+     - fixed: ``make scan-test-timing`` reports the bound applied, worst path rst_core_n to a gate copy's GATE at 6.987 ns with 5.956 ns of slack at the slow corner; the row now says so
+     - ``make scan-test-timing`` on run bva-20261222-0747
+   * - P3
+     - The spare flops were said to hold their reset value and to have unknown outputs; the sdfrtp_1 spares are held at 0, and only the sdfxtp_1 spares, which have no reset, are unknown.
+     - minor
+     - fixed in :doc:`dft` (Spare flops, Unknown values) and :doc:`integration` (Spare cells)
+     - the generator's model leaves spare outputs unknown and unloaded; the spare faults are tied
+   * - P4
+     - The scan_shift mode takes scan_in 8 ns after the clock edge; the tester changes it 20 ns after the edge, 12 ns later, so sign-off does not time the tester's scan_in path.
+     - minor
+     - measured: the worst scan_in path has 28.321 ns of setup slack in the mode at the slow corner, 16.3 ns at the tester's timing; the constraint was not changed, as the release keeps the constraints
+     - ``make scan-test-timing``; :doc:`dft`, section Timing basis
+   * - P5
+     - The stitching text names a buf_2 at each scan_out; on the final layout five are buf_4 and each port has a further output buffer.
+     - minor
+     - fixed in :doc:`dft`, section Scan insertion
+     - the generator classes their faults in the shift test's scan path
+   * - P6
+     - The final layout has 261 clock-gate copies, not the 258 of :doc:`dft`; the three extra u_cell_copy_N_r1 copies share CLK, GATE and SCE with their siblings.
+     - minor
+     - fixed in :doc:`dft`, section Counts on the final layout (review finding R5)
+     - the generator's model traces all 261 copies

@@ -131,19 +131,19 @@ flow/scan_stitch.tcl runs in the global placement step, right after global_place
 2. Each domain is ordered in a serpentine over columns of the placement: up the even columns and down the odd ones. A column is twice the mean flop pitch of the domain wide (the square root of the domain's bounding box area per flop), and at least 10 um.
 3. The order is cut into the domain's chains, the first chains taking one register more where the count does not divide. The clk_core chains are numbered from west to east in the order of their scan_in pins, and a chain is reversed if that brings its ends closer to its scan_in and scan_out pins.
 4. A flop whose D comes, through buffers and inverters, from a tie cell or from a register of the other domain counts as a synchronizer first stage. If a chain would end on one, the nearest other flop is moved to the end. The layout above has 29 such flops.
-5. Each SCD is connected to the previous flop's Q, and the first to scan_in. The loads on Q are not changed otherwise. The tie cell and buffers that drove scan_out are removed, a sky130_fd_sc_hd__buf_2 takes the last Q to scan_out, and global_connect joins the new buffers to the supplies.
+5. Each SCD is connected to the previous flop's Q, and the first to scan_in. The loads on Q are not changed otherwise. The tie cell and buffers that drove scan_out are removed, a sky130_fd_sc_hd__buf_2 (scan_out_buffer_N) takes the last Q to scan_out, and global_connect joins the new buffers to the supplies. Later repair can resize these buffers and add a port buffer after them: on release 1.3's final layout five of them are buf_4, and each scan_out port is driven by a further buffer.
 
 The step writes build/bva/scan_chains.json (for each chain its index, clock, length, ports, first and last flop, wire length and every flop in order) and build/bva/reports/scan_stitch.txt.
 
 Counts on the final layout
 --------------------------
 
-On release 1.3's final layout, run bva-20261222-0747, the stitching step's scan_chains.json lists 12,584 scan flops: 1,440 in chain 0 and 1,592 in each of chains 1 to 7. The chain table above comes from the earlier runs it names, with 12,129 flops. The clock stage made 258 copies of the six clock gates (166 sdlclkp_4, 49 sdlclkp_2 and 43 sdlclkp_1), each with the original's enable and scan_en.
+On release 1.3's final layout, run bva-20261222-0747, the stitching step's scan_chains.json lists 12,584 scan flops: 1,440 in chain 0 and 1,592 in each of chains 1 to 7. The chain table above comes from the earlier runs it names, with 12,129 flops. The layout holds 261 copies of the six clock gates (169 sdlclkp_4, 49 sdlclkp_2 and 43 sdlclkp_1), each with the original's enable and scan_en. The clock stage made 258 of them, named u_cell_copy_N. Its load split then divided the loads of three void_seg copies (u_cell_copy_6, _10 and _15) with a copy each, named u_cell_copy_N_r1, which keeps the CLK, GATE and SCE nets of the cell it splits. Release 1.3's count of 258 matched the names without that suffix. The clock-power breakdown's pattern includes it, and its 261 is the count.
 
 Spare flops
 ~~~~~~~~~~~
 
-The 140 spare flops of the spare groups (70 sdfxtp_1 and 70 sdfrtp_1, :doc:`floorplan`, section Spare cells) are placed after the chains are stitched and belong to no chain. Their CLK, D, SCD and SCE pins, and RESET_B on sdfrtp_1, are tied low, so they hold their reset value and take no part in shift or capture. A metal-only change that puts one into use must also put it on a chain of its clock, or state the loss of coverage (:doc:`integration`, section Spare cells).
+The 140 spare flops of the spare groups (70 sdfxtp_1 and 70 sdfrtp_1, :doc:`floorplan`, section Spare cells) are placed after the chains are stitched and belong to no chain. Their CLK, D, SCD and SCE pins, and RESET_B on sdfrtp_1, are tied low, so they take no part in shift or capture. An sdfrtp_1 spare is held at 0 by RESET_B, and an sdfxtp_1 spare keeps its power-up value. A metal-only change that puts one into use must also put it on a chain of its clock, or state the loss of coverage (:doc:`integration`, section Spare cells).
 
 Shift simulation
 ----------------
@@ -234,3 +234,346 @@ Both checks compare free registers from any power-up state of the netlist, with 
      - 9 s
 
 These were run with BUILD=build/dft/flow on the same layout as the shift simulation. ``make equiv-ci`` with EQUIV_CI_NETLIST naming the netlist of the routed layout (6_route.odb) also passed, in 101 s. There the checker also set aside 116 cells that only load a net, such as antenna diodes. The reference of this RTL has two findings of kind x, and both proofs pass with golden_x free all the same. The checker drops 61,198 cells of the placed netlist that have no function (56,868 tap cells and 4,330 end caps).
+
+Manufacturing test
+------------------
+
+The scan chains carry stuck-at test patterns. Each pattern loads every chain, applies one capture, and unloads the captured state while the next pattern loads. The patterns come from the project's own generator (scripts/atpg/) for the routed hand-off netlist, build/bva/views/bva.v, and the tester compares every unload bit that the generator does not mark unknown.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester runs one cycle of 40 ns (25 MHz, the scan-shift clock) for every step below. Within a cycle, inputs change at 0 ns, outputs are strobed at 15 ns, and a clock pulse, where the cycle has one, is high from 20 ns to 30 ns. Both clocks are low outside their pulses.
+
+.. list-table:: Port values during the test
+   :header-rows: 1
+
+   * - Port
+     - Value
+     - Reason
+   * - test_mode
+     - 1 for the whole test
+     - the reset synchronizers pass rst_core_n and rst_link_n straight to the clear pins, so the values shifted into the synchronizers never reset a domain
+   * - rst_core_n, rst_link_n
+     - 1, except in cycle B of a reset pattern
+     - no register is cleared during shift or capture
+   * - scan_en
+     - 1 in shift cycles and cycle C, 0 in cycles A and B
+     - registers take D only at the capture pulse, and every clock gate passes the clock while the chains shift
+   * - scan_in[7:0]
+     - the load bits in shift cycles, 0 otherwise
+     -
+   * - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid, m_axis_tready
+     - the pattern's input values, applied at the start of its load and held until the next load starts
+     - they settle long before the capture
+   * - scan_out[7:0]
+     - strobed in shift cycles (unload)
+     -
+   * - s_axis_tready, m_axis_tdata, m_axis_tlast, m_axis_tvalid
+     - strobed in cycle A of a capture pattern
+     - they depend on the loaded state and the inputs alone
+
+.. list-table:: Cycles of one pattern
+   :header-rows: 1
+
+   * - Cycle
+     - scan_en
+     - Clock pulse
+     - Action
+   * - shift, 1,592 cycles
+     - 1
+     - clk_core and clk_link
+     - load this pattern and unload the previous one
+   * - A
+     - 0
+     - none
+     - the clock-gate latches take their functional enables, outputs are strobed
+   * - B
+     - 0
+     - clk_core alone, or clk_link alone, or none
+     - capture in one domain; in a reset pattern one reset port is low for the cycle and neither clock pulses
+   * - C
+     - 1
+     - none
+     - scan_en settles before the unload
+
+Every chain shifts for 1,592 cycles, the length of chains 1 to 7. Chain 0 has 1,440 registers, so its first 152 load bits are pad bits that leave the chain again unseen, and its unload is compared in the first 1,440 cycles only. A pattern takes 1,595 cycles and the last unload another 1,592.
+
+Each pattern captures in one clock domain. In a clk_core capture the clk_link registers hold their loaded values, and in a clk_link capture the clk_core registers do. No pattern therefore captures a value launched by a capture edge of the other, asynchronous clock. The generator makes four kinds of pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cycle B
+     - Observed
+   * - shift test (pattern 0)
+     - nothing
+     - the unload equals the load, a 0011 sequence in every chain
+   * - capture clk_core
+     - one clk_core pulse
+     - the clk_core registers' D as selected by their clock gates, the outputs, and the unchanged clk_link registers
+   * - capture clk_link
+     - one clk_link pulse
+     - the clk_link registers' D, the outputs, and the unchanged clk_core registers
+   * - reset rst_core_n or rst_link_n
+     - that port low, no clock
+     - which registers the reset clears or sets; outputs are not strobed
+
+A register behind a clock-gate copy captures only when the copy's enable (GATE, or SCE, which is scan_en) is high. The copy's latch is transparent while its clock is low, so it holds GATE through the capture pulse, and GATE has settled in cycle A from the loaded state.
+
+Timing basis
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the test
+     - What bounds it
+   * - scan shift, register to register through SCD, and scan_out
+     - the scan_shift mode at 40 ns, signed off at the slow and fast corners
+   * - scan_in to the first register of each chain
+     - the scan_shift mode, which takes scan_in 8 ns after the clock edge. The tester changes scan_in 20 ns after the edge, 12 ns later, and the worst scan_in path at the slow corner has 28.321 ns of setup slack in the mode (run bva-20261222-0747, ``make scan-test-timing``), so 16.3 ns remain at the tester's timing
+   * - capture, register to register within clk_core or clk_link
+     - the func mode, which times every such path at 13.333 ns (clk_core) or 20 ns (clk_link) for setup at the slow corner and for hold at the fast corner. The capture launches at the last shift edge and captures 80 ns later, and test_mode = 1 removes no path that the func mode times except the synchronizer outputs, which the bypass replaces
+   * - capture across the link FIFO, from registers of the other domain
+     - the func mode's maximum delay of 13.333 ns from the clk_link to the clk_core registers of the link FIFO and back. The other domain's registers last changed at the last shift edge, 80 ns before the capture edge
+   * - clock-gate enables in capture
+     - the func mode's clock-gating checks on GATE
+   * - inputs to registers and registers to outputs
+     - the func mode's port delays; the inputs are held from the start of the load and the outputs are strobed 35 ns after the last shift edge
+   * - scan_en to the SCE pins and the clock gates
+     - not timed by either mode, which both hold scan_en constant. The tester leaves 60 ns between a change of scan_en and the next clock edge, and the slowest path from scan_en, to a clock-gate copy's SCE, takes 7.904 ns at the slow corner (run bva-20261222-0747, ``make scan-test-timing``)
+   * - rst_core_n and rst_link_n through the bypass to the clear pins (test_mode = 1)
+     - the scan_shift mode's maximum delay of 13.333 ns from the reset ports, which holds test_mode at 1. The worst such path, rst_core_n to the GATE pin of a clock-gate copy, takes 6.987 ns at the slow corner with 5.956 ns of slack (run bva-20261222-0747, ``make scan-test-timing``). In capture the resets are held. In a reset pattern the port falls 60 ns after the last shift edge and rises 60 ns before the next clock edge, with both clocks stopped
+
+Unknown values
+~~~~~~~~~~~~~~
+
+The generator works in three-valued logic and marks as unknown (X) every unload bit whose value it cannot predict. Such bits are masked, not guessed:
+
+* The SRAM read data are unknown in every capture. The memories are not initialized by the test, and the address and enable that reach them during the shift are whatever the chains hold. A read register of bva_sram (p0_rdata, p1_rdata) that loads in the capture is therefore masked, and one whose read flag (p0_read_q, p1_read_q) was loaded low keeps its loaded value and is compared.
+* Logic that the SRAM read data reach is unknown where the read data decide its value, and known where another input decides it.
+* The spare flops are on no chain and never clocked. The 70 sdfrtp_1 spares are held at 0 by RESET_B, and the 70 sdfxtp_1 spares keep their power-up value, which is unknown. Their outputs load nothing.
+
+Nothing else is unknown in the capture model: every register is loaded, every input is driven, and the held ports are constants.
+
+Fault list
+~~~~~~~~~~
+
+The faults are single stuck-at-0 and stuck-at-1 faults on every connected pin of every logic cell of the hand-off netlist, build/bva/views/bva.v (written from the final layout without fill, tap, decap and end-cap cells), and on every port bit. Antenna diodes (diode_2) have no output and carry none, and neither do the SRAM macros' pins: a fault on the net at a macro pin is counted at the cell that drives or loads it. An unconnected cell pin has no net and carries no fault. On run bva-20261222-0747's netlist (sha256 63f5e4714a15…) the list has 332,884 faults.
+
+Equivalent faults are collapsed into one class where their faulty circuits are identical: the pins on one net with a single load, and an input of a cell whose fixed value alone sets the output (input stuck-at-0 of an and2 with its output stuck-at-0, input stuck-at-0 of a nand2 with its output stuck-at-1, and the like for every function in the library), where that input has no other load. That leaves 262,530 collapsed faults. The figures below are given both ways, and the uncollapsed ones are the ones that count.
+
+Generator
+~~~~~~~~~
+
+``make atpg`` runs scripts/atpg/atpg.py on the hand-off netlist and scan_chains.json. It builds the capture model of the netlist from the cells' Liberty functions: each register's output is an input of the model and its next state an observation point, through its scan multiplexer, its clock gate's enable, its reset and whether its clock pulses in the pattern's kind. The model is three-valued, with the SRAM read data unknown. Faults are simulated 64 patterns at a time, with one fault at a time propagated through its fan-out (scripts/atpg/faultsim.c, compiled at the start of the run).
+
+1. Random patterns, 64 at a time, for each kind in turn, until eight blocks in a row detect nothing new (one block for the reset kinds). A pattern is kept only if it detects a fault first.
+2. A SAT problem for each fault that is left: the fault's fan-out cone and the fan-in of that cone, a good and a faulty copy in three-valued (dual-rail) form, and a detection at some observation point. A test found is filled with random bits and simulated with the other faults. A fault with no test under the protocol is tried again in the full-scan model, in which the SRAM read data are free inputs and the SRAM inputs are observed. No test there makes it redundant, and a test there alone makes it untestable under the protocol. The solver stops at 100,000 conflicts, a limit that gives the same answer on any machine, and a fault it stops on is listed as aborted.
+3. Static compaction: the patterns are simulated in reverse order and a pattern that detects no fault not yet detected is dropped. A last simulation in file order gives the expected values and each fault's first detecting pattern.
+4. Faults that stop a register or a clock gate from shifting when scan_en is high are simulated through the shift test itself (below).
+
+The seed (ATPG_SEED, 1) and the thread count (ATPG_THREADS, pinned at 8 in scripts/atpg.mk) fix the result. Two runs on the same netlist gave byte-identical pattern and fault files. The run took 608 s on 8 threads: 48 s of random patterns, 250 s of SAT (8,139 calls, 11 at the conflict limit), 299 s of shift-test simulation.
+
+Fault classes
+~~~~~~~~~~~~~
+
+Every fault gets exactly one class. build/atpg/faults.txt lists each with its class, its first detecting pattern and its reason.
+
+.. list-table:: Classes on run bva-20261222-0747's netlist
+   :header-rows: 1
+
+   * - Class
+     - Reason
+     - Faults
+     - Collapsed
+   * - detected
+     - by a capture pattern (patterns 1 to 2,161)
+     - 215,778
+     - 154,000
+   * - detected by the shift test
+     - scan path: SCD pins, register outputs, scan_in and scan_out with their buffers
+     - 51,176
+     - 96,977 in all
+   * -
+     - clock path: clock ports, the tree's buffers and inverters, the gate copies' CLK and GCLK, and register CLK pins that reach a scan register
+     - 31,690
+     -
+   * -
+     - reset held during shift: a clear or set pin, or the reset tree behind it, stuck at its active value
+     - 2,151
+     -
+   * -
+     - scan enable at its capture value, shown by the shift test from an unknown state
+     - 5,334
+     -
+   * -
+     - scan enable at its capture value, shown by the unload with the register at 0 and at 1
+     - 3,984
+     -
+   * -
+     - scan enable at its capture value, shown from three random power-up states (evidence, not proof)
+     - 4,607
+     -
+   * - tied
+     - spare cells, whose inputs are on tie nets and whose outputs are open
+     - 5,460
+     - 5,511 in all
+   * -
+     - held by a constant in capture (tie cells, scan_en = 0, test_mode = 1) at the stuck value
+     - 192
+     -
+   * - redundant
+     - no test in the full-scan model (SAT)
+     - 952
+     - 1,515 in all
+   * -
+     - a register's scan enable stuck low where D and the scan input carry one signal, so the fault changes nothing
+     - 528
+     -
+   * -
+     - reaches no register or output (cells that only load a net)
+     - 124
+     -
+   * - untestable under the protocol
+     - loads only SRAM inputs (the wrappers' address and mask drivers, write data, enables)
+     - 4,916
+     - 4,083 in all
+   * -
+     - sources only SRAM read data
+     - 3,784
+     -
+   * -
+     - needs SRAM read data or an observed SRAM input (SAT: a test in the full-scan model, none under the protocol)
+     - 1,544
+     -
+   * -
+     - clock path of SRAM macros only
+     - 160
+     -
+   * - not detected
+     - scan enable at its capture value, not shown by the shift test
+     - 493
+     - 444 in all
+   * -
+     - aborted at the SAT conflict limit
+     - 11
+     -
+   * - all
+     -
+     - 332,884
+     - 262,530
+
+The shift test shows a fault of the scan path, the clock path or a held reset by construction: the chain breaks, a register stops or holds a constant, and the 0011 sequence cannot pass. A fault that holds a register's or a clock gate's scan enable at its capture value (0) is different, because in shift the register then takes D, or the gate follows its functional enable, and whether that shows depends on the data. These faults are simulated through pattern 0's load and unload, cycle by cycle, with the good machine beside them. From an unknown power-up state 5,334 show. A register that holds its own value stays unknown from such a state, so a single register's fault is also run through the unload alone, with the register at 0 and at 1 and every register after it in its chain unknown, which covers every state it can reach: 3,984 more show both ways. The remaining 4,607 show from each of three random power-up states but are not proven from every one. They are counted as detected, and the coverage is also given without them.
+
+Coverage
+~~~~~~~~
+
+.. list-table:: Coverage of run bva-20261222-0747's netlist (make atpg, seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - fault coverage: detected over all faults
+     - 94.54%
+     - 95.60%
+   * - test coverage: detected over all faults less tied and redundant
+     - 96.65%
+     - 98.23%
+   * - test coverage without the 4,607 faults shown only from random states
+     - 95.24%
+     -
+   * - patterns
+     - 2,162: the shift test, 1,973 clk_core captures, 177 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     -
+   * - tester cycles
+     - 3,449,982 (1,592 + 2,162 x 1,595)
+     -
+   * - test time at 25 MHz
+     - 138.0 ms
+     -
+   * - unload bits masked as unknown
+     - 407,520 of 27.2 million
+     -
+
+The test coverage target of 95% is met both with and without the faults shown only from random states. The largest class that keeps it lower is the SRAM boundary: 10,404 faults, untestable because the test neither observes the macros' inputs nor controls their read data. They lie on the SRAM wrappers' pin drivers and read registers (2,421 of them on cells with hierarchical names, in g_tile, u_edge_ram and u_accum, on the SRAM pin buffers and on clock leaves that feed SRAMs only) and on the logic between the registers and the nine macros, whose cells the flattened netlist names by number only, so no split by unit is given. A test-mode path that observes the SRAM inputs and controls the read data in bva_sram would recover most of them. It was not made or measured, since the target is met without it.
+
+Pattern file
+~~~~~~~~~~~~
+
+``make atpg`` writes the patterns to build/atpg/bva.pat, with the fault list (faults.txt) and the figures (coverage.json) beside it. The file is plain text, one record per line, in the spirit of STIL but simpler. Lines that start with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``format bva-scan-patterns 1``
+     - format name and version
+   * - ``design bva``, ``netlist_sha256 HASH``
+     - the netlist the patterns were made for; a simulation of another netlist stops
+   * - ``shift_period_ns 40``, ``shift_cycles 1592``
+     - the shift clock and the cycles of one load
+   * - ``chain I CLOCK LENGTH``
+     - one line for each chain, 0 to 7
+   * - ``inputs NAME ...``, ``outputs NAME ...``
+     - the data inputs that ``pi`` drives and the outputs that ``po`` strobes, in order, as port bits (s_axis_tdata[5])
+   * - ``pattern N KIND``
+     - starts pattern N: ``shift``, ``capture clk_core``, ``capture clk_link``, ``reset rst_core_n`` or ``reset rst_link_n``
+   * - ``pi BITS``
+     - the data inputs, one character each
+   * - ``load I BITS``
+     - chain I's registers after the load, one character each, first character for the register after scan_in (the order of scan_chains.json)
+   * - ``po BITS``
+     - the outputs expected in cycle A, 0, 1 or X (not compared)
+   * - ``unload I BITS``
+     - chain I's registers expected after cycle B, in the load's order, 0, 1 or X
+   * - ``end``
+     - ends the pattern
+
+A tester program shifts the bit for register S - 1 - k of each chain into scan_in in shift cycle k, where S is shift_cycles and a chain shorter than S takes a 0 pad bit where S - 1 - k is not a register, and compares scan_out in shift cycle k with the unload bit of register L - 1 - k of the previous pattern, for k below the chain's length L.
+
+Checks of the patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Three project steps of ``make signoff`` check the patterns in the simulator, on the hand-off netlist with the kit's cell models (FUNCTIONAL, no timing checks) and the SRAM model, from unknown register values. The testbench tests/scan/scan_pattern_tb.sv applies the protocol above cycle by cycle, and scripts/atpg/pattern_sim.py writes its data from the pattern file, after checking the file's netlist hash and chain lengths against the netlist and scan_chains.json.
+
+``make scan-patterns`` simulates every pattern fully serially: the patterns are cut into THREADS slices, each slice starting with its own load, and the slices run side by side. Every bit that the file does not mark X is compared, and an unknown value at a compared strobe counts as a mismatch.
+
+``make scan-patterns-bad`` runs two cases that must fail. One inverts an expected bit (PATTERN_FLIP, pattern 0, chain 3, register 0). The other ties one pin in a copy of the netlist to the fault's value: the first capture detection in faults.txt (PATTERN_FAULT and PATTERN_FAULT_ON), and runs the pattern that claims it.
+
+``make atpg-crosscheck`` (scripts/atpg/crosscheck.py) draws a sample with a fixed seed (7): 200 faults of the detected class, 40 of the shift test's class and 60 of the redundant and untestable classes. Each detected fault is injected into a copy of the netlist and its first detecting pattern simulated (pattern 0, the shift test, for the shift class), and it must give a mismatch. Each redundant or untestable fault has its reason checked again by other means: a structural reason by a walk over the netlist itself, forward to the pins and ports it reaches or back to its sources, and a SAT reason by a second solver (yices-sat, where the generator uses z3) on the same encoding. Any disagreement fails the step. ``make atpg-crosscheck-bad`` plants two wrong claims in a smaller sample, a detection credited to pattern 0 and an SRAM fault given the reason "reaches no register or output", and passes only if both disagree and nothing else does.
+
+.. list-table:: Checks on run bva-20261222-0747's netlist and the patterns of ``make atpg``
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan-patterns
+     - 2,162 patterns, all serial in 8 slices: 26,943,138 bits compared, 0 mismatches, 118 s
+   * - scan-patterns-bad, inverted bit
+     - pattern 0 fails with 1 mismatch, chain 3 register 0, as intended
+   * - scan-patterns-bad, injected fault
+     - _21578_/A stuck at 0 detected by pattern 3 (chain 2, register 1,479), as intended
+   * - atpg-crosscheck
+     - 200 of 200 detected faults and 40 of 40 shift-class faults give a mismatch (43 s of simulation); 60 of 60 reasons agree (23 sources only SRAM read data, 23 loads only SRAM inputs, 7 needs SRAM data, 5 no test in the full-scan model, 1 reaches no register, 1 clock of SRAM macros only)
+   * - atpg-crosscheck-bad
+     - both planted claims disagree, and nothing else
+
+The first run of the cross-check reported one disagreement, on clk_core_free_1_10/X, a clock buffer that feeds SRAM macros only: the check's own parsing took every site whose name starts with clk\_ for a port. It now tells ports from cell pins by the netlist's port list, and the sample then agreed in full. No sampled claim of the generator was found wrong.
+
+CI runs the same steps on the netlist of its placed layout, short: the generator with one stalled block before the SAT step, at most 200 SAT faults and one random start for the scan-enable faults, 40 patterns simulated, both bad cases, and a cross-check of 20, 5 and 10 faults.
+
+What the test does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM arrays and their periphery. The design's modes have no memory test, and the patterns treat the macros as unknown sources and unobserved loads.
+* Transition and other at-speed faults. Every capture is at the 25 MHz test clock, so a delay defect that fits in 80 ns escapes. The capture paths are timed at speed only by the func mode's sign-off.
+* Bridging, open and other defect models than single stuck-at faults, and IDDQ.
+* The 504 faults not detected (above), and the faults shown by the shift test only from random states (4,607), which no test is proven to catch from every power-up state.
+* The test protocol's own timing where no signed-off mode covers it: scan_en's changes (measured, not signed off) and the tester's scan_in timing, whose margin was measured against the scan_shift mode.
+* The spare cells, which are tied and belong to no chain. A metal-only change that puts a spare into use needs new patterns from ``make atpg`` on the changed netlist.
+* The pattern file has not been run on a tester or converted to a tester's format. Its timing is the protocol above.

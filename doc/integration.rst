@@ -313,6 +313,45 @@ synchronizers, so rst_core_n and rst_link_n act straight on the registers and
 must be held high through the shift. Chain order and the shift simulation are
 in :doc:`dft`.
 
+Manufacturing test
+~~~~~~~~~~~~~~~~~~
+
+The block comes with stuck-at test patterns for its scan chains, made by
+``make atpg`` for the hand-off netlist and written to build/atpg/bva.pat, a
+documented text format (:doc:`dft`, section Pattern file). The tester runs
+a 40 ns cycle: inputs change at 0 ns, outputs are strobed at 15 ns, and clock
+pulses are high from 20 to 30 ns. test_mode stays high for the whole test and
+both resets stay high outside the reset patterns. Each pattern shifts all eight
+chains for 1,592 cycles with scan_en high (chain 0's 1,440 registers take 152
+pad bits first), then takes one cycle with scan_en low and the outputs strobed,
+one capture cycle with a single pulse of clk_core or clk_link, or a single low
+cycle of one reset port with both clocks stopped, and one cycle with scan_en
+high and no clock before the unload. The chip must give the tester direct
+control of clk_core, clk_link, both resets, scan_en, test_mode, scan_in and the
+stream inputs, and direct observation of scan_out and the stream outputs,
+or translate the file to the paths it provides.
+
+.. list-table:: Test figures on run bva-20261222-0747's netlist
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - stuck-at faults
+     - 332,884 (262,530 collapsed)
+   * - test coverage
+     - 96.65% (95.24% without faults shown by the shift test only from random states)
+   * - fault coverage
+     - 94.54%
+   * - patterns
+     - 2,162
+   * - tester cycles, time at 25 MHz
+     - 3,449,982, 138.0 ms
+
+The SRAM arrays are not tested, and neither are at-speed faults. The full list
+of what the patterns leave out is in :doc:`dft`, section What the test does not
+cover. A netlist change, a metal-only change included, needs the patterns made
+again.
+
 Spare cells
 -----------
 
@@ -337,7 +376,8 @@ conb_1 ties. The hand-off netlist and the GDS contain them.
 
 Every spare input is on its group's LO net and every output is open. The
 spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
-are held in reset and belong to no scan chain. ``doc/spare_groups.csv``
+are never clocked: an sdfrtp_1 spare is held at 0 by RESET_B, an sdfxtp_1
+spare keeps its power-up value, and neither belongs to a scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
 ``make spares-check`` (``scripts/check_spares.py``) from run bva-20261222-0747.
 
