@@ -1,4 +1,6 @@
 # stuck-at patterns of the hand-off netlist, and their cross-check
+# the stamp, one per work folder, takes the netlist and chains only once they exist,
+# so that make parses in a clean checkout
 
 ATPG_NETLIST ?= $(OUT)/views/bva.v
 ATPG_CHAINS  ?= $(OUT)/scan_chains.json
@@ -15,7 +17,7 @@ ATPG_SOURCES := scripts/atpg/atpg.py scripts/atpg/model.py scripts/atpg/faults.p
 
 .PHONY: atpg atpg-crosscheck atpg-crosscheck-bad
 
-$(ATPG_WORK)/bva.pat: $(ATPG_NETLIST) $(ATPG_CHAINS) $(call stamp,atpg,$(ATPG_SOURCES) $(ATPG_NETLIST) $(ATPG_CHAINS))
+$(ATPG_WORK)/bva.pat: $(ATPG_NETLIST) $(ATPG_CHAINS) $(call stamp,$(notdir $(ATPG_WORK)),$(ATPG_SOURCES) $(wildcard $(ATPG_NETLIST) $(ATPG_CHAINS)))
 	$(PYTHON) scripts/atpg/atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --work $(ATPG_WORK) \
 	    --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(ATPG_OPTIONS) 2>&1 | tee $(ATPG_WORK).log
 
