@@ -348,7 +348,7 @@ scan-shift mode and of hold at ff passes on the final layout.
 Review of the scan test protocol
 --------------------------------
 
-For release 1.4 a reviewer who had no part in it read the requirements' section Clocks, :doc:`dft` (with the new section Manufacturing test: Test protocol, Timing basis and Unknown values), :doc:`interface` (section Resets) and, to work cases through, the RTL of the resets, synchronizers, SRAM wrapper, clock gate and link receiver and both constraint files, for about ten minutes, before any pattern was made. It hunted faults in the reset synchronizers' loaded values, the clock-gate copies in capture, the link FIFO crossing in a one-domain capture, SRAM read data and the wrapper registers, the spare flops, the scan_out buffers, chain 0 against chains 1 to 7 and the timing basis. It found no serious fault: with test_mode high no loaded synchronizer value clears a domain, the gate latch holds GATE through the capture pulse, every crossing starts at a register unchanged for 80 ns, and dout reaches only the read registers, whose masking matches the RTL. It ran no timing, and it did not read the generator.
+For release 1.4 a reviewer who had no part in it read the requirements' section Clocks, :doc:`dft` (with the new section Manufacturing test: Test protocol, Timing basis and Unknown values), :doc:`interface` (section Resets) and, to work cases through, the RTL of the resets, synchronizers, SRAM wrapper, clock gate and link receiver and both constraint files, for about ten minutes, before the released patterns were made. Trial runs of the generator on development versions of it had already begun while the protocol was being written, so the review did not precede every pattern; none of its findings changed a cycle or a port value of the protocol, only its timing table and text. It hunted faults in the reset synchronizers' loaded values, the clock-gate copies in capture, the link FIFO crossing in a one-domain capture, SRAM read data and the wrapper registers, the spare flops, the scan_out buffers, chain 0 against chains 1 to 7 and the timing basis. It found no serious fault: with test_mode high no loaded synchronizer value clears a domain, the gate latch holds GATE through the capture pulse, every crossing starts at a register unchanged for 80 ns, and dout reaches only the read registers, whose masking matches the RTL. It ran no timing, and it did not read the generator.
 
 .. list-table::
    :header-rows: 1

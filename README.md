@@ -4,11 +4,11 @@ bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection pro
 
 <img src="doc/layout.png" alt="layout of run bva-20261222-0747" width="480">
 
-Layout of run bva-20261222-0344: tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261222-0747 (release 1.3's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.2, run bva-20261222-0344 at commit 080f388, its sign-off run (runs/final_layout_signoff_1_2.rst) and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout of release 1.3, run bva-20261222-0747, rebuilt byte for byte by release 1.4's `make signoff` from a clean checkout (runs/release_1_4.rst), its sign-off run and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -21,22 +21,49 @@ Figures are from the final layout of release 1.2, run bva-20261222-0344 at commi
 | clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.848 ns (release 1.2: +1.624) | met |
 | Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.093 ns (release 1.2: +0.080) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.793, tt 1.580, ff 1.083 ns (2.756 to 2.795 ns at ss over three placement draws; release 1.1: 2.595 to 2.641) | met |
-| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.391, tt 0.219, ff 0.159 ns (0.391 to 0.439 ns at ss over three draws) | met |
-| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | at most 143.8, 145.6 and 141.9 ps (release 1.1: 30, 33 and 20 pins over, up to 202 ps) | met |
-| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,050 cells (3.23%) in 70 groups, at most 175.0 um (180.1 and 181.6 um on draws 2 and 3) | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.734, tt 1.545, ff 1.049 ns (2.734 to 2.757 ns at ss over the three placement draws of release 1.3; release 1.2: 2.756 to 2.795) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.349, tt 0.191, ff 0.131 ns (0.349 to 0.428 ns at ss over three draws) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | at most 141.6, 144.8 and 142.1 ps on release 1.3's draws (release 1.1: 30, 33 and 20 pins over, up to 202 ps) | met |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,050 cells (3.23%) in 70 groups, at most 174.9 um (181.6 and 180.1 um on draws 2 and 3) | met |
 | Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; release 1.3 not above release 1.2's 15.66 mW | 15.674 mW of 145.1 mW (release 1.2: 15.66 of 144.9) | **missed** (all) |
 | Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.37 mV) at most, fed at the 154 ends of the met5 straps | met |
 | Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 2.48, -6.31 and +5.59%, median 0.22, 0.36 and 0.92% on three draws | met on the final layout, **missed** on draws 2 and 3 |
 | Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261222-0747, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
+| Stuck-at test coverage of the hand-off netlist (make atpg, release 1.4) | at least 95% | 96.65% (95.24% without 4,607 faults shown by the shift test only from random states), fault coverage 94.54%, 2,162 patterns, 138.0 ms at 25 MHz; every pattern passes in gate-level simulation | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.3 also misses the clock power targets by 0.014 mW against release 1.2 and the layer RC target on placement draws 2 and 3 (section Release 1.3).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst; release 1.4 ran it again and added the test-pattern steps, runs/release_1_4.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.3 also misses the clock power targets by 0.014 mW against release 1.2 and the layer RC target on placement draws 2 and 3 (section Release 1.3).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.4
+
+Release 1.4 is commit 858be10. It adds manufacturing test to release 1.3's layout, whose final database (run bva-20261222-0747, DEF hash 58b09795697f) stays the start of later metal-only changes. The RTL, layout, constraints, limits and testbench are release 1.3's. The release defines the test protocol (doc/dft.rst, section Manufacturing test), which a reviewer read before the released patterns were made, though after trial runs of the generator had begun (doc/design_review.rst, section Review of the scan test protocol: six minor findings, fixed or measured), and adds the project's stuck-at pattern generator, the pattern bench and the cross-check, with the tester notes in doc/integration.rst.
+
+| Figure | Release 1.4, run bva-20261222-0747's hand-off netlist |
+| --- | --- |
+| stuck-at faults, uncollapsed / collapsed | 332,884 / 262,530 |
+| test coverage (target at least 95%) | 96.65%; 95.24% without the 4,607 faults shown by the shift test only from random power-up states |
+| fault coverage | 94.54% |
+| patterns | 2,162 (shift test, 1,973 clk_core and 177 clk_link captures, 11 reset patterns) |
+| tester cycles, time at 25 MHz | 3,449,982, 138.0 ms |
+| gate-level simulation of every pattern, fully serial | 26,943,138 bits compared, 0 mismatches |
+| cross-check, fixed-seed sample | 200 of 200 detections and 40 of 40 shift-test claims simulated, 60 of 60 reasons checked again, no disagreement |
+| largest class not detected | 10,404 faults at the SRAM boundary, untestable under the protocol |
+
+`make signoff` from a clean checkout of 858be10 rebuilt run bva-20261222-0747 byte for byte (final.def 58b09795697f…, final.odb 6b9d2aba859c…), gave **SIGNOFF PASS** (30 checks) and passed all 16 project steps, the five test-pattern steps included; the pattern file came out byte-identical to the development runs'. `signoff run signoff/bva.toml --release` at the same commit gave SIGNOFF FAIL with 29 passed, the mutant bar alone failing as before. CI (`bash .ci/run`, fresh clone, empty HOME, 4 threads) gave 13 passed, 0 failed, in 14 minutes.
+
+The release's sign-off records add the scan-shift slack (+6.020 ns setup at ss, +0.093 ns hold at ff) and the IR drop (0.465%, 8.37 mV) that release 1.3's left out (runs/release_1_4.rst), and the count of clock-gate copies is 261 (review finding R5, closed).
+
+Misses and limits of release 1.4:
+
+- 4,607 scan-enable faults are counted as detected by the shift test on the evidence of three random power-up states, not proven from every state; without them the test coverage is 95.24%.
+- 504 faults are not detected: 493 scan-enable faults the shift test does not show and 11 that the SAT step abandoned at its conflict limit.
+- The SRAM arrays and at-speed faults are not tested, and the patterns have not been run on a tester (doc/dft.rst, section What the test does not cover).
+- The release 1.3 misses stand: clock power, layer RC on draws 2 and 3, and the mutant bar at a release.
 
 ## Release 1.3
 
@@ -132,19 +159,23 @@ Not in the release: metal fill (the top level must fill the block's area, doc/in
 
 ## Building and testing
 
-The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD, Yosys, KLayout, Magic, Netgen and Verilator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
+The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD with sta, Yosys, KLayout, Magic, Netgen and Verilator, the SAT solvers z3 and yices-sat and a C compiler for the pattern generator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks above, about 15 minutes at 4 threads in a fresh clone |
+| `make ci` | the landing checks above, about 14 minutes at 4 threads in a fresh clone |
 | `make bench`, `make bench-sim` | the testbench runs in Verilator and in the simulator |
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
 | `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
-| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, scan shift, four-state reset and equivalence |
+| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, scan shift, four-state reset, equivalence and the test patterns |
+| `make atpg` | stuck-at test patterns and the fault list of the hand-off netlist in build/atpg (doc/dft.rst, section Manufacturing test) |
+| `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
+| `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
+| `make scan-test-timing` | timing of scan_in, the reset bypass and scan_en on the hand-off views |
 
 build/ is where every result goes. Sign-off reads the layout from build/bva by default (`-D layout=FOLDER` points it elsewhere).
 
