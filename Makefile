@@ -52,6 +52,7 @@ unit:
 -include scripts/scan.mk
 -include scripts/closure.mk
 -include scripts/atpg.mk
+-include scripts/sram.mk
 
 .PHONY: signoff
 signoff:
