@@ -29,7 +29,10 @@ set_load 0.020 [all_outputs]
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# the SRAM has a typical view only, so it gets twice the cells' derate
+# The SRAM's slow and fast views are its typical view scaled by the figures
+# and reasons of constraints/bva_sram_corners.toml, which rest on the cells'
+# ratios and not on the macro's own characterization, so the macro keeps twice
+# the cells' derate on top of them.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
 

@@ -4,6 +4,7 @@ TECH_DIR    := $(BUILD)/tech
 SDC_FUNC    := constraints/bva_func.sdc
 SDC_SCAN    := constraints/bva_scan_shift.sdc
 DESIGN_JSON ?= design.json
+SRAM_CORNERS := constraints/bva_sram_corners.toml
 FLOW_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 LOGS        := $(OUT)/logs
 OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline.tcl)

@@ -15,7 +15,7 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($corner)
-read_liberty $::sram_lib
+read_liberty $::sram_view($corner)
 
 # the block itself, or its abstract and model in a wrapper of the same ports
 if {$side eq "routed"} {

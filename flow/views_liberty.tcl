@@ -13,7 +13,7 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($corner)
-read_liberty $::sram_lib
+read_liberty $::sram_view($corner)
 read_db $out/final.odb
 
 # functional constraints without the drivers

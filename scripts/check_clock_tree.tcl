@@ -25,8 +25,7 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($role)
-# the SRAM has a typical view only, used at every corner
-read_liberty $::sram_lib
+read_liberty $::sram_view($role)
 read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1

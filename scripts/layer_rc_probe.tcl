@@ -12,7 +12,7 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib(slow)
-read_liberty $::sram_lib
+read_liberty $::sram_view(slow)
 read_db $::env(LAYOUT_ODB)
 
 set layers {met1 met2 met3 met4}

@@ -51,10 +51,10 @@ scan-patterns-bad: $(PATTERNS) $(PATTERN_NETLIST) $(SCAN_CHAINS)
 # scan_in, the reset bypass in the scan_shift mode, and scan_en's delay
 TEST_TIMING := $(BUILD)/test_timing/report.txt
 .PHONY: scan-test-timing
-scan-test-timing: $(OUT)/views/bva.v
+scan-test-timing: $(OUT)/views/bva.v $(TECH_DIR)/tech.json
 	mkdir -p $(dir $(TEST_TIMING))
 	CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	SRAM_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	SRAM_LIB=$(TECH_DIR)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib \
 	NETLIST=$(OUT)/views/bva.v SPEF=$(OUT)/views/bva_ss_100C_1v60.spef SDC=$(OUT)/views/bva_scan_shift.sdc \
 	    sta -exit -no_init scripts/scan_test_timing.tcl > $(TEST_TIMING) 2>&1
 	@for section in "scan_in, setup" "scan_in, hold" "resets, bounded" "scan_en, delay from the port"; do \

@@ -12,12 +12,12 @@ if {[info exists ::sram_lef]} {
     read_lef $::sram_lef
 }
 
-# the flow repairs at the slow and the fast corner; the SRAM view is typical at both
+# the flow repairs at the slow and the fast corner, each with the SRAM view of that corner
 define_corners slow fast
 foreach corner {slow fast} {
     read_liberty -corner $corner $::cell_lib($corner)
-    if {[info exists ::sram_repair_lib]} {
-        read_liberty -corner $corner $::sram_repair_lib
+    if {[info exists ::sram_lef]} {
+        read_liberty -corner $corner $::sram_repair_view($corner)
     }
 }
 
