@@ -29,12 +29,29 @@ set_load 0.020 [all_outputs]
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAM's slow and fast views are its typical view scaled by the figures
-# and reasons of constraints/bva_sram_corners.toml, which rest on the cells'
-# ratios and not on the macro's own characterization, so the macro keeps twice
-# the cells' derate on top of them.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
+# The SRAM has a typical view only, so it keeps twice the cells' derate, and
+# at the slow and fast corners its read delay and checks are scaled by the
+# figures of constraints/bva_sram_corners.toml. Sign-off times a corner a
+# session on the typical view, so the figures join the derates there; the
+# flow's sessions hold both corners and read copies of the view scaled by the
+# same figures instead.
+set sram_cells [get_lib_cells */$sram_master]
+set sram_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
+if {$sram_corner eq "ss_100C_1v60"} {
+    # read delay and setup x2.40
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 2.64 -cell_delay $sram_cells
+    set_timing_derate -late 2.40 -cell_check $sram_cells
+} elseif {$sram_corner eq "ff_n40C_1v95"} {
+    # Read delay x0.50. The hold figure of 0.42 stays in the flow's copy: an
+    # early check derate below 1 would tighten the view's negative hold values,
+    # but sign-off takes it for relief, as on a positive value.
+    set_timing_derate -early 0.45 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+} else {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
 
 # transition limit
 # The SRAM view limits addr and wmask to 0.04 ns, which an inv_16 at the pin

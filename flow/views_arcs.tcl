@@ -15,7 +15,8 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($corner)
-read_liberty $::sram_view($corner)
+read_liberty -max $::sram_view_max($corner)
+read_liberty -min $::sram_view_min($corner)
 
 # the block itself, or its abstract and model in a wrapper of the same ports
 if {$side eq "routed"} {

@@ -13,7 +13,8 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($corner)
-read_liberty $::sram_view($corner)
+read_liberty -max $::sram_view_max($corner)
+read_liberty -min $::sram_view_min($corner)
 read_db $out/final.odb
 
 # functional constraints without the drivers

@@ -25,7 +25,8 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib($role)
-read_liberty $::sram_view($role)
+read_liberty -max $::sram_view_max($role)
+read_liberty -min $::sram_view_min($role)
 read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1
@@ -63,12 +64,18 @@ if {[dict size $sinks] == 0} {
 # arrival of the clock's rising edge at each sink
 set rows {}
 set untimed {}
+set macro_falls {}
+set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
 dict for {name kind} $sinks {
     with_output_to_variable text { report_arrival -digits 4 [get_pins $name] }
     set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
     if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
         lappend untimed $name
         continue
+    }
+    set fall_pattern "\\($clock v\\) r \\S+:\\S+ f \\S+:(\\S+)"
+    if {$kind eq "macro" && [regexp $fall_pattern $text -> read_late] && [string is double -strict $read_late]} {
+        lappend macro_falls [list $name [expr {$read_late - $half_period}]]
     }
     if {[string is double -strict $rise_late]} {
         lappend rows [list $name $kind $rise_early $rise_late]
@@ -110,6 +117,14 @@ if {[llength $macro_rows] > 0} {
     set macro_sorted [lsort -real -index 3 $macro_rows]
     puts [format "  SRAM clock pins %.3f to %.3f ns" [lindex $macro_sorted 0 3] [lindex $macro_sorted end 3]]
 }
+
+# the SRAM read starts at the falling edge, which the insertion limit holds too
+if {[llength $macro_falls] != [llength $macro_rows]} {
+    fail "[expr {[llength $macro_rows] - [llength $macro_falls]}] SRAM clock pins have no falling-edge arrival"
+}
+set falls_sorted [lsort -real -index 1 $macro_falls]
+set fall_latest [lindex $falls_sorted end 1]
+puts [format "  SRAM clock pins, falling edge, %.3f to %.3f ns after the clock's fall" [lindex $falls_sorted 0 1] $fall_latest]
 
 # slew at every pin of both clocks' networks: tree cell inputs, clock
 # gates, registers and the SRAM clock pins, found from the ports down
@@ -199,6 +214,9 @@ if {$slew_limit ne ""} {
 }
 if {$insertion > $insertion_max} {
     lappend misses [format "insertion %.3f ns over %.3f" $insertion $insertion_max]
+}
+if {$fall_latest > $insertion_max} {
+    lappend misses [format "falling-edge insertion %.3f ns at the SRAM clock pins over %.3f" $fall_latest $insertion_max]
 }
 if {$skew > $skew_max} {
     lappend misses [format "skew %.3f ns over %.3f" $skew $skew_max]

@@ -12,7 +12,8 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef $::sram_lef
 read_liberty $::cell_lib(slow)
-read_liberty $::sram_view(slow)
+read_liberty -max $::sram_view_max(slow)
+read_liberty -min $::sram_view_min(slow)
 read_db $::env(LAYOUT_ODB)
 
 set layers {met1 met2 met3 met4}

@@ -1,7 +1,8 @@
-# timing of the scan test's own paths on the hand-off views, at the slow corner
+# timing of the scan test's own paths on the hand-off views, at one corner
 
 read_liberty $::env(CELL_LIB)
-read_liberty $::env(SRAM_LIB)
+read_liberty -max $::env(SRAM_LIB_MAX)
+read_liberty -min $::env(SRAM_LIB_MIN)
 read_verilog $::env(NETLIST)
 link_design bva
 read_spef $::env(SPEF)

@@ -430,11 +430,11 @@ def main():
         f"``sta.tcl``: the libraries with the typical SRAM view, the database, the SPEF, the SDC and "
         f"SIGNOFF_MODE/CORNER/ROLE), and its worst setup and hold slack equal sign-off's within 1 ps. "
         f"K scales the view's read arcs (clk0 to dout0, clk1 to dout1) with an instance derate on one group at a "
-        f"time; the SDC gives the macro 1.10 late and 0.90 early today, on top of the view. An instance derate "
+        f"time; the Today column gives the scale that the SDC's own derates put on the view. An instance derate "
         f"{combine} the library cell's: on ``{ss_ratio[0]}`` the view's {ss_ratio[3]} ns arc is {ss_ratio[4]} ns "
         f"today, {ss_ratio[5]} ns with an instance derate of 1 and {ss_ratio[6]} ns with 2, so the instance "
         f"derate is K itself. A check derate on the instances (``-cell_check``) {checks} to the macro's setup and "
-        f"hold values (0.103 ns becomes 0.206 ns at 2), and the SDC sets none today (scale 1). K is solved from the "
+        f"hold values (0.103 ns becomes 0.206 ns at 2), and its Today column is likewise the SDC's. K is solved from the "
         f"group's paths (slack is linear in K) and confirmed by a run at K, which meets, and one 0.01 beyond, "
         f"which fails; the other groups keep the SDC's view.",
         "",

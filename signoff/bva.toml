@@ -4,18 +4,14 @@ patience = 3
 
 [vars]
 layout = "build/bva"
-tech = "build/tech"
 
 [files]
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# the kit's typical view, and copies of it scaled to the slow and fast corners
-# by the figures of constraints/bva_sram_corners.toml (written by make tech)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lib = { slow = "$tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 [[mode]]
 name = "func"

@@ -12,12 +12,14 @@ if {[info exists ::sram_lef]} {
     read_lef $::sram_lef
 }
 
-# the flow repairs at the slow and the fast corner, each with the SRAM view of that corner
+# the flow repairs at the slow and the fast corner; the SRAM's scaled copy times
+# the late side at slow and the early side at fast, its typical view the other
 define_corners slow fast
 foreach corner {slow fast} {
     read_liberty -corner $corner $::cell_lib($corner)
     if {[info exists ::sram_lef]} {
-        read_liberty -corner $corner $::sram_repair_view($corner)
+        read_liberty -corner $corner -max $::sram_repair_max($corner)
+        read_liberty -corner $corner -min $::sram_repair_min($corner)
     }
 }
 
