@@ -36,7 +36,7 @@ regexp {"top"\s*:\s*"([^"]+)"} $design_text -> top
 source $tech_dir/tech.tcl
 set_thread_count $threads
 read_liberty -dont_use [lines_of $tech_dir/synth_dont_use.txt] $::cell_lib(slow)
-read_liberty $::sram_view(slow)
+read_liberty $::sram_view_max(slow)
 read_lef $::tech_lef $::cell_lef $::sram_lef
 
 # settings
