@@ -1,27 +1,24 @@
-# evidence for the SRAM macro's corner factors, from the kit's installed views
-#
-# sram-evidence        writes build/sram/evidence.rst and .json, and fails if the
-#                      RST differs from doc/sram_corner_evidence.rst
-# sram-evidence-check  holds constraints/bva_sram_corners.toml to the evidence
-# sram-evidence-bad    the check on a copy with a too-kind slow delay factor;
-#                      passes only if the check fails
+# sram corner evidence
 
 SRAM_EVIDENCE    := $(BUILD)/sram
 EVIDENCE_LAYOUT  ?= $(BUILD)/bva
-EVIDENCE_SPEF    ?= $(BUILD)/signoff/base14/parasitics/tt_025C_1v80.spef
+EVIDENCE_SPEF    ?= $(BUILD)/signoff/bva/parasitics/tt_025C_1v80.spef
 EVIDENCE_NETLIST ?= $(EVIDENCE_LAYOUT)/views/bva.v
+EVIDENCE_SDC     ?= $(SDC_FUNC) $(SDC_SCAN)
+EVIDENCE_TECH    ?= $(TECH_DIR)/tech.json
 SRAM_CORNERS     ?= constraints/bva_sram_corners.toml
+SRAM_TOLERANCE   ?= runs/sram_tolerance_1_4.rst
 SRAM_DOC         := doc/sram_corner_evidence.rst
 SRAM_THREADS     ?= 2
 SRAM_STA_RUN     ?= $(PNR_RUN) -no_init
 SRAM_EVIDENCE_RUN = $(PYTHON) scripts/sram_corner_evidence.py --netlist $(EVIDENCE_NETLIST) \
-	--drivers $(SRAM_EVIDENCE)/drivers.tsv
+	--drivers $(SRAM_EVIDENCE)/drivers.tsv --tolerance $(SRAM_TOLERANCE)
 
 .PHONY: sram-evidence sram-evidence-check sram-evidence-bad
 
 # drivers of the SRAM pins on the routed layout, typical corner
 $(SRAM_EVIDENCE)/drivers.tsv: scripts/sram_pin_drivers.tcl $(SDC_FUNC) \
-		$(wildcard $(EVIDENCE_LAYOUT)/final.odb) $(wildcard $(EVIDENCE_SPEF))
+		$(wildcard $(EVIDENCE_LAYOUT)/final.odb) $(wildcard $(EVIDENCE_SPEF)) | $(TECH_DIR)/tech.json
 	@test -f $(EVIDENCE_LAYOUT)/final.odb || { echo "sram evidence: no routed layout $(EVIDENCE_LAYOUT)/final.odb (EVIDENCE_LAYOUT)"; exit 1; }
 	@test -f $(EVIDENCE_SPEF) || { echo "sram evidence: no typical SPEF $(EVIDENCE_SPEF) (EVIDENCE_SPEF; make signoff writes it)"; exit 1; }
 	mkdir -p $(@D)
@@ -31,6 +28,7 @@ $(SRAM_EVIDENCE)/drivers.tsv: scripts/sram_pin_drivers.tcl $(SDC_FUNC) \
 	    || { tail -20 $(SRAM_EVIDENCE)/drivers.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# the evidence RST, which must match the committed one
 sram-evidence: $(SRAM_EVIDENCE)/drivers.tsv scripts/sram_corner_evidence.py
 	@test -f $(EVIDENCE_NETLIST) || { echo "sram evidence: no netlist $(EVIDENCE_NETLIST)"; exit 1; }
 	$(SRAM_EVIDENCE_RUN) --out-rst $(SRAM_EVIDENCE)/evidence.rst --out-json $(SRAM_EVIDENCE)/evidence.json
@@ -38,19 +36,53 @@ sram-evidence: $(SRAM_EVIDENCE)/drivers.tsv scripts/sram_corner_evidence.py
 	    || { head -40 $(SRAM_EVIDENCE)/evidence.diff; echo "sram evidence: $(SRAM_EVIDENCE)/evidence.rst differs from $(SRAM_DOC)"; exit 1; }
 	@echo "sram evidence: $(SRAM_EVIDENCE)/evidence.rst matches $(SRAM_DOC)"
 
-sram-evidence-check: $(SRAM_EVIDENCE)/drivers.tsv scripts/sram_corner_evidence.py
-	@test -f $(SRAM_CORNERS) || { echo "sram evidence: no $(SRAM_CORNERS) to check"; exit 1; }
-	$(SRAM_EVIDENCE_RUN) --check $(SRAM_CORNERS)
+# the figures against the evidence, the SDC derates and the scaled views
+sram-evidence-check: $(SRAM_EVIDENCE)/drivers.tsv $(EVIDENCE_TECH) scripts/sram_corner_evidence.py
+	$(SRAM_EVIDENCE_RUN) --check $(SRAM_CORNERS) --sdc $(EVIDENCE_SDC) --tech $(EVIDENCE_TECH)
 
-# a copy whose ss_100C_1v60 delay factor is 1.10, kinder than the evidence
-sram-evidence-bad: $(SRAM_EVIDENCE)/drivers.tsv scripts/sram_corner_evidence.py
+# bad cases
+# each case changes one input and checks only what that input feeds, so that
+# every FAIL line of the case must match its reason
+SRAM_BAD := $(SRAM_EVIDENCE)/bad
+
+# $(1) case, $(2) check arguments, $(3) extended regular expression of the reason
+define sram_bad_case
+	@if $(SRAM_EVIDENCE_RUN) $(2) > $(SRAM_BAD)/$(1).log 2>&1; then \
+	    cat $(SRAM_BAD)/$(1).log; echo "sram evidence: case $(1) passed the check"; exit 1; fi
+	@grep -q '^sram evidence check: FAIL ' $(SRAM_BAD)/$(1).log \
+	    || { tail -20 $(SRAM_BAD)/$(1).log; echo "sram evidence: case $(1) stopped before the check"; exit 1; }
+	@grep ': FAIL$$' $(SRAM_BAD)/$(1).log > $(SRAM_BAD)/$(1).fail || true
+	@test -s $(SRAM_BAD)/$(1).fail && ! grep -Ev '$(3)' $(SRAM_BAD)/$(1).fail \
+	    || { cat $(SRAM_BAD)/$(1).log; echo "sram evidence: case $(1) failed, but not only for its reason"; exit 1; }
+	@sed 's/^sram evidence check:/case $(1):/' $(SRAM_BAD)/$(1).fail
+endef
+
+# $(1) corner, $(2) key, $(3) value, $(4) copy of the toml
+sram_toml_set = awk -v section='[corner.$(1)]' -v key='$(2)' -v value='$(3)' \
+	'/^\[/ { inside = ($$0 == section) } inside && $$1 == key && $$2 == "=" { $$0 = key " = " value; n++ } \
+	{ print } END { exit n != 1 }' $(SRAM_CORNERS) > $(4)
+
+SRAM_SS_VIEW = $(firstword $(wildcard $(dir $(EVIDENCE_TECH))sram/*_ss_100C_1v60.lib))
+
+sram-evidence-bad: $(SRAM_EVIDENCE)/drivers.tsv $(EVIDENCE_TECH) scripts/sram_corner_evidence.py
 	@test -f $(SRAM_CORNERS) || { echo "sram evidence: no $(SRAM_CORNERS) to copy"; exit 1; }
-	mkdir -p $(SRAM_EVIDENCE)
-	awk '/^\[/ { ss = ($$0 ~ /^\[corner\.ss_100C_1v60\]/) } ss && /^delay[ \t]*=/ { $$0 = "delay = 1.10" } { print }' \
-	    $(SRAM_CORNERS) > $(SRAM_EVIDENCE)/bad_corners.toml
-	@grep -q '^delay = 1.10$$' $(SRAM_EVIDENCE)/bad_corners.toml || { echo "sram evidence: no ss delay factor to replace"; exit 1; }
-	@if $(SRAM_EVIDENCE_RUN) --check $(SRAM_EVIDENCE)/bad_corners.toml > $(SRAM_EVIDENCE)/bad.log 2>&1; then \
-	    cat $(SRAM_EVIDENCE)/bad.log; echo "sram evidence: the check passed a too-kind ss delay factor"; exit 1; fi
-	@grep "ss_100C_1v60 delay.*FAIL" $(SRAM_EVIDENCE)/bad.log && grep "check: FAIL" $(SRAM_EVIDENCE)/bad.log \
-	    || { cat $(SRAM_EVIDENCE)/bad.log; echo "sram evidence: the check failed, but not on the ss delay factor"; exit 1; }
-	@echo "sram evidence: the check fails on a too-kind ss delay factor, as it should"
+	rm -rf $(SRAM_BAD) && mkdir -p $(SRAM_BAD)/tech/sram
+	$(call sram_toml_set,ss_100C_1v60,delay,1.10,$(SRAM_BAD)/ss_delay_1_10.toml)
+	$(call sram_toml_set,ss_100C_1v60,delay,2.05,$(SRAM_BAD)/ss_delay_2_05.toml)
+	$(call sram_toml_set,ff_n40C_1v95,constraint,1.00,$(SRAM_BAD)/ff_constraint_1_00.toml)
+	awk '{ n += sub(/-late 2\.64 -cell_delay/, "-late 2.53 -cell_delay") } { print } END { exit n != 1 }' \
+	    $(SDC_FUNC) > $(SRAM_BAD)/bva_func.sdc
+	@test -n "$(SRAM_SS_VIEW)" || { echo "sram evidence: no ss_100C_1v60 view beside $(EVIDENCE_TECH)"; exit 1; }
+	sed -E '1s/: delay x[0-9.]+,/: delay x2.3,/' $(SRAM_SS_VIEW) > $(SRAM_BAD)/tech/sram/$(notdir $(SRAM_SS_VIEW))
+	@head -1 $(SRAM_BAD)/tech/sram/$(notdir $(SRAM_SS_VIEW)) | grep -q ': delay x2\.3,' \
+	    || { echo "sram evidence: no delay factor in the first line of $(SRAM_SS_VIEW)"; exit 1; }
+	sed -E 's#"[^"]*/$(notdir $(SRAM_SS_VIEW))"#"$(abspath $(SRAM_BAD))/tech/sram/$(notdir $(SRAM_SS_VIEW))"#' \
+	    $(EVIDENCE_TECH) > $(SRAM_BAD)/tech/tech.json
+	@test "$$(grep -c '$(abspath $(SRAM_BAD))/tech/sram/' $(SRAM_BAD)/tech/tech.json)" = 1 \
+	    || { echo "sram evidence: $(EVIDENCE_TECH) names the ss_100C_1v60 view other than once"; exit 1; }
+	$(call sram_bad_case,ss_delay_1_10,--check $(SRAM_BAD)/ss_delay_1_10.toml,ss_100C_1v60 delay: 1\.100 >= [0-9])
+	$(call sram_bad_case,ss_delay_2_05,--check $(SRAM_BAD)/ss_delay_2_05.toml,ss_100C_1v60 delay: 2\.050 >= .* at the first index point)
+	$(call sram_bad_case,ff_constraint_1_00,--check $(SRAM_BAD)/ff_constraint_1_00.toml,ff_n40C_1v95 constraint: 1\.000 <= .*hold ratio)
+	$(call sram_bad_case,sdc_late_2_53,--check $(SRAM_CORNERS) --sdc $(SRAM_BAD)/bva_func.sdc $(SDC_SCAN),bva_func\.sdc ss_100C_1v60 -late -cell_delay: 2\.530)
+	$(call sram_bad_case,tech_delay_2_3,--check $(SRAM_CORNERS) --tech $(SRAM_BAD)/tech/tech.json,_ss_100C_1v60\.lib \(ss_100C_1v60\): .* delay x2\.3[^0-9])
+	@echo "sram evidence: all five bad cases fail, each for its reason"
