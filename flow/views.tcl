@@ -73,6 +73,14 @@ foreach {mode source} [list func $::env(SDC) scan_shift $::env(SCAN_SDC)] {
             error "views: func constraints have no test mode switch"
         }
     }
+    # the SRAM's corner derates belong to sign-off's sessions of one corner; the
+    # copies keep the other branch, for readers of the scaled SRAM views
+    set pattern {set sram_corner \[expr[^\n]*\n.*?\n\} else \{\n(.*?)\n\}\n}
+    if {![regexp $pattern $sdc -> typical_branch]} {
+        error "views: $mode constraints have no SRAM corner switch"
+    }
+    set note "# the SRAM is timed here by its views scaled to each corner; read with its typical\n# view alone at the slow or fast corner, it needs the corner derates of the integration notes\n"
+    regsub $pattern $sdc "$note[regsub -all -line {^    } $typical_branch {}]\n" sdc
     if {[regexp {::env|info exists|hold_test_ports} $sdc word]} {
         error "views: $mode constraints still hold a switch ($word)"
     }

@@ -50,13 +50,13 @@ if {$side eq "routed"} {
     link_design ${design}_wrapper
 }
 
-# clocks and derates as the block's constraints give them
+# clocks and derates as the block's hand-off constraints give them
 # The routed block is derated as at sign-off and the model is timed as
 # written, so that a derate missing from the model shows as a difference.
-set channel [open $::env(SDC)]
+set channel [open $views/${design}_func.sdc]
 foreach line [split [read $channel] "\n"] {
     set line [string trim $line]
-    if {[regexp {^(create_clock|set_clock_uncertainty|set sram_master) } $line]
+    if {[regexp {^(create_clock|set_clock_uncertainty|set sram_master|set sram_cells) } $line]
         || ($side eq "routed" && [string match "set_timing_derate *" $line])} {
         eval $line
     }

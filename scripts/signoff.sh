@@ -22,6 +22,14 @@ step stage_margins make margins-check
 step floorplan_targets python3 scripts/check_floorplan.py build/bva/final.def
 step spares make spares-check
 
+# the SRAM's corner figures against the kit's views and the constraints, the flow's read arcs
+# against sign-off's, and the block's tolerance to a slower or faster macro
+step sram_evidence make sram-evidence
+step sram_evidence_check make sram-evidence-check
+step sram_evidence_bad make sram-evidence-bad
+step sram_arc_compare make sram-arc-compare
+step sram_tolerance make sram-tolerance
+
 # scan shift through every chain, four-state reset check, equivalence of the synthesized netlist
 step scan_shift make scan-sim SCAN_NETLIST=build/bva/views/bva.v THREADS="$threads"
 step four_state make xcheck THREADS="$threads"

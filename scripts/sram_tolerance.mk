@@ -8,7 +8,7 @@
 # sram-arc-compare    the SRAM read arcs on each group's worst paths, in sign-off's sessions and in the flow's
 #                     session (flow/sky130hd/load.tcl); fails if they differ by more than 1 ps
 
-SIGNOFF_OUT          ?= $(BUILD)/signoff/base14
+SIGNOFF_OUT          ?= $(BUILD)/signoff/bva
 TOLERANCE_DIR        := $(BUILD)/sram
 TOLERANCE_WORK       := $(BUILD)/sram_tolerance_work
 TOLERANCE_THREADS    ?= 4
