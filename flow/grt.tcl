@@ -49,6 +49,93 @@ report_clock_tree 5_2_balanced
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(grt_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $repair(grt_hold_margin)
+
+# SRAM read nets: repeaters sized to their wire
+# The read nets of port 1 run around the macros through the edge strips and
+# channels, where extraction finds up to 9% more or less delay than the
+# global-route estimate, and the weak repeaters that the placer put on them
+# turn that error into delay once the slow corner's read delay makes these
+# paths critical. Every inverter and buffer between a dout pin and its
+# register takes the smallest size of at least one unit a 7 um of its net's
+# span, up to 12. On the dout net itself the macro's 27.6 fF limit holds the
+# size to what keeps the net, at 0.17 fF a um of span, under 80% of it.
+set read_stage(um_per_unit) 7.0
+set read_stage(sizes) {2 4 6 8 12}
+set read_stage(dout_load_max) 0.022
+set read_stage(wire_cap) 0.00017
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+proc read_stage_pin_cap {master} {
+    set cell [lindex [get_lib_cells */$master] 0]
+    get_property [get_lib_pins [get_full_name $cell]/A] capacitance
+}
+proc read_stage_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::micron}
+}
+set read_resized 0
+foreach macro [[ord::get_db_block] getInsts] {
+    if {[[$macro getMaster] getName] ne $::sram_master} {
+        continue
+    }
+    foreach pin [$macro getITerms] {
+        if {![string match dout* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$pin getNet] 1]
+        while {[llength $nets]} {
+            lassign $nets net first
+            set nets [lrange $nets 2 end]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || ![regexp {^(sky130_fd_sc_hd__(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+                    continue
+                }
+                set output ""
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set output $iterm
+                    }
+                }
+                if {$output eq "" || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set wanted [expr {[read_stage_span [$output getNet]] / $read_stage(um_per_unit)}]
+                set chosen [lindex $read_stage(sizes) end]
+                foreach candidate $read_stage(sizes) {
+                    if {$candidate >= $wanted} {
+                        set chosen $candidate
+                        break
+                    }
+                }
+                if {$first} {
+                    set others [expr {[read_stage_span $net] * $read_stage(wire_cap)}]
+                    foreach pin [$net getITerms] {
+                        if {[$pin isInputSignal] && [$pin getInst] ne $inst} {
+                            set others [expr {$others + 0.005}]
+                        }
+                    }
+                    while {$chosen > $size && $others + [read_stage_pin_cap ${kind}_$chosen] > $read_stage(dout_load_max)} {
+                        set chosen [lindex $read_stage(sizes) [expr {[lsearch $read_stage(sizes) $chosen] - 1}]]
+                    }
+                }
+                if {$chosen > $size && ![$inst isDoNotTouch]} {
+                    $inst swapMaster [[ord::get_db] findMaster ${kind}_$chosen]
+                    incr read_resized
+                }
+                lappend nets [$output getNet] 0
+            }
+        }
+    }
+}
+puts "read nets: $read_resized repeaters made stronger"
+
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
