@@ -39,10 +39,10 @@ if {$sram_corner eq "ss_100C_1v60"} {
     set_timing_derate -late 2.64 -cell_delay $sram_cells
     set_timing_derate -late 2.40 -cell_check $sram_cells
 } elseif {$sram_corner eq "ff_n40C_1v95"} {
-    # Read delay x0.50. The hold figure of 0.42 stays in the flow's copy: an
+    # Read delay x0.40. The hold figure of 0.42 stays in the flow's copy: an
     # early check derate below 1 would tighten the view's negative hold values,
     # but sign-off takes it for relief, as on a positive value.
-    set_timing_derate -early 0.45 -cell_delay $sram_cells
+    set_timing_derate -early 0.36 -cell_delay $sram_cells
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 } else {
     set_timing_derate -early 0.90 -cell_delay $sram_cells
