@@ -129,6 +129,8 @@ class Structure:
         self.shift_value = propagate_constants(model, shift_fixed)
 
         # scan path: SCD pins, scan_out pins, flop outputs, and what only feeds them
+        # A load that reaches nothing, such as an antenna load cell beside a
+        # scan_out buffer, does not take a node off the scan path.
         scan_only = [False] * count
         for name in flops:
             scan_only[pin_node[(name, "SCD")]] = True
@@ -137,7 +139,8 @@ class Structure:
                 scan_only[pin_node[("port", port)]] = True
         for node in reversed(model.order):
             outs = model.fanout[node]
-            if outs and all(scan_only[target] for target in outs):
+            if any(scan_only[target] for target in outs) \
+                    and all(scan_only[target] or not self.observable_full[target] for target in outs):
                 scan_only[node] = True
         self.scan_only = scan_only
         self.flop_outputs = {info["q"] for info in flops.values()}
