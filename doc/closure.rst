@@ -44,7 +44,7 @@ All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the e
      - Rules
    * - ss_100C_1v60 (slow)
      - sky130_fd_sc_hd__ss_100C_1v60
-     - TT, 1.8 V, 25 C
+     - TT, 1.8 V, 25 C, read delay and setup x2.40 (section SRAM corner timing)
      - rules.openrcx.sky130A.max.calibre
    * - tt_025C_1v80 (typical)
      - sky130_fd_sc_hd__tt_025C_1v80
@@ -52,7 +52,7 @@ All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the e
      - rules.openrcx.sky130A.nom.calibre
    * - ff_n40C_1v95 (fast)
      - sky130_fd_sc_hd__ff_n40C_1v95
-     - TT, 1.8 V, 25 C
+     - TT, 1.8 V, 25 C, read delay x0.40 and hold x0.42 (section SRAM corner timing)
      - rules.openrcx.sky130A.min.calibre
 
 Before timing, every check requires parasitics on every net that has a load. The timer also lists drivers of unused carry outputs, spare tie outputs and unread ports, which have no wire to extract, and these are left out.
@@ -60,9 +60,9 @@ Before timing, every check requires parasitics on every net that has a load. The
 Clock tree
 ----------
 
-The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of skew at every corner. Release 1.1 holds the tree to 3.05 ns and 0.5 ns, and ``make clock-check`` applies those limits at every corner (``CLOCK_INSERTION_MAX`` and ``CLOCK_SKEW_MAX`` give others). ``scripts/check_clock_tree.tcl`` reads the final DEF with one corner's cell library and the SRAM's typical view, the functional SDC with ``::clock_tree_built`` set, so that clocks are propagated, and the corner's extracted SPEF. Its sinks are the clock pins of every register that clk_core reaches, through the clock gates too, and the clk0 and clk1 pins of the nine SRAM instances, which it counts (18 are required). For each sink it takes the arrival of clk_core's rising edge and writes it to CORNER_sinks.csv. Insertion delay is the latest late arrival and skew is the latest minus the earliest late arrival, both with the SDC's 5% late derate. A sink without an arrival fails the check.
+The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of skew at every corner. Release 1.1 holds the tree to 3.05 ns and 0.5 ns, and ``make clock-check`` applies those limits at every corner (``CLOCK_INSERTION_MAX`` and ``CLOCK_SKEW_MAX`` give others). ``scripts/check_clock_tree.tcl`` reads the final DEF with one corner's cell library and the SRAM views of that corner (section SRAM corner timing), the functional SDC with ``::clock_tree_built`` set, so that clocks are propagated, and the corner's extracted SPEF. Its sinks are the clock pins of every register that clk_core reaches, through the clock gates too, and the clk0 and clk1 pins of the nine SRAM instances, which it counts (18 are required). For each sink it takes the arrival of clk_core's rising edge and writes it to CORNER_sinks.csv. Insertion delay is the latest late arrival and skew is the latest minus the earliest late arrival, both with the SDC's 5% late derate. A sink without an arrival fails the check.
 
-The SRAM pin capacitance comes from the typical view at every corner, so the slow and fast figures for the SRAM clock nets are estimates.
+The SRAM's read starts at the clock's falling edge, so the check also reports the falling edge's arrival at the 18 SRAM clock pins, after the clock's fall, and holds it to the same insertion limit. The SRAM pin capacitance is the typical view's at every corner, since the kit gives no other, so the slow and fast figures for the SRAM clock nets are estimates.
 
 The runs below used the tool's clock tree. The final layout, with the tree built by ``flow/clock_tree.tcl``, passes at every corner (section Final layout).
 
@@ -457,6 +457,149 @@ With the existing table (fitted to run bva-20261221-1147), ``make layer-rc-check
 
 On draw 2 the one path is vote RAM 0's read port (u_accum.u_vote_ram0.u_macro/clk1 to u_accum.u_vote_ram0.p1_rdata[18]), 2.390 ns extracted and 2.240 ns estimated, with 3.19 ns of slack. Its error lies in three buffered nets (the loads of rebuffer651, rebuffer7940 and rebuffer649 take 0.04, 0.07 and 0.03 ns longer extracted), the same kind of SRAM read path as in section Derivation, where the router's layers differ from the global route's. On draw 3 the three paths run from the m_axis_tready port to u_analysis.u_result_pack.entry registers, about 3.5 ns each, estimated up to 5.6% slow. A table refitted to the final layout by ``make layer-rc-fit`` was checked against the same three layouts: 2.14% worst on draw 1, -5.78% on draw 2 (the same path) and 4.85% on draw 3, with a median of 1.25% at most. Since it still failed draw 2 and would have changed every stage's estimates, it was not committed, and the layouts were not run with it. The layer RC target therefore holds on the final layout and is **missed** on draws 2 and 3 of release 1.3; release 1.2's draws passed with the same table.
 
+Release 1.5
+-----------
+
+Release 1.5 times the SRAM at the slow and fast corners from the kit's evidence (section SRAM corner timing). Synthesis reads the slow copy of the view, so the netlist changed (32,488 cells against 32,526) and the layout was built again from synthesis. The RTL, outline, pins, macro placement, limits and testbench are those of release 1.4. Runs bva-20261223-0008, -0008-d2 and -0008-d3 are its three placement draws, built with four threads from the committed tree of commit 396b237 and rebuilt byte for byte from commit 5524c03, which sets the fast read figure to 0.40, and run bva-20261223-0008 is the final layout (final.def hash a9962ed8b10b, and 93f3a5668c30 and 31689fe5917c on draws 2 and 3).
+
+SRAM read nets
+~~~~~~~~~~~~~~
+
+With the read arcs 2.64 times the view at the slow corner, the read paths of port 1 joined the 1,000 worst setup paths, about 3.2 ns of slack among paths of 1.8 to 3.3 ns. Their nets run from the macros' outer edges around the macros to the read registers, and the layer RC check then failed on every draw of the first build (runs bva-20261222-2253, -d2 and -d3), and on release 1.4's own layout too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst error
+     - Paths over 5%
+   * - release 1.4, run bva-20261222-0747, with the corner figures
+     - -7.86%
+     - 2
+   * - bva-20261222-2253, draws 1, 2 and 3
+     - -7.04, -5.28, -9.15%
+     - 8, 3, 20
+   * - bva-20261223-0008, draws 1, 2 and 3
+     - -5.07, -3.10, -3.12%
+     - 1, 0, 0
+
+On the worst path of the first build (g_tile[0].u_tile_ram.u_macro/dout1[19] to its read register), an inv_2 drove 314 um of met1 and an inv_4 550 um of met4, met3 and met2, on the same layers as their guides, and extraction made the two stages 0.084 and 0.070 ns slower than the estimate. A weak repeater turns the difference in a long net's capacitance into delay. The global-route stage (flow/grt.tcl) therefore sizes every inverter and buffer between a dout pin and its read register after its repairs, to one unit of drive for each 7 um of the net's span, up to 12, and holds the first to what keeps the dout net under 80% of the macro's 27.6 fF. It made 561, 497 and 530 repeaters stronger on the three draws.
+
+Three other remedies were run and not kept. A table refitted to the first build's final layout was nearly the same and still failed every draw (-7.10, -5.30 and -9.13%). Read registers moved to the row beside their dout pins (a trial of the placement stage) left the final draw at +5.82%, put 4.02% of the cells into spares and failed the clock check's slew on all three draws. A first version of the sizing, with the first repeater held to size 4, gave -5.27, -5.23 and -4.25%, and detailed routing without timing-driven layer choice on top of it gave -5.14, +1.95 and -5.34%. On the final layout the one path over 5% (g_tile[0].u_tile_ram.u_macro/dout1[3] to p1_rdata[3], -5.07%) now has matching cell delays, and the error lies in the wire delay of its two long nets, 0.075 and 0.078 ns extracted against 0.031 and 0.028 ns estimated.
+
+Result on the three draws
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bva-20261223-0008
+     - -0008-d2
+     - -0008-d3
+   * - stage margins (requirement 8)
+     - pass
+     - pass
+     - pass
+   * - clk_core insertion / skew at ss_100C_1v60
+     - 2.778 / 0.409 ns
+     - 2.775 / 0.413 ns
+     - 2.796 / 0.429 ns
+   * - SRAM clock pins, falling edge, at ss_100C_1v60
+     - 2.433 to 2.696 ns
+     - 2.448 to 2.705 ns
+     - 2.440 to 2.682 ns
+   * - worst clock-pin slew at tt_025C_1v80
+     - 141.3 ps, pass
+     - 178.8 ps at 2 pins, **fail**
+     - 143.1 ps, pass
+   * - layer RC, worst and median error
+     - -5.07% and 0.62%, **fail**
+     - -3.10% and 0.74%, pass
+     - -3.12% and 0.72%, pass
+   * - spares, farthest register
+     - 1,035 cells (3.19%), 194.5 um
+     - 1,080 cells (3.32%), 193.0 um
+     - 1,065 cells (3.28%), 180.7 um
+   * - floorplan targets
+     - 39 of 39
+     - 39 of 39
+     - 39 of 39
+
+On draw 2 the two pins over 150 ps are the free buffer clk_core_free_7_90 and the antenna load beside it, at the die's south edge under vote RAM 3, which the top inverter clk_core_top_4_0_1_0_5_5 drives from above the macro. The net goes round the macro, 1,438 um routed for 768 um apart, and extraction made it slower than the global-route estimate on which the tree stage had held it to 0.22 ns at the slow corner, so the route stage's second routing of detoured top nets could not mend it. A trial that repaired clock slew in the ECO round on extracted wires (stronger cells and copies) passed draws 1 and 3 but left draw 2 at 347 ps, and was not kept.
+
+SRAM corner timing
+------------------
+
+The SRAM macro, sky130_sram_2kbyte_1rw1r_32x512_8, comes with a typical Liberty view only (TT, 1.80 V, 25 C). Its read data follow the clock's falling edge, 0.38 to 0.53 ns after it in that view, and its inputs are checked at the rising edge with 0.103 ns of setup and -0.056 ns of hold. Up to release 1.4 every corner used that view with a 10% derate. Since release 1.5 the macro is timed at the slow and fast corners with figures taken from the kit's other views, which constraints/bva_sram_corners.toml lists with their reasons:
+
+.. list-table:: SRAM corner figures
+   :header-rows: 1
+
+   * - Corner
+     - Read delay
+     - Setup
+     - Hold
+     - Largest or smallest ratio in the kit's views
+   * - ss_100C_1v60
+     - x2.40
+     - x2.40
+     - as typical
+     - cells' clock to output up to 2.107, cells' setup up to 2.361, sibling macro 1.164
+   * - ff_n40C_1v95
+     - x0.40
+     - as typical
+     - x0.42, toward zero
+     - cells' delay down to 0.466, cells' hold down to 0.427
+
+The fast read figure was 0.50 until the release's own layout was measured: there a nor2_2 that drives u_accum.u_vote_ram0.u_macro/din0[7] speeds up 0.466 times, and ``make sram-evidence-check`` failed on 0.50. The figure of 0.40 leaves room for the drivers of a later layout. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
+
+Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.36 early (0.40 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Sign-off therefore checks hold into the macro at the fast corner against the typical figure, 33 ps easier than the flow. The tolerance below shows at least 0.18 ns of hold margin on those inputs.
+
+The flow's sessions hold both corners at once, and a derate cannot differ between them. The technology set-up therefore writes copies of the view with the read arcs and checks scaled by the same figures (build/tech/sram/), and each layout stage reads the slow copy as the late library of the slow corner and the fast copy as the early library of the fast corner, with the typical view on the other side of each. Synthesis reads the slow copy. The hand-off Liberty views, the port-arc check, the clock check, the layer RC probe and the test-timing report read the same pair for their corner. With the 10% derate of the constraints on top, the flow times each read arc as sign-off does. ``make sram-arc-compare`` shows it on one path of each group of macros, in sign-off's sessions and in a session that reads the libraries as flow/sky130hd/load.tcl does, both on sign-off's extraction.
+
+The figures rest on the cells and not on a characterization of the macro. Sign-off says so with a note that paths touching the macro are estimates, and the figures at the slow and fast corners that involve an SRAM pin remain estimates.
+
+Evidence
+~~~~~~~~
+
+``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0008. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on five bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, and a copy that names x2.3), each of which must fail for its own reason.
+
+The sibling macro (32x256 1rw1r, the same family) is the only one with views at other conditions. Its SS and 1.7 V views give a read delay of 1.164 times its typical view together, far less than the cells, and its views keep setup, hold and pin capacitance the same at every condition, so they say nothing about those. Its 100 C view gives 13.17 times the typical read delay and minimum period while its clock-pin energy falls to 1/13.18, which is one scale factor over the whole view, and it is left out for that reason. If it were real, the read delay at the slow corner would be about 15 times the typical view, and the tolerance below shows that the block fails setup above 9.4 times. The figures of the slow corner would then not hold, and the receiving team must check the macro's own corner views (integration notes, section SRAM timing).
+
+.. include:: sram_corner_evidence.inc
+
+Tolerance
+~~~~~~~~~
+
+``make sram-tolerance`` measures, in sign-off's own sessions of a run (``SIGNOFF_OUT``), how far each group of macros can move before a path fails: the tile RAMs (g_tile[0..3].u_tile_ram), the vote banks (u_accum.u_vote_ram0..3) and the edge RAM (u_edge_ram). For each group on its own it puts an instance derate on the read arcs, which replaces the library cell's, and finds the largest scale of the typical view at which every path out of the group meets setup at ss_100C_1v60, and the smallest at which hold holds at ff_n40C_1v95. A check derate does the same for the setup constraints into the group, and the hold slack into it gives the hold requirement that the inputs can take. Each session's worst slacks must first equal sign-off's. ``make sram-tolerance-bad`` runs it without the SPEF and with a group of no instance, and passes only if both fail.
+
+.. list-table:: Tolerance in the functional mode, as multiples of the typical view (runs/sram_tolerance_1_4.rst and runs/sram_tolerance_1_5.rst)
+   :header-rows: 1
+
+   * - Group
+     - Read delay at ss_100C_1v60, release 1.4 (run bva-20261222-0747)
+     - Read delay at ss_100C_1v60, release 1.5 (run bva-20261223-0008)
+     - Setup of the inputs at ss_100C_1v60, release 1.5
+     - Hold added at the inputs at ff_n40C_1v95, release 1.5
+   * - tile RAMs
+     - 9.49 (4.50 ns)
+     - 9.39 (4.46 ns)
+     - 55.2
+     - 0.299 ns
+   * - vote banks
+     - 8.03 (4.13 ns)
+     - 9.70 (4.58 ns)
+     - 39.6
+     - 0.290 ns
+   * - edge RAM
+     - 10.98 (4.90 ns)
+     - 10.88 (5.18 ns)
+     - 54.7
+     - 0.150 ns
+
+The figures in use are 2.64 for the read delay at the slow corner and 2.40 for setup, so each group has more than three times that margin in read delay. The read paths are bound by the capture registers of port 1 (g_tile[3].u_tile_ram.p1_rdata[28], u_accum.u_vote_ram0.p1_rdata[29] and u_edge_ram.p1_rdata[10] on release 1.5), whose data arrive 8.1 to 8.2 ns after the falling edge at the limit. In the scan_shift mode the read delay may grow 35.7 to 37.2 times. At the fast corner every path launched by a macro holds with no read delay at all, since it starts half a period before its capture edge, and the hold slack into the macros' inputs allows the added requirement above.
+
 Flow set-up
 -----------
 
@@ -519,8 +662,8 @@ Technology set-up
      - ss_100C_1v60 (slow), tt_025C_1v80 (typical), ff_n40C_1v95 (fast), with the kit's OpenRCX rules max, nom and min
      - The stages repair at the slow and fast corners, and the hand-off views add the typical corner.
    * - SRAM timing view
-     - the kit's TT view without its 0.04 ns max_transition on the address and mask buses, for the stages only
-     - No cell meets the limit at the slow corner, and repair would stall on it. Sign-off reads the kit's view, and the routing stage reports the pins against it.
+     - the kit's TT view without its 0.04 ns max_transition on the address and mask buses, for the stages only, and copies of it with the read delay and checks scaled to the slow and fast corners by the figures of constraints/bva_sram_corners.toml (section SRAM corner timing)
+     - No cell meets the limit at the slow corner, and repair would stall on it. Sign-off reads the kit's view, and the routing stage reports the pins against it. The flow's sessions hold both corners, so the corner figures that sign-off takes as derates come to the stages as libraries.
    * - SRAM abstract
      - the kit's LEF with ANTENNAGATEAREA 0.06 on every input pin, as LEF 5.7
      - The kit's LEF has no antenna values, so nets into the macro would escape the antenna check.

@@ -389,3 +389,68 @@ For release 1.4 a reviewer who had no part in it read the requirements' section 
      - minor
      - fixed in :doc:`dft`, section Counts on the final layout (review finding R5)
      - the generator's model traces all 261 copies
+
+Review of the SRAM corner timing
+--------------------------------
+
+For release 1.5 a reviewer who had no part in it read the requirements' section Clocks and known risks, the evidence table (:doc:`closure`, section SRAM corner timing), the tolerance of release 1.4's layout (runs/sram_tolerance_1_4.rst), the first version of the change (copies of the SRAM view scaled by 2.30 and 0.55, with their slews, read by the flow and, through the macro's library table, by sign-off) and the flow's handling of the views, for about ten minutes, before the release's layouts were run. It ran the evidence check on bad copies of the figures, compared the copies with the kit's view and read sign-off's timing of release 1.4's layout under both versions. It did not run the flow or sign-off. Five findings were serious and five minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The sign-off run and the trial flow run had read copies scaled by 2.30 and 0.55 while the figures had been raised to 2.40 and 0.50, and nothing tied the copies to the figures.
+     - serious
+     - the technology set-up records the figures in tech.json; the evidence check reads them and the first line of every copy, and fails on a copy that names other factors
+     - ``make sram-evidence-check``; ``make sram-evidence-bad`` (a copy that names x2.3 fails)
+   * - C2
+     - With copies given to sign-off as the macro's slow and fast views, its note that paths touching the macro rest on a typical-only view disappeared, and so did its rule of 10% on such instances, so the constraints' 10% derate stood unguarded.
+     - serious
+     - sign-off reads the kit's typical view again; the figures enter both mode constraint files as derates in sign-off's sessions of each corner, and only the flow reads scaled copies, one side of each corner
+     - sign-off's note and sdc check on every run since; ``make sram-arc-compare`` (flow and sign-off arcs equal)
+   * - C3
+     - The evidence check passed a slow delay of 2.05, below the cells' 2.107 at the first index point, and any fast hold figure, although a figure below the cells' smallest hold ratio (0.427) is the harder side for a negative hold value; the committed fast hold figure 0.55 was kinder than the evidence.
+     - serious
+     - bounds from both table points and the drivers, and an upper bound on the fast hold figure; the fast hold figure set to 0.42
+     - ``make sram-evidence-bad`` (2.05 and 1.00 fail)
+   * - C4
+     - The sibling's 100 C view was left out partly because its ratio exceeded the cells' bound, a test that the macro family's own data could never pass.
+     - serious
+     - left out on its own data only (delay and period x13.17, clock energy /13.18, one scale factor); the closure reference and the integration notes give what it would mean if real (about 15 times, against a tolerance of about 8)
+     - :doc:`closure`, section SRAM corner timing; :doc:`integration`, section SRAM timing
+   * - C5
+     - The integration notes and the clock check's description still said that the typical view is used at every corner, the figures' file cited a section that did not exist, and the evidence table was an orphan page.
+     - serious
+     - the sections rewritten; the table is included in :doc:`closure` and no longer a page of its own
+     - this manual
+   * - C6
+     - One figure served both sides of a corner: the early read arc at the slow corner was 2.16 times typical and the late one at the fast corner 0.55.
+     - minor
+     - each corner scales one side only (slow late, fast early); the other side keeps the typical view and the 10% derate
+     - the derate table in :doc:`closure`; ``make sram-arc-compare``
+   * - C7
+     - The capacitance figure of 1.00 rests on sibling views that keep the same capacitance at every condition; the cells' clock-pin capacitance grows by 3.6% at the fast corner.
+     - minor
+     - not changed: sign-off cannot scale a pin's capacitance, and the flow keeps the typical figure to time as sign-off does; the SRAM clock-pin arrivals at the fast corner stay estimates
+     - listed under Not covered in :doc:`integration`
+   * - C8
+     - The copies rewrite the header's voltage and temperature and keep the typical power tables.
+     - minor
+     - kept: only the flow reads the copies, and power and IR drop are judged by sign-off at the typical corner with the specification's 4 mA a macro
+     - sign-off's power and ir checks
+   * - C9
+     - The test-timing report checks scan_in hold at the slow corner only.
+     - minor
+     - ``make scan-test-timing`` adds a session at the fast corner with the fast copy on the early side
+     - ``make scan-test-timing``
+   * - C10
+     - The clock check records the rising edge at the SRAM clock pins, while the read starts at the falling edge.
+     - minor
+     - the check reports the falling edge's arrival at the 18 SRAM clock pins and holds it to the insertion limit
+     - ``make clock-check`` on the release's draws

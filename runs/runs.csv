@@ -32,3 +32,21 @@ bva-20261222-0344-d2,584bf3fd90a5,gds,1.578,4.999,0.000,0.471,0.079,20 tracks on
 bva-20261222-0344-d3,5556c52c7242,gds,1.885,5.062,0.000,0.326,0.076,18 tracks on 15 edges,0,3222955,49,2.756,0.439,flow reports; clock check; spares check; stage record,the same settings on placement draw 3
 bva-20261222-0435,c4bb117d60f6,views,1.374,4.977,0.000,0.412,0.077,35 tracks on 33 edges,0,3219641,49,2.793,0.391,make signoff from a clean checkout of commit c2d5e66 (runs/release_1_2.rst),release 1.2: the same final DEF as bva-20261222-0344; SIGNOFF PASS; every project check but the stage margins passes; --release fails on mutants alone
 bva-20261222-0747,58b09795697f,views,1.848,,0.000,,0.093,,0,,49,2.734,0.349,make signoff from a clean checkout of commit 89d1209 (runs/release_1_3.rst),release 1.3: SIGNOFF PASS and every project check passes; --release fails on mutants alone
+bva-20261222-2253,efc22501a10c,views,1.641,5.058,0.000,0.424,0.098,,0,3221535,49,2.775,0.394,"flow reports (routed stage, flow extraction); clock check","release 1.5 first build: SRAM corner derates, synthesis on the slow copy; layer RC fails on every draw (SRAM port 1 read paths, -7.04, -5.28, -9.15%), draw 2 fails clock-pin slew (2 pins, 181 ps)"
+bva-20261222-2253-d2,85b15be5e4f9,views,1.397,5.049,0.000,0.444,0.096,,0,3228624,49,2.772,0.411,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261222-2253-d3,d41381e4ee84,views,1.707,5.031,0.000,0.425,0.083,,0,3223417,49,2.798,0.405,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261222-2331,a8a918537966,views,1.713,5.054,0.000,0.441,0.087,,0,3234079,49,2.818,0.432,"flow reports (routed stage, flow extraction); clock check","trial: read registers moved to their dout pins at placement; layer RC +5.82% on draw 1, spares over 4%, clock-pin slew fails on every draw; not kept"
+bva-20261222-2331-d2,0a0025422f91,views,1.591,4.994,0.000,0.404,0.067,,0,3244703,49,2.941,0.484,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261222-2331-d3,5d8999bef0be,views,1.95,5.046,0.000,0.398,0.068,,0,3233809,49,2.959,0.481,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261222-2341,53be0deffaae,views,1.643,5.074,0.000,0.426,0.098,,0,3224912,49,2.774,0.404,"flow reports (routed stage, flow extraction); clock check","trial: read-net repeaters sized to their span at global route, first repeater at most size 4; layer RC -5.27, -5.23, -4.25%"
+bva-20261222-2341-d2,c9ff11f315c3,views,1.407,5.093,0.000,0.44,0.093,,0,3231129,49,2.768,0.405,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261222-2341-d3,0dfd88558715,views,1.709,5.03,0.000,0.425,0.083,,0,3226566,49,2.796,0.428,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261222-2350,c93abfe64886,views,1.632,5.101,0.000,0.427,0.098,,0,3224937,49,2.767,0.407,"flow reports (routed stage, flow extraction); clock check","trial: f with detailed routing without timing-driven layer choice and an ECO slew repair of clock nets; layer RC -5.14, +1.95, -5.34%, draw 2 clock slew 347 ps; not kept"
+bva-20261222-2350-d2,a481a0f7d350,views,1.405,5.083,0.000,0.448,0.096,,0,3231127,49,2.865,0.491,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261222-2350-d3,399287c033a4,views,1.713,5.046,0.000,0.427,0.084,,0,3226632,49,2.799,0.421,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261222-2359,a9962ed8b10b,views,1.639,5.119,0.000,0.423,0.098,,0,3227134,49,,,"flow reports (routed stage, flow extraction)","read-net sizing with the first repeater sized to the dout net's load; layer RC -5.07, -3.10, -3.12%; rebuilt byte for byte as bva-20261223-0008"
+bva-20261222-2359-d2,93f3a5668c30,views,1.409,5.078,0.000,0.443,0.093,,0,3232362,49,,,"flow reports (routed stage, flow extraction)",the same flow on placement draw 2
+bva-20261222-2359-d3,31689fe5917c,views,1.703,5.085,0.000,0.422,0.082,,0,3228454,49,,,"flow reports (routed stage, flow extraction)",the same flow on placement draw 3
+bva-20261223-0008,a9962ed8b10b,views,1.639,5.119,0.000,0.423,0.098,,0,3227134,49,2.778,0.409,"flow reports (routed stage, flow extraction); clock check",release 1.5 draws from commit 396b237; final layout is draw 1
+bva-20261223-0008-d2,93f3a5668c30,views,1.409,5.078,0.000,0.443,0.093,,0,3232362,49,2.775,0.413,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261223-0008-d3,31689fe5917c,views,1.703,5.085,0.000,0.422,0.082,,0,3228454,49,2.796,0.429,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
