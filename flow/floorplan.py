@@ -98,6 +98,7 @@ def main():
     parser.add_argument("-o", "--output", type=Path, required=True)
     parser.add_argument("--drivers", type=Path, required=True, help="Tcl that places the SRAM pin drivers")
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--pins", type=Path, help="place_pin commands of the released pins, which replace the pin placement")
     args = parser.parse_args()
     design = json.loads(args.dump.read_text())
 
@@ -276,6 +277,13 @@ def main():
         f"set_io_pin_constraint -pin_names {{{' '.join(tcl_name(n) for n in south)}}} -region bottom:{south_span[0]}-{south_span[1]}",
         f"place_pins -hor_layers {hor} -ver_layers {ver} -min_distance 2 -min_distance_in_tracks",
     ]
+    if args.pins:
+        # every pin where it was released, on the same sides as above
+        placed = set(re.findall(r"^released_pin \{([^}]+)\}", args.pins.read_text(), re.M))
+        if placed != names:
+            fail(f"{args.pins} places {len(placed)} pins, the design has {len(names)}: "
+                 f"{sorted(placed ^ names)[:4]} differ")
+        lines = lines[:lines.index("# pins") + 1] + [f"source {args.pins.resolve()}"]
     args.output.write_text("\n".join(lines) + "\n")
 
     report = {

@@ -63,12 +63,18 @@ outline-freeze: $(OUT)/synth.v flow/outline.py
 	$(PYTHON) flow/outline.py --frozen --area $(OUT)/synth_area.txt --netlist $(OUT)/synth.v --tech $(TECH_DIR)/tech.json \
 		-o flow/outline.tcl
 
+# at a release: write the committed pins from the last final layout, which the floorplan then keeps
+pins-freeze: $(OUT)/final.def flow/pins.py
+	@test -n "$(PINS_RUN)" || { echo "pins-freeze: set PINS_RUN to the run whose final layout is in $(OUT)"; exit 1; }
+	$(PYTHON) flow/pins.py $(OUT)/final.def --run $(PINS_RUN) -o flow/pins.tcl
+
 # floorplan: outline, macros, drivers, taps, grid, pins
-FLOORPLAN_INPUTS := $(STAGE_COMMON) flow/floorplan_init.tcl flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
+FLOORPLAN_PINS   := $(wildcard flow/pins.tcl)
+FLOORPLAN_INPUTS := $(STAGE_COMMON) flow/floorplan_init.tcl flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOORPLAN_PINS) \
 	$(wildcard flow/scan_replace.tcl)
 $(OUT)/2_floorplan.odb: $(OUT)/synth.v $(call stamp,floorplan,$(FLOORPLAN_INPUTS) $(OUTLINE)) | $(OUTLINE)
 	$(call pnr,flow/floorplan_init.tcl,2_1_init)
-	$(PYTHON) flow/floorplan.py $(OUT)/floorplan_dump.json -o $(OUT)/floorplan_place.tcl \
+	$(PYTHON) flow/floorplan.py $(OUT)/floorplan_dump.json -o $(OUT)/floorplan_place.tcl $(if $(FLOORPLAN_PINS),--pins $(FLOORPLAN_PINS)) \
 		--drivers $(OUT)/floorplan_drivers.tcl --report $(OUT)/floorplan.json
 	$(call pnr,flow/floorplan.tcl,2_floorplan)
 
