@@ -47,6 +47,9 @@ bva-20261222-2350-d3,399287c033a4,views,1.713,5.046,0.000,0.427,0.084,,0,3226632
 bva-20261222-2359,a9962ed8b10b,views,1.639,5.119,0.000,0.423,0.098,,0,3227134,49,,,"flow reports (routed stage, flow extraction)","read-net sizing with the first repeater sized to the dout net's load; layer RC -5.07, -3.10, -3.12%; rebuilt byte for byte as bva-20261223-0008"
 bva-20261222-2359-d2,93f3a5668c30,views,1.409,5.078,0.000,0.443,0.093,,0,3232362,49,,,"flow reports (routed stage, flow extraction)",the same flow on placement draw 2
 bva-20261222-2359-d3,31689fe5917c,views,1.703,5.085,0.000,0.422,0.082,,0,3228454,49,,,"flow reports (routed stage, flow extraction)",the same flow on placement draw 3
-bva-20261223-0008,a9962ed8b10b,views,1.639,5.119,0.000,0.423,0.098,,0,3227134,49,2.778,0.409,"flow reports (routed stage, flow extraction); clock check",release 1.5 draws from commit 396b237; final layout is draw 1
+bva-20261223-0008,a9962ed8b10b,views,1.639,5.119,0.000,0.423,0.098,,0,3227134,49,2.778,0.409,"flow reports (routed stage, flow extraction); clock check","draws of commit 396b237 (rebuilt byte for byte from 5524c03): SIGNOFF PASS, layer RC -5.07% on one path, draw 2 clock-pin slew 178.8 ps; the netlist-driven pin placement had moved 163 of 173 pins, so superseded by bva-20261223-0103"
 bva-20261223-0008-d2,93f3a5668c30,views,1.409,5.078,0.000,0.443,0.093,,0,3232362,49,2.775,0.413,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
 bva-20261223-0008-d3,31689fe5917c,views,1.703,5.085,0.000,0.422,0.082,,0,3228454,49,2.796,0.429,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261223-0103,5f8eb22f1018,views,1.603,5.097,0.000,0.524,0.104,,0,3229018,49,2.789,0.462,"flow reports (routed stage, flow extraction); clock check","release 1.5 final layout (draw 1) and its draws, pins as released at release 1.4, commit 0a290d5"
+bva-20261223-0103-d2,f1156d549d54,views,1.586,5.086,0.000,0.489,0.103,,0,3227167,49,2.732,0.373,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
+bva-20261223-0103-d3,c80ac241e1b3,views,1.776,5.101,0.000,0.508,0.095,,0,3227492,49,2.763,0.382,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
