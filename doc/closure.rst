@@ -460,7 +460,7 @@ On draw 2 the one path is vote RAM 0's read port (u_accum.u_vote_ram0.u_macro/cl
 Release 1.5
 -----------
 
-Release 1.5 times the SRAM at the slow and fast corners from the kit's evidence (section SRAM corner timing). Synthesis reads the slow copy of the view, so the netlist changed (32,488 cells against 32,526) and the layout was built again from synthesis. The RTL, outline, pins, macro placement, limits and testbench are those of release 1.4. Runs bva-20261223-0008, -0008-d2 and -0008-d3 are its three placement draws, built with four threads from the committed tree of commit 396b237 and rebuilt byte for byte from commit 5524c03, which sets the fast read figure to 0.40, and run bva-20261223-0008 is the final layout (final.def hash a9962ed8b10b, and 93f3a5668c30 and 31689fe5917c on draws 2 and 3).
+Release 1.5 times the SRAM at the slow and fast corners from the kit's evidence (section SRAM corner timing). Synthesis reads the slow copy of the view, so the netlist changed (32,488 cells against 32,526) and the layout was built again from synthesis. The RTL, outline, macro placement, limits and testbench are those of release 1.4, and so are the pins. The netlist-driven pin placement of the floorplan had moved 163 of the 173 signal pins on the first builds, so the floorplan now puts every pin on the layer and box of release 1.4's final DEF (flow/pins.tcl, written by flow/pins.py with ``make pins-freeze``). Runs bva-20261223-0103, -0103-d2 and -0103-d3 are the release's three placement draws, built with four threads from the tree of commit 0a290d5 and rebuilt byte for byte, all three, from release commit 98b7a01 in a clean clone (runs/release_1_5.rst), and run bva-20261223-0103 is the final layout (final.def hash 5f8eb22f1018, and f1156d549d54 and c80ac241e1b3 on draws 2 and 3). Their pins equal release 1.4's, box for box.
 
 SRAM read nets
 ~~~~~~~~~~~~~~
@@ -479,13 +479,16 @@ With the read arcs 2.64 times the view at the slow corner, the read paths of por
    * - bva-20261222-2253, draws 1, 2 and 3
      - -7.04, -5.28, -9.15%
      - 8, 3, 20
-   * - bva-20261223-0008, draws 1, 2 and 3
+   * - bva-20261223-0008, draws 1, 2 and 3, pins placed anew
      - -5.07, -3.10, -3.12%
      - 1, 0, 0
+   * - bva-20261223-0103, draws 1, 2 and 3, release 1.4's pins
+     - -3.85, -3.90, +5.52%
+     - 0, 0, 37
 
-On the worst path of the first build (g_tile[0].u_tile_ram.u_macro/dout1[19] to its read register), an inv_2 drove 314 um of met1 and an inv_4 550 um of met4, met3 and met2, on the same layers as their guides, and extraction made the two stages 0.084 and 0.070 ns slower than the estimate. A weak repeater turns the difference in a long net's capacitance into delay. The global-route stage (flow/grt.tcl) therefore sizes every inverter and buffer between a dout pin and its read register after its repairs, to one unit of drive for each 7 um of the net's span, up to 12, and holds the first to what keeps the dout net under 80% of the macro's 27.6 fF. It made 561, 497 and 530 repeaters stronger on the three draws.
+On the worst path of the first build (g_tile[0].u_tile_ram.u_macro/dout1[19] to its read register), an inv_2 drove 314 um of met1 and an inv_4 550 um of met4, met3 and met2, on the same layers as their guides, and extraction made the two stages 0.084 and 0.070 ns slower than the estimate. A weak repeater turns the difference in a long net's capacitance into delay. The global-route stage (flow/grt.tcl) therefore sizes every inverter and buffer between a dout pin and its read register after its repairs, to one unit of drive for each 7 um of the net's span, up to 12, and holds the first to what keeps the dout net under 80% of the macro's 27.6 fF. It made 703, 632 and 667 repeaters stronger on the release's three draws.
 
-Three other remedies were run and not kept. A table refitted to the first build's final layout was nearly the same and still failed every draw (-7.10, -5.30 and -9.13%). Read registers moved to the row beside their dout pins (a trial of the placement stage) left the final draw at +5.82%, put 4.02% of the cells into spares and failed the clock check's slew on all three draws. A first version of the sizing, with the first repeater held to size 4, gave -5.27, -5.23 and -4.25%, and detailed routing without timing-driven layer choice on top of it gave -5.14, +1.95 and -5.34%. On the final layout the one path over 5% (g_tile[0].u_tile_ram.u_macro/dout1[3] to p1_rdata[3], -5.07%) now has matching cell delays, and the error lies in the wire delay of its two long nets, 0.075 and 0.078 ns extracted against 0.031 and 0.028 ns estimated.
+Three other remedies were run and not kept. A table refitted to the first build's final layout was nearly the same and still failed every draw (-7.10, -5.30 and -9.13%). Read registers moved to the row beside their dout pins (a trial of the placement stage) left the final draw at +5.82%, put 4.02% of the cells into spares and failed the clock check's slew on all three draws. A first version of the sizing, with the first repeater held to size 4, gave -5.27, -5.23 and -4.25%, and detailed routing without timing-driven layer choice on top of it gave -5.14, +1.95 and -5.34%. On run bva-20261223-0008, whose pins the floorplan had placed anew, the one path over 5% (g_tile[0].u_tile_ram.u_macro/dout1[3] to p1_rdata[3], -5.07%) had matching cell delays, and its error lay in the wire delay of its two long nets, 0.075 and 0.078 ns extracted against 0.031 and 0.028 ns estimated. With release 1.4's pins every read path is within 3.9% on all three draws. On draw 3 the 37 paths over 5% run from the m_axis_tready port to u_analysis.u_result_pack.entry registers (up to +5.52%, estimated slower than extracted), the kind of path that missed on release 1.3's draw 3 (section Layer RC on draws 2 and 3).
 
 Result on the three draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,39 +497,41 @@ Result on the three draws
    :header-rows: 1
 
    * - Check
-     - bva-20261223-0008
-     - -0008-d2
-     - -0008-d3
+     - bva-20261223-0103
+     - -0103-d2
+     - -0103-d3
    * - stage margins (requirement 8)
      - pass
      - pass
      - pass
    * - clk_core insertion / skew at ss_100C_1v60
-     - 2.778 / 0.409 ns
-     - 2.775 / 0.413 ns
-     - 2.796 / 0.429 ns
+     - 2.789 / 0.462 ns
+     - 2.732 / 0.373 ns
+     - 2.763 / 0.382 ns
    * - SRAM clock pins, falling edge, at ss_100C_1v60
-     - 2.433 to 2.696 ns
-     - 2.448 to 2.705 ns
-     - 2.440 to 2.682 ns
+     - 2.504 to 2.676 ns
+     - 2.493 to 2.678 ns
+     - 2.416 to 2.681 ns
    * - worst clock-pin slew at tt_025C_1v80
-     - 141.3 ps, pass
-     - 178.8 ps at 2 pins, **fail**
-     - 143.1 ps, pass
+     - 154.8 ps at 1 pin, **fail**
+     - 141.9 ps, pass
+     - 141.9 ps, pass
    * - layer RC, worst and median error
-     - -5.07% and 0.62%, **fail**
-     - -3.10% and 0.74%, pass
-     - -3.12% and 0.72%, pass
+     - -3.85% and 0.58%, pass
+     - -3.90% and 0.27%, pass
+     - +5.52% and 0.93%, **fail**
    * - spares, farthest register
-     - 1,035 cells (3.19%), 194.5 um
-     - 1,080 cells (3.32%), 193.0 um
-     - 1,065 cells (3.28%), 180.7 um
+     - 1,065 cells (3.28%), 176.5 um
+     - 1,050 cells (3.23%), 206.5 um, **fail**
+     - 1,080 cells (3.32%), 175.2 um
    * - floorplan targets
      - 39 of 39
      - 39 of 39
      - 39 of 39
 
-On draw 2 the two pins over 150 ps are the free buffer clk_core_free_7_90 and the antenna load beside it, at the die's south edge under vote RAM 3, which the top inverter clk_core_top_4_0_1_0_5_5 drives from above the macro. The net goes round the macro, 1,438 um routed for 768 um apart, and extraction made it slower than the global-route estimate on which the tree stage had held it to 0.22 ns at the slow corner, so the route stage's second routing of detoured top nets could not mend it. A trial that repaired clock slew in the ECO round on extracted wires (stronger cells and copies) passed draws 1 and 3 but left draw 2 at 347 ps, and was not kept.
+On the final draw the pin over 150 ps is the input of the top inverter clk_core_top_4_0_1_1_3_2, on net clk_core_top_3_0_1_1_3_s1_out, at 154.8 ps. Its driver, a clkinv_16, stands 433 um west and 463 um south of it, and the net takes nearly the shortest way (490 um of met4 and 432 um of met3). After detailed routing the flow's own extraction gave the pin 0.209 ns at the slow corner, under 0.22 ns, the route stage's threshold for routing a top net again, while sign-off's extraction gives 0.2495 ns at the slow corner and 0.1548 ns at the typical one, 19% more than the flow's at the slow corner. The ratio of the two corners in sign-off's extraction (0.62) is within the two thirds that the threshold assumes; the gap between the two extractions on this net is not. Routing the net again would not shorten it. A repeater on top nets of this length in the tree script, or a second driver beside the clkinv_16, would lower the slew; neither was tried in this release, since either changes the tree's insertion at a skew of 0.462 ns against the 0.5 ns limit and would need three new draws. On draw 2 the register u_edge_ram.p1_read_q lies 206.5 um from the nearest spare group. On draw 3 the layer RC miss is on the m_axis_tready paths above.
+
+The first builds with the new figures and pins placed anew (runs bva-20261223-0008, -d2 and -d3, identical to runs bva-20261222-2359, -d2 and -d3) passed sign-off on draw 1 (SIGNOFF PASS, setup +1.768 ns, hold +0.093 ns) but missed layer RC there by 0.07% and the clock-pin slew on draw 2, where two pins reached 178.8 ps: the free buffer clk_core_free_7_90 and the antenna load beside it, at the die's south edge under vote RAM 3, which the top inverter clk_core_top_4_0_1_0_5_5 drives from above the macro, 1,438 um routed for 768 um apart. A trial that repaired clock slew in the ECO round on extracted wires (stronger cells and copies) passed draws 1 and 3 of that build but left draw 2 at 347 ps, and was not kept.
 
 SRAM corner timing
 ------------------
@@ -550,9 +555,9 @@ The SRAM macro, sky130_sram_2kbyte_1rw1r_32x512_8, comes with a typical Liberty 
      - x0.40
      - as typical
      - x0.42, toward zero
-     - cells' delay down to 0.466, cells' hold down to 0.427
+     - cells' delay down to 0.459, cells' hold down to 0.427
 
-The fast read figure was 0.50 until the release's own layout was measured: there a nor2_2 that drives u_accum.u_vote_ram0.u_macro/din0[7] speeds up 0.466 times, and ``make sram-evidence-check`` failed on 0.50. The figure of 0.40 leaves room for the drivers of a later layout. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
+The fast read figure was 0.50 until the release's own layouts were measured: on run bva-20261223-0008 a nor2_2 that drives u_accum.u_vote_ram0.u_macro/din0[7] speeds up 0.466 times, and ``make sram-evidence-check`` failed on 0.50; on the final layout the fastest is a nor2_2 on u_accum.u_vote_ram2.u_macro/din0[5] at 0.459. The figure of 0.40 leaves room for the drivers of a later layout. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
 
 Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.36 early (0.40 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Sign-off therefore checks hold into the macro at the fast corner against the typical figure, 33 ps easier than the flow. The tolerance below shows at least 0.18 ns of hold margin on those inputs.
 
@@ -563,9 +568,9 @@ The figures rest on the cells and not on a characterization of the macro. Sign-o
 Evidence
 ~~~~~~~~
 
-``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0008. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on five bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, and a copy that names x2.3), each of which must fail for its own reason.
+``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0103. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on five bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, and a copy that names x2.3), each of which must fail for its own reason.
 
-The sibling macro (32x256 1rw1r, the same family) is the only one with views at other conditions. Its SS and 1.7 V views give a read delay of 1.164 times its typical view together, far less than the cells, and its views keep setup, hold and pin capacitance the same at every condition, so they say nothing about those. Its 100 C view gives 13.17 times the typical read delay and minimum period while its clock-pin energy falls to 1/13.18, which is one scale factor over the whole view, and it is left out for that reason. If it were real, the read delay at the slow corner would be about 15 times the typical view, and the tolerance below shows that the block fails setup above 9.4 times. The figures of the slow corner would then not hold, and the receiving team must check the macro's own corner views (integration notes, section SRAM timing).
+The sibling macro (32x256 1rw1r, the same family) is the only one with views at other conditions. Its SS and 1.7 V views give a read delay of 1.164 times its typical view together, far less than the cells, and its views keep setup, hold and pin capacitance the same at every condition, so they say nothing about those. Its 100 C view gives 13.17 times the typical read delay and minimum period while its clock-pin energy falls to 1/13.18, which is one scale factor over the whole view, and it is left out for that reason. If it were real, the read delay at the slow corner would be about 15 times the typical view, and the tolerance below shows that the block fails setup above 9.28 times. The figures of the slow corner would then not hold, and the receiving team must check the macro's own corner views (integration notes, section SRAM timing).
 
 .. include:: sram_corner_evidence.inc
 
@@ -579,26 +584,26 @@ Tolerance
 
    * - Group
      - Read delay at ss_100C_1v60, release 1.4 (run bva-20261222-0747)
-     - Read delay at ss_100C_1v60, release 1.5 (run bva-20261223-0008)
+     - Read delay at ss_100C_1v60, release 1.5 (run bva-20261223-0103)
      - Setup of the inputs at ss_100C_1v60, release 1.5
      - Hold added at the inputs at ff_n40C_1v95, release 1.5
    * - tile RAMs
      - 9.49 (4.50 ns)
-     - 9.39 (4.46 ns)
-     - 55.2
-     - 0.299 ns
+     - 9.28 (4.53 ns)
+     - 63.7
+     - 0.297 ns
    * - vote banks
      - 8.03 (4.13 ns)
-     - 9.70 (4.58 ns)
-     - 39.6
-     - 0.290 ns
+     - 9.36 (4.47 ns)
+     - 39.7
+     - 0.273 ns
    * - edge RAM
      - 10.98 (4.90 ns)
-     - 10.88 (5.18 ns)
-     - 54.7
-     - 0.150 ns
+     - 10.66 (5.05 ns)
+     - 49.3
+     - 0.187 ns
 
-The figures in use are 2.64 for the read delay at the slow corner and 2.40 for setup, so each group has more than three times that margin in read delay. The read paths are bound by the capture registers of port 1 (g_tile[3].u_tile_ram.p1_rdata[28], u_accum.u_vote_ram0.p1_rdata[29] and u_edge_ram.p1_rdata[10] on release 1.5), whose data arrive 8.1 to 8.2 ns after the falling edge at the limit. In the scan_shift mode the read delay may grow 35.7 to 37.2 times. At the fast corner every path launched by a macro holds with no read delay at all, since it starts half a period before its capture edge, and the hold slack into the macros' inputs allows the added requirement above.
+The figures in use are 2.64 for the read delay at the slow corner and 2.40 for setup, so each group has more than three times that margin in read delay. The read paths are bound by the capture registers of port 1 (g_tile[3].u_tile_ram.p1_rdata[9], u_accum.u_vote_ram0.p1_rdata[20] and u_edge_ram.p1_rdata[11] on release 1.5), whose data arrive 8.0 to 8.2 ns after the falling edge at the limit. In the scan_shift mode the read delay may grow 34.9 to 37.1 times. At the fast corner every path launched by a macro holds with no read delay at all, since it starts half a period before its capture edge, and the hold slack into the macros' inputs allows the added requirement above.
 
 Flow set-up
 -----------

@@ -131,19 +131,19 @@ flow/scan_stitch.tcl runs in the global placement step, right after global_place
 2. Each domain is ordered in a serpentine over columns of the placement: up the even columns and down the odd ones. A column is twice the mean flop pitch of the domain wide (the square root of the domain's bounding box area per flop), and at least 10 um.
 3. The order is cut into the domain's chains, the first chains taking one register more where the count does not divide. The clk_core chains are numbered from west to east in the order of their scan_in pins, and a chain is reversed if that brings its ends closer to its scan_in and scan_out pins.
 4. A flop whose D comes, through buffers and inverters, from a tie cell or from a register of the other domain counts as a synchronizer first stage. If a chain would end on one, the nearest other flop is moved to the end. The layout above has 29 such flops.
-5. Each SCD is connected to the previous flop's Q, and the first to scan_in. The loads on Q are not changed otherwise. The tie cell and buffers that drove scan_out are removed, a sky130_fd_sc_hd__buf_2 (scan_out_buffer_N) takes the last Q to scan_out, and global_connect joins the new buffers to the supplies. Later repair can resize these buffers and add a port buffer after them: on release 1.3's final layout five of them are buf_4, and each scan_out port is driven by a further buffer.
+5. Each SCD is connected to the previous flop's Q, and the first to scan_in. The loads on Q are not changed otherwise. The tie cell and buffers that drove scan_out are removed, a sky130_fd_sc_hd__buf_2 (scan_out_buffer_N) takes the last Q to scan_out, and global_connect joins the new buffers to the supplies. Later repair can resize or replace these buffers and add buffers after them. On release 1.5's final layout, run bva-20261223-0103, scan_out_buffer_0 is a buf_6, scan_out_buffer_2 a clkbuf_1 and scan_out_buffer_5 a buf_4. The repair replaced scan_out_buffer_7 by six inverters (two each of inv_2, inv_4 and inv_6), and each scan_out port is driven by a further buffer.
 
 The step writes build/bva/scan_chains.json (for each chain its index, clock, length, ports, first and last flop, wire length and every flop in order) and build/bva/reports/scan_stitch.txt.
 
 Counts on the final layout
 --------------------------
 
-On release 1.3's final layout, run bva-20261222-0747, the stitching step's scan_chains.json lists 12,584 scan flops: 1,440 in chain 0 and 1,592 in each of chains 1 to 7. The chain table above comes from the earlier runs it names, with 12,129 flops. The layout holds 261 copies of the six clock gates (169 sdlclkp_4, 49 sdlclkp_2 and 43 sdlclkp_1), each with the original's enable and scan_en. The clock stage made 258 of them, named u_cell_copy_N. Its load split then divided the loads of three void_seg copies (u_cell_copy_6, _10 and _15) with a copy each, named u_cell_copy_N_r1, which keeps the CLK, GATE and SCE nets of the cell it splits. Release 1.3's count of 258 matched the names without that suffix. The clock-power breakdown's pattern includes it, and its 261 is the count.
+On release 1.5's final layout, run bva-20261223-0103, the stitching step's scan_chains.json lists 12,584 scan flops: 1,440 in chain 0 and 1,592 in each of chains 1 to 7. The chain table above comes from the earlier runs it names, with 12,129 flops. The layout holds 263 copies of the six clock gates (186 sdlclkp_4, 39 sdlclkp_2 and 38 sdlclkp_1), each with the original's enable and scan_en. The clock stage made 253 of them, named u_cell_copy_N. Its load split then divided the loads of ten copies (six of void_label, three of void_seg and one of peak_gate) with a copy each, named u_cell_copy_N_r1, which keeps the CLK, GATE and SCE nets of the cell it splits. A count of the names without that suffix, as release 1.3's count of 258 was, misses these. The clock-power breakdown's pattern includes them.
 
 Spare flops
 ~~~~~~~~~~~
 
-The 140 spare flops of the spare groups (70 sdfxtp_1 and 70 sdfrtp_1, :doc:`floorplan`, section Spare cells) are placed after the chains are stitched and belong to no chain. Their CLK, D, SCD and SCE pins, and RESET_B on sdfrtp_1, are tied low, so they take no part in shift or capture. An sdfrtp_1 spare is held at 0 by RESET_B, and an sdfxtp_1 spare keeps its power-up value. A metal-only change that puts one into use must also put it on a chain of its clock, or state the loss of coverage (:doc:`integration`, section Spare cells).
+The 142 spare flops of the spare groups (71 sdfxtp_1 and 71 sdfrtp_1, :doc:`floorplan`, section Spare cells) are placed after the chains are stitched and belong to no chain. Their CLK, D, SCD and SCE pins, and RESET_B on sdfrtp_1, are tied low, so they take no part in shift or capture. An sdfrtp_1 spare is held at 0 by RESET_B, and an sdfxtp_1 spare keeps its power-up value. A metal-only change that puts one into use must also put it on a chain of its clock, or state the loss of coverage (:doc:`integration`, section Spare cells).
 
 Shift simulation
 ----------------
@@ -333,7 +333,7 @@ Timing basis
    * - scan shift, register to register through SCD, and scan_out
      - the scan_shift mode at 40 ns, signed off at the slow and fast corners
    * - scan_in to the first register of each chain
-     - the scan_shift mode, which takes scan_in 8 ns after the clock edge. The tester changes scan_in 20 ns after the edge, 12 ns later, and the worst scan_in path at the slow corner has 28.321 ns of setup slack in the mode (run bva-20261222-0747, ``make scan-test-timing``), so 16.3 ns remain at the tester's timing
+     - the scan_shift mode, which takes scan_in 8 ns after the clock edge. The tester changes scan_in 20 ns after the edge, 12 ns later, and the worst scan_in path at the slow corner has 28.138 ns of setup slack in the mode (run bva-20261223-0103, ``make scan-test-timing``, report.txt), so 16.1 ns remain at the tester's timing. At the fast corner (report_fast.txt) the worst scan_in path has 29.934 ns of setup slack and 0.215 ns of hold slack
    * - capture, register to register within clk_core or clk_link
      - the func mode, which times every such path at 13.333 ns (clk_core) or 20 ns (clk_link) for setup at the slow corner and for hold at the fast corner. The capture launches at the last shift edge and captures 80 ns later, and test_mode = 1 removes no path that the func mode times except the synchronizer outputs, which the bypass replaces
    * - capture across the link FIFO, from registers of the other domain
@@ -343,9 +343,9 @@ Timing basis
    * - inputs to registers and registers to outputs
      - the func mode's port delays; the inputs are held from the start of the load and the outputs are strobed 35 ns after the last shift edge
    * - scan_en to the SCE pins and the clock gates
-     - not timed by either mode, which both hold scan_en constant. The tester leaves 60 ns between a change of scan_en and the next clock edge, and the slowest path from scan_en, to a clock-gate copy's SCE, takes 7.904 ns at the slow corner (run bva-20261222-0747, ``make scan-test-timing``)
+     - not timed by either mode, which both hold scan_en constant. The tester leaves 60 ns between a change of scan_en and the next clock edge, and the slowest path from scan_en, to a clock-gate copy's SCE, takes 9.246 ns at the slow corner and 3.202 ns at the fast corner (run bva-20261223-0103, ``make scan-test-timing``)
    * - rst_core_n and rst_link_n through the bypass to the clear pins (test_mode = 1)
-     - the scan_shift mode's maximum delay of 13.333 ns from the reset ports, which holds test_mode at 1. The worst such path, rst_core_n to the GATE pin of a clock-gate copy, takes 6.987 ns at the slow corner with 5.956 ns of slack (run bva-20261222-0747, ``make scan-test-timing``). In capture the resets are held. In a reset pattern the port falls 60 ns after the last shift edge and rises 60 ns before the next clock edge, with both clocks stopped
+     - the scan_shift mode's maximum delay of 13.333 ns from the reset ports, which holds test_mode at 1. The worst such path, rst_core_n to the RESET_B pin of a clk_core register of the link FIFO, takes 6.263 ns at the slow corner with 7.367 ns of slack, and 2.230 ns with 11.196 ns of slack at the fast corner (run bva-20261223-0103, ``make scan-test-timing``). In capture the resets are held. In a reset pattern the port falls 60 ns after the last shift edge and rises 60 ns before the next clock edge, with both clocks stopped
 
 Unknown values
 ~~~~~~~~~~~~~~
@@ -354,16 +354,16 @@ The generator works in three-valued logic and marks as unknown (X) every unload 
 
 * The SRAM read data are unknown in every capture. The memories are not initialized by the test, and the address and enable that reach them during the shift are whatever the chains hold. A read register of bva_sram (p0_rdata, p1_rdata) that loads in the capture is therefore masked, and one whose read flag (p0_read_q, p1_read_q) was loaded low keeps its loaded value and is compared.
 * Logic that the SRAM read data reach is unknown where the read data decide its value, and known where another input decides it.
-* The spare flops are on no chain and never clocked. The 70 sdfrtp_1 spares are held at 0 by RESET_B, and the 70 sdfxtp_1 spares keep their power-up value, which is unknown. Their outputs load nothing.
+* The spare flops are on no chain and never clocked. The 71 sdfrtp_1 spares are held at 0 by RESET_B, and the 71 sdfxtp_1 spares keep their power-up value, which is unknown. Their outputs load nothing.
 
 Nothing else is unknown in the capture model: every register is loaded, every input is driven, and the held ports are constants.
 
 Fault list
 ~~~~~~~~~~
 
-The faults are single stuck-at-0 and stuck-at-1 faults on every connected pin of every logic cell of the hand-off netlist, build/bva/views/bva.v (written from the final layout without fill, tap, decap and end-cap cells), and on every port bit. Antenna diodes (diode_2) have no output and carry none, and neither do the SRAM macros' pins: a fault on the net at a macro pin is counted at the cell that drives or loads it. An unconnected cell pin has no net and carries no fault. On run bva-20261222-0747's netlist (sha256 63f5e4714a15…) the list has 332,884 faults.
+The faults are single stuck-at-0 and stuck-at-1 faults on every connected pin of every logic cell of the hand-off netlist, build/bva/views/bva.v (written from the final layout without fill, tap, decap and end-cap cells), and on every port bit. Antenna diodes (diode_2) have no output and carry none, and neither do the SRAM macros' pins: a fault on the net at a macro pin is counted at the cell that drives or loads it. An unconnected cell pin has no net and carries no fault. On run bva-20261223-0103's netlist (sha256 6dfdb6abdac6…) the list has 332,506 faults.
 
-Equivalent faults are collapsed into one class where their faulty circuits are identical: the pins on one net with a single load, and an input of a cell whose fixed value alone sets the output (input stuck-at-0 of an and2 with its output stuck-at-0, input stuck-at-0 of a nand2 with its output stuck-at-1, and the like for every function in the library), where that input has no other load. That leaves 262,530 collapsed faults. The figures below are given both ways, and the uncollapsed ones are the ones that count.
+Equivalent faults are collapsed into one class where their faulty circuits are identical: the pins on one net with a single load, and an input of a cell whose fixed value alone sets the output (input stuck-at-0 of an and2 with its output stuck-at-0, input stuck-at-0 of a nand2 with its output stuck-at-1, and the like for every function in the library), where that input has no other load. That leaves 262,270 collapsed faults. The figures below are given both ways, and the uncollapsed ones are the ones that count.
 
 Generator
 ~~~~~~~~~
@@ -375,14 +375,14 @@ Generator
 3. Static compaction: the patterns are simulated in reverse order and a pattern that detects no fault not yet detected is dropped. A last simulation in file order gives the expected values and each fault's first detecting pattern.
 4. Faults that stop a register or a clock gate from shifting when scan_en is high are simulated through the shift test itself (below).
 
-The seed (ATPG_SEED, 1) and the thread count (ATPG_THREADS, pinned at 8 in scripts/atpg.mk) fix the result. Two runs on the same netlist gave byte-identical pattern and fault files. The run took 608 s on 8 threads: 48 s of random patterns, 250 s of SAT (8,139 calls, 11 at the conflict limit), 299 s of shift-test simulation.
+The seed (ATPG_SEED, 1) and the thread count (ATPG_THREADS, pinned at 8 in scripts/atpg.mk) fix the result. Two runs on the same netlist gave byte-identical pattern and fault files. On run bva-20261223-0103's netlist the run took 572 s on 8 threads: 41 s of random patterns, 196 s of SAT (8,270 calls, 7 at the conflict limit), 280 s of shift-test simulation.
 
 Fault classes
 ~~~~~~~~~~~~~
 
 Every fault gets exactly one class. build/atpg/faults.txt lists each with its class, its first detecting pattern and its reason.
 
-.. list-table:: Classes on run bva-20261222-0747's netlist
+.. list-table:: Classes on run bva-20261223-0103's netlist
    :header-rows: 1
 
    * - Class
@@ -390,116 +390,116 @@ Every fault gets exactly one class. build/atpg/faults.txt lists each with its cl
      - Faults
      - Collapsed
    * - detected
-     - by a capture pattern (patterns 1 to 2,161)
-     - 215,778
-     - 154,000
+     - by a capture pattern (patterns 1 to 2,182)
+     - 215,650
+     - 153,792
    * - detected by the shift test
      - scan path: SCD pins, register outputs, scan_in and scan_out with their buffers
-     - 51,176
-     - 96,977 in all
+     - 51,274
+     - 96,802 in all
    * -
      - clock path: clock ports, the tree's buffers and inverters, the gate copies' CLK and GCLK, and register CLK pins that reach a scan register
-     - 31,690
+     - 31,650
      -
    * -
      - reset held during shift: a clear or set pin, or the reset tree behind it, stuck at its active value
-     - 2,151
+     - 2,135
      -
    * -
      - scan enable at its capture value, shown by the shift test from an unknown state
-     - 5,334
+     - 5,293
      -
    * -
      - scan enable at its capture value, shown by the unload with the register at 0 and at 1
-     - 3,984
+     - 4,200
      -
    * -
      - scan enable at its capture value, shown from three random power-up states (evidence, not proof)
-     - 4,607
+     - 4,240
      -
    * - tied
      - spare cells, whose inputs are on tie nets and whose outputs are open
-     - 5,460
-     - 5,511 in all
+     - 5,538
+     - 5,588 in all
    * -
      - held by a constant in capture (tie cells, scan_en = 0, test_mode = 1) at the stuck value
-     - 192
+     - 182
      -
    * - redundant
      - no test in the full-scan model (SAT)
-     - 952
-     - 1,515 in all
+     - 1,017
+     - 1,676 in all
    * -
      - a register's scan enable stuck low where D and the scan input carry one signal, so the fault changes nothing
-     - 528
+     - 646
      -
    * -
      - reaches no register or output (cells that only load a net)
-     - 124
+     - 44
      -
    * - untestable under the protocol
      - loads only SRAM inputs (the wrappers' address and mask drivers, write data, enables)
-     - 4,916
-     - 4,083 in all
+     - 4,648
+     - 3,959 in all
    * -
      - sources only SRAM read data
-     - 3,784
+     - 3,772
      -
    * -
      - needs SRAM read data or an observed SRAM input (SAT: a test in the full-scan model, none under the protocol)
-     - 1,544
+     - 1,523
      -
    * -
      - clock path of SRAM macros only
-     - 160
+     - 164
      -
    * - not detected
      - scan enable at its capture value, not shown by the shift test
-     - 493
-     - 444 in all
+     - 523
+     - 453 in all
    * -
      - aborted at the SAT conflict limit
-     - 11
+     - 7
      -
    * - all
      -
-     - 332,884
-     - 262,530
+     - 332,506
+     - 262,270
 
-The shift test shows a fault of the scan path, the clock path or a held reset by construction: the chain breaks, a register stops or holds a constant, and the 0011 sequence cannot pass. A fault that holds a register's or a clock gate's scan enable at its capture value (0) is different, because in shift the register then takes D, or the gate follows its functional enable, and whether that shows depends on the data. These faults are simulated through pattern 0's load and unload, cycle by cycle, with the good machine beside them. From an unknown power-up state 5,334 show. A register that holds its own value stays unknown from such a state, so a single register's fault is also run through the unload alone, with the register at 0 and at 1 and every register after it in its chain unknown, which covers every state it can reach: 3,984 more show both ways. The remaining 4,607 show from each of three random power-up states but are not proven from every one. They are counted as detected, and the coverage is also given without them.
+The shift test shows a fault of the scan path, the clock path or a held reset by construction: the chain breaks, a register stops or holds a constant, and the 0011 sequence cannot pass. A load that reaches nothing, such as an antenna load cell beside a scan_out buffer, does not take a node off the scan path, a rule added to the generator in release 1.5 after the cross-check found two sampled faults before scan_out[7] and scan_out[1] wrongly called redundant. A fault that holds a register's or a clock gate's scan enable at its capture value (0) is different, because in shift the register then takes D, or the gate follows its functional enable, and whether that shows depends on the data. These faults are simulated through pattern 0's load and unload, cycle by cycle, with the good machine beside them. From an unknown power-up state 5,293 show. A register that holds its own value stays unknown from such a state, so a single register's fault is also run through the unload alone, with the register at 0 and at 1 and every register after it in its chain unknown, which covers every state it can reach: 4,200 more show both ways. The remaining 4,240 show from each of three random power-up states but are not proven from every one. They are counted as detected, and the coverage is also given without them.
 
 Coverage
 ~~~~~~~~
 
-.. list-table:: Coverage of run bva-20261222-0747's netlist (make atpg, seed 1)
+.. list-table:: Coverage of run bva-20261223-0103's netlist (make atpg, seed 1)
    :header-rows: 1
 
    * - Figure
      - Uncollapsed
      - Collapsed
    * - fault coverage: detected over all faults
-     - 94.54%
-     - 95.60%
+     - 94.57%
+     - 95.55%
    * - test coverage: detected over all faults less tied and redundant
-     - 96.65%
-     - 98.23%
-   * - test coverage without the 4,607 faults shown only from random states
-     - 95.24%
+     - 96.73%
+     - 98.27%
+   * - test coverage without the 4,240 faults shown only from random states
+     - 95.42%
      -
    * - patterns
-     - 2,162: the shift test, 1,973 clk_core captures, 177 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     - 2,183: the shift test, 1,992 clk_core captures, 179 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
      -
    * - tester cycles
-     - 3,449,982 (1,592 + 2,162 x 1,595)
+     - 3,483,477 (1,592 + 2,183 x 1,595)
      -
    * - test time at 25 MHz
-     - 138.0 ms
+     - 139.3 ms
      -
    * - unload bits masked as unknown
-     - 407,520 of 27.2 million
+     - 412,032 of 27.5 million
      -
 
-The test coverage target of 95% is met both with and without the faults shown only from random states. The largest class that keeps it lower is the SRAM boundary: 10,404 faults, untestable because the test neither observes the macros' inputs nor controls their read data. They lie on the SRAM wrappers' pin drivers and read registers (2,421 of them on cells with hierarchical names, in g_tile, u_edge_ram and u_accum, on the SRAM pin buffers and on clock leaves that feed SRAMs only) and on the logic between the registers and the nine macros, whose cells the flattened netlist names by number only, so no split by unit is given. A test-mode path that observes the SRAM inputs and controls the read data in bva_sram would recover most of them. It was not made or measured, since the target is met without it.
+The test coverage target of 95% is met both with and without the faults shown only from random states. The largest class that keeps it lower is the SRAM boundary: 10,107 faults, untestable because the test neither observes the macros' inputs nor controls their read data. They lie on the SRAM wrappers' pin drivers and read registers (2,425 of them on cells with hierarchical names, in g_tile, u_edge_ram and u_accum, on the SRAM pin buffers and on clock leaves that feed SRAMs only) and on the logic between the registers and the nine macros, whose cells the flattened netlist names by number only, so no split by unit is given. A test-mode path that observes the SRAM inputs and controls the read data in bva_sram would recover most of them. It was not made or measured, since the target is met without it.
 
 Pattern file
 ~~~~~~~~~~~~
@@ -547,23 +547,23 @@ Three project steps of ``make signoff`` check the patterns in the simulator, on 
 
 ``make atpg-crosscheck`` (scripts/atpg/crosscheck.py) draws a sample with a fixed seed (7): 200 faults of the detected class, 40 of the shift test's class and 60 of the redundant and untestable classes. Each detected fault is injected into a copy of the netlist and its first detecting pattern simulated (pattern 0, the shift test, for the shift class), and it must give a mismatch. Each redundant or untestable fault has its reason checked again by other means: a structural reason by a walk over the netlist itself, forward to the pins and ports it reaches or back to its sources, and a SAT reason by a second solver (yices-sat, where the generator uses z3) on the same encoding. Any disagreement fails the step. ``make atpg-crosscheck-bad`` plants two wrong claims in a smaller sample, a detection credited to pattern 0 and an SRAM fault given the reason "reaches no register or output", and passes only if both disagree and nothing else does.
 
-.. list-table:: Checks on run bva-20261222-0747's netlist and the patterns of ``make atpg``
+.. list-table:: Checks on run bva-20261223-0103's netlist and the patterns of ``make atpg``
    :header-rows: 1
 
    * - Step
      - Result
    * - scan-patterns
-     - 2,162 patterns, all serial in 8 slices: 26,943,138 bits compared, 0 mismatches, 118 s
+     - 2,183 patterns, all serial in 4 slices: 27,204,297 bits compared, 0 mismatches, 147 s
    * - scan-patterns-bad, inverted bit
      - pattern 0 fails with 1 mismatch, chain 3 register 0, as intended
    * - scan-patterns-bad, injected fault
-     - _21578_/A stuck at 0 detected by pattern 3 (chain 2, register 1,479), as intended
+     - _21548_/A stuck at 0 detected by pattern 3 (chain 3, register 1,237), as intended
    * - atpg-crosscheck
-     - 200 of 200 detected faults and 40 of 40 shift-class faults give a mismatch (43 s of simulation); 60 of 60 reasons agree (23 sources only SRAM read data, 23 loads only SRAM inputs, 7 needs SRAM data, 5 no test in the full-scan model, 1 reaches no register, 1 clock of SRAM macros only)
+     - 200 of 200 detected faults and 40 of 40 shift-class faults give a mismatch (71 s of simulation); 60 of 60 reasons agree (23 loads only SRAM inputs, 20 sources only SRAM read data, 10 needs SRAM data, 4 scan enable stuck low with D and the scan input on one signal, 2 no test in the full-scan model, 1 load-only cell on a clock net)
    * - atpg-crosscheck-bad
      - both planted claims disagree, and nothing else
 
-The first run of the cross-check reported one disagreement, on clk_core_free_1_10/X, a clock buffer that feeds SRAM macros only: the check's own parsing took every site whose name starts with clk\_ for a port. It now tells ports from cell pins by the netlist's port list, and the sample then agreed in full. No sampled claim of the generator was found wrong.
+The first run of the cross-check in release 1.4 reported one disagreement, on clk_core_free_1_10/X, a clock buffer that feeds SRAM macros only: the check's own parsing took every site whose name starts with clk\_ for a port. It now tells ports from cell pins by the netlist's port list. On run bva-20261223-0008's netlist the first run of the cross-check found two of the 60 sampled reasons wrong. The generator had called two faults before scan_out[7] and scan_out[1] redundant, because an antenna load cell beside the scan_out buffer took their node off the scan path, and the shift test detects them. With the generator fixed (section Fault classes) the sample agrees in full. Every figure above comes from the fixed generator, on run bva-20261223-0103's netlist.
 
 CI runs the same steps on the netlist of its placed layout, short: the generator with one stalled block before the SAT step, at most 200 SAT faults and one random start for the scan-enable faults, 40 patterns simulated, both bad cases, and a cross-check of 20, 5 and 10 faults.
 
@@ -573,7 +573,7 @@ What the test does not cover
 * The SRAM arrays and their periphery. The design's modes have no memory test, and the patterns treat the macros as unknown sources and unobserved loads.
 * Transition and other at-speed faults. Every capture is at the 25 MHz test clock, so a delay defect that fits in 80 ns escapes. The capture paths are timed at speed only by the func mode's sign-off.
 * Bridging, open and other defect models than single stuck-at faults, and IDDQ.
-* The 504 faults not detected (above), and the faults shown by the shift test only from random states (4,607), which no test is proven to catch from every power-up state.
+* The 530 faults not detected (above), and the faults shown by the shift test only from random states (4,240), which no test is proven to catch from every power-up state.
 * The test protocol's own timing where no signed-off mode covers it: scan_en's changes (measured, not signed off) and the tester's scan_in timing, whose margin was measured against the scan_shift mode.
 * The spare cells, which are tied and belong to no chain. A metal-only change that puts a spare into use needs new patterns from ``make atpg`` on the changed netlist.
 * The pattern file has not been run on a tester or converted to a tester's format. Its timing is the protocol above.

@@ -377,6 +377,18 @@ command's equivalence check of the routed netlist.
      - 2.740 / 0.413
      - 1.539 / 0.217
      - 1.057 / 0.159
+   * - bva-20261223-0103, release 1.5, draw 1 (final)
+     - 2.789 / 0.462
+     - 1.583 / 0.252
+     - 1.084 / 0.176
+   * - bva-20261223-0103-d2, release 1.5, draw 2
+     - 2.732 / 0.373
+     - 1.550 / 0.218
+     - 1.062 / 0.156
+   * - bva-20261223-0103-d3, release 1.5, draw 3
+     - 2.763 / 0.382
+     - 1.577 / 0.235
+     - 1.076 / 0.161
 
 Both targets are met at every corner on the three draws, and so are the
 release's own targets of 3.05 ns and 0.5 ns at the slow corner, by 0.255 ns
@@ -389,7 +401,7 @@ copies cost about 0.15 ns of insertion against release 1.1. The flow's own
 report after routing reads 0.05 ns lower than the clock check (2.746 ns on
 draw 1), because it extracts with the layout tool's model. The SRAM clock
 pins' loads come from the typical-only SRAM view, so their arrivals at
-ss_100C_1v60 and ff_n40C_1v95 are estimates.
+ss_100C_1v60 and ff_n40C_1v95 are estimates. Release 1.5 keeps the tree on a new netlist and meets them on its three draws by 0.261 ns and 0.038 ns at the least; on its final draw one top inverter's input misses the 150 ps slew at the typical corner by 4.8 ps (:doc:`closure`, section Release 1.5).
 
 Every clock pin of both clocks (14,278, 14,292 and 14,222 pins on the three
 draws: tree cell inputs, clock gates, registers and the SRAM clock pins) sees
@@ -463,6 +475,13 @@ their share of the synthesized standard cells (2 to 4%), each group's mix, and
 every spare pin's tie, and it reads the local density that the spares add.
 ``make spares-check-bad`` removes the groups of the die's west third from a
 copy of the final DEF and sees the check fail.
+
+On release 1.5's final layout, run bva-20261223-0103, the 71 groups hold
+1,065 spare cells (3.28% of the synthesized standard cells, 3.72% with the 142
+ties), and the farthest register lies 176.5 um from a group. On draw 3 it is
+175.2 um; on draw 2 one register, u_edge_ram.p1_read_q, lies 206.5 um from
+the nearest group, over the 200 um target. The router's DRC after the ECO
+round is clean on all three.
 
 On release 1.3's final layout, run bva-20261222-0747, the 70 groups hold
 1,050 spare cells (3.23% of the synthesized standard cells, 3.66% with the 140

@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261222-0747.
+it comes from the final layout, run bva-20261223-0103.
 
 Hand-off views
 --------------
@@ -79,6 +79,10 @@ without which the layout tool's copy of that helper adds no reference pin.
 Pins
 ----
 
+The pins are release 1.4's, on the same layer and box each: since release
+1.5 the floorplan places them from flow/pins.tcl, written from release 1.4's
+final DEF, and not from the netlist.
+
 .. list-table:: Pins by edge, coordinates of the pin centres from the block origin
    :header-rows: 1
 
@@ -91,17 +95,17 @@ Pins
      - met3
      - s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tvalid, s_axis_tready, clk_link
      - 85
-     - y = 683.1 to 884.3 um, clk_link at y = 1048.2 um
+     - y = 718.4 to 883.0 um, clk_link at y = 1048.2 um
    * - east
      - met3
      - m_axis_tdata, m_axis_tvalid, m_axis_tready, m_axis_tlast
      - 67
-     - y = 734.7 to 827.2 um, m_axis_tlast at y = 957.8 um
+     - y = 740.2 to 831.3 um, m_axis_tlast at y = 955.1 um
    * - south
      - met2
      - clk_core, rst_core_n, rst_link_n, scan_en, test_mode, scan_in, scan_out
      - 21
-     - x = 1559.2 to 1601.5 um, clk_core at x = 1584.5 um
+     - x = 1559.2 to 1600.6 um, clk_core at x = 1584.5 um
 
 The north edge has no pins. The supply pins are described under Power.
 
@@ -130,18 +134,25 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261222-0747, and passed at every corner against the release's own limits
-of 3.05 ns and 0.5 ns, with every clock pin of both clocks within 150 ps of
-slew at tt_025C_1v80 (at most 141.6 ps). The earliest arrival is the
-earliest early arrival over the same sinks, which the chip needs to balance
-hold against the block.
+bva-20261223-0103. Insertion and skew are within the release's own limits of
+3.05 ns and 0.5 ns at every corner. Every clock pin of both clocks is within
+150 ps of slew at tt_025C_1v80 except the input of the top inverter
+clk_core_top_4_0_1_1_3_2, which reaches 154.8 ps, so the check fails at that
+corner. The README lists this miss. The earliest arrival is the earliest early
+arrival over the same sinks, which the chip needs to balance hold against the
+block.
 
-.. csv-table:: clk_core on run bva-20261222-0747, ns
+.. csv-table:: clk_core on run bva-20261223-0103, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.734, 2.158, 0.349, 2.511 to 2.645, 2.430, 1.197
-   tt_025C_1v80, 1.545, 1.226, 0.191, 1.425 to 1.494, 1.359, 0.679
-   ff_n40C_1v95, 1.049, 0.830, 0.131, 0.971 to 1.023, 0.925, 0.465
+   ss_100C_1v60, 2.789, 2.106, 0.462, 2.517 to 2.667, 2.444, 1.181
+   tt_025C_1v80, 1.583, 1.203, 0.252, 1.433 to 1.512, 1.365, 0.674
+   ff_n40C_1v95, 1.084, 0.822, 0.176, 0.979 to 1.041, 0.931, 0.464
+
+The SRAM macros start a read at the falling edge of their clock, which the
+check holds to the insertion limit as well. The falling edge reaches the SRAM
+clock pins 2.504 to 2.676 ns after the clock's fall at ss_100C_1v60, 1.419 to
+1.509 ns at tt_025C_1v80 and 0.968 to 1.035 ns at ff_n40C_1v95.
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -209,25 +220,26 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261222-0747, ns
+.. csv-table:: Port arcs on run bva-20261223-0103, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.396, 4.611, -0.215
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.386, 4.164, +0.222
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.677, 0.688, -0.011
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.505, 0.511, -0.006
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.406, 2.525, -0.118
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.382, 2.262, +0.120
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.565, 0.571, -0.006
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.362, 0.366, -0.004
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.600, 1.679, -0.079
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.576, 1.497, +0.079
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.511, 0.515, -0.004
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.291, 0.294, -0.003
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.871, 5.110, -0.239
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.671, 4.437, +0.234
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.647, 0.658, -0.011
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.540, 0.546, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.635, 2.765, -0.130
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.515, 2.388, +0.127
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.541, 0.547, -0.006
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.390, 0.394, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.734, 1.820, -0.086
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.660, 1.577, +0.083
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.490, 0.495, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.315, 0.317, -0.002
 
-The setup and hold arcs of the views agree with the routed block within 15 ps
+The setup and hold arcs of the views agree with the routed block within 16 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
-check also times. The clock-to-output arcs hold delays without the
+check also times. The largest difference, 15.1 ps, is on the setup of
+m_axis_tready at ss_100C_1v60. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
 1.05, and the early arc the block's figure divided by 0.95, within 10 ps at
 every corner. A top that gives the bva instance the same 5% cell-delay derate
@@ -293,7 +305,7 @@ and vssd1 join. The grid is described in :doc:`floorplan` (section Power grid).
 
 The sign-off's IR drop analysis fed each net at the west and east ends of its
 77 met5 straps (signoff/bva_power.toml) and found a static drop of at most
-0.464% (8.35 mV) on each net, at 144.4 mW of workload power including 7.2 mW
+0.465% (8.36 mV) on each net, at 145.4 mW of workload power including 7.2 mW
 on each SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
 feed both ends of every met5 strap, as the analysis did, and hold its own drop
 to those points within the chip's budget less the block's 3%, because the
@@ -331,21 +343,21 @@ control of clk_core, clk_link, both resets, scan_en, test_mode, scan_in and the
 stream inputs, and direct observation of scan_out and the stream outputs,
 or translate the file to the paths it provides.
 
-.. list-table:: Test figures on run bva-20261222-0747's netlist
+.. list-table:: Test figures on run bva-20261223-0103's netlist
    :header-rows: 1
 
    * - Figure
      - Value
    * - stuck-at faults
-     - 332,884 (262,530 collapsed)
+     - 332,506 (262,270 collapsed)
    * - test coverage
-     - 96.65% (95.24% without faults shown by the shift test only from random states)
+     - 96.73% (95.42% without faults shown by the shift test only from random states)
    * - fault coverage
-     - 94.54%
+     - 94.57%
    * - patterns
-     - 2,162
+     - 2,183
    * - tester cycles, time at 25 MHz
-     - 3,449,982, 138.0 ms
+     - 3,483,477, 139.3 ms
 
 The SRAM arrays are not tested, and neither are at-speed faults. The full list
 of what the patterns leave out is in :doc:`dft`, section What the test does not
@@ -355,10 +367,11 @@ again.
 Spare cells
 -----------
 
-The block carries 70 spare groups for metal-only changes, placed where the
-registers are, so that every register of the final layout lies within 200 um
-of a group. Each group holds the same mix (:doc:`floorplan`, section Spare
-cells): two inv_2, a buf_2, two nand2_1, two nor2_1, a nand3_1, a nor3_1, an
+The block carries 71 spare groups for metal-only changes, 1,065 cells and 142
+ties in all, placed where the registers are, so that every register of the
+final layout lies within 200 um of a group (at most 176.5 um, at
+u_analysis.u_void_label.slot_area[210]). Each group holds the same mix
+(:doc:`floorplan`, section Spare cells): two inv_2, a buf_2, two nand2_1, two nor2_1, a nand3_1, a nor3_1, an
 a21oi_1, an o21ai_1, an xor2_1, a mux2_1, an sdfxtp_1 and an sdfrtp_1, with two
 conb_1 ties. The hand-off netlist and the GDS contain them.
 
@@ -379,7 +392,7 @@ spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
 are never clocked: an sdfrtp_1 spare is held at 0 by RESET_B, an sdfxtp_1
 spare keeps its power-up value, and neither belongs to a scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
-``make spares-check`` (``scripts/check_spares.py``) from run bva-20261222-0747.
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261223-0103.
 
 A metal-only change that takes a spare must rewire it as follows:
 
@@ -389,9 +402,10 @@ A metal-only change that takes a spare must rewire it as follows:
 - Clock a spare flop from a leaf buffer under the same clock gate as the
   registers that it joins, or from a free-running leaf if they are
   free-running. ``doc/clock_leaves.csv`` (``make clock-leaves``, written by
-  ``scripts/clock_leaves.py`` from run bva-20261222-0747) gives every leaf buffer of
-  clk_core with its output net, place, sink count and the gate above it. A
-  leaf under another unit's gate stops the flop whenever that unit is idle.
+  ``scripts/clock_leaves.py`` from run bva-20261223-0103) gives every leaf buffer of
+  clk_core (920 of them) with its output net, place, sink count and the gate
+  above it. A leaf under another unit's gate stops the flop whenever that unit
+  is idle.
 - Take RESET_B from the same reset net as the registers that it joins, which
   is the reset after the test_mode bypass of bva_reset_sync.
 - Put the flop on a scan chain of its clock: SCE on scan_en, and SCD spliced
@@ -404,30 +418,117 @@ A metal-only change that takes a spare must rewire it as follows:
   cell is still fully tied, and reports the spares left in each group
   (``make spares-check-used`` shows each case).
 - Sign the change off with a ``[frozen]`` table in its own sign-off
-  configuration, whose start is release 1.3's final DEF and which keeps
+  configuration, whose start is release 1.5's final DEF and which keeps
   base_layers, pins and outline, with the spares taken under except. That is
   the sign-off command's test that the change is metal-only.
 
 The ECO round (``flow/eco.tcl``) routes a change incrementally after its
-edits, then places filler cells again. In release 1.3 it carries only the
+edits, then places filler cells again. In release 1.5 it carries only the
 hold repair of :doc:`closure`, section Hold ECO, which is a base-layer change.
 
 SRAM timing
 -----------
 
-The SRAM macro has a typical Liberty view only (TT, 1.80 V, 25 C), which the
-block's timing uses at every corner with a 10% derate on the macro's delays,
-twice that of the cells. At ss_100C_1v60 and ff_n40C_1v95 these figures are
-therefore estimates:
+The SRAM macro has a typical Liberty view only (TT, 1.80 V, 25 C). Its read
+data follow the falling edge of clk0 or clk1, and its inputs are checked at the
+rising edge. The block times it at the slow and fast corners with figures
+taken from the kit's other views (:doc:`closure`, section SRAM corner timing),
+listed with their reasons in constraints/bva_sram_corners.toml:
 
-- every path that starts or ends at an SRAM pin, among them the tile RAM read
-  paths that are the block's worst setup paths at the typical and fast corners
-- the clk_core insertion and skew above, whose sinks include the SRAM clock
-  pins (2.248 to 2.495 ns at ss_100C_1v60) on the typical view's pin
-  capacitance
-- the SRAMs' share of the power and IR drop figures
+.. list-table::
+   :header-rows: 1
 
-The port arcs of the table above pass through no SRAM.
+   * - Corner
+     - Read arcs, late / early
+     - Setup checks
+     - Hold checks
+   * - ss_100C_1v60
+     - 2.64 / 0.90 of the view
+     - 2.40 of the view
+     - as the view
+   * - tt_025C_1v80
+     - 1.10 / 0.90
+     - as the view
+     - as the view
+   * - ff_n40C_1v95
+     - 1.10 / 0.36
+     - as the view
+     - 0.42 of the view in the flow, as the view at sign-off
+
+Each figure includes the 10% on-chip-variation derate of the constraints. The
+slow and fast figures rest on the cells' own ratios between corners, up to 2.11
+for delay and 2.36 for setup at the slow corner and down to 0.46 for delay and
+0.43 for hold at the fast corner, since the kit characterizes no macro of this
+family at those corners. They are estimates, and sign-off marks the paths that
+touch the macro as such. The macro's slews, pin capacitance and power are the
+typical view's at every corner.
+
+The hand-off constraints (views/bva_func.sdc and bva_scan_shift.sdc) keep only
+the typical branch of these derates, because they come with Liberty views of
+the block that already hold the macro's corner timing. A chip that times the
+block flat with the kit's typical view must apply the derates of the table at
+each corner itself, or read the scaled copies of the view that ``make tech``
+writes (build/tech/sram/), the slow one as the late library of the slow corner
+and the fast one as the early library of the fast corner.
+
+Tolerance
+~~~~~~~~~
+
+``make sram-tolerance`` measured, on the final layout and in sign-off's own
+sessions, how far each group of macros can move before a path fails
+(runs/sram_tolerance_1_5.rst). A scale is a multiple of the kit's typical view.
+
+.. list-table:: Tolerance on run bva-20261223-0103, functional mode
+   :header-rows: 1
+
+   * - Group
+     - Read delay at ss_100C_1v60, largest
+     - Setup of the inputs at ss_100C_1v60, largest
+     - Hold added at the inputs at ff_n40C_1v95
+   * - tile RAMs (g_tile[0..3].u_tile_ram)
+     - 9.28 times the view (4.53 ns after the falling edge at the macro)
+     - 63.7 times (6.56 ns)
+     - 0.297 ns
+   * - vote banks (u_accum.u_vote_ram0..3)
+     - 9.36 times (4.47 ns)
+     - 39.7 times (4.09 ns)
+     - 0.273 ns
+   * - edge RAM (u_edge_ram)
+     - 10.66 times (5.05 ns)
+     - 49.3 times (5.07 ns)
+     - 0.187 ns
+
+The figures in use are 2.64 for the read delay and 2.40 for setup at the slow
+corner. In the scan_shift mode the read delay may grow 34.9 to 37.1 times. The
+read paths that bind end at the port 1 read registers (p1_rdata), whose data
+arrive 8.0 to 8.2 ns after the falling edge at the limit.
+Paths launched by the macros keep their hold at the fast corner even with no
+read delay at all, because they start half a period before the edge that
+captures them.
+
+When the macro's own corner views arrive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiving team must check the new views against these figures before it
+relies on the block:
+
+- the read delay (dout after the falling edge of clk0 and clk1) at
+  ss_100C_1v60, against the largest scale above for each group, and at
+  ff_n40C_1v95 against nothing, since the read paths hold at zero delay
+- the setup of the inputs at ss_100C_1v60 against the setup scale above, and
+  their hold at ff_n40C_1v95 against the hold margin above
+- the clk0 and clk1 pin capacitance at each corner, which moves the SRAM clock
+  pins' arrival (2.504 to 2.676 ns for the falling edge at ss_100C_1v60 on the
+  final layout) and the insertion figures of this section
+- the minimum period and pulse width, against 13.333 ns and half of it
+- the power at each corner, against the 4 mA a macro on which the IR drop
+  figure rests
+
+The kit's views of the sibling 32x256 macro contradict themselves at 100 C
+(read delay and minimum period 13.17 times the typical view, clock energy 13.18
+times smaller). If the macro behaved so, its read delay at the slow corner would
+be about 15 times the view, past every group's tolerance, and the block would
+fail setup on its read paths.
 
 Metal fill
 ----------
@@ -443,15 +544,15 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261222-0747. The read-back (flow/views_check.py, written to
+bva-20261223-0103. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 42,189 nets in each SPEF against the
+met4 and met5, the corner of each view, 42,105 nets in each SPEF against the
 netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
 the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.616 ns of worst setup slack (func, ss_100C_1v60, on the
-layout tool's extraction) and 0.101 ns of worst hold slack (ff_n40C_1v95).
-The read-back lists the 140 spare flops' clock pins as unclocked, which they
+routed block, with 1.602 ns of worst setup slack (func, ss_100C_1v60, on the
+layout tool's extraction) and 0.095 ns of worst hold slack (ff_n40C_1v95).
+The read-back lists the 142 spare flops' clock pins as unclocked, which they
 are by design, and rst_core_n and rst_link_n without an input delay, since
 they are asynchronous resets.
 ``make views-check-bad`` gives the
