@@ -2,13 +2,13 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261222-0747" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261223-0103" width="480">
 
-Layout of run bva-20261222-0747 (release 1.3's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261223-0103 (release 1.5's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.3, run bva-20261222-0747, rebuilt byte for byte by release 1.4's `make signoff` from a clean checkout (runs/release_1_4.rst), its sign-off run and the project's own checks on it, unless a row names another run. Figures that involve an SRAM pin rest on the macro's typical-only timing view and are estimates at the slow and fast corners.
+Figures are from the final layout of release 1.5, run bva-20261223-0103, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_5.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.40 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -16,28 +16,73 @@ Figures are from the final layout of release 1.3, run bva-20261222-0747, rebuilt
 | Resets alone, in mid-traffic and in the cycle of a handshake, with a transfer in the first cycle after each release | no port takes a transfer while its logic is in reset, outcomes as in doc/interface.rst | link_reset and core_reset runs pass | met |
 | Sustained throughput, mean core cycles between results | at most 3,072 | 3,063 | met |
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
-| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,526 after synthesis with 4 lanes (32,055 with 3) | met, within 1.5 times the plan |
+| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,488 after synthesis with 4 lanes (release 1.4: 32,526; 32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.848 ns (release 1.2: +1.624) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.093 ns (release 1.2: +0.080) | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.718 ns with the SRAM at 2.64 times its view (release 1.4: +1.848 at 1.10) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.095 ns (release 1.4: +0.093) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.734, tt 1.545, ff 1.049 ns (2.734 to 2.757 ns at ss over the three placement draws of release 1.3; release 1.2: 2.756 to 2.795) | met |
-| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.349, tt 0.191, ff 0.131 ns (0.349 to 0.428 ns at ss over three draws) | met |
-| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | at most 141.6, 144.8 and 142.1 ps on release 1.3's draws (release 1.1: 30, 33 and 20 pins over, up to 202 ps) | met |
-| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,050 cells (3.23%) in 70 groups, at most 174.9 um (181.6 and 180.1 um on draws 2 and 3) | met |
-| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; release 1.3 not above release 1.2's 15.66 mW | 15.674 mW of 145.1 mW (release 1.2: 15.66 of 144.9) | **missed** (all) |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.37 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst 2.48, -6.31 and +5.59%, median 0.22, 0.36 and 0.92% on three draws | met on the final layout, **missed** on draws 2 and 3 |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261222-0747, -d2 and -d3 within its guard | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.789, tt 1.583, ff 1.084 ns (2.732 to 2.789 ns at ss over the three placement draws of release 1.5; falling edge at the SRAM clock pins at most 2.681 ns) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.462, tt 0.252, ff 0.176 ns (0.373 to 0.462 ns at ss over three draws) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 154.8 ps at 1 pin on the final layout, 141.9 and 141.9 ps on draws 2 and 3 (release 1.3: 141.6, 144.8 and 142.1 ps) | **missed** on the final layout by 4.8 ps at one pin, met on draws 2 and 3 |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,065 cells (3.28%) in 71 groups, at most 176.5 um (206.5 and 175.2 um on draws 2 and 3) | met on the final layout, **missed** on draw 2 by 6.5 um |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 15.505 mW of 145.4 mW (release 1.4: 15.674 of 145.1) | **missed** (14.0 mW) |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.36 mV) at most, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -3.85, -3.90 and +5.52%, median 0.58, 0.27 and 0.93% on release 1.5's three draws | met on the final layout, **missed** on draw 3 (m_axis_tready paths) |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261223-0103, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
-| Stuck-at test coverage of the hand-off netlist (make atpg, release 1.4) | at least 95% | 96.65% (95.24% without 4,607 faults shown by the shift test only from random states), fault coverage 94.54%, 2,162 patterns, 138.0 ms at 25 MHz; every pattern passes in gate-level simulation | met |
+| Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.73% (95.42% without 4,240 faults shown by the shift test only from random states), fault coverage 94.57%, 2,183 patterns, 139.3 ms at 25 MHz on release 1.5's netlist; every pattern passes in gate-level simulation (release 1.4: 96.65%) | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261222-0747 (release 1.3); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks (runs/release_1_3.rst; release 1.4 ran it again and added the test-pattern steps, runs/release_1_4.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.3 also misses the clock power targets by 0.014 mW against release 1.2 and the layer RC target on placement draws 2 and 3 (section Release 1.3).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0103 (release 1.5); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks, of which the clock check fails at one clock pin (runs/release_1_5.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.5 misses the clock-pin slew on its final layout by 4.8 ps at one pin, the layer RC target on placement draw 3 and the spare reach on draw 2, and the clock power target stands missed (section Release 1.5).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.5
+
+Release 1.5 is commit 98b7a01; later commits add its records. It times the SRAM macro at the slow and fast corners from the kit's own data and measures how far the block tolerates a slower macro. The RTL, outline, pins, macro placement, limits and testbench are release 1.4's.
+
+- **Basis.** The kit gives the macro a typical view only, and views of a sibling macro of the same family at other conditions. `scripts/sram_corner_evidence.py` writes the ratios of the kit's views to typical (the block's register kinds, the cells that drive the SRAM pins, the sibling's process, voltage and temperature views), and `make sram-evidence-check` holds the figures of constraints/bva_sram_corners.toml to them and to what the flow and sign-off read. The cells give up to 2.11 at ss_100C_1v60 and down to 0.46 at ff_n40C_1v95, the sibling only 1.16 at SS and 1.7 V, and the sibling's 100 C view is one scale factor of 13 over the whole view and is left out, with what it would mean stated (doc/closure.rst, section SRAM corner timing).
+- **Constraints.** Both modes' constraint files give the macro, in sign-off's session of each corner, the read delay and setup at 2.40 times the view at the slow corner and the read delay at 0.40 times at the fast corner, with the 10% derate on top. The flow's sessions hold both corners and read copies of the view scaled by the same figures, which also carry the fast hold figure of 0.42 that sign-off's constraint check would take for relief. `make sram-arc-compare` shows the flow's and sign-off's read arcs equal to 0.0 ps on one path of each group.
+- **Layout.** Synthesis reads the slow copy, so the netlist and layout changed. The floorplan now keeps release 1.4's pins, box for box (flow/pins.tcl), since the netlist-driven pin placement had moved 163 of 173 pins. With the read delay at 2.64 times the view the port 1 read paths joined the 1,000 worst setup paths, and their long nets failed the layer RC target on every draw of the first build (worst -7.04 to -9.15%). The global-route stage now sizes the repeaters on the read nets to their span; every read path is within 3.9% on the release's draws (doc/closure.rst, section Release 1.5).
+- **Review.** A reviewer read the evidence, the tolerance and the first version of the constraints before the layouts were run and found five serious faults, among them copies given to sign-off as real corner views, which hid its typical-only note, and a check that passed figures kinder than the evidence. All were fixed (doc/design_review.rst, section Review of the SRAM corner timing).
+
+| Figure | Release 1.4, run bva-20261222-0747 | Release 1.5, run bva-20261223-0103 |
+| --- | --- | --- |
+| SRAM read arcs at ss_100C_1v60, late, with the 10% derate | 1.10 times the view | 2.64 times the view |
+| SRAM setup checks at ss_100C_1v60 | as the view | 2.40 times the view |
+| SRAM read arcs at ff_n40C_1v95, early | 0.90 times the view | 0.36 times the view |
+| SRAM hold checks at ff_n40C_1v95 | as the view | 0.42 times the view in the flow, as the view at sign-off |
+| Synthesized cells | 32,526 | 32,488 |
+| Signal pins | release 1.3's | identical, box for box |
+| Setup slack at ss_100C_1v60, func / scan_shift | +1.848 / +6.020 ns | +1.718 / +7.504 ns |
+| Hold slack at ff_n40C_1v95 | +0.093 ns | +0.095 ns |
+| Power at the sign-off workload, clock group | 145.06 mW, 15.674 mW | 145.37 mW, 15.505 mW |
+| Static IR drop | 0.465% (8.37 mV) | 0.465% (8.36 mV) |
+| clk_core insertion / skew at ss_100C_1v60 | 2.734 / 0.349 ns | 2.789 / 0.462 ns |
+| Worst clock-pin slew at tt_025C_1v80, draws 1, 2, 3 | 141.6, 144.8, 142.1 ps | 154.8, 141.9, 141.9 ps |
+| Spares, farthest register, draws 1, 2, 3 | 174.9, 181.6, 180.1 um | 176.5, 206.5, 175.2 um |
+| Layer RC worst error, draws 1, 2, 3 | +2.48, -6.31, +5.59% | -3.85, -3.90, +5.52% |
+| Largest SRAM read-delay scale at ss_100C_1v60 with setup met: tile RAMs, vote banks, edge RAM | 9.49, 8.03, 10.98 times the view | 9.28, 9.36, 10.66 times the view |
+| Largest setup-check scale at ss_100C_1v60: tile, vote, edge | 62.0, 34.8, 53.1 | 63.7, 39.7, 49.3 |
+| Hold that the macros' inputs can add at ff_n40C_1v95: tile, vote, edge | 0.258, 0.357, 0.179 ns | 0.297, 0.273, 0.187 ns |
+| Stuck-at test coverage, patterns, test time at 25 MHz | 96.65%, 2,162, 138.0 ms | 96.73%, 2,183, 139.3 ms |
+
+Release 1.5's final database, build/bva/final.odb of run bva-20261223-0103 (DEF hash 5f8eb22f1018), replaces release 1.3's as the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. The integration notes give the derates, the tolerance and what the receiving team must check when the macro's own corner views arrive (doc/integration.rst, section SRAM timing).
+
+`make signoff THREADS=4` in a fresh clone of commit 98b7a01 rebuilt run bva-20261223-0103 byte for byte (final.def 5f8eb22f1018) and gave SIGNOFF PASS (30 checks passed; setup +1.718 ns, hold +0.095 ns). 20 of its 21 project steps passed: the clock check failed on the one clock pin over 150 ps listed below, and the five SRAM steps (evidence, its check and bad cases, the arc comparison and the tolerance) passed. In the same clone, placement draws 2 and 3 were rebuilt byte for byte. `signoff run signoff/bva.toml --release` at the same commit failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.4), with every other item passing, the lock and the record among them. CI at the same commit, with an empty HOME, gave 13 passed and 0 failed (runs/release_1_5.rst).
+
+Misses and limits of release 1.5:
+
+- Clock-pin slew on the final layout: one pin at 154.8 ps at tt_025C_1v80 against 150, the input of the top inverter clk_core_top_4_0_1_1_3_2. The net runs nearly straight over 896 um from its clkinv_16 driver; the flow's extraction read 0.209 ns at the slow corner, under the route stage's 0.22 ns threshold, where sign-off's reads 0.2495 ns. A repeater or a second driver on the net was not tried, since either moves the tree's insertion at 0.462 ns of skew against 0.5 ns and needs three new draws (doc/closure.rst, section Release 1.5). Draws 2 and 3 pass.
+- Layer RC on draw 3: 37 paths from m_axis_tready to result registers at up to +5.52%, the kind of path that missed on release 1.3's draw 3. The final layout and draw 2 pass (-3.85 and -3.90%).
+- Spares on draw 2: one register 206.5 um from the nearest group against 200 um. The final layout and draw 3 pass (176.5 and 175.2 um).
+- Clock power: 15.505 mW against 14.0 mW (release 1.4: 15.674 mW); top inverters 4.531 mW, leaf buffers 6.760 mW, the rest in free buffers, gate copies, pad buffers and the clk_link tree.
+- The first build with pins placed anew (run bva-20261223-0008) gave SIGNOFF PASS but missed layer RC by 0.07% on its final draw and the clock-pin slew on its draw 2 (178.8 ps); a refitted table, read registers moved to their dout pins, detailed routing without timing-driven layer choice and an ECO repair of clock slew were tried and not kept (doc/closure.rst, section Release 1.5).
+- The corner figures rest on the cells' ratios, not on the macro's own characterization; figures at the slow and fast corners that involve an SRAM pin stay estimates, and sign-off still notes that the macro is typical-only. Sign-off checks hold into the macro at the fast corner against the typical hold figure, 33 ps easier than the flow, because its constraint check reads an early check derate below 1 as relief; the tolerance leaves 0.187 ns at the least.
+- The macro's slews, pin capacitance and power stay typical at every corner (review findings C7 and C8).
+- The test-pattern and mutant misses of release 1.4 stand in kind: 4,240 scan-enable faults are counted from three random states (95.42% without them), 530 faults are not detected, and the main bench catches 25 of 30 mutants.
 
 ## Release 1.4
 
@@ -171,11 +216,14 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
 | `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
-| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, scan shift, four-state reset, equivalence and the test patterns |
+| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, spares, SRAM corner timing, scan shift, four-state reset, equivalence and the test patterns |
 | `make atpg` | stuck-at test patterns and the fault list of the hand-off netlist in build/atpg (doc/dft.rst, section Manufacturing test) |
 | `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
 | `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
 | `make scan-test-timing` | timing of scan_in, the reset bypass and scan_en on the hand-off views |
+| `make sram-evidence`, `make sram-evidence-check`, `make sram-evidence-bad` | the SRAM corner evidence table against its copy in doc/, the corner figures held to the evidence, the constraints and the scaled views, and five bad cases that must fail |
+| `make sram-tolerance`, `make sram-tolerance-bad` | the read-delay and constraint tolerance of each group of SRAMs in a sign-off run's sessions (`SIGNOFF_OUT`), and two cases that must fail |
+| `make sram-arc-compare` | the SRAM read arcs in the flow's and in sign-off's sessions, one path of each group |
 
 build/ is where every result goes. Sign-off reads the layout from build/bva by default (`-D layout=FOLDER` points it elsewhere).
 
@@ -187,7 +235,7 @@ build/ is where every result goes. Sign-off reads the layout from build/bva by d
 | tb/, tests/ | top-level testbench, unit benches, generated test cases (tests/cases) and the model's tests |
 | model/ | Python reference model, cycle model and case generator |
 | formal/ | Murphi models of the vote crossbar and bank pipeline |
-| constraints/ | SDC for the func and scan_shift modes |
+| constraints/ | SDC for the func and scan_shift modes, and the SRAM's corner figures |
 | flow/ | technology set-up, floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, GDS and views |
 | scripts/ | CI and sign-off drivers and the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits, feed points and the pending list |
