@@ -8,7 +8,8 @@
 # ARC_ROLE=flow: loads the libraries as the flow does, by sourcing ARC_FLOW_LOAD (flow/sky130hd/load.tcl, with
 #   TECH_DIR), the same database, the SDC as the flow reads it with ::clock_tree_built 1, and sign-off's SPEF per
 #   corner (slow: ARC_SPEF_SLOW, fast: ARC_SPEF_FAST); reports the arcs of the paths in ARC_IN (the signoff runs'
-#   files) at the matching corner and fails if one differs from sign-off's by more than 1 ps.
+#   files) at the matching corner, and at the fast corner the hold requirement at each group's worst hold check
+#   into its macros, and fails if one differs from sign-off's by more than 1 ps.
 #
 # environment: ARC_ROLE, ARC_THREADS; signoff: ARC_STA_TCL, ARC_SIGNOFF_OUT, ARC_GROUPS (Tcl dict: group ->
 #   instances), ARC_TSV; flow: ARC_FLOW_LOAD, TECH_DIR, ARC_ODB, ARC_SDC, ARC_SPEF_SLOW, ARC_SPEF_FAST, ARC_IN
@@ -35,6 +36,25 @@ proc arc_on_path {dout end side scene} {
     set found [regexp -all -inline -line $pattern $text]
     if {[llength $found] != 3} { fail "no single line for $dout in the $side path report to $end[expr {$scene eq "" ? "" : " at $scene"}]:\n$text" }
     return [lindex $found 1]
+}
+
+# The hold requirement of the check at a macro input on the worst path to it: the library hold time plus the
+# clock uncertainty, from the Delay column of the path report (the flow's copy scales the hold value, sign-off's
+# constraints add the same figure as uncertainty at the macros' clock pins).
+proc requirement_at {end side scene} {
+    set where [list -to [get_pins $end] -path_delay $side -format full_clock_expanded -digits 6 -no_line_splits]
+    if {$scene ne ""} { lappend where -scene $scene }
+    sta::redirect_string_begin
+    report_checks {*}$where
+    set text [sta::redirect_string_end]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set library [regexp -all -inline -line "^\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+library $check time\\s*\$" $text]
+    if {[llength $library] != 3} { fail "no single library $check time line in the $side path report to $end:\n$text" }
+    set uncertainty [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock uncertainty\s*$} $text]
+    if {[llength $uncertainty] > 3} { fail "more than one clock uncertainty line in the $side path report to $end" }
+    set value [lindex $library 1]
+    if {[llength $uncertainty]} { set value [expr {$value + [lindex $uncertainty 1]}] }
+    return [format %.6f $value]
 }
 
 switch $::env(ARC_ROLE) {
@@ -104,8 +124,27 @@ switch $::env(ARC_ROLE) {
             if {$worst eq ""} { fail "group $group: no $side path out of its macros" }
             lassign $worst slack dout end
             set arc [arc_on_path $dout $end $side ""]
-            puts $out [join [list $group $role $side $corner $dout $end [ns $slack] $arc] \t]
+            puts $out [join [list arc $group $role $side $corner $dout $end [ns $slack] $arc] \t]
             puts "sram arc compare: $group, sign-off $corner $side: $dout -> $end, arc $arc ns"
+            if {$side eq "min"} {
+                # and the hold requirement at the group's worst hold check into its macros' inputs
+                set data [lmap pin [get_pins -of_objects $cells -filter "direction == input"] {
+                    if {[get_property $pin is_clock]} continue
+                    set pin
+                }]
+                set in ""
+                foreach end [sta::find_timing_paths -to $data -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+                    if {$in eq "" || [$end slack] < [$in slack]} { set in $end }
+                }
+                if {$in eq ""} { fail "group $group: no hold path into its macros" }
+                # the path end lives only until the next report, so its figures are taken first
+                set pin [name [$in pin]]
+                set start [name [get_property $in startpoint]]
+                set in_slack [ns [$in slack]]
+                set requirement [requirement_at $pin min ""]
+                puts $out [join [list check $group $role $side $corner $start $pin $in_slack $requirement] \t]
+                puts "sram arc compare: $group, sign-off $corner hold check at $pin: requirement $requirement ns"
+            }
         }
         close $out
         file rename -force $::env(ARC_TSV).tmp $::env(ARC_TSV)
@@ -134,26 +173,34 @@ switch $::env(ARC_ROLE) {
             sta::set_path_divider /
         }
         set rows 0
+        set checks 0
         set worst 0.0
         foreach file $::env(ARC_IN) {
             set channel [open $file]
             while {[gets $channel line] >= 0} {
                 set words [split $line \t]
-                if {[llength $words] != 8} { fail "$file: unparsed line: $line" }
-                lassign $words group role side corner dout end slack signoff_arc
-                set flow_arc [arc_on_path $dout $end $side $role]
-                set difference [expr {abs($flow_arc - $signoff_arc)}]
+                if {[llength $words] != 9 || [lindex $words 0] ni {arc check}} { fail "$file: unparsed line: $line" }
+                lassign $words what group role side corner dout end slack signoff_value
+                if {$what eq "arc"} {
+                    set flow_value [arc_on_path $dout $end $side $role]
+                    set shown $dout
+                    incr rows
+                } else {
+                    set flow_value [requirement_at $end $side $role]
+                    set shown "hold requirement at $end"
+                    incr checks
+                }
+                set difference [expr {abs($flow_value - $signoff_value)}]
                 set worst [expr {max($worst, $difference)}]
-                incr rows
                 puts [format "sram arc compare: %-5s %-4s %-13s %s: sign-off %s ns, flow %s ns, difference %.1f ps" \
-                    $group [expr {$side eq "max" ? "setup" : "hold"}] $corner $dout $signoff_arc $flow_arc [expr {$difference * 1000}]]
-                if {$difference > 0.001} { lappend differ "$group $corner $dout" }
+                    $group [expr {$side eq "max" ? "setup" : "hold"}] $corner $shown $signoff_value $flow_value [expr {$difference * 1000}]]
+                if {$difference > 0.001} { lappend differ "$group $corner $shown" }
             }
             close $channel
         }
-        if {!$rows} { fail "no path to compare in $::env(ARC_IN)" }
-        if {[info exists differ]} { fail "the flow's arcs differ from sign-off's by more than 1 ps on [join $differ {, }]" }
-        puts "sram arc compare: PASS, $rows arcs, the flow's agree with sign-off's within [format %.2f [expr {$worst * 1000}]] ps"
+        if {!$rows || !$checks} { fail "no arc or no hold check to compare in $::env(ARC_IN)" }
+        if {[info exists differ]} { fail "the flow's figures differ from sign-off's by more than 1 ps on [join $differ {, }]" }
+        puts "sram arc compare: PASS, $rows arcs and $checks hold requirements, the flow's agree with sign-off's within [format %.2f [expr {$worst * 1000}]] ps"
     }
     default { fail "ARC_ROLE $::env(ARC_ROLE): signoff or flow" }
 }

@@ -47,7 +47,8 @@ FIGURE_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 OCV = {"early": 0.90, "late": 1.10}
 # the macro's lib-cell derates in each branch of the mode sdcs, as (toml figure or none, factor)
 # the fast hold figure has no derate, because sign-off's constraint check takes a check
-# derate below 1 for help; it stays in the flow's copies of the view
+# derate below 1 for help; sign-off's fast branch carries it as hold uncertainty at the
+# macros' clock pins instead (check_uncertainty), and the flow's copies as scaled values
 BRANCH_DERATES = {
     "ss_100C_1v60": {("early", "cell_delay"): (None, OCV["early"]), ("late", "cell_delay"): ("delay", OCV["late"]),
                      ("late", "cell_check"): ("constraint", 1.0)},
@@ -1156,9 +1157,12 @@ def render_bounds(ev):
                                                "-early -cell_check", "-late -cell_check"], rows)
     L.append("The slow setup derate equals the copies' max(value, value x figure) because the typical "
              "view's setup figures are positive, which the check confirms. The fast constraint figure has "
-             "no derate, because sign-off's constraint check takes a check derate below 1 for help. "
-             "Sign-off therefore checks hold at ff_n40C_1v95 against the typical hold figures, and only "
-             "the flow's copy carries the fast constraint figure.")
+             "no derate, because sign-off's constraint check takes a check derate below 1 for help. The "
+             "fast branch carries it as hold uncertainty at the macros' clock pins instead: clk_core's hold "
+             "uncertainty, which a pin's uncertainty replaces, plus the view's hold value times (figure - 1), "
+             "which the check requires to four decimals; it equals the "
+             "copies' scaled hold only while every hold value of the view is one number, which the check "
+             "also requires. A clock uncertainty on the macro in any other branch or side fails.")
     L.append("")
     L.append("The flow reads the technology set-up's scaled copies of the view instead (tech.json, sram "
              "views and repair_views). The first line of each copy must name the toml's delay and "
@@ -1366,8 +1370,25 @@ def walk_sdc(commands, branch, found, master):
                 for k in kinds or ["cell_delay", "net_delay"]:
                     found["derates"].append({"branch": branch, "side": side,
                                              "kind": " ".join([k] + other), "value": value})
-        elif any("set_timing_derate" in w for w in words[1:]):
-            found["problems"].append(f"a derate inside {command}, which the check does not follow")
+        elif command == "set_clock_uncertainty":
+            sides, value, targets = [], None, []
+            for w in words[1:]:
+                if w in ("-setup", "-hold"):
+                    sides.append(w[1:])
+                elif re.fullmatch(r"[0-9.]+(?:[eE][-+]?\d+)?", w) and value is None:
+                    value = float(w)
+                elif not w.startswith("-"):
+                    targets.append(w)
+            text = " ".join(targets)
+            if "get_clocks" in text and "clk_core" in text and ("hold" in sides or not sides):
+                found["clock_hold"].append({"branch": branch, "value": value})
+            if "sram_master" in text or master in text:
+                if not re.search(r"clk\*", text):
+                    found["problems"].append(f"an SRAM clock uncertainty on {text}, not on the macros' clock pins")
+                for side in sides or ["setup", "hold"]:
+                    found["uncertainties"].append({"branch": branch, "side": side, "value": value})
+        elif any(w in ("set_timing_derate", "set_clock_uncertainty") for w in " ".join(words[1:]).split()):
+            found["problems"].append(f"a derate or uncertainty inside {command}, which the check does not follow")
 
 
 def expected_derates(figures):
@@ -1385,11 +1406,12 @@ def expected_derates(figures):
     return out
 
 
-def check_sdc(paths, figures, master, say):
+def check_sdc(paths, figures, master, say, hold_range=None):
     ok = True
     expected = expected_derates(figures)
     for path in paths:
-        found = {"names": {}, "branches": [], "derates": [], "problems": []}
+        found = {"names": {}, "branches": [], "derates": [], "uncertainties": [], "clock_hold": [],
+                 "problems": []}
         with open(path, encoding="utf-8") as handle:
             walk_sdc(tcl_commands(handle.read()), None, found, master)
         for problem in dict.fromkeys(found["problems"]):
@@ -1430,7 +1452,43 @@ def check_sdc(paths, figures, master, say):
                 if key not in want:
                     say(f"{path} {label} -{key[0]} -{key[1]}: {got[key]}, not expected there: FAIL")
                     ok = False
+        ok = check_uncertainty(path, found, figures, hold_range, say) and ok
     return ok
+
+
+def check_uncertainty(path, found, figures, hold_range, say):
+    # Sign-off takes an early check derate below 1 for relief, so the fast hold figure is hold
+    # uncertainty at the macros' clock pins in the fast branch. An uncertainty on a pin replaces the
+    # clock's there, so it is clk_core's hold uncertainty plus -hold x (1 - figure), which equals the
+    # copies' max(value, value x figure) only while every hold value of the view is one number.
+    ok = True
+    base = [u["value"] for u in found["clock_hold"] if u["branch"] is None]
+    if len(base) != 1 or base[0] is None or any(u["branch"] is not None for u in found["clock_hold"]):
+        say(f"{path}: clk_core's hold uncertainty is set {len(base)} times outside the corner branches "
+            f"and {len(found['clock_hold']) - len(base)} times inside, expected once outside: FAIL")
+        return False
+    corner = "ff_n40C_1v95"
+    for u in found["uncertainties"]:
+        if u["branch"] != corner or u["side"] != "hold":
+            say(f"{path}: SRAM clock uncertainty -{u['side']} {u['value']} in the "
+                f"{u['branch'] or 'unbranched'} part, expected only -hold in the {corner} branch: FAIL")
+            ok = False
+    got = [u["value"] for u in found["uncertainties"] if u["branch"] == corner and u["side"] == "hold"]
+    if hold_range is None or hold_range[0] != hold_range[1] or hold_range[0] > 0:
+        say(f"{path} {corner}: the view's hold values {hold_range} are not one negative number, so no "
+            f"uncertainty can stand for the hold figure: FAIL")
+        return False
+    figure = figures[corner]["constraint"]
+    want = base[0] + -hold_range[0] * (1 - figure)
+    how = f"clk_core's {base[0]:.3f} + {-hold_range[0]:.3f} x (1 - constraint {figure:.2f})"
+    if len(got) != 1 or got[0] is None:
+        say(f"{path} {corner} hold uncertainty at the SRAM clock pins: {len(got)} found, expected one of "
+            f"{want:.4f} ns ({how}): FAIL")
+        return False
+    good = round(got[0], 4) == round(want, 4)
+    say(f"{path} {corner} hold uncertainty at the SRAM clock pins: {got[0]:.4f}, expected {want:.4f} ns "
+        f"({how}): {'ok' if good else 'FAIL'}")
+    return ok and good
 
 
 def check_view_signs(ev, say):
@@ -1521,7 +1579,9 @@ def check(ev, path, sdc_paths, tech_path):
         say(f"no delay and constraint figures in {path} to hold the SDC derates and views to: FAIL")
         ok = False
     elif sdc_paths:
-        ok = check_sdc(sdc_paths, figures, master, say) and ok
+        holds = [v for k, v in ev["block_macro"]["constraints"].items() if k.startswith("hold")]
+        hold_range = (min(lo for lo, _ in holds), max(hi for _, hi in holds)) if holds else None
+        ok = check_sdc(sdc_paths, figures, master, say, hold_range) and ok
         ok = check_view_signs(ev, say) and ok
     if tech_path and complete:
         ok = check_tech(tech_path, figures, master, say) and ok

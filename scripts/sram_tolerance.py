@@ -43,7 +43,7 @@ SESSION_LINES = [
 # result lines of the Tcl script: kind -> number of fields after the kind
 FIELDS = {
     "baseline": 4, "derate_read": 11, "derate_check": 7, "worst": 6,
-    "read_setup": 18, "read_hold": 18, "check_setup": 13, "check_hold": 14, "end": 1,
+    "read_setup": 18, "read_hold": 18, "check_setup": 13, "check_hold": 15, "end": 1,
 }
 
 
@@ -374,7 +374,9 @@ def main():
                 summary.append(f"{title:10} {mode:10} hold at ff: read delay down to {shown} (today {today}), "
                                f"hold slack today {worst_out[0]} ns")
                 (today, k, meaningful, slack, past, bound, all_ok, start, end, view, margin, worst,
-                 allowed) = found[ff]["check"][group]
+                 allowed, unc) = found[ff]["check"][group]
+                today_req = f"{float(view) + float(unc):.6f}"
+                with_unc = f" plus {unc} ns of hold uncertainty at the clock pin" if float(unc) else ""
                 if meaningful == "1":
                     text = f"scale down to {k}"
                     detail = f"hold constraint at K {margin} ns; unrounded {bound}"
@@ -382,13 +384,15 @@ def main():
                     text = f"no scale (would be {bound}, below 0): +{worst} ns"
                     detail = (f"the slack, {worst} ns, exceeds the view's {view} ns: a zero-slack scale would be "
                               f"{bound}, a sign flip, so the margin is an added hold requirement of {worst} ns "
-                              f"(the constraint may rise from {view} to {allowed} ns)")
+                              f"(the requirement, today the view's {view} ns{with_unc}, may rise from "
+                              f"{today_req} to {allowed} ns)")
                 add(group, mode, ff[1], "hold_constraint_margin", today, k if meaningful == "1" else worst,
                     "x view" if meaningful == "1" else "ns", slack, past, start, end, detail)
-                check_rows.append([cell(title), literal(mode), "hold at ff", text, f"{view} ns to {allowed} ns",
+                check_rows.append([cell(title), literal(mode), "hold at ff", text,
+                                   f"{view} ns{' (' + today_req + ' ns with the uncertainty)' if float(unc) else ''} to {allowed} ns",
                                    f"{literal(start)} to {literal(end)}", worst])
                 summary.append(f"{title:10} {mode:10} hold at ff: inputs take {worst} ns more hold requirement "
-                               f"({view} to {allowed} ns)")
+                               f"({today_req} to {allowed} ns{', the view with ' + unc + ' ns of uncertainty today' if float(unc) else ''})")
             for corner in CORNERS:
                 if (mode, corner) not in found:
                     continue

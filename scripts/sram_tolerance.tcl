@@ -141,6 +141,20 @@ proc worst_end {dir side cells} {
 }
 proc launch_pin {end} { [lindex [get_property $end points] 0] pin }
 proc start_name {end} { name [get_property $end startpoint] }
+# the clock uncertainty on a check, as the path report of the worst path to the pin gives it (seconds; 0 without
+# such a line): the SDC may put the fast hold figure on the macros' clock pins as hold uncertainty
+proc check_uncertainty {pin side} {
+    sta::redirect_string_begin
+    report_checks -to $pin -path_delay $side -format full_clock_expanded -digits 6 -no_line_splits
+    set text [sta::redirect_string_end]
+    set found [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock uncertainty\s*$} $text]
+    if {[llength $found] > 3} { fail "more than one clock uncertainty line on the path to [name $pin]:\n$text" }
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library (setup|hold) time\s*$} $text]} {
+        fail "no library check line on the path to [name $pin]:\n$text"
+    }
+    if {![llength $found]} { return 0.0 }
+    return [expr {abs([lindex $found 1]) * 1e-9}]
+}
 
 # the raw arc delay of the view (no derate) from the macro's clock pin to a dout pin, for the dout transition
 proc raw_arc {dout rf side} {
@@ -390,6 +404,7 @@ proc check_scale {group cells side} {
         if {$worst_slack eq "" || [$end slack] < $worst_slack} {
             set worst_slack [$end slack]
             set worst_pin [name [$end pin]]
+            set worst_pin_object [$end pin]
             set worst_view $view
         }
     }
@@ -409,13 +424,14 @@ proc check_scale {group cells side} {
         return
     }
     # hold: a scale that reaches zero slack exists only while it stays positive
+    set worst_unc [check_uncertainty $worst_pin_object min]
     set meaningful [expr {$bound > 0}]
     set k [expr {$meaningful ? [ceil2 $bound] : 0.0}]
     derate_check $cells min $k
     set end [group_worst $cells in min]
     set slack_k [$end slack]
     set figures [list [start_name $end] [name [$end pin]] [ns $bound_view] [ns [$end margin]] [ns $worst_slack] \
-        [ns [expr {$worst_view + $worst_slack}]]]
+        [ns [expr {$worst_view + $worst_unc + $worst_slack}]] [ns $worst_unc]]
     if {!$meaningful} {
         # at a zero constraint the worst path loses exactly the view's value
         set expected [expr {$worst_slack - $worst_view * ($k - $today)}]
