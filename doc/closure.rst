@@ -460,7 +460,7 @@ On draw 2 the one path is vote RAM 0's read port (u_accum.u_vote_ram0.u_macro/cl
 Release 1.5
 -----------
 
-Release 1.5 times the SRAM at the slow and fast corners from the kit's evidence (section SRAM corner timing). Synthesis reads the slow copy of the view, so the netlist changed (32,488 cells against 32,526) and the layout was built again from synthesis. The RTL, outline, macro placement, limits and testbench are those of release 1.4, and so are the pins. The netlist-driven pin placement of the floorplan had moved 163 of the 173 signal pins on the first builds, so the floorplan now puts every pin on the layer and box of release 1.4's final DEF (flow/pins.tcl, written by flow/pins.py with ``make pins-freeze``). Runs bva-20261223-0103, -0103-d2 and -0103-d3 are the release's three placement draws, built with four threads from the tree of commit 0a290d5 and rebuilt byte for byte, all three, from release commit 98b7a01 in a clean clone (runs/release_1_5.rst), and run bva-20261223-0103 is the final layout (final.def hash 5f8eb22f1018, and f1156d549d54 and c80ac241e1b3 on draws 2 and 3). Their pins equal release 1.4's, box for box.
+Release 1.5 times the SRAM at the slow and fast corners from the kit's evidence (section SRAM corner timing). Synthesis reads the slow copy of the view, so the netlist changed (32,488 cells against 32,526) and the layout was built again from synthesis. The RTL, outline, macro placement, limits and testbench are those of release 1.4, and so are the pins. The netlist-driven pin placement of the floorplan had moved 163 of the 173 signal pins on the first builds, so the floorplan now puts every pin on the layer and box of release 1.4's final DEF (flow/pins.tcl, written by flow/pins.py with ``make pins-freeze``). Runs bva-20261223-0103, -0103-d2 and -0103-d3 are the release's three placement draws, built with four threads from the tree of commit 0a290d5 and rebuilt byte for byte, all three, from commit 98b7a01 and again from release commit ef0732f in clean clones (runs/release_1_5.rst), and run bva-20261223-0103 is the final layout (final.def hash 5f8eb22f1018, and f1156d549d54 and c80ac241e1b3 on draws 2 and 3). Their pins equal release 1.4's, box for box.
 
 SRAM read nets
 ~~~~~~~~~~~~~~
@@ -559,16 +559,16 @@ The SRAM macro, sky130_sram_2kbyte_1rw1r_32x512_8, comes with a typical Liberty 
 
 The fast read figure was 0.50 until the release's own layouts were measured: on run bva-20261223-0008 a nor2_2 that drives u_accum.u_vote_ram0.u_macro/din0[7] speeds up 0.466 times, and ``make sram-evidence-check`` failed on 0.50; on the final layout the fastest is a nor2_2 on u_accum.u_vote_ram2.u_macro/din0[5] at 0.459. The figure of 0.40 leaves room for the drivers of a later layout. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
 
-Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.36 early (0.40 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Sign-off therefore checks hold into the macro at the fast corner against the typical figure, 33 ps easier than the flow. The tolerance below shows at least 0.18 ns of hold margin on those inputs.
+Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.36 early (0.40 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Every hold value of the view is -0.056 ns, so the figure moves the requirement by a constant 0.0325 ns (0.056 x (1 - 0.42)), and at ff_n40C_1v95 both files give the macros' clock pins, the capture clock of every hold check into the macro, a hold uncertainty of 0.0825 ns: the clocks' own 0.050 ns, which an uncertainty on a pin replaces there, plus 0.0325 ns. Up to commit 6c07cb7 sign-off checked those holds against the typical figure, 33 ps easier than the flow. A first version of the change set 0.0325 ns alone, which sign-off's constraint check refused (hold uncertainty of at least 0.05 ns), and then 0.0504 ns, which the arc comparison below failed by 50 ps, because it replaced the clocks' 0.050 ns at those pins. ``make sram-evidence-check`` requires the uncertainty to equal clk_core's hold uncertainty plus the view's hold value times (figure - 1), to four decimals, and the view's hold values to be one number, and ``make sram-evidence-bad`` runs it on a copy with 0.0325 ns, which must fail. The tolerance below shows 0.154 ns of hold margin on those inputs at the least.
 
-The flow's sessions hold both corners at once, and a derate cannot differ between them. The technology set-up therefore writes copies of the view with the read arcs and checks scaled by the same figures (build/tech/sram/), and each layout stage reads the slow copy as the late library of the slow corner and the fast copy as the early library of the fast corner, with the typical view on the other side of each. Synthesis reads the slow copy. The hand-off Liberty views, the port-arc check, the clock check, the layer RC probe and the test-timing report read the same pair for their corner. With the 10% derate of the constraints on top, the flow times each read arc as sign-off does. ``make sram-arc-compare`` shows it on one path of each group of macros, in sign-off's sessions and in a session that reads the libraries as flow/sky130hd/load.tcl does, both on sign-off's extraction.
+The flow's sessions hold both corners at once, and a derate cannot differ between them. The technology set-up therefore writes copies of the view with the read arcs and checks scaled by the same figures (build/tech/sram/), and each layout stage reads the slow copy as the late library of the slow corner and the fast copy as the early library of the fast corner, with the typical view on the other side of each. Synthesis reads the slow copy. The hand-off Liberty views, the port-arc check, the clock check, the layer RC probe and the test-timing report read the same pair for their corner. With the 10% derate of the constraints on top, the flow times each read arc as sign-off does. ``make sram-arc-compare`` shows it on one path of each group of macros, in sign-off's sessions and in a session that reads the libraries as flow/sky130hd/load.tcl does, both on sign-off's extraction. At the fast corner it also compares the hold requirement (library hold time plus clock uncertainty) at each group's worst hold check into its macros: 0.0265 ns at sign-off and 0.02648 ns in the flow on run bva-20261223-0103.
 
 The figures rest on the cells and not on a characterization of the macro. Sign-off says so with a note that paths touching the macro are estimates, and the figures at the slow and fast corners that involve an SRAM pin remain estimates.
 
 Evidence
 ~~~~~~~~
 
-``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0103. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on five bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, and a copy that names x2.3), each of which must fail for its own reason.
+``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0103. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on six bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, a copy that names x2.3, and a fast hold uncertainty of 0.0325 ns in place of 0.0825), each of which must fail for its own reason.
 
 The sibling macro (32x256 1rw1r, the same family) is the only one with views at other conditions. Its SS and 1.7 V views give a read delay of 1.164 times its typical view together, far less than the cells, and its views keep setup, hold and pin capacitance the same at every condition, so they say nothing about those. Its 100 C view gives 13.17 times the typical read delay and minimum period while its clock-pin energy falls to 1/13.18, which is one scale factor over the whole view, and it is left out for that reason. If it were real, the read delay at the slow corner would be about 15 times the typical view, and the tolerance below shows that the block fails setup above 9.28 times. The figures of the slow corner would then not hold, and the receiving team must check the macro's own corner views (integration notes, section SRAM timing).
 
@@ -586,22 +586,22 @@ Tolerance
      - Read delay at ss_100C_1v60, release 1.4 (run bva-20261222-0747)
      - Read delay at ss_100C_1v60, release 1.5 (run bva-20261223-0103)
      - Setup of the inputs at ss_100C_1v60, release 1.5
-     - Hold added at the inputs at ff_n40C_1v95, release 1.5
+     - Hold added at the inputs at ff_n40C_1v95 on top of the 0.42 hold figure, release 1.5
    * - tile RAMs
      - 9.49 (4.50 ns)
      - 9.28 (4.53 ns)
      - 63.7
-     - 0.297 ns
+     - 0.265 ns
    * - vote banks
      - 8.03 (4.13 ns)
      - 9.36 (4.47 ns)
      - 39.7
-     - 0.273 ns
+     - 0.241 ns
    * - edge RAM
      - 10.98 (4.90 ns)
      - 10.66 (5.05 ns)
      - 49.3
-     - 0.187 ns
+     - 0.154 ns
 
 The figures in use are 2.64 for the read delay at the slow corner and 2.40 for setup, so each group has more than three times that margin in read delay. The read paths are bound by the capture registers of port 1 (g_tile[3].u_tile_ram.p1_rdata[9], u_accum.u_vote_ram0.p1_rdata[20] and u_edge_ram.p1_rdata[11] on release 1.5), whose data arrive 8.0 to 8.2 ns after the falling edge at the limit. In the scan_shift mode the read delay may grow 34.9 to 37.1 times. At the fast corner every path launched by a macro holds with no read delay at all, since it starts half a period before its capture edge, and the hold slack into the macros' inputs allows the added requirement above.
 

@@ -453,7 +453,7 @@ listed with their reasons in constraints/bva_sram_corners.toml:
    * - ff_n40C_1v95
      - 1.10 / 0.36
      - as the view
-     - 0.42 of the view in the flow, as the view at sign-off
+     - 0.42 of the view
 
 Each figure includes the 10% on-chip-variation derate of the constraints. The
 slow and fast figures rest on the cells' own ratios between corners, up to 2.11
@@ -462,6 +462,16 @@ for delay and 2.36 for setup at the slow corner and down to 0.46 for delay and
 family at those corners. They are estimates, and sign-off marks the paths that
 touch the macro as such. The macro's slews, pin capacitance and power are the
 typical view's at every corner.
+
+Sign-off's constraint check reads an early check derate below 1 as relief, so
+the fast hold figure reaches sign-off's ff_n40C_1v95 session as hold
+uncertainty at the macros' clock pins: 0.0825 ns, the clocks' own 0.050 ns
+(which an uncertainty on a pin replaces there) plus 0.0325 ns, the view's
+-0.056 ns hold times (0.42 - 1). The flow reads the scaled copy of the view
+instead. Both give the same hold requirement, +0.0265 ns at every macro input
+(``make sram-arc-compare``). This holds while every hold value of the view is
+one number, as in the kit's typical view; with corner views of the macro, time
+hold from them and drop the uncertainty.
 
 The hand-off constraints (views/bva_func.sdc and bva_scan_shift.sdc) keep only
 the typical branch of these derates, because they come with Liberty views of
@@ -484,19 +494,19 @@ sessions, how far each group of macros can move before a path fails
    * - Group
      - Read delay at ss_100C_1v60, largest
      - Setup of the inputs at ss_100C_1v60, largest
-     - Hold added at the inputs at ff_n40C_1v95
+     - Hold added at the inputs at ff_n40C_1v95, on top of the 0.42 hold figure and the 0.050 ns clock uncertainty
    * - tile RAMs (g_tile[0..3].u_tile_ram)
      - 9.28 times the view (4.53 ns after the falling edge at the macro)
      - 63.7 times (6.56 ns)
-     - 0.297 ns
+     - 0.265 ns
    * - vote banks (u_accum.u_vote_ram0..3)
      - 9.36 times (4.47 ns)
      - 39.7 times (4.09 ns)
-     - 0.273 ns
+     - 0.241 ns
    * - edge RAM (u_edge_ram)
      - 10.66 times (5.05 ns)
      - 49.3 times (5.07 ns)
-     - 0.187 ns
+     - 0.154 ns
 
 The figures in use are 2.64 for the read delay and 2.40 for setup at the slow
 corner. In the scan_shift mode the read delay may grow 34.9 to 37.1 times. The
@@ -516,7 +526,10 @@ relies on the block:
   ss_100C_1v60, against the largest scale above for each group, and at
   ff_n40C_1v95 against nothing, since the read paths hold at zero delay
 - the setup of the inputs at ss_100C_1v60 against the setup scale above, and
-  their hold at ff_n40C_1v95 against the hold margin above
+  their hold at ff_n40C_1v95 against the hold margin above, which counts
+  from 0.42 times the view's -0.056 ns; with real corner views, the hold
+  uncertainty at the macros' clock pins in the fast branch of both constraint
+  files goes back to the clocks' 0.050 ns
 - the clk0 and clk1 pin capacitance at each corner, which moves the SRAM clock
   pins' arrival (2.504 to 2.676 ns for the falling edge at ss_100C_1v60 on the
   final layout) and the insertion figures of this section
