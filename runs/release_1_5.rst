@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit 98b7a01. It times the SRAM macro at the slow and fast
+Release 1.5 is commit ef0732f. It times the SRAM macro at the slow and fast
 corners from the kit's own data (doc/closure.rst, section SRAM corner timing),
 measures the block's tolerance to a slower macro, and closes the block under
 the new figures. Synthesis reads the slow copy of the macro view, so the
@@ -12,34 +12,37 @@ bva-20261223-0103.
 make signoff from a clean checkout
 ----------------------------------
 
-A fresh clone of 98b7a01, placed beside the specification's locked limits so
+A fresh clone of ef0732f, placed beside the specification's locked limits so
 that the sign-off command compares them, ran ``make signoff THREADS=4``. It
 rebuilt the final layout byte for byte and gave SIGNOFF PASS. 20 of its 21
 project steps passed; the clock check failed at the typical corner on one
-clock pin, 154.8 ps against 150 ps, the miss that the README lists:
+clock pin, 154.8 ps against 150 ps, the miss that the README lists. An earlier
+clean clone of 98b7a01, the commit before the fast hold figure reached
+sign-off's constraints, gave the same layout, the same sign-off figures and
+the same steps:
 
 .. code-block:: text
 
-   PASS flow (248 s)
-   PASS signoff (1864 s)
-   FAIL clock_tree (76 s), last lines of build/signoff_checks/clock_tree.log:
-   PASS layer_rc (63 s)
+   PASS flow (318 s)
+   PASS signoff (1840 s)
+   FAIL clock_tree (89 s), last lines of build/signoff_checks/clock_tree.log:
+   PASS layer_rc (60 s)
    PASS stage_record (4 s)
    PASS stage_margins (1 s)
    PASS floorplan_targets (8 s)
    PASS spares (3 s)
    PASS sram_evidence (6 s)
    PASS sram_evidence_check (2 s)
-   PASS sram_evidence_bad (9 s)
-   PASS sram_arc_compare (73 s)
-   PASS sram_tolerance (79 s)
-   PASS scan_shift (1 s)
-   PASS four_state (2 s)
-   PASS equivalence (9 s)
-   PASS atpg (636 s)
-   PASS scan_patterns (177 s)
+   PASS sram_evidence_bad (12 s)
+   PASS sram_arc_compare (70 s)
+   PASS sram_tolerance (76 s)
+   PASS scan_shift (2 s)
+   PASS four_state (1 s)
+   PASS equivalence (10 s)
+   PASS atpg (655 s)
+   PASS scan_patterns (183 s)
    PASS scan_patterns_bad (6 s)
-   PASS atpg_crosscheck (107 s)
+   PASS atpg_crosscheck (97 s)
    PASS atpg_crosscheck_bad (14 s)
    failed steps: clock_tree
    20 passed, 1 failed
@@ -127,15 +130,24 @@ SRAM steps
 
 .. code-block:: text
 
+   sram evidence check: constraints/bva_func.sdc ff_n40C_1v95 hold uncertainty at the SRAM clock pins: 0.0825, expected 0.0825 ns (clk_core's 0.050 + 0.056 x (1 - constraint 0.42)): ok
+   sram evidence check: constraints/bva_scan_shift.sdc ff_n40C_1v95 hold uncertainty at the SRAM clock pins: 0.0825, expected 0.0825 ns (clk_core's 0.050 + 0.056 x (1 - constraint 0.42)): ok
    sram evidence check: PASS constraints/bva_sram_corners.toml
-   sram evidence: all five bad cases fail, each for its reason
+   case sdc_hold_0_0325: build/sram/bad/hold/bva_func.sdc ff_n40C_1v95 hold uncertainty at the SRAM clock pins: 0.0325, expected 0.0825 ns (clk_core's 0.050 + 0.056 x (1 - constraint 0.42)): FAIL
+   sram evidence: all six bad cases fail, each for its reason
    sram arc compare: tile  setup ss_100C_1v60  g_tile[3].u_tile_ram.u_macro/dout1[24]: sign-off 1.250037 ns, flow 1.250037 ns, difference 0.0 ps
    sram arc compare: vote  setup ss_100C_1v60  u_accum.u_vote_ram0.u_macro/dout1[20]: sign-off 1.261590 ns, flow 1.261590 ns, difference 0.0 ps
    sram arc compare: edge  setup ss_100C_1v60  u_edge_ram.u_macro/dout1[12]: sign-off 1.135611 ns, flow 1.135611 ns, difference 0.0 ps
    sram arc compare: tile  hold ff_n40C_1v95  g_tile[2].u_tile_ram.u_macro/dout1[7]: sign-off 0.173519 ns, flow 0.173519 ns, difference 0.0 ps
    sram arc compare: vote  hold ff_n40C_1v95  u_accum.u_vote_ram1.u_macro/dout1[2]: sign-off 0.143681 ns, flow 0.143681 ns, difference 0.0 ps
    sram arc compare: edge  hold ff_n40C_1v95  u_edge_ram.u_macro/dout1[17]: sign-off 0.144462 ns, flow 0.144462 ns, difference 0.0 ps
-   sram arc compare: PASS, 6 arcs, the flow's agree with sign-off's within 0.00 ps
+   sram arc compare: tile  hold ff_n40C_1v95  hold requirement at g_tile[2].u_tile_ram.u_macro/din0[17]: sign-off 0.026500 ns, flow 0.026480 ns, difference 0.0 ps
+   sram arc compare: vote  hold ff_n40C_1v95  hold requirement at u_accum.u_vote_ram1.u_macro/csb0: sign-off 0.026500 ns, flow 0.026480 ns, difference 0.0 ps
+   sram arc compare: edge  hold ff_n40C_1v95  hold requirement at u_edge_ram.u_macro/din0[3]: sign-off 0.026500 ns, flow 0.026480 ns, difference 0.0 ps
+   sram arc compare: PASS, 6 arcs and 3 hold requirements, the flow's agree with sign-off's within 0.02 ps
+   tile RAMs  func       hold at ff: inputs take 0.264848 ns more hold requirement (0.026500 to 0.291348 ns, the view with 0.082500 ns of uncertainty today)
+   vote banks func       hold at ff: inputs take 0.240777 ns more hold requirement (0.026500 to 0.267277 ns, the view with 0.082500 ns of uncertainty today)
+   edge RAM   func       hold at ff: inputs take 0.154490 ns more hold requirement (0.026500 to 0.180990 ns, the view with 0.082500 ns of uncertainty today)
    sram tolerance: PASS, wrote build/sram/tolerance_5f8eb22f1018.rst and build/sram/tolerance_5f8eb22f1018.csv
 
 The tolerance report of that run is runs/sram_tolerance_1_5.rst, copied
@@ -144,7 +156,7 @@ unchanged; release 1.4's is runs/sram_tolerance_1_4.rst.
 Test patterns
 -------------
 
-``make atpg`` in that run, seed 1:
+``make atpg`` in that run, seed 1 (pattern and fault files identical to those of the clone of 98b7a01):
 
 .. code-block:: text
 
@@ -154,9 +166,9 @@ Test patterns
    atpg: shift test: 14248 scan-enable targets simulated, 5289 shown from an unknown state, 4200 by the unload with the register at 0 and 1, 4238 more from 3 random states, 320 s
    atpg: faults 332506 (262270 collapsed): detected 215650, shift 98792, tied 5720, redundant 1707, untestable 10107, undetected 530
    atpg: fault coverage 94.57%, test coverage 96.73% (collapsed 95.55% and 98.27%)
-   atpg: 2183 patterns, 3483477 tester cycles, 139.34 ms at 25 MHz; 635 s
-   pattern_sim: 2183 patterns, 27204297 bits compared, 0 mismatches, 0 patterns failed; 3488253 cycles in 174.9 s (19945 cycles/s)
-   pattern_sim: 240 faults, 240 detected, 0 not detected, 0 errors in 96 s; report build/atpg_cross/simulated.txt
+   atpg: 2183 patterns, 3483477 tester cycles, 139.34 ms at 25 MHz; 654 s
+   pattern_sim: 2183 patterns, 27204297 bits compared, 0 mismatches, 0 patterns failed; 3488253 cycles in 180.6 s (19318 cycles/s)
+   pattern_sim: 240 faults, 240 detected, 0 not detected, 0 errors in 87 s; report build/atpg_cross/simulated.txt
    crosscheck: every sampled class agrees
    crosscheck: both planted claims disagree and nothing else does: the check works
 
@@ -169,7 +181,10 @@ Placement draws 2 and 3
 In the same clone, ``make flow BUILD=build/d2 PLACE_SEED=2 THREADS=4`` and the
 same with ``build/d3`` and ``PLACE_SEED=3`` rebuilt draws 2 and 3 byte for
 byte: final.def hashes f1156d549d54 and c80ac241e1b3, as runs
-bva-20261223-0103-d2 and -d3. The checks of the three draws are in
+bva-20261223-0103-d2 and -d3, in the clone of ef0732f as in that of 98b7a01.
+The layout is therefore unchanged by the hold figure's move into sign-off's
+constraints, which the flow does not read (its sessions read the scaled
+copies). The checks of the three draws are in
 doc/closure.rst, section Release 1.5.
 
 Final database and pattern hashes (sha256):
@@ -192,9 +207,9 @@ at the same commit, in the same clone, on the same layout, ended:
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 1 s
-   FAIL  mutants      1 of 2 items passed, 1407 s
+   FAIL  mutants      1 of 2 items passed, 1647 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-   PASS  drc          3 of 3 items passed, 1886 s
+   PASS  drc          3 of 3 items passed, 2018 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL bva (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
@@ -202,13 +217,14 @@ at the same commit, in the same clone, on the same layout, ended:
 Every other item passed, the lock and the record among them. The mutant bar
 is missed as at releases 1.0 to 1.4, with the same survivors (0, 9, 15, 22,
 25).
+The run at 98b7a01 ended the same way.
 
 CI
 --
 
-``bash .ci/run`` in a fresh clone of 98b7a01, with an empty HOME and
+``bash .ci/run`` in a fresh clone of ef0732f, with an empty HOME and
 THREADS=4, gave 13 passed and 0 failed in about 15 minutes, the five short
-test-pattern steps on the placed netlist included (atpg_short 291 s).
+test-pattern steps on the placed netlist included; so did a clone of 98b7a01.
 
 What was not run or is not met
 ------------------------------
@@ -225,7 +241,8 @@ What was not run or is not met
   not show, 7 aborted at the SAT conflict limit).
 - The macro's corner figures rest on the cells' ratios, since the kit has no
   corner view of this macro; its slews, pin capacitance and power stay
-  typical. Sign-off times hold into the macro at the fast corner against the
-  typical hold figure, 33 ps easier than the flow.
+  typical. Sign-off takes the fast hold figure as hold uncertainty at the
+  macros' clock pins, which equals the scaled hold only while every hold
+  value of the view is one number.
 - No memory test, no at-speed test, no tester run of the patterns.
 - The mutant bar at a release stays missed, as at releases 1.0 to 1.4.

@@ -41,10 +41,10 @@ The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signof
 
 ## Release 1.5
 
-Release 1.5 is commit 98b7a01; later commits add its records. It times the SRAM macro at the slow and fast corners from the kit's own data and measures how far the block tolerates a slower macro. The RTL, outline, pins, macro placement, limits and testbench are release 1.4's.
+Release 1.5 is commit ef0732f; later commits add its records. It times the SRAM macro at the slow and fast corners from the kit's own data and measures how far the block tolerates a slower macro. The RTL, outline, pins, macro placement, limits and testbench are release 1.4's.
 
 - **Basis.** The kit gives the macro a typical view only, and views of a sibling macro of the same family at other conditions. `scripts/sram_corner_evidence.py` writes the ratios of the kit's views to typical (the block's register kinds, the cells that drive the SRAM pins, the sibling's process, voltage and temperature views), and `make sram-evidence-check` holds the figures of constraints/bva_sram_corners.toml to them and to what the flow and sign-off read. The cells give up to 2.11 at ss_100C_1v60 and down to 0.46 at ff_n40C_1v95, the sibling only 1.16 at SS and 1.7 V, and the sibling's 100 C view is one scale factor of 13 over the whole view and is left out, with what it would mean stated (doc/closure.rst, section SRAM corner timing).
-- **Constraints.** Both modes' constraint files give the macro, in sign-off's session of each corner, the read delay and setup at 2.40 times the view at the slow corner and the read delay at 0.40 times at the fast corner, with the 10% derate on top. The flow's sessions hold both corners and read copies of the view scaled by the same figures, which also carry the fast hold figure of 0.42 that sign-off's constraint check would take for relief. `make sram-arc-compare` shows the flow's and sign-off's read arcs equal to 0.0 ps on one path of each group.
+- **Constraints.** Both modes' constraint files give the macro, in sign-off's session of each corner, the read delay and setup at 2.40 times the view at the slow corner and the read delay at 0.40 times at the fast corner, with the 10% derate on top. The fast hold figure of 0.42 reaches sign-off as 0.0325 ns more hold uncertainty at the macros' clock pins (0.0825 ns with the clocks' own 0.050), since its constraint check reads an early check derate below 1 as relief. The flow's sessions hold both corners and read copies of the view scaled by the same figures. `make sram-arc-compare` shows the flow's and sign-off's read arcs equal to 0.0 ps on one path of each group, and their hold requirements at each group's worst hold check into its macros equal to 0.02 ps.
 - **Layout.** Synthesis reads the slow copy, so the netlist and layout changed. The floorplan now keeps release 1.4's pins, box for box (flow/pins.tcl), since the netlist-driven pin placement had moved 163 of 173 pins. With the read delay at 2.64 times the view the port 1 read paths joined the 1,000 worst setup paths, and their long nets failed the layer RC target on every draw of the first build (worst -7.04 to -9.15%). The global-route stage now sizes the repeaters on the read nets to their span; every read path is within 3.9% on the release's draws (doc/closure.rst, section Release 1.5).
 - **Review.** A reviewer read the evidence, the tolerance and the first version of the constraints before the layouts were run and found five serious faults, among them copies given to sign-off as real corner views, which hid its typical-only note, and a check that passed figures kinder than the evidence. All were fixed (doc/design_review.rst, section Review of the SRAM corner timing).
 
@@ -53,7 +53,7 @@ Release 1.5 is commit 98b7a01; later commits add its records. It times the SRAM 
 | SRAM read arcs at ss_100C_1v60, late, with the 10% derate | 1.10 times the view | 2.64 times the view |
 | SRAM setup checks at ss_100C_1v60 | as the view | 2.40 times the view |
 | SRAM read arcs at ff_n40C_1v95, early | 0.90 times the view | 0.36 times the view |
-| SRAM hold checks at ff_n40C_1v95 | as the view | 0.42 times the view in the flow, as the view at sign-off |
+| SRAM hold checks at ff_n40C_1v95 | as the view | 0.42 times the view (sign-off: as 0.0325 ns more hold uncertainty at the macros' clock pins) |
 | Synthesized cells | 32,526 | 32,488 |
 | Signal pins | release 1.3's | identical, box for box |
 | Setup slack at ss_100C_1v60, func / scan_shift | +1.848 / +6.020 ns | +1.718 / +7.504 ns |
@@ -66,12 +66,12 @@ Release 1.5 is commit 98b7a01; later commits add its records. It times the SRAM 
 | Layer RC worst error, draws 1, 2, 3 | +2.48, -6.31, +5.59% | -3.85, -3.90, +5.52% |
 | Largest SRAM read-delay scale at ss_100C_1v60 with setup met: tile RAMs, vote banks, edge RAM | 9.49, 8.03, 10.98 times the view | 9.28, 9.36, 10.66 times the view |
 | Largest setup-check scale at ss_100C_1v60: tile, vote, edge | 62.0, 34.8, 53.1 | 63.7, 39.7, 49.3 |
-| Hold that the macros' inputs can add at ff_n40C_1v95: tile, vote, edge | 0.258, 0.357, 0.179 ns | 0.297, 0.273, 0.187 ns |
+| Hold that the macros' inputs can add at ff_n40C_1v95: tile, vote, edge | 0.258, 0.357, 0.179 ns (typical hold) | 0.265, 0.241, 0.154 ns (hold at 0.42 times the view) |
 | Stuck-at test coverage, patterns, test time at 25 MHz | 96.65%, 2,162, 138.0 ms | 96.73%, 2,183, 139.3 ms |
 
 Release 1.5's final database, build/bva/final.odb of run bva-20261223-0103 (DEF hash 5f8eb22f1018), replaces release 1.3's as the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. The integration notes give the derates, the tolerance and what the receiving team must check when the macro's own corner views arrive (doc/integration.rst, section SRAM timing).
 
-`make signoff THREADS=4` in a fresh clone of commit 98b7a01 rebuilt run bva-20261223-0103 byte for byte (final.def 5f8eb22f1018) and gave SIGNOFF PASS (30 checks passed; setup +1.718 ns, hold +0.095 ns). 20 of its 21 project steps passed: the clock check failed on the one clock pin over 150 ps listed below, and the five SRAM steps (evidence, its check and bad cases, the arc comparison and the tolerance) passed. In the same clone, placement draws 2 and 3 were rebuilt byte for byte. `signoff run signoff/bva.toml --release` at the same commit failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.4), with every other item passing, the lock and the record among them. CI at the same commit, with an empty HOME, gave 13 passed and 0 failed (runs/release_1_5.rst).
+`make signoff THREADS=4` in a fresh clone of commit ef0732f (and, before it, of 98b7a01, the commit before the fast hold figure reached sign-off) rebuilt run bva-20261223-0103 byte for byte (final.def 5f8eb22f1018) and gave SIGNOFF PASS (30 checks passed; setup +1.718 ns, hold +0.095 ns). 20 of its 21 project steps passed: the clock check failed on the one clock pin over 150 ps listed below, and the five SRAM steps (evidence, its check and bad cases, the arc comparison and the tolerance) passed. In the same clone, placement draws 2 and 3 were rebuilt byte for byte. `signoff run signoff/bva.toml --release` at the same commit failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.4), with every other item passing, the lock and the record among them. CI at the same commit, with an empty HOME, gave 13 passed and 0 failed (runs/release_1_5.rst).
 
 Misses and limits of release 1.5:
 
@@ -80,7 +80,7 @@ Misses and limits of release 1.5:
 - Spares on draw 2: one register 206.5 um from the nearest group against 200 um. The final layout and draw 3 pass (176.5 and 175.2 um).
 - Clock power: 15.505 mW against 14.0 mW (release 1.4: 15.674 mW); top inverters 4.531 mW, leaf buffers 6.760 mW, the rest in free buffers, gate copies, pad buffers and the clk_link tree.
 - The first build with pins placed anew (run bva-20261223-0008) gave SIGNOFF PASS but missed layer RC by 0.07% on its final draw and the clock-pin slew on its draw 2 (178.8 ps); a refitted table, read registers moved to their dout pins, detailed routing without timing-driven layer choice and an ECO repair of clock slew were tried and not kept (doc/closure.rst, section Release 1.5).
-- The corner figures rest on the cells' ratios, not on the macro's own characterization; figures at the slow and fast corners that involve an SRAM pin stay estimates, and sign-off still notes that the macro is typical-only. Sign-off checks hold into the macro at the fast corner against the typical hold figure, 33 ps easier than the flow, because its constraint check reads an early check derate below 1 as relief; the tolerance leaves 0.187 ns at the least.
+- The corner figures rest on the cells' ratios, not on the macro's own characterization; figures at the slow and fast corners that involve an SRAM pin stay estimates, and sign-off still notes that the macro is typical-only. Sign-off takes the fast hold figure as hold uncertainty at the macros' clock pins, because its constraint check reads an early check derate below 1 as relief; that equals the scaled hold only while every hold value of the view is one number (-0.056 ns), which `make sram-evidence-check` requires, and a receiving team with corner views must time hold from them instead. The tolerance leaves 0.154 ns of hold at the macros' inputs at the least.
 - The macro's slews, pin capacitance and power stay typical at every corner (review findings C7 and C8).
 - The test-pattern and mutant misses of release 1.4 stand in kind: 4,240 scan-enable faults are counted from three random states (95.42% without them), 530 faults are not detected, and the main bench catches 25 of 30 mutants.
 
@@ -221,7 +221,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
 | `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
 | `make scan-test-timing` | timing of scan_in, the reset bypass and scan_en on the hand-off views |
-| `make sram-evidence`, `make sram-evidence-check`, `make sram-evidence-bad` | the SRAM corner evidence table against its copy in doc/, the corner figures held to the evidence, the constraints and the scaled views, and five bad cases that must fail |
+| `make sram-evidence`, `make sram-evidence-check`, `make sram-evidence-bad` | the SRAM corner evidence table against its copy in doc/, the corner figures held to the evidence, the constraints and the scaled views, and six bad cases that must fail |
 | `make sram-tolerance`, `make sram-tolerance-bad` | the read-delay and constraint tolerance of each group of SRAMs in a sign-off run's sessions (`SIGNOFF_OUT`), and two cases that must fail |
 | `make sram-arc-compare` | the SRAM read arcs in the flow's and in sign-off's sessions, one path of each group |
 
