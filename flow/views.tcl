@@ -9,11 +9,11 @@ file mkdir $views
 write_verilog -remove_cells [concat $::fill_cells $::tap_cell $::endcap_cell $::decap_cells] $views/$design.v
 write_verilog -include_pwr_gnd -remove_cells $::fill_cells $views/${design}_pg.v
 
-# parasitics for each corner, by the kit's extraction rules
+# parasitics for each corner: written before this session by flow/extract.tcl
 foreach corner {slow typical fast} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::rcx_rules($corner)
-    write_spef $views/${design}_$::corner_name($corner).spef
+    if {![file exists $views/${design}_$::corner_name($corner).spef]} {
+        error "views: no parasitics for $corner in $views"
+    }
 }
 
 # supply pins

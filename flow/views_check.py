@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from spef_compare import read_spef  # noqa: E402
+
 CORNERS = {"ss_100C_1v60": (1.60, 100.0), "tt_025C_1v80": (1.80, 25.0), "ff_n40C_1v95": (1.95, -40.0)}
 MODES = {"func": "0", "scan_shift": "1"}
 SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
@@ -183,6 +186,8 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--design", default="bva")
     parser.add_argument("--tech", required=True)
+    parser.add_argument("--reference-spefs", required=True,
+                        help="the block's own extraction of the same layout, one SPEF a corner, named as the views'")
     parser.add_argument("--skip-gds", action="store_true")
     parser.add_argument("-o", "--output")
     args = parser.parse_args()
@@ -276,6 +281,18 @@ def main():
         report.check(f"spef {corner}", spef_design == design and not unknown and not missing and len(nets) == len(set(nets)),
                      f"{len(nets)} nets, {len(connected)} nets of two or more pins in the netlist, "
                      f"{len(missing)} missing {sorted(missing)[:3]}, {len(unknown)} unknown {sorted(unknown)[:3]}")
+        # each net's capacitance and resistance against the block's own extraction
+        handed, _ = read_spef(views / f"{design}_{corner}.spef")
+        reference, _ = read_spef(Path(args.reference_spefs) / f"{design}_{corner}.spef")
+        apart = [net for net in set(handed) | set(reference)
+                 if net not in handed or net not in reference
+                 or any(abs(a - b) > 1e-6 + 1e-6 * abs(b) for a, b in zip(handed[net], reference[net]))]
+        worst = max((net for net in set(handed) & set(reference)),
+                    key=lambda net: abs(handed[net][1] - reference[net][1]))
+        report.check(f"spef {corner} against the block's extraction", not apart,
+                     f"{len(reference)} nets, {len(apart)} apart in capacitance or resistance {sorted(apart)[:3]}; "
+                     f"total resistance {sum(v[1] for v in handed.values()):.0f} against "
+                     f"{sum(v[1] for v in reference.values()):.0f} ohm, largest gap on {worst}")
 
     # constraints
     for mode, value in MODES.items():

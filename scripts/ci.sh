@@ -17,6 +17,10 @@ step model python3 -m pytest -q tests/model
 # unit benches
 step unit_benches make unit THREADS="$threads"
 
+# every extraction of the flow through the one procedure that sets cut resistance
+step extraction_calls make extraction-check
+step extraction_calls_bad make extraction-check-bad
+
 # flow through global placement, then equivalence of its netlist with the RTL
 step flow_to_placement make ci-flow THREADS="$threads"
 step equivalence make equiv-ci THREADS="$threads"

@@ -33,13 +33,11 @@ closure-force:
 
 # extraction by the kit's rules, slow (max), typical (nom) and fast (min)
 PDK_ROOT ?= /opt/pdk
-RCX_RUN  ?= openroad -exit -no_init
-CUT_LEF  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-$(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) scripts/layer_rc_extract.tcl
+$(CLOSURE)/spef/%.spef: $(CLOSURE_STAMP) flow/extract.tcl flow/sky130hd/extract.tcl
 	mkdir -p $(@D) $(CLOSURE)/logs
-	$(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) CUT_LEF=$(CUT_LEF) RC_CORNER=$* SPEF=$(abspath $@) \
-	    $(RCX_RUN) scripts/layer_rc_extract.tcl > $(CLOSURE)/logs/extract_$*.log 2>&1 \
+	$(CLOSURE_ENV) LAYOUT_DEF=$(abspath $(CLOSURE_LAYOUT)/final.def) RC_CORNER=$* SPEF=$(abspath $@) \
+	    $(RCX_RUN) flow/extract.tcl > $(CLOSURE)/logs/extract_$*.log 2>&1 \
 	    || { tail -20 $(CLOSURE)/logs/extract_$*.log; rm -f $@; exit 1; }
 
 # clock tree
@@ -178,3 +176,67 @@ spares-check-bad: $(CLOSURE_STAMP)
 	if $(SPARES_CHECK) --def $(CLOSURE)/spares/west_removed.def -o $(CLOSURE)/spares/bad.txt > $(CLOSURE)/spares/bad.log; then \
 	    echo "spares-check-bad: the check passed a layout without the west third's groups"; exit 1; fi
 	grep "FAIL register" $(CLOSURE)/spares/bad.log
+
+# extraction of the routed and final layouts at the slow corner, by the
+# layout tool's own extractor, which the flow used up to release 1.5, and by
+# OpenROAD's, which sign-off uses, each with the kit's cut resistance and
+# without; each against sign-off's parasitics of the same final layout
+# (SIGNOFF_SPEF, from a sign-off run), net by net, and the slew at
+# EXTRACTION_PROBE_PINS on each
+EXTRACTION_PROBE      ?= $(BUILD)/extraction_probe
+EXTRACTION_PROBE_PINS ?= clk_core_top_4_0_1_1_3_2/A
+SIGNOFF_SPEF          ?= $(BUILD)/signoff/bva/parasitics/ss_100C_1v60.spef
+EXTRACTION_PROBE_CASES := 6_route:layout:none final:layout:none final:layout:nominal final:openrcx:none final:openrcx:nominal
+
+.PHONY: extraction-probe
+extraction-probe:
+	@test -f $(SIGNOFF_SPEF) || { echo "extraction-probe: no sign-off parasitics at $(SIGNOFF_SPEF)"; exit 1; }
+	mkdir -p $(EXTRACTION_PROBE)
+	cp $(SIGNOFF_SPEF) $(EXTRACTION_PROBE)/signoff.spef
+	for case in $(EXTRACTION_PROBE_CASES); do \
+	    IFS=: read db tool cuts <<< "$$case"; name=$${db}_$${tool}_$$cuts; \
+	    run="$(RCX_RUN)"; [ $$tool = layout ] && run="$(PNR_RUN)"; \
+	    $(FLOW_ENV) LAYOUT_DEF=$(abspath $(OUT))/$$db.def PROBE_CUTS=$$cuts SPEF=$(abspath $(EXTRACTION_PROBE))/$$name.spef \
+	        $$run scripts/extraction_probe.tcl > $(EXTRACTION_PROBE)/$$name.log 2>&1 || { tail -20 $(EXTRACTION_PROBE)/$$name.log; exit 1; }; \
+	done
+	for name in signoff $(foreach case,$(EXTRACTION_PROBE_CASES),$(subst :,_,$(case))); do \
+	    $(FLOW_ENV) FLOW_DIR=$(abspath flow) PROBE_PINS="$(EXTRACTION_PROBE_PINS)" PROBE_ODB=$(abspath $(OUT))/final.odb \
+	        PROBE_SPEF=$(abspath $(EXTRACTION_PROBE))/$$name.spef PROBE_REPORT=$(abspath $(EXTRACTION_PROBE))/$$name.slew \
+	        $(PNR_RUN) scripts/extraction_probe_slew.tcl > $(EXTRACTION_PROBE)/$$name.slew.log 2>&1 \
+	        || { tail -20 $(EXTRACTION_PROBE)/$$name.slew.log; exit 1; }; \
+	done
+	for case in $(EXTRACTION_PROBE_CASES); do name=$$(echo $$case | tr : _); \
+	    $(PYTHON) scripts/spef_compare.py $(EXTRACTION_PROBE)/signoff.spef $(EXTRACTION_PROBE)/$$name.spef --label sign-off $$name \
+	        --nets $$(grep -v '^#' $(EXTRACTION_PROBE)/signoff.slew | cut -d' ' -f3 | sort -u) \
+	        -o $(EXTRACTION_PROBE)/$$name.compare.txt > /dev/null; \
+	done
+	grep -H . $(EXTRACTION_PROBE)/*.slew | grep -v ':#'
+	head -5 $(EXTRACTION_PROBE)/*.compare.txt
+
+# every extraction of the flow and its checks through the one procedure that sets cut resistance
+.PHONY: extraction-check extraction-check-bad
+extraction-check:
+	$(PYTHON) scripts/check_extraction_calls.py flow scripts
+
+# passes only if the check fails a stage script that extracts by itself
+extraction-check-bad:
+	rm -rf $(BUILD)/extraction_check_bad && mkdir -p $(BUILD)/extraction_check_bad
+	cp -r flow scripts $(BUILD)/extraction_check_bad/
+	printf 'extract_parasitics -ext_model_file $$::rcx_rules(slow)\n' >> $(BUILD)/extraction_check_bad/flow/drt.tcl
+	if $(PYTHON) scripts/check_extraction_calls.py $(BUILD)/extraction_check_bad/flow $(BUILD)/extraction_check_bad/scripts \
+	    --procedure $(BUILD)/extraction_check_bad/flow/sky130hd/extract.tcl > $(BUILD)/extraction_check_bad/check.log; then \
+	    echo "extraction-check-bad: the check passed a stage that extracts by itself"; exit 1; fi
+	grep "FAIL .*drt.tcl" $(BUILD)/extraction_check_bad/check.log
+
+# the hand-off SPEF of every corner against sign-off's parasitics of the same
+# final layout, net by net (run after sign-off, which writes them)
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/bva/parasitics
+.PHONY: views-spef-signoff
+views-spef-signoff:
+	mkdir -p $(CLOSURE)/views_spef
+	status=0; for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "views-spef-signoff: no sign-off parasitics for $$corner"; status=1; continue; }; \
+	    $(PYTHON) scripts/spef_compare.py $(SIGNOFF_PARASITICS)/$$corner.spef $(OUT)/views/$(DESIGN)_$$corner.spef \
+	        --label sign-off hand-off --tolerance 1e-6 -o $(CLOSURE)/views_spef/$$corner.txt > /dev/null || status=1; \
+	    head -5 $(CLOSURE)/views_spef/$$corner.txt; grep "^PASS\|^FAIL" $(CLOSURE)/views_spef/$$corner.txt; \
+	done; exit $$status

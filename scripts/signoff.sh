@@ -14,6 +14,12 @@ step flow make flow THREADS="$threads"
 # the sign-off command
 step signoff signoff run signoff/bva.toml -j "$threads"
 
+# every extraction through the one procedure, and the hand-off SPEF equal to sign-off's net by net
+step extraction_calls make extraction-check
+step extraction_calls_bad make extraction-check-bad
+step views_spef_signoff make views-spef-signoff
+step views_spef_bad make views-spef-bad THREADS="$threads"
+
 # targets that the sign-off command does not measure
 step clock_tree make clock-check THREADS="$threads"
 step layer_rc make layer-rc-check THREADS="$threads"

@@ -5,6 +5,7 @@ namespace eval sky130hd {
 }
 source $::env(TECH_DIR)/tech.tcl
 source $sky130hd::dir/settings.tcl
+source $sky130hd::dir/extract.tcl
 
 read_lef $::tech_lef
 read_lef $::cell_lef

@@ -113,6 +113,23 @@ def fail(message):
     sys.exit(f"tech_setup: {message}")
 
 
+def cut_resistance(lef):
+    """Each cut layer's resistance in ohms, from a technology LEF: {layer: ohms}."""
+    cuts = {}
+    layer = kind = None
+    for line in lef.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER" and words[-1] != ";":
+            layer, kind = words[1], None
+        elif len(words) >= 2 and words[0] == "TYPE" and layer:
+            kind = words[1]
+        elif words[:1] == ["RESISTANCE"] and kind == "CUT" and len(words) == 3 and words[2] == ";":
+            cuts[layer] = float(words[1])
+        elif len(words) == 2 and words[0] == "END" and words[1] == layer:
+            layer = kind = None
+    return cuts
+
+
 def need(path):
     if not path.is_file():
         fail(f"missing kit file {path}")
@@ -287,6 +304,12 @@ def main():
     libs = {corner: need(CELLS / "lib" / f"sky130_fd_sc_hd__{corner}.lib") for corner in CORNERS}
     tracks_info = need(PDK / "libs.tech" / "openlane" / "sky130_fd_sc_hd" / "tracks.info")
     rc_script = need(PLATFORM / "setRC.tcl")
+    # The flow's technology LEF gives no cut resistance, so the extractor would
+    # count vias as shorts: every extraction sets the kit's nominal values.
+    cut_lef = need(CELLS / "techlef" / "sky130_fd_sc_hd__nom.tlef")
+    cuts = cut_resistance(cut_lef)
+    if sorted(cuts) != ["mcon", "via", "via2", "via3", "via4"]:
+        fail(f"{cut_lef} gives cut resistance for {sorted(cuts)}, not for mcon, via, via2, via3 and via4")
     lyt = need(PLATFORM / "sky130hd.lyt")
 
     cells = sorted(set(lib_cells(libs["ss_100C_1v60"])))
@@ -392,6 +415,8 @@ def main():
         "rc_script": str(rc_script),
         "rcx_rules": {role: str(need(PDK / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{corner}.calibre"))
                       for role, corner in (("slow", "max"), ("typical", "nom"), ("fast", "min"))},
+        "cut_lef": str(cut_lef),
+        "cut_resistance": cuts,
         "klayout_tech": str(out / "sky130hd.lyt"),
         "tracks": {"kept": TRACK_LAYERS_KEPT, "removed": TRACK_LAYERS_REMOVED},
         "pin_layers": PIN_LAYERS,
@@ -422,6 +447,7 @@ def main():
         tcl.append(f"set ::corner_name({CORNERS[corner]}) {corner}")
     for role, path in setup["rcx_rules"].items():
         tcl.append(f"set ::rcx_rules({role}) {path}")
+    tcl.append("set ::cut_resistance {" + " ".join(f"{layer} {ohms}" for layer, ohms in cuts.items()) + "}")
     tcl += [
         f"set ::pin_layer_hor {PIN_LAYERS['horizontal']}",
         f"set ::pin_layer_ver {PIN_LAYERS['vertical']}",
