@@ -48,9 +48,14 @@ namespace eval clock_tree {
         guard_routed 0.02
         pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
         pad_window 0.40
+        hop_load 0.185
+        macro_halo 10
+        repeater_cell sky130_fd_sc_hd__clkinv_16
+        repeater_cells {sky130_fd_sc_hd__clkinv_16}
     }
     variable leaf_nets {}
     variable top_nets {}
+    variable hops 0
     variable node
     variable leaf_pin
 }
@@ -219,6 +224,101 @@ proc clock_tree::new_buffer {name master input x y} {
     return [list $inst $net]
 }
 
+# a top net from a cell at x y out to a load pin at to_x to_y. A hop longer
+# than hop_max is cut into an odd number of even parts by clkinv_16 pairs, so
+# that the clock keeps its sense. hop_load is the load at which a clkinv_16's
+# output falls in 0.21 ns at ss_100C_1v60 from a 0.2 ns input, by the kit's
+# Liberty, which leaves 0.01 ns for the wire before max_slew_top (0.22 ns).
+# On sign-off's extraction the top wires weigh 0.19 fF a um (top_wire_cap
+# holds 0.2), and the slew that they cost is the load's, not the wire's
+# resistance: release 1.5's 901 um hop read 0.2388 ns at its clkinv_16's
+# output and 0.2495 ns at the far end at ss_100C_1v60, 154.8 ps at
+# tt_025C_1v80. A clkbuf_16 rises too slowly to repeat a hop this long.
+proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
+    variable settings
+    variable top_nets
+    variable hops
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+    set parts [expr {int(ceil($length / [hop_max]))}]
+    if {$parts > 1} {
+        incr hops
+        if {$parts % 2 == 0} {
+            incr parts
+        }
+    }
+    for {set step 1} {$step < $parts} {incr step} {
+        set share [expr {double($step) / $parts}]
+        lassign [clear_point [expr {round($x + ($to_x - $x) * $share)}] [expr {round($y + ($to_y - $y) * $share)}] \
+                     $x $y $to_x $to_y $share] px py
+        lassign [new_buffer ${port}_rep_${hops}_$step $settings(repeater_cell) $net $px $py] repeater net
+        lappend top_nets [$net getName]
+    }
+    $iterm connect $net
+    expr {$parts - 1}
+}
+
+# a point for a top cell on the way from x0 y0 to x1 y1 at SHARE of it, out of
+# the macros and their halo: the straight line's point, else the same share
+# along either L-shaped route, else the nearest point beside the macro, since
+# the legalizer would take a cell inside a macro 200 um away
+proc clock_tree::clear_point {x y x0 y0 x1 y1 share} {
+    variable settings
+    variable macro_boxes
+    if {![info exists macro_boxes]} {
+        set halo [expr {$settings(macro_halo) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+    }
+    set along [expr {$share * (abs($x1 - $x0) + abs($y1 - $y0))}]
+    set dx [expr {abs($x1 - $x0)}]
+    set dy [expr {abs($y1 - $y0)}]
+    set sx [expr {$x1 >= $x0 ? 1 : -1}]
+    set sy [expr {$y1 >= $y0 ? 1 : -1}]
+    set candidates [list [list $x $y]]
+    # x first, then y
+    if {$along <= $dx} {
+        lappend candidates [list [expr {round($x0 + $sx * $along)}] $y0]
+    } else {
+        lappend candidates [list $x1 [expr {round($y0 + $sy * ($along - $dx))}]]
+    }
+    # y first, then x
+    if {$along <= $dy} {
+        lappend candidates [list $x0 [expr {round($y0 + $sy * $along)}]]
+    } else {
+        lappend candidates [list [expr {round($x0 + $sx * ($along - $dy))}] $y1]
+    }
+    foreach point $candidates {
+        set inside 0
+        foreach box $macro_boxes {
+            lassign $box left bottom right top
+            if {[lindex $point 0] > $left && [lindex $point 0] < $right && [lindex $point 1] > $bottom && [lindex $point 1] < $top} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            return $point
+        }
+    }
+    # the nearest edge of the macro that holds the straight line's point
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+        }
+    }
+    list $x $y
+}
+
 # the top tree as a plan before any cell is made: node(ID,children) holds
 # node IDs, node(ID,drivers) the drivers {iterm x y} below the last level
 proc clock_tree::top_plan {id drivers fanouts} {
@@ -325,20 +425,29 @@ proc clock_tree::top_refine {id parent_x parent_y} {
 }
 
 # children of a node in groups whose load, each child's cells' inputs and
-# the wire out to it, stays within top_load; each group gets a cell of its own
-proc clock_tree::top_groups {id} {
+# the wire out to it, stays within top_load; each group gets a cell of its own.
+# A child beyond hop_max, and a child whose load alone passes top_load, gets a
+# group of its own whose cell stands halfway along the hop, where a repeater
+# would, so that the wire is split between the stage above and this one and no
+# stage is added; the stage above counts the wire out to it (node(ID,extra)).
+proc clock_tree::top_groups {id {parent {}}} {
     variable settings
     variable node
     set per_um [expr {$settings(top_wire_cap) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
     foreach child $node($id,children) {
-        top_groups $child
+        top_groups $child $id
     }
     set groups {}
     set group {}
     set load 0.0
+    set hop_max [expr {[hop_max] * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     foreach child [lsort -command [list clock_tree::by_angle $id] $node($id,children)] {
-        set distance [expr {abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y))}]
-        set child_load [expr {[llength $node($child,groups)] * $settings(top_input_cap) + $distance * $per_um}]
+        # a child beyond hop_max has a group of its own, moved out below
+        if {abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y)) > $hop_max} {
+            lappend far $child
+            continue
+        }
+        set child_load [child_load $id $child 1.0]
         if {[llength $group] && $load + $child_load > $settings(top_load)} {
             lappend groups $group
             set group {}
@@ -347,10 +456,49 @@ proc clock_tree::top_groups {id} {
         lappend group $child
         set load [expr {$load + $child_load}]
     }
-    if {[llength $group] || [llength $groups] == 0} {
+    if {[llength $group] || ([llength $groups] == 0 && ![info exists far])} {
         lappend groups $group
     }
+    if {[info exists far]} {
+        foreach child $far {
+            lappend groups [list $child]
+        }
+    }
     set node($id,groups) $groups
+    set node($id,extra) 0
+    set index 0
+    foreach group $groups {
+        set child [lindex $group 0]
+        # never at the centre, whose cells the trunk drives, and only while
+        # the wire from the stage above stays within hop_max
+        if {$parent ne "" && [llength $group] == 1 && ([child_load $id $child 1.0] > $settings(top_load)
+                                      || abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y)) > $hop_max)} {
+            set mid_x [expr {round(($node($id,x) + $node($child,x)) / 2.0)}]
+            set mid_y [expr {round(($node($id,y) + $node($child,y)) / 2.0)}]
+            if {abs($mid_x - $node($parent,x)) + abs($mid_y - $node($parent,y)) <= $hop_max} {
+                set node($id,moved,$index) [clear_point $mid_x $mid_y $node($id,x) $node($id,y) $node($child,x) $node($child,y) 0.5]
+                incr node($id,extra) [expr {round((abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y))) / 2.0)}]
+            }
+        }
+        incr index
+    }
+}
+
+# the load that a child puts on a cell at its parent's node, over SHARE of the
+# hop: its cells' inputs, the wire, and the wire out to its own moved cells
+proc clock_tree::child_load {id child share} {
+    variable settings
+    variable node
+    set per_um [expr {$settings(top_wire_cap) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set distance [expr {abs($node($child,x) - $node($id,x)) + abs($node($child,y) - $node($id,y))}]
+    expr {[llength $node($child,groups)] * $settings(top_input_cap) + ($share * $distance + $node($child,extra)) * $per_um}
+}
+
+# the longest wire that one top cell drives to one load within hop_load: the
+# hop beyond which connect_hop adds repeaters (735 um)
+proc clock_tree::hop_max {} {
+    variable settings
+    expr {($settings(hop_load) - $settings(top_input_cap)) / $settings(top_wire_cap)}
 }
 
 proc clock_tree::by_angle {id first second} {
@@ -374,18 +522,24 @@ proc clock_tree::top_node {port level id} {
             append name _s$group_index
         }
         set inst [odb::dbInst_create [ord::get_db_block] [master $cell] $name]
-        place $inst $node($id,x) $node($id,y)
+        set cell_x $node($id,x)
+        set cell_y $node($id,y)
+        if {[info exists node($id,moved,$group_index)]} {
+            lassign $node($id,moved,$group_index) cell_x cell_y
+        }
+        place $inst $cell_x $cell_y
         set net [new_net $name]
         [output $inst] connect $net
         lappend top_nets [$net getName]
         if {$group_index == 0} {
             foreach driver $node($id,drivers) {
-                [lindex $driver 0] connect $net
+                lassign $driver iterm driver_x driver_y
+                connect_hop $port $net $cell_x $cell_y $iterm $driver_x $driver_y
             }
         }
         foreach child $group {
             foreach child_inst [top_node $port [expr {$level + 1}] $child] {
-                [$child_inst findITerm A] connect $net
+                connect_hop $port $net $cell_x $cell_y [$child_inst findITerm A] {*}[$child_inst getLocation]
             }
         }
         lappend cells $inst
@@ -515,12 +669,14 @@ proc clock_tree::build {port} {
     set root_out [new_net ${port}_root]
     [output $root] connect $root_out
     set trunk_inst [odb::dbInst_create $block [master $settings(trunk_cell)] ${port}_trunk]
-    place $trunk_inst [expr {($root_x + $node(n_0,x)) / 2}] [expr {($root_y + $node(n_0,y)) / 2}]
-    [$trunk_inst findITerm A] connect $root_out
+    set trunk_x [expr {($root_x + $node(n_0,x)) / 2}]
+    set trunk_y [expr {($root_y + $node(n_0,y)) / 2}]
+    place $trunk_inst $trunk_x $trunk_y
+    connect_hop $port $root_out $root_x $root_y [$trunk_inst findITerm A] $trunk_x $trunk_y
     set trunk [new_net ${port}_trunk]
     [output $trunk_inst] connect $trunk
     foreach centre $centres {
-        [$centre findITerm A] connect $trunk
+        connect_hop $port $trunk $trunk_x $trunk_y [$centre findITerm A] {*}[$centre getLocation]
     }
     lappend top_nets [$root_out getName] [$trunk getName]
     return [list [llength $leaf_nets] [llength $drivers] [expr {[llength $settings(top_cells)] + 1}]]
@@ -813,6 +969,8 @@ proc clock_tree::kind_masters {port inst} {
         return $settings(gate_cells)
     } elseif {[string match ${port}_top_* $name]} {
         return $settings(top_slow_cells)
+    } elseif {[string match ${port}_rep_* $name]} {
+        return $settings(repeater_cells)
     } elseif {[string match ${port}_root* $name] || [string match ${port}_trunk* $name]} {
         return [list $master]
     }
@@ -969,7 +1127,8 @@ proc clock_tree::repair_slew {port} {
             if {$index < 0} {
                 continue
             }
-            set limit [expr {[llength $masters] == 1 || $masters eq $settings(top_slow_cells) ? $settings(max_slew_top) : $settings(max_slew)}]
+            set limit [expr {[llength $masters] == 1 || $masters eq $settings(top_slow_cells) || $masters eq $settings(repeater_cells)
+                             ? $settings(max_slew_top) : $settings(max_slew)}]
             while {$index > 0 && [load_slew $inst] > $limit} {
                 incr index -1
                 $inst swapMaster [master [lindex $masters $index]]

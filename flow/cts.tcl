@@ -8,7 +8,12 @@ set_placement_padding -masters $::tie_cell -left 1 -right 1
 # clk_core: top tree, gate copies and free buffers by script
 source $flow_dir/clock_tree.tcl
 lassign [clock_tree::build clk_core] leaves drivers levels
-puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels cells from the pin down to them"
+puts "clock tree: clk_core $leaves leaf buffers, $drivers gate copies and free buffers, $levels cells from the pin down to them, $clock_tree::hops hops repeated"
+
+# spare clock cells in the groups along the top clock nets
+source $flow_dir/spares.tcl
+lassign [spares::add_clock] clock_groups clock_cells
+puts "spares: clock cells in $clock_groups groups along the top clock nets, $clock_cells cells"
 global_connect
 detailed_placement
 

@@ -136,7 +136,19 @@ foreach macro [[ord::get_db_block] getInsts] {
 }
 puts "read nets: $read_resized repeaters made stronger"
 
+# a spare group over every register that the tree and the repairs moved out
+# of reach, aiming at 180 um against the check's 200, and clock spares in the
+# new groups along the top clock nets; after this only the legalization of
+# the new cells, the antenna diodes and the ECO's buffers moves a register
+source $flow_dir/spares.tcl
+lassign [spares::cover] cover_groups cover_cells
+lassign [spares::add_clock] clock_groups clock_cells
+puts "spares: $cover_groups groups ($cover_cells cells) added for reach, clock cells in $clock_groups more groups ($clock_cells cells)"
+
 detailed_placement
+lassign [spares::groups] spare_members spare_centres
+lassign [spares::out_of_reach $spare_centres] far farthest
+puts [format "spares: after placement %d registers beyond reach, farthest %.1f um from a group's centre" [llength $far] $farthest]
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/5_grt_congestion_incremental.rpt

@@ -19,7 +19,7 @@ PROCEDURE = Path("flow/sky130hd/extract.tcl")
 CALL = re.compile(r"(^|[\s\[;{])extract_parasitics(\s|$|\])")
 PROCEDURE_CALL = re.compile(r"(^|[\s\[;{])sky130hd::extract(\s|$|\])")
 SESSIONS = ("flow/extract.tcl", "scripts/extraction_probe.tcl")
-SESSION_RUN = re.compile(r"\$\((\w+)\)\s+(?:\S*/)?(flow/extract\.tcl|scripts/extraction_probe\.tcl)")
+SESSION_RUN = re.compile(r"\$\((\w+_RUN)\)\s+(?:\S*/)?(flow/extract\.tcl|scripts/extraction_probe\.tcl)")
 
 
 def main():
@@ -53,8 +53,9 @@ def main():
     runs = 0
     for path in makefiles:
         for number, line in enumerate(path.read_text().splitlines(), 1):
-            # recipe lines; the measurement probe runs both tools through a shell variable
-            for tool, script in SESSION_RUN.findall(line) if line.startswith("\t") else []:
+            # recipes and define bodies alike; the measurement probe runs both
+            # tools through a shell variable
+            for tool, script in SESSION_RUN.findall(line):
                 runs += 1
                 if tool != "RCX_RUN":
                     failed.append(f"{path}:{number}: {script} runs in $({tool}), not $(RCX_RUN)")

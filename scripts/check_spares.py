@@ -9,6 +9,8 @@ import re
 import sys
 
 REGISTER = re.compile(r"__(sdf|sedf|edf|df|dl[xr])")
+# the top clock tree's nets and cells, as flow/clock_tree.tcl names them
+TOP_CLOCK = re.compile(r"^clk_core_(root|trunk|top_|rep_)")
 
 
 def read_lef(path):
@@ -74,13 +76,26 @@ def read_def(path, spare_prefix):
                 index = 2
                 while index + 3 < len(statement) and statement[index] == "(":
                     inst, pin = statement[index + 1], statement[index + 2]
-                    if inst.startswith(spare_prefix):
+                    if inst.startswith(spare_prefix) or TOP_CLOCK.match(net):
                         pins[(inst, pin)] = net
                     index += 4
             statement = []
     if units is None:
         raise ValueError("no UNITS in the DEF")
     return units, components, pins
+
+
+def segment_distance(px, py, x0, y0, x1, y1):
+    """Manhattan distance from a point to an axis-parallel segment."""
+    return (max(0.0, min(x0, x1) - px, px - max(x0, x1)) + max(0.0, min(y0, y1) - py, py - max(y0, y1)))
+
+
+def l_distance(px, py, wire):
+    """Distance from a point to the nearer of the two L-shaped routes of a wire from (x0, y0) to (x1, y1)."""
+    x0, y0, x1, y1 = wire
+    first = min(segment_distance(px, py, x0, y0, x1, y0), segment_distance(px, py, x1, y0, x1, y1))
+    second = min(segment_distance(px, py, x0, y0, x0, y1), segment_distance(px, py, x0, y1, x1, y1))
+    return min(first, second)
 
 
 def main():
@@ -92,6 +107,8 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--tie", default="sky130_fd_sc_hd__conb_1")
     parser.add_argument("--reach", type=float, default=200.0)
+    parser.add_argument("--along", type=float, default=60.0,
+                        help="a group this near a top clock net's wire holds the clock mix (um)")
     parser.add_argument("--share", default="0.02,0.04")
     parser.add_argument("--bin", type=float, default=40.0, help="density bin in microns")
     parser.add_argument("--used", help="file of spare cells that ECOs have taken, one name a line")
@@ -146,9 +163,40 @@ def main():
                 continue
             kinds[master] += 1
             area[master] += sizes[master][0] * sizes[master][1]
-    mixes = collections.Counter(tuple(sorted(master for _, master, _ in members)) for members in groups.values())
-    if len(mixes) != 1:
-        fail(f"{len(mixes)} different group mixes, one expected")
+    # one base mix in every group, with an inverter and a buffer of drive 4 or
+    # more; the clock mix, the top tree's sizes, in every group along a top
+    # clock net's wire and in no other
+    clock_kind = re.compile(r"__clk(inv|buf)_\d+$")
+    base_mixes = collections.Counter(tuple(sorted(master for _, master, _ in members if not clock_kind.search(master)))
+                                     for members in groups.values())
+    clock_mixes = {group: tuple(sorted(master for _, master, _ in members if clock_kind.search(master)))
+                   for group, members in groups.items()}
+    if len(base_mixes) != 1:
+        fail(f"{len(base_mixes)} different base mixes, one expected")
+    for mix in base_mixes:
+        for kind in ("inv", "buf"):
+            drives = [int(m.group(1)) for master in mix for m in [re.search(rf"__{kind}_(\d+)$", master)] if m]
+            if not drives or max(drives) < 4:
+                fail(f"the base mix has no {kind} of drive 4 or more")
+    top_tree_masters = collections.Counter(master for name, (master, _) in components.items() if TOP_CLOCK.match(name))
+    if not top_tree_masters:
+        fail("no top clock tree cells in the layout")
+    clock_sets = collections.Counter(mix for mix in clock_mixes.values() if mix)
+    if len(clock_sets) > 1:
+        fail(f"{len(clock_sets)} different clock mixes, one expected")
+    clock_set = next(iter(clock_sets), ())
+    # the top tree is built of its strongest inverter and buffer; the
+    # balancing's slower inverters are listed, not required
+    built = set()
+    for kind in ("clkinv", "clkbuf"):
+        drives = {int(m.group(1)): master for master in top_tree_masters for m in [re.search(rf"__{kind}_(\d+)$", master)] if m}
+        if drives:
+            built.add(drives[max(drives)])
+    if not set(clock_set) >= built:
+        fail(f"the clock mix {sorted(set(clock_set))} lacks the top tree's built sizes {sorted(built - set(clock_set))}")
+    slower = sorted(set(top_tree_masters) - set(clock_set))
+    if slower:
+        lines.append(f"top tree sizes not in the clock mix: {', '.join(master.split('__')[-1] for master in slower)}")
 
     spare_cells = sum(count for master, count in kinds.items() if master != args.tie)
     ties = kinds[args.tie]
@@ -225,6 +273,35 @@ def main():
         centres[group] = (cx, cy)
         spread = max(spread, max(abs(px - cx) + abs(py - cy) for px, py in points))
     lines.append(f"largest distance from a spare cell to its group's centre {spread:.1f} um")
+
+    # groups along the top clock nets' wires: either L-shaped route from each driver to each load
+    nets = collections.defaultdict(list)
+    for (inst, pin), net in pins.items():
+        if TOP_CLOCK.match(net) and inst in components and components[inst][1] is not None:
+            master, (x, y) = components[inst]
+            width, height = sizes.get(master, (0.0, 0.0))
+            output = directions.get(master, {}).get(pin) == "OUTPUT"
+            nets[net].append((output, x / units + width / 2, y / units + height / 2))
+    boxes = []
+    for net, ends in nets.items():
+        drivers = [end for end in ends if end[0]]
+        if len(drivers) != 1:
+            fail(f"top clock net {net} has {len(drivers)} drivers in the layout")
+            continue
+        _, dx, dy = drivers[0]
+        boxes += [(dx, dy, x, y) for output, x, y in ends if not output]
+    if not boxes:
+        fail("no top clock net wires found")
+    near = {group for group, (cx, cy) in centres.items()
+            if any(l_distance(cx, cy, wire) <= args.along for wire in boxes)}
+    lacking = sorted((group for group in near if clock_mixes[group] != clock_set or not clock_set), key=int)
+    extra = sorted((group for group in clock_mixes if clock_mixes[group] and group not in near), key=int)
+    sizes_text = ", ".join(f"{master.split('__')[-1]} {count}" for master, count in sorted(top_tree_masters.items()))
+    lines.append(f"top clock nets {len(nets)}, their cells {sizes_text}; "
+                 f"groups within {args.along:.0f} um of their wires {len(near)}, with the clock mix "
+                 f"{sum(1 for group in near if group not in lacking)}; clock mix elsewhere {len(extra)}")
+    if lacking:
+        fail(f"{len(lacking)} groups along a top clock net lack the clock mix, group {lacking[0]} first")
 
     worst = (-1.0, None, None)
     registers = 0

@@ -12,6 +12,7 @@ import sys
 
 KINDS = [
     ("top inverters", re.compile(r"^clk_core_(root|trunk|top_)")),
+    ("top repeaters", re.compile(r"^clk_core_rep_")),
     ("pad buffers", re.compile(r"^clk_core_leaf_.*_pad")),
     ("leaf buffers", re.compile(r"^clk_core_leaf_")),
     ("free buffers", re.compile(r"^clk_core_free_")),

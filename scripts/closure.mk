@@ -218,7 +218,8 @@ extraction-probe:
 extraction-check:
 	$(PYTHON) scripts/check_extraction_calls.py flow scripts
 
-# passes only if the check fails a stage script that extracts by itself
+# passes only if the check fails a stage script that extracts by itself, and
+# the flow's extraction session run in the layout tool
 extraction-check-bad:
 	rm -rf $(BUILD)/extraction_check_bad && mkdir -p $(BUILD)/extraction_check_bad
 	cp -r flow scripts $(BUILD)/extraction_check_bad/
@@ -227,6 +228,12 @@ extraction-check-bad:
 	    --procedure $(BUILD)/extraction_check_bad/flow/sky130hd/extract.tcl > $(BUILD)/extraction_check_bad/check.log; then \
 	    echo "extraction-check-bad: the check passed a stage that extracts by itself"; exit 1; fi
 	grep "FAIL .*drt.tcl" $(BUILD)/extraction_check_bad/check.log
+	cp flow/flow.mk $(BUILD)/extraction_check_bad/flow/flow.mk
+	sed -i 's/$$(RCX_RUN) flow\/extract.tcl/$$(PNR_RUN) flow\/extract.tcl/' $(BUILD)/extraction_check_bad/flow/flow.mk
+	if $(PYTHON) scripts/check_extraction_calls.py $(BUILD)/extraction_check_bad/flow $(BUILD)/extraction_check_bad/scripts \
+	    --procedure $(BUILD)/extraction_check_bad/flow/sky130hd/extract.tcl > $(BUILD)/extraction_check_bad/check_tool.log; then \
+	    echo "extraction-check-bad: the check passed an extraction session in the layout tool"; exit 1; fi
+	grep "FAIL .*flow.mk.*PNR_RUN" $(BUILD)/extraction_check_bad/check_tool.log
 
 # the hand-off SPEF of every corner against sign-off's parasitics of the same
 # final layout, net by net (run after sign-off, which writes them)

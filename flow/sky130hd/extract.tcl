@@ -1,8 +1,8 @@
 # the flow's one extraction: the kit's rules of a corner, with every cut layer's resistance
 #
-# The flow's technology LEF gives no cut resistance, so the extractor would
-# count vias as shorts; sign-off sets the kit's nominal values before it
-# extracts, and so does every extraction here. No script calls the extractor
+# The flow's technology LEF gives no cut resistance; sign-off sets the kit's
+# nominal values before it extracts, and so does every extraction here, so
+# that the two agree net by net. No script calls the extractor
 # but through sky130hd::extract (make extraction-check holds them to it).
 
 namespace eval sky130hd {}

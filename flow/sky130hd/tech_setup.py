@@ -304,8 +304,8 @@ def main():
     libs = {corner: need(CELLS / "lib" / f"sky130_fd_sc_hd__{corner}.lib") for corner in CORNERS}
     tracks_info = need(PDK / "libs.tech" / "openlane" / "sky130_fd_sc_hd" / "tracks.info")
     rc_script = need(PLATFORM / "setRC.tcl")
-    # The flow's technology LEF gives no cut resistance, so the extractor would
-    # count vias as shorts: every extraction sets the kit's nominal values.
+    # The flow's technology LEF gives no cut resistance: every extraction sets
+    # the kit's nominal values, as sign-off does.
     cut_lef = need(CELLS / "techlef" / "sky130_fd_sc_hd__nom.tlef")
     cuts = cut_resistance(cut_lef)
     if sorted(cuts) != ["mcon", "via", "via2", "via3", "via4"]:
