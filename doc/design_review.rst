@@ -454,3 +454,68 @@ For release 1.5 a reviewer who had no part in it read the requirements' section 
      - minor
      - the check reports the falling edge's arrival at the 18 SRAM clock pins and holds it to the insertion limit
      - ``make clock-check`` on the release's draws
+
+Review of release 1.6's extraction, tree and spares
+---------------------------------------------------
+
+For release 1.6 a reviewer who had no part in it read the requirements' sections Clocks and Clock tree, the extraction measurements (runs/extraction_1_6.rst), the tree stage's change (top cells moved halfway out, repeaters on hops over hop_max) and the spare mix, for about ten minutes, before the release's layouts were run. It read the diffs, release 1.5's final layout and parasitics and the kit's Liberty tables. It did not run the flow or sign-off, so findings R1 and R3 were worked on release 1.5's placement. Five findings were serious and five minor. The trial layouts of the reviewed version had already shown R3 and R4 (clock-pin slew up to 199 ps behind legalized repeaters, insertion 3.083 ns on draw 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The halfway move also applied at the centre node, whose children each load about 0.20 pF, so the centre cells moved apart and the trunk's hop to one of them (839 um on release 1.5's places) took a repeater ahead of half the die.
+     - serious
+     - no move at the centre, and a move only while the wire from the stage above stays within hop_max
+     - the tree stage's log (hops repeated); ``make clock-check`` on the three draws
+   * - R2
+     - hop_max came from a clkinv_16's table while the repeater was a clkbuf_16, whose rising edge is far slower (0.314 against 0.204 ns at ss on a 785 um hop), and repair_slew could neither swap nor copy it.
+     - serious
+     - repeaters are clkinv_16 pairs, an odd number of parts a hop, so the clock keeps its sense and every part is within the table's limit
+     - ``make clock-check`` at tt_025C_1v80 on the three draws
+   * - R3
+     - Repeaters and moved cells stood on the straight line between their ends, and release 1.5's failing hop has its midpoint inside an SRAM; the legalizer then moved the cell about 200 um.
+     - serious
+     - each point is taken clear of the macros and a 10 um halo: the line's point, else the same share along either L-shaped route, else the nearest macro edge
+     - the clock check's longest wires on the three draws
+   * - R4
+     - Balancing reads the rising edge only, a repeater's edges differ, and the trials gave insertion 3.015 ns at the tree stage with no figure for the SRAM pins' falling edge, tt slew or ff skew.
+     - serious
+     - clkinv_16 pairs, whose edges are near equal; no balancing change
+     - ``make clock-check`` at all three corners, falling edge at the SRAM clock pins included, on the three draws
+   * - R5
+     - Release 1.5 stood 0.155 mW under the 15.66 mW bound on clock power, and each repeater and each pad that matches it costs clock power; nothing measured it.
+     - serious
+     - repeaters only where the halfway move cannot serve; the power measured
+     - sign-off's power check on the final layout (clock power by kind, ``scripts/clock_power.py``)
+   * - M1
+     - hop_load aimed the driver's output at 0.22 ns, and the wire adds about 0.01 ns, so a hop at the limit would read over the aim at its pin, and the route stage would route it again.
+     - minor
+     - hop_load 0.185 pF, the load at which a clkinv_16 falls in 0.21 ns (hop_max 735 um)
+     - the reroute counts in the route stage's log
+   * - M2
+     - Spares were added after the last balance at global route, the comment claimed that no later stage moves a register, and the cover pass had no bound of its own.
+     - minor
+     - the comment corrected; the reach is counted again after the last placement of the stage and logged; the spares check holds the 2 to 4% share
+     - the global-route stage's log; ``make spares-check``
+   * - M3
+     - The flow and the spares check both took 60 um as the clock groups' distance, on pins before legalization and on cells after, so a group near the limit could fail.
+     - minor
+     - the flow adds the clock mix within 75 um, the check asks 60
+     - ``make spares-check`` on the three draws
+   * - M4
+     - The extraction check read only recipe lines that start with a tab, so the flow's own extraction session in a define body was not checked.
+     - minor
+     - every makefile line is read; the bad case also runs that session in the layout tool
+     - ``make extraction-check-bad``
+   * - M5
+     - The views check compares each hand-off SPEF with a second extraction by the same procedure, which cannot show that they equal sign-off's, and the comments said that vias would be shorts without cut resistance, against the measurement (OpenRCX gave more total resistance without it).
+     - minor
+     - the comments corrected; the hand-off SPEF compared with sign-off's parasitics net by net after sign-off
+     - ``make views-spef-signoff``; ``make views-spef-bad``
