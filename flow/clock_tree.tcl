@@ -239,8 +239,12 @@ proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
     variable top_nets
     variable hops
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
-    set parts [expr {int(ceil($length / [hop_max]))}]
+    set path [hop_path $x $y $to_x $to_y]
+    set length 0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set parts [expr {int(ceil($length / double($dbu) / [hop_max]))}]
     if {$parts > 1} {
         incr hops
         if {$parts % 2 == 0} {
@@ -248,9 +252,18 @@ proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
         }
     }
     for {set step 1} {$step < $parts} {incr step} {
-        set share [expr {double($step) / $parts}]
-        lassign [clear_point [expr {round($x + ($to_x - $x) * $share)}] [expr {round($y + ($to_y - $y) * $share)}] \
-                     $x $y $to_x $to_y $share] px py
+        # the point at this share of the path, on the leg that holds it
+        set along [expr {$length * double($step) / $parts}]
+        foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+            set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$along <= $leg || $leg == 0} {
+                break
+            }
+            set along [expr {$along - $leg}]
+        }
+        set share [expr {$leg > 0 ? $along / $leg : 0.0}]
+        lassign [clear_point [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}] \
+                     $x0 $y0 $x1 $y1 $share] px py
         lassign [new_buffer ${port}_rep_${hops}_$step $settings(repeater_cell) $net $px $py] repeater net
         lappend top_nets [$net getName]
     }
@@ -258,24 +271,67 @@ proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
     expr {$parts - 1}
 }
 
+# the way a wire takes from x0 y0 to x1 y1, as a list of points: straight,
+# unless a macro blocks both L-shaped routes, as it does between the core and
+# the strips that the SRAMs leave at the die's top and bottom edges; the wire
+# then passes the nearer corner of that macro
+proc clock_tree::hop_path {x0 y0 x1 y1} {
+    variable macro_boxes
+    variable macro_bodies
+    macros
+    foreach body $macro_bodies box $macro_boxes {
+        lassign $box left bottom right top
+        set first [expr {[crosses $body $x0 $y0 $x1 $y0] || [crosses $body $x1 $y0 $x1 $y1]}]
+        set second [expr {[crosses $body $x0 $y0 $x0 $y1] || [crosses $body $x0 $y1 $x1 $y1]}]
+        if {$first && $second} {
+            set best {}
+            foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
+                lassign $corner cx cy
+                set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+                if {$best eq "" || $length < [lindex $best 0]} {
+                    set best [list $length $cx $cy]
+                }
+            }
+            return [list $x0 $y0 [lindex $best 1] [lindex $best 2] $x1 $y1]
+        }
+    }
+    list $x0 $y0 $x1 $y1
+}
+
+# whether an axis-parallel segment passes through a box's inside
+proc clock_tree::crosses {box x0 y0 x1 y1} {
+    lassign $box left bottom right top
+    expr {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top}
+}
+
+# the macros' boxes, bare and with their halo, once a session
+proc clock_tree::macros {} {
+    variable settings
+    variable macro_boxes
+    variable macro_bodies
+    if {[info exists macro_boxes]} {
+        return
+    }
+    set halo [expr {$settings(macro_halo) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set macro_boxes {}
+    set macro_bodies {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_bodies [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+}
+
 # a point for a top cell on the way from x0 y0 to x1 y1 at SHARE of it, out of
 # the macros and their halo: the straight line's point, else the same share
 # along either L-shaped route, else the nearest point beside the macro, since
 # the legalizer would take a cell inside a macro 200 um away
 proc clock_tree::clear_point {x y x0 y0 x1 y1 share} {
-    variable settings
     variable macro_boxes
-    if {![info exists macro_boxes]} {
-        set halo [expr {$settings(macro_halo) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-        set macro_boxes {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-            }
-        }
-    }
+    macros
     set along [expr {$share * (abs($x1 - $x0) + abs($y1 - $y0))}]
     set dx [expr {abs($x1 - $x0)}]
     set dy [expr {abs($y1 - $y0)}]
@@ -869,7 +925,7 @@ proc clock_tree::balance {port stage} {
     }} $above] [dict keys $above]] {
         set members [dict get $above $name]
         set early [tcl::mathfunc::max {*}[dict values [leaf_arrivals $members]]]
-        if {$early >= $target} {
+        if {$early >= $target || [long_net [$block findInst $name]]} {
             continue
         }
         if {[slow_down [$block findInst $name] $settings(top_slow_cells) $members $latest $target $guard $settings(max_slew_top)]} {
@@ -1051,6 +1107,26 @@ proc clock_tree::split_cell {inst} {
     return 1
 }
 
+# whether a cell drives a long top wire: a load beyond half of hop_max, or
+# one that the wire reaches around a macro. The estimates read such wires up
+# to 17% lighter than sign-off's extraction, so their cells are neither
+# trimmed nor slowed.
+proc clock_tree::long_net {inst} {
+    set limit [expr {[hop_max] / 2.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set output [output $inst]
+    lassign [point $output] x y
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [point $iterm] to_x to_y
+        if {abs($to_x - $x) + abs($to_y - $y) > $limit || [llength [hop_path $x $y $to_x $to_y]] > 4} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # top inverters with light loads take a smaller master while their loads
 # stay well within the limit, nearest the sinks first, which lightens the
 # nets above them
@@ -1062,6 +1138,9 @@ proc clock_tree::trim_top {port} {
     set swaps 0
     foreach cell $cells {
         set inst [lindex $cell 1]
+        if {[long_net $inst]} {
+            continue
+        }
         set masters $settings(top_slow_cells)
         set index [lsearch -exact $masters [[$inst getMaster] getName]]
         while {$index >= 0 && $index < [llength $masters] - 1} {
