@@ -239,6 +239,8 @@ proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
     variable top_nets
     variable hops
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [snap $x $y] x y
+    lassign [snap $to_x $to_y] to_x to_y
     set path [hop_path $x $y $to_x $to_y]
     set length 0
     foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
@@ -296,6 +298,71 @@ proc clock_tree::hop_path {x0 y0 x1 y1} {
         }
     }
     list $x0 $y0 $x1 $y1
+}
+
+# a point inside a macro or its halo to the nearest point on the halo's
+# edge, where the legalizer will take the cell
+proc clock_tree::snap {x y} {
+    variable macro_boxes
+    macros
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+        }
+    }
+    list $x $y
+}
+
+# a node that the medians put inside a macro goes to the point on the edge
+# of the macro's halo, of the sides' nearest points and the corners, from
+# which the wires to its parent and its children are shortest around the
+# macros; its cells are legalized there, and its hops are measured from there
+proc clock_tree::top_snap {id parent_x parent_y} {
+    variable node
+    variable macro_boxes
+    macros
+    set x $node($id,x)
+    set y $node($id,y)
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {!($x > $left && $x < $right && $y > $bottom && $y < $top)} {
+            continue
+        }
+        set ends [lmap child $node($id,children) { list $node($child,x) $node($child,y) }]
+        foreach driver $node($id,drivers) {
+            lappend ends [lrange $driver 1 2]
+        }
+        set best {}
+        foreach candidate [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top] \
+                               [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
+            lassign $candidate cx cy
+            set cost [path_length $parent_x $parent_y $cx $cy]
+            foreach end $ends {
+                set cost [expr {$cost + [path_length $cx $cy {*}$end]}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $cx $cy]
+            }
+        }
+        set node($id,x) [lindex $best 1]
+        set node($id,y) [lindex $best 2]
+        break
+    }
+    foreach child $node($id,children) {
+        top_snap $child $node($id,x) $node($id,y)
+    }
+}
+
+proc clock_tree::path_length {x0 y0 x1 y1} {
+    set path [hop_path $x0 $y0 $x1 $y1]
+    set length 0
+    foreach {ax ay} [lrange $path 0 end-2] {bx by} [lrange $path 2 end] {
+        set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    return $length
 }
 
 # whether an axis-parallel segment passes through a box's inside
@@ -364,15 +431,7 @@ proc clock_tree::clear_point {x y x0 y0 x1 y1 share} {
         }
     }
     # the nearest edge of the macro that holds the straight line's point
-    foreach box $macro_boxes {
-        lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-                            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
-            return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
-        }
-    }
-    list $x $y
+    snap $x $y
 }
 
 # the top tree as a plan before any cell is made: node(ID,children) holds
@@ -714,6 +773,7 @@ proc clock_tree::build {port} {
     for {set pass 0} {$pass < $settings(top_passes)} {incr pass} {
         top_refine n_0 $root_x $root_y
     }
+    top_snap n_0 $root_x $root_y
     top_groups n_0
     set centres [top_node $port 0 n_0]
 

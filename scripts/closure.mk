@@ -247,3 +247,15 @@ views-spef-signoff:
 	        --label sign-off hand-off --tolerance 1e-6 -o $(CLOSURE)/views_spef/$$corner.txt > /dev/null || status=1; \
 	    head -5 $(CLOSURE)/views_spef/$$corner.txt; grep "^PASS\|^FAIL" $(CLOSURE)/views_spef/$$corner.txt; \
 	done; exit $$status
+
+# the hand-off Liberty of each corner against an earlier release's (OLD_VIEWS,
+# a folder that holds its bva_<corner>.lib files), class by class of arc
+.PHONY: views-compare
+views-compare:
+	@test -n "$(OLD_VIEWS)" || { echo "views-compare: set OLD_VIEWS to a folder of an earlier release's Liberty views"; exit 1; }
+	mkdir -p $(CLOSURE)/views_compare
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    $(PYTHON) scripts/liberty_compare.py $(OLD_VIEWS)/$(DESIGN)_$$corner.lib $(OUT)/views/$(DESIGN)_$$corner.lib \
+	        --label $$corner > $(CLOSURE)/views_compare/$$corner.txt || exit 1; \
+	    cat $(CLOSURE)/views_compare/$$corner.txt; \
+	done
