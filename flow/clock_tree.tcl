@@ -47,7 +47,8 @@ namespace eval clock_tree {
         guard_tree 0.15
         guard_routed 0.02
         pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
-        pad_window 0.40
+        pad_window 0.35
+        slow_slew 0.20
         hop_load 0.185
         macro_halo 10
         repeater_cell sky130_fd_sc_hd__clkinv_16
@@ -273,31 +274,55 @@ proc clock_tree::connect_hop {port net x y iterm to_x to_y} {
     expr {$parts - 1}
 }
 
-# the way a wire takes from x0 y0 to x1 y1, as a list of points: straight,
-# unless a macro blocks both L-shaped routes, as it does between the core and
-# the strips that the SRAMs leave at the die's top and bottom edges; the wire
-# then passes the nearer corner of that macro
-proc clock_tree::hop_path {x0 y0 x1 y1} {
+# the way a wire takes from x0 y0 to x1 y1, as a list of points: straight
+# where both L-shaped routes are clear of the macros, the clear one where only
+# one is, and past the nearer corner of a macro that blocks both, as between
+# the core and the strips that the SRAMs leave at the die's top and bottom
+# edges, each leg then taking its own clear L-shaped route
+proc clock_tree::hop_path {x0 y0 x1 y1 {legs 1}} {
     variable macro_boxes
     variable macro_bodies
     macros
+    set first_blocked {}
+    set second_blocked {}
     foreach body $macro_bodies box $macro_boxes {
-        lassign $box left bottom right top
-        set first [expr {[crosses $body $x0 $y0 $x1 $y0] || [crosses $body $x1 $y0 $x1 $y1]}]
-        set second [expr {[crosses $body $x0 $y0 $x0 $y1] || [crosses $body $x0 $y1 $x1 $y1]}]
-        if {$first && $second} {
-            set best {}
-            foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
-                lassign $corner cx cy
-                set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
-                if {$best eq "" || $length < [lindex $best 0]} {
-                    set best [list $length $cx $cy]
-                }
-            }
-            return [list $x0 $y0 [lindex $best 1] [lindex $best 2] $x1 $y1]
+        if {[crosses $body $x0 $y0 $x1 $y0] || [crosses $body $x1 $y0 $x1 $y1]} {
+            lappend first_blocked $box
+        }
+        if {[crosses $body $x0 $y0 $x0 $y1] || [crosses $body $x0 $y1 $x1 $y1]} {
+            lappend second_blocked $box
         }
     }
-    list $x0 $y0 $x1 $y1
+    if {![llength $first_blocked] && ![llength $second_blocked]} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    if {![llength $first_blocked]} {
+        return [list $x0 $y0 $x1 $y0 $x1 $y1]
+    }
+    if {![llength $second_blocked]} {
+        return [list $x0 $y0 $x0 $y1 $x1 $y1]
+    }
+    # the corner of a macro that blocks both routes from which the way is shortest
+    set best {}
+    foreach box $first_blocked {
+        if {[lsearch -exact $second_blocked $box] < 0} {
+            continue
+        }
+        lassign $box left bottom right top
+        foreach corner [list [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
+            lassign $corner cx cy
+            set length [expr {abs($cx - $x0) + abs($cy - $y0) + abs($x1 - $cx) + abs($y1 - $cy)}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $cx $cy]
+            }
+        }
+    }
+    if {$best eq "" || !$legs} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    lassign $best length cx cy
+    set path [hop_path $x0 $y0 $cx $cy 0]
+    concat $path [lrange [hop_path $cx $cy $x1 $y1 0] 2 end]
 }
 
 # a point inside a macro or its halo to the nearest point on the halo's
@@ -860,8 +885,10 @@ proc clock_tree::leaf_arrivals {leaves} {
 # and stop once that sink is no earlier than target
 proc clock_tree::slow_down {inst masters leaves latest target guard {limit {}}} {
     variable settings
+    # a slowed cell keeps some way under the repair's aim, since the
+    # estimates read short clock nets up to 5% lighter than extraction
     if {$limit eq ""} {
-        set limit $settings(max_slew)
+        set limit $settings(slow_slew)
     }
     set current [lsearch -exact $masters [[$inst getMaster] getName]]
     if {$current < 0} {
@@ -1180,7 +1207,8 @@ proc clock_tree::long_net {inst} {
             continue
         }
         lassign [point $iterm] to_x to_y
-        if {abs($to_x - $x) + abs($to_y - $y) > $limit || [llength [hop_path $x $y $to_x $to_y]] > 4} {
+        set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+        if {$distance > $limit || [path_length $x $y $to_x $to_y] > $distance} {
             return 1
         }
     }
