@@ -45,7 +45,7 @@ namespace eval clock_tree {
         speed_window 0.10
         speed_rounds 3
         guard_tree 0.15
-        guard_routed 0.02
+        guard_routed 0.08
         pad_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
         pad_window 0.35
         slow_slew 0.20
