@@ -33,7 +33,7 @@ Every check exits non-zero on a miss, and also on a missing file, a report that 
 Extraction
 ----------
 
-All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the extractor and method of sign-off's timing. Each corner has the kit's OpenRCX rules of its calibre set. The flow's technology LEF gives no cut resistance, so before extracting, ``scripts/layer_rc_extract.tcl`` sets each cut layer's resistance from the kit's nominal LEF (mcon 9.30, via 4.50, via2 3.41, via3 3.41 and via4 0.38 ohm). Without it the extractor would take every via as a short. At 98,000 instances one corner takes about a minute and 0.65 GB.
+All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the extractor and method of sign-off's timing. Each corner has the kit's OpenRCX rules of its calibre set. The flow's technology LEF gives no cut resistance, so before extracting, ``sky130hd::extract`` (flow/sky130hd/extract.tcl) sets each cut layer's resistance from the kit's nominal LEF (mcon 9.30, via 4.50, via2 3.41, via3 3.41 and via4 0.38 ohm), as sign-off does. Since release 1.6 that procedure, run by ``flow/extract.tcl`` in OpenROAD, is the only extraction of the flow: the route stage's reroute choice and report, the ECO round, the hand-off SPEF and every closure check read it, and on release 1.5's final layout it equals sign-off's parasitics net by net (runs/extraction_1_6.rst). The layout tool's own extractor, which the route stage and the views used before, is a different extractor and read the longest top clock net 20.8% lighter. ``make extraction-check`` fails any script that extracts by another way. At 98,000 instances one corner takes about a minute and 0.65 GB.
 
 .. list-table::
    :header-rows: 1
@@ -423,12 +423,12 @@ The figures of release 1.3's draws 2 and 3 come from stage-paths runs on trial l
 Detoured clock trunks
 ~~~~~~~~~~~~~~~~~~~~~
 
-On draw 1 the timing-driven router put 407 um of clk_core_top_0_0_r1_out on met1, among four parallel top wires of 600 um whose guides lay on met3 and met4, and the top inverters' loads then missed 150 ps at tt. flow/drt.tcl now extracts the routed database in the same session, and every top clock net with a non-default rule whose load slew at the slow corner exceeds ``route(clock_transition)`` (0.22 ns, sky130hd set-up) has its wires destroyed and its rule taken off, and is routed again with the router's timing-driven layer choice off (``REROUTE_OPTIONS``, tools/). The attempts that led there are in runs/clock_trees.rst, section Release 1.3.
+On draw 1 the timing-driven router put 407 um of clk_core_top_0_0_r1_out on met1, among four parallel top wires of 600 um whose guides lay on met3 and met4, and the top inverters' loads then missed 150 ps at tt. flow/drt.tcl now extracts the routed database in the same session, and every top clock net with a non-default rule whose load slew at the slow corner exceeds ``route(clock_transition)`` (0.22 ns, sky130hd set-up) has its wires destroyed and its rule taken off, and is routed again with the router's timing-driven layer choice off (``REROUTE_OPTIONS``, tools/). The attempts that led there are in runs/clock_trees.rst, section Release 1.3. Since release 1.6 the step is flow/drt_reroute.tcl, which reads sign-off's extraction of the routed database and routes a net again only where its wire is also 25% longer than its pins' box (section Release 1.6).
 
 Hold ECO
 ~~~~~~~~
 
-The worst hold paths of draw 1 are shift paths of the peak finder's history registers (u_accum.u_peak_finder.history0[453] to [489], Q to D) across two copies of the root inverter. Detailed routing made their capture clock later than global route had: 0.075 ns of hold slack at global route fell to 0.041 ns routed, below release 1.2's 0.080 ns. The ECO stage (flow/eco.tcl) now reads the fill stage's layout extracted by the kit's rules at the slow and fast corners (eco/slow.spef and eco/fast.spef, by ``scripts/layer_rc_extract.tcl``), removes the fillers, and repairs hold on the missed ends only, with the margin ``repair(eco_hold_margin)`` of 0.09 ns and no cell moved (``ECO_HOLD_OPTIONS``, tools/). It then legalises the new buffers, routes incrementally, runs the detailed router and places the fillers again. It inserted 43, 5 and 54 hold buffers on the three draws; the router's DRC after the ECO is clean on all three (reports/8_eco_drc.rpt), and routed hold is 0.091, 0.091 and 0.090 ns. This round changes the base layers and is not a metal-only change.
+The worst hold paths of draw 1 are shift paths of the peak finder's history registers (u_accum.u_peak_finder.history0[453] to [489], Q to D) across two copies of the root inverter. Detailed routing made their capture clock later than global route had: 0.075 ns of hold slack at global route fell to 0.041 ns routed, below release 1.2's 0.080 ns. The ECO stage (flow/eco.tcl) now reads the fill stage's layout extracted by the kit's rules at the slow and fast corners (eco/slow.spef and eco/fast.spef, by ``flow/extract.tcl``), removes the fillers, and repairs hold on the missed ends only, with the margin ``repair(eco_hold_margin)`` of 0.09 ns and no cell moved (``ECO_HOLD_OPTIONS``, tools/). It then legalises the new buffers, routes incrementally, runs the detailed router and places the fillers again. It inserted 43, 5 and 54 hold buffers on the three draws; the router's DRC after the ECO is clean on all three (reports/8_eco_drc.rpt), and routed hold is 0.091, 0.091 and 0.090 ns. This round changes the base layers and is not a metal-only change.
 
 Layer RC on draws 2 and 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,6 +532,71 @@ Result on the three draws
 On the final draw the pin over 150 ps is the input of the top inverter clk_core_top_4_0_1_1_3_2, on net clk_core_top_3_0_1_1_3_s1_out, at 154.8 ps. Its driver, a clkinv_16, stands 433 um west and 463 um south of it, and the net takes nearly the shortest way (490 um of met4 and 432 um of met3). After detailed routing the flow's own extraction gave the pin 0.209 ns at the slow corner, under 0.22 ns, the route stage's threshold for routing a top net again, while sign-off's extraction gives 0.2495 ns at the slow corner and 0.1548 ns at the typical one, 19% more than the flow's at the slow corner. The ratio of the two corners in sign-off's extraction (0.62) is within the two thirds that the threshold assumes; the gap between the two extractions on this net is not. Routing the net again would not shorten it. A repeater on top nets of this length in the tree script, or a second driver beside the clkinv_16, would lower the slew; neither was tried in this release, since either changes the tree's insertion at a skew of 0.462 ns against the 0.5 ns limit and would need three new draws. On draw 2 the register u_edge_ram.p1_read_q lies 206.5 um from the nearest spare group. On draw 3 the layer RC miss is on the m_axis_tready paths above.
 
 The first builds with the new figures and pins placed anew (runs bva-20261223-0008, -d2 and -d3, identical to runs bva-20261222-2359, -d2 and -d3) passed sign-off on draw 1 (SIGNOFF PASS, setup +1.768 ns, hold +0.093 ns) but missed layer RC there by 0.07% and the clock-pin slew on draw 2, where two pins reached 178.8 ps: the free buffer clk_core_free_7_90 and the antenna load beside it, at the die's south edge under vote RAM 3, which the top inverter clk_core_top_4_0_1_0_5_5 drives from above the macro, 1,438 um routed for 768 um apart. A trial that repaired clock slew in the ECO round on extracted wires (stronger cells and copies) passed draws 1 and 3 of that build but left draw 2 at 347 ps, and was not kept.
+
+Release 1.6
+-----------
+
+Release 1.6 re-spins the base layers once more, so that the flow extracts as sign-off does and the tree and the spares meet their targets on every draw. The RTL, outline, pins, macro placement, SRAM corner figures, limits and locked testbench are release 1.5's, and so is the netlist (32,488 cells). Runs bva-20261223-0846, -0846-d2 and -0846-d3 are the release's three placement draws, built with four threads in a clean clone of commit 7f48b2d, and run bva-20261223-0846 is the final layout (final.def hash 1487b91092f2, and 7a2bef2dfc28 and 94c22308df95 on draws 2 and 3).
+
+One extraction
+~~~~~~~~~~~~~~
+
+Release 1.5 missed 150 ps at one clock pin of its final layout (154.8 ps), on a net that the route stage had read at 0.209 ns at the slow corner, under its 0.22 ns threshold, where sign-off read 0.2495 ns. The route stage and the hand-off views extracted with the layout tool's own extractor and without cut resistance. Measured on release 1.5's final layout (runs/extraction_1_6.rst), the cut resistance explains 0.002 ns of the gap and the extractor the rest: the layout tool's extractor gave the net 20.8% less capacitance than OpenRCX on the same wires, and OpenRCX with the kit's cut resistance equals sign-off's parasitics on all 42,105 nets. Every extraction now runs flow/extract.tcl in OpenROAD (section Extraction). The route stage is split in three sessions, routing, rerouting and report, with an extraction between them, and the hand-off SPEF files are that extraction too. On the final layout each hand-off SPEF equals sign-off's parasitics of its corner net by net (``make views-spef-signoff``).
+
+With the corrected extraction the reroute of detoured top clock nets would have taken 11 nets of release 1.5's final layout, most of them long straight nets that a second route cannot shorten and that would lose their double spacing. It now takes a net over 0.22 ns only where its wire is also 25% longer than its pins' box. It rerouted 3, 0 and 0 nets on the release's draws and kept 1, 1 and 5 straight nets over the aim, none of them over 150 ps at the typical corner.
+
+The tree at its cause
+~~~~~~~~~~~~~~~~~~~~~
+
+On sign-off's extraction the failing net's clkinv_16 already gave 0.2388 ns at its own output, for 0.174 pF of wire and one 38 fF input, so the slew came from the load, not from the wire's resistance, and the slew repair's copy of the driver could not split a net of one load. The tree stage now plans each top hop against that extraction (doc/floorplan.rst, section Structure): a node that the medians put inside a macro goes to the best point on the macro's halo, a child beyond 735 um or one that alone passes 0.17 pF gets its inverter halfway out along the hop, a hop still longer, measured around any macro that blocks both L-shaped routes, gets clkinv_16 pairs, and top inverters on long wires are neither trimmed nor slowed. On global routes, slowed cells keep to 0.20 ns and stop 0.08 ns short of the latest leaf, and leaves more than 0.35 ns early get a pad. Eight versions were run on the three draws, the last one kept, and their figures are in runs/clock_trees.rst, section Release 1.6. The first kept clkbuf_16 repeaters on the straight line between a hop's ends, which the legalizer pushed out of the SRAMs; the review (doc/design_review.rst, section Review of release 1.6's extraction, tree and spares) and the routed draws led to the rest.
+
+The SRAMs leave strips about 20 um tall between their rows and the north and south die edges, and the placer puts registers there. A clock wire between the core and such a strip runs around the macro's end, and most repeated hops are of that kind (5, 8 and 10 on the three draws).
+
+Spares
+~~~~~~
+
+Draw 2 of release 1.5 had one register 206.5 um from a spare group. Two causes were found. The placement stage had counted the SRAMs as registers, so some groups went to the macros' centres and the legalizer pushed them out; and the tree stage's leaf buffers and the repairs move registers after the groups are placed. The SRAMs are no longer counted, and the global-route stage measures every register's distance to the nearest group's centre again and adds a group over any beyond 180 um: it added 1, 2 and 0 groups on the three draws, where the farthest register had reached 184.6, 207.7 and 176.7 um. The base mix now holds an inv_4 and a buf_4 in place of an inv_2 and the buf_2, and groups within 75 um of a top clock wire also hold a clkbuf_16 and a clkinv_16 (doc/floorplan.rst, section Spare cells).
+
+Result on the three draws
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bva-20261223-0846
+     - -0846-d2
+     - -0846-d3
+   * - stage margins (requirement 8)
+     - pass
+     - pass
+     - pass
+   * - clk_core insertion / skew at ss_100C_1v60
+     - 2.986 / 0.372 ns
+     - 2.942 / 0.371 ns
+     - 2.866 / 0.387 ns
+   * - SRAM clock pins, falling edge, at ss_100C_1v60
+     - 2.675 to 2.918 ns
+     - 2.596 to 2.846 ns
+     - 2.584 to 2.826 ns
+   * - worst clock-pin slew at tt_025C_1v80
+     - 140.8 ps
+     - 134.6 ps
+     - 134.0 ps
+   * - layer RC, worst and median error
+     - -5.00% and 0.53%, pass
+     - +3.60% and 0.26%, pass
+     - +3.10% and 1.02%, pass
+   * - spares, farthest register
+     - 1,069 cells (3.29%), 174.6 um
+     - 1,071 cells (3.30%), 175.9 um
+     - 1,067 cells (3.28%), 176.7 um
+   * - floorplan targets
+     - 39 of 39
+     - 39 of 39
+     - 39 of 39
+
+The final layout's worst layer RC path sits at -5.00%, on the limit. Against release 1.5 the insertion rose by 0.10 to 0.20 ns, because the repeated hops and the halfway inverters lengthen the branches into the edge strips and the balancing brings the rest up to them; the skew fell from 0.373 to 0.462 ns to 0.371 to 0.387 ns.
 
 SRAM corner timing
 ------------------

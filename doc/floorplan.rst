@@ -288,6 +288,24 @@ tree alone:
    children. A clkbuf_16 beside the pin and a clkinv_16 halfway up the trunk
    drive the trunk to the centre. The six inverting levels from the pin
    cancel, and every sink is nine cells from the pin, ten behind a pad.
+
+   Since release 1.6 the top levels are planned against sign-off's
+   extraction, on which a top wire weighs about 0.19 fF a micron and a
+   clkinv_16's slew is set by its load rather than by the wire's resistance.
+   A node that the medians put inside a macro goes to the point on the
+   macro's 10 um halo from which its wires to its parent and children are
+   shortest. A child farther than hop_max, 735 um, or one whose load alone
+   passes 0.17 pF, gets an inverter of its own halfway out along the hop, as
+   a repeater would stand, so that no stage is added. hop_max is the wire
+   that a clkinv_16 drives to one input within 0.21 ns at the slow corner
+   from a 0.2 ns input (0.185 pF by the library, at 0.2 fF a micron and
+   38 fF of input). A hop still longer, measured around any macro that
+   blocks both L-shaped routes, as between the core and the strips that the
+   SRAMs leave at the north and south edges, is cut into an odd number of
+   equal parts by pairs of clkinv_16 (clk_core_rep_N_K), placed clear of the
+   macros, so that the clock keeps its sense. A clkbuf_16 rises too slowly
+   to repeat such a hop. Top inverters on long wires, with a load beyond
+   half of hop_max or around a macro, are neither trimmed nor slowed.
 4. After the tree, and again after global routing, every clock cell of both
    clocks is held to a slew at its loads of 0.21 ns at the slow corner (0.22 ns
    for the top inverters): a weaker cell gets the next stronger master of its
@@ -426,12 +444,12 @@ mix follows the synthesized netlist's own cell usage:
    * - Cell
      - Count
      - Use in a fix (cells of the kind in the synthesized netlist)
-   * - inv_2
-     - 2
-     - an inverted condition or a repeater (inv_1 to inv_16, 2,219)
-   * - buf_2
+   * - inv_2, inv_4
+     - 1 each
+     - an inverted condition, or a repeater on a long or heavy net (inv_1 to inv_16, 2,219)
+   * - buf_4
      - 1
-     - a buffer or hold delay on a rerouted net
+     - a buffer or hold delay on a rerouted net, strong enough for a long one
    * - nand2_1, nor2_1
      - 2 each
      - any two-input term with the inverters (1,941 and 801)
@@ -457,6 +475,15 @@ mix follows the synthesized netlist's own cell usage:
      - 2
      - the group's own ties, one for the gates and one for the flops
 
+Groups within 75 um of a top clock net's wire (either L-shaped route from
+its driver to a load) also hold a clkbuf_16 and a clkinv_16, the cells that
+the top tree is built of, so that a metal-only change can repeat a weak or
+long clock net or strengthen one of its inverters. The top wires pass near
+nearly every group. The balancing's slower inverters (clkinv_8, clkinv_4)
+are left out of that mix, since two more cells in each such group would take
+the spares past 4% of the synthesized cells, and a clkinv_16 can stand in for
+them at some cost in delay.
+
 Every input of a spare is tied low through its group's tie cells, and every
 output is open. The flops' clock, data, scan and reset pins are tied low too,
 so a spare flop is held in reset, is no clock sink, toggles nothing and is in
@@ -464,11 +491,17 @@ no scan chain, since the chains are stitched before the spares exist. Spare
 gates and the tie cells and nets are dont_touch. Spare flops are not, because
 a dont_touch flop stops the tree builder. The spares check finds every group's mix and ties unchanged on the final layout.
 
-The groups go where the legalized registers are. The registers are counted in
+The groups go where the legalized registers are, the SRAMs not counted
+among them (up to release 1.5 they were, and drew groups to their centres,
+from where the legalizer pushed them out). The registers are counted in
 20 um bins, and a greedy cover picks the bin centre that reaches most
 uncovered registers within 160 um of Manhattan distance, bin by bin, until
 every register is reached. With the bin's own size that puts every register
-within 180 um of a group's site before legalization, and ``make spares-check``
+within 180 um of a group's site before legalization. The tree stage's leaf
+buffers and the repairs then move registers, so the global-route stage
+measures every register's distance to the centre of the nearest group again
+and places a new group over any beyond 180 um, before its last placement
+change. ``make spares-check``
 holds the final layout to 200 um from each register to the centre of the
 nearest group. The check also counts the spares by kind with their area,
 their share of the synthesized standard cells (2 to 4%), each group's mix, and

@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261223-0103.
+it comes from the final layout, run bva-20261223-0846 (release 1.6).
 
 Hand-off views
 --------------
@@ -36,7 +36,7 @@ and then reads each of them back.
      - the same with VPWR and VGND as ports and on every cell, taps and decaps included
    * - parasitics
      - bva_ss_100C_1v60.spef, bva_tt_025C_1v80.spef, bva_ff_n40C_1v95.spef
-     - extracted with the kit's max, nominal and min rules
+     - extracted with the kit's max, nominal and min rules and cut resistance, as sign-off extracts
    * - constraints
      - bva_func.sdc, bva_scan_shift.sdc
      - the two modes as sign-off reads them
@@ -59,6 +59,41 @@ only the supply straps, which are pins, so it has no obstruction. Signal pins
 are on met2 and met3 at the block edge, and each has its gate or diffusion
 area and the partial metal areas of the routed net behind it for the top's
 antenna check.
+
+Since release 1.6 the parasitics are OpenROAD's extraction of the final
+layout with the kit's nominal cut resistance (mcon 9.3, via 4.5, via2 and
+via3 3.41, via4 0.38 ohm), the extraction that sign-off makes; each file
+equals sign-off's parasitics of that corner net by net (``make
+views-spef-signoff``). Up to release 1.5 the files came from the layout
+tool's own extractor without cut resistance, which read the block's
+capacitance 7.2% heavier and its longest top clock net 20.8% lighter than
+sign-off's, so a top level that timed the block on them saw a different
+clock than sign-off did. The Liberty views are timed on the new files. On release 1.5's own layout
+the corrected extraction alone moved the views' arcs as below, at
+ss_100C_1v60 (runs/views_1_6.rst gives every class at every corner, and the
+release 1.6 views against release 1.5's, which also hold the new tree):
+
+.. list-table:: Worst change of the views on release 1.5's layout, corrected extraction against the old, ss_100C_1v60, ns
+   :header-rows: 1
+
+   * - Class of arc
+     - Largest rise
+     - Largest fall
+   * - clock tree path, clk_core, max / min
+     - +0.046 / +0.017
+     - none
+   * - clock to output (cell delay)
+     - +0.208 (m_axis_tdata[49])
+     - -0.205 (m_axis_tdata[10])
+   * - setup constraint
+     - +0.069 (rst_link_n)
+     - -0.168 (rst_core_n)
+   * - hold constraint
+     - +0.067 (scan_in[1])
+     - -0.066 (scan_en)
+   * - minimum period
+     - none
+     - -0.212 (clk_link)
 
 The Liberty views are written one corner a session, so that each holds its
 own corner's clock-to-output delays. They are made from the functional
@@ -134,25 +169,30 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261223-0103. Insertion and skew are within the release's own limits of
-3.05 ns and 0.5 ns at every corner. Every clock pin of both clocks is within
-150 ps of slew at tt_025C_1v80 except the input of the top inverter
-clk_core_top_4_0_1_1_3_2, which reaches 154.8 ps, so the check fails at that
-corner. The README lists this miss. The earliest arrival is the earliest early
-arrival over the same sinks, which the chip needs to balance hold against the
-block.
+bva-20261223-0846. Insertion and skew are within the release's own limits of
+3.05 ns and 0.5 ns at every corner, and every clock pin of both clocks is
+within 150 ps of slew at tt_025C_1v80 (140.8 ps at the worst, the input of
+the top inverter clk_core_top_2_0_1_0_s1). The earliest arrival is the
+earliest early arrival over the same sinks, which the chip needs to balance
+hold against the block.
 
-.. csv-table:: clk_core on run bva-20261223-0103, ns
+.. csv-table:: clk_core on run bva-20261223-0846, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.789, 2.106, 0.462, 2.517 to 2.667, 2.444, 1.181
-   tt_025C_1v80, 1.583, 1.203, 0.252, 1.433 to 1.512, 1.365, 0.674
-   ff_n40C_1v95, 1.084, 0.822, 0.176, 0.979 to 1.041, 0.931, 0.464
+   ss_100C_1v60, 2.986, 2.365, 0.372, 2.681 to 2.894, 2.678, 1.202
+   tt_025C_1v80, 1.690, 1.333, 0.216, 1.520 to 1.641, 1.506, 0.694
+   ff_n40C_1v95, 1.159, 0.900, 0.165, 1.038 to 1.131, 1.029, 0.479
+
+Against release 1.5 the insertion rose by 0.197 ns at ss_100C_1v60 and the
+mean register arrival by 0.234 ns, since the branches into the strips behind
+the SRAMs now carry repeaters or halfway inverters and the rest of the tree is
+balanced to them. A top that balanced release 1.5 must move its own clock by
+that much.
 
 The SRAM macros start a read at the falling edge of their clock, which the
 check holds to the insertion limit as well. The falling edge reaches the SRAM
-clock pins 2.504 to 2.676 ns after the clock's fall at ss_100C_1v60, 1.419 to
-1.509 ns at tt_025C_1v80 and 0.968 to 1.035 ns at ff_n40C_1v95.
+clock pins 2.675 to 2.918 ns after the clock's fall at ss_100C_1v60, 1.525 to
+1.663 ns at tt_025C_1v80 and 1.045 to 1.143 ns at ff_n40C_1v95.
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -220,25 +260,25 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261223-0103, ns
+.. csv-table:: Port arcs on run bva-20261223-0846, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.871, 5.110, -0.239
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.671, 4.437, +0.234
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.647, 0.658, -0.011
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.540, 0.546, -0.006
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.635, 2.765, -0.130
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.515, 2.388, +0.127
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.541, 0.547, -0.006
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.390, 0.394, -0.004
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.734, 1.820, -0.086
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.660, 1.577, +0.083
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.490, 0.495, -0.004
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.315, 0.317, -0.002
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 5.021, 5.270, -0.248
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.895, 4.650, +0.246
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.622, 0.631, -0.009
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.572, 0.577, -0.005
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.738, 2.873, -0.136
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.647, 2.515, +0.132
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.524, 0.529, -0.005
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.410, 0.413, -0.003
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.806, 1.895, -0.090
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.747, 1.659, +0.087
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.482, 0.485, -0.003
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.325, 0.327, -0.002
 
-The setup and hold arcs of the views agree with the routed block within 16 ps
+The setup and hold arcs of the views agree with the routed block within 13 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
-check also times. The largest difference, 15.1 ps, is on the setup of
+check also times. The largest difference, 12.4 ps, is on the setup of
 m_axis_tready at ss_100C_1v60. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
 1.05, and the early arc the block's figure divided by 0.95, within 10 ps at
@@ -367,13 +407,17 @@ again.
 Spare cells
 -----------
 
-The block carries 71 spare groups for metal-only changes, 1,065 cells and 142
+The block carries 63 spare groups for metal-only changes, 1,069 cells and 126
 ties in all, placed where the registers are, so that every register of the
-final layout lies within 200 um of a group (at most 176.5 um, at
-u_analysis.u_void_label.slot_area[210]). Each group holds the same mix
-(:doc:`floorplan`, section Spare cells): two inv_2, a buf_2, two nand2_1, two nor2_1, a nand3_1, a nor3_1, an
-a21oi_1, an o21ai_1, an xor2_1, a mux2_1, an sdfxtp_1 and an sdfrtp_1, with two
-conb_1 ties. The hand-off netlist and the GDS contain them.
+final layout lies within 200 um of a group (at most 174.6 um, at
+u_analysis.u_void_label.slot_area[215]). Each group holds the same base mix
+(:doc:`floorplan`, section Spare cells): an inv_2, an inv_4, a buf_4, two
+nand2_1, two nor2_1, a nand3_1, a nor3_1, an a21oi_1, an o21ai_1, an xor2_1, a
+mux2_1, an sdfxtp_1 and an sdfrtp_1, with two conb_1 ties. The 62 groups
+within 75 um of a top clock wire also hold a clkbuf_16 and a clkinv_16, the
+cells of the top tree, so that a change can repeat a weak or long clock net
+or strengthen a top inverter by metal alone. The hand-off netlist and the
+GDS contain them.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +436,7 @@ spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
 are never clocked: an sdfrtp_1 spare is held at 0 by RESET_B, an sdfxtp_1
 spare keeps its power-up value, and neither belongs to a scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
-``make spares-check`` (``scripts/check_spares.py``) from run bva-20261223-0103.
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261223-0846.
 
 A metal-only change that takes a spare must rewire it as follows:
 
@@ -402,8 +446,8 @@ A metal-only change that takes a spare must rewire it as follows:
 - Clock a spare flop from a leaf buffer under the same clock gate as the
   registers that it joins, or from a free-running leaf if they are
   free-running. ``doc/clock_leaves.csv`` (``make clock-leaves``, written by
-  ``scripts/clock_leaves.py`` from run bva-20261223-0103) gives every leaf buffer of
-  clk_core (920 of them) with its output net, place, sink count and the gate
+  ``scripts/clock_leaves.py`` from run bva-20261223-0846) gives every leaf buffer of
+  clk_core (915 of them) with its output net, place, sink count and the gate
   above it. A leaf under another unit's gate stops the flop whenever that unit
   is idle.
 - Take RESET_B from the same reset net as the registers that it joins, which
@@ -418,12 +462,12 @@ A metal-only change that takes a spare must rewire it as follows:
   cell is still fully tied, and reports the spares left in each group
   (``make spares-check-used`` shows each case).
 - Sign the change off with a ``[frozen]`` table in its own sign-off
-  configuration, whose start is release 1.5's final DEF and which keeps
+  configuration, whose start is release 1.6's final DEF and which keeps
   base_layers, pins and outline, with the spares taken under except. That is
   the sign-off command's test that the change is metal-only.
 
 The ECO round (``flow/eco.tcl``) routes a change incrementally after its
-edits, then places filler cells again. In release 1.5 it carries only the
+edits, then places filler cells again. In release 1.6 it carries only the
 hold repair of :doc:`closure`, section Hold ECO, which is a base-layer change.
 
 SRAM timing

@@ -979,3 +979,48 @@ On draw 1 the scratch estimate splits as leaf buffers 6.690 mW, top
 inverters 4.831, gate copies 1.348, free buffers 1.083, clk_link's tree
 1.635 and pads 0.083. The sign-off figure of the final layout, by kind, is in
 runs/final_layout_signoff_1_3.rst.
+
+Release 1.6: top tree planned against sign-off's extraction
+------------------------------------------------------------
+
+Release 1.5 missed 150 ps at tt_025C_1v80 at one pin on its final draw
+(154.8 ps), at the end of a 901 um top net from a clkinv_16 to one inverter.
+On sign-off's extraction the driver's own output read 0.2388 ns at
+ss_100C_1v60 and the far end 0.2495 ns, so the load, not the wire's
+resistance, set the slew, and a copy of the driver could not split a net of
+one load. The flow's own extraction had read the net 20.8% lighter
+(runs/extraction_1_6.rst), so neither the tree stage's estimates nor the
+route stage saw the miss. Every attempt below ran on the three placement
+draws with four threads, one clean clone a version except the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Attempt
+     - Change
+     - Result
+   * - A
+     - clkbuf_16 repeaters every 500 um of a top hop
+     - 34 hops repeated on draw 1, insertion 4.13 ns at the tree stage on placement estimates; stopped there
+   * - B
+     - the same every 750 um
+     - 5 hops repeated on draw 1, insertion 3.94 ns at the tree stage after balancing, with 777 leaves padded behind the repeated branches; stopped there
+   * - C
+     - a far or heavy single child's inverter moved halfway out, clkbuf_16 repeaters beyond 785 um (the version reviewed)
+     - routed: insertion 3.083, 2.957, 2.872 ns; worst clock-pin slew at tt 176.1, 199.0, 192.1 ps, behind repeaters that the legalizer had pushed out of SRAMs
+   * - D (commit d22f187)
+     - review fixes: clkinv_16 pairs beyond 735 um, points clear of the macros, no move at the centre
+     - insertion 2.749, 2.823, 2.866 ns; skew 0.432, 0.474, 0.418 ns; slew 165.3, 158.9, 181.7 ps, on pairs whose inverters stood on opposite sides of an SRAM and on clkinv_8 copies of long wires
+   * - E (commit 1d2a127)
+     - hops measured around macros that block both L-shaped routes; top cells on long wires neither trimmed nor slowed
+     - 17, 13 and 11 hops repeated, insertion 3.115 ns on draw 2 at global route, since nodes that the medians had put inside macros read every hop as a detour; stopped there
+   * - F (commit 7ee88c4)
+     - a node inside a macro goes to the halo point from which its wires are shortest
+     - insertion 2.980, 2.939, 2.883 ns; skew 0.467, 0.510, 0.424 ns; slew 191.8, 149.3, 143.0 ps, the worst on a pair split across an SRAM
+   * - G (commit 58492b0)
+     - a hop's repeaters keep to one clear route; slowed cells keep to 0.20 ns; pads for leaves over 0.35 ns early
+     - slew 138.8, 134.7, 135.6 ps and skew 0.432, 0.406, 0.444 ns, all met; insertion 3.057, 2.976, 2.926 ns, draw 1 over 3.05 ns by 7 ps at a twice-padded leaf that the estimates had put at 2.998 ns
+   * - H (commit 7f48b2d), kept
+     - on global routes slowed cells and pads stop 0.08 ns short of the latest leaf (was 0.02)
+     - runs bva-20261223-0846, -d2, -d3: insertion 2.986, 2.942, 2.866 ns; skew 0.372, 0.371, 0.387 ns; slew 140.8, 134.6, 134.0 ps; every clock check passes at all three corners

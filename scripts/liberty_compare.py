@@ -44,9 +44,12 @@ def main():
     args = parser.parse_args()
     old, new = read_arcs(args.old), read_arcs(args.new)
     classes = collections.defaultdict(list)
+    reshaped = collections.Counter()
     for key in set(old) & set(new):
         if len(old[key]) != len(new[key]):
-            classes[(key[2], key[3])].append((float("nan"), key))
+            # a table of another size: its largest value against the old one's
+            reshaped[(key[2], key[3])] += 1
+            classes[(key[2], key[3])].append((max(new[key]) - max(old[key]), key))
             continue
         changes = [b - a for a, b in zip(old[key], new[key])]
         worst = max(changes, key=abs)
@@ -58,6 +61,8 @@ def main():
         down = min(rows, key=lambda row: row[0])
         print(f"{kind:18s} {table:18s} {len(rows):5d} {up[0]:+13.4f}  {up[1][0] + '/' + up[1][1]:24s} "
               f"{down[0]:+13.4f}  {down[1][0] + '/' + down[1][1]}")
+    for (kind, table), count in sorted(reshaped.items()):
+        print(f"{kind} {table}: {count} tables of another size, compared by their largest value")
     only_old, only_new = sorted(set(old) - set(new)), sorted(set(new) - set(old))
     print(f"arcs only in the old view {len(only_old)}, only in the new {len(only_new)}")
     for key in (only_old + only_new)[:5]:
