@@ -53,3 +53,6 @@ bva-20261223-0008-d3,31689fe5917c,views,1.703,5.085,0.000,0.422,0.082,,0,3228454
 bva-20261223-0103,5f8eb22f1018,views,1.603,5.097,0.000,0.524,0.104,,0,3229018,49,2.789,0.462,"flow reports (routed stage, flow extraction); clock check","release 1.5 final layout (draw 1) and its draws, pins as released at release 1.4, commit 0a290d5"
 bva-20261223-0103-d2,f1156d549d54,views,1.586,5.086,0.000,0.489,0.103,,0,3227167,49,2.732,0.373,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 2
 bva-20261223-0103-d3,c80ac241e1b3,views,1.776,5.101,0.000,0.508,0.095,,0,3227492,49,2.763,0.382,"flow reports (routed stage, flow extraction); clock check",the same flow on placement draw 3
+bva-20261223-0846,1487b91092f2,views,1.778,5.100,0.000,0.455,0.091,,0,3233332,49,2.986,0.372,"flow reports (routed stage, sign-off's extraction); clock check","release 1.6 final layout (draw 1) and its draws, commit 7f48b2d in a clean clone: the tree planned against sign-off's extraction, every clock check passing"
+bva-20261223-0846-d2,7a2bef2dfc28,views,1.623,5.115,0.000,0.447,0.091,,0,3231752,49,2.942,0.371,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 2
+bva-20261223-0846-d3,94c22308df95,views,1.707,5.053,0.000,0.446,0.090,,0,3231159,49,2.866,0.387,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 3

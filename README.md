@@ -2,13 +2,13 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261223-0103" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261223-0846" width="480">
 
-Layout of run bva-20261223-0103 (release 1.5's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261223-0846 (release 1.6's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.5, run bva-20261223-0103, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_5.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.40 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.6, run bva-20261223-0846, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_6.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.40 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -18,26 +18,64 @@ Figures are from the final layout of release 1.5, run bva-20261223-0103, rebuilt
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
 | Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,488 after synthesis with 4 lanes (release 1.4: 32,526; 32,055 with 3) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.718 ns with the SRAM at 2.64 times its view (release 1.4: +1.848 at 1.10) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.095 ns (release 1.4: +0.093) | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.778 ns (scan_shift +6.425 ns) with the SRAM at 2.64 times its view (release 1.5: +1.718) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.093 ns (release 1.5: +0.095) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.789, tt 1.583, ff 1.084 ns (2.732 to 2.789 ns at ss over the three placement draws of release 1.5; falling edge at the SRAM clock pins at most 2.681 ns) | met |
-| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.462, tt 0.252, ff 0.176 ns (0.373 to 0.462 ns at ss over three draws) | met |
-| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 154.8 ps at 1 pin on the final layout, 141.9 and 141.9 ps on draws 2 and 3 (release 1.3: 141.6, 144.8 and 142.1 ps) | **missed** on the final layout by 4.8 ps at one pin, met on draws 2 and 3 |
-| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,065 cells (3.28%) in 71 groups, at most 176.5 um (206.5 and 175.2 um on draws 2 and 3) | met on the final layout, **missed** on draw 2 by 6.5 um |
-| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 15.505 mW of 145.4 mW (release 1.4: 15.674 of 145.1) | **missed** (14.0 mW) |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.36 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -3.85, -3.90 and +5.52%, median 0.58, 0.27 and 0.93% on release 1.5's three draws | met on the final layout, **missed** on draw 3 (m_axis_tready paths) |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261223-0103, -d2 and -d3 within its guard | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.986, tt 1.690, ff 1.159 ns (2.866 to 2.986 ns at ss over the three placement draws of release 1.6; falling edge at the SRAM clock pins at most 2.918 ns) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.372, tt 0.216, ff 0.165 ns (0.371 to 0.387 ns at ss over three draws) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 140.8, 134.6 and 134.0 ps on the three draws (release 1.5: 154.8, 141.9 and 141.9 ps) | met |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,069 cells (3.29%) in 63 groups, at most 174.6 um (175.9 and 176.7 um on draws 2 and 3) | met |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 15.243 mW of 145.0 mW (release 1.5: 15.505 of 145.4) | **missed** (14.0 mW) |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.463% (8.34 mV) at most, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -5.00, +3.60 and +3.10%, median 0.53, 0.26 and 1.02% on release 1.6's three draws | met, the final layout on the limit |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261223-0846, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
-| Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.73% (95.42% without 4,240 faults shown by the shift test only from random states), fault coverage 94.57%, 2,183 patterns, 139.3 ms at 25 MHz on release 1.5's netlist; every pattern passes in gate-level simulation (release 1.4: 96.65%) | met |
+| Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.72% (95.42% without 4,248 faults shown by the shift test only from random states), fault coverage 94.68%, 2,181 patterns, 139.2 ms at 25 MHz on release 1.6's netlist; every pattern passes in gate-level simulation (release 1.5: 96.73%) | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0103 (release 1.5); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and adds the project's own checks, of which the clock check fails at one clock pin (runs/release_1_5.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). Release 1.5 misses the clock-pin slew on its final layout by 4.8 ps at one pin, the layer RC target on placement draw 3 and the spare reach on draw 2, and the clock power target stands missed (section Release 1.5).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0846 (release 1.6), whose sign-off run in the clean clone that built it gave SIGNOFF PASS (29 checks passed); `make signoff` from a clean checkout of the release commit rebuilds it and adds the project's own checks, and runs/release_1_6.rst records that run. Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
+
+## Release 1.6
+
+Release 1.6 is the commit that runs/release_1_6.rst names; later commits add its records. It re-spins the base layers once, so that the flow extracts as sign-off does, and fixes the clock tree and the spares at their causes. The RTL, outline, pins, macro placement, SRAM corner figures, limits and locked testbench are release 1.5's.
+
+- **One extraction.** Measured on release 1.5's final layout, the route stage and the hand-off views had extracted with the layout tool's own extractor and without cut resistance. The cut resistance explains 0.002 ns of the 0.041 ns by which the failing clock pin's slew differed from sign-off's. The extractor explains the rest: it read that net 20.8% lighter than OpenRCX, which with the kit's cut resistance equals sign-off's parasitics on every net (runs/extraction_1_6.rst). Every extraction now runs flow/extract.tcl in OpenROAD through one procedure that sets the cut resistance, `make extraction-check` fails a script that extracts any other way, and the hand-off SPEF files equal sign-off's net by net (`make views-spef-signoff`). The views check compares each hand-off SPEF with a second extraction of the same layout and fails one written without cut resistance (`make views-spef-bad`).
+- **Hand-off views.** The SPEF and Liberty views are written again from that extraction. On release 1.5's own layout the corrected extraction alone moved clk_core's clock tree path by up to +46 ps and the port arcs by up to 0.21 ns at ss_100C_1v60; release 1.6's views move the clock tree path by up to 0.38 ns, with the new tree (runs/views_1_6.rst, doc/integration.rst).
+- **Clock tree.** The failing net's clkinv_16 drove 0.174 pF of wire to one input, and its slew came from that load, which a copy of the driver cannot split. The tree stage now plans each top hop against sign-off's extraction: nodes out of the macros, a far or heavy single child's inverter halfway out along the hop, clkinv_16 pairs on hops still longer than 735 um measured around the SRAMs, and no trimming or slowing of cells on long wires (doc/floorplan.rst, section Structure). Eight versions were run on three draws (runs/clock_trees.rst, section Release 1.6).
+- **Spares.** Groups are no longer drawn to the SRAMs' centres, the global-route stage adds a group over any register beyond 180 um after the tree and the repairs have moved registers, every group holds an inv_4 and a buf_4, and the 60 to 63 groups along the top clock wires hold a clkbuf_16 and a clkinv_16.
+- **Review.** A reviewer read the requirements' clock sections, the extraction measurements, the tree change and the spare mix before the release's layouts and found five serious faults, among them repeaters that the legalizer pushed out of SRAMs and a hop limit taken from a clkinv_16 for a clkbuf_16 repeater. All ten findings are in doc/design_review.rst, section Review of release 1.6's extraction, tree and spares, with their fixes.
+
+| Figure | Release 1.5, run bva-20261223-0103 | Release 1.6, run bva-20261223-0846 |
+| --- | --- | --- |
+| Flow's extraction of the failing net, slow corner | 0.2089 ns (layout tool's extractor) against sign-off's 0.2495 ns | equal to sign-off's on every net |
+| Worst clock-pin slew at tt_025C_1v80, draws 1, 2, 3 | 154.8, 141.9, 141.9 ps | 140.8, 134.6, 134.0 ps |
+| clk_core insertion at ss_100C_1v60, draws 1, 2, 3 | 2.789, 2.732, 2.763 ns | 2.986, 2.942, 2.866 ns |
+| clk_core skew at ss_100C_1v60, draws 1, 2, 3 | 0.462, 0.373, 0.382 ns | 0.372, 0.371, 0.387 ns |
+| SRAM clock pins, falling edge, at ss_100C_1v60, latest over three draws | 2.681 ns | 2.918 ns |
+| Spares, farthest register, draws 1, 2, 3 | 176.5, 206.5, 175.2 um | 174.6, 175.9, 176.7 um |
+| Spare cells, final layout | 1,065 (3.28%) in 71 groups | 1,069 (3.29%) in 63 groups |
+| Layer RC worst error, draws 1, 2, 3 | -3.85, -3.90, +5.52% | -5.00, +3.60, +3.10% |
+| Setup slack at ss_100C_1v60, func / scan_shift | +1.718 / +7.504 ns | +1.778 / +6.425 ns |
+| Hold slack at ff_n40C_1v95, func / scan_shift | +0.095 / +0.095 ns | +0.093 / +0.093 ns |
+| Power at the sign-off workload, clock group | 145.37 mW, 15.505 mW | 145.04 mW, 15.243 mW (top inverters and repeaters 3.860, pads 0.862) |
+| Static IR drop | 0.465% (8.36 mV) | 0.463% (8.34 mV) |
+| Stuck-at test coverage (without the faults shown only from random states), patterns, test time at 25 MHz | 96.73% (95.42%), 2,183, 139.3 ms | 96.72% (95.42%), 2,181, 139.2 ms |
+
+Release 1.6's final database, build/bva/final.odb of run bva-20261223-0846 (DEF hash 1487b91092f2), replaces release 1.5's as the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves.
+
+Misses and limits of release 1.6:
+
+- Clock power: 15.243 mW against the 14.0 mW target, which stays missed; it is under release 1.5's 15.505 mW and the 15.66 mW bound. The top inverters fell from 4.531 to 3.607 mW and the repeaters take 0.253 mW, while the pads that bring the early leaves up to the repeated branches rose from 36 cells and 0.079 mW to 497 cells and 0.862 mW.
+- Insertion at ss_100C_1v60 rose to 2.866 to 2.986 ns on the three draws (release 1.5: 2.732 to 2.789 ns), 64 ps under the 3.05 ns target at the worst, and the mean register arrival, from which the port budgets count, by 0.234 ns; a top that balanced release 1.5 must move its clock by that much (doc/integration.rst, section Clocks).
+- Layer RC on the final layout: the worst of the 1,000 paths sits at -5.00%, on the 5% limit (a pass by the check's rounding of its own figure); draws 2 and 3 give +3.60 and +3.10%.
+- The clock mix of the spares holds clkbuf_16 and clkinv_16, not the balancing's clkinv_8 and clkinv_4, which a fix would replace by a clkinv_16 at some cost in delay; two more cells in each of the 60 to 63 clock groups would pass 4% of the synthesized cells.
+- The top tree's plan measures a detour around one macro at a time and takes the SRAMs' 10 um halo as the legal edge; the route stage kept 1, 1 and 5 straight top nets over its 0.22 ns aim at the slow corner on the three draws, none over 150 ps at the typical corner.
+- Balancing reads the rising edge only; the clock check reads the falling edge at the SRAM clock pins and finds it within the insertion target (review finding R4).
+- The SRAM corner figures, the test-pattern misses (4,248 scan-enable faults counted from three random states, 502 not detected) and the mutant bar at a release stand as at release 1.5.
 
 ## Release 1.5
 
