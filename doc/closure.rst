@@ -596,6 +596,35 @@ Result on the three draws
      - 39 of 39
      - 39 of 39
 
+Sign-off of the final layout, in the clean clone that built it (``signoff run signoff/bva.toml --record``), gave SIGNOFF PASS with 29 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5, run bva-20261223-0103
+     - Release 1.6, run bva-20261223-0846
+   * - func setup slack, ss / tt / ff
+     - +1.718 / +4.616 / +5.151 ns
+     - +1.778 / +4.710 / +5.156 ns
+   * - func hold slack, ss / tt / ff
+     - +0.510 / +0.205 / +0.095 ns
+     - +0.479 / +0.191 / +0.093 ns
+   * - scan_shift setup slack, ss / tt / ff
+     - +7.504 / +10.081 / +11.212 ns
+     - +6.425 / +9.679 / +11.017 ns
+   * - scan_shift hold slack, ss / tt / ff
+     - +0.510 / +0.205 / +0.095 ns
+     - +0.479 / +0.191 / +0.093 ns
+   * - power, clock group
+     - 145.37, 15.505 mW
+     - 145.04, 15.243 mW
+   * - static IR drop
+     - 0.465% (8.36 mV)
+     - 0.463% (8.34 mV)
+
+The worst scan_shift setup path runs from rst_core_n to the GATE pin of a clock-gate copy of the void segmenter; it was not compared with release 1.5's worst path. The worst hold path is still the peak finder's history shift (history0[350] to history0[386]).
+
 The final layout's worst layer RC path sits at -5.00%, on the limit. Against release 1.5 the insertion rose by 0.10 to 0.20 ns, because the repeated hops and the halfway inverters lengthen the branches into the edge strips and the balancing brings the rest up to them; the skew fell from 0.373 to 0.462 ns to 0.371 to 0.387 ns.
 
 SRAM corner timing
@@ -633,7 +662,7 @@ The figures rest on the cells and not on a characterization of the macro. Sign-o
 Evidence
 ~~~~~~~~
 
-``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0103. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on six bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, a copy that names x2.3, and a fast hold uncertainty of 0.0325 ns in place of 0.0825), each of which must fail for its own reason.
+``scripts/sram_corner_evidence.py`` writes the tables below from the kit's installed views, and ``make sram-evidence`` compares them with this copy. The drivers of the SRAM pins and their slews and loads come from the routed layout and sign-off's typical extraction (``scripts/sram_pin_drivers.tcl``), here those of run bva-20261223-0846. ``make sram-evidence-check`` holds the figures to the bounds, and to the derates of both constraint files and the first line of each scaled copy. ``make sram-evidence-bad`` runs it on six bad inputs (a slow delay of 1.10 and of 2.05, a fast hold figure of 1.00, a late read derate of 2.53 in place of 2.64, a copy that names x2.3, and a fast hold uncertainty of 0.0325 ns in place of 0.0825), each of which must fail for its own reason.
 
 The sibling macro (32x256 1rw1r, the same family) is the only one with views at other conditions. Its SS and 1.7 V views give a read delay of 1.164 times its typical view together, far less than the cells, and its views keep setup, hold and pin capacitance the same at every condition, so they say nothing about those. Its 100 C view gives 13.17 times the typical read delay and minimum period while its clock-pin energy falls to 1/13.18, which is one scale factor over the whole view, and it is left out for that reason. If it were real, the read delay at the slow corner would be about 15 times the typical view, and the tolerance below shows that the block fails setup above 9.28 times. The figures of the slow corner would then not hold, and the receiving team must check the macro's own corner views (integration notes, section SRAM timing).
 

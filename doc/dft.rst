@@ -501,6 +501,44 @@ Coverage
 
 The test coverage target of 95% is met both with and without the faults shown only from random states. The largest class that keeps it lower is the SRAM boundary: 10,107 faults, untestable because the test neither observes the macros' inputs nor controls their read data. They lie on the SRAM wrappers' pin drivers and read registers (2,425 of them on cells with hierarchical names, in g_tile, u_edge_ram and u_accum, on the SRAM pin buffers and on clock leaves that feed SRAMs only) and on the logic between the registers and the nine macros, whose cells the flattened netlist names by number only, so no split by unit is given. A test-mode path that observes the SRAM inputs and controls the read data in bva_sram would recover most of them. It was not made or measured, since the target is met without it.
 
+Release 1.6's netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 changed the layout, its clock tree, spares and repairs, but not the RTL, the synthesized netlist or the scan chains (12,584 flops, 1,440 in chain 0 and 1,592 in each of chains 1 to 7). ``make atpg`` on its hand-off netlist (run bva-20261223-0846, bva.v sha256 77f11ea65ec9…) gave the figures below, with the same generator and seed; the tables above stay those of release 1.5.
+
+.. list-table:: Coverage of run bva-20261223-0846's netlist (make atpg, seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - faults
+     - 333,194
+     - 263,331
+   * - detected, shift test, tied, redundant, untestable, not detected
+     - 215,365, 100,087, 5,344, 1,705, 10,191, 502
+     - 153,746, 98,218, 5,212, 1,676, 4,049, 430
+   * - fault coverage
+     - 94.68%
+     - 95.68%
+   * - test coverage
+     - 96.72%
+     - 98.25%
+   * - test coverage without the 4,248 faults shown only from random states
+     - 95.42%
+     -
+   * - patterns
+     - 2,181: the shift test, 1,990 clk_core captures, 179 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     -
+   * - tester cycles, test time at 25 MHz
+     - 3,480,287, 139.2 ms
+     -
+   * - unload bits masked as unknown
+     - 414,112
+     -
+
+The run took 613 s on 8 threads, with 8,441 SAT calls, 5 at the conflict limit. ``make scan-patterns`` simulated all 2,181 patterns on the routed netlist (27,176,915 bits compared, 0 mismatches), and ``make atpg-crosscheck`` found every sampled class in agreement (200 detections and 40 shift-test claims simulated, 60 reasons checked again).
+
 Pattern file
 ~~~~~~~~~~~~
 

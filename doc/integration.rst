@@ -383,21 +383,21 @@ control of clk_core, clk_link, both resets, scan_en, test_mode, scan_in and the
 stream inputs, and direct observation of scan_out and the stream outputs,
 or translate the file to the paths it provides.
 
-.. list-table:: Test figures on run bva-20261223-0103's netlist
+.. list-table:: Test figures on run bva-20261223-0846's netlist
    :header-rows: 1
 
    * - Figure
      - Value
    * - stuck-at faults
-     - 332,506 (262,270 collapsed)
+     - 333,194 (263,331 collapsed)
    * - test coverage
-     - 96.73% (95.42% without faults shown by the shift test only from random states)
+     - 96.72% (95.42% without faults shown by the shift test only from random states)
    * - fault coverage
-     - 94.57%
+     - 94.68%
    * - patterns
-     - 2,183
+     - 2,181
    * - tester cycles, time at 25 MHz
-     - 3,483,477, 139.3 ms
+     - 3,480,287, 139.2 ms
 
 The SRAM arrays are not tested, and neither are at-speed faults. The full list
 of what the patterns leave out is in :doc:`dft`, section What the test does not
@@ -601,15 +601,20 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261223-0103. The read-back (flow/views_check.py, written to
-build/bva/reports/views_check.txt) passed all 34 items. These cover the 173
+bva-20261223-0846. The read-back (flow/views_check.py, written to
+build/bva/reports/views_check.txt) passed all 37 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 42,105 nets in each SPEF against the
-netlist's nets of two or more pins, and the nine SRAMs in both netlists and in
-the GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.602 ns of worst setup slack (func, ss_100C_1v60, on the
-layout tool's extraction) and 0.095 ns of worst hold slack (ff_n40C_1v95).
-The read-back lists the 142 spare flops' clock pins as unclocked, which they
+met4 and met5, the corner of each view, 42,369 nets in each SPEF against the
+netlist's nets of two or more pins and, net by net, against a second
+extraction of the same layout, and the nine SRAMs in both netlists and in the
+GDS with the kit's shapes. Both constraint files were read back on the
+routed block, with 1.778 ns of worst setup slack (func, ss_100C_1v60, on
+sign-off's extraction) and 0.094 ns of worst hold slack (ff_n40C_1v95).
+After sign-off, ``make views-spef-signoff`` found each hand-off SPEF equal to
+sign-off's parasitics of its corner on every net, and ``make views-spef-bad``
+gave the check a slow SPEF extracted without cut resistance, which failed on
+all 42,369 nets.
+The read-back lists the 126 spare flops' clock pins as unclocked, which they
 are by design, and rst_core_n and rst_link_n without an input delay, since
 they are asynchronous resets.
 ``make views-check-bad`` gives the

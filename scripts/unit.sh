@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/unit
 mkdir -p "$out"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 cells="-DFUNCTIONAL -DUNIT_DELAY= $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 benches=(tests/unit/*_tb.sv)
