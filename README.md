@@ -35,13 +35,13 @@ Figures are from the final layout of release 1.6, run bva-20261223-0846, rebuilt
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0846 (release 1.6), whose sign-off run in the clean clone that built it gave SIGNOFF PASS (29 checks passed); `make signoff` from a clean checkout of the release commit rebuilds it and adds the project's own checks, and runs/release_1_6.rst records that run. Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0846 (release 1.6); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and passes all 25 of the project's own steps (runs/release_1_6.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
 ## Release 1.6
 
-Release 1.6 is the commit that runs/release_1_6.rst names; later commits add its records. It re-spins the base layers once, so that the flow extracts as sign-off does, and fixes the clock tree and the spares at their causes. The RTL, outline, pins, macro placement, SRAM corner figures, limits and locked testbench are release 1.5's.
+Release 1.6 is commit 7acef00; later commits add its records. It re-spins the base layers once, so that the flow extracts as sign-off does, and fixes the clock tree and the spares at their causes. The RTL, outline, pins, macro placement, SRAM corner figures, limits and locked testbench are release 1.5's.
 
 - **One extraction.** Measured on release 1.5's final layout, the route stage and the hand-off views had extracted with the layout tool's own extractor and without cut resistance. The cut resistance explains 0.002 ns of the 0.041 ns by which the failing clock pin's slew differed from sign-off's. The extractor explains the rest: it read that net 20.8% lighter than OpenRCX, which with the kit's cut resistance equals sign-off's parasitics on every net (runs/extraction_1_6.rst). Every extraction now runs flow/extract.tcl in OpenROAD through one procedure that sets the cut resistance, `make extraction-check` fails a script that extracts any other way, and the hand-off SPEF files equal sign-off's net by net (`make views-spef-signoff`). The views check compares each hand-off SPEF with a second extraction of the same layout and fails one written without cut resistance (`make views-spef-bad`).
 - **Hand-off views.** The SPEF and Liberty views are written again from that extraction. On release 1.5's own layout the corrected extraction alone moved clk_core's clock tree path by up to +46 ps and the port arcs by up to 0.21 ns at ss_100C_1v60; release 1.6's views move the clock tree path by up to 0.38 ns, with the new tree (runs/views_1_6.rst, doc/integration.rst).
@@ -64,6 +64,8 @@ Release 1.6 is the commit that runs/release_1_6.rst names; later commits add its
 | Power at the sign-off workload, clock group | 145.37 mW, 15.505 mW | 145.04 mW, 15.243 mW (top inverters and repeaters 3.860, pads 0.862) |
 | Static IR drop | 0.465% (8.36 mV) | 0.463% (8.34 mV) |
 | Stuck-at test coverage (without the faults shown only from random states), patterns, test time at 25 MHz | 96.73% (95.42%), 2,183, 139.3 ms | 96.72% (95.42%), 2,181, 139.2 ms |
+
+`make signoff THREADS=4` in a fresh clone of commit 7acef00 rebuilt run bva-20261223-0846 byte for byte (final.def 1487b91092f2) and gave SIGNOFF PASS (30 checks passed; setup +1.778 ns, hold +0.093 ns), and all 25 project steps passed, the clock check at all three corners, the extraction and hand-off SPEF checks, the spares, the SRAM evidence, arc comparison and tolerance and the test-pattern steps among them. Draws 2 and 3 were rebuilt byte for byte in a clean clone of the same layout inputs. `signoff run signoff/bva.toml --release` at the same commit failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.5), with every other item passing, the lock and the record among them. CI at 7acef00, with an empty HOME, gave 15 passed and 0 failed (runs/release_1_6.rst).
 
 Release 1.6's final database, build/bva/final.odb of run bva-20261223-0846 (DEF hash 1487b91092f2), replaces release 1.5's as the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves.
 
