@@ -54,6 +54,7 @@ unit:
 -include scripts/atpg.mk
 -include scripts/sram.mk
 -include scripts/sram_tolerance.mk
+-include scripts/eco.mk
 
 .PHONY: signoff
 signoff:
