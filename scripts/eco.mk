@@ -24,3 +24,51 @@ $(ECO_SRC)/design.json: $(call stamp,eco_source,$(ECO_SOURCE_INPUTS))
 	done
 	if [ -d eco/cases ]; then cp -r eco/cases/. $(ECO_SRC)/tests/cases/; fi
 	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SRC) -o $@
+
+# synthesis of the patched copy: sign-off's netlist for equivalence, and the plan's comparison
+ECO_SYNTH := $(ECO_DIR)/synth
+
+.PHONY: eco-synth eco-layout eco-gds eco-views eco
+
+eco-synth: $(ECO_SRC)/design.json $(TECH_DIR)/tech.json
+	$(MAKE) --no-print-directory OUT=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH)/synth.v
+
+# the layout change: spares rewired on release 1.6's final database, only the
+# changed nets routed again with every other wire held, and the routed nets
+# spliced into the base DEF
+ECO_START := $(OUT)/final.odb
+ECO_EDITS := eco/netlist_edits.txt
+ECO_ENV    = $(FLOW_ENV) OUT=$(abspath $(ECO_DIR)) ECO_START=$(abspath $(ECO_START)) ECO_EDITS=$(abspath $(ECO_EDITS))
+ECO_LAYOUT_INPUTS := $(STAGE_COMMON) $(ECO_EDITS) flow/eco_spares.tcl flow/eco_route.tcl flow/eco_final.tcl \
+                     scripts/eco_splice.py $(OUT)/final.def
+
+eco-layout: $(ECO_DIR)/final.def
+
+# the flow's own rules build the ECO's GDS and views in a make of their own
+# with OUT set to the ECO's folder, where this rule must not stand
+ifneq ($(abspath $(OUT)),$(abspath $(ECO_DIR)))
+
+$(ECO_DIR)/final.def: $(OUT)/final.def $(call stamp,eco_layout,$(ECO_LAYOUT_INPUTS))
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(ECO_ENV) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_1_netlist.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/eco_1_netlist.log; exit 1; }
+	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl > $(ECO_DIR)/logs/eco_2_route.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/eco_2_route.log; exit 1; }
+	$(PYTHON) scripts/eco_splice.py --base $(ECO_DIR)/eco_1_netlist.def --routed $(ECO_DIR)/eco_2_scratch.def \
+		--nets $(ECO_DIR)/eco_nets.txt -o $(ECO_DIR)/eco_3_spliced.def
+	$(ECO_ENV) $(PNR_RUN) flow/eco_final.tcl > $(ECO_DIR)/logs/eco_4_final.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/eco_4_final.log; exit 1; }
+	grep -h "^eco" $(ECO_DIR)/logs/eco_1_netlist.log $(ECO_DIR)/logs/eco_2_route.log
+endif
+
+# GDS and hand-off views of the ECO's database, by the flow's own rules with the
+# ECO's folder as the layout and its final DEF taken as built
+ECO_SUBMAKE = $(MAKE) --no-print-directory OUT=$(ECO_DIR) -o $(ECO_DIR)/final.def
+
+eco-gds: $(ECO_DIR)/final.def
+	$(ECO_SUBMAKE) $(ECO_DIR)/final.gds
+
+eco-views: eco-gds
+	$(ECO_SUBMAKE) -o $(ECO_DIR)/final.gds $(ECO_DIR)/views/bva.lef
+
+eco: eco-source eco-synth eco-views

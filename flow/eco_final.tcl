@@ -1,0 +1,9 @@
+# functional ECO: the spliced DEF becomes the ECO's final database
+
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+read_def $out/eco_3_spliced.def
+read_constraints
+
+check_placement -verbose
+check_antennas
+save_stage final
