@@ -55,6 +55,7 @@ unit:
 -include scripts/sram.mk
 -include scripts/sram_tolerance.mk
 -include scripts/eco.mk
+-include scripts/eco_bench.mk
 
 .PHONY: signoff
 signoff:

@@ -25,13 +25,15 @@ $(ECO_SRC)/design.json: $(call stamp,eco_source,$(ECO_SOURCE_INPUTS))
 	if [ -d eco/cases ]; then cp -r eco/cases/. $(ECO_SRC)/tests/cases/; fi
 	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SRC) -o $@
 
-# synthesis of the patched copy: sign-off's netlist for equivalence, and the plan's comparison
+# synthesis of the patched copy, sign-off's netlist for equivalence; the technology
+# set-up is release 1.6's, and a make with another OUT must not write it again
 ECO_SYNTH := $(ECO_DIR)/synth
 
 .PHONY: eco-synth eco-layout eco-gds eco-views eco
 
 eco-synth: $(ECO_SRC)/design.json $(TECH_DIR)/tech.json
-	$(MAKE) --no-print-directory OUT=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json $(ECO_SYNTH)/synth.v
+	$(MAKE) --no-print-directory OUT=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json -o $(TECH_DIR)/tech.json \
+	    $(ECO_SYNTH)/synth.v
 
 # the layout change: spares rewired on release 1.6's final database, only the
 # changed nets routed again with every other wire held, and the routed nets
@@ -63,7 +65,8 @@ endif
 
 # GDS and hand-off views of the ECO's database, by the flow's own rules with the
 # ECO's folder as the layout and its final DEF taken as built
-ECO_SUBMAKE = $(MAKE) --no-print-directory OUT=$(ECO_DIR) -o $(ECO_DIR)/final.def
+# the technology set-up is release 1.6's: a make with another OUT must not write it again
+ECO_SUBMAKE = $(MAKE) --no-print-directory OUT=$(ECO_DIR) -o $(TECH_DIR)/tech.json -o $(ECO_DIR)/final.def
 
 eco-gds: $(ECO_DIR)/final.def
 	$(ECO_SUBMAKE) $(ECO_DIR)/final.gds

@@ -16,7 +16,7 @@ gds = "$layout/final.gds"
 # release 1.6's base layers, clock tree, pins and outline stay as they are;
 # only metal and via shapes of the changed nets may differ
 [frozen]
-start = "build/bva/final.odb"
+start = "build/bva/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 reason = "release 1.7 is a metal-only change made from release 1.6's spare cells"
 
@@ -76,6 +76,9 @@ plusargs = [
   "+case=$cases/core_reset +gaps=1 +stall=1 +seed=6",
   "+case=$cases/edges",
   "+case=$cases/workload +test=workload",
+  "+case=$cases/overflow",
+  "+case=$cases/overflow +stall=1 +seed=7",
+  "+case=$cases/overflow +gaps=1 +stall=1 +seed=8",
 ]
 
 [[crossing]]

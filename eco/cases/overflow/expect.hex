@@ -1,0 +1,14 @@
+100001569fffffff290a0
+100011579fffffff490a1
+100021553ffffffee90a2
+1000305aa100620ac90a3
+1000405680004303290a4
+100051569fffffff290a5
+1000620000000000090a6
+100071569fffffff290a7
+1000805300d03406490a8
+100091547ffffffec90a9
+1000a20000000000090aa
+1000b155ffffffff090ab
+1000c04da0000001e90ac
+000000000000000000000
