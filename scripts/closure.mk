@@ -135,8 +135,8 @@ margins-check-bad:
 SPARE_REACH ?= 200
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --tech $(TECH_DIR)/tech.json --synth-cells $(OUT)/synth_cells.txt \
 	--reach $(SPARE_REACH)
-# an ECO lists the spare cells that it takes here, one name a line
-SPARES_USED := eco/spares_used.txt
+# the spare cells that an ECO takes, one name a line (eco/spares_used.txt on the ECO's layout)
+SPARES_USED ?=
 
 .PHONY: spares-check spares-check-bad spares-check-used
 spares-check: $(CLOSURE_STAMP)

@@ -61,6 +61,7 @@ $(ECO_DIR)/final.def: $(OUT)/final.def $(call stamp,eco_layout,$(ECO_LAYOUT_INPU
 	$(ECO_ENV) $(PNR_RUN) flow/eco_final.tcl > $(ECO_DIR)/logs/eco_4_final.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/eco_4_final.log; exit 1; }
 	grep -h "^eco" $(ECO_DIR)/logs/eco_1_netlist.log $(ECO_DIR)/logs/eco_2_route.log
+	cp $(OUT)/synth_cells.txt $(ECO_DIR)/synth_cells.txt
 endif
 
 # GDS and hand-off views of the ECO's database, by the flow's own rules with the
@@ -75,3 +76,70 @@ eco-views: eco-gds
 	$(ECO_SUBMAKE) -o $(ECO_DIR)/final.gds $(ECO_DIR)/views/bva.lef
 
 eco: eco-source eco-synth eco-views
+
+# the plan's cone comparison: release 1.6's synthesized netlist against the
+# patched RTL's; the changed compare points must be the plan's
+.PHONY: eco-cones eco-cones-bad
+eco-cones: eco-synth
+	$(PYTHON) scripts/eco_cones.py --before $(OUT)/synth.v --after $(ECO_SYNTH)/synth.v \
+	    --planned eco/planned_cones.txt -o $(ECO_DIR)/cones.txt
+
+# passes only if the comparison fails release 1.6's netlist against itself
+eco-cones-bad:
+	if $(PYTHON) scripts/eco_cones.py --before $(OUT)/synth.v --after $(OUT)/synth.v \
+	    --planned eco/planned_cones.txt -o $(ECO_DIR)/cones_bad.txt; then \
+	    echo "eco-cones-bad: the comparison passed a netlist with no change"; exit 1; fi
+
+# project steps on the ECO's layout: the closure checks in a make whose layout
+# is the ECO's folder, with the technology set-up and the ECO's database taken as built
+ECO_CHECK = $(MAKE) --no-print-directory OUT=$(ECO_DIR) CLOSURE=$(ECO_DIR)/closure \
+	-o $(TECH_DIR)/tech.json -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.odb
+ECO_CHAINS := $(OUT)/scan_chains.json
+ECO_ATPG = ATPG_NETLIST=$(ECO_DIR)/views/bva.v ATPG_CHAINS=$(ECO_CHAINS) ATPG_WORK=$(ECO_DIR)/atpg \
+	CROSS_WORK=$(ECO_DIR)/atpg_cross PATTERNS=$(ECO_DIR)/atpg/bva.pat PATTERN_NETLIST=$(ECO_DIR)/views/bva.v \
+	SCAN_CHAINS=$(ECO_CHAINS)
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))" 2>/dev/null)
+
+.PHONY: eco-clock-check eco-spares-check eco-spares-report eco-layer-rc-check eco-floorplan eco-scan-sim eco-xcheck \
+	eco-atpg eco-scan-patterns eco-scan-patterns-bad eco-atpg-crosscheck eco-atpg-crosscheck-bad
+
+eco-clock-check:
+	$(ECO_CHECK) clock-check
+
+eco-spares-check:
+	$(ECO_CHECK) spares-check SPARES_USED=eco/spares_used.txt
+
+eco-spares-report:
+	$(PYTHON) scripts/eco_spares_report.py --def $(ECO_DIR)/final.def --edits eco/netlist_edits.txt \
+	    --used eco/spares_used.txt -o $(ECO_DIR)/spares_used.csv
+
+eco-layer-rc-check:
+	$(ECO_CHECK) layer-rc-check
+
+eco-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(ECO_DIR)/final.def
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_DIR)/views/bva.v SCAN_CHAINS=$(ECO_CHAINS)
+
+# the four-state reset check on the patched RTL; the check cuts the reset in
+# rtl/bva.sv, which the patches leave as it is
+eco-xcheck: $(ECO_SRC)/design.json
+	cmp rtl/bva.sv $(ECO_SRC)/rtl/bva.sv
+	$(MAKE) --no-print-directory xcheck BENCH_DIR=$(ECO_DIR)/tb \
+	    RTL_FILES="$(patsubst $(ECO_SRC)/rtl/bva.sv,rtl/bva.sv,$(ECO_RTL))"
+
+eco-atpg:
+	$(MAKE) --no-print-directory atpg $(ECO_ATPG)
+
+eco-scan-patterns:
+	$(MAKE) --no-print-directory scan-patterns $(ECO_ATPG)
+
+eco-scan-patterns-bad:
+	$(MAKE) --no-print-directory scan-patterns-bad $(ECO_ATPG)
+
+eco-atpg-crosscheck:
+	$(MAKE) --no-print-directory atpg-crosscheck $(ECO_ATPG)
+
+eco-atpg-crosscheck-bad:
+	$(MAKE) --no-print-directory atpg-crosscheck-bad $(ECO_ATPG)
