@@ -51,3 +51,12 @@ equiv-ci: $(EQUIV_CI_NETLIST)
 # one gate of a copy changed: passes only if eqcheck finds the difference
 equiv-broken: $(OUT)/synth.v
 	$(call equiv_run,broken,$<,synth.yaml,,--mutate,1)
+
+# release 1.7: the ECO's hand-off netlist against the patched RTL, scan in functional mode
+.PHONY: eco-equiv equiv-eco
+eco-equiv: $(BUILD)/eco/src/design.json
+	$(MAKE) --no-print-directory equiv-eco \
+	    RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(BUILD)/eco/src/design.json'))['files']))")"
+
+equiv-eco: $(BUILD)/eco/views/bva.v
+	$(call equiv_run,eco,$<,placed.yaml,scan_out,,0)
