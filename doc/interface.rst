@@ -198,7 +198,7 @@ Each tile packet produces one beat on m_axis, in the order in which the tiles ar
      - ball diameter in pixels, 2r plus one when bin r + 1 holds more points than bin r - 1
    * - [28:22]
      - void_count
-     - number of voids, 0 to 64
+     - number of voids, 0 to 64, or 127 when label_overflow is set (release 1.7)
    * - [38:29]
      - void_ratio
      - total void area over ball area, times 1024, rounded down, at most 1023
@@ -216,13 +216,15 @@ Each tile packet produces one beat on m_axis, in the order in which the tiles ar
      - the tile had more than 256 edge points, and only the first 256 were kept
    * - [60]
      - label_overflow
-     - the void labelling needed more than 64 labels, and void_count and both ratios are zero
+     - the void labelling needed more than 64 labels; void_count reads 127 and both ratios 1023 (release 1.7, 0 in release 1.6)
    * - [61]
      - framing_error
      - the tile packet was not 2,048 beats long
    * - [63:62]
      - sequence
      - number of result beats sent since the core reset, modulo 4
+
+A tile with label_overflow set and no framing error reports void_count as 127 and void_ratio and largest_void_ratio as 1023 from release 1.7. Release 1.6 reported 0 in all three fields, so that a host which thresholds the counts without reading bit 60 passed such a ball as void-free. Every other field of such a tile is computed as for any tile. A framing-error result carries only ball_id, framing_error and sequence, with every other field 0, in both releases.
 
 The result is computed whether or not the ball is accepted. An integrator that discards rejected balls does so on the accepted bit.
 

@@ -163,7 +163,7 @@ The low threshold keeps a void wider than the window in one piece, because its r
    * - 11
      - 0.90 to 1.10
 
-The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set and void_count and both ratios are reported as 0.
+The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set. From release 1.7, such a tile reports void_count as 127 and both ratios as 1023, values that no counted tile reaches, so that a host which reads only the counts or the ratios rejects the ball. Release 1.6 and its base layers report void_count and both ratios as 0 instead. A tile with a framing error reports neither.
 
 Ratios::
 

@@ -50,7 +50,7 @@ eco-layout: $(ECO_DIR)/final.def
 # with OUT set to the ECO's folder, where this rule must not stand
 ifneq ($(abspath $(OUT)),$(abspath $(ECO_DIR)))
 
-$(ECO_DIR)/final.def: $(OUT)/final.def $(call stamp,eco_layout,$(ECO_LAYOUT_INPUTS))
+$(ECO_DIR)/final.def: $(OUT)/final.def $(OUT)/final.odb $(call stamp,eco_layout,$(ECO_LAYOUT_INPUTS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(ECO_ENV) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_DIR)/logs/eco_1_netlist.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/eco_1_netlist.log; exit 1; }

@@ -48,4 +48,29 @@ step scan_patterns_bad make scan-patterns-bad THREADS="$threads"
 step atpg_crosscheck make atpg-crosscheck THREADS="$threads"
 step atpg_crosscheck_bad make atpg-crosscheck-bad THREADS="$threads"
 
+# release 1.7: the ECO on release 1.6's final database, then its own sign-off
+# configuration and the project steps on the ECO's layout
+step eco_source make eco-source
+step eco_cones make eco-cones THREADS="$threads"
+step eco_cones_bad make eco-cones-bad
+step eco_flow make eco-synth eco-views eco-spares-report THREADS="$threads"
+step eco_signoff signoff run signoff/bva_eco.toml -j "$threads"
+step eco_cases make eco-cases
+step eco_bench make eco-bench THREADS="$threads"
+step eco_bench_unpatched make eco-bench-unpatched THREADS="$threads"
+step eco_views_spef_signoff make views-spef-signoff OUT=build/eco CLOSURE=build/eco/closure \
+    SIGNOFF_PARASITICS=build/signoff/bva_eco/parasitics -o build/tech/tech.json -o build/eco/final.def
+step eco_clock_tree make eco-clock-check THREADS="$threads"
+step eco_layer_rc make eco-layer-rc-check THREADS="$threads"
+step eco_floorplan_targets make eco-floorplan
+step eco_spares make eco-spares-check
+step eco_scan_shift make eco-scan-sim THREADS="$threads"
+step eco_four_state make eco-xcheck THREADS="$threads"
+step eco_equivalence make eco-equiv THREADS="$threads"
+step eco_atpg make eco-atpg
+step eco_scan_patterns make eco-scan-patterns THREADS="$threads"
+step eco_scan_patterns_bad make eco-scan-patterns-bad THREADS="$threads"
+step eco_atpg_crosscheck make eco-atpg-crosscheck THREADS="$threads"
+step eco_atpg_crosscheck_bad make eco-atpg-crosscheck-bad THREADS="$threads"
+
 summary
