@@ -519,3 +519,63 @@ For release 1.6 a reviewer who had no part in it read the requirements' sections
      - minor
      - the comments corrected; the hand-off SPEF compared with sign-off's parasitics net by net after sign-off
      - ``make views-spef-signoff``; ``make views-spef-bad``
+
+Review of release 1.7's metal-only change
+-----------------------------------------
+
+For release 1.7 a reviewer who had no part in it read the requirements' sections Floorplan and Verification and sign-off, the change to the result beat and the plan (the RTL patch, the netlist edits, the spares taken, the 32 nets and the [frozen] table), with release 1.6's hand-off netlist and final DEF and the ECO's first DEF, for about ten minutes. The stage had already run once, since the plan's figures were read off it. The reviewer traced the polarity of every net in the edit list through the netlist and worked the framing-error tile and the overflowed tile followed by a normal one through the edit. It ran no sign-off, timing, simulation or pattern generation. Three findings were serious and six minor. The three serious ones had been fixed by the time the reviewer reported, and each fix was then run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - make signoff ran release 1.6's configuration only, and its scan shift, equivalence and pattern steps read release 1.6's netlist, so the ECO's layout had no sign-off run from a clean checkout.
+     - serious
+     - the ECO's stage, its configuration and every project step on its layout added to ``make signoff``
+     - ``make signoff`` from a clean checkout (runs/release_1_7.rst)
+   * - E2
+     - With no used list, the spares check failed the ECO's layout on 45 spare pins no longer on their group's tie (spare_13_a21oi_1_0/B1 on eco_void_count_3_n first).
+     - serious
+     - eco/spares_used.txt lists the 16 cells taken; the check reads it on the ECO's layout only
+     - ``make eco-spares-check``; ``make spares-check`` on release 1.6's layout
+   * - E3
+     - The specification and the interface still said that an overflowed tile reports 0, which the patched RTL no longer does.
+     - serious
+     - both give release 1.7's encoding, and release 1.6's
+     - this table; the patched bench
+   * - E4
+     - Two moved pins share a net with another input of the same gate (_23445_ A and B, _40229_ A2 and A3), and each mux2 OR has A1 on the net of S, so a stuck-at 0 on the twin pin, or a stuck-at 1 on A1, cannot be seen.
+     - minor
+     - none: the redundancy is the cost of an edit without a new cell; the pattern coverage is given against release 1.6's
+     - ``make eco-atpg``
+   * - E5
+     - The plan gave wires of up to about 200 um and release 1.6's hold figure, while the routed ECO draws void_count[4] and its OR output over 341 um and pending[40]'s net grows from 40 to 251 um.
+     - minor
+     - the closure reference gives the ECO's own extracted figures
+     - sign-off of the ECO's configuration
+   * - E6
+     - No case asserts rst_link_n, or rst_core_n while an overflowed tile's result is queued under back-pressure; pending and the quotient registers have no reset.
+     - minor
+     - none in this release: the overflow case's core reset falls during the division of overflowed tile 7, whose result the bench checks is dropped
+     - ``make eco-bench`` (overflow case); listed as a limit
+   * - E7
+     - The locked cases' new expected results are whole files in eco/cases, not patches.
+     - minor
+     - none: the expected results are written by the patched generator, which ``make eco-cases`` runs again and compares
+     - ``make eco-cases``
+   * - E8
+     - The ECO stage read release 1.6's database but depended on its DEF only.
+     - minor
+     - the stage depends on both
+     - ``make eco-layout``
+   * - E9
+     - The ECO's configuration cited a closure reference section that did not exist yet.
+     - minor
+     - the section written
+     - doc/closure.rst, section Release 1.7
