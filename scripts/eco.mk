@@ -143,3 +143,27 @@ eco-atpg-crosscheck:
 
 eco-atpg-crosscheck-bad:
 	$(MAKE) --no-print-directory atpg-crosscheck-bad $(ECO_ATPG)
+
+# the changed paths' setup and hold slack at the slow and the fast corner in
+# both modes, through the same gate pins on release 1.6's layout and on the ECO's
+ECO_TIMING_PINS := _23446_/A3 _23448_/A3 _23449_/A3 _23450_/A3 _23451_/A3 _23452_/A3 _23453_/A1 \
+	_23445_/A _40229_/A3 _23505_/B1 _23605_/B1
+.PHONY: eco-timing
+eco-timing:
+	mkdir -p $(ECO_DIR)/timing
+	for layout in $(OUT) $(ECO_DIR); do \
+	  for mode in func scan_shift; do \
+	    name=$$(basename $$layout)_$$mode; \
+	    $(FLOW_ENV) FLOW_DIR=$(abspath flow) LAYOUT_ODB=$(abspath $$layout)/final.odb SDC=$(abspath constraints)/bva_$$mode.sdc \
+	        SPEF_SLOW=$(abspath $$layout)/views/$(DESIGN)_ss_100C_1v60.spef SPEF_FAST=$(abspath $$layout)/views/$(DESIGN)_ff_n40C_1v95.spef \
+	        THROUGH="$(ECO_TIMING_PINS)" REPORT=$(abspath $(ECO_DIR))/timing/$$name.csv \
+	        $(PNR_RUN) scripts/eco_timing.tcl > $(ECO_DIR)/timing/$$name.log 2>&1 || { tail -20 $(ECO_DIR)/timing/$$name.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/eco_timing_table.py $(ECO_DIR)/timing > $(ECO_DIR)/timing/table.txt
+	cat $(ECO_DIR)/timing/table.txt
+
+# the ECO's hand-off Liberty against release 1.6's, class by class of arc
+.PHONY: eco-views-compare
+eco-views-compare:
+	$(ECO_CHECK) views-compare OLD_VIEWS=$(OUT)/views
