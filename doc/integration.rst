@@ -7,6 +7,49 @@ that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
 it comes from the final layout, run bva-20261223-0846 (release 1.6).
 
+Release 1.7 revision
+--------------------
+
+Release 1.7 is a metal-only revision of release 1.6. It changes one thing at
+m_axis: the result of a tile whose void labelling overflowed. Every port, pin,
+cell, clock and constraint is release 1.6's, and the two releases share every
+base layer, so that a chip built with release 1.6's base masks takes release
+1.7 by new metal and via masks only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result of a tile
+     - Release 1.6
+     - Release 1.7
+   * - label_overflow set, no framing error
+     - void_count 0, void_ratio 0, largest_void_ratio 0
+     - void_count 127, void_ratio 1023, largest_void_ratio 1023
+   * - framing error
+     - ball_id, framing_error and sequence, every other field 0
+     - the same
+   * - every other tile
+     - as specified
+     - the same
+
+A host that reads bit 60 (label_overflow) needs no change. A host that judges a
+ball by void_count or the ratios alone passed an overflowed ball as void-free
+with release 1.6, and rejects it with release 1.7 at any threshold below 127
+voids or 1023/1024 of the ball. Software that must serve both releases should
+read bit 60 first. The release of a part cannot be read from the block, so a
+system that mixes parts must know it from the part's marking.
+
+Release 1.7's views are written by ``make eco-views`` under build/eco/views/,
+from the ECO's final database, and checked as release 1.6's are. The abstract
+equals release 1.6's pin for pin (the file lists the two supply pins in
+another order). The Liberty views differ from release 1.6's by at most 36 ps in
+clock-to-output (m_axis_tdata[9] at ss_100C_1v60, -22 ps on m_axis_tdata[44])
+and by at most 3 ps in any input's setup or hold. The new wires pass beside
+those paths' nets and couple to them: on m_axis_tdata[9]'s path the buffer
+rebuffer1418 drives 0.123 pF in place of 0.116 pF, which adds 37 ps at the slow
+corner. The clock tree path arcs move by at most 4 ps (``make eco-views-compare``). The constraints and the netlist's ports are
+release 1.6's.
+
 Hand-off views
 --------------
 

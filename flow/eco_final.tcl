@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_def $out/eco_3_spliced.def
+read_guides $out/eco_3_spliced.guide
 read_constraints
 
 check_placement -verbose

@@ -60,6 +60,7 @@ global_route -verbose
 detailed_route -output_drc $out/reports/eco_2_route_drc.rpt -droute_end_iter $eco_route(iterations) \
     -via_in_pin_bottom_layer $eco_route(via_in_pin_bottom) -via_in_pin_top_layer $eco_route(via_in_pin_top) -verbose 1
 check_antennas
+write_guides $out/eco_2_scratch.guide
 
 # the held nets' boxes go before writing: only the routed nets' wiring is taken
 foreach net $held {

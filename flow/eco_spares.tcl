@@ -79,3 +79,6 @@ puts $channel [join [lsort [dict keys $changed]] "\n"]
 close $channel
 puts "eco: [llength $edits] pin edits, [llength $created] new nets, [dict size $changed] nets to route"
 save_stage eco_1_netlist
+
+# release 1.6's global routes, which the layer RC check reads on the final database
+write_guides $out/eco_1_netlist.guide

@@ -57,7 +57,8 @@ $(ECO_DIR)/final.def: $(OUT)/final.def $(OUT)/final.odb $(call stamp,eco_layout,
 	$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl > $(ECO_DIR)/logs/eco_2_route.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/eco_2_route.log; exit 1; }
 	$(PYTHON) scripts/eco_splice.py --base $(ECO_DIR)/eco_1_netlist.def --routed $(ECO_DIR)/eco_2_scratch.def \
-		--nets $(ECO_DIR)/eco_nets.txt -o $(ECO_DIR)/eco_3_spliced.def
+		--nets $(ECO_DIR)/eco_nets.txt -o $(ECO_DIR)/eco_3_spliced.def --base-guides $(ECO_DIR)/eco_1_netlist.guide \
+		--routed-guides $(ECO_DIR)/eco_2_scratch.guide --guides-output $(ECO_DIR)/eco_3_spliced.guide
 	$(ECO_ENV) $(PNR_RUN) flow/eco_final.tcl > $(ECO_DIR)/logs/eco_4_final.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/eco_4_final.log; exit 1; }
 	grep -h "^eco" $(ECO_DIR)/logs/eco_1_netlist.log $(ECO_DIR)/logs/eco_2_route.log

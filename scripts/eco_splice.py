@@ -42,6 +42,25 @@ def entries(lines, start, end):
     return result
 
 
+def guides(path):
+    """Each net's block of a guide file, by name."""
+    result = {}
+    lines = open(path).read().splitlines(keepends=True)
+    index = 0
+    while index < len(lines):
+        name = lines[index].strip()
+        if not name or index + 1 >= len(lines) or lines[index + 1].strip() != "(":
+            sys.exit(f"eco_splice: unparsed line {index + 1} of {path}")
+        end = index + 2
+        while end < len(lines) and lines[end].strip() != ")":
+            end += 1
+        if end == len(lines):
+            sys.exit(f"eco_splice: {path} ends inside net {name}")
+        result[name] = "".join(lines[index:end + 1])
+        index = end + 1
+    return result
+
+
 def def_name(name):
     return name.replace("[", "\\[").replace("]", "\\]") if "\\[" not in name else name
 
@@ -52,6 +71,9 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--base-guides", required=True)
+    parser.add_argument("--routed-guides", required=True)
+    parser.add_argument("--guides-output", required=True)
     args = parser.parse_args()
 
     base = open(args.base).read().splitlines(keepends=True)
@@ -106,7 +128,20 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.writelines(output)
-    print(f"eco_splice: {len(nets)} nets spliced, {len(new_vias)} vias added")
+    # global routes: the routed nets' from the scratch session, every other net's as it was
+    base_guides = guides(args.base_guides)
+    routed_guides = guides(args.routed_guides)
+    for name in nets:
+        if name not in routed_guides:
+            sys.exit(f"eco_splice: net {name} has no global route in {args.routed_guides}")
+    with open(args.guides_output, "w") as handle:
+        for name, block in base_guides.items():
+            if name not in wanted:
+                handle.write(block)
+        for name in nets:
+            handle.write(routed_guides[name])
+    print(f"eco_splice: {len(nets)} nets spliced, {len(new_vias)} vias added, "
+          f"{len(base_guides) - len(wanted & set(base_guides))} global routes kept")
 
 
 if __name__ == "__main__":
