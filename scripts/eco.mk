@@ -168,3 +168,18 @@ eco-timing:
 .PHONY: eco-views-compare
 eco-views-compare:
 	$(ECO_CHECK) views-compare OLD_VIEWS=$(OUT)/views
+
+# the ECO's GDS against release 1.6's, layer by layer and merged: only
+# interconnect and cut layers from li1 up may differ
+.PHONY: eco-masks eco-masks-bad
+eco-masks:
+	$(PYTHON) scripts/eco_masks.py $(OUT)/final.gds $(ECO_DIR)/final.gds -o $(ECO_DIR)/masks.txt
+
+# passes only if the comparison fails release 1.6's GDS with one poly box added
+eco-masks-bad:
+	$(PYTHON) scripts/eco_masks_bad.py $(OUT)/final.gds $(ECO_DIR)/masks_bad.gds
+	if $(PYTHON) scripts/eco_masks.py $(OUT)/final.gds $(ECO_DIR)/masks_bad.gds -o $(ECO_DIR)/masks_bad.txt \
+	    > $(ECO_DIR)/masks_bad.log; then \
+	    echo "eco-masks-bad: the comparison passed a GDS with a poly box added"; exit 1; fi
+	grep "FAIL base layers differ: poly" $(ECO_DIR)/masks_bad.log
+	rm -f $(ECO_DIR)/masks_bad.gds

@@ -55,6 +55,8 @@ step eco_cones make eco-cones THREADS="$threads"
 step eco_cones_bad make eco-cones-bad
 step eco_flow make eco-synth eco-views eco-spares-report THREADS="$threads"
 step eco_signoff signoff run signoff/bva_eco.toml -j "$threads"
+step eco_masks make eco-masks
+step eco_masks_bad make eco-masks-bad
 step eco_cases make eco-cases
 step eco_bench make eco-bench THREADS="$threads"
 step eco_bench_unpatched make eco-bench-unpatched THREADS="$threads"

@@ -366,8 +366,19 @@ def build(netlist_path, liberty_path, chains_path):
         if net not in driver:
             raise ModelError(f"net {net} has no driver")
 
+    # a spare that an ECO has taken is logic like any other: only a spare whose
+    # inputs all sit on tie cells is left out
     def is_spare(name):
-        return name.startswith("spare_")
+        if not name.startswith("spare_"):
+            return False
+        cell, connections = cells[name]
+        for pin, net in connections.items():
+            if library[cell][pin]["direction"] != "input":
+                continue
+            source = driver.get(net)
+            if source is None or source[0] == "port" or cells[source[0]][0] != TIE:
+                return False
+        return True
 
     def single_input(cell):
         pins = library[cell]
