@@ -627,6 +627,92 @@ The worst scan_shift setup path runs from rst_core_n to the GATE pin of a clock-
 
 The final layout's worst layer RC path sits at -5.00%, on the limit. Against release 1.5 the insertion rose by 0.10 to 0.20 ns, because the repeated hops and the halfway inverters lengthen the branches into the edge strips and the balancing brings the rest up to them; the skew fell from 0.373 to 0.462 ns to 0.371 to 0.387 ns.
 
+Release 1.7
+-----------
+
+Release 1.7 changes the result of a tile whose labels overflow (doc/interface.rst, section Result beat) as a metal-only ECO on release 1.6's final database. Release 1.6's RTL, scripts, testbench and cases are left as they are, and ``make`` still rebuilds its database byte for byte (final.def 1487b91092f2). The RTL and model changes are patches in eco/, which ``make eco-source`` applies to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The patch makes the ratio enable ~framing, sets the void_count field to 127 on an overflowed tile, and ORs the result's label_overflow bit (pending[40], held through the division) into each quotient's shift-in bit, so that ten division steps leave 1023. ``make eco-cones`` synthesizes the patched RTL with release 1.6's script and compares every register input of the two netlists over 4,096 random words. Exactly ten cones changed, those of the plan: the seven void_count bits of the pending register, pending_ratio_en, and bit 0 of each quotient.
+
+On release 1.6's netlist each void_count bit enters its pending register through an a32o whose enable term is nor2(label_overflow, framing) (cell _23445_). That gate's label_overflow pin and the same pin of the ratio enable's o32ai (_40229_) move to the framing net, which the other input of each already carries, so they read ~framing with no new cell. Each a32o's void_count pin is fed by void_count | label_overflow from spares, and each quotient register's o21ai takes ~(shift & (fits | pending[40])) from a spare inverter and an o21ai or a21oi. eco/netlist_edits.txt lists the 56 pin edits, and eco/spares_used.txt the 16 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Group
+     - Distance to the gate fed, um
+   * - void_count[0] and [4] | label_overflow
+     - mux2_1 (A0 on label_overflow, A1 and S on the count bit)
+     - spare_13, spare_59
+     - 95.0, 111.2
+   * - void_count[1], [2], [5], [6] | label_overflow
+     - nor2_1 and inv_2 or inv_4
+     - spare_13, spare_59
+     - 94.0 to 122.3
+   * - void_count[3] | label_overflow
+     - nor3_1 and a21oi_1 as the inverter
+     - spare_13
+     - 85.0
+   * - total quotient shift-in
+     - inv_2 and o21ai_1
+     - spare_23
+     - 92.5
+   * - largest quotient shift-in
+     - inv_4 and a21oi_1
+     - spare_23
+     - 32.3
+
+Unused inputs stay on their group's tie. After the ECO the three groups keep 10, 12 and 13 of their 19 cells, and every register still has a group within 174.6 um (``make eco-spares-check``).
+
+Routing the changed nets alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` runs three sessions on release 1.6's final database. flow/eco_spares.tcl makes the pin edits, adding no cell and moving none, and removes the wires of the nets whose pins changed. flow/eco_route.tcl reads that layout in a scratch session and turns every other net into special wiring, its wires and vias fixed shapes, so that the router can neither move nor reroute it; it then routes the 32 changed nets globally and in detail. scripts/eco_splice.py takes those 32 nets' wiring and global routes into the base DEF, and flow/eco_final.tcl writes the final database. The router reported 0 violations and, after 3 layer jumpers on 2 nets, 0 antenna violations. Against release 1.6's final DEF exactly the 32 net entries differ, and every cell, fill and tap line is the same. The 32 nets are the 16 new ones, the seven void_count nets, label_overflow's and framing's buffered nets, the shift net, pending[40], the two nets from which the quotient inverters read, and the three groups' tie nets. The ECO's final DEF hash is 2122a55fc736.
+
+The [frozen] table of the ECO's configuration starts from release 1.6's final DEF as rebuilt and keeps base_layers, clock_tree, pins, pin_order, outline and ports, with no exception. Sign-off's reader cannot open the layout tool's database (schema 0.139 against its 0.129), so the start is the DEF. Its report:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+           pass base_layers: 0 changes
+           pass clock_tree: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass ports: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=32
+
+The changed paths
+~~~~~~~~~~~~~~~~~
+
+``make eco-timing`` times the paths through the eleven gate pins that the ECO feeds, on each layout's extracted parasitics, at both corners and in both modes. Every one meets setup and hold. The worst in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths through
+     - Setup at ss_100C_1v60, ns, release 1.6 / 1.7
+     - Hold at ff_n40C_1v95, ns, release 1.6 / 1.7
+   * - void_count pins of the seven a32o
+     - +10.799 / +8.521
+     - +0.277 / +0.472
+   * - _23445_ and _40229_, the moved pins
+     - +9.500 / +9.523
+     - +0.540 / +0.521
+   * - total quotient shift-in (_23505_/B1)
+     - +5.559 / +4.386
+     - +0.506 / +0.552
+   * - largest quotient shift-in (_23605_/B1)
+     - +5.192 / +4.617
+     - +0.544 / +0.489
+
+In the scan_shift mode the same paths have +30.253 ns of setup or more and the same hold. The ORs cost up to 2.3 ns of setup, for the spare's gate and about 100 um of wire each way, where the cone had 10 ns to spare. Hold rises on the count bits, whose path now crosses a spare gate.
+
 SRAM corner timing
 ------------------
 

@@ -539,6 +539,38 @@ Release 1.6 changed the layout, its clock tree, spares and repairs, but not the 
 
 The run took 613 s on 8 threads, with 8,441 SAT calls, 5 at the conflict limit. ``make scan-patterns`` simulated all 2,181 patterns on the routed netlist (27,176,915 bits compared, 0 mismatches), and ``make atpg-crosscheck`` found every sampled class in agreement (200 detections and 40 shift-test claims simulated, 60 reasons checked again).
 
+Release 1.7's netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's ECO (run bva-20261223-0846-eco) puts 16 spare gates into use and moves two gate pins, and keeps every flop and chain of release 1.6. The generator had counted every cell named spare_ as tied; it now counts a spare as tied only while all its inputs sit on tie cells, so the used spares' faults are targeted like any others, and release 1.6's pattern file is unchanged by that. ``make eco-atpg`` on the ECO's hand-off netlist (bva.v sha256 1aacc189ed3b…) gave:
+
+.. list-table:: Coverage of run bva-20261223-0846-eco's netlist (make eco-atpg, seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - faults
+     - 333,226
+     - 263,305
+   * - detected, shift test, tied, redundant, untestable, not detected
+     - 215,450, 100,090, 5,283, 1,713, 10,191, 499
+     - 153,773, 98,221, 5,151, 1,684, 4,049, 427
+   * - fault coverage
+     - 94.69%
+     - 95.70%
+   * - test coverage
+     - 96.72%
+     - 98.25%
+   * - patterns
+     - 2,170: the shift test, 1,980 clk_core captures, 178 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     -
+   * - tester cycles, test time at 25 MHz
+     - 3,462,742, 138.5 ms
+     -
+
+Of the 96 faults on the 16 used spares, 89 are detected. The other seven follow from the edit: the inputs left on the tie (A1 and A2 of the a21oi used as an inverter, C of the nor3) cannot be shown stuck at 0, which the tie holds, and those two a21oi inputs stuck at 1 and A1 of each mux2 stuck at 1 are redundant, since each mux2 reads the count bit on both A1 and S. The two moved pins, _23445_/A and _40229_/A3, now share a net with the gate's other input, so each stuck at 0 is redundant too.
+
 Pattern file
 ~~~~~~~~~~~~
 

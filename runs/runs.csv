@@ -56,3 +56,4 @@ bva-20261223-0103-d3,c80ac241e1b3,views,1.776,5.101,0.000,0.508,0.095,,0,3227492
 bva-20261223-0846,1487b91092f2,views,1.778,5.100,0.000,0.455,0.091,,0,3233332,49,2.986,0.372,"flow reports (routed stage, sign-off's extraction); clock check","release 1.6 final layout (draw 1) and its draws, commit 7f48b2d in a clean clone: the tree planned against sign-off's extraction, every clock check passing"
 bva-20261223-0846-d2,7a2bef2dfc28,views,1.623,5.115,0.000,0.447,0.091,,0,3231752,49,2.942,0.371,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 2
 bva-20261223-0846-d3,94c22308df95,views,1.707,5.053,0.000,0.446,0.090,,0,3231159,49,2.866,0.387,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 3
+bva-20261223-0846-eco,2122a55fc736,eco views,1.778,,0.000,,0.093,,0,3233332,49,2.986,0.373,"sign-off run of the ECO configuration; clock check","release 1.7: release 1.6's final layout with 16 spares wired in and 32 nets routed again, every cell in place"

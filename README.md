@@ -39,6 +39,41 @@ The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
+## Release 1.7
+
+Release 1.7 is a metal-only revision of release 1.6: a tile whose void labelling overflows now reports void_count 127 and both ratios 1023, where release 1.6 reported 0, so that a host which reads only the counts can no longer pass such a ball as void-free (doc/interface.rst, section Result beat; doc/integration.rst, section Release 1.7 revision). It is made as an ECO on release 1.6's final database, run bva-20261223-0846, which `make` still rebuilds byte for byte; the ECO's layout is run bva-20261223-0846-eco. Release 1.6's RTL, scripts, testbench and cases are unchanged. The RTL and model changes are patches in eco/, applied by make to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits, a `[frozen]` table and its own targets (doc/closure.rst, section Release 1.7).
+
+- **Plan.** Synthesis of the patched RTL changes exactly ten register input cones of release 1.6's netlist: the seven void_count bits of the result register, the ratio enable and bit 0 of each quotient (`make eco-cones`). Two gate pins move from label_overflow to the framing net beside them, and 16 spare cells of three groups, 6 to 122 um from what they feed, make void_count | label_overflow for the seven bits and the two quotient shift-ins (eco/netlist_edits.txt, eco/spares_used.txt).
+- **Layout.** No cell is added, moved, resized or removed. In a scratch session every other net is held as fixed special wiring, so that the router draws the 32 changed nets alone (0 violations, 0 antenna violations), and their wiring is spliced into release 1.6's DEF. Against release 1.6's GDS the masks of mcon, met1 to met4 and via to via3 differ, and li1 and every base layer are equal (`make eco-masks`); mcon changes because each new connection lands on a cell's li1 pin.
+- **Tests.** The patched expected results of the framing case and a new overflow case (seven overflowed tiles, three back to back, two framing errors after overflowed tiles, a core reset during a division, back-pressure) are written by the patched model; the bench on the patched copy passes 15 runs and the same expectations fail on release 1.6's RTL on the overflowed tiles only (`make eco-bench`, `make eco-bench-unpatched`).
+- **Review.** A reviewer read the requirements' sections Floorplan and Verification and sign-off, the change and the plan, and found three serious faults, all fixed and run (doc/design_review.rst, section Review of release 1.7's metal-only change).
+
+| Figure | Release 1.6, run bva-20261223-0846 | Release 1.7, run bva-20261223-0846-eco |
+| --- | --- | --- |
+| Overflowed tile: void_count, void_ratio, largest_void_ratio | 0, 0, 0 | 127, 1023, 1023 |
+| Cells added, removed, resized, moved; nets routed again | | 0, 0, 0, 0; 32 (target at most 32) |
+| Masks that differ from release 1.6's | | mcon, met1 to met4, via to via3 |
+| Spare cells used, unused; farthest register from a group | 0, 1,069; 174.6 um | 16 in 3 groups, 1,053; 174.6 um |
+| Setup slack at ss_100C_1v60, func / scan_shift | +1.778 / +6.425 ns | +1.778 / +6.426 ns |
+| Hold slack at ff_n40C_1v95 | +0.093 ns | +0.093 ns |
+| Changed paths: worst setup at ss_100C_1v60, worst hold at ff_n40C_1v95 | +5.192 / +0.277 ns | +4.386 / +0.472 ns |
+| clk_core insertion / skew at ss_100C_1v60, worst clock-pin slew at tt_025C_1v80 | 2.986 / 0.372 ns, 140.8 ps | 2.986 / 0.373 ns, 140.6 ps |
+| Layer RC worst error, median | -5.00%, 0.53% | -5.00%, 0.53% |
+| Power at the sign-off workload, clock group; static IR drop | 145.04 mW, 15.243 mW; 0.463% | 145.04 mW, 15.243 mW; 0.463% |
+| Wire length | 2,474,090 um | 2,476,480 um |
+| Stuck-at test coverage, patterns, test time at 25 MHz | 96.72%, 2,181, 139.2 ms | 96.72%, 2,170, 138.5 ms |
+| Hand-off abstract | | equal to release 1.6's pin for pin |
+| Clock-to-output at ss_100C_1v60, largest change | | +36 ps (m_axis_tdata[9]) |
+
+Release 1.6's base layers (run bva-20261223-0846, DEF hash 1487b91092f2) are the masks that release 1.7 keeps. The ECO's final database, build/eco/final.odb of run bva-20261223-0846-eco (DEF hash 2122a55fc736), is the start of the next metal-only change; it still holds 1,053 unused spare cells.
+
+Misses and limits of release 1.7:
+
+- The change needs new mcon cuts on the cells' li1 pins, so a re-spin makes the mcon mask again with the metal and via masks; li1 and every layer below it are equal.
+- Moving a pin onto a net that the gate already reads, and the OR made of a mux2 with A1 and S on one net, leave four stuck-at faults without a test (_23445_/A and _40229_/A3 stuck at 0, A1 of each mux2 stuck at 1); coverage stays at 96.72%.
+- No case asserts rst_link_n, or rst_core_n while an overflowed tile's result waits in the queue (review finding E6).
+- Release 1.6's misses stand: clock power 15.243 mW against 14.0 mW, the layer RC worst path on the 5% limit, the clock spare mix, the SRAM corner figures as estimates, the test-pattern gaps and the mutant bar at a release.
+
 ## Release 1.6
 
 Release 1.6 is commit 7acef00; later commits add its records. It re-spins the base layers once, so that the flow extracts as sign-off does, and fixes the clock tree and the spares at their causes. The RTL, outline, pins, macro placement, SRAM corner figures, limits and locked testbench are release 1.5's.
