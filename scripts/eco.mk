@@ -42,7 +42,7 @@ ECO_START := $(OUT)/final.odb
 ECO_EDITS := eco/netlist_edits.txt
 ECO_ENV    = $(FLOW_ENV) OUT=$(abspath $(ECO_DIR)) ECO_START=$(abspath $(ECO_START)) ECO_EDITS=$(abspath $(ECO_EDITS))
 ECO_LAYOUT_INPUTS := $(STAGE_COMMON) $(ECO_EDITS) flow/eco_spares.tcl flow/eco_route.tcl flow/eco_final.tcl \
-                     scripts/eco_splice.py $(OUT)/final.def
+                     scripts/eco_splice.py $(wildcard $(OUT)/final.def)
 
 eco-layout: $(ECO_DIR)/final.def
 

@@ -61,11 +61,15 @@ $(ECO_BENCH_DESIGN): $(ECO_SRC)/design.json $(ECO_BENCH_CHECKER) scripts/eco_ben
 	$(PYTHON) $(ECO_BENCH_CHECKER) design --design $(ECO_SRC)/design.json --source $(ECO_SRC) \
 	  --runs "$(ECO_BENCH_RUNS)" -o $@
 
+# tb/bench.mk expands the kit's models before PDK_ROOT takes its default, so in an
+# environment without PDK_ROOT they are read again under the default
+ECO_BENCH_MODELS = $(patsubst /sky130A/%,$(PDK_ROOT)/sky130A/%,$(BENCH_CELLS) $(BENCH_SRAM))
+
 # the testbench as tb/bench.mk builds it, with the RTL of the patched copy, or with rtl/ for the unpatched runs
 # $(1): binary, $(2): RTL files, $(3): log
 eco_bench_build = verilator --binary --timing --timescale 1ns/1ps -j $(ECO_BENCH_THREADS) -Wno-fatal -Wno-lint \
   -Wno-style --top-module bva_tb -Mdir $(dir $(1)) -DFUNCTIONAL -DUNIT_DELAY= \
-  $(BENCH_CELLS) $(BENCH_SRAM) $(2) $(BENCH_FILES) $(BENCH_CHECKS) >$(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+  $(ECO_BENCH_MODELS) $(2) $(BENCH_FILES) $(BENCH_CHECKS) >$(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 ECO_SRC_FILES = $$($(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO_SRC)/design.json)
 
 $(ECO_BENCH_BIN): $(ECO_SRC)/design.json $(BENCH_FILES) $(BENCH_CHECKS) design.json scripts/eco_bench.mk
