@@ -713,6 +713,50 @@ The changed paths
 
 In the scan_shift mode the same paths have +30.253 ns of setup or more and the same hold. The ORs cost up to 2.3 ns of setup, for the spare's gate and about 100 um of wire each way, where the cone had 10 ns to spare. Hold rises on the count bits, whose path now crosses a spare gate.
 
+The ECO's layout against release 1.6's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every project step runs on the ECO's layout as on release 1.6's (``make signoff``, runs/release_1_7.rst). The spares check reads the used list and measures the reach of the spares that are left:
+
+.. code-block:: text
+
+   spares used by ECOs 16 in 3 groups, fewest left in a group 10 (group 13)
+   registers 12584, largest distance to the nearest group 174.6 um (Manhattan, limit 200)
+   spares check: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6, run bva-20261223-0846
+     - Release 1.7, run bva-20261223-0846-eco
+   * - Sign-off setup / hold slack
+     - +1.778 / +0.093 ns
+     - +1.778 / +0.093 ns
+   * - clk_core insertion and skew at ss_100C_1v60
+     - 2.986, 0.372 ns
+     - 2.986, 0.373 ns
+   * - Worst clock-pin slew at tt_025C_1v80
+     - 140.8 ps
+     - 140.6 ps
+   * - Layer RC, worst and median error of 1,000 paths
+     - -5.00%, 0.53%
+     - -5.00%, 0.53%
+   * - Floorplan targets
+     - 39 of 39
+     - 39 of 39
+   * - Power at the sign-off workload, clock group; static IR drop
+     - 145.04, 15.243 mW; 0.463%
+     - 145.04, 15.243 mW; 0.463%
+   * - Wire length
+     - 2,474,090 um
+     - 2,476,480 um
+   * - Spare cells unused; farthest register from a group
+     - 1,069; 174.6 um
+     - 1,053; 174.6 um
+
+The clock tree is the same cells in the same places, and its nets are not rerouted; the skew and slew figures move by a picosecond from the new wires' coupling. The layer RC check reads release 1.6's global routes for every net but the 32, whose global routes come from the scratch session.
+
 SRAM corner timing
 ------------------
 

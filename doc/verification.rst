@@ -781,6 +781,11 @@ Not covered
 
 The command's ``--release`` verdict is unchanged by these proofs, since it counts only its own. Three survivors are proved to change no port (0, 9 and 22), three are undecided at their limits (15, 25 and 108), which is not a pass, and one (99, of the control draw) changes when the results leave but not what they hold.
 
+Release 1.7 on the patched copy
+------------------------------
+
+Release 1.7 changes the result of an overflowed tile, so its bench runs on a patched copy (build/eco/src) with the locked testbench unchanged. The patched model writes the expected results of the framing case, whose tile 6 overflows and is followed by a normal tile 7, and of a new case, overflow, with seven overflowed tiles (three back to back, tiles of 65 and 64 labels on either side of the limit, two framing errors each directly after an overflowed tile) and one core reset during the division of overflowed tile 7, whose result the bench checks is dropped. ``make eco-bench`` runs the twelve runs of the design description and the overflow case plain, with back-pressure, and with gaps and back-pressure; all 15 pass. It also checks the expected files (the overflowed tiles read 127, 1023 and 1023, the framing-error tiles 0, and the tile after an overflowed tile is release 1.6's), and runs the patched RTL on release 1.6's framing expectations, where the bench prints tile 6's new beat 0x9569fffffff240a6 as its only mismatch. ``make eco-bench-unpatched`` runs the patched expectations on release 1.6's RTL and passes only if each run fails, on overflowed tiles alone. The ECO's sign-off configuration runs the same twelve runs and the three overflow runs as its extra bench.
+
 Not covered
 -----------
 
@@ -788,6 +793,7 @@ Not covered
 - The crossbar counterexamples of :doc:`vote_models` (all four lanes voting into one bank in one cycle, and in two consecutive cycles) are not driven by the top-level testbench, whose cases reach bank contention only as their tiles give it. The accumulator's own unit bench drives them.
 - Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
 - A long packet cut by rst_core_n after its 2,048th beat.
+- rst_link_n in the overflow case, and rst_core_n while an overflowed tile's result waits in the queue under back-pressure (review finding E6 of release 1.7).
 - A reset asserted at the same instant as a clock edge, whose outcome the ports do not define, and both resets asserted together after the power-on reset.
 - Clock periods other than the nominal ones, and clock jitter.
 - Whether a tile or edge RAM word read was written by the tile being analysed. The bound SRAM check only asks that it was written at some time in the run.

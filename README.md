@@ -8,7 +8,7 @@ Layout of run bva-20261223-0846 (release 1.6's final layout): tile and vote RAMs
 
 ## Targets and results
 
-Figures are from the final layout of release 1.6, run bva-20261223-0846, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_6.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.40 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.6, run bva-20261223-0846, whose base layers release 1.7 keeps (section Release 1.7 gives the ECO's figures against these), rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_6.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.40 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ Figures are from the final layout of release 1.6, run bva-20261223-0846, rebuilt
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. The final layout is run bva-20261223-0846 (release 1.6); `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and passes all 25 of the project's own steps (runs/release_1_6.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.7's layout is run bva-20261223-0846-eco, a metal-only ECO on release 1.6's final layout, run bva-20261223-0846, and both sign off with their own configurations (section Release 1.7). For release 1.6's layout, `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and passes all 25 of the project's own steps (runs/release_1_6.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
@@ -281,7 +281,7 @@ Not in the release: metal fill (the top level must fill the block's area, doc/in
 
 The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD with sta, Yosys, KLayout, Magic, Netgen and Verilator, the SAT solvers z3 and yices-sat and a C compiler for the pattern generator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), release 1.7's patched copy (which fails when a patch no longer applies) with the ECO configuration's design and testbench checks, the patched expected results against their generator and the patched expectations on release 1.6's RTL, the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
@@ -291,7 +291,10 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
 | `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
-| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, spares, SRAM corner timing, scan shift, four-state reset, equivalence and the test patterns |
+| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, spares, SRAM corner timing, scan shift, four-state reset, equivalence and the test patterns ; then release 1.7's ECO, its own sign-off configuration (signoff/bva_eco.toml) and the same checks on its layout |
+| `make eco`, `make eco-layout`, `make eco-views` | release 1.7: the patched copy under build/eco/src, its synthesis, the ECO on release 1.6's final database and the ECO's views in build/eco/views |
+| `make eco-cones`, `make eco-timing`, `make eco-masks` | release 1.7's plan (the register cones that the patched RTL changes), the changed paths' slack against release 1.6's, and the ECO's masks against release 1.6's |
+| `make eco-bench`, `make eco-bench-unpatched`, `make eco-cases` | the testbench on the patched copy, the patched expectations on release 1.6's RTL (which must fail), and the patched expected results against their generator |
 | `make atpg` | stuck-at test patterns and the fault list of the hand-off netlist in build/atpg (doc/dft.rst, section Manufacturing test) |
 | `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
 | `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
@@ -311,6 +314,7 @@ build/ is where every result goes. Sign-off reads the layout from build/bva by d
 | model/ | Python reference model, cycle model and case generator |
 | formal/ | Murphi models of the vote crossbar and bank pipeline |
 | constraints/ | SDC for the func and scan_shift modes, and the SRAM's corner figures |
+| eco/ | release 1.7's patches to the RTL and the model, the expected results that change, the netlist edits, the spares taken and the planned cones |
 | flow/ | technology set-up, floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, GDS and views |
 | scripts/ | CI and sign-off drivers and the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits, feed points and the pending list |
