@@ -569,7 +569,7 @@ Release 1.7's ECO (run bva-20261223-0846-eco) puts 16 spare gates into use and m
      - 3,462,742, 138.5 ms
      -
 
-Of the 96 faults on the 16 used spares, 89 are detected. The other seven follow from the edit: the inputs left on the tie (A1 and A2 of the a21oi used as an inverter, C of the nor3) cannot be shown stuck at 0, which the tie holds, and those two a21oi inputs stuck at 1 and A1 of each mux2 stuck at 1 are redundant, since each mux2 reads the count bit on both A1 and S. The two moved pins, _23445_/A and _40229_/A3, now share a net with the gate's other input, so each stuck at 0 is redundant too.
+Of the 96 faults on the 16 used spares, 89 are detected. The other seven follow from the edit: the inputs left on the tie (A1 and A2 of the a21oi used as an inverter, C of the nor3) cannot be shown stuck at 0, which the tie holds, and those two a21oi inputs stuck at 1 and A1 of each mux2 stuck at 1 are redundant, since each mux2 reads the count bit on both A1 and S. The two moved pins, _23445_/A and _40229_/A3, now share a net with the gate's other input, so each stuck at 0 is redundant too. ``make eco-scan-patterns`` simulated all 2,170 patterns on the ECO's routed netlist (27,040,730 bits compared, 0 mismatches), its two bad cases failed as they must, and ``make eco-atpg-crosscheck`` found every sampled class in agreement.
 
 Pattern file
 ~~~~~~~~~~~~

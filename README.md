@@ -35,13 +35,13 @@ Figures are from the final layout of release 1.6, run bva-20261223-0846, whose b
 
 The RTL is frozen at commit 5d8ae22, and the outline at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.7's layout is run bva-20261223-0846-eco, a metal-only ECO on release 1.6's final layout, run bva-20261223-0846, and both sign off with their own configurations (section Release 1.7). For release 1.6's layout, `make signoff` from a clean checkout of the release commit rebuilds it byte for byte, gives SIGNOFF PASS and passes all 25 of the project's own steps (runs/release_1_6.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run signoff/bva.toml --release` fails on that item (below). The clock power target stands missed (section Release 1.6).
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.7's layout is run bva-20261223-0846-eco, a metal-only ECO on release 1.6's final layout, run bva-20261223-0846, and both sign off with their own configurations (section Release 1.7). `make signoff` from a clean checkout rebuilds release 1.6's layout byte for byte and then the ECO, gives SIGNOFF PASS on both configurations and passes every project step on both layouts (runs/release_1_7.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item for both configurations (below). The clock power target stands missed (section Release 1.6).
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml: at the slow corner the inv_16 at each pin gives up to 0.046 ns against the macro view's 0.040 ns, which no sky130hd cell meets on every pin, and at the typical and fast corners they meet it.
 
 ## Release 1.7
 
-Release 1.7 is a metal-only revision of release 1.6: a tile whose void labelling overflows now reports void_count 127 and both ratios 1023, where release 1.6 reported 0, so that a host which reads only the counts can no longer pass such a ball as void-free (doc/interface.rst, section Result beat; doc/integration.rst, section Release 1.7 revision). It is made as an ECO on release 1.6's final database, run bva-20261223-0846, which `make` still rebuilds byte for byte; the ECO's layout is run bva-20261223-0846-eco. Release 1.6's RTL, scripts, testbench and cases are unchanged. The RTL and model changes are patches in eco/, applied by make to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits, a `[frozen]` table and its own targets (doc/closure.rst, section Release 1.7).
+Release 1.7 is commit 0f5f439; later commits add its records. It is a metal-only revision of release 1.6: a tile whose void labelling overflows now reports void_count 127 and both ratios 1023, where release 1.6 reported 0, so that a host which reads only the counts can no longer pass such a ball as void-free (doc/interface.rst, section Result beat; doc/integration.rst, section Release 1.7 revision). It is made as an ECO on release 1.6's final database, run bva-20261223-0846, which `make` still rebuilds byte for byte; the ECO's layout is run bva-20261223-0846-eco. Release 1.6's RTL, scripts, testbench and cases are unchanged. The RTL and model changes are patches in eco/, applied by make to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits, a `[frozen]` table and its own targets (doc/closure.rst, section Release 1.7).
 
 - **Plan.** Synthesis of the patched RTL changes exactly ten register input cones of release 1.6's netlist: the seven void_count bits of the result register, the ratio enable and bit 0 of each quotient (`make eco-cones`). Two gate pins move from label_overflow to the framing net beside them, and 16 spare cells of three groups, 6 to 122 um from what they feed, make void_count | label_overflow for the seven bits and the two quotient shift-ins (eco/netlist_edits.txt, eco/spares_used.txt).
 - **Layout.** No cell is added, moved, resized or removed. In a scratch session every other net is held as fixed special wiring, so that the router draws the 32 changed nets alone (0 violations, 0 antenna violations), and their wiring is spliced into release 1.6's DEF. Against release 1.6's GDS the masks of mcon, met1 to met4 and via to via3 differ, and li1 and every base layer are equal (`make eco-masks`); mcon changes because each new connection lands on a cell's li1 pin.
@@ -64,6 +64,8 @@ Release 1.7 is a metal-only revision of release 1.6: a tile whose void labelling
 | Stuck-at test coverage, patterns, test time at 25 MHz | 96.72%, 2,181, 139.2 ms | 96.72%, 2,170, 138.5 ms |
 | Hand-off abstract | | equal to release 1.6's pin for pin |
 | Clock-to-output at ss_100C_1v60, largest change | | +36 ps (m_axis_tdata[9]) |
+
+`make signoff THREADS=4` in a fresh clone of commit 74f3a19, which differs from the release commit in the ECO bench's PDK_ROOT default and documents only, rebuilt release 1.6's final layout byte for byte and then the ECO (final.def 2122a55fc736), and gave SIGNOFF PASS on both configurations (30 checks on release 1.6's, 31 on the ECO's, `[frozen]` and equivalence with the patched RTL included); every project step passed on both layouts, 48 in all. `signoff run --release` on each configuration at the same commit failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.6). CI at 10d09e9, with the environment emptied, gave 19 passed and 0 failed (runs/release_1_7.rst).
 
 Release 1.6's base layers (run bva-20261223-0846, DEF hash 1487b91092f2) are the masks that release 1.7 keeps. The ECO's final database, build/eco/final.odb of run bva-20261223-0846-eco (DEF hash 2122a55fc736), is the start of the next metal-only change; it still holds 1,053 unused spare cells.
 
