@@ -65,7 +65,7 @@
       "+case=smoke",
       "+case=smoke +gaps=1 +stall=1 +seed=1",
       "+case=config +gaps=1 +stall=1 +seed=2",
-      "+case=framing +gaps=1 +stall=1 +seed=3",
+      "+case=limits +gaps=1 +stall=1 +seed=3",
       "+case=review",
       "+case=review +stall=1 +seed=4",
       "+case=link_reset",

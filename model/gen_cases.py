@@ -313,8 +313,11 @@ def config():
     return case
 
 
-def framing():
-    case = Case("framing", 4, "Framing errors and the limits of the edge list and the void labels.")
+def limits():
+    # the packets of the locked case framing, whose expected result of the overflowed tile 6 is
+    # release 1.6's (void_count 0 and both ratios 0)
+    case = Case("limits", 4, "Framing errors and the limits of the edge list and the void labels. The packets are "
+                "those of case framing, which expects an overflowed tile's result of release 1.6 and is not run.")
     case.tile("short packet, 1,000 beats", Ball(15, seed=41).image(), length=1000, framing_error=1)
     case.tile("radius 15 after the short packet", Ball(15, (0.5, 0), seed=42).image(), accepted=1, framing_error=0)
     case.tile("long packet, 2,100 beats", Ball(15, seed=43).image(), length=2100, framing_error=1)
@@ -323,7 +326,7 @@ def framing():
     case.tile("noisy tile", Ball(20, noise=25, seed=5).image(), edge_overflow=1, edge_points=256,
               label_overflow=0)
     case.tile("ball with a grid of bright dots", dotted_ball_pixels(25, 18, 3, 40, seed=47),
-              label_overflow=1, void_count=0, edge_overflow=0)
+              label_overflow=1, void_count=127, void_ratio=1023, largest_void_ratio=1023, edge_overflow=0)
     case.tile("radius 15 at the end", Ball(15, (0, -0.5), seed=48).image(), accepted=1, framing_error=0)
     return case
 
@@ -483,7 +486,56 @@ def edges():
     return case
 
 
-CASES = [smoke, workload, config, framing, review, link_reset, core_reset, edges]
+# the judged disc of a radius-25 ball at the tile's middle reaches 24 pixels from it; these single
+# bright pixels lie off the 4-pixel grid of dots, each one more label
+EXTRA_DOTS = [(10, 30), (53, 33), (30, 54)]
+
+
+def dots_with_extras(extras, seed):
+    # a 4-pixel grid of dots within 17.5 pixels of the middle needs 62 labels
+    pixels = dotted_ball_pixels(25, 17.5, 4, 40, seed=seed)
+    for x, y in EXTRA_DOTS[:extras]:
+        pixels[y, x] = min(255, pixels[y, x] + 40)
+    return pixels
+
+
+# rst_core_n 2,092 clk_core cycles after the last beat of the overflowed tile before it, which in
+# the run without gaps or stalls falls in the sixth of the ten steps of that tile's ratio division
+OVERFLOW_RESET_DELAY_PS = 2092 * 13_333
+
+
+def overflow():
+    case = Case("overflow", 9, "Tiles whose void labels overflow, several one directly after another, between "
+                "normal tiles, framing errors and a core reset. An overflowed tile reports void_count 127 and "
+                "both ratios 1023. The tiles with 64 and 65 labels sit on either side of the limit.")
+    over = dict(label_overflow=1, void_count=model.OVERFLOW_VOID_COUNT, void_ratio=model.OVERFLOW_RATIO,
+                largest_void_ratio=model.OVERFLOW_RATIO, framing_error=0)
+    case.tile("grid of dots, 65 labels", dots_with_extras(3, 301), **over)
+    case.tile("dense grid of dots, 140 labels", dotted_ball_pixels(26, 20, 3, 35, seed=302), **over)
+    case.tile("grid of dots, 96 labels", dotted_ball_pixels(23, 17, 3, 50, seed=303), **over)
+    case.tile("radius 22, two voids, right after three overflowed tiles",
+              Ball(22, (-0.5, 0.75), voids=[(4, -6, -3), (3, 6, 7)], seed=304).image(),
+              label_overflow=0, accepted=1, void_count=2, void_ratio=between(1, 1022))
+    case.tile("grid of dots, 64 labels, the most without an overflow", dots_with_extras(2, 305),
+              label_overflow=0, void_count=64, void_ratio=between(1, 1022))
+    case.tile("grid of dots, 68 labels", dotted_ball_pixels(25, 14, 3, 40, seed=306), **over)
+    case.tile("one-beat packet after an overflowed tile", Ball(15, seed=307).image(), length=1, framing_error=1)
+    case.tile("grid of dots, 112 labels", dotted_ball_pixels(25, 18, 3, 40, seed=308), **over)
+    # the bench drops a result that has not left when the core reset comes
+    case.reset(CORE, OVERFLOW_RESET_DELAY_PS, 200_000)
+    case.tile("radius 18, one void, after the core reset",
+              Ball(18, (1.5, -2.25), voids=[(3, 4, 2)], seed=309).image(),
+              label_overflow=0, accepted=1, void_count=1, void_ratio=between(1, 1022))
+    case.tile("grid of dots, 80 labels", dotted_ball_pixels(22, 15, 3, 45, seed=310), **over)
+    case.tile("short packet, 1,000 beats, after an overflowed tile", Ball(15, seed=311).image(), length=1000,
+              framing_error=1)
+    case.tile("grid of dots, 112 labels, a second time", dotted_ball_pixels(24, 18, 3, 40, seed=312), **over)
+    case.tile("radius 15 at the end", Ball(15, (0, -0.5), seed=313).image(), label_overflow=0, accepted=1,
+              void_count=0, void_ratio=0, largest_void_ratio=0)
+    return case
+
+
+CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow]
 
 
 # files

@@ -212,7 +212,9 @@ module bva_analysis
   );
 
   // result beat
-  assign ratio_en = ~framing & ~label_overflow;
+  // an overflowed tile reports void_count 127 and both ratios 1023, so that a host
+  // reading only the counts cannot pass it as void-free
+  assign ratio_en = ~framing;
 
   always_comb begin
     if (framing) begin
@@ -224,7 +226,7 @@ module bva_analysis
         contexts[half].edge_overflow,
         accepted,
         contexts[half].edge_count,
-        label_overflow ? 7'd0 : void_count,
+        label_overflow ? 7'd127 : void_count,
         diameter,
         contexts[half].ball_id
       };

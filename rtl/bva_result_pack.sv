@@ -26,6 +26,7 @@ module bva_result_pack
   logic                  finish;
   logic [41:0]           pending;
   logic                  pending_ratio_en;
+  logic                  pending_label_overflow;
   logic [11:0]           divisor;
   logic [11:0]           total_rem;
   logic [11:0]           largest_rem;
@@ -48,6 +49,9 @@ module bva_result_pack
 
   assign in_ready = ~dividing & ~entry_valid[DEPTH-1];
   assign finish = dividing & (step == 4'd10);
+
+  // an overflowed tile's quotients fill with ones, the saturated ratio 1023
+  assign pending_label_overflow = pending[40];
 
   // restoring division of both ratios at once
   // a remainder equal to the divisor stays there and yields 1023, the saturated value
@@ -80,8 +84,8 @@ module bva_result_pack
     end else if (dividing && !finish) begin
       total_rem <= total_fits ? total_diff : {total_rem[10:0], 1'b0};
       largest_rem <= largest_fits ? largest_diff : {largest_rem[10:0], 1'b0};
-      total_quotient <= {total_quotient[8:0], total_fits};
-      largest_quotient <= {largest_quotient[8:0], largest_fits};
+      total_quotient <= {total_quotient[8:0], total_fits | pending_label_overflow};
+      largest_quotient <= {largest_quotient[8:0], largest_fits | pending_label_overflow};
     end
   end
 

@@ -35,7 +35,7 @@ plusargs = [
   "+case=smoke",
   "+case=smoke +gaps=1 +stall=1 +seed=1",
   "+case=config +gaps=1 +stall=1 +seed=2",
-  "+case=framing +gaps=1 +stall=1 +seed=3",
+  "+case=limits +gaps=1 +stall=1 +seed=3",
   "+case=review",
   "+case=review +stall=1 +seed=4",
   "+case=link_reset",
@@ -44,6 +44,9 @@ plusargs = [
   "+case=core_reset +gaps=1 +stall=1 +seed=6",
   "+case=edges",
   "+case=workload +test=workload",
+  "+case=overflow",
+  "+case=overflow +stall=1 +seed=7",
+  "+case=overflow +gaps=1 +stall=1 +seed=8",
 ]
 
 [[crossing]]

@@ -13,7 +13,7 @@ import cycle_model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["smoke", "workload", "config", "framing", "review", "link_reset", "core_reset", "edges"]
+CASE_NAMES = ["smoke", "workload", "config", "limits", "review", "link_reset", "core_reset", "edges", "overflow"]
 
 # reported over true void area, by void radius (doc/model.rst)
 R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.90, 1.10), 8: (0.90, 1.10), 11: (0.90, 1.10)}
@@ -309,10 +309,10 @@ def test_case_file_format(name):
 
 
 def test_expected_results_replay():
-    beats = model.read_beats(os.path.join(CASES, "framing", "beats.hex"))
-    events = model.read_events(os.path.join(CASES, "framing", "events.hex"))
+    beats = model.read_beats(os.path.join(CASES, "limits", "beats.hex"))
+    events = model.read_events(os.path.join(CASES, "limits", "events.hex"))
     lines = model.expected_lines(model.run_stream(beats, events))
-    assert lines == model.read_hex(os.path.join(CASES, "framing", "expect.hex"))
+    assert lines == model.read_hex(os.path.join(CASES, "limits", "expect.hex"))
     assert all(line >> 80 == 1 and (line >> 62) & 3 == 0 for line in lines)
 
 
