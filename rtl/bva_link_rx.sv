@@ -28,9 +28,13 @@ module bva_link_rx
   logic [4:0]            read_bin_link;
   logic [4:0]            held_next;
   logic                  core_up_link;
+  logic [1:0]            link_run_stage;
+  logic                  link_run;
+  logic                  ready;
   logic                  marker_done;
   logic                  marker_write;
   logic                  accept;
+  logic                  ready_next;
   logic                  beat_valid;
   logic [FIFO_WIDTH-1:0] beat_data;
   logic                  write_en;
@@ -44,9 +48,23 @@ module bva_link_rx
   logic                  store_valid;
   logic                  load;
 
+  // link reset as seen at clock edges
+  // link_rst_n falls at once, so it is sampled twice before it reaches any register
+  // that rst_link_n leaves uncleared; only the ready port falls with it at once
+  always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
+    if (!link_ptr_rst_n) begin
+      link_run_stage <= '0;
+    end else begin
+      link_run_stage <= {link_run_stage[0], link_rst_n};
+    end
+  end
+
+  assign link_run = link_run_stage[1];
+
   // input register
-  // neither it nor the pointers are cleared by rst_link_n, so an accepted beat is never lost
-  assign accept = s_axis_tvalid & s_axis_tready;
+  // neither it nor the pointers are cleared by rst_link_n, so an accepted beat is never lost;
+  // link_run closes the handshake one edge before ready falls, for a short link reset
+  assign accept = s_axis_tvalid & ready & link_run;
 
   always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
     if (!link_ptr_rst_n) begin
@@ -70,7 +88,7 @@ module bva_link_rx
                           ^read_gray_link[4:1],
                           ^read_gray_link[4:0]};
   assign full = (write_bin - read_bin_link) == 5'd16;
-  assign marker_write = ~marker_done & core_up_link & ~beat_valid & ~full;
+  assign marker_write = link_run & ~marker_done & core_up_link & ~beat_valid & ~full;
   assign write_en = beat_valid | marker_write;
   assign write_bin_next = write_bin + {4'd0, write_en};
   assign held_next = write_bin_next + {4'd0, accept} - read_bin_link;
@@ -92,14 +110,26 @@ module bva_link_rx
   end
 
   // marker and ready
-  // ready is registered, so it counts this cycle's beat and write
+  // ready is registered, so it counts this cycle's beat and write; the link reset
+  // clears both at an edge, and one marker is written once it is released
+  assign ready_next = link_run & (marker_done | marker_write) & core_up_link & (held_next != 5'd16);
+
+  always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
+    if (!link_ptr_rst_n) begin
+      marker_done <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      marker_done <= link_run & (marker_done | marker_write);
+      ready <= ready_next;
+    end
+  end
+
+  // the port's copy of ready falls as soon as either reset is asserted
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      marker_done <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      marker_done <= marker_done | marker_write;
-      s_axis_tready <= (marker_done | marker_write) & core_up_link & (held_next != 5'd16);
+      s_axis_tready <= ready_next;
     end
   end
 

@@ -27,6 +27,8 @@ module bva_result_pack
   logic [41:0]           pending;
   logic                  pending_ratio_en;
   logic                  pending_label_overflow;
+  logic                  total_over;
+  logic                  largest_over;
   logic [11:0]           divisor;
   logic [11:0]           total_rem;
   logic [11:0]           largest_rem;
@@ -54,7 +56,8 @@ module bva_result_pack
   assign pending_label_overflow = pending[40];
 
   // restoring division of both ratios at once
-  // a remainder equal to the divisor stays there and yields 1023, the saturated value
+  // a remainder equal to the divisor stays there and yields 1023, the saturated value;
+  // an area above the ball area would overflow the quotient, so it saturates instead
   assign total_fits = {total_rem, 1'b0} >= {1'b0, divisor};
   assign largest_fits = {largest_rem, 1'b0} >= {1'b0, divisor};
   assign total_diff = {total_rem[10:0], 1'b0} - divisor;
@@ -81,11 +84,13 @@ module bva_result_pack
       divisor <= in_ball_area;
       total_rem <= in_total_area;
       largest_rem <= in_largest_area;
+      total_over <= in_total_area > in_ball_area;
+      largest_over <= in_largest_area > in_ball_area;
     end else if (dividing && !finish) begin
       total_rem <= total_fits ? total_diff : {total_rem[10:0], 1'b0};
       largest_rem <= largest_fits ? largest_diff : {largest_rem[10:0], 1'b0};
-      total_quotient <= {total_quotient[8:0], total_fits | pending_label_overflow};
-      largest_quotient <= {largest_quotient[8:0], largest_fits | pending_label_overflow};
+      total_quotient <= {total_quotient[8:0], total_fits | total_over | pending_label_overflow};
+      largest_quotient <= {largest_quotient[8:0], largest_fits | largest_over | pending_label_overflow};
     end
   end
 

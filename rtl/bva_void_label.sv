@@ -306,7 +306,7 @@ module bva_void_label
   end
 
   // area and span carried into this cycle: the open group's, the popped slot's or both at a merge
-  // areas saturate at 4095, which gives a ratio of 1023 for any ball area
+  // areas saturate at 4095, above any ball area, so their ratio reads 1023
   assign area_sum = (new_group ? 14'd0 : {2'd0, base_area}) + {2'd0, head_area}
                   + (head_stale ? {7'd0, head_width} : 14'd0);
 

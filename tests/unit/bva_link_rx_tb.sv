@@ -87,7 +87,9 @@ module bva_link_rx_tb;
       accepted++;
     end
     #1;
-    if (int'($urandom_range(99)) < valid_percent) begin
+    if (!rst_link_n) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (int'($urandom_range(99)) < valid_percent) begin
       if (!(s_axis_tvalid && !s_axis_tready)) begin
         s_axis_tdata <= {$urandom, $urandom};
         s_axis_tuser <= 17'($urandom);
@@ -134,7 +136,9 @@ module bva_link_rx_tb;
   task automatic link_reset(input int cycles);
     real phase;
     #2;
+    // the source is in reset too, and holds tvalid low until the release
     rst_link_n = 1'b0;
+    s_axis_tvalid = 1'b0;
     #1;
     if (expected.size() == 0 || expected[expected.size() - 1] != MARKER) begin
       expected.push_back(MARKER);
@@ -185,7 +189,7 @@ module bva_link_rx_tb;
     // random traffic
     valid_percent = 70;
     ready_percent = 60;
-    repeat (2000) @(posedge clk_link);
+    repeat (3000) @(posedge clk_link);
     settle();
 
     // one beat a link cycle
