@@ -88,18 +88,31 @@ SYNTH_DONT_USE = [
 ]
 
 # clock tree cells: the kit offers every clkbuf and clkinv
+# the tree builder takes the strong sizes; a block's own tree script may also take
+# the short-span cells for the use given, and the clock gates
 CLOCK_BUFFERS = ["sky130_fd_sc_hd__clkinv_16", "sky130_fd_sc_hd__clkinv_8",
                  "sky130_fd_sc_hd__clkbuf_16", "sky130_fd_sc_hd__clkbuf_8"]
 CLOCK_ROOT = "sky130_fd_sc_hd__clkbuf_16"
+CLOCK_SHORT_SPAN = {
+    "sky130_fd_sc_hd__clkbuf_4": "free buffer of a few free-running sinks, or a slowed leaf buffer, on a net within "
+                                 "one leaf span",
+    "sky130_fd_sc_hd__clkbuf_2": "slowed leaf or free buffer on a net within one leaf span",
+    "sky130_fd_sc_hd__clkbuf_1": "slowed leaf buffer on a net within one leaf span",
+    "sky130_fd_sc_hd__clkinv_4": "slowed inverter of an early top branch, or a link tree inverter sized down",
+    "sky130_fd_sc_hd__clkinv_2": "link tree inverter sized down, on a net within one leaf span",
+    "sky130_fd_sc_hd__clkinv_1": "link tree inverter sized down, on a net within one leaf span",
+    "sky130_fd_sc_hd__clkdlybuf4s15_2": "pad ahead of an early leaf buffer, the last step of balancing",
+    "sky130_fd_sc_hd__clkdlybuf4s25_2": "pad ahead of an early leaf buffer, the last step of balancing",
+    "sky130_fd_sc_hd__clkdlybuf4s50_2": "pad ahead of an early leaf buffer, the last step of balancing",
+}
+CLOCK_GATES = ["sky130_fd_sc_hd__sdlclkp_*"]
 CLOCK_REMOVED = {
-    "sky130_fd_sc_hd__clkbuf_1": "too weak for the 150 ps clock slew over spans of millimetres",
-    "sky130_fd_sc_hd__clkbuf_2": "too weak for the 150 ps clock slew over spans of millimetres",
-    "sky130_fd_sc_hd__clkbuf_4": "too weak for the 150 ps clock slew over spans of millimetres",
-    "sky130_fd_sc_hd__clkinv_1": "too weak for the 150 ps clock slew over spans of millimetres",
-    "sky130_fd_sc_hd__clkinv_2": "too weak for the 150 ps clock slew over spans of millimetres",
-    "sky130_fd_sc_hd__clkinv_4": "too weak for the 150 ps clock slew over spans of millimetres",
     "sky130_fd_sc_hd__clkinvlp_*": "low-power inverters are slow and unbalanced",
-    "sky130_fd_sc_hd__clkdlybuf4s*": "delay cells; balancing is left to the tree's own cells",
+    "sky130_fd_sc_hd__clkdlybuf4s15_1": "in the kit's DRC exclusion list",
+    "sky130_fd_sc_hd__clkdlybuf4s18_1": "in the kit's DRC exclusion list",
+    "sky130_fd_sc_hd__clkdlybuf4s18_2": "the three pads above cover the balancing window",
+    "sky130_fd_sc_hd__clkdlybuf4s25_1": "the three pads above cover the balancing window",
+    "sky130_fd_sc_hd__clkdlybuf4s50_1": "the three pads above cover the balancing window",
 }
 
 FILL_CELLS = ["sky130_fd_sc_hd__fill_8", "sky130_fd_sc_hd__fill_4", "sky130_fd_sc_hd__fill_2", "sky130_fd_sc_hd__fill_1"]
@@ -314,7 +327,8 @@ def main():
 
     cells = sorted(set(lib_cells(libs["ss_100C_1v60"])))
     lef_macros = set(re.findall(r"^MACRO\s+(\S+)", cell_lef.read_text(), re.M))
-    for name in [TAP_CELL, ENDCAP_CELL, DIODE_CELL, TIE_CELL, CLOCK_ROOT] + CLOCK_BUFFERS + FILL_CELLS + DECAP_CELLS:
+    kept = [TAP_CELL, ENDCAP_CELL, DIODE_CELL, TIE_CELL, CLOCK_ROOT] + CLOCK_BUFFERS + list(CLOCK_SHORT_SPAN)
+    for name in kept + FILL_CELLS + DECAP_CELLS:
         if name not in lef_macros:
             fail(f"{name} is not in {cell_lef}")
 
@@ -425,7 +439,8 @@ def main():
                 "kit_distance": TAP_DISTANCE_KIT, "halo": TAP_HALO},
         "dont_use": dont_use,
         "synth_dont_use": synth_dont_use,
-        "clock": {"buffers": CLOCK_BUFFERS, "root": CLOCK_ROOT, "removed": CLOCK_REMOVED},
+        "clock": {"buffers": CLOCK_BUFFERS, "root": CLOCK_ROOT, "short_span": CLOCK_SHORT_SPAN,
+                  "gates": CLOCK_GATES, "removed": CLOCK_REMOVED},
         "fill_cells": FILL_CELLS,
         "decap_cells": DECAP_CELLS,
         "diode_cell": DIODE_CELL,
