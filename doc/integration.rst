@@ -206,6 +206,12 @@ Clocks
      - 40.000 ns
      - tester
 
+Each clock can run at any frequency up to its rated one and at any ratio to
+the other, and the throughput holds at the rated frequencies. clk_link must
+keep running, because an accepted beat reaches the core only at the next
+clk_link edge after it is accepted, and either clock can start after the
+resets are released.
+
 The specification limits clk_core to 3.2 ns of insertion delay and 0.6 ns of
 skew over every sink, the 18 SRAM clock pins included, so that the chip can
 balance the block with the classifier and the DRAM interface. Its definition
@@ -338,7 +344,8 @@ Resets
 rst_core_n and rst_link_n are asynchronous, active low, and can be driven from
 any source without synchronizing them first. Each is released inside the
 block through a two-flop synchronizer in every clock domain that it clears.
-Either can be asserted alone while the other clock runs. The Resets section of
+Either can be asserted alone while the other clock runs, and must stay low for
+at least two periods of every clock that it clears. The Resets section of
 :doc:`interface` is the reference.
 
 .. list-table::
@@ -357,12 +364,12 @@ Either can be asserted alone while the other clock runs. The Resets section of
 After either reset, s_axis_tready rises only when both domains are out of
 reset and the block can take a beat, and m_axis_tvalid stays low while the
 core domain is in reset. The first beat accepted after a reset starts a new
-packet. The source must hold s_axis_tvalid low while rst_link_n is asserted,
-and must start a new packet after either reset. A packet that it resumes
+packet. The source must hold s_axis_tvalid low at every clk_link edge while
+rst_link_n is asserted, and must start a new packet after either reset. A packet that it resumes
 instead is read as a new packet from its first beat after the reset, so the
 rest of a cut tile gives one result with framing_error set, and the rest of a
-cut configuration packet is taken as a configuration packet of its own. The
-first result after rst_core_n carries sequence 0.
+cut configuration packet is read as a packet of its own. The first result
+after rst_core_n carries sequence 0.
 
 Power
 -----

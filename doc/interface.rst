@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz (13.333 ns)
+     - core clock, up to 75 MHz (13.333 ns)
    * - rst_core_n
      - in
      - 1
@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - link clock from the frame grabber, 50 MHz (20.000 ns), asynchronous to clk_core
+     - link clock from the frame grabber, up to 50 MHz (20.000 ns), asynchronous to clk_core, kept running
    * - rst_link_n
      - in
      - 1
@@ -128,12 +128,12 @@ A tile packet is 2,048 beats, one tile row in every 32 beats, rows from the top 
      - gain
      - unsigned 1.7 fixed point (128 is a gain of 1.0)
 
-A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence. A long packet cut by rst_link_n after its 2,048th beat keeps that result.
+A tile packet of any other length is a framing error. A packet whose s_axis_tlast comes before beat 2,048 ends there. A packet that has no s_axis_tlast on beat 2,048 is processed from its first 2,048 beats, and the beats after it up to and including the one with s_axis_tlast are accepted and discarded. Either way the tile produces exactly one result beat, with framing_error set and every other field zero except ball_id and sequence. Its result can leave before the packet's last beat is accepted. A long packet cut by rst_link_n after its 2,048th beat keeps that result.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every beat of a configuration packet, the first included, writes one register: s_axis_tdata[39:32] is the register address and s_axis_tdata[31:0] the value, of which each register keeps its low bits. Writes to other addresses are ignored. The writes are staged, and the whole packet takes effect when its last beat has been accepted. A tile uses the configuration in effect when its first beat is accepted, for every step of its processing, so a configuration packet never changes a tile already started. A configuration packet cut by a reset has no effect. A configuration packet produces no result beat.
+Every beat of a configuration packet, the first included, writes one register: s_axis_tdata[39:32] is the register address and s_axis_tdata[31:0] the value, of which each register keeps its low bits. s_axis_tdata[63:40] is ignored. Writes to other addresses are ignored. The writes are staged, and the whole packet takes effect when its last beat has been accepted. A tile uses the configuration in effect when its first beat is accepted, for every step of its processing, so a configuration packet never changes a tile already started. A configuration packet cut by a reset has no effect. A configuration packet produces no result beat.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -224,19 +224,21 @@ Each tile packet produces one beat on m_axis, in the order in which the tiles ar
      - sequence
      - number of result beats sent since the core reset, modulo 4
 
-A tile with label_overflow set and no framing error reports void_count as 127 and void_ratio and largest_void_ratio as 1023 from release 1.7. Release 1.6 reported 0 in all three fields, so that a host which thresholds the counts without reading bit 60 passed such a ball as void-free. Every other field of such a tile is computed as for any tile. A framing-error result carries only ball_id, framing_error and sequence, with every other field 0, in both releases.
+A tile with label_overflow set and no framing error reports void_count as 127 and void_ratio and largest_void_ratio as 1023, so that a host which thresholds the counts without reading bit 60 rejects the ball. Every other field of such a tile is computed as for any tile. A framing-error result carries only ball_id, framing_error and sequence, with every other field 0.
 
 The result is computed whether or not the ball is accepted. An integrator that discards rejected balls does so on the accepted bit.
 
 Throughput and back-pressure
 ----------------------------
 
-The block sustains one tile every 3,072 clk_core cycles, which is the link rate of one 2,048-beat tile at 50 MHz, for tiles of at least 192 edge points. Up to four result beats wait for m_axis_tready. When they cannot leave, or when a tile needs longer than the link rate (far more than 192 edge points, or votes that crowd one bank), the block holds s_axis_tready low until it can accept beats again. No beat and no result is lost or reordered by back-pressure on either port.
+The block takes tiles at the link rate, one 2,048-beat tile every 3,072 clk_core cycles at 50 MHz, for tiles of up to 256 edge points without edge_overflow. A tile can take longer when its edge list overflows and its votes crowd the banks, or when its void map needs many labels (a large ball with a checkerboard of voids). Results follow their tiles with a bounded latency: with m_axis_tready high and tiles at the link rate, a result leaves at most 13,000 clk_core cycles after its tile's last beat is accepted, or after the 2,048th beat of a longer packet (see the Schedule in :doc:`spec`). The latency of a tile grows when the tile before it took long, so the mean interval between result beats over a finite run is 3,072 plus the change in latency from the first to the last measured tile, divided by the number of intervals, and moves with the tiles' content.
+
+Up to four result beats wait for m_axis_tready. When they cannot leave, or when a tile needs longer than the link rate, the block holds s_axis_tready low until it can accept beats again. No beat and no result is lost or reordered by back-pressure on either port.
 
 Resets
 ------
 
-rst_core_n and rst_link_n are asserted asynchronously and released synchronously inside the block, in each clock domain whose registers they clear. Either can be asserted alone, at any time, with the other clock running.
+rst_core_n and rst_link_n are asserted asynchronously and released synchronously inside the block, in each clock domain whose registers they clear. Either can be asserted alone, at any time, with the other clock running, and must stay low for at least two periods of each clock it clears. Either clock can start after the resets are released. clk_link must keep running, because an accepted beat reaches the core only at the next clk_link edge after it is accepted.
 
 .. list-table:: Reset outcome
    :header-rows: 1
@@ -252,9 +254,9 @@ rst_core_n and rst_link_n are asserted asynchronously and released synchronously
 
 The outcome for a tile whose last beat is accepted shortly before rst_link_n asserts does not depend on synchronizer latency: the beat is taken into an input register and then into the link FIFO, neither of which rst_link_n clears, and the core domain finishes the tile. A tile that is cut by rst_link_n is closed by a marker that the link side writes into the FIFO when its reset is released, so the discarded tile does not hold up later tiles for longer than the reset lasts.
 
-The source must hold s_axis_tvalid low while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which rst_link_n and rst_core_n are both high. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
+The source must hold s_axis_tvalid low at every clk_link edge while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which s_axis_tready is high, which it never is while either reset is asserted. Inside the block the link reset reaches the FIFO's write side through two clk_link flops, so a beat that a source offers against this rule at the first two clk_link edges after the assertion of rst_link_n can still be taken. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
 
-Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. s_axis_tready is low at the first two clk_link edges after either reset is released, and m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
+Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. The link side then writes one marker entry, two clk_link edges later, so s_axis_tready is low at the first four clk_link edges after either reset is released. m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
 
 Reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -147,7 +147,7 @@ A void is an 8-connected region of candidates that contains at least one seed. v
 
 A void's area is measured by its row spans. Rows are taken from the top. After row y, the candidates of rows 0 to y form regions (8-connected, using those rows only). Every such region that has a candidate in row y adds, to the void it ends up in, the number of columns from its leftmost to its rightmost candidate in row y. A void's area is the sum of these additions over all rows. A ring of candidates therefore counts the pixels it encloses, while a region that is open upward (a U shape) counts only the columns between its arms in the rows where they are already joined.
 
-The low threshold keeps a void wider than the window in one piece, because its rim is a connected ring of candidates. Where a void's brightness is flat for more than three pixels from its edge, the pixels there equal their own mean and are not candidates, but the ring encloses them, so they are counted in the area. The reference model measures the reported area of one flat void in a radius-25 ball, with the reset configuration, within these bounds of the true area (see :doc:`model`):
+The low threshold keeps a void wider than the window in one piece, because its rim is a connected ring of candidates. Where a void's brightness is flat for more than three pixels from its edge, the pixels there equal their own mean and are not candidates, but the ring encloses them, so they are counted in the area. A fainter void reads less of its area. For one flat void 70 levels above a radius-25 ball of 60, on a surround of 200 and with the reset configuration, the reference model measures the reported area within these bounds of the true area (see :doc:`model`):
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +163,14 @@ The low threshold keeps a void wider than the window in one piece, because its r
    * - 11
      - 0.90 to 1.10
 
-The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set. From release 1.7, such a tile reports void_count as 127 and both ratios as 1023, values that no counted tile reaches, so that a host which reads only the counts or the ratios rejects the ball. Release 1.6 and its base layers report void_count and both ratios as 0 instead. A tile with a framing error reports neither.
+The labelling has 64 labels. The number of labels a tile needs is the number of candidates, in raster order, with no candidate among their west, north-west, north and north-east neighbours. When that number exceeds 64, label_overflow is set, and the tile reports void_count as 127, which no counted tile reaches, and both ratios as 1023, so that a host which reads only the counts or the ratios rejects the ball. A tile with a framing error reports neither.
 
 Ratios::
 
     void_ratio         = min(1023, (1024 x total void area) / A)
     largest_void_ratio = min(1023, (1024 x largest void area) / A)
+
+A void's area is the sum of its row spans, so a region nested in another, or one that joins another in a later row, counts its rows again, and an area can exceed A. Both ratios then read 1023.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -243,7 +245,29 @@ Schedule
    * - labels and ratios
      - about 100
 
-A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The accumulator hands a centre to the analysis only while the radius unit is free, neither started nor running. Each row step of the void segmenter waits for the span of judged pixels in its row, and the span unit reports a span once for each row it is started on, after the row's bounds are computed. The worst analysis of a tile, from its centre to its result, measured on the analysis unit's own bench, takes 1,497 cycles. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192).
+A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The accumulator hands a centre to the analysis only while the radius unit is free, neither started nor running. Each row step of the void segmenter waits for the span of judged pixels in its row, and the span unit reports a span once for each row it is started on, after the row's bounds are computed. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention at 192 points. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192). tile_cycles is the mean result interval of the workload case, so it moves with the change in latency from its first to its last measured tile, while the tiles themselves are taken at the link rate.
+
+The latency of a result is bounded by the worst counts of each step, with m_axis_tready high and tiles at the link rate:
+
+.. list-table:: Worst cycles of a step
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - front end ends tile N-1 after tile N's first beat
+     - 105
+   * - votes of 256 points with the queues' worst stalls
+     - 5,320
+   * - scan and clear, and the centre
+     - 538
+   * - radius histogram and decision
+     - 363
+   * - void segmentation and labels, for a void map over a radius-30 disc
+     - 3,622
+   * - division and result beat
+     - 13
+
+Tile N's first beat is taken only when tile N-2 has released its half of the buffers, and its votes start only when the accumulator has handed tile N-1 to the analysis. A result can therefore wait for the tile before it, for at most 105 + 2 x (5,320 + 538) + 1 + 4,000 - 3,040 = 12,782 cycles after its tile's last beat. Here 4,000 is the analysis of one tile (the last three rows), and 3,040 the least time from a tile's first to its last beat at the link rate, since the link FIFO and its read register hold 17 beats. The void step's figure includes 250 cycles for starting and draining its passes, which rests on bench runs and not on a count. The interface gives the bound as 13,000 cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -270,7 +294,7 @@ Clocks, resets and modes
 
 clk_core and clk_link are asynchronous. The only data crossing is the link FIFO. Its Gray pointers pass through two-stage synchronizers (bva_sync), and the pointers and the store-to-read paths are bounded by set_max_delay -ignore_clock_latency of 13.333 ns with set_false_path -hold.
 
-Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears only the link side's packet state and s_axis_tready, through a synchronizer on clk_link, and leaves the FIFO pointers alone, so that beats already accepted are kept. When its reset is released the link side writes a marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
+Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears s_axis_tready at once, through a synchronizer on clk_link, and leaves the FIFO pointers, the store and the input register alone, so that beats already accepted are kept. The synchronizer's output passes two more clk_link flops before it clears the marker flag and the ready that the handshake uses, so that no register which rst_link_n leaves uncleared sees its assertion between clock edges. While rst_link_n is held no marker is written. When it is released the link side writes one marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
 
 clk_core's insertion delay must be at most 3.2 ns and its skew at most 0.6 ns, at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The sinks are every register clock pin on clk_core, the registers behind the clock gates included, and the 18 SRAM clock pins. A sink's arrival is the late arrival of the rising edge at its pin, from an ideal edge at the clk_core port driven by a sky130_fd_sc_hd__clkbuf_8, on the routed layout's extracted parasitics, with the functional constraints' 5% late derate on cells and wires. Insertion delay is the latest such arrival, and skew is the latest minus the earliest. The flow's clock report, ``make clock-check`` and every figure in these documents use this definition.
 
