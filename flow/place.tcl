@@ -14,6 +14,18 @@ set place(options) [expr {[info exists ::env(PLACE_OPTIONS)] ? $::env(PLACE_OPTI
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $::tie_cell -left 1 -right 1
 
+# the nets into the SRAM pins stay as they are, since a buffer that timing-driven
+# placement puts on one leaves the pin far from its inverter (0.385 ns, where the
+# macro allows 0.04 ns)
+source $out/floorplan_drivers.tcl
+foreach name $::sram_pin_drivers {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 global_placement -timing_driven -density $place(density) \
     -pad_left $place(pad_left) -pad_right $place(pad_right) {*}$place(options)
 
