@@ -366,19 +366,21 @@ module bva_analysis_tb;
         if (region_area[v] > region_pixels[v]) enclosing++;
       end
     end
+    ratio_total = (1024 * total) / area;
+    ratio_largest = (1024 * largest) / area;
+    if (ratio_total > 1023) ratio_total = 1023;
+    if (ratio_largest > 1023) ratio_largest = 1023;
+
+    // an overflowed tile reads 127 voids and both ratios saturated
     if (label_overflow != 0) begin
-      voids = 0;
-      total = 0;
-      largest = 0;
+      voids = 127;
+      ratio_total = 1023;
+      ratio_largest = 1023;
       overflow_tiles++;
     end else if (voids > 0) begin
       void_tiles++;
       enclosing_voids += enclosing;
     end
-    ratio_total = (1024 * total) / area;
-    ratio_largest = (1024 * largest) / area;
-    if (ratio_total > 1023) ratio_total = 1023;
-    if (ratio_largest > 1023) ratio_largest = 1023;
 
     f = '0;
     f[15:0] = 16'(ball_id);

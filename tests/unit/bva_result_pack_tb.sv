@@ -23,6 +23,7 @@ module bva_result_pack_tb;
   int          beats = 0;
   int          full_seen = 0;
   int          saturated = 0;
+  int          overflowed = 0;
   int          ready_rate = 50;
 
   always #6.6665 clk = ~clk;
@@ -79,7 +80,12 @@ module bva_result_pack_tb;
     beat = '0;
     beat[28:0] = in_fields[28:0];
     beat[61:49] = in_fields[41:29];
-    if (enable != 0) begin
+    // in_fields[40] is label_overflow, whose ratios read 1023
+    if (enable != 0 && in_fields[40]) begin
+      beat[38:29] = 10'd1023;
+      beat[48:39] = 10'd1023;
+      overflowed++;
+    end else if (enable != 0) begin
       beat[38:29] = 10'(ratio(total, ball));
       beat[48:39] = 10'(ratio(largest, ball));
     end
@@ -153,8 +159,9 @@ module bva_result_pack_tb;
       $display("ERROR: tvalid high with an empty queue");
       errors++;
     end
-    $display("results %0d beats %0d waits on a full queue %0d saturated ratios %0d", RESULTS, beats, full_seen, saturated);
-    if (errors == 0 && beats == RESULTS && full_seen > 0 && saturated > 0) $display("BENCH PASS");
+    $display("results %0d beats %0d waits on a full queue %0d saturated ratios %0d overflowed tiles %0d",
+             RESULTS, beats, full_seen, saturated, overflowed);
+    if (errors == 0 && beats == RESULTS && full_seen > 0 && saturated > 0 && overflowed > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end
