@@ -211,6 +211,12 @@ def check_value(tile, name):
     if name == "void_extent":
         rows, columns = np.nonzero(tile.analysis.void_maps["voids"])
         return (int(columns.max()), int(rows.max())) if len(rows) else None
+    if name == "ball_area":
+        return tile.analysis.area
+    if name == "void_area":
+        return sum(tile.analysis.void_maps["void_areas"])
+    if name == "largest_void_area":
+        return max(tile.analysis.void_maps["void_areas"], default=0)
     if name == "rim_balance":
         histogram, radius = tile.analysis.histogram, tile.analysis.radius
         return histogram[radius + 1] - histogram[radius - 1]
@@ -535,7 +541,90 @@ def overflow():
     return case
 
 
-CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow]
+# flat balls on a whole pixel, so that with void_margin 0 no background pixel is judged
+NESTED_CENTRE = int(MIDDLE + 0.5)
+RING_LEVEL = 140
+SEVEN_RINGS = [21, 18, 15, 12, 9, 6, 3]
+FOUR_RINGS = [22, 16, 10, 4]
+SPOKE_RINGS = [22, 17, 12, 7]
+MEDIUM_RINGS = [10, 7, 3]
+SMALL_VOID_LEVEL = 200
+
+# offsets from the centre of the radius-4 ball: a bar above the centre whose legs meet the outer
+# ring in row +3, and a 3x3 ring
+SMALL_ARCH = [(-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0), (-1, 1), (1, 1), (-1, 2), (1, 2)]
+SMALL_SQUARE = [(dx, dy) for dy in (-1, 0, 1) for dx in (-1, 0, 1) if dx or dy]
+
+
+def ringed_ball_pixels(rings, spoke=False, radius=29):
+    pixels = Ball(radius, (0.5, 0.5), noise=0).image()
+    y, x = np.mgrid[0:SIZE, 0:SIZE]
+    distance = np.sqrt((x - NESTED_CENTRE) ** 2 + (y - NESTED_CENTRE) ** 2)
+    for ring in rings:
+        pixels[np.abs(distance - ring) < 0.5] = RING_LEVEL
+    if spoke:
+        pixels[NESTED_CENTRE + min(rings):NESTED_CENTRE + max(rings) + 1, NESTED_CENTRE] = RING_LEVEL
+    return pixels
+
+
+def small_void_pixels(inner):
+    # the outer ring is every pixel of the radius-4 disc at least three columns or rows from the centre
+    pixels = Ball(4, (0.5, 0.5), noise=0, sharp=True).image()
+    outer = [(dx, dy) for dy in range(-4, 5) for dx in range(-4, 5)
+             if dx * dx + dy * dy <= 16 and max(abs(dx), abs(dy)) >= 3]
+    for dx, dy in outer + inner:
+        pixels[NESTED_CENTRE + dy, NESTED_CENTRE + dx] = SMALL_VOID_LEVEL
+    return pixels
+
+
+def above(low):
+    return lambda value: value > low
+
+
+def nested_voids():
+    case = Case("nested_voids", 10, "Voids whose row spans add up to more than the ball area, so that both ratios "
+                "must read 1023. Nested rings count the pixels inside each ring once for every ring around them, "
+                "and rings joined by a spoke below the centre form one void. The labeller's area saturates at "
+                "4,095 in two of the radius-29 balls, whose rings also fill the edge list, so that they are "
+                "rejected while the rim still sets the centre and the radius. Ordinary balls before, between and "
+                "after them keep ratios below 1023 in the run. The tiles are analysed with void_margin 0.")
+    below = dict(void_count=1, void_ratio=between(1, 1022), largest_void_ratio=between(1, 1022), label_overflow=0)
+    saturated = dict(void_ratio=1023, label_overflow=0, framing_error=0, ball_area=2629,
+                     centre=(NESTED_CENTRE, NESTED_CENTRE))
+    case.configure("void_margin 0", [(REG["void_margin"], 0)])
+    case.tile("radius 20, one void", Ball(20, (0.5, 0.5), voids=[(5, -4, 3)], seed=1001).image(), accepted=1,
+              **below)
+
+    case.tile("radius 29, seven nested rings, total void area above 4,095", ringed_ball_pixels(SEVEN_RINGS),
+              void_count=7, void_area=above(4095), largest_void_ratio=between(1, 1022), **saturated)
+    case.tile("radius 29, four nested rings, total void area between the ball area and 4,095",
+              ringed_ball_pixels(FOUR_RINGS), void_count=4, void_area=between(2630, 4095),
+              largest_void_ratio=between(1, 1022), **saturated)
+    case.tile("radius 29, four rings joined by a spoke, one void larger than the ball",
+              ringed_ball_pixels(SPOKE_RINGS, spoke=True), void_count=1, void_area=between(2630, 4095),
+              largest_void_ratio=1023, **saturated)
+    case.tile("radius 29, seven rings joined by a spoke, one void above 4,095",
+              ringed_ball_pixels(SEVEN_RINGS, spoke=True), void_count=1, void_area=above(4095),
+              largest_void_ratio=1023, **saturated)
+    case.tile("radius 20, one void of radius 15, between the rings and the small balls",
+              Ball(20, (0.5, 0.5), voids=[(15, 0, 0)], seed=1002).image(), accepted=1, **below)
+
+    small = dict(void_ratio=1023, largest_void_ratio=1023, label_overflow=0, ball_area=49,
+                 centre=(NESTED_CENTRE, NESTED_CENTRE))
+    case.tile("radius 4, outer ring joined by an arch inside it, one void of 61 pixels",
+              small_void_pixels(SMALL_ARCH), void_count=1, void_area=61, **small)
+    case.tile("radius 4, outer ring around a 3x3 ring, voids of 49 and 9 pixels",
+              small_void_pixels(SMALL_SQUARE), void_count=2, void_area=58, largest_void_area=49, **small)
+    case.tile("radius 12, three nested rings, total void area 563 over a ball area of 441",
+              ringed_ball_pixels(MEDIUM_RINGS, radius=12),
+              void_count=3, void_area=563, void_ratio=1023, largest_void_ratio=between(1, 1022), label_overflow=0,
+              ball_area=441, centre=(NESTED_CENTRE, NESTED_CENTRE))
+    case.tile("radius 18, one void, at the end", Ball(18, (0.5, 0.5), voids=[(4, 3, 4)], seed=1003).image(),
+              accepted=1, **below)
+    return case
+
+
+CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow, nested_voids]
 
 
 # files

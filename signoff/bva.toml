@@ -47,6 +47,8 @@ plusargs = [
   "+case=overflow",
   "+case=overflow +stall=1 +seed=7",
   "+case=overflow +gaps=1 +stall=1 +seed=8",
+  "+case=nested_voids",
+  "+case=nested_voids +gaps=1 +stall=1 +seed=9",
 ]
 
 [[crossing]]

@@ -13,7 +13,8 @@ import cycle_model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["smoke", "workload", "config", "limits", "review", "link_reset", "core_reset", "edges", "overflow"]
+CASE_NAMES = ["smoke", "workload", "config", "limits", "review", "link_reset", "core_reset", "edges", "overflow",
+              "nested_voids"]
 
 # reported over true void area, by void radius (doc/model.rst)
 R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.90, 1.10), 8: (0.90, 1.10), 11: (0.90, 1.10)}
@@ -216,6 +217,51 @@ def test_labels_needed_counts_raster_starts():
 
 def test_distance_bins_round_to_nearest():
     assert [model.distance_bin(d2) for d2 in (0, 1, 2, 3, 6, 7, 600, 650)] == [0, 1, 1, 2, 2, 3, 24, 25]
+
+
+def square_rings(spoke):
+    candidate = np.zeros((64, 64), dtype=bool)
+    candidate[10:17, 10:17] = True
+    candidate[11:16, 11:16] = False
+    candidate[12:15, 12:15] = True
+    candidate[13, 13] = False
+    if spoke:
+        candidate[15, 13] = True
+    return candidate
+
+
+def test_nested_regions_count_rows_again():
+    candidate = square_rings(spoke=False)
+    regions, count = model.connected_regions(candidate)
+    assert count == 2
+    assert sorted(model.span_areas(candidate, regions).values()) == [9, 49]
+
+    # joined through the outer ring's last row, every row above it still counts both rings and the spoke
+    candidate = square_rings(spoke=True)
+    regions, count = model.connected_regions(candidate)
+    assert count == 1
+    assert model.span_areas(candidate, regions) == {1: 59}
+
+
+@pytest.mark.parametrize("pixels, ball_area, areas", [
+    (gen_cases.small_void_pixels(gen_cases.SMALL_ARCH), 49, [61]),
+    (gen_cases.small_void_pixels(gen_cases.SMALL_SQUARE), 49, [49, 9]),
+    (gen_cases.ringed_ball_pixels(gen_cases.SPOKE_RINGS, spoke=True), 2629, [3248]),
+])
+def test_ratios_saturate_above_the_ball_area(pixels, ball_area, areas):
+    tile = model.analyse_tile(model.make_config(void_margin=0), pixels=pixels)
+    assert tile.area == ball_area
+    assert tile.void_maps["void_areas"] == areas
+    assert tile.fields["void_ratio"] == tile.fields["largest_void_ratio"] == 1023
+
+
+def test_largest_ratio_below_the_ball_area_beside_a_saturated_total():
+    pixels = gen_cases.ringed_ball_pixels(gen_cases.SEVEN_RINGS)
+    tile = model.analyse_tile(model.make_config(void_margin=0), pixels=pixels)
+    areas = tile.void_maps["void_areas"]
+    assert len(areas) == 7 and sum(areas) > 4095
+    assert tile.fields["void_ratio"] == 1023
+    assert tile.fields["largest_void_ratio"] == 1024 * max(areas) // tile.area < 1023
 
 
 # port behaviour
