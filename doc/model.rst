@@ -95,9 +95,15 @@ The generator checks each tile against the property that it is meant to exercise
    * - config
      - 6
      - every register, a value with bits above the register's width, a later write to one address winning, unknown addresses, an inverted image with invert set, noise on tuser after the first beat, and the reset values written back
-   * - framing
+   * - limits
      - 8
-     - packets of 1, 1,000 and 2,100 beats, a flat tile (no edge points), a noisy tile with 391 edge points (edge_overflow), a ball with a grid of bright dots that needs 112 labels (label_overflow), and good tiles between them
+     - packets of 1, 1,000 and 2,100 beats, a flat tile (no edge points), a noisy tile with 391 edge points (edge_overflow), a ball with a grid of bright dots that needs 112 labels (label_overflow, reported as void_count 127 and both ratios 1023), and good tiles between them. The locked case framing has the same packets and expects release 1.6's result of the overflowed tile (0 in all three fields), so it is not run
+   * - overflow
+     - 13
+     - tiles whose labels overflow, three in a row, between normal tiles, framing errors and a core reset, with tiles of 64 and 65 labels on either side of the limit
+   * - nested_voids
+     - 10
+     - nested one-pixel rings in radius-29 balls with void_margin 0, whose total void area (up to 4,247) or single void area (3,248, and 4,259 past the labeller's saturation at 4,095) exceeds the ball area of 2,629, a radius-12 ball with 563 of void area over 441, two radius-4 balls, and ordinary tiles between them; every ratio above the ball area reads 1023
    * - review
      - 12
      - R1 (voids of radius 3, 5, 8 and 11 in a radius-25 ball), R2 and R3 (five void-free balls between pixels with accept_fraction 230, and a half-circle arc that is rejected), R4 (a void 10 px off centre) and R7 (a 0 to 255 edge)

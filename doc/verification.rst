@@ -148,7 +148,7 @@ The SRAM check tells the tile and edge RAMs from the vote banks by instance name
 Runs
 ----
 
-The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries.
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds five runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), and ``+case=nested_voids`` plain and with gaps and stalls (seed 9).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ The runs are the plusargs entries of design.json, each run once with +period_ns=
    * - +case=config +gaps=1 +stall=1 +seed=2
      - configuration packets between tiles, high bits and unknown addresses, invert, radius_min above the ball
      - R4
-   * - +case=framing +gaps=1 +stall=1 +seed=3
+   * - +case=limits +gaps=1 +stall=1 +seed=3
      - short, long and one-beat packets, a flat tile, edge_overflow and label_overflow
      -
    * - +case=review
