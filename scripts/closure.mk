@@ -259,3 +259,26 @@ views-compare:
 	        --label $$corner > $(CLOSURE)/views_compare/$$corner.txt || exit 1; \
 	    cat $(CLOSURE)/views_compare/$$corner.txt; \
 	done
+
+# cells of both clock trees against the technology set-up's clock-cell list
+CLOCK_CELLS_RUN = $(PYTHON) scripts/check_clock_cells.py --tech $(TECH_DIR)/tech.json --clock clk_core --clock clk_link
+CLOCK_CELLS_BAD := $(CLOSURE)/clock_cells_bad
+
+.PHONY: clock-cells-check clock-cells-bad
+
+clock-cells-check: $(CLOSURE_STAMP) scripts/check_clock_cells.py
+	$(CLOCK_CELLS_RUN) --def $(CLOSURE_LAYOUT)/final.def
+
+# the first leaf buffer of clk_core made a clkdlybuf4s18_1, which the list excludes
+CLOCK_CELLS_VICTIM := clk_core_leaf_0_0
+clock-cells-bad: $(CLOSURE_STAMP) scripts/check_clock_cells.py
+	mkdir -p $(CLOCK_CELLS_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$2 == "$(CLOCK_CELLS_VICTIM)" { sub($$3, "sky130_fd_sc_hd__clkdlybuf4s18_1"); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(CLOSURE_LAYOUT)/final.def > $(CLOCK_CELLS_BAD)/final.def \
+	    || { echo "clock-cells-bad: no $(CLOCK_CELLS_VICTIM) in the layout"; exit 1; }
+	@if $(CLOCK_CELLS_RUN) --def $(CLOCK_CELLS_BAD)/final.def > $(CLOCK_CELLS_BAD)/check.log 2>&1; then \
+	  cat $(CLOCK_CELLS_BAD)/check.log; echo "clock-cells-bad: FAIL, an excluded cell on the tree passed"; exit 1; \
+	else \
+	  grep "excluded\|FAIL" $(CLOCK_CELLS_BAD)/check.log; echo "clock-cells-bad: the check fails as it must"; \
+	fi
