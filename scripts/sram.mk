@@ -90,3 +90,44 @@ sram-evidence-bad: $(SRAM_EVIDENCE)/drivers.tsv $(EVIDENCE_TECH) scripts/sram_co
 	$(call sram_bad_case,tech_delay_2_3,--check $(SRAM_CORNERS) --tech $(SRAM_BAD)/tech/tech.json,_ss_100C_1v60\.lib \(ss_100C_1v60\): .* delay x2\.3[^0-9])
 	$(call sram_bad_case,sdc_hold_0_0325,--check $(SRAM_CORNERS) --sdc $(SRAM_BAD)/hold/bva_func.sdc $(SDC_SCAN),bva_func\.sdc ff_n40C_1v95 hold uncertainty at the SRAM clock pins: 0\.0325, expected 0\.0825)
 	@echo "sram evidence: all six bad cases fail, each for its reason"
+
+# slew at the SRAM address and mask pins, one corner a session, against the bounds
+# that the sign-off configuration's reason for them states
+SRAM_SLEW_DIR     := $(BUILD)/sram_slew
+SRAM_SLEW_LAYOUT  ?= $(BUILD)/bva
+SRAM_SLEW_SPEF    ?= $(BUILD)/signoff/bva/parasitics
+SRAM_SLEW_CONFIG  ?= signoff/bva.toml
+SRAM_SLEW_BOUNDS  := ss_100C_1v60=0.046 tt_025C_1v80=0.040 ff_n40C_1v95=0.040
+SRAM_SLEW_CORNERS := slow typical fast
+SRAM_SLEW_NAME     = $(word $(call corner_index,$(1)),ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
+corner_index       = $(if $(filter slow,$(1)),1,$(if $(filter typical,$(1)),2,3))
+SRAM_SLEW_RUN      = $(PYTHON) scripts/check_sram_pin_slew.py $(addprefix --bound ,$(SRAM_SLEW_BOUNDS)) \
+	--config $(SRAM_SLEW_CONFIG) --check-name "make sram-pin-slew-check"
+
+.PHONY: sram-pin-slew-check sram-pin-slew-bad sram-pin-slew-always
+
+# the sessions rerun every time: they take seconds, and the layout and parasitics change under them
+$(SRAM_SLEW_DIR)/%.tsv: scripts/sram_pin_slew.tcl $(SDC_FUNC) sram-pin-slew-always | $(TECH_DIR)/tech.json
+	@test -f $(SRAM_SLEW_LAYOUT)/final.odb || { echo "sram pin slew: no routed layout $(SRAM_SLEW_LAYOUT)/final.odb"; exit 1; }
+	@test -f $(SRAM_SLEW_SPEF)/$(call SRAM_SLEW_NAME,$*).spef || { echo "sram pin slew: no $(SRAM_SLEW_SPEF)/$(call SRAM_SLEW_NAME,$*).spef (sign-off writes it)"; exit 1; }
+	mkdir -p $(@D)
+	TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(SRAM_THREADS) LAYOUT_ODB=$(abspath $(SRAM_SLEW_LAYOUT))/final.odb \
+	    SPEF=$(abspath $(SRAM_SLEW_SPEF))/$(call SRAM_SLEW_NAME,$*).spef SDC=$(abspath $(SDC_FUNC)) CORNER=$* \
+	    SLEW_TSV=$(abspath $@).tmp $(SRAM_STA_RUN) scripts/sram_pin_slew.tcl > $(SRAM_SLEW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(SRAM_SLEW_DIR)/$*.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+sram-pin-slew-check: $(foreach corner,$(SRAM_SLEW_CORNERS),$(SRAM_SLEW_DIR)/$(corner).tsv) scripts/check_sram_pin_slew.py
+	$(SRAM_SLEW_RUN) $(filter %.tsv,$^)
+
+# one pin at the slow corner a picosecond over its bound must fail the check
+sram-pin-slew-bad: $(foreach corner,$(SRAM_SLEW_CORNERS),$(SRAM_SLEW_DIR)/$(corner).tsv) scripts/check_sram_pin_slew.py
+	mkdir -p $(SRAM_SLEW_DIR)/bad
+	cp $(SRAM_SLEW_DIR)/typical.tsv $(SRAM_SLEW_DIR)/fast.tsv $(SRAM_SLEW_DIR)/bad/
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$3 = sprintf("%.5f", 0.047) } { print }' $(SRAM_SLEW_DIR)/slow.tsv > $(SRAM_SLEW_DIR)/bad/slow.tsv
+	@if $(SRAM_SLEW_RUN) $(SRAM_SLEW_DIR)/bad/slow.tsv $(SRAM_SLEW_DIR)/bad/typical.tsv $(SRAM_SLEW_DIR)/bad/fast.tsv \
+	    > $(SRAM_SLEW_DIR)/bad/check.log 2>&1; then \
+	  cat $(SRAM_SLEW_DIR)/bad/check.log; echo "sram-pin-slew-bad: FAIL, a slew over its bound passed"; exit 1; \
+	else \
+	  grep "FAIL" $(SRAM_SLEW_DIR)/bad/check.log; echo "sram-pin-slew-bad: the check fails as it must"; \
+	fi
