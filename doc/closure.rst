@@ -941,21 +941,37 @@ Synthesis also leaves out 48 more cells (build/tech/synth_dont_use.txt, 119 in a
    * - clkdlybuf4s*, dlygate4sd*, dlymetal6s*
      - Delay cells are left to hold repair.
 
-The tool's tree builder is given clkinv_16, clkinv_8, clkbuf_16 and clkbuf_8, with clkbuf_16 at the root. The inverters joined the buffers when the tool's tree with clock inverters was chosen, on the trees compared before the runs were named (run record clk_core trees, section Earlier trees). In bva it builds clk_link's tree only. A block's own tree script, such as bva's flow/clock_tree.tcl, picks from the same list (clkinv_16 for its top levels, clkbuf_8 for its leaves, free buffers and pads) and copies the block's own clock gates. The other clock cells of the kit are left out.
+The tool's tree builder is given clkinv_16, clkinv_8, clkbuf_16 and clkbuf_8, with clkbuf_16 at the root. The inverters joined the buffers when the tool's tree with clock inverters was chosen, on the trees compared before the runs were named (run record clk_core trees, section Earlier trees). In bva it builds clk_link's tree only. A block's own tree script, such as bva's flow/clock_tree.tcl, may also take the short-span cells below, each for the use given, and the clock gates (sdlclkp_*) with their copies. ``make clock-cells-check`` traces both trees of the final layout from their ports and fails when a cell on them is not on the list or matches an exclusion; ``make clock-cells-bad`` shows it failing on a leaf buffer made a clkdlybuf4s18_1. Cells that drive nothing, such as the router's antenna loads, are counted apart.
 
-.. list-table:: Clock cells left out of the tree
+.. list-table:: Short-span clock cells
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - clkbuf_4
+     - free buffer of a few free-running sinks, or a slowed leaf buffer, on a net within one leaf span (120 um)
+   * - clkbuf_2, clkbuf_1
+     - slowed leaf or free buffer on a net within one leaf span
+   * - clkinv_4
+     - slowed inverter of an early top branch, or a link tree inverter sized down
+   * - clkinv_2, clkinv_1
+     - link tree inverter sized down, on a net within one leaf span
+   * - clkdlybuf4s15_2, clkdlybuf4s25_2, clkdlybuf4s50_2
+     - pad ahead of an early leaf buffer, the last step of balancing
+
+These cells are too weak for the 150 ps clock slew over spans of millimetres, which is why the tree builder is not given them, but within a leaf span the clock check holds every clock pin to 150 ps at tt_025C_1v80 with them in place.
+
+.. list-table:: Clock cells left out of every tree
    :header-rows: 1
 
    * - Cells
      - Reason
-   * - clkbuf_1, clkbuf_2, clkbuf_4, clkinv_1, clkinv_2, clkinv_4
-     - too weak for the 150 ps clock slew over spans of millimetres
    * - clkinvlp_*
      - slow and unbalanced low-power inverters
-   * - clkdlybuf4s*
-     - delay cells, where balancing is left to the tree's own cells
-
-The weak sizes were left out for bva's clock spans of about 3 mm, and no run built a tree with them. The 150 ps is the sign-off's slew limit at the clock pins, which the tree has aimed at since run bva-20261221-1207 (run record Port buffers and clock-pin slew, run bva-20261221-1207).
+   * - clkdlybuf4s15_1, clkdlybuf4s18_1
+     - in the kit's DRC exclusion list
+   * - clkdlybuf4s18_2, clkdlybuf4s25_1, clkdlybuf4s50_1
+     - the three pads above cover the balancing window
 
 Routing layers, guard bands and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
