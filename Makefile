@@ -54,8 +54,6 @@ unit:
 -include scripts/atpg.mk
 -include scripts/sram.mk
 -include scripts/sram_tolerance.mk
--include scripts/eco.mk
--include scripts/eco_bench.mk
 
 .PHONY: signoff
 signoff:

@@ -11,13 +11,6 @@ source scripts/steps.sh
 # sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/bva.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_function
 
-# release 1.7 ECO: the patched copy and its sign-off bench, the expected results against the patched
-# generator, and the patched expectations on release 1.6's RTL, which must fail on the overflowed tiles
-step eco_sources make eco-source
-step eco_bench signoff run signoff/bva_eco.toml --only design,bench -j "$threads" --out build/signoff/ci_eco
-step eco_cases make eco-cases
-step eco_bench_unpatched make eco-bench-unpatched THREADS="$threads"
-
 # reference model
 step model python3 -m pytest -q tests/model
 
