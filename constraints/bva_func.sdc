@@ -43,14 +43,14 @@ if {$sram_corner eq "ss_100C_1v60"} {
     set_timing_derate -late 2.64 -cell_delay $sram_cells
     set_timing_derate -late 2.40 -cell_check $sram_cells
 } elseif {$sram_corner eq "ff_n40C_1v95"} {
-    # Read delay x0.40, hold x0.42. Every hold value of the view is -0.056 ns,
+    # Read delay x0.25, hold x0.42. Every hold value of the view is -0.056 ns,
     # and x0.42 moves it toward zero, to -0.0235 ns, as in the flow's copy. An
     # early check derate below 1 would do that too, but sign-off's constraint
     # check takes one for relief, as on a positive value. The macros' clock
     # pins, the capture clock of every hold check into the macro, therefore
     # take the clocks' hold uncertainty of 0.050 ns plus the same 0.0325 ns
     # (0.056 x (1 - 0.42)): an uncertainty on a pin replaces the clock's there.
-    set_timing_derate -early 0.36 -cell_delay $sram_cells
+    set_timing_derate -early 0.225 -cell_delay $sram_cells
     set_timing_derate -late 1.10 -cell_delay $sram_cells
     set_clock_uncertainty -hold 0.0825 [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input && name =~ clk*"]
 } else {

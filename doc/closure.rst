@@ -52,7 +52,7 @@ All figures below rest on OpenRCX extraction of the final DEF in OpenROAD, the e
      - rules.openrcx.sky130A.nom.calibre
    * - ff_n40C_1v95 (fast)
      - sky130_fd_sc_hd__ff_n40C_1v95
-     - TT, 1.8 V, 25 C, read delay x0.40 and hold x0.42 (section SRAM corner timing)
+     - TT, 1.8 V, 25 C, read delay x0.25 and hold x0.42 (section SRAM corner timing)
      - rules.openrcx.sky130A.min.calibre
 
 Before timing, every check requires parasitics on every net that has a load. The timer also lists drivers of unused carry outputs, spare tie outputs and unread ports, which have no wire to extract, and these are left out.
@@ -776,14 +776,14 @@ The SRAM macro, sky130_sram_2kbyte_1rw1r_32x512_8, comes with a typical Liberty 
      - as typical
      - cells' clock to output up to 2.107, cells' setup up to 2.361, sibling macro 1.164
    * - ff_n40C_1v95
-     - x0.40
+     - x0.25
      - as typical
      - x0.42, toward zero
-     - cells' delay down to 0.459, cells' hold down to 0.427
+     - cells' delay down to 0.281, cells' hold down to 0.427
 
-The fast read figure was 0.50 until the release's own layouts were measured: on run bva-20261223-0008 a nor2_2 that drives u_accum.u_vote_ram0.u_macro/din0[7] speeds up 0.466 times, and ``make sram-evidence-check`` failed on 0.50; on the final layout the fastest is a nor2_2 on u_accum.u_vote_ram2.u_macro/din0[5] at 0.459. The figure of 0.40 leaves room for the drivers of a later layout. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
+The fast read figure of 0.25 lies below the fastest driver of an SRAM pin on the release's layouts, an inv_2 on u_edge_ram.u_macro/csb0 that speeds up 0.281 times from a 0.30 ns input slew into 8 fF (run bva-20261224-0339), and leaves room for the drivers of a later layout. ``make sram-evidence-check`` fails a figure above the fastest driver of the layout it reads. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
 
-Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.36 early (0.40 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Every hold value of the view is -0.056 ns, so the figure moves the requirement by a constant 0.0325 ns (0.056 x (1 - 0.42)), and at ff_n40C_1v95 both files give the macros' clock pins, the capture clock of every hold check into the macro, a hold uncertainty of 0.0825 ns: the clocks' own 0.050 ns, which an uncertainty on a pin replaces there, plus 0.0325 ns. Up to commit 6c07cb7 sign-off checked those holds against the typical figure, 33 ps easier than the flow. A first version of the change set 0.0325 ns alone, which sign-off's constraint check refused (hold uncertainty of at least 0.05 ns), and then 0.0504 ns, which the arc comparison below failed by 50 ps, because it replaced the clocks' 0.050 ns at those pins. ``make sram-evidence-check`` requires the uncertainty to equal clk_core's hold uncertainty plus the view's hold value times (figure - 1), to four decimals, and the view's hold values to be one number, and ``make sram-evidence-bad`` runs it on a copy with 0.0325 ns, which must fail. The tolerance below shows 0.154 ns of hold margin on those inputs at the least.
+Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.225 early (0.25 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Every hold value of the view is -0.056 ns, so the figure moves the requirement by a constant 0.0325 ns (0.056 x (1 - 0.42)), and at ff_n40C_1v95 both files give the macros' clock pins, the capture clock of every hold check into the macro, a hold uncertainty of 0.0825 ns: the clocks' own 0.050 ns, which an uncertainty on a pin replaces there, plus 0.0325 ns. Up to commit 6c07cb7 sign-off checked those holds against the typical figure, 33 ps easier than the flow. A first version of the change set 0.0325 ns alone, which sign-off's constraint check refused (hold uncertainty of at least 0.05 ns), and then 0.0504 ns, which the arc comparison below failed by 50 ps, because it replaced the clocks' 0.050 ns at those pins. ``make sram-evidence-check`` requires the uncertainty to equal clk_core's hold uncertainty plus the view's hold value times (figure - 1), to four decimals, and the view's hold values to be one number, and ``make sram-evidence-bad`` runs it on a copy with 0.0325 ns, which must fail. The tolerance below shows 0.154 ns of hold margin on those inputs at the least.
 
 The flow's sessions hold both corners at once, and a derate cannot differ between them. The technology set-up therefore writes copies of the view with the read arcs and checks scaled by the same figures (build/tech/sram/), and each layout stage reads the slow copy as the late library of the slow corner and the fast copy as the early library of the fast corner, with the typical view on the other side of each. Synthesis reads the slow copy. The hand-off Liberty views, the port-arc check, the clock check, the layer RC probe and the test-timing report read the same pair for their corner. With the 10% derate of the constraints on top, the flow times each read arc as sign-off does. ``make sram-arc-compare`` shows it on one path of each group of macros, in sign-off's sessions and in a session that reads the libraries as flow/sky130hd/load.tcl does, both on sign-off's extraction. At the fast corner it also compares the hold requirement (library hold time plus clock uncertainty) at each group's worst hold check into its macros: 0.0265 ns at sign-off and 0.02648 ns in the flow on run bva-20261223-0103.
 

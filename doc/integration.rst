@@ -7,14 +7,15 @@ that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
 it comes from the final layout, run bva-20261223-0846 (release 1.6).
 
-Release 1.7 revision
---------------------
+Changes by release
+------------------
 
-Release 1.7 is a metal-only revision of release 1.6. It changes one thing at
-m_axis: the result of a tile whose void labelling overflowed. Every port, pin,
-cell, clock and constraint is release 1.6's, and the two releases share every
-base layer, so that a chip built with release 1.6's base masks takes release
-1.7 by new metal and via masks only.
+Release 1.8 is a new layout of the block, with new base layers, from RTL that
+holds release 1.7's change. Outline, pins (box for box), ports, clocks and
+constraints are those of release 1.7. The results differ as follows. The link
+side writes one marker after a link reset, and s_axis_tready rises at the fifth
+clk_link edge after either reset is released, where release 1.7 raised it at
+the third after a link reset (unit bench bva_link_ready_tb).
 
 .. list-table::
    :header-rows: 1
@@ -22,33 +23,26 @@ base layer, so that a chip built with release 1.6's base masks takes release
    * - Result of a tile
      - Release 1.6
      - Release 1.7
+     - Release 1.8
    * - label_overflow set, no framing error
-     - void_count 0, void_ratio 0, largest_void_ratio 0
-     - void_count 127, void_ratio 1023, largest_void_ratio 1023
+     - void_count 0, both ratios 0
+     - void_count 127, both ratios 1023
+     - void_count 127, both ratios 1023
+   * - total or largest void area above the ball area
+     - that ratio between 512 and 1022
+     - that ratio between 512 and 1022
+     - that ratio 1023
    * - framing error
      - ball_id, framing_error and sequence, every other field 0
      - the same
-   * - every other tile
-     - as specified
      - the same
 
-A host that reads bit 60 (label_overflow) needs no change. A host that judges a
-ball by void_count or the ratios alone passed an overflowed ball as void-free
-with release 1.6, and rejects it with release 1.7 at any threshold below 127
-voids or 1023/1024 of the ball. Software that must serve both releases should
-read bit 60 first. The release of a part cannot be read from the block, so a
-system that mixes parts must know it from the part's marking.
-
-Release 1.7's views are written by ``make eco-views`` under build/eco/views/,
-from the ECO's final database, and checked as release 1.6's are. The abstract
-equals release 1.6's pin for pin (the file lists the two supply pins in
-another order). The Liberty views differ from release 1.6's by at most 36 ps in
-clock-to-output (m_axis_tdata[9] at ss_100C_1v60, -22 ps on m_axis_tdata[44])
-and by at most 3 ps in any input's setup or hold. The new wires pass beside
-those paths' nets and couple to them: on m_axis_tdata[9]'s path the buffer
-rebuffer1418 drives 0.123 pF in place of 0.116 pF, which adds 37 ps at the slow
-corner. The clock tree path arcs move by at most 4 ps (``make eco-views-compare``). The constraints and the netlist's ports are
-release 1.6's.
+A host that reads bit 60 (label_overflow) needs no change for the first row. A
+host that judges a ball by void_count or the ratios alone passed an overflowed
+ball as void-free with release 1.6. A ratio above 511 with releases up to 1.7
+may stand for a void area above the ball area, which release 1.8 reports as
+1023. The release of a part cannot be read from the block, so a system that
+mixes parts must know it from the part's marking.
 
 Hand-off views
 --------------
@@ -545,14 +539,14 @@ listed with their reasons in constraints/bva_sram_corners.toml:
      - as the view
      - as the view
    * - ff_n40C_1v95
-     - 1.10 / 0.36
+     - 1.10 / 0.225
      - as the view
      - 0.42 of the view
 
 Each figure includes the 10% on-chip-variation derate of the constraints. The
 slow and fast figures rest on the cells' own ratios between corners, up to 2.11
-for delay and 2.36 for setup at the slow corner and down to 0.46 for delay and
-0.43 for hold at the fast corner, since the kit characterizes no macro of this
+for delay and 2.36 for setup at the slow corner and down to 0.281 for delay
+and 0.43 for hold at the fast corner, since the kit characterizes no macro of this
 family at those corners. They are estimates, and sign-off marks the paths that
 touch the macro as such. The macro's slews, pin capacitance and power are the
 typical view's at every corner.

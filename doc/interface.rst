@@ -256,7 +256,7 @@ The outcome for a tile whose last beat is accepted shortly before rst_link_n ass
 
 The source must hold s_axis_tvalid low at every clk_link edge while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which s_axis_tready is high, which it never is while either reset is asserted. Inside the block the link reset reaches the FIFO's write side through two clk_link flops, so a beat that a source offers against this rule at the first two clk_link edges after the assertion of rst_link_n can still be taken. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
 
-Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. The link side then writes one marker entry, two clk_link edges later, so s_axis_tready is low at the first four clk_link edges after either reset is released. m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
+Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. The link side then writes one marker entry, and s_axis_tready rises at the fifth clk_link edge after either reset is released, so that it is low at the first five. m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
 
 Reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~
