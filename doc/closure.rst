@@ -630,7 +630,7 @@ The final layout's worst layer RC path sits at -5.00%, on the limit. Against rel
 Release 1.7
 -----------
 
-Release 1.7 changes the result of a tile whose labels overflow (doc/interface.rst, section Result beat) as a metal-only ECO on release 1.6's final database. Release 1.6's RTL, scripts, testbench and cases are left as they are, and ``make`` still rebuilds its database byte for byte (final.def 1487b91092f2). The RTL and model changes are patches in eco/, which ``make eco-source`` applies to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits.
+Release 1.7 changes the result of a tile whose labels overflow (doc/interface.rst, section Result beat) as a metal-only ECO on release 1.6's final database. Release 1.8's layout holds the change in its RTL, so make and CI no longer run the ECO's steps. Its scripts, patches and configuration stay in the tree (eco/, flow/eco_*.tcl, scripts/eco*.py and *.mk, signoff/bva_eco.toml) and run at commit 798ed55. Release 1.6's RTL, scripts, testbench and cases are left as they are, and ``make`` still rebuilds its database byte for byte (final.def 1487b91092f2). The RTL and model changes are patches in eco/, which ``make eco-source`` applies to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits.
 
 The change in gates
 ~~~~~~~~~~~~~~~~~~~
