@@ -757,6 +757,46 @@ Every project step runs on the ECO's layout as on release 1.6's (``make signoff`
 
 The clock tree is the same cells in the same places, and its nets are not rerouted; the skew and slew figures move by a picosecond from the new wires' coupling. The layer RC check reads release 1.6's global routes for every net but the 32, whose global routes come from the scratch session.
 
+Release 1.8
+-----------
+
+Release 1.8 is built again from synthesis, because its RTL holds release 1.7's change and two mends (the ratios of a void area above the ball area and the link reset's path to the write side, doc/spec.rst). The outline, pins, macro placement, flow settings, limits and locked testbench are release 1.7's. The netlist has 33,646 cells against release 1.6's 32,488. Runs RUNID, -d2 and -d3 are the release's three placement draws, built with four threads in a clean clone of commit CLEANCOMMIT, and run RUNID is the final layout (final.def hash 2d1832af02fb, and D2HASH and D3HASH on draws 2 and 3).
+
+Two faults that sign-off passes showed on the development builds. On the first, timing-driven global placement had put an inv_4 ahead of the address pins addr0[5] and addr0[8] of tile RAM 0, whose slew rose to 0.385 and 0.330 ns at the route stage against sign-off's eased 1.0 ns. flow/place.tcl now marks the nets from the pin inverters dont_touch before global placement, and ``make sram-pin-slew-check`` fails a pin over 0.046 ns at the slow corner. On the second, run bva-20261224-0339, whose layout the final one equals byte for byte, ``make sram-evidence-check`` failed the fast read figure of 0.40, because an inv_2 on the edge RAM's csb0 speeds up 0.281 times, and the figure became 0.25 (section SRAM corner timing). The figure moved no cell.
+
+.. list-table:: Release 1.8 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6, run bva-20261223-0846
+     - Release 1.8, run RUNID
+   * - Setup slack at ss_100C_1v60, func / scan_shift
+     - +1.778 / +6.425 ns
+     - +1.781 / +8.667 ns
+   * - Hold slack at ff_n40C_1v95
+     - +0.093 ns
+     - +0.091 ns
+   * - clk_core insertion / skew at ss_100C_1v60, draws 1, 2, 3
+     - 2.986, 2.942, 2.866 / 0.372, 0.371, 0.387 ns
+     - D123_CLOCK
+   * - Worst clock-pin slew at tt_025C_1v80, draws 1, 2, 3
+     - 140.8, 134.6, 134.0 ps
+     - D123_SLEW
+   * - Layer RC worst error, draws 1, 2, 3
+     - -5.00, +3.60, +3.10%
+     - D123_LAYERRC
+   * - Spares, farthest register, draws 1, 2, 3
+     - 174.6, 175.9, 176.7 um
+     - D123_SPARES
+   * - Clock group power; top inverters, top repeaters, pads
+     - 15.243 mW; 3.607, 0.253, 0.862 mW
+     - 17.222 mW; 4.678, 0.967 (38 cells), 0.532 mW (328 cells)
+   * - Wire length
+     - 2,474,090 um
+     - 2,581,384 um
+
+The clock power rose by 1.98 mW, 1.78 mW of it in the top tree's inverters and repeaters. The top tree is planned from the medians of the gate copies and free buffers, which follow the placement of the new netlist, and more of its hops passed the repeating length. The tree was not changed for this release, and the miss stands (README, section Release 1.8).
+
 SRAM corner timing
 ------------------
 

@@ -781,10 +781,31 @@ Not covered
 
 The command's ``--release`` verdict is unchanged by these proofs, since it counts only its own. Three survivors are proved to change no port (0, 9 and 22), three are undecided at their limits (15, 25 and 108), which is not a pass, and one (99, of the control draw) changes when the results leave but not what they hold.
 
-Release 1.7 on the patched copy
-------------------------------
+Release 1.8
+-----------
 
-Release 1.7 changes the result of an overflowed tile, so its bench runs on a patched copy (build/eco/src) with the locked testbench unchanged. The patched model writes the expected results of the framing case, whose tile 6 overflows and is followed by a normal tile 7, and of a new case, overflow, with seven overflowed tiles (three back to back, tiles of 65 and 64 labels on either side of the limit, two framing errors each directly after an overflowed tile) and one core reset during the division of overflowed tile 7, whose result the bench checks is dropped. ``make eco-bench`` runs the twelve runs of the design description and the overflow case plain, with back-pressure, and with gaps and back-pressure; all 15 pass. It also checks the expected files (the overflowed tiles read 127, 1023 and 1023, the framing-error tiles 0, and the tile after an overflowed tile is release 1.6's), and runs the patched RTL on release 1.6's framing expectations, where the bench prints tile 6's new beat 0x9569fffffff240a6 as its only mismatch. ``make eco-bench-unpatched`` runs the patched expectations on release 1.6's RTL and passes only if each run fails, on overflowed tiles alone. The ECO's sign-off configuration runs the same twelve runs and the three overflow runs as its extra bench.
+Release 1.8's RTL holds release 1.7's change, so the bench runs case limits (the locked case framing's packets with tile 6 at the new encoding) in place of framing, and the extra bench adds the overflow case and nested_voids. The tests of the two mends were written from the specification before the RTL was changed and failed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before the mend
+     - After
+   * - result packer unit bench, areas above the ball area
+     - 43 of 65 new entries fail, for example void_ratio 912 for 2,855 over 2,629 and 512 for 2,073 over 50
+     - pass
+   * - case nested_voids, plain and with gaps and stalls
+     - tiles 1 to 4 and 8 fail (ratios 797, 920, 866, 797 and 1010 where 1023 is due)
+     - pass
+   * - link receiver unit bench, rst_link_n falling 0.15 ns and 10.3 ns before an edge in four states
+     - 26 errors (write_en 0 to 1, write_bin_next 7 to 8, accept 1 to 0 before the edge, and up to four markers while the reset was held)
+     - pass, 8 resets between edges, no held input moved, one marker each
+   * - unit bench bva_link_ready_tb, s_axis_tready after a release
+     - rises at the third clk_link edge after rst_link_n, where the fifth is due
+     - pass
+
+``make unit`` passes its 12 benches, ``python3 -m pytest -q tests/model`` its 79 tests, and sign-off's lock, design, bench, coverage and mutants checks pass (lines 99.0% and branches 98.2% over both benches; 27 of 30 and 18 of 20 mutants caught with the extra bench).
 
 Not covered
 -----------
@@ -794,6 +815,7 @@ Not covered
 - Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
 - A long packet cut by rst_core_n after its 2,048th beat.
 - rst_link_n in the overflow case, and rst_core_n while an overflowed tile's result waits in the queue under back-pressure (review finding E6 of release 1.7).
+- A source that lowers s_axis_tvalid asynchronously with its own reset close to a clk_link edge, and one that offers a beat in the first two clk_link edges after asserting rst_link_n against the interface's rule.
 - A reset asserted at the same instant as a clock edge, whose outcome the ports do not define, and both resets asserted together after the power-on reset.
 - Clock periods other than the nominal ones, and clock jitter.
 - Whether a tile or edge RAM word read was written by the tile being analysed. The bound SRAM check only asks that it was written at some time in the run.
