@@ -760,7 +760,7 @@ The clock tree is the same cells in the same places, and its nets are not rerout
 Release 1.8
 -----------
 
-Release 1.8 is built again from synthesis, because its RTL holds release 1.7's change and two mends (the ratios of a void area above the ball area and the link reset's path to the write side, doc/spec.rst). The outline, pins, macro placement, flow settings, limits and locked testbench are release 1.7's. The netlist has 33,646 cells against release 1.6's 32,488. Runs RUNID, -d2 and -d3 are the release's three placement draws, built with four threads in a clean clone of commit CLEANCOMMIT, and run RUNID is the final layout (final.def hash 2d1832af02fb, and D2HASH and D3HASH on draws 2 and 3).
+Release 1.8 is built again from synthesis, because its RTL holds release 1.7's change and two mends (the ratios of a void area above the ball area and the link reset's path to the write side, doc/spec.rst). The outline, pins, macro placement, flow settings, limits and locked testbench are release 1.7's. The netlist has 33,646 cells against release 1.6's 32,488. Runs bva-20261224-0520, -d2 and -d3 are the release's three placement draws, built with four threads in a clean clone of commit 1c27bf6, and run bva-20261224-0520 is the final layout (final.def hash 2d1832af02fb, and 2e25eca1e9a1 and 94a4e2804356 on draws 2 and 3).
 
 Two faults that sign-off passes showed on the development builds. On the first, timing-driven global placement had put an inv_4 ahead of the address pins addr0[5] and addr0[8] of tile RAM 0, whose slew rose to 0.385 and 0.330 ns at the route stage against sign-off's eased 1.0 ns. flow/place.tcl now marks the nets from the pin inverters dont_touch before global placement, and ``make sram-pin-slew-check`` fails a pin over 0.046 ns at the slow corner. On the second, run bva-20261224-0339, whose layout the final one equals byte for byte, ``make sram-evidence-check`` failed the fast read figure of 0.40, because an inv_2 on the edge RAM's csb0 speeds up 0.281 times, and the figure became 0.25 (section SRAM corner timing). The figure moved no cell.
 
@@ -769,7 +769,7 @@ Two faults that sign-off passes showed on the development builds. On the first, 
 
    * - Figure
      - Release 1.6, run bva-20261223-0846
-     - Release 1.8, run RUNID
+     - Release 1.8, run bva-20261224-0520
    * - Setup slack at ss_100C_1v60, func / scan_shift
      - +1.778 / +6.425 ns
      - +1.781 / +8.667 ns
@@ -778,19 +778,19 @@ Two faults that sign-off passes showed on the development builds. On the first, 
      - +0.091 ns
    * - clk_core insertion / skew at ss_100C_1v60, draws 1, 2, 3
      - 2.986, 2.942, 2.866 / 0.372, 0.371, 0.387 ns
-     - D123_CLOCK
+     - 2.917, 2.906, 2.893 / 0.399, 0.352, 0.383 ns
    * - Worst clock-pin slew at tt_025C_1v80, draws 1, 2, 3
      - 140.8, 134.6, 134.0 ps
-     - D123_SLEW
+     - 136.6, 138.8, 137.3 ps
    * - Layer RC worst error, draws 1, 2, 3
      - -5.00, +3.60, +3.10%
-     - D123_LAYERRC
+     - -2.42, -2.29, +2.79%
    * - Spares, farthest register, draws 1, 2, 3
      - 174.6, 175.9, 176.7 um
-     - D123_SPARES
+     - 175.8, 178.7, 176.3 um
    * - Clock group power; top inverters, top repeaters, pads
      - 15.243 mW; 3.607, 0.253, 0.862 mW
-     - 17.222 mW; 4.678, 0.967 (38 cells), 0.532 mW (328 cells)
+     - 17.222 mW; 4.678, 0.967 (38 cells), 0.532 mW (328 cells); draws 2 and 3 15.948 and 15.719 mW, with 18 and 20 repeaters
    * - Wire length
      - 2,474,090 um
      - 2,581,384 um

@@ -5,7 +5,7 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261223-0846 (release 1.6).
+it comes from the final layout, run bva-20261224-0520 (release 1.8).
 
 Changes by release
 ------------------
@@ -212,30 +212,28 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261223-0846. Insertion and skew are within the release's own limits of
+bva-20261224-0520. Insertion and skew are within the release's own limits of
 3.05 ns and 0.5 ns at every corner, and every clock pin of both clocks is
-within 150 ps of slew at tt_025C_1v80 (140.8 ps at the worst, the input of
-the top inverter clk_core_top_2_0_1_0_s1). The earliest arrival is the
+within 150 ps of slew at tt_025C_1v80 (136.6 ps at the worst, registers of
+vote bank 3 behind the clkbuf_2 leaf clk_core_leaf_7_181 over 104 um). The earliest arrival is the
 earliest early arrival over the same sinks, which the chip needs to balance
 hold against the block.
 
-.. csv-table:: clk_core on run bva-20261223-0846, ns
+.. csv-table:: clk_core on run bva-20261224-0520, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.986, 2.365, 0.372, 2.681 to 2.894, 2.678, 1.202
-   tt_025C_1v80, 1.690, 1.333, 0.216, 1.520 to 1.641, 1.506, 0.694
-   ff_n40C_1v95, 1.159, 0.900, 0.165, 1.038 to 1.131, 1.029, 0.479
+   ss_100C_1v60, 2.917, 2.278, 0.399, 2.576 to 2.790, 2.588, 1.254
+   tt_025C_1v80, 1.659, 1.291, 0.233, 1.460 to 1.575, 1.461, 0.724
+   ff_n40C_1v95, 1.143, 0.882, 0.168, 0.997 to 1.080, 1.001, 0.500
 
-Against release 1.5 the insertion rose by 0.197 ns at ss_100C_1v60 and the
-mean register arrival by 0.234 ns, since the branches into the strips behind
-the SRAMs now carry repeaters or halfway inverters and the rest of the tree is
-balanced to them. A top that balanced release 1.5 must move its own clock by
-that much.
+Against release 1.6 the mean register arrival of clk_core fell by 0.090 ns at
+ss_100C_1v60 and that of clk_link rose by 0.052 ns. A top that balanced
+release 1.6 or 1.7 must move its clocks by that much.
 
 The SRAM macros start a read at the falling edge of their clock, which the
 check holds to the insertion limit as well. The falling edge reaches the SRAM
-clock pins 2.675 to 2.918 ns after the clock's fall at ss_100C_1v60, 1.525 to
-1.663 ns at tt_025C_1v80 and 1.045 to 1.143 ns at ff_n40C_1v95.
+clock pins 2.601 to 2.828 ns after the clock's fall at ss_100C_1v60, 1.470 to
+1.599 ns at tt_025C_1v80 and 1.001 to 1.095 ns at ff_n40C_1v95.
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -303,26 +301,26 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261223-0846, ns
+.. csv-table:: Port arcs on run bva-20261224-0520, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 5.021, 5.270, -0.248
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.895, 4.650, +0.246
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.622, 0.631, -0.009
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.572, 0.577, -0.005
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.738, 2.873, -0.136
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.647, 2.515, +0.132
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.524, 0.529, -0.005
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.410, 0.413, -0.003
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.806, 1.895, -0.090
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.747, 1.659, +0.087
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.482, 0.485, -0.003
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.325, 0.327, -0.002
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.646, 4.875, -0.229
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.573, 4.344, +0.229
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.540, 0.550, -0.010
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.655, 0.661, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.568, 2.695, -0.127
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.480, 2.356, +0.124
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.476, 0.482, -0.006
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.459, 0.463, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.709, 1.793, -0.084
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.642, 1.560, +0.082
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.448, 0.452, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.360, 0.363, -0.003
 
-The setup and hold arcs of the views agree with the routed block within 13 ps
+The setup and hold arcs of the views agree with the routed block within 10 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
-check also times. The largest difference, 12.4 ps, is on the setup of
-m_axis_tready at ss_100C_1v60. The clock-to-output arcs hold delays without the
+check also times. The largest difference, 10.0 ps, is on the setup of
+s_axis_tdata[0] at ss_100C_1v60. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
 1.05, and the early arc the block's figure divided by 0.95, within 10 ps at
 every corner. A top that gives the bva instance the same 5% cell-delay derate
@@ -427,21 +425,21 @@ control of clk_core, clk_link, both resets, scan_en, test_mode, scan_in and the
 stream inputs, and direct observation of scan_out and the stream outputs,
 or translate the file to the paths it provides.
 
-.. list-table:: Test figures on run bva-20261223-0846's netlist
+.. list-table:: Test figures on run bva-20261224-0520's netlist
    :header-rows: 1
 
    * - Figure
      - Value
    * - stuck-at faults
-     - 333,194 (263,331 collapsed)
+     - 341,282 (262,356 collapsed)
    * - test coverage
-     - 96.72% (95.42% without faults shown by the shift test only from random states)
+     - 96.70% (95.58% without faults shown by the shift test only from random states)
    * - fault coverage
-     - 94.68%
+     - 94.65%
    * - patterns
-     - 2,181
+     - 2,173
    * - tester cycles, time at 25 MHz
-     - 3,480,287, 139.2 ms
+     - 3,469,701, 138.8 ms
 
 The SRAM arrays are not tested, and neither are at-speed faults. The full list
 of what the patterns leave out is in :doc:`dft`, section What the test does not
@@ -451,10 +449,10 @@ again.
 Spare cells
 -----------
 
-The block carries 63 spare groups for metal-only changes, 1,069 cells and 126
+The block carries 65 spare groups for metal-only changes, 1,101 cells and 130
 ties in all, placed where the registers are, so that every register of the
-final layout lies within 200 um of a group (at most 174.6 um, at
-u_analysis.u_void_label.slot_area[215]). Each group holds the same base mix
+final layout lies within 200 um of a group (at most 175.8 um, at
+g_tile[2].u_tile_ram.p1_rdata[23]). Each group holds the same base mix
 (:doc:`floorplan`, section Spare cells): an inv_2, an inv_4, a buf_4, two
 nand2_1, two nor2_1, a nand3_1, a nor3_1, an a21oi_1, an o21ai_1, an xor2_1, a
 mux2_1, an sdfxtp_1 and an sdfrtp_1, with two conb_1 ties. The 62 groups
@@ -480,7 +478,7 @@ spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
 are never clocked: an sdfrtp_1 spare is held at 0 by RESET_B, an sdfxtp_1
 spare keeps its power-up value, and neither belongs to a scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
-``make spares-check`` (``scripts/check_spares.py``) from run bva-20261223-0846.
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261224-0520.
 
 A metal-only change that takes a spare must rewire it as follows:
 
@@ -490,8 +488,8 @@ A metal-only change that takes a spare must rewire it as follows:
 - Clock a spare flop from a leaf buffer under the same clock gate as the
   registers that it joins, or from a free-running leaf if they are
   free-running. ``doc/clock_leaves.csv`` (``make clock-leaves``, written by
-  ``scripts/clock_leaves.py`` from run bva-20261223-0846) gives every leaf buffer of
-  clk_core (915 of them) with its output net, place, sink count and the gate
+  ``scripts/clock_leaves.py`` from run bva-20261224-0520) gives every leaf buffer of
+  clk_core (917 of them) with its output net, place, sink count and the gate
   above it. A leaf under another unit's gate stops the flop whenever that unit
   is idle.
 - Take RESET_B from the same reset net as the registers that it joins, which
@@ -501,17 +499,18 @@ A metal-only change that takes a spare must rewire it as follows:
   scan_chains.json then change by one. ``make scan-sim`` must pass on the
   changed netlist and list. A flop left out of the chains is a loss of scan
   coverage that the change must state.
-- List every spare taken, one name a line, in ``eco/spares_used.txt``. The
-  spares check then exempts those cells from its tie check, fails if a listed
-  cell is still fully tied, and reports the spares left in each group
-  (``make spares-check-used`` shows each case).
+- List every spare taken, one name a line, in a file of the change (release
+  1.7's, on release 1.6's layout, is ``eco/spares_used.txt``) and give it to
+  the spares check as ``SPARES_USED``. The check then exempts those cells from
+  its tie check, fails if a listed cell is still fully tied, and reports the
+  spares left in each group (``make spares-check-used`` shows each case).
 - Sign the change off with a ``[frozen]`` table in its own sign-off
-  configuration, whose start is release 1.6's final DEF and which keeps
+  configuration, whose start is release 1.8's final DEF and which keeps
   base_layers, pins and outline, with the spares taken under except. That is
   the sign-off command's test that the change is metal-only.
 
 The ECO round (``flow/eco.tcl``) routes a change incrementally after its
-edits, then places filler cells again. In release 1.6 it carries only the
+edits, then places filler cells again. In release 1.8 it carries only the
 hold repair of :doc:`closure`, section Hold ECO, which is a base-layer change.
 
 SRAM timing
@@ -645,20 +644,20 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261223-0846. The read-back (flow/views_check.py, written to
+bva-20261224-0520. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 37 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 42,369 nets in each SPEF against the
+met4 and met5, the corner of each view, 44,315 nets in each SPEF against the
 netlist's nets of two or more pins and, net by net, against a second
 extraction of the same layout, and the nine SRAMs in both netlists and in the
 GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.778 ns of worst setup slack (func, ss_100C_1v60, on
-sign-off's extraction) and 0.094 ns of worst hold slack (ff_n40C_1v95).
+routed block, with 1.78 ns of worst setup slack (func, ss_100C_1v60, on
+sign-off's extraction) and 0.09 ns of worst hold slack (ff_n40C_1v95).
 After sign-off, ``make views-spef-signoff`` found each hand-off SPEF equal to
 sign-off's parasitics of its corner on every net, and ``make views-spef-bad``
 gave the check a slow SPEF extracted without cut resistance, which failed on
-all 42,369 nets.
-The read-back lists the 126 spare flops' clock pins as unclocked, which they
+all 44,315 nets.
+The read-back lists the 130 spare flops' clock pins as unclocked, which they
 are by design, and rst_core_n and rst_link_n without an input delay, since
 they are asynchronous resets.
 ``make views-check-bad`` gives the

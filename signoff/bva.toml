@@ -120,4 +120,4 @@ output_ns = [0.0, 5.3]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits addr and wmask to 0.04 ns from 10 to 90% of the swing, which no sky130hd cell meets on every pin at the slow corner (a clkinv_16 at the pin reaches 0.042 to 0.046 ns there); sign-off holds the pins to the SDC's design-wide 1.0 ns, and make sram-pin-slew-check holds every one to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95"
+reason = "the SRAM view limits addr and wmask to 0.04 ns from 10 to 90% of the swing, which no sky130hd cell meets on every pin at the slow corner (with a clkinv_16 at each pin, 14 of the 198 pins read 0.0400 to 0.0441 ns there on run bva-20261224-0520); sign-off holds the pins to the SDC's design-wide 1.0 ns, and make sram-pin-slew-check holds every one to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95"

@@ -2,13 +2,13 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run RUNID" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261224-0520" width="480">
 
-Layout of run RUNID (release 1.8's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261224-0520 (release 1.8's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.8, run RUNID, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_8.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.8, run bva-20261224-0520, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_8.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -21,23 +21,23 @@ Figures are from the final layout of release 1.8, run RUNID, rebuilt byte for by
 | clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.781 ns (scan_shift +8.667 ns) with the SRAM at 2.64 times its view (release 1.6: +1.778) | met |
 | Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.091 ns (release 1.6: +0.093) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.917, tt 1.659, ff 1.143 ns (D23_INSERTION at ss on draws 2 and 3) | met |
-| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.399, tt 0.233, ff 0.168 ns (D23_SKEW at ss on draws 2 and 3) | met |
-| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 136.6, D23_SLEW ps on the three draws | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.917, tt 1.659, ff 1.143 ns (2.906 and 2.893 ns at ss on draws 2 and 3) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.399, tt 0.233, ff 0.168 ns (0.352 and 0.383 ns at ss on draws 2 and 3) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 136.6, 138.8 and 137.3 ps on the three draws | met |
 | Clock cells on the technology set-up's list (make clock-cells-check) | every cell of both trees | 1,963 cells of 13 kinds, all on the list | met |
 | SRAM address and mask pin slew (make sram-pin-slew-check) | 0.040 ns, the macro view's limit | 0.0441 ns at ss_100C_1v60 (bound 0.046 ns), 0.0306 ns at tt_025C_1v80, 0.0245 ns at ff_n40C_1v95 | **missed** at ss_100C_1v60 (below) |
-| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,101 cells (3.27%) in 65 groups, at most 175.8 um (D23_SPARES um on draws 2 and 3) | met |
-| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 17.222 mW of 146.47 mW (release 1.6: 15.243 of 145.04) | **missed** (both) |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,101 cells (3.27%) in 65 groups, at most 175.8 um (178.7 and 176.3 um on draws 2 and 3) | met |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 17.222 mW of 146.47 mW (15.948 and 15.719 mW on draws 2 and 3; release 1.6: 15.243 of 145.04) | **missed** (both) |
 | Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.467% (8.40 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -2.42, D23_LAYERRC_W%, median 0.25, D23_LAYERRC_M% on the three draws | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs RUNID, -d2 and -d3 within its guard | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -2.42, -2.29 and +2.79%, median 0.25, 0.21 and 0.29% on the three draws | met |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261224-0520, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
 | Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.70%, fault coverage 94.65%, 2,173 patterns, 138.8 ms at 25 MHz; every pattern passes in gate-level simulation (release 1.6: 96.72%) | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The outline was fixed at RTL freeze (commit 5d8ae22) at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.8's layout is run RUNID, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte, gives SIGNOFF PASS and passes every project step (runs/release_1_8.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target stands missed, and so does the macro's slew limit at the slow corner.
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.8's layout is run bva-20261224-0520, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte, gives SIGNOFF PASS and passes every project step (runs/release_1_8.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target stands missed, and so does the macro's slew limit at the slow corner.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml, so that sign-off holds them to the SDC's design-wide 1.0 ns. The macro view limits them to 0.040 ns, which no sky130hd cell meets on every pin at the slow corner: three drivers were tried (inv_8, inv_16 and clkinv_16 at the pin, runs/sram_pin_drivers.rst), and the clkinv_16 at each pin gives up to 0.0441 ns at ss_100C_1v60 on release 1.8, 14 pins over 0.040 ns. `make sram-pin-slew-check` holds every one of the 198 pins to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95, the figures that the entry's reason gives and names the check by, and `make sram-pin-slew-bad` shows it failing on one pin at 0.047 ns.
 
@@ -52,7 +52,7 @@ Release 1.8 is commit RELCOMMIT; later commits add its records. It is a new layo
 - **SRAM fast figure.** On the new layout an inv_2 that drives the edge RAM's csb0 speeds up 0.281 times at ff_n40C_1v95, below the fast read figure of 0.40, so the figure is now 0.25 (constraints/bva_sram_corners.toml); the layout does not change with it.
 - **Documents.** The interface and the specification state the latency bound of a result (13,000 clk_core cycles after its tile's last beat, derived in the specification's Schedule), the link rate for up to 256 edge points without edge_overflow, the clock range, the running link clock, the reset width and the ignored configuration bits, and correct four statements that were not true.
 
-| Figure | Release 1.6, run bva-20261223-0846 | Release 1.8, run RUNID |
+| Figure | Release 1.6, run bva-20261223-0846 | Release 1.8, run bva-20261224-0520 |
 | --- | --- | --- |
 | Synthesized cells | 32,488 | 33,646 |
 | Setup slack at ss_100C_1v60, func / scan_shift | +1.778 / +6.425 ns | +1.781 / +8.667 ns |
@@ -69,11 +69,11 @@ Release 1.8 is commit RELCOMMIT; later commits add its records. It is a new layo
 
 CLEANRUN
 
-Release 1.8's final database, build/bva/final.odb of run RUNID (DEF hash 2d1832af02fb), is the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. Release 1.7's ECO scripts, patches and configuration stay in the tree and run at commit 798ed55; neither make nor CI runs them.
+Release 1.8's final database, build/bva/final.odb of run bva-20261224-0520 (DEF hash 2d1832af02fb), is the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. Release 1.7's ECO scripts, patches and configuration stay in the tree and run at commit 798ed55; neither make nor CI runs them.
 
 Misses and limits of release 1.8:
 
-- Clock power: 17.222 mW, above the 14.0 mW target and release 1.2's 15.66 mW. Against release 1.6 the top inverters rose from 3.607 to 4.678 mW and the top repeaters from 0.253 to 0.967 mW (38 cells), while the pads fell from 0.862 to 0.532 mW. The new netlist's placement moved the top tree's nodes, and more top hops needed repeaters. No attempt at the tree was made for this release.
+- Clock power: 17.222 mW on the final layout and 15.948 and 15.719 mW on draws 2 and 3, above the 14.0 mW target and release 1.2's 15.66 mW on every draw. Against release 1.6 the top inverters rose from 3.607 to 4.678 mW and the top repeaters from 0.253 to 0.967 mW (38 cells), while the pads fell from 0.862 to 0.532 mW. The new netlist's placement moved the top tree's nodes, and more top hops needed repeaters. No attempt at the tree was made for this release.
 - SRAM address and mask pins: 14 pins over the macro's 0.040 ns at ss_100C_1v60, at most 0.0441 ns, after three drivers tried; the typical and fast corners meet it.
 - The latency bound rests on counts of each step, except 250 cycles of the void step for starting and draining its passes, which rest on bench runs. The runs that measured latency (up to 11,205 cycles, on tiles whose votes crowd two banks after short packets) used an instrumented copy of the testbench that is not in the repository.
 - A source that offers a beat at the first two clk_link edges after asserting rst_link_n, against the interface's rule, can still have it taken, and a source that lowers s_axis_tvalid asynchronously with its own reset near an edge is outside the block's timing.
