@@ -571,6 +571,44 @@ Release 1.7's ECO (run bva-20261223-0846-eco) puts 16 spare gates into use and m
 
 Of the 96 faults on the 16 used spares, 89 are detected. The other seven follow from the edit: the inputs left on the tie (A1 and A2 of the a21oi used as an inverter, C of the nor3) cannot be shown stuck at 0, which the tie holds, and those two a21oi inputs stuck at 1 and A1 of each mux2 stuck at 1 are redundant, since each mux2 reads the count bit on both A1 and S. The two moved pins, _23445_/A and _40229_/A3, now share a net with the gate's other input, so each stuck at 0 is redundant too. ``make eco-scan-patterns`` simulated all 2,170 patterns on the ECO's routed netlist (27,040,730 bits compared, 0 mismatches), its two bad cases failed as they must, and ``make eco-atpg-crosscheck`` found every sampled class in agreement.
 
+Release 1.8's netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is synthesized from new RTL and laid out again, with 12,589 flops in the same eight chains (scan_chains.json of the build). ``make atpg`` on its hand-off netlist (run bva-20261224-0520, bva.v sha256 f73b1527603a…) gave the figures below with the same generator and seed. Release 1.7's ECO steps (``make eco-atpg`` and the rest) run at commit 798ed55.
+
+.. list-table:: Coverage of run bva-20261224-0520's netlist (make atpg, seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - faults
+     - 341,282
+     - 262,356
+   * - detected, shift test, tied, redundant, untestable, not detected
+     - 222,801, 100,220, 5,512, 1,741, 10,411, 597
+     - 152,611, 98,127, 5,372, 1,668, 4,135, 443
+   * - fault coverage
+     - 94.65%
+     - 95.57%
+   * - test coverage
+     - 96.70%
+     - 98.21%
+   * - test coverage without the 3,744 faults shown only from random states
+     - 95.58%
+     -
+   * - patterns
+     - 2,173: the shift test, 1,989 clk_core captures, 172 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     -
+   * - tester cycles, test time at 25 MHz
+     - 3,469,701, 138.8 ms
+     -
+   * - unload bits masked as unknown
+     - 415,584
+     -
+
+The run took 646 s on 8 threads, with 9,286 SAT calls, 4 at the conflict limit. ``make scan-patterns`` simulated all 2,173 patterns on the routed netlist (27,085,100 bits compared, 0 mismatches), and ``make atpg-crosscheck`` found every sampled class in agreement.
+
 Pattern file
 ~~~~~~~~~~~~
 
