@@ -57,3 +57,6 @@ bva-20261223-0846,1487b91092f2,views,1.778,5.100,0.000,0.455,0.091,,0,3233332,49
 bva-20261223-0846-d2,7a2bef2dfc28,views,1.623,5.115,0.000,0.447,0.091,,0,3231752,49,2.942,0.371,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 2
 bva-20261223-0846-d3,94c22308df95,views,1.707,5.053,0.000,0.446,0.090,,0,3231159,49,2.866,0.387,"flow reports (routed stage, sign-off's extraction); clock check",the same flow on placement draw 3
 bva-20261223-0846-eco,2122a55fc736,eco views,1.778,,0.000,,0.093,,0,3233332,49,2.986,0.373,"sign-off run of the ECO configuration; clock check","release 1.7: release 1.6's final layout with 16 spares wired in and 32 nets routed again, every cell in place"
+bva-20261224-0520,2d1832af02fb,views,1.781,5.061,0.000,0.429,0.091,,0,3238566,49,2.917,0.399,"sign-off run (SIGNOFF PASS); clock check","release 1.8 final layout (draw 1): new base layers from the mended RTL, SRAM pin nets held before placement, commit 1c27bf6 in a clean clone"
+bva-20261224-0520-d2,2e25eca1e9a1,views,1.388,5.085,0.000,0.389,0.095,,0,3229201,49,2.906,0.352,"stage record (final layout, kit's extraction), setup at ff from the route stage; clock check",the same flow on placement draw 2
+bva-20261224-0520-d3,94a4e2804356,views,1.328,5.070,0.000,0.424,0.091,,0,3231852,49,2.893,0.383,"stage record (final layout, kit's extraction), setup at ff from the route stage; clock check",the same flow on placement draw 3

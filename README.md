@@ -82,7 +82,7 @@ Misses and limits of release 1.8:
 
 ## Release 1.7
 
-Release 1.7 is commit 0f5f439; later commits add its records. It is a metal-only revision of release 1.6: a tile whose void labelling overflows now reports void_count 127 and both ratios 1023, where release 1.6 reported 0, so that a host which reads only the counts can no longer pass such a ball as void-free (doc/interface.rst, section Result beat; doc/integration.rst, section Release 1.7 revision). It is made as an ECO on release 1.6's final database, run bva-20261223-0846, which `make` still rebuilds byte for byte; the ECO's layout is run bva-20261223-0846-eco. Release 1.6's RTL, scripts, testbench and cases are unchanged. The RTL and model changes are patches in eco/, applied by make to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits, a `[frozen]` table and its own targets (doc/closure.rst, section Release 1.7).
+Release 1.7 is commit 0f5f439; later commits add its records. Its ECO steps and release 1.6's rebuild, which this section describes, run at commit 798ed55; from release 1.8 on, make builds release 1.8's layout. It is a metal-only revision of release 1.6: a tile whose void labelling overflows now reports void_count 127 and both ratios 1023, where release 1.6 reported 0, so that a host which reads only the counts can no longer pass such a ball as void-free (doc/interface.rst, section Result beat; doc/integration.rst, section Release 1.7 revision). It is made as an ECO on release 1.6's final database, run bva-20261223-0846, which `make` still rebuilds byte for byte; the ECO's layout is run bva-20261223-0846-eco. Release 1.6's RTL, scripts, testbench and cases are unchanged. The RTL and model changes are patches in eco/, applied by make to a copy under build/eco/src, and the ECO has its own sign-off configuration, signoff/bva_eco.toml, with the same limits, a `[frozen]` table and its own targets (doc/closure.rst, section Release 1.7).
 
 - **Plan.** Synthesis of the patched RTL changes exactly ten register input cones of release 1.6's netlist: the seven void_count bits of the result register, the ratio enable and bit 0 of each quotient (`make eco-cones`). Two gate pins move from label_overflow to the framing net beside them, and 16 spare cells of three groups, 6 to 122 um from what they feed, make void_count | label_overflow for the seven bits and the two quotient shift-ins (eco/netlist_edits.txt, eco/spares_used.txt).
 - **Layout.** No cell is added, moved, resized or removed. In a scratch session every other net is held as fixed special wiring, so that the router draws the 32 changed nets alone (0 violations, 0 antenna violations), and their wiring is spliced into release 1.6's DEF. Against release 1.6's GDS the masks of mcon, met1 to met4 and via to via3 differ, and li1 and every base layer are equal (`make eco-masks`); mcon changes because each new connection lands on a cell's li1 pin.
@@ -324,20 +324,19 @@ Not in the release: metal fill (the top level must fill the block's area, doc/in
 
 The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD with sta, Yosys, KLayout, Magic, Netgen and Verilator, the SAT solvers z3 and yices-sat and a C compiler for the pattern generator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), release 1.7's patched copy (which fails when a patch no longer applies) with the ECO configuration's design and testbench checks, the patched expected results against their generator and the patched expectations on release 1.6's RTL, the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks above, about 14 minutes at 4 threads in a fresh clone |
+| `make ci` | the landing checks above, about 17 minutes at 4 threads in a fresh clone |
 | `make bench`, `make bench-sim` | the testbench runs in Verilator and in the simulator |
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
 | `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
-| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, layer RC, stage margins, floorplan, spares, SRAM corner timing, scan shift, four-state reset, equivalence and the test patterns ; then release 1.7's ECO, its own sign-off configuration (signoff/bva_eco.toml) and the same checks on its layout |
-| `make eco`, `make eco-layout`, `make eco-views` | release 1.7: the patched copy under build/eco/src, its synthesis, the ECO on release 1.6's final database and the ECO's views in build/eco/views |
-| `make eco-cones`, `make eco-timing`, `make eco-masks` | release 1.7's plan (the register cones that the patched RTL changes), the changed paths' slack against release 1.6's, and the ECO's masks against release 1.6's |
-| `make eco-bench`, `make eco-bench-unpatched`, `make eco-cases` | the testbench on the patched copy, the patched expectations on release 1.6's RTL (which must fail), and the patched expected results against their generator |
+| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, clock cells, layer RC, stage margins, floorplan, spares, SRAM corner timing and pin slew, scan shift, four-state reset, equivalence and the test patterns |
+| `make clock-cells-check`, `make clock-cells-bad` | both clock trees against the technology set-up's clock-cell list, and a tree with an excluded cell, which must fail |
+| `make sram-pin-slew-check`, `make sram-pin-slew-bad` | the SRAM address and mask pins' slew at each corner against the bounds of their sign-off reason, and one pin over, which must fail |
 | `make atpg` | stuck-at test patterns and the fault list of the hand-off netlist in build/atpg (doc/dft.rst, section Manufacturing test) |
 | `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
 | `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
@@ -357,7 +356,7 @@ build/ is where every result goes. Sign-off reads the layout from build/bva by d
 | model/ | Python reference model, cycle model and case generator |
 | formal/ | Murphi models of the vote crossbar and bank pipeline |
 | constraints/ | SDC for the func and scan_shift modes, and the SRAM's corner figures |
-| eco/ | release 1.7's patches to the RTL and the model, the expected results that change, the netlist edits, the spares taken and the planned cones |
+| eco/ | release 1.7's patches to the RTL and the model, the expected results that change, the netlist edits, the spares taken and the planned cones; with flow/eco_*.tcl, scripts/eco*.py, scripts/eco*.mk and signoff/bva_eco.toml they run at commit 798ed55, and neither make nor CI runs them |
 | flow/ | technology set-up, floorplan, power grid, scan, placement, clock tree, routing, fill, ECO, GDS and views |
 | scripts/ | CI and sign-off drivers and the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits, feed points and the pending list |
