@@ -149,7 +149,7 @@ A second reading of the plan and the requirements, in which nothing was run, rai
      - testbench run ``core_reset`` (a configuration packet and a tile resumed after rst_core_n)
    * - P4
      - rst_link_n asserted in clk_core just before an edge could corrupt an edge-list write of the tile that must finish
-     - applies in clk_link, though rst_link_n reaches no clk_core register: the marker flag and s_axis_tready, cleared at once by the link reset, fed the write pointer's next value, the store's write enable and the input register, which rst_link_n leaves uncleared. The link reset now reaches the write side through two more clk_link flops, which clear the marker flag and the ready that the handshake uses at an edge, and only the port's s_axis_tready falls at once
+     - applies in clk_link, though rst_link_n reaches no clk_core register: the marker flag and s_axis_tready, cleared at once by the link reset, fed the write pointer's next value, the store's write enable and the input register, which rst_link_n leaves uncleared. The link reset now reaches the write side through two more clk_link flops, which clear the marker flag and the ready that the handshake uses at an edge, and only the port's s_axis_tready falls at once. rst_core_n clears the write side with the FIFO pointers, and every register and SRAM word that it leaves uncleared is written again before it is read after the release (the vote banks' clear pass, the tile's own writes), so a half-settled capture at its assertion reaches no result; this follows from the RTL and the specification's Resets and was not simulated
      - link receiver unit bench (rst_link_n falling 0.15 ns and 10.3 ns before an edge in four states: write_en, write_bin_next and accept hold until the edge, and one marker is written after each release); sign-off crossings check (the raw resets reach only their synchronizer chains)
 
 Review of the clock tree plan
