@@ -1,7 +1,7 @@
 Release 1.8
 ===========
 
-Release 1.8 is a new layout with new base layers. Its RTL holds release
+Release 1.8 is commit 3bcb0ed, a new layout with new base layers. Its RTL holds release
 1.7's change (an overflowed tile reports void_count 127 and both ratios 1023)
 and mends two design faults, and the flow holds the SRAM pin nets before
 placement. Its final layout is run bva-20261224-0520 (final.def

@@ -43,7 +43,7 @@ The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signof
 
 ## Release 1.8
 
-Release 1.8 is the commit that adds this section; later commits add its records. It is a new layout with new base layers, built from RTL that holds release 1.7's change and mends two design faults, with the outline, pins, macro placement, limits and locked testbench of release 1.7.
+Release 1.8 is commit 3bcb0ed; later commits add its records. It is a new layout with new base layers, built from RTL that holds release 1.7's change and mends two design faults, with the outline, pins, macro placement, limits and locked testbench of release 1.7.
 
 - **Void ratios above the ball area.** A void's area counts its row spans, so nested regions count rows again and an area can exceed the ball area A. The result packer's 10-bit quotient then overflowed to 512 to 1022 where the specification gives 1023. Each ratio now saturates when its area exceeds A. The unit bench of the packer (2,855, 3,594 and 4,095 over 2,629, 2,073 over 50, boundaries and random areas above A) and the case nested_voids (nested rings with total areas up to 4,247 and single voids up to 4,259 over 2,629) failed before the mend and pass after it.
 - **rst_link_n between clock edges.** The marker flag and s_axis_tready, cleared at once by the link reset, fed the write pointer's next value, the store's write enable and the input register, which rst_link_n leaves uncleared, so an assertion close to an edge could be captured half-settled. The link reset now reaches the write side through two clk_link flops, which clear the marker flag and the ready that the handshake uses at an edge; only the port's s_axis_tready falls at once. One marker is written after the release, where one was written every cycle while the reset was held, and s_axis_tready rises at the fifth clk_link edge after a release (the third in release 1.7). The link receiver's unit bench checks that write_en, write_bin_next and accept hold from rst_link_n falling 0.15 ns and 10.3 ns before an edge until that edge, in four states, and it failed before the mend.
