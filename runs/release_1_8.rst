@@ -214,7 +214,7 @@ every other item passed, the lock and the record among them:
 
 ``bash .ci/run`` in a fresh clone of d8cb0dc, under ``env -i`` with only
 PATH, an empty HOME and THREADS=4, gave 15 passed and 0 failed in 1,007 s of
-steps.
+steps, and the same at the record commit c7b16e0.
 
 Not run or not met
 ------------------

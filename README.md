@@ -67,7 +67,7 @@ Release 1.8 is commit 3bcb0ed; later commits add its records. It is a new layout
 | SRAM address and mask pins at ss_100C_1v60, worst | no check | 0.0441 ns (14 of 198 over 0.040 ns) |
 | Stuck-at test coverage, patterns, test time at 25 MHz | 96.72%, 2,181, 139.2 ms | 96.70%, 2,173, 138.8 ms |
 
-`make signoff THREADS=4` in a fresh clone of commit 1c27bf6, which differs from the release commit in documents, records and the wording of the SRAM pins' reason only, rebuilt run bva-20261224-0520 byte for byte (final.def 2d1832af02fb, final.odb 07a6b66aac98) and gave SIGNOFF PASS (30 checks, the record among them; setup +1.781 ns, hold +0.091 ns), and all 29 steps passed, the clock-cell and SRAM pin slew checks with their bad cases among them. `signoff run signoff/bva.toml --release` in the same clone failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.7). CI at d8cb0dc, with the environment emptied, gave 15 passed and 0 failed (runs/release_1_8.rst).
+`make signoff THREADS=4` in a fresh clone of commit 1c27bf6, which differs from the release commit in documents, records and the wording of the SRAM pins' reason only, rebuilt run bva-20261224-0520 byte for byte (final.def 2d1832af02fb, final.odb 07a6b66aac98) and gave SIGNOFF PASS (30 checks, the record among them; setup +1.781 ns, hold +0.091 ns), and all 29 steps passed, the clock-cell and SRAM pin slew checks with their bad cases among them. `signoff run signoff/bva.toml --release` in the same clone failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.7). CI at d8cb0dc and at c7b16e0, with the environment emptied, gave 15 passed and 0 failed (runs/release_1_8.rst).
 
 Release 1.8's final database, build/bva/final.odb of run bva-20261224-0520 (DEF hash 2d1832af02fb), is the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. Release 1.7's ECO scripts, patches and configuration stay in the tree and run at commit 798ed55; neither make nor CI runs them.
 
