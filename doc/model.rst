@@ -41,7 +41,7 @@ The model asserts the bound of 8,192 votes a tile, and that no counter reaches 6
 Port behaviour
 --------------
 
-``run_stream(beats, events)`` replays a list of ingress beats and reset events as the ports see them, and returns one record per tile packet that produces a result, in order. It follows the Interface document: a configuration packet is staged and takes effect after its last beat, later writes to one address win, unknown addresses are ignored, and each register keeps its low bits. A tile takes the configuration in effect at its first beat. A tile packet that is not 2,048 beats long gives a framing-error result. Either reset discards a packet in progress, and rst_core_n also restores the reset values. The results of tiles that were complete before rst_core_n stay in the list, because the model does not know which of them had left the block; the testbench drops those it had not received.
+``run_stream(beats, events)`` replays a list of ingress beats and reset events as the ports see them, and returns one record per tile packet that produces a result, in order. It follows the Interface document: a configuration packet is staged and takes effect after its last beat, later writes to one address win, unknown addresses are ignored, and each register keeps its low bits. A tile takes the configuration in effect at its first beat. A tile packet that is not 2,048 beats long gives a framing-error result. Either reset discards a packet in progress, and rst_core_n also restores the reset values. After a short rst_link_n pulse whose source gives up the offered beat (timing 5 below), the model skips that beat and the rest of its packet up to its tlast. The results of tiles that were complete before rst_core_n stay in the list, because the model does not know which of them had left the block; the testbench drops those it had not received.
 
 Readings of the text
 ~~~~~~~~~~~~~~~~~~~~
@@ -72,12 +72,12 @@ Each case directory of tests/cases holds three files for $readmemh and a README.
      - [83] 1, [82] 0, [81] tlast, [80:64] tuser, [63:0] tdata
    * - events.hex
      - one reset or stall, 24 digits
-     - [95:92] timing (0 between beats, 1 in a handshake cycle, 2 with s_axis_tready low), [91:88] kind (1 rst_link_n, 2 rst_core_n, 3 stall), [87:64] index of the beat before which it happens, [63:32] delay in ps after the last handshake, or after the clk_link edge for timings 1 and 2, [31:0] hold time in ps
+     - [95:92] timing (0 between beats, 1 in a handshake cycle, 2 with s_axis_tready low, and for a rst_link_n pulse between two clk_link edges in a handshake cycle 3, 4 or 5 when the source offers the beat again after the next edge, holds it through the pulse or gives it up with its packet), [91:88] kind (1 rst_link_n, 2 rst_core_n, 3 stall), [87:64] index of the beat before which it happens, [63:32] delay in ps after the last handshake, or after the clk_link edge for timings 1 to 5, [31:0] hold time in ps
    * - expect.hex
      - one result, 21 digits
      - [83:80] 1, [79:64] ordinal of the tile packet, [63:0] result beat with sequence 0
 
-A packet that a reset cuts is written up to the cut only. The cases are written by::
+A packet that a reset cuts is written up to the cut only, except that a packet given up in a pulse keeps its remaining beats, which neither the model nor the testbench sends. The cases are written by::
 
     python3 model/gen_cases.py
 

@@ -58,9 +58,27 @@ An event of events.hex is a reset or a stall. A reset between beats is applied o
 - In a handshake cycle, the beat at the event's index is offered and the reset is asserted in the first cycle from then on in which s_axis_tready is high.
 - With s_axis_tready low, the reset is asserted in the first cycle in which a beat of the packet that the event cuts waits with s_axis_tready low and, during a stall, a result also waits on m_axis. The beat at the event's index is held back until then, because the model places it after the reset.
 
+Three more kinds give a short rst_link_n pulse. As in a handshake cycle, the beat at the event's index is offered and rst_link_n falls at the event's delay in the first cycle in which s_axis_tready is high. It rises after the hold time, before the next clk_link edge, so no edge falls in the pulse. The kinds differ in what the source does with the offered beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Source in the pulse
+     - First beat offered after the release
+   * - 3, retry
+     - lowers s_axis_tvalid with the reset
+     - the same beat, from 0.1 ns after the next clk_link edge
+   * - 4, held
+     - keeps the beat offered, which the interface allows, because s_axis_tvalid must be low in reset only at clk_link edges
+     - the same beat, which stays offered
+   * - 5, given up
+     - lowers s_axis_tvalid with the reset
+     - the first beat of the next packet, from 0.1 ns after the next clk_link edge and without a gap. The offered beat and the rest of its packet up to its tlast are never sent
+
 A stall event holds m_axis_tready low from its beat until the next reset is released, so that the result queue fills and s_axis_tready falls.
 
-With rst_link_n the bench drops s_axis_tvalid at the assertion, as a source in reset must, and offers the beat at the event's index at the release, so that what is left of a cut packet is never sent. With rst_core_n alone an offered beat stays offered through the reset and is the next one taken. The reset is released after its hold time. A beat is offered, while any are left, and m_axis_tready is high in the first cycle after every release. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
+Apart from the pulses, with rst_link_n the bench drops s_axis_tvalid at the assertion, as a source in reset must, and offers the beat at the event's index at the release, so that what is left of a cut packet is never sent. With rst_core_n alone an offered beat stays offered through the reset and is the next one taken. The reset is released after its hold time. A beat is offered, while any are left, and m_axis_tready is high in the first cycle after every release. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
 
 Egress
 ~~~~~~
@@ -97,7 +115,7 @@ Every failed check prints a line starting with ``BENCH FAIL``, with the simulati
      - every clock edge in reset, from the fourth edge of the power-on reset
    * - s_axis_tready is 0 at the first two clk_link edges after either reset is released, and m_axis_tvalid is 0 at the first two clk_core edges after rst_core_n is released
      - every release
-   * - a beat is offered at the first clk_link edge after the release
+   * - a beat is offered at the first clk_link edge after the release, or at the second after a pulse in which the source lowered s_axis_tvalid
      - every reset event before the last beat
    * - the port has taken exactly the beats that the bench sent (a beat is taken at a clk_link edge with s_axis_tvalid and s_axis_tready high)
      - every reset event, and the end of the run
@@ -105,10 +123,10 @@ Every failed check prints a line starting with ``BENCH FAIL``, with the simulati
      - every reset event in a handshake cycle or with s_axis_tready low
    * - a result waits on m_axis with m_axis_tready low
      - every rst_core_n asserted during a stall
-   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order, an event that needs an offered beat has a beat of its own and a delay within the clk_link cycle, and a stall is followed by a reset
+   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order, an event that needs an offered beat has a beat of its own and a delay within the clk_link cycle, a pulse is on rst_link_n and ends before the next clk_link edge, a given-up packet is cut by its pulse and followed by another packet with no event up to its first beat, and a stall is followed by a reset
      - at load
 
-The checks during the power-on reset wait for its fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. An edge at the instant of an assertion, as with the link_reset events 20 ns after a handshake, is left to the check 1 ps later, which also covers the outcome that both outputs fall at once. The checks after a release follow from the two-flop synchronizers, which hold the logic behind each port in reset for two edges.
+The checks during the power-on reset wait for its fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. An edge at the instant of an assertion, as with the link_reset events 20 ns after a handshake, is left to the check 1 ps later, which also covers the outcome that both outputs fall at once. The checks after a release follow from the two-flop synchronizers, which hold the logic behind each port in reset for two edges. A pulse meets no clock edge, so the bench arms the checks after its release itself.
 
 A run ends when every beat has been sent, every event applied and every expected result received. m_axis_tready is then held high for 6,000 more clk_core cycles, in which any further result beat fails the run. The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` with the number of errors otherwise.
 
@@ -148,7 +166,7 @@ The SRAM check tells the tile and edge RAMs from the vote banks by instance name
 Runs
 ----
 
-The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds five runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), and ``+case=nested_voids`` plain and with gaps and stalls (seed 9).
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds seven runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), ``+case=nested_voids`` plain and with gaps and stalls (seed 9), and ``+case=short_link_reset`` plain and with gaps and stalls (seed 10).
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +321,8 @@ The checks of the resets during a transfer were each seen to fail once on a scra
      - no result waits on m_axis
    * - a testbench that offers the next beat a cycle after the release
      - no beat is offered at the first clk_link edge after the release
+   * - events.hex with a pulse on rst_core_n, a pulse of 3,000 ps and 17,000 ps that ends at the next clk_link edge, a pulse with no hold, a timing of 6, a given-up packet that its pulse does not cut, one that no packet follows, and a reset on the first beat after a given-up packet
+     - the load checks
 
 Results
 -------

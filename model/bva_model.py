@@ -23,6 +23,12 @@ STALL = 3
 IN_HANDSHAKE = 0x10
 READY_LOW = 0x20
 
+# rst_link_n pulses that start and end between two clk_link edges while a beat is offered with
+# s_axis_tready high, by what the source does with that beat
+PULSE_RETRY = 0x30
+PULSE_HELD = 0x40
+PULSE_ABANDON = 0x50
+
 # address: (name, width)
 REGISTERS = {
     0x00: ("edge_threshold", 11),
@@ -586,11 +592,18 @@ def run_stream(beats, events):
     model = PortModel()
     pending = sorted(events, key=lambda event: event.index)
     position = 0
+    abandoned = False
     for index, beat in enumerate(beats):
         while position < len(pending) and pending[position].index <= index:
             if pending[position].kind & 0xF != STALL:
                 model.reset(pending[position].kind & 0xF)
+            abandoned = abandoned or pending[position].kind & ~0xF == PULSE_ABANDON
             position += 1
+
+        # the source gives up the offered beat and the rest of its packet
+        if abandoned:
+            abandoned = not beat.tlast
+            continue
         model.beat(beat)
     for event in pending[position:]:
         if event.kind & 0xF != STALL:

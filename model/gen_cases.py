@@ -164,14 +164,20 @@ class Case:
         words = encode(pixels, rng)
         noise = np.random.default_rng([self.number, ordinal, 1]) if user_noise else None
         beats = tile_beats(words, ball_id, length, noise)
+        rest = []
         if cut is not None:
-            beats = beats[:cut]
+            beats, rest = beats[:cut], beats[cut:]
         self.beats += beats
         self.notes.append(TileNote(ordinal, ball_id, text, checks, len(beats)))
+        return rest
 
-    def configure(self, text, writes):
+    def configure(self, text, writes, cut=None):
         self.configs.append((len(self.beats), text))
-        self.beats += config_beats(writes, ball_id=0x5A00 | len(self.configs))
+        beats = config_beats(writes, ball_id=0x5A00 | len(self.configs))
+        if cut is None:
+            cut = len(beats)
+        self.beats += beats[:cut]
+        return beats[cut:]
 
     def resumed(self, text, beats, **checks):
         # the rest of a packet that a reset cut, sent on by a source that was not reset: the block takes
@@ -202,6 +208,10 @@ class Case:
 def check_value(tile, name):
     if name == "result":
         return tile is not None
+    if name == "config":
+        return tile.config
+    if name == "fields":
+        return tile.fields
     if name == "edges_found":
         return len(tile.analysis.edges)
     if name == "centre":
@@ -244,6 +254,9 @@ CORE = model.CORE_RESET
 STALL = model.STALL
 IN_HANDSHAKE = model.IN_HANDSHAKE
 READY_LOW = model.READY_LOW
+PULSE_RETRY = model.PULSE_RETRY
+PULSE_HELD = model.PULSE_HELD
+PULSE_ABANDON = model.PULSE_ABANDON
 REG = model.ADDRESSES
 ACCEPT_90 = 230
 STALL_PACKETS = 8
@@ -624,7 +637,68 @@ def nested_voids():
     return case
 
 
-CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow, nested_voids]
+# rst_link_n falls 3 ns after the clk_link edge that takes a beat and rises 5 ns later, before the next edge
+PULSE_DELAY_PS = 3_000
+PULSE_HOLD_PS = 5_000
+
+CUT_WRITES = [
+    [(REG["edge_threshold"], 600), (REG["void_low"], 40), (REG["void_high"], 60)],
+    [(REG["void_low"], 3), (REG["edge_threshold"], 700), (REG["radius_min"], 16)],
+]
+
+
+def differs_under(writes, pixels):
+    # the tile's result must change if the cut packet took effect
+    config = dict(model.DEFAULTS)
+    for address, value in writes:
+        config = model.write_register(config, address, value)
+    under = model.analyse_tile(config, pixels=pixels).fields
+    return lambda fields: fields["edge_points"] != under["edge_points"] and fields["void_ratio"] != under["void_ratio"]
+
+
+def short_link_reset():
+    case = Case("short_link_reset", 11, "rst_link_n pulses of 5 ns that start 3 ns after a clk_link edge and end "
+                "before the next one, while a beat is offered with s_axis_tready high. No clk_link edge falls "
+                "in the pulse, so the offered beat must not be taken until s_axis_tready rises after the release. "
+                "The source lowers s_axis_tvalid with the reset and offers the beat again after the next edge, "
+                "keeps it offered through the pulse, or gives up the cut tile and starts the next one.")
+    pulse = (PULSE_DELAY_PS, PULSE_HOLD_PS)
+    cut_at = model.TILE_BEATS - 1
+
+    rest = case.tile("radius 20, cut with its last beat offered, s_axis_tvalid lowered in the pulse",
+                     Ball(20, (0.25, -0.5), seed=1101).image(), cut=cut_at, result=False)
+    case.reset(LINK | PULSE_RETRY, *pulse)
+    case.resumed("the last beat of that tile, offered again after the next clk_link edge", rest, framing_error=1)
+
+    rest = case.tile("radius 18, cut with its last beat offered, s_axis_tvalid kept high through the pulse",
+                     Ball(18, (-0.5, 0.25), voids=[(3, 4, -2)], seed=1102).image(), cut=cut_at, result=False)
+    case.reset(LINK | PULSE_HELD, *pulse)
+    case.resumed("the last beat of that tile, held through the pulse", rest, framing_error=1)
+
+    # a cut configuration packet leaves the reset values in effect, and its last write comes alone
+    for writes, timing, how, seed in zip(CUT_WRITES, (PULSE_RETRY, PULSE_HELD),
+                                         ("offered again after the next edge", "held through the pulse"),
+                                         (1103, 1104)):
+        names = ", ".join(f"{model.REGISTERS[address][0]} {value}" for address, value in writes)
+        rest = case.configure(f"{names}, cut before its third write", writes, cut=2)
+        case.reset(LINK | timing, *pulse)
+        case.resumed(f"the third write of that configuration packet, {how}", rest, framing_error=1)
+        ball = Ball(20, (0.25, -0.5), voids=[(4, -5, 3)], seed=seed)
+        case.tile("radius 20, one void, with the reset configuration", ball.image(), config=model.DEFAULTS,
+                  accepted=1, void_count=1, fields=differs_under(writes, ball.image()))
+
+    # the given-up beat stays in beats.hex, and neither the model nor the bench sends it
+    abandoned = case.tile("radius 22, cut with its last beat offered, given up by the source",
+                          Ball(22, (0.5, 0.25), seed=1105).image(), cut=cut_at, result=False)
+    case.reset(LINK | PULSE_ABANDON, *pulse)
+    case.beats += abandoned
+    case.tile("radius 15, the next tile, offered after the next clk_link edge",
+              Ball(15, (0, 0.5), voids=[(3, -2, 3)], seed=1106).image(), accepted=1, void_count=1)
+    return case
+
+
+CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow, nested_voids,
+         short_link_reset]
 
 
 # files
@@ -671,6 +745,13 @@ def readme(case, tiles):
     return "\n".join(lines) + "\n"
 
 
+PULSE_SOURCES = {
+    PULSE_RETRY: "lowers s_axis_tvalid with the reset and offers the beat again after the next edge",
+    PULSE_HELD: "keeps the beat offered through the pulse",
+    PULSE_ABANDON: "lowers s_axis_tvalid with the reset and offers the next packet's first beat after the next edge",
+}
+
+
 def event_text(event):
     if event.kind == STALL:
         return "m_axis_tready held low until the next reset is released"
@@ -681,6 +762,9 @@ def event_text(event):
     elif timing == READY_LOW:
         when = (f"when a beat of the cut packet waits with s_axis_tready low, {event.delay_ps} ps after that "
                 f"cycle's clk_link edge")
+    elif timing in PULSE_SOURCES:
+        return (f"rst_link_n for {event.hold_ps} ps from {event.delay_ps} ps after the clk_link edge, while this "
+                f"beat is offered with s_axis_tready high, and the source {PULSE_SOURCES[timing]}")
     else:
         when = f"{event.delay_ps} ps after the last handshake"
     return f"{name}, {when}, held {event.hold_ps} ps"

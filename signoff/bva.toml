@@ -49,6 +49,8 @@ plusargs = [
   "+case=overflow +gaps=1 +stall=1 +seed=8",
   "+case=nested_voids",
   "+case=nested_voids +gaps=1 +stall=1 +seed=9",
+  "+case=short_link_reset",
+  "+case=short_link_reset +gaps=1 +stall=1 +seed=10",
 ]
 
 [[crossing]]

@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["smoke", "workload", "config", "limits", "review", "link_reset", "core_reset", "edges", "overflow",
-              "nested_voids"]
+              "nested_voids", "short_link_reset"]
 
 # reported over true void area, by void radius (doc/model.rst)
 R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.90, 1.10), 8: (0.90, 1.10), 11: (0.90, 1.10)}
@@ -300,6 +300,18 @@ def test_resets():
     assert [tile.ball_id for tile in tiles] == [1, 3, 4]
     assert tiles[1].config["accept_fraction"] == 20
     assert tiles[2].config == model.DEFAULTS
+
+
+def test_short_link_pulses():
+    beats = tile_stream(1) + tile_stream(2) + tile_stream(3)
+    events = [model.ResetEvent(model.LINK_RESET | model.PULSE_RETRY, 2047, 3000, 5000),
+              model.ResetEvent(model.LINK_RESET | model.PULSE_ABANDON, 4095, 3000, 5000)]
+    tiles = model.run_stream(beats, events)
+
+    # the retried beat is a one-beat tile packet, and the given-up beat is never sent
+    assert [tile.ordinal for tile in tiles] == [1, 3]
+    assert [tile.framing_error for tile in tiles] == [True, False]
+    assert [tile.ball_id for tile in tiles] == [1, 3]
 
 
 def test_framing_errors():
