@@ -77,7 +77,7 @@ Each case directory of tests/cases holds three files for $readmemh and a README.
      - one result, 21 digits
      - [83:80] 1, [79:64] ordinal of the tile packet, [63:0] result beat with sequence 0
 
-A packet that a reset cuts is written up to the cut only, except that a packet given up in a pulse keeps its remaining beats, which neither the model nor the testbench sends. The cases are written by::
+Timings 3 to 5 are run by the link reset pulse testbench (tb/bva_reset_tb.sv) alone, and the main testbench refuses them (see :doc:`verification`). A packet that a reset cuts is written up to the cut only, except that a packet given up in a pulse keeps its remaining beats, which neither the model nor the pulse testbench sends. The cases are written by::
 
     python3 model/gen_cases.py
 
@@ -113,6 +113,9 @@ The generator checks each tile against the property that it is meant to exercise
    * - core_reset
      - 31
      - rst_core_n at beat 1,000 of a tile that follows a configuration packet and three tiles, releases at eight phases 2,500 ps apart, each followed by a tile under the reset values, and a configuration packet and a tile resumed after a reset. Then rst_core_n in a handshake cycle inside a tile, and after a stall and eight one-beat packets, in a tile whose beat waits with s_axis_tready low, each followed by the rest of the tile
+   * - short_link_reset
+     - 10
+     - rst_link_n pulses of 5,000 ps from 3,000 ps after a clk_link edge, each while a beat is offered with s_axis_tready high: two tiles cut before their last beat, which the source offers again or holds, two configuration packets cut before their third write, each followed by a tile whose result would change under the cut packet's values, and a tile given up by the source and followed by another. Run by the pulse testbench only
    * - workload
      - 8
      - balls of radius 24 to 28 with one to three voids, 226 to 245 edge points each

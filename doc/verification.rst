@@ -58,27 +58,9 @@ An event of events.hex is a reset or a stall. A reset between beats is applied o
 - In a handshake cycle, the beat at the event's index is offered and the reset is asserted in the first cycle from then on in which s_axis_tready is high.
 - With s_axis_tready low, the reset is asserted in the first cycle in which a beat of the packet that the event cuts waits with s_axis_tready low and, during a stall, a result also waits on m_axis. The beat at the event's index is held back until then, because the model places it after the reset.
 
-Three more kinds give a short rst_link_n pulse. As in a handshake cycle, the beat at the event's index is offered and rst_link_n falls at the event's delay in the first cycle in which s_axis_tready is high. It rises after the hold time, before the next clk_link edge, so no edge falls in the pulse. The kinds differ in what the source does with the offered beat:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Timing
-     - Source in the pulse
-     - First beat offered after the release
-   * - 3, retry
-     - lowers s_axis_tvalid with the reset
-     - the same beat, from 0.1 ns after the next clk_link edge
-   * - 4, held
-     - keeps the beat offered, which the interface allows, because s_axis_tvalid must be low in reset only at clk_link edges
-     - the same beat, which stays offered
-   * - 5, given up
-     - lowers s_axis_tvalid with the reset
-     - the first beat of the next packet, from 0.1 ns after the next clk_link edge and without a gap. The offered beat and the rest of its packet up to its tlast are never sent
-
 A stall event holds m_axis_tready low from its beat until the next reset is released, so that the result queue fills and s_axis_tready falls.
 
-Apart from the pulses, with rst_link_n the bench drops s_axis_tvalid at the assertion, as a source in reset must, and offers the beat at the event's index at the release, so that what is left of a cut packet is never sent. With rst_core_n alone an offered beat stays offered through the reset and is the next one taken. The reset is released after its hold time. A beat is offered, while any are left, and m_axis_tready is high in the first cycle after every release. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
+With rst_link_n the bench drops s_axis_tvalid at the assertion, as a source in reset must, and offers the beat at the event's index at the release, so that what is left of a cut packet is never sent. With rst_core_n alone an offered beat stays offered through the reset and is the next one taken. The reset is released after its hold time. A beat is offered, while any are left, and m_axis_tready is high in the first cycle after every release. When rst_core_n is asserted, the bench drops every expected result of a tile packet whose first beat was accepted before the assertion and that has not been received, and restarts its sequence count at 0.
 
 Egress
 ~~~~~~
@@ -115,7 +97,7 @@ Every failed check prints a line starting with ``BENCH FAIL``, with the simulati
      - every clock edge in reset, from the fourth edge of the power-on reset
    * - s_axis_tready is 0 at the first two clk_link edges after either reset is released, and m_axis_tvalid is 0 at the first two clk_core edges after rst_core_n is released
      - every release
-   * - a beat is offered at the first clk_link edge after the release, or at the second after a pulse in which the source lowered s_axis_tvalid
+   * - a beat is offered at the first clk_link edge after the release
      - every reset event before the last beat
    * - the port has taken exactly the beats that the bench sent (a beat is taken at a clk_link edge with s_axis_tvalid and s_axis_tready high)
      - every reset event, and the end of the run
@@ -123,10 +105,10 @@ Every failed check prints a line starting with ``BENCH FAIL``, with the simulati
      - every reset event in a handshake cycle or with s_axis_tready low
    * - a result waits on m_axis with m_axis_tready low
      - every rst_core_n asserted during a stall
-   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order, an event that needs an offered beat has a beat of its own and a delay within the clk_link cycle, a pulse is on rst_link_n and ends before the next clk_link edge, a given-up packet is cut by its pulse and followed by another packet with no event up to its first beat, and a stall is followed by a reset
+   * - case files hold the marker bits, end with a zero line, and list events and ordinals in order, an event that needs an offered beat has a beat of its own and a delay within the clk_link cycle, and a stall is followed by a reset
      - at load
 
-The checks during the power-on reset wait for its fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. An edge at the instant of an assertion, as with the link_reset events 20 ns after a handshake, is left to the check 1 ps later, which also covers the outcome that both outputs fall at once. The checks after a release follow from the two-flop synchronizers, which hold the logic behind each port in reset for two edges. A pulse meets no clock edge, so the bench arms the checks after its release itself.
+The checks during the power-on reset wait for its fourth edge so that no output is judged before the reset has acted on a design that starts with random register contents. An edge at the instant of an assertion, as with the link_reset events 20 ns after a handshake, is left to the check 1 ps later, which also covers the outcome that both outputs fall at once. The checks after a release follow from the two-flop synchronizers, which hold the logic behind each port in reset for two edges.
 
 A run ends when every beat has been sent, every event applied and every expected result received. m_axis_tready is then held high for 6,000 more clk_core cycles, in which any further result beat fails the run. The last line is ``BENCH PASS`` when no check failed, and ``BENCH FAIL`` with the number of errors otherwise.
 
@@ -166,7 +148,7 @@ The SRAM check tells the tile and edge RAMs from the vote banks by instance name
 Runs
 ----
 
-The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds seven runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), ``+case=nested_voids`` plain and with gaps and stalls (seed 9), and ``+case=short_link_reset`` plain and with gaps and stalls (seed 10).
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds five runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), and ``+case=nested_voids`` plain and with gaps and stalls (seed 9). The link reset pulse testbench below is a second extra bench with two runs of its own.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +214,94 @@ The workload run prints two figures and fails when either misses its limit.
      - at least 192
 
 The first two tiles are left out because they fill the pipeline. The workload case repeats its first tiles at its end, so that the tile latency, which depends on the tile's content, cancels out of the mean. The log lists the interval and the latency from its last beat of every measured result.
+
+Link reset pulse testbench
+--------------------------
+
+tb/bva_reset_tb.sv (module bva_reset_tb) runs cases whose events are all rst_link_n pulses that start and end between two clk_link edges (timings 3 to 5 of events.hex, see :doc:`model`). The main testbench refuses these events at load as an unknown kind, and no run of it names such a case. The pulse testbench drives bva at its ports only and shares the main bench's clocks, power-on reset, case files, random generator and plusargs, except +test. Results are compared in the same way, and a run reports with the same ``BENCH FAIL`` and ``BENCH PASS`` lines, by which the sign-off command judges it.
+
+Pulses
+~~~~~~
+
+The beat at the event's index is offered, and rst_link_n falls at the event's delay after the clk_link edge in the first cycle in which s_axis_tready is high. It rises after the hold time, before the next clk_link edge, so no edge falls in the pulse. The source must hold s_axis_tvalid low only at clk_link edges in reset, so it may keep its beat offered through such a pulse. The timing gives what the source does with the offered beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Source in the pulse
+     - First beat offered after the release
+   * - 3, retry
+     - lowers s_axis_tvalid with the reset
+     - the same beat, from 0.1 ns after the next clk_link edge
+   * - 4, held
+     - keeps the beat offered
+     - the same beat, which stays offered
+   * - 5, given up
+     - lowers s_axis_tvalid with the reset
+     - the first beat of the next packet, from 0.1 ns after the next clk_link edge. The offered beat and the rest of its packet are never sent
+
+No gap is inserted before the beat that is offered after a pulse. Otherwise +gaps=1 and +stall=1 act as in the main bench.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - the result beat equals the next expected one, sequence included, and a result arrives only while one is expected
+     - every m_axis transfer
+   * - m_axis_tlast is high, a result waiting with m_axis_tready low stays unchanged, and m_axis_tvalid and m_axis_tlast are known
+     - every clk_core cycle after the power-on reset
+   * - s_axis_tready is known
+     - every clk_link edge with both resets released
+   * - s_axis_tready is 0 1 ps after rst_link_n falls
+     - every pulse
+   * - s_axis_tready is 0 at the first five clk_link edges after a release
+     - every pulse, and the power-on reset
+   * - a beat is offered at the first clk_link edge after the release when the source held it, and at the second otherwise
+     - every pulse
+   * - the port has taken exactly the beats that the bench sent
+     - every pulse, and the end of the run
+   * - case files hold the marker bits, end with a zero line and list ordinals in order, and every event is a rst_link_n pulse of timing 3, 4 or 5 on a beat of its own, in beat order, with a delay above 100 ps, a hold of at least 2 ps and an end before the next clk_link edge. A given-up packet is cut by its pulse and followed by another packet, and no pulse falls on a given-up packet or on the first beat after it
+     - at load
+
+The five edges follow from the interface, by which s_axis_tready rises at the fifth clk_link edge after a release. A pulse meets no clock edge, so the bench arms the checks after the release at the release itself. A run ends as in the main bench, with 6,000 clk_core cycles of drain in which any further result fails it, and the same two watchdogs.
+
+Runs
+~~~~
+
+The sign-off configuration lists the runs as a second extra bench, ``+case=short_link_reset`` plain and with gaps and stalls (seed 10), so they count for coverage and mutants. The bound checks are not built in, because their connections name bva_tb. ``make reset-bench`` builds the bench with Verilator and runs the entries of that extra bench, which it reads from signoff/bva.toml.
+
+Both runs fail on release 1.8's RTL, whose link receiver closes the handshake through an internal ready register and link_run rather than through s_axis_tready. Each stops at ten errors, the first of the plain run being:
+
+.. code-block:: text
+
+   BENCH FAIL at 61458464: result beat 0, tile 1: got 0x052000000029b0a0, expected 0x200000000000b0a0
+   BENCH FAIL at 61618460: result beat 1, tile 3: got 0x600000000000b0a0, expected 0x600000000000b0a2
+   BENCH FAIL at 121736957: result beat 2, tile 4: got 0x85300d034064b0a2, expected 0xa000000000005a01
+
+With the link receiver's handshake taken from s_axis_tready (accept = s_axis_tvalid & s_axis_tready, the internal ready register removed), on a copy of the RTL outside the repository, both runs pass, in 0.39 ms and 0.74 ms of simulated time. The sign-off command's coverage check, run on that copy, built and passed both (99.0% of lines and 98.2% of branches over all benches). The simulator, in four states, gives the same outcome on both RTLs, with the same failure lines.
+
+Each check was seen to fail on a scratch copy, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First failure
+   * - events.hex with a pulse on rst_core_n, timings 1 and 6, a pulse of 3,000 ps and 17,000 ps that ends at the next clk_link edge, a hold of 1 ps, a given-up packet that its pulse does not cut, one that no packet follows, a pulse on the first beat after a given-up packet, and two pulses out of order
+     - the load checks
+   * - expected results with one bit changed, without the last one, and with one more than the tiles give
+     - the result compare, the check for unexpected results and the watchdog
+   * - a testbench that expects s_axis_tready low at six edges after a release
+     - s_axis_tready is 1 at clk_link edge 6, after the power-on reset and every pulse
+   * - a testbench that offers the beat a cycle late after a pulse, and one that lowers s_axis_tvalid in a held pulse
+     - no beat is offered at the clk_link edge due after the pulse
+   * - the design with s_axis_tready cleared only at a clock edge
+     - s_axis_tready is 1 just after rst_link_n was asserted
 
 Vote bank unit bench
 --------------------
@@ -321,8 +391,6 @@ The checks of the resets during a transfer were each seen to fail once on a scra
      - no result waits on m_axis
    * - a testbench that offers the next beat a cycle after the release
      - no beat is offered at the first clk_link edge after the release
-   * - events.hex with a pulse on rst_core_n, a pulse of 3,000 ps and 17,000 ps that ends at the next clk_link edge, a pulse with no hold, a timing of 6, a given-up packet that its pulse does not cut, one that no packet follows, and a reset on the first beat after a given-up packet
-     - the load checks
 
 Results
 -------

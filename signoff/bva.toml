@@ -49,6 +49,13 @@ plusargs = [
   "+case=overflow +gaps=1 +stall=1 +seed=8",
   "+case=nested_voids",
   "+case=nested_voids +gaps=1 +stall=1 +seed=9",
+]
+
+# rst_link_n pulses between two clk_link edges, whose timings the main bench refuses
+[[extra_bench]]
+top = "bva_reset_tb"
+files = ["tb/bva_reset_tb.sv"]
+plusargs = [
   "+case=short_link_reset",
   "+case=short_link_reset +gaps=1 +stall=1 +seed=10",
 ]

@@ -10,7 +10,7 @@ BENCH_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.
 BENCH_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_BIN    := $(BENCH_DIR)/verilator/Vbva_tb
 
-.PHONY: bench bench-sim xcheck bank-selftest bench-selftest
+.PHONY: bench bench-sim xcheck bank-selftest bench-selftest reset-bench
 
 bench: $(BENCH_BIN)
 	bash tb/run_bench.sh $(BENCH_DIR)/verilator_runs $(BENCH_PERIOD) $(BENCH_BIN)
@@ -21,6 +21,29 @@ $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json tb/bench.m
 	  --top-module bva_tb -Mdir $(BENCH_DIR)/verilator -DFUNCTIONAL -DUNIT_DELAY= \
 	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CHECKS) >$(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# rst_link_n pulses between two clk_link edges, in a bench of their own; its runs are those of its
+# extra bench entry in the sign-off configuration
+RESET_BENCH_BIN := $(BENCH_DIR)/verilator_reset/Vbva_reset_tb
+RESET_RUNS      := $(BENCH_DIR)/reset_runs.json
+
+reset-bench: $(RESET_BENCH_BIN) $(RESET_RUNS)
+	BENCH_DESIGN=$(RESET_RUNS) bash tb/run_bench.sh $(BENCH_DIR)/reset_runs $(BENCH_PERIOD) $(RESET_BENCH_BIN)
+
+$(RESET_BENCH_BIN): $(RTL_FILES) tb/bva_reset_tb.sv tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module bva_reset_tb -Mdir $(BENCH_DIR)/verilator_reset -DFUNCTIONAL -DUNIT_DELAY= \
+	  $(BENCH_CELLS) $(BENCH_SRAM) $(RTL_FILES) tb/bva_reset_tb.sv >$(BENCH_DIR)/verilator_reset.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/verilator_reset.log; exit 1; }
+
+$(RESET_RUNS): signoff/bva.toml
+	@mkdir -p $(BENCH_DIR)
+	$(PYTHON) -c "import json, sys, tomllib; \
+	  runs = [entry['plusargs'] for entry in tomllib.load(open('signoff/bva.toml', 'rb'))['extra_bench'] \
+	          if entry['top'] == 'bva_reset_tb']; \
+	  sys.exit('no extra bench with top bva_reset_tb in signoff/bva.toml') if not runs else None; \
+	  json.dump({'bench': {'plusargs': runs[0]}}, open('$@', 'w'), indent=2)"
 
 # the testbench must fail on a wrong, a missing and an extra expected result
 SELFTEST_DIR := $(BENCH_DIR)/selftest

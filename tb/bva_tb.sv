@@ -25,9 +25,6 @@ module bva_tb;
   localparam logic [3:0] BETWEEN_BEATS = 4'd0;
   localparam logic [3:0] IN_HANDSHAKE = 4'd1;
   localparam logic [3:0] READY_LOW = 4'd2;
-  localparam logic [3:0] PULSE_RETRY = 4'd3;
-  localparam logic [3:0] PULSE_HELD = 4'd4;
-  localparam logic [3:0] PULSE_ABANDON = 4'd5;
   localparam int RELEASE_EDGES = 2;
 
   logic        clk_core = 1'b0;
@@ -167,18 +164,6 @@ module bva_tb;
     return int'(event_file[index][87:64]);
   endfunction
 
-  function automatic bit event_pulse(int index);
-    return event_timing(index) inside {PULSE_RETRY, PULSE_HELD, PULSE_ABANDON};
-  endfunction
-
-  // last beat of the packet that holds a beat, or -1 when no tlast follows
-  function automatic int packet_end(int first);
-    for (int i = first; i < beat_count; i++) begin
-      if (beat_file[i][81]) return i;
-    end
-    return -1;
-  endfunction
-
   // first beat of the packet that an event cuts
   function automatic int cut_packet_start(int index);
     int first;
@@ -221,8 +206,7 @@ module bva_tb;
       if (event_file[i] === {12{8'hff}}) fatal({folder, "events.hex is missing or has no end line"});
       else if (event_file[i] == '0) ended = 1'b1;
       else if (!(event_file[i][91:88] inside {LINK_EVENT, CORE_EVENT, STALL_EVENT})
-               || !(event_file[i][95:92] inside {BETWEEN_BEATS, IN_HANDSHAKE, READY_LOW, PULSE_RETRY, PULSE_HELD,
-                                                 PULSE_ABANDON})
+               || !(event_file[i][95:92] inside {BETWEEN_BEATS, IN_HANDSHAKE, READY_LOW})
                || (event_file[i][91:88] == STALL_EVENT && event_file[i][95:92] != BETWEEN_BEATS)) begin
         fatal($sformatf("events.hex line %0d has an unknown kind", i + 1));
       end
@@ -238,17 +222,6 @@ module bva_tb;
       end
       else if (event_file[i][95:92] == READY_LOW && (event_file[i][87:64] == 0 || beat_file[event_file[i][87:64] - 1][81])) begin
         fatal($sformatf("events.hex line %0d waits for s_axis_tready low but cuts no packet", i + 1));
-      end
-      else if (event_pulse(i) && (event_kind(i) != LINK_EVENT || event_file[i][31:0] < 2
-               || longint'(event_file[i][63:32]) + longint'(event_file[i][31:0]) >= LINK_PERIOD_PS)) begin
-        fatal($sformatf("events.hex line %0d needs a rst_link_n pulse that ends before the next clk_link edge", i + 1));
-      end
-      else if (event_timing(i) == PULSE_ABANDON && (event_beat(i) == 0 || beat_file[event_beat(i) - 1][81]
-               || packet_end(event_beat(i)) < 0 || packet_end(event_beat(i)) + 1 >= beat_count)) begin
-        fatal($sformatf("events.hex line %0d gives up a packet that it does not cut or that no packet follows", i + 1));
-      end
-      else if (i > 0 && event_timing(i - 1) == PULSE_ABANDON && event_beat(i) <= packet_end(event_beat(i - 1)) + 1) begin
-        fatal($sformatf("events.hex line %0d falls on a given-up packet or on the first beat after it", i + 1));
       end
       else event_count++;
     end
@@ -443,10 +416,9 @@ module bva_tb;
       sequence_count = 0;
       hold_pending = 1'b0;
     end else begin
-      // the source holds s_axis_tvalid low at every clk_link edge while rst_link_n is asserted, so one
-      // that meets no edge in a short pulse can keep its beat offered
+      // the source holds s_axis_tvalid low while rst_link_n is asserted
       rst_link_n = 1'b0;
-      if (event_timing(index) != PULSE_HELD) s_axis_tvalid = 1'b0;
+      s_axis_tvalid = 1'b0;
     end
     note = "";
     if (beat_offered) note = $sformatf(" with beat %0d offered and s_axis_tready %b", offered_beat, s_axis_tready);
@@ -461,14 +433,11 @@ module bva_tb;
     packet_start = 1'b1;
     last_progress = core_cycle;
 
-    // both ports are offered a transfer in the first cycle after the release.
-    // a pulse meets no edge in reset, so the checks after the release are armed here, and a source
-    // that lowered s_axis_tvalid in the pulse offers again only after the next edge
+    // both ports are offered a transfer in the first cycle after the release
     stall_forced = 1'b0;
     m_axis_tready <= 1'b1;
     release_ready = 1'b1;
-    link_release_edges = RELEASE_EDGES;
-    link_access_due = !(event_timing(index) inside {PULSE_RETRY, PULSE_ABANDON});
+    link_access_due = 1'b1;
   endtask
 
   // ingress
@@ -483,13 +452,10 @@ module bva_tb;
   endtask
 
   task automatic send_stream();
-    int         event_index;
-    int         gap;
-    logic [3:0] timing;
-    bit         abandoned;
+    int event_index;
+    int gap;
 
     event_index = 0;
-    abandoned = 1'b0;
     for (int beat = 0; beat <= beat_count; beat++) begin
       bit reset_before;
 
@@ -507,7 +473,7 @@ module bva_tb;
       end
       if (beat == beat_count) break;
 
-      if (!reset_before && !abandoned && gaps != 0) begin
+      if (!reset_before && gaps != 0) begin
         gap = 0;
         if (random_next() % 4 == 0) gap = 1 + random_next() % 8;
         if (random_next() % 512 == 0) gap = 200;
@@ -539,10 +505,6 @@ module bva_tb;
         end
       end
       offer(beat);
-      if (abandoned) begin
-        link_access_due = 1'b1;
-        abandoned = 1'b0;
-      end
 
       // reset in a handshake cycle
       if (event_index < event_count && event_timing(event_index) == IN_HANDSHAKE && event_beat(event_index) == beat) begin
@@ -553,30 +515,6 @@ module bva_tb;
         apply_event(event_index, last_link_edge + real'(event_file[event_index][63:32]) / 1000.0);
         event_index++;
         offer(beat);
-      end
-
-      // rst_link_n pulse between two clk_link edges in a handshake cycle
-      if (event_index < event_count && event_pulse(event_index) && event_beat(event_index) == beat) begin
-        timing = event_timing(event_index);
-        while (s_axis_tready !== 1'b1) begin
-          @(posedge clk_link);
-          #(DRIVE_DELAY);
-        end
-        apply_event(event_index, last_link_edge + real'(event_file[event_index][63:32]) / 1000.0);
-        event_index++;
-        if (timing != PULSE_HELD) begin
-          @(posedge clk_link);
-          #(DRIVE_DELAY);
-        end
-
-        // a source that gives up the cut packet offers the first beat of the next one, with no gap
-        if (timing == PULSE_ABANDON) begin
-          beat = packet_end(beat);
-          abandoned = 1'b1;
-          continue;
-        end
-        offer(beat);
-        link_access_due = 1'b1;
       end
 
       @(posedge clk_link);

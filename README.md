@@ -330,6 +330,7 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | --- | --- |
 | `make ci` | the landing checks above, about 17 minutes at 4 threads in a fresh clone |
 | `make bench`, `make bench-sim` | the testbench runs in Verilator and in the simulator |
+| `make reset-bench` | the link reset pulse testbench (tb/bva_reset_tb.sv) in Verilator, with the runs of its extra bench in signoff/bva.toml |
 | `make unit` | the unit benches in tests/unit |
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
