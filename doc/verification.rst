@@ -332,6 +332,25 @@ The 600 maps are, in turn, concentric rings with or without a spoke that joins t
 
 The bench was run once on the labeller that counted pixels and on three broken copies of the span labeller: without the span added when a slot is read in a later row, without the leftmost column of the merged slot at a merge, and with a total that wraps instead of saturating. All four failed.
 
+Link receiver unit bench
+------------------------
+
+tests/unit/bva_link_rx_tb.sv drives one bva_link_rx through the top's reset synchronizers with random traffic, a full store, and about 40 resets of either kind in traffic, and compares every entry that reaches the core side with the beats taken and the markers due. It then lets rst_link_n fall between two clk_link edges, 0.15 ns and 10.3 ns before an edge, in four states: idle, a beat held in the input register, a beat offered with s_axis_tready high, and a beat offered with s_axis_tready low and the store full. The source lowers s_axis_tvalid 0.02 ns before the edge and keeps the reset for three more edges.
+
+The link reset reaches the write side through the two link_run flops, so write_en and write_bin_next must hold from the fall until the edge in every state. The handshake (accept) follows s_axis_tready, which falls with the reset. With a beat offered and s_axis_tready high, accept must therefore be 0 from 0.01 ns after the fall until the edge, and the offered beat must not be taken at that edge. beat_valid must be 0 after it, and after the release the write pointer must have moved by the marker alone. In the other states accept must hold. After each release exactly one marker must be written, none while the reset is low, and s_axis_tready must stay low until the marker is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Outcome
+   * - release 1.8
+     - fail, 2 errors: ``accept is 1 0.01 ns after rst_link_n fell`` with the beat offered and s_axis_tready high, 0.15 ns and 10.30 ns before the edge
+   * - handshake from s_axis_tready, copy outside the repository
+     - pass, 8 resets between edges, no held input moved, one marker each
+
+On the second RTL the other eleven unit benches pass, bva_link_ready_tb with s_axis_tready rising at the fifth clk_link edge after either reset. A copy of that RTL whose input register keeps a held beat through the link reset fails the write pointer check (14 where 8 is due).
+
 Simulator and four-state runs
 -----------------------------
 

@@ -136,15 +136,18 @@ module bva_link_rx_tb;
     rd_ready <= int'($urandom_range(99)) < ready_percent;
   end
 
-  // inputs of registers that rst_link_n leaves alone, held from just before its fall until the next edge
+  // inputs of registers that rst_link_n leaves alone, held from just before its fall until the next edge.
+  // accept follows s_axis_tready, so in a handshake cycle it must instead fall with the reset
   localparam real LINK_PERIOD = 20.0;
 
   bit         watching = 1'b0;
+  bit         accept_watching = 1'b0;
   realtime    watch_end;
   string      fall_note;
   logic       before_write_en;
   logic [4:0] before_write_bin_next;
   logic       before_accept;
+  logic       accept_held;
   int         hold_violations = 0;
   int         directed_falls = 0;
 
@@ -167,7 +170,7 @@ module bva_link_rx_tb;
   end
 
   always @(dut.accept) begin
-    if (dut.accept !== before_accept) hold_violation("accept", 5'(before_accept), 5'(dut.accept));
+    if (accept_watching && dut.accept !== accept_held) hold_violation("accept", 5'(accept_held), 5'(dut.accept));
   end
 
   // marker entries, counted where the write pointer moves onto one
@@ -236,6 +239,7 @@ module bva_link_rx_tb;
     bit      offered;
     bit      taken;
     bit      reached;
+    bit      handshake;
     logic    want_beat_valid;
     string   name;
 
@@ -280,11 +284,14 @@ module bva_link_rx_tb;
       $display("ERROR: the sub-case did not reach its state before rst_link_n fell (%s)", fall_note);
       errors++;
     end
+    handshake = s_axis_tvalid && s_axis_tready;
     before_write_en = dut.write_en;
     before_write_bin_next = dut.write_bin_next;
     before_accept = dut.accept;
+    accept_held = dut.accept;
     watch_end = cycle_start + LINK_PERIOD - 0.001;
     watching = 1'b1;
+    accept_watching = !handshake;
     markers_in_reset = 0;
     markers_after_release = 0;
     early_ready = 0;
@@ -293,11 +300,19 @@ module bva_link_rx_tb;
     directed_falls++;
     if (expected.size() == 0 || expected[expected.size() - 1] != MARKER) expected.push_back(MARKER);
 
-    // s_axis_tready falls with the reset, not at the next edge
+    // s_axis_tready falls with the reset, not at the next edge, and accept with it
     #0.01;
     if (s_axis_tready !== 1'b0) begin
       $display("ERROR: s_axis_tready is %b 0.01 ns after rst_link_n fell (%s)", s_axis_tready, fall_note);
       errors++;
+    end
+    if (handshake) begin
+      if (dut.accept !== 1'b0) begin
+        $display("ERROR: accept is %b 0.01 ns after rst_link_n fell (%s)", dut.accept, fall_note);
+        errors++;
+      end
+      accept_held = 1'b0;
+      accept_watching = 1'b1;
     end
 
     // the source lowers tvalid before the edge, which ends the watch on its own
@@ -309,6 +324,7 @@ module bva_link_rx_tb;
     want_beat_valid = offered ? 1'b0 : before_accept;
     @(posedge clk_link);
     watching = 1'b0;
+    accept_watching = 1'b0;
     #0.01;
     if (dut.beat_valid !== want_beat_valid) begin
       $display("ERROR: beat_valid took %b at the edge after rst_link_n fell, %b expected (%s)", dut.beat_valid,
@@ -328,6 +344,13 @@ module bva_link_rx_tb;
     wait_ready(60);
     repeat (5) @(posedge clk_link);
     marker_watch = 1'b0;
+
+    // the offered beat never reaches the store, so the marker is the only entry after the edge
+    if (dut.write_bin !== before_write_bin_next + 5'd1) begin
+      $display("ERROR: write pointer at %0d after the release, %0d expected with the marker alone (%s)", dut.write_bin,
+               before_write_bin_next + 5'd1, fall_note);
+      errors++;
+    end
     if (markers_in_reset != 0) begin
       $display("ERROR: %0d marker entries written while rst_link_n was low (%s)", markers_in_reset, fall_note);
       errors++;
