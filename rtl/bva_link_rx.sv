@@ -30,7 +30,6 @@ module bva_link_rx
   logic                  core_up_link;
   logic [1:0]            link_run_stage;
   logic                  link_run;
-  logic                  ready;
   logic                  marker_done;
   logic                  marker_write;
   logic                  accept;
@@ -50,7 +49,7 @@ module bva_link_rx
 
   // link reset as seen at clock edges
   // link_rst_n falls at once, so it is sampled twice before it reaches any register
-  // that rst_link_n leaves uncleared; only the ready port falls with it at once
+  // that rst_link_n leaves uncleared; only s_axis_tready falls with it at once
   always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
     if (!link_ptr_rst_n) begin
       link_run_stage <= '0;
@@ -62,9 +61,11 @@ module bva_link_rx
   assign link_run = link_run_stage[1];
 
   // input register
-  // neither it nor the pointers are cleared by rst_link_n, so an accepted beat is never lost;
-  // link_run closes the handshake one edge before ready falls, for a short link reset
-  assign accept = s_axis_tvalid & ready & link_run;
+  // neither it nor the pointers are cleared by rst_link_n, so an accepted beat is never lost.
+  // The handshake follows s_axis_tready itself, which falls at once with a link reset. link_run
+  // stays high for two edges after the assertion, and a short reset lets the source offer a beat
+  // again before it falls.
+  assign accept = s_axis_tvalid & s_axis_tready;
 
   always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
     if (!link_ptr_rst_n) begin
@@ -110,21 +111,19 @@ module bva_link_rx
   end
 
   // marker and ready
-  // ready is registered, so it counts this cycle's beat and write; the link reset
-  // clears both at an edge, and one marker is written once it is released
+  // s_axis_tready is registered, so it counts this cycle's beat and write; link_run clears the
+  // marker flag at an edge, and one marker is written once the link reset is released
   assign ready_next = link_run & (marker_done | marker_write) & core_up_link & (held_next != 5'd16);
 
   always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
     if (!link_ptr_rst_n) begin
       marker_done <= 1'b0;
-      ready <= 1'b0;
     end else begin
       marker_done <= link_run & (marker_done | marker_write);
-      ready <= ready_next;
     end
   end
 
-  // the port's copy of ready falls as soon as either reset is asserted
+  // s_axis_tready falls as soon as either reset is asserted
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       s_axis_tready <= 1'b0;
