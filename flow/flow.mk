@@ -92,10 +92,10 @@ $(OUT)/2_floorplan.odb: $(OUT)/synth.v $(call stamp,floorplan,$(FLOORPLAN_INPUTS
 	$(call pnr,flow/floorplan.tcl,2_floorplan)
 
 # placement
-$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb $(call stamp,global_place,$(STAGE_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl))
+$(OUT)/3_1_global_place.odb: $(OUT)/2_floorplan.odb $(call stamp,global_place,$(STAGE_COMMON) flow/place.tcl flow/strips.tcl $(wildcard flow/scan_stitch.tcl))
 	$(call pnr,flow/place.tcl,3_1_global_place)
 
-$(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMON) flow/place_repair.tcl flow/spares.tcl)
+$(OUT)/3_place.odb: $(OUT)/3_1_global_place.odb $(call stamp,place,$(STAGE_COMMON) flow/place_repair.tcl flow/strips.tcl flow/spares.tcl)
 	$(call pnr,flow/place_repair.tcl,3_place)
 
 # clock tree

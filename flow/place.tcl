@@ -29,6 +29,10 @@ foreach name $::sram_pin_drivers {
 global_placement -timing_driven -density $place(density) \
     -pad_left $place(pad_left) -pad_right $place(pad_right) {*}$place(options)
 
+# registers out of the strips beyond the SRAM rows (flow/strips.tcl)
+source $flow_dir/strips.tcl
+puts "placement: [strips::clear 0] registers moved out of the strips beyond the SRAM rows"
+
 if {[file exists $flow_dir/scan_stitch.tcl]} {
     source $flow_dir/scan_stitch.tcl
 }

@@ -111,20 +111,24 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_tie_fanout -separation 5 $::tie_cell/LO
 repair_tie_fanout -separation 5 $::tie_cell/HI
-detailed_placement
+
+# legalizing can put registers back into the strips beyond the SRAM rows
+source $flow_dir/strips.tcl
+strips::legalize
 
 # spare groups where the legal registers lie, after the tie repair, which
 # would split their ties
 source $flow_dir/spares.tcl
 lassign [spares::insert] spare_groups spare_cells
 puts "spares: $spare_groups groups, $spare_cells cells and their ties"
-detailed_placement
+strips::legalize
 improve_placement
+strips::legalize
 check_placement -verbose
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair(place_setup_margin) -skip_pin_swap
-detailed_placement
+strips::legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -29,6 +29,7 @@ SIDES = [
     (re.compile(r"^clk_core$"), "south"),
     (re.compile(r"^clk_link$"), "west"),
 ]
+REGISTER = re.compile(r"^sky130_fd_sc_hd__(s?df[a-z]*|dlx[a-z]*|sdlclkp)_\d+$")
 # the plan's orientations, which face port 0 to the central band
 ROW_ORIENT = {"north": "N", "south": "FS"}
 
@@ -277,6 +278,17 @@ def main():
     check(crowded == 0, f"{crowded} cells inside the {HALO} um keep-out round the SRAMs")
     unplaced = sum(1 for entry in design.components.values() if entry[2] is None)
     check(unplaced == 0, f"{unplaced} unplaced cells")
+
+    # no register in the strips between the SRAM rows and the die edge, which
+    # the clock reaches only through a channel (flow/strips.tcl)
+    if boxes:
+        south = min(box[1] for box in boxes.values())
+        north = max(box[3] for box in boxes.values())
+        stripped = sorted(name for name, (master, status, x, y, orient) in design.components.items()
+                          if REGISTER.search(master) and x is not None
+                          and (y < south or y + sizes.get(master, (0, 0))[1] > north))
+        check(not stripped, f"{len(stripped)} registers in the strips beyond the SRAM rows"
+              + (f" ({', '.join(stripped[:3])})" if stripped else ""))
 
     # pins by side
     die = design.die

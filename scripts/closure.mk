@@ -282,3 +282,23 @@ clock-cells-bad: $(CLOSURE_STAMP) scripts/check_clock_cells.py
 	else \
 	  grep "excluded\|FAIL" $(CLOCK_CELLS_BAD)/check.log; echo "clock-cells-bad: the check fails as it must"; \
 	fi
+
+# registers in the strips beyond the SRAM rows: the first scan register of the
+# final layout moved into the south strip must fail the floorplan check
+STRIPS_BAD := $(CLOSURE)/floorplan_strips_bad
+
+.PHONY: floorplan-strips-bad
+
+floorplan-strips-bad: $(CLOSURE_STAMP) scripts/check_floorplan.py
+	mkdir -p $(STRIPS_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && !done && $$1 == "-" && $$3 ~ /__sdfxtp_/ && match($$0, /\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/) { \
+	        split(substr($$0, RSTART, RLENGTH), place, " "); \
+	        $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " place[4] " 5440 )" substr($$0, RSTART + RLENGTH); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(CLOSURE_LAYOUT)/final.def > $(STRIPS_BAD)/final.def \
+	    || { echo "floorplan-strips-bad: no placed scan register in the layout"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py $(STRIPS_BAD)/final.def > $(STRIPS_BAD)/check.log 2>&1; then \
+	  cat $(STRIPS_BAD)/check.log; echo "floorplan-strips-bad: FAIL, a register in the strip passed"; exit 1; \
+	else \
+	  grep "FAIL" $(STRIPS_BAD)/check.log; echo "floorplan-strips-bad: the check fails as it must"; \
+	fi

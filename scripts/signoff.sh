@@ -28,6 +28,7 @@ step layer_rc make layer-rc-check THREADS="$threads"
 step stage_record make stage-record THREADS="$threads"
 step stage_margins make margins-check
 step floorplan_targets python3 scripts/check_floorplan.py build/bva/final.def
+step floorplan_strips_bad make floorplan-strips-bad
 step spares make spares-check
 
 # the SRAM's corner figures against the kit's views and the constraints, the flow's read arcs
