@@ -344,7 +344,11 @@ proc clock_tree::snap {x y} {
 # a node that the medians put inside a macro goes to the point on the edge
 # of the macro's halo, of the sides' nearest points and the corners, from
 # which the wires to its parent and its children are shortest around the
-# macros; its cells are legalized there, and its hops are measured from there
+# macros, among the points with the fewest children beyond hop_max. Such a
+# child costs its branch a pair of repeaters, which the balancing pays for
+# with pads on every other branch (at the centre, beside the edge RAM, on a
+# whole half of the die). Its cells are legalized there, and its hops are
+# measured from there.
 proc clock_tree::top_snap {id parent_x parent_y} {
     variable node
     variable macro_boxes
@@ -361,19 +365,25 @@ proc clock_tree::top_snap {id parent_x parent_y} {
             lappend ends [lrange $driver 1 2]
         }
         set best {}
+        set hop_max [expr {[hop_max] * [[ord::get_db_tech] getDbUnitsPerMicron]}]
         foreach candidate [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top] \
                                [list $left $bottom] [list $left $top] [list $right $bottom] [list $right $top]] {
             lassign $candidate cx cy
             set cost [path_length $parent_x $parent_y $cx $cy]
+            set over 0
             foreach end $ends {
-                set cost [expr {$cost + [path_length $cx $cy {*}$end]}]
+                set length [path_length $cx $cy {*}$end]
+                set cost [expr {$cost + $length}]
+                if {$length > $hop_max} {
+                    incr over
+                }
             }
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $cx $cy]
+            if {$best eq "" || $over < [lindex $best 0] || ($over == [lindex $best 0] && $cost < [lindex $best 1])} {
+                set best [list $over $cost $cx $cy]
             }
         }
-        set node($id,x) [lindex $best 1]
-        set node($id,y) [lindex $best 2]
+        set node($id,x) [lindex $best 2]
+        set node($id,y) [lindex $best 3]
         break
     }
     foreach child $node($id,children) {
@@ -1232,6 +1242,39 @@ proc clock_tree::trim_top {port} {
         set masters $settings(top_slow_cells)
         set index [lsearch -exact $masters [[$inst getMaster] getName]]
         while {$index >= 0 && $index < [llength $masters] - 1} {
+            set previous [[$inst getMaster] getName]
+            $inst swapMaster [master [lindex $masters [expr {$index + 1}]]]
+            if {[load_slew $inst] > $settings(trim_slew)} {
+                $inst swapMaster [master $previous]
+                break
+            }
+            incr index
+            incr swaps
+        }
+    }
+    return $swaps
+}
+
+# the last buffers of a tree that the tree builder made take the weakest
+# master of their kind whose loads stay within trim_slew, since the builder
+# gives each of them its root's clkbuf_16 for some 20 registers
+proc clock_tree::trim_leaves {port} {
+    variable settings
+    set swaps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set masters [kind_masters $port $inst]
+        if {![llength $masters]} {
+            continue
+        }
+        set last 1
+        foreach iterm [[[output $inst] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [llength [kind_masters $port [$iterm getInst]]]} {
+                set last 0
+                break
+            }
+        }
+        set index [lsearch -exact $masters [[$inst getMaster] getName]]
+        while {$last && $index >= 0 && $index < [llength $masters] - 1} {
             set previous [[$inst getMaster] getName]
             $inst swapMaster [master [lindex $masters [expr {$index + 1}]]]
             if {[load_slew $inst] > $settings(trim_slew)} {

@@ -53,12 +53,13 @@ report_clock_tree 4_1_tree
 
 # balance the early branches of clk_core
 set trimmed [clock_tree::trim_top clk_core]
+set link_trimmed [clock_tree::trim_leaves clk_link]
 set swaps [clock_tree::speed_up clk_core]
 lassign [clock_tree::repair_slew clk_core] slew_swaps slew_copies
 lassign [clock_tree::repair_slew clk_link] link_swaps link_copies
 lassign [clock_tree::balance clk_core tree] drivers_slowed leaves_slowed padded latest earliest top_slowed
 puts "clock tree: $slew_swaps cells made stronger and $slew_copies copied for slew, $swaps on the latest branches; $top_slowed top inverters, $drivers_slowed gate copies and free buffers and $leaves_slowed leaf buffers slowed, $padded leaves padded; leaf arrivals $earliest to $latest ns"
-puts "clock tree: clk_link $link_swaps cells made stronger and $link_copies copied for slew, $trimmed clk_core top inverters made smaller"
+puts "clock tree: clk_link $link_trimmed last buffers made smaller, $link_swaps cells made stronger and $link_copies copied for slew, $trimmed clk_core top inverters made smaller"
 global_connect
 detailed_placement
 estimate_parasitics -placement
