@@ -14,8 +14,10 @@ Release 1.8 is a new layout of the block, with new base layers, from RTL that
 holds release 1.7's change. Outline, pins (box for box), ports, clocks and
 constraints are those of release 1.7. The results differ as follows. The link
 side writes one marker after a link reset, and s_axis_tready rises at the fifth
-clk_link edge after either reset is released, where release 1.7 raised it at
-the third after a link reset (unit bench bva_link_ready_tb).
+clk_link edge after rst_link_n is released, where release 1.7 raised it at the
+third (unit bench bva_link_ready_tb). After rst_core_n it rises at the fifth
+edge at the rated clocks, and later when clk_core is slower, because the core
+domain's release must also cross into clk_link.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +338,9 @@ Resets
 rst_core_n and rst_link_n are asynchronous, active low, and can be driven from
 any source without synchronizing them first. Each is released inside the
 block through a two-flop synchronizer in every clock domain that it clears.
-Either can be asserted alone while the other clock runs, and must stay low for
-at least two periods of every clock that it clears. The Resets section of
+Either can be asserted alone while the other clock runs, for any length down
+to the registers' minimum clear pulse (0.37 ns at ss_100C_1v60 for a sharp
+edge). The Resets section of
 :doc:`interface` is the reference.
 
 .. list-table::

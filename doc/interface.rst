@@ -231,14 +231,14 @@ The result is computed whether or not the ball is accepted. An integrator that d
 Throughput and back-pressure
 ----------------------------
 
-The block takes tiles at the link rate, one 2,048-beat tile every 3,072 clk_core cycles at 50 MHz, for tiles of up to 256 edge points without edge_overflow. A tile can take longer when its edge list overflows and its votes crowd the banks, or when its void map needs many labels (a large ball with a checkerboard of voids). Results follow their tiles with a bounded latency: with m_axis_tready high and tiles at the link rate, a result leaves at most 13,000 clk_core cycles after its tile's last beat is accepted, or after the 2,048th beat of a longer packet (see the Schedule in :doc:`spec`). The latency of a tile grows when the tile before it took long, so the mean interval between result beats over a finite run is 3,072 plus the change in latency from the first to the last measured tile, divided by the number of intervals, and moves with the tiles' content.
+The block takes tiles at the link rate, one 2,048-beat tile every 3,072 clk_core cycles at 50 MHz, for tiles of up to 256 edge points without edge_overflow whose void candidates (defined in :doc:`spec`) lie in few runs along the rows. The void step reads four columns a cycle but needs a cycle of its own for each column at which a run of candidates starts, in its row or in the row above, or at which a group of them ends. A judged disc in which such columns are common, as with a checkerboard of candidates or single-pixel voids at every second pixel, can therefore take longer than the link rate allows, whatever the number of labels. A tile can also take longer when its edge list overflows and its votes crowd the banks. Results follow their tiles with a bounded latency: with m_axis_tready high and tiles at the link rate, a result leaves at most 13,000 clk_core cycles after its tile's last beat is accepted, or after the 2,048th beat of a longer packet (see the Schedule in :doc:`spec`). The latency of a tile grows when the tile before it took long, so the mean interval between result beats over a finite run is 3,072 plus the change in latency from the first to the last measured tile, divided by the number of intervals, and moves with the tiles' content.
 
 Up to four result beats wait for m_axis_tready. When they cannot leave, or when a tile needs longer than the link rate, the block holds s_axis_tready low until it can accept beats again. No beat and no result is lost or reordered by back-pressure on either port.
 
 Resets
 ------
 
-rst_core_n and rst_link_n are asserted asynchronously and released synchronously inside the block, in each clock domain whose registers they clear. Either can be asserted alone, at any time, with the other clock running, and must stay low for at least two periods of each clock it clears. Either clock can start after the resets are released. clk_link must keep running, because an accepted beat reaches the core only at the next clk_link edge after it is accepted.
+rst_core_n and rst_link_n are asserted asynchronously and released synchronously inside the block, in each clock domain whose registers they clear. Either can be asserted alone, at any time and for any length, with the other clock running. A pulse must be no shorter than the registers' clear pins take, 0.37 ns at ss_100C_1v60 for a sharp edge by the kit's Liberty, and longer for a slower edge. Either clock can start after the resets are released. clk_link must keep running, because an accepted beat reaches the core only at the next clk_link edge after it is accepted.
 
 .. list-table:: Reset outcome
    :header-rows: 1
@@ -254,9 +254,9 @@ rst_core_n and rst_link_n are asserted asynchronously and released synchronously
 
 The outcome for a tile whose last beat is accepted shortly before rst_link_n asserts does not depend on synchronizer latency: the beat is taken into an input register and then into the link FIFO, neither of which rst_link_n clears, and the core domain finishes the tile. A tile that is cut by rst_link_n is closed by a marker that the link side writes into the FIFO when its reset is released, so the discarded tile does not hold up later tiles for longer than the reset lasts.
 
-The source must hold s_axis_tvalid low at every clk_link edge while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which s_axis_tready is high, which it never is while either reset is asserted. Inside the block the link reset reaches the FIFO's write side through two clk_link flops, so a beat that a source offers against this rule at the first two clk_link edges after the assertion of rst_link_n can still be taken. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
+The source must hold s_axis_tvalid low at every clk_link edge while rst_link_n is asserted, as AXI4-Stream requires of a stream in reset, and must start a new packet after either reset. A beat is accepted only at a clk_link edge at which s_axis_tready is high, which it never is while either reset is asserted. This holds for a reset that is asserted and released between two clk_link edges, too, so a beat that the source offers again after such a pulse waits for s_axis_tready. A packet that the source resumes after a reset is taken as a new packet from its first beat after the reset, so the rest of a cut configuration packet is read as a packet of its own, and the rest of a cut tile gives a framing-error result.
 
-Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. The link side then writes one marker entry, and s_axis_tready rises at the fifth clk_link edge after either reset is released, so that it is low at the first five. m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
+Each release passes a two-flop synchronizer, so the logic behind a port stays in reset for two edges of its clock after its reset is released. The link side then writes one marker entry. s_axis_tready rises at the fifth clk_link edge after rst_link_n is released, and at the fifth or a later one after rst_core_n, whose release must also cross into clk_link (the fifth at the rated clocks, later when clk_core is slower), so that it is low at the first five. m_axis_tvalid is low at the first two clk_core edges after rst_core_n is released.
 
 Reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -294,7 +294,7 @@ Clocks, resets and modes
 
 clk_core and clk_link are asynchronous. The only data crossing is the link FIFO. Its Gray pointers pass through two-stage synchronizers (bva_sync), and the pointers and the store-to-read paths are bounded by set_max_delay -ignore_clock_latency of 13.333 ns with set_false_path -hold.
 
-Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears s_axis_tready at once, through a synchronizer on clk_link, and leaves the FIFO pointers, the store and the input register alone, so that beats already accepted are kept. The synchronizer's output passes two more clk_link flops before it clears the marker flag and the ready that the handshake uses, so that no register which rst_link_n leaves uncleared sees its assertion between clock edges. While rst_link_n is held no marker is written. When it is released the link side writes one marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
+Each reset is asserted asynchronously and released through a bva_reset_sync in every domain whose registers it clears. rst_core_n clears the clk_core domain and, through a synchronizer on clk_link, the link FIFO's write side and s_axis_tready. rst_link_n clears s_axis_tready at once, through a synchronizer on clk_link, and leaves the FIFO pointers, the store and the input register alone, so that beats already accepted are kept. The synchronizer's output passes two more clk_link flops (link_run) before it clears the marker flag, so that neither the write pointer nor the store sees its assertion between clock edges. The handshake that loads the input register follows s_axis_tready itself, so a beat is taken only at an edge at which the port shows s_axis_tready high, also after a reset pulse that falls between two edges. The input register sees an assertion between edges only while s_axis_tvalid is high at it, which the source must end by the next edge. While rst_link_n is held no marker is written. When it is released the link side writes one marker entry into the FIFO before it raises s_axis_tready, and the front end discards a tile or configuration packet in progress when it reads the marker. No register is cleared by a reset released in the other clock's domain. A discarded tile ends like any other tile for the accumulator (the lanes stop, the queues empty, and the scan-and-clear pass runs without a result).
 
 clk_core's insertion delay must be at most 3.2 ns and its skew at most 0.6 ns, at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The sinks are every register clock pin on clk_core, the registers behind the clock gates included, and the 18 SRAM clock pins. A sink's arrival is the late arrival of the rising edge at its pin, from an ideal edge at the clk_core port driven by a sky130_fd_sc_hd__clkbuf_8, on the routed layout's extracted parasitics, with the functional constraints' 5% late derate on cells and wires. Insertion delay is the latest such arrival, and skew is the latest minus the earliest. The flow's clock report, ``make clock-check`` and every figure in these documents use this definition.
 

@@ -922,7 +922,7 @@ Not covered
 - Scan shift and test_mode, which stay at 0 here and have a simulation of their own (see :doc:`dft`).
 - A long packet cut by rst_core_n after its 2,048th beat.
 - rst_link_n in the overflow case, and rst_core_n while an overflowed tile's result waits in the queue under back-pressure (review finding E6 of release 1.7).
-- A source that lowers s_axis_tvalid asynchronously with its own reset close to a clk_link edge, and one that offers a beat in the first two clk_link edges after asserting rst_link_n against the interface's rule.
+- A source that lowers s_axis_tvalid asynchronously with its own reset close to a clk_link edge. A source that keeps a beat offered at a clk_link edge while rst_link_n is asserted, against the interface's rule, is driven only by the link receiver's unit bench.
 - A reset asserted at the same instant as a clock edge, whose outcome the ports do not define, and both resets asserted together after the power-on reset.
 - Clock periods other than the nominal ones, and clock jitter.
 - Whether a tile or edge RAM word read was written by the tile being analysed. The bound SRAM check only asks that it was written at some time in the run.
