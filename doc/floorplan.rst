@@ -255,20 +255,26 @@ Structure
 
 ``flow/clock_tree.tcl`` builds the clk_core tree from the placed sinks up, in
 the clock stage before the tool's tree builder, which then builds clk_link's
-tree alone:
+tree alone. No register stands in the strips that the SRAM rows leave at the
+north and south die edges, which the clock reaches only through a channel on a
+repeated branch of its own: ``flow/strips.tcl`` moves every register that
+global placement puts there to the nearest channel or row end, one a row down
+its middle, and again after each legalizing of the placement stage, and the
+floorplan check counts registers in the strips. Only the SRAMs' port-1 clock
+pins remain there.
 
 1. The sinks of each clock gate and the free-running sinks are split by
    medians into as few clusters of at most 16 sinks as their count allows,
    each then split again until it lies within 120 um of half-perimeter, and
    each SRAM clock pin gets a cluster of its own. Each cluster gets a
-   clkbuf_8 leaf buffer at its centre. This gives 920 leaves on the final
-   layout.
+   clkbuf_8 leaf buffer at its centre. This gives 926 leaves on the final
+   layout (run bva-20261224-1047).
 2. The leaves of each gate are split in the same way into groups of at most
    three within 100 um, about 30 fF, and each group gets its own copy of the
    gate, with the gate's enable and scan_en. The free-running leaves and the
    SRAM leaves get a clkbuf_4, whose delay at that load is close to the gate
-   copy's. The original gates are removed. This gives 416 gate copies and free
-   buffers at the build, and 261 gate copies and 158 free buffers on the final
+   copy's. The original gates are removed. This gives 429 gate copies and free
+   buffers at the build, and 277 gate copies and 156 free buffers on the final
    layout after the slew repair's copies, so that every register sees its
    gate close by, and the clock crosses the die once, above the gates.
 3. clkinv_16 inverters split the gate copies and free buffers by medians: two
@@ -294,7 +300,10 @@ tree alone:
    clkinv_16's slew is set by its load rather than by the wire's resistance.
    A node that the medians put inside a macro goes to the point on the
    macro's 10 um halo from which its wires to its parent and children are
-   shortest. A child farther than hop_max, 735 um, or one whose load alone
+   shortest, among the points that leave the fewest children beyond hop_max.
+   The centre, whose midpoint lies in the edge RAM, thus stands below it
+   rather than east of it, and neither half of the die starts behind a pair
+   of repeaters that the balancing would pay for with pads in the other. A child farther than hop_max, 735 um, or one whose load alone
    passes 0.17 pF, gets an inverter of its own halfway out along the hop, as
    a repeater would stand, so that no stage is added. hop_max is the wire
    that a clkinv_16 drives to one input within 0.21 ns at the slow corner
@@ -323,8 +332,10 @@ tree alone:
    (clkbuf_2 or a clock delay cell). The balancing is done at the slow corner,
    and the fast and typical corners follow it with less skew (below).
 5. clk_link's tree is the tool's, at a slew aim of 0.150 ns; its first buffer
-   is moved halfway to the clk_link pin, and the slew repair of step 4 holds
-   its cells too.
+   is moved halfway to the clk_link pin. The tool gives every last buffer a
+   clkbuf_16 for some 20 registers, so each takes the weakest clkbuf whose
+   loads stay within 0.19 ns at the slow corner, and the slew repair of step 4
+   holds its cells too.
 
 The bounds at the slow corner stand for the limit of 150 ps on every clock
 pin at the typical corner: there a top net's slew is 0.60 to 0.66 of the slow

@@ -10,6 +10,15 @@ it comes from the final layout, run bva-20261224-0520 (release 1.8).
 Changes by release
 ------------------
 
+Release 1.9 is a new layout of the block, with new base layers, because the
+link receiver's handshake changed. Outline, pins (box for box), ports, clocks
+and constraints are those of release 1.8, and so is every result. A beat is
+now taken only at a clk_link edge at which s_axis_tready is high, also after a
+reset pulse that falls and rises between two edges, so resets need no longer
+last two clock periods. After such a pulse release 1.8 could take the beat that
+the source offered again while s_axis_tready was low, and give a cut tile a
+result or let a cut configuration packet take effect.
+
 Release 1.8 is a new layout of the block, with new base layers, from RTL that
 holds release 1.7's change. Outline, pins (box for box), ports, clocks and
 constraints are those of release 1.7. The results differ as follows. The link

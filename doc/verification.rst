@@ -914,6 +914,26 @@ Release 1.8's RTL holds release 1.7's change, so the bench runs case limits (the
 
 ``make unit`` passes its 12 benches, ``python3 -m pytest -q tests/model`` its 79 tests, and sign-off's lock, design, bench, coverage and mutants checks pass (lines 99.0% and branches 98.2% over both benches; 27 of 30 and 18 of 20 mutants caught with the extra bench).
 
+Release 1.9
+-----------
+
+Release 1.9 mends the link receiver's handshake, which took a re-offered beat while s_axis_tready was low after an rst_link_n pulse between two clk_link edges. The tests were written from the interface before the RTL was changed and failed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before the mend
+     - After
+   * - case short_link_reset in bva_reset_tb, plain and with gaps and stalls
+     - both runs stop at ten errors: the cut tile gives a full result (0x052000000029b0a0) where only the one-beat packet's framing error is due, the held beat is taken twice, the cut configuration packet takes effect, and a given-up tile gives a framing error
+     - pass, 5 pulses, 7 results
+   * - link receiver unit bench, a beat offered with s_axis_tready high as rst_link_n falls 0.15 ns and 10.3 ns before an edge
+     - accept is 1 0.01 ns after the fall
+     - pass, 8 resets between edges, no held input moved
+
+In a clean clone of commit b56e77e the sign-off command's bench, coverage and mutants checks passed with both extra benches.
+
 Not covered
 -----------
 

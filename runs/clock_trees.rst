@@ -1024,3 +1024,47 @@ draws with four threads, one clean clone a version except the first two.
    * - H (commit 7f48b2d), kept
      - on global routes slowed cells and pads stop 0.08 ns short of the latest leaf (was 0.02)
      - runs bva-20261223-0846, -d2, -d3: insertion 2.986, 2.942, 2.866 ns; skew 0.372, 0.371, 0.387 ns; slew 140.8, 134.6, 134.0 ps; every clock check passes at all three corners
+
+Release 1.9: registers out of the strips, and the centre beside the edge RAM
+---------------------------------------------------------------------------
+
+Release 1.8's final layout gave 17.222 mW of clock power against release 1.6's
+15.243 mW. Traced on its final database, the top tree held 196 nets and
+75.2 mm of routed wire against 140 nets and 45.7 mm of half-perimeter on
+release 1.6's tree stage, and 71 of its top cells, with 28.5 mm of wire, served
+only gate copies and free buffers in the strips between the SRAM rows and the
+die's north and south edges. Global placement had put 114 registers there, most
+of them the port-1 read registers of vote RAMs 1 to 3 and tile RAM 3, beside
+the read buffers at the macros' outer edges (release 1.6: 36, all of vote
+RAM 1). Each group of them was reached down a channel by a hop of its own, and
+19 hops took 38 repeaters. A second cause showed once the strips were clear:
+every pad of the tree lay in the east half. The centre's midpoint falls inside
+the edge RAM, and the halo point with the shortest wires, east of it, left the
+west child 790 um away, behind a pair of repeaters, so the balancing padded
+the whole east half up to the west (479 pads on release 1.6's tree as well).
+
+Each attempt ran the whole flow on draw 1 with eight threads and was judged by
+``signoff run signoff/bva.toml --only power`` and ``scripts/clock_power.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Attempt
+     - Change
+     - Result
+   * - A
+     - registers moved out of the strips after global placement
+     - 91 registers back in the strips after improve_placement and legalizing, 11 hops repeated; 15.595 mW
+   * - B
+     - A, again after every legalizing of the placement stage, one a row down the middle of the channel (flow/strips.tcl)
+     - no register in the strips, 5 hops repeated; 15.316 mW (top 3.553, repeaters 0.250, pads 0.782, clk_link 1.733 mW)
+   * - C
+     - B, cells of one node beyond hop_max sharing one chain of repeaters, and clk_link's last buffers trimmed within 0.19 ns
+     - 15.340 mW: the shared chain's last repeater drove two inputs and left the west half later, and the pads rose to 564 (1.027 mW); the link tree fell to 1.589 mW
+   * - D
+     - B with the link trim alone
+     - 15.221 mW, insertion 2.925 ns
+   * - E (commit fd5cc81), kept
+     - D, a node pushed out of a macro taking the halo point with the fewest children beyond hop_max
+     - 14.963 mW: 2 hops repeated, 4 repeaters, 187 pads (0.333 mW); insertion 2.811 ns, skew 0.358 ns at ss_100C_1v60, worst clock-pin slew 142.9 ps at tt_025C_1v80, on the centre's 871 um hop to the west

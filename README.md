@@ -41,6 +41,21 @@ The outline was fixed at RTL freeze (commit 5d8ae22) at a 3,149.16 x 2,099.84 um
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml, so that sign-off holds them to the SDC's design-wide 1.0 ns. The macro view limits them to 0.040 ns, which no sky130hd cell meets on every pin at the slow corner: three drivers were tried (inv_8, inv_16 and clkinv_16 at the pin, runs/sram_pin_drivers.rst), and the clkinv_16 at each pin gives up to 0.0441 ns at ss_100C_1v60 on release 1.8, 14 pins over 0.040 ns. `make sram-pin-slew-check` holds every one of the 198 pins to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95, the figures that the entry's reason gives and names the check by, and `make sram-pin-slew-bad` shows it failing on one pin at 0.047 ns.
 
+## Release 1.9 (not signed off)
+
+Release 1.9 is work in progress from commit b56e77e and is **not signed off**. It holds two changes and their tests:
+
+- **Link handshake.** A beat is taken only at a clk_link edge at which s_axis_tready is high (rtl/bva_link_rx.sv). After an rst_link_n pulse between two edges, release 1.8 could take a re-offered beat while s_axis_tready was low. The case short_link_reset in the pulse testbench tb/bva_reset_tb.sv and the link receiver's unit bench failed before the mend and pass after it. The interface no longer asks for resets of two clock periods.
+- **Clock power.** Registers no longer stand in the strips between the SRAM rows and the die edge (flow/strips.tcl), the tree's centre takes the halo point beside the edge RAM that leaves no child beyond hop_max, and clk_link's last buffers are trimmed (runs/clock_trees.rst, section Release 1.9). On layout run bva-20261224-1047 (final.def f867be0f233d) the clock group takes 14.963 mW, under release 1.6's 15.243 mW and still above the 14.0 mW target.
+
+`make signoff THREADS=4` in a clean clone of b56e77e rebuilt that layout and passed 27 of 30 steps. Three failed and stay open:
+
+- signoff: SIGNOFF FAIL on the record alone (29 of 30 checks passed). The record rows still hold release 1.8's setup slack, cell count, wire length and excepted endpoints (now +1.494 ns, 32,357 cells, 2,484,400 um, 4,296), and `signoff run signoff/bva.toml --record` was not run on the new layout.
+- layer_rc: the global-route estimate of one SRAM read path (vote RAM 1 port 1 to p1_rdata[17]) is 17.73% slower than extraction, over the 5% limit, and draw 3 reads +41.58% on vote RAM 3. The read register stands about 1.6 mm from its SRAM pin, and the global route takes that net on met1 and met2. A layout without the strip change (the other two changes kept) passed this check (worst +3.69%) in a development build; its clock power was not measured.
+- sram_evidence: doc/sram_corner_evidence.inc was written from release 1.8's layout. It is now regenerated from the new layout's evidence, and the step was not run again.
+
+Draws 2 and 3 (final.def 6fbdbde8c9f3 and 774040714997) passed the clock, spares, clock-cell, floorplan and stage-record checks. Draw 3 failed the layer RC check as above. Their clock power was not recorded. CI was not run at this commit. Until these items are closed, release 1.8 (below) is the signed-off release.
+
 ## Release 1.8
 
 Release 1.8 is commit 3bcb0ed; later commits add its records. It is a new layout with new base layers, built from RTL that holds release 1.7's change and mends two design faults, with the outline, pins, macro placement, limits and locked testbench of release 1.7.
