@@ -4,8 +4,10 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db $out/3_1_global_place.odb
 set failures {}
 
-# legal places first: supply pins off the rails read as open
-detailed_placement
+# legal places first: supply pins off the rails read as open; registers
+# stay out of the strips beyond the SRAM rows, as in the placement stage
+source $flow_dir/strips.tcl
+strips::legalize
 
 # constraints that match nothing, read as the sign-off reads them
 set ::hold_test_ports 1

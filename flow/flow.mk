@@ -204,7 +204,7 @@ views-spef-bad: $(OUT)/views/bva.lef
 	grep "FAIL spef ss_100C_1v60 against" $(LOGS)/views_spef_bad.log
 
 # CI: synthesis through global placement, with the placement checks
-$(OUT)/ci/placed.def: $(OUT)/3_1_global_place.odb $(call stamp,ci,$(STAGE_COMMON) flow/ci_checks.tcl)
+$(OUT)/ci/placed.def: $(OUT)/3_1_global_place.odb $(call stamp,ci,$(STAGE_COMMON) flow/ci_checks.tcl flow/strips.tcl)
 	mkdir -p $(OUT)/ci
 	$(call pnr,flow/ci_checks.tcl,ci_checks)
 
