@@ -14,7 +14,13 @@ PNR_RUN := laypnr -exit
 # cell moved
 PLACE_SEED ?= 1
 PNR_STAGE_OPTIONS = PLACE_OPTIONS="-random_seed $(PLACE_SEED)" CTS_OPTIONS="-max_slew 0.150" \
-	REROUTE_OPTIONS="-no_timing" ECO_HOLD_OPTIONS="-hold_missed_only -skip_cell_moves"
+	REROUTE_OPTIONS="-no_timing" ECO_HOLD_OPTIONS="-hold_missed_only -skip_cell_moves" \
+	PNR_HOOKS=$(abspath $(PNR_HOOKS))
+
+# laypnr's own commands that the stages call by a name of the project's own
+# (flow_hooks::net_layers and net_max_length, both set_net_routing), which
+# every stage reads through flow/load.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # simulation and equivalence
 SIM := poppy sim --timescale 1ns/1ps --threads 1 --build-threads 2
