@@ -10,7 +10,7 @@ LOGS        := $(OUT)/logs
 OUTLINE     := $(if $(wildcard flow/outline.tcl),flow/outline.tcl,$(OUT)/outline.tcl)
 
 include flow/sky130hd/sky130hd.mk
-STAGE_COMMON := $(SKY130HD_STAGE_INPUTS) flow/load.tcl flow/settings.tcl $(SDC_FUNC)
+STAGE_COMMON := $(SKY130HD_STAGE_INPUTS) flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(PNR_HOOKS)
 
 FLOW_ENV = OUT=$(abspath $(OUT)) DESIGN=$(DESIGN) TECH_DIR=$(abspath $(TECH_DIR)) THREADS=$(THREADS) \
 	SDC=$(abspath $(SDC_FUNC)) OUTLINE=$(abspath $(OUTLINE)) $(PNR_STAGE_OPTIONS)

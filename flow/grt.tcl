@@ -12,6 +12,98 @@ set grt(antenna_ratio_margin) 30
 foreach {layer adjustment} $grt(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# long nets keep to one layer range in both routers (flow/sky130hd/settings.tcl)
+proc long_nets {span} {
+    set nets {}
+    set limit [expr {$span * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+foreach hook {net_layers net_max_length} {
+    if {[info commands flow_hooks::$hook] eq ""} {
+        error "global route: no hook flow_hooks::$hook; PNR_HOOKS names the layout tool's hooks"
+    }
+}
+set long_nets [long_nets $grt(long_net_span)]
+puts "global route: [llength $long_nets] nets over $grt(long_net_span) um of pin span keep to $layers(long_nets)"
+flow_hooks::net_layers $long_nets $layers(long_nets)
+
+# SRAM read nets, from each dout pin through the logic to the capture
+# registers, which take the half period: each is given a greatest length of
+# twice its pin span, or its span and read_net_slack um if more, so that the
+# global route takes them first where the strips beyond the SRAM rows meet
+# the channels. Without it, read nets that repairs had made took detours of
+# up to 2 mm round a macro in the global route where the router went straight.
+proc read_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+proc read_nets_first {} {
+    set nets {}
+    set seen [dict create]
+    foreach macro [[ord::get_db_block] getInsts] {
+        if {[[$macro getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        foreach pin [$macro getITerms] {
+            if {![string match dout* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            set front [list [$pin getNet]]
+            while {[llength $front]} {
+                set net [lindex $front 0]
+                set front [lrange $front 1 end]
+                if {[dict exists $seen [$net getId]]} {
+                    continue
+                }
+                dict set seen [$net getId] 1
+                lappend nets $net
+                foreach load [$net getITerms] {
+                    set inst [$load getInst]
+                    if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                        continue
+                    }
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                            lappend front [$iterm getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach net $nets {
+        set span [read_net_span $net]
+        flow_hooks::net_max_length $net [expr {max(2.0 * $span, $span + $::grt(read_net_slack))}]
+    }
+    return [llength $nets]
+}
+puts "global route: [read_nets_first] SRAM read nets routed first"
+
 global_route -congestion_report_file $out/reports/5_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -150,12 +242,18 @@ lassign [spares::groups] spare_members spare_centres
 lassign [spares::out_of_reach $spare_centres] far farthest
 puts [format "spares: after placement %d registers beyond reach, farthest %.1f um from a group's centre" [llength $far] $farthest]
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/reports/5_grt_congestion_incremental.rpt
+# every net routed again at once, with the repairs' cells in place: nets that
+# the repairs made were routed one by one round the others, and read nets in
+# the strips beyond the SRAM rows took detours of up to 2 mm round a macro
+# that the router did not take (doc/closure.rst, section Release 1.9)
+puts "global route: [read_nets_first] SRAM read nets routed first"
+global_route -congestion_report_file $out/reports/5_grt_congestion_repaired.rpt -verbose
 
 repair_antennas -iterations $grt(antenna_iterations) -ratio_margin $grt(antenna_ratio_margin)
 detailed_placement
 check_placement -verbose
+puts "global route: [read_nets_first] SRAM read nets routed first"
+global_route -congestion_report_file $out/reports/5_grt_congestion_final.rpt -verbose
 check_antennas
 
 estimate_parasitics -global_routing

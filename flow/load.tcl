@@ -7,6 +7,11 @@ set_thread_count $::env(THREADS)
 source $flow_dir/sky130hd/load.tcl
 source $flow_dir/settings.tcl
 
+# the place-and-route tool's own commands, by hook (PNR_HOOKS)
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 proc read_constraints {} {
     read_sdc $::env(SDC)
     sky130hd::apply_settings
