@@ -542,7 +542,7 @@ The run took 613 s on 8 threads, with 8,441 SAT calls, 5 at the conflict limit. 
 Release 1.7's netlist
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7's ECO (run bva-20261223-0846-eco) puts 16 spare gates into use and moves two gate pins, and keeps every flop and chain of release 1.6. The generator had counted every cell named spare_ as tied; it now counts a spare as tied only while all its inputs sit on tie cells, so the used spares' faults are targeted like any others, and release 1.6's pattern file is unchanged by that. ``make eco-atpg`` on the ECO's hand-off netlist (bva.v sha256 1aacc189ed3b…) gave:
+Release 1.7's ECO (run bva-20261223-0846-eco) puts 16 spare gates into use and moves two gate pins, and keeps every flop and chain of release 1.6. The generator had counted every cell named ``spare_*`` as tied; it now counts a spare as tied only while all its inputs sit on tie cells, so the used spares' faults are targeted like any others, and release 1.6's pattern file is unchanged by that. ``make eco-atpg`` on the ECO's hand-off netlist (bva.v sha256 1aacc189ed3b…) gave:
 
 .. list-table:: Coverage of run bva-20261223-0846-eco's netlist (make eco-atpg, seed 1)
    :header-rows: 1
@@ -608,6 +608,44 @@ Release 1.8 is synthesized from new RTL and laid out again, with 12,589 flops in
      -
 
 The run took 646 s on 8 threads, with 9,286 SAT calls, 4 at the conflict limit. ``make scan-patterns`` simulated all 2,173 patterns on the routed netlist (27,085,100 bits compared, 0 mismatches), and ``make atpg-crosscheck`` found every sampled class in agreement.
+
+Release 1.9's netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.9 is synthesized from new RTL and laid out again, with 12,588 flops in the same eight chains. ``make atpg`` on its hand-off netlist (run bva-20261224-1709, bva.v sha256 cc508eb3e12e…), run by ``make signoff`` in a clean clone of commit ae62500, gave the figures below with the same generator and seed.
+
+.. list-table:: Coverage of run bva-20261224-1709's netlist (make atpg, seed 1)
+   :header-rows: 1
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - faults
+     - 334,344
+     - 262,990
+   * - detected, shift test, tied, redundant, untestable, not detected
+     - 216,876, 99,295, 5,424, 1,684, 10,533, 532
+     - 154,199, 97,225, 5,295, 1,615, 4,199, 457
+   * - fault coverage
+     - 94.56%
+     - 95.60%
+   * - test coverage
+     - 96.62%
+     - 98.18%
+   * - test coverage without the 3,868 faults shown only from random states
+     - 95.44%
+     -
+   * - patterns
+     - 2,201: the shift test, 2,006 clk_core captures, 183 clk_link captures, 10 rst_core_n and 1 rst_link_n reset patterns
+     -
+   * - tester cycles, test time at 25 MHz
+     - 3,514,389, 140.6 ms
+     -
+   * - unload bits masked as unknown
+     - 413,088
+     -
+
+The run took 571 s on 8 threads, with 8,485 SAT calls, 8 at the conflict limit. ``make scan-patterns`` simulated all 2,201 patterns on the routed netlist (27,439,763 bits compared, 0 mismatches), and ``make atpg-crosscheck`` found every sampled class in agreement.
 
 Pattern file
 ~~~~~~~~~~~~

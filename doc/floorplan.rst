@@ -236,10 +236,13 @@ Floor
 The farthest sinks lie about 3.6 mm of Manhattan distance from the pin (the
 north-east registers at 3,130 x 2,090 um). At ss_100C_1v60 a clkinv_16
 repeating a met4 wire every 0.8 to 1.2 mm takes 0.27 to 0.37 ns a stage, or
-0.31 to 0.33 ns a millimetre, with a slew of 0.19 to 0.25 ns. These come from
-the library's tables and the fitted met4 values of 0.464 ohm and 0.165 fF a
-micron (``flow/sky130hd/layer_rc.tcl``), which hold for a minimum-width wire,
-as the top nets are. The wire alone then costs
+0.31 to 0.33 ns a millimetre, with a slew of 0.19 to 0.25 ns. These came from
+the library's tables and the met4 values of 0.464 ohm and 0.165 fF a micron
+that the layer RC table (``flow/sky130hd/layer_rc.tcl``) held until release
+1.9, which hold for a minimum-width wire, as the top nets are. The table now
+holds 0.193 ohm and 0.156 fF, nearer the routed wire's 0.23 ohm
+(doc/closure.rst, section Release 1.9), and the figures were not worked out
+again. The wire alone then costs
 1.1 to 1.2 ns in four stages. Below it every gated register needs its clock
 gate (sdlclkp_4, 0.47 ns from CLK to GCLK at a 0.25 ns slew and 35 fF) and a
 leaf buffer (clkbuf_8 driving 20 flops, 0.38 ns), and the port's clkbuf_8
@@ -267,14 +270,14 @@ pins remain there.
    medians into as few clusters of at most 16 sinks as their count allows,
    each then split again until it lies within 120 um of half-perimeter, and
    each SRAM clock pin gets a cluster of its own. Each cluster gets a
-   clkbuf_8 leaf buffer at its centre. This gives 926 leaves on the final
-   layout (run bva-20261224-1047).
+   clkbuf_8 leaf buffer at its centre. This gives 919 leaves on the final
+   layout (run bva-20261224-1709).
 2. The leaves of each gate are split in the same way into groups of at most
    three within 100 um, about 30 fF, and each group gets its own copy of the
    gate, with the gate's enable and scan_en. The free-running leaves and the
    SRAM leaves get a clkbuf_4, whose delay at that load is close to the gate
-   copy's. The original gates are removed. This gives 429 gate copies and free
-   buffers at the build, and 277 gate copies and 156 free buffers on the final
+   copy's. The original gates are removed. This gives 426 gate copies and free
+   buffers at the build, and 283 gate copies and 154 free buffers on the final
    layout after the slew repair's copies, so that every register sees its
    gate close by, and the clock crosses the die once, above the gates.
 3. clkinv_16 inverters split the gate copies and free buffers by medians: two

@@ -5,14 +5,18 @@ bva is delivered as a hard block of 3168.48 x 2105.28 um with nine SRAM macros
 (sky130_sram_2kbyte_1rw1r_32x512_8) inside it. This section gives what a chip
 that places the block must provide and what it can rely on. Port functions and
 the result format are in :doc:`interface`. Unless a figure names another run,
-it comes from the final layout, run bva-20261224-0520 (release 1.8).
+it comes from the final layout, run bva-20261224-1709 (release 1.9).
 
 Changes by release
 ------------------
 
 Release 1.9 is a new layout of the block, with new base layers, because the
-link receiver's handshake changed. Outline, pins (box for box), ports, clocks
-and constraints are those of release 1.8, and so is every result. A beat is
+link receiver's handshake changed; the placement, the clock tree and the
+global route changed with it (README, section Release 1.9). Outline, pins (box
+for box), ports, clocks and constraints are those of release 1.8, and so is
+every result. The clock arrives earlier: the mean register arrival of clk_core
+fell by 0.123 ns at ss_100C_1v60 and that of clk_link by 0.030 ns (section
+Clocks). A beat is
 now taken only at a clk_link edge at which s_axis_tready is high, also after a
 reset pulse that falls and rises between two edges, so resets need no longer
 last two clock periods. After such a pulse release 1.8 could take the beat that
@@ -223,28 +227,28 @@ balance the block with the classifier and the DRAM interface. Its definition
 (late arrivals with the 5% derate, from a clkbuf_8-driven port, on extracted
 wires) is in :doc:`spec`, section Clocks, resets and modes. The project's clock
 check (``make clock-check``) gave the figures below on the final layout, run
-bva-20261224-0520. Insertion and skew are within the release's own limits of
+bva-20261224-1709. Insertion and skew are within the release's own limits of
 3.05 ns and 0.5 ns at every corner, and every clock pin of both clocks is
-within 150 ps of slew at tt_025C_1v80 (136.6 ps at the worst, registers of
-vote bank 3 behind the clkbuf_2 leaf clk_core_leaf_7_181 over 104 um). The earliest arrival is the
+within 150 ps of slew at tt_025C_1v80 (144.7 ps at the worst, the input of the
+top inverter clk_core_top_0_0_r1_r1, 515 um from the trunk's clkinv_16). The earliest arrival is the
 earliest early arrival over the same sinks, which the chip needs to balance
 hold against the block.
 
-.. csv-table:: clk_core on run bva-20261224-0520, ns
+.. csv-table:: clk_core on run bva-20261224-1709, ns
    :header: "Corner", "Insertion (latest late arrival)", "Earliest early arrival", "Skew", "SRAM clock pins, late", "Mean register arrival", "clk_link mean register arrival"
 
-   ss_100C_1v60, 2.917, 2.278, 0.399, 2.576 to 2.790, 2.588, 1.254
-   tt_025C_1v80, 1.659, 1.291, 0.233, 1.460 to 1.575, 1.461, 0.724
-   ff_n40C_1v95, 1.143, 0.882, 0.168, 0.997 to 1.080, 1.001, 0.500
+   ss_100C_1v60, 2.826, 2.157, 0.442, 2.452 to 2.727, 2.465, 1.224
+   tt_025C_1v80, 1.597, 1.214, 0.256, 1.386 to 1.548, 1.389, 0.701
+   ff_n40C_1v95, 1.094, 0.823, 0.185, 0.946 to 1.056, 0.947, 0.482
 
-Against release 1.6 the mean register arrival of clk_core fell by 0.090 ns at
-ss_100C_1v60 and that of clk_link rose by 0.052 ns. A top that balanced
-release 1.6 or 1.7 must move its clocks by that much.
+Against release 1.8 the mean register arrival of clk_core fell by 0.123 ns at
+ss_100C_1v60 and that of clk_link by 0.030 ns. A top that balanced
+release 1.8 must move its clocks by that much.
 
 The SRAM macros start a read at the falling edge of their clock, which the
 check holds to the insertion limit as well. The falling edge reaches the SRAM
-clock pins 2.601 to 2.828 ns after the clock's fall at ss_100C_1v60, 1.470 to
-1.599 ns at tt_025C_1v80 and 1.001 to 1.095 ns at ff_n40C_1v95.
+clock pins 2.461 to 2.745 ns after the clock's fall at ss_100C_1v60, 1.397 to
+1.558 ns at tt_025C_1v80 and 0.956 to 1.067 ns at ff_n40C_1v95.
 
 The mean register arrival, midway between early and late, is the time from
 which the port budgets count. ``make views`` measures it
@@ -312,26 +316,27 @@ and load above and budgets of zero. The clock-to-output figure is the arrival
 at the pin after the clock edge at the clock pin, the setup figure is the
 period less the setup slack, and the hold figure is the negated hold slack.
 
-.. csv-table:: Port arcs on run bva-20261224-0520, ns
+.. csv-table:: Port arcs on run bva-20261224-1709, ns
    :header: Corner, Arc, Liberty view, Routed block, Difference
 
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.646, 4.875, -0.229
-   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.573, 4.344, +0.229
-   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.540, 0.550, -0.010
-   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.655, 0.661, -0.006
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.568, 2.695, -0.127
-   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.480, 2.356, +0.124
-   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.476, 0.482, -0.006
-   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.459, 0.463, -0.004
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.709, 1.793, -0.084
-   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.642, 1.560, +0.082
-   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.448, 0.452, -0.004
-   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.360, 0.363, -0.003
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], late", 4.097, 4.298, -0.201
+   ss_100C_1v60, "clk_core to m_axis_tdata[0], early", 4.093, 3.887, +0.206
+   ss_100C_1v60, "s_axis_tdata[0] setup to clk_link", 0.462, 0.474, -0.012
+   ss_100C_1v60, "s_axis_tdata[0] hold to clk_link", 0.711, 0.717, -0.006
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], late", 2.284, 2.397, -0.113
+   tt_025C_1v80, "clk_core to m_axis_tdata[0], early", 2.228, 2.116, +0.112
+   tt_025C_1v80, "s_axis_tdata[0] setup to clk_link", 0.445, 0.452, -0.007
+   tt_025C_1v80, "s_axis_tdata[0] hold to clk_link", 0.479, 0.483, -0.004
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], late", 1.531, 1.607, -0.075
+   ff_n40C_1v95, "clk_core to m_axis_tdata[0], early", 1.485, 1.410, +0.074
+   ff_n40C_1v95, "s_axis_tdata[0] setup to clk_link", 0.429, 0.433, -0.004
+   ff_n40C_1v95, "s_axis_tdata[0] hold to clk_link", 0.371, 0.374, -0.003
 
-The setup and hold arcs of the views agree with the routed block within 10 ps
+The setup and hold arcs of the views agree with the routed block within 14 ps
 at every corner, and so do those of m_axis_tready and s_axis_tvalid, which the
-check also times. The largest difference, 10.0 ps, is on the setup of
-s_axis_tdata[0] at ss_100C_1v60. The clock-to-output arcs hold delays without the
+check also times. The largest difference, 13.8 ps, is on the setup of
+m_axis_tready at ss_100C_1v60, and the Liberty view is the earlier on every
+check arc. The clock-to-output arcs hold delays without the
 constraints' 5% derate. The late arc is the block's own figure divided by
 1.05, and the early arc the block's figure divided by 0.95, within 10 ps at
 every corner. A top that gives the bva instance the same 5% cell-delay derate
@@ -399,7 +404,7 @@ and vssd1 join. The grid is described in :doc:`floorplan` (section Power grid).
 
 The sign-off's IR drop analysis fed each net at the west and east ends of its
 77 met5 straps (signoff/bva_power.toml) and found a static drop of at most
-0.465% (8.36 mV) on each net, at 145.4 mW of workload power including 7.2 mW
+0.465% (8.37 mV) on each net, at 145.5 mW of workload power including 7.2 mW
 on each SRAM. The block's budget is 3% of 1.80 V (54 mV) on each net. A top level must
 feed both ends of every met5 strap, as the analysis did, and hold its own drop
 to those points within the chip's budget less the block's 3%, because the
@@ -437,21 +442,21 @@ control of clk_core, clk_link, both resets, scan_en, test_mode, scan_in and the
 stream inputs, and direct observation of scan_out and the stream outputs,
 or translate the file to the paths it provides.
 
-.. list-table:: Test figures on run bva-20261224-0520's netlist
+.. list-table:: Test figures on run bva-20261224-1709's netlist
    :header-rows: 1
 
    * - Figure
      - Value
    * - stuck-at faults
-     - 341,282 (262,356 collapsed)
+     - 334,344 (262,990 collapsed)
    * - test coverage
-     - 96.70% (95.58% without faults shown by the shift test only from random states)
+     - 96.62% (95.44% without faults shown by the shift test only from random states)
    * - fault coverage
-     - 94.65%
+     - 94.56%
    * - patterns
-     - 2,173
+     - 2,201
    * - tester cycles, time at 25 MHz
-     - 3,469,701, 138.8 ms
+     - 3,514,389, 140.6 ms
 
 The SRAM arrays are not tested, and neither are at-speed faults. The full list
 of what the patterns leave out is in :doc:`dft`, section What the test does not
@@ -461,14 +466,15 @@ again.
 Spare cells
 -----------
 
-The block carries 65 spare groups for metal-only changes, 1,101 cells and 130
+The block carries 64 spare groups for metal-only changes, 1,086 cells and 128
 ties in all, placed where the registers are, so that every register of the
-final layout lies within 200 um of a group (at most 175.8 um, at
-g_tile[2].u_tile_ram.p1_rdata[23]). Each group holds the same base mix
+final layout lies within 200 um of a group (at most 178.9 um, at
+u_accum.g_bank[0].u_bank.written_data[4]). Each group holds the same base mix
 (:doc:`floorplan`, section Spare cells): an inv_2, an inv_4, a buf_4, two
 nand2_1, two nor2_1, a nand3_1, a nor3_1, an a21oi_1, an o21ai_1, an xor2_1, a
-mux2_1, an sdfxtp_1 and an sdfrtp_1, with two conb_1 ties. The 62 groups
-within 75 um of a top clock wire also hold a clkbuf_16 and a clkinv_16, the
+mux2_1, an sdfxtp_1 and an sdfrtp_1, with two conb_1 ties. The 63 groups
+within 75 um of a top clock wire (62 of them within 60 um, as the spares
+check counts) also hold a clkbuf_16 and a clkinv_16, the
 cells of the top tree, so that a change can repeat a weak or long clock net
 or strengthen a top inverter by metal alone. The hand-off netlist and the
 GDS contain them.
@@ -490,7 +496,7 @@ spare flops have CLK, D, SCD, SCE and, for sdfrtp_1, RESET_B tied low, so they
 are never clocked: an sdfrtp_1 spare is held at 0 by RESET_B, an sdfxtp_1
 spare keeps its power-up value, and neither belongs to a scan chain. ``doc/spare_groups.csv``
 lists each group's centre and cell count on the final layout, written by
-``make spares-check`` (``scripts/check_spares.py``) from run bva-20261224-0520.
+``make spares-check`` (``scripts/check_spares.py``) from run bva-20261224-1709.
 
 A metal-only change that takes a spare must rewire it as follows:
 
@@ -500,8 +506,8 @@ A metal-only change that takes a spare must rewire it as follows:
 - Clock a spare flop from a leaf buffer under the same clock gate as the
   registers that it joins, or from a free-running leaf if they are
   free-running. ``doc/clock_leaves.csv`` (``make clock-leaves``, written by
-  ``scripts/clock_leaves.py`` from run bva-20261224-0520) gives every leaf buffer of
-  clk_core (917 of them) with its output net, place, sink count and the gate
+  ``scripts/clock_leaves.py`` from run bva-20261224-1709) gives every leaf buffer of
+  clk_core (919 of them) with its output net, place, sink count and the gate
   above it. A leaf under another unit's gate stops the flop whenever that unit
   is idle.
 - Take RESET_B from the same reset net as the registers that it joins, which
@@ -517,12 +523,12 @@ A metal-only change that takes a spare must rewire it as follows:
   its tie check, fails if a listed cell is still fully tied, and reports the
   spares left in each group (``make spares-check-used`` shows each case).
 - Sign the change off with a ``[frozen]`` table in its own sign-off
-  configuration, whose start is release 1.8's final DEF and which keeps
+  configuration, whose start is release 1.9's final DEF and which keeps
   base_layers, pins and outline, with the spares taken under except. That is
   the sign-off command's test that the change is metal-only.
 
 The ECO round (``flow/eco.tcl``) routes a change incrementally after its
-edits, then places filler cells again. In release 1.8 it carries only the
+edits, then places filler cells again. In release 1.9 it carries only the
 hold repair of :doc:`closure`, section Hold ECO, which is a base-layer change.
 
 SRAM timing
@@ -656,20 +662,20 @@ What was run
 ------------
 
 ``make views`` ran as part of ``make flow`` on the final layout of run
-bva-20261224-0520. The read-back (flow/views_check.py, written to
+bva-20261224-1709. The read-back (flow/views_check.py, written to
 build/bva/reports/views_check.txt) passed all 37 items. These cover the 173
 port bits in the netlist, the LEF and each Liberty view, the supply pins on
-met4 and met5, the corner of each view, 44,315 nets in each SPEF against the
+met4 and met5, the corner of each view, 42,570 nets in each SPEF against the
 netlist's nets of two or more pins and, net by net, against a second
 extraction of the same layout, and the nine SRAMs in both netlists and in the
 GDS with the kit's shapes. Both constraint files were read back on the
-routed block, with 1.78 ns of worst setup slack (func, ss_100C_1v60, on
-sign-off's extraction) and 0.09 ns of worst hold slack (ff_n40C_1v95).
+routed block, with 1.68 ns of worst setup slack (func, ss_100C_1v60, on
+sign-off's extraction) and 0.08 ns of worst hold slack (ff_n40C_1v95).
 After sign-off, ``make views-spef-signoff`` found each hand-off SPEF equal to
 sign-off's parasitics of its corner on every net, and ``make views-spef-bad``
 gave the check a slow SPEF extracted without cut resistance, which failed on
-all 44,315 nets.
-The read-back lists the 130 spare flops' clock pins as unclocked, which they
+all 42,570 nets.
+The read-back lists the 128 spare flops' clock pins as unclocked, which they
 are by design, and rst_core_n and rst_link_n without an input delay, since
 they are asynchronous resets.
 ``make views-check-bad`` gives the

@@ -303,4 +303,4 @@ The modes are func and scan_shift. All registers are muxed-D scan flops in eight
 RTL freeze
 ----------
 
-The RTL was frozen at commit 5d8ae22 (the SRAM wrapper with inv_16 pin drivers). Synthesis of that RTL gives 32,539 cells, 12,584 of them registers, and 2,975,037 um2 of cell and macro area (414,191 um2 of standard cells and 2,560,846 um2 in the nine macros). At 45% starting utilization and 1.5:1 this fixes the core at 3,149.16 x 2,099.84 um (6,612,732 um2) and the die at 3,168.48 x 2,105.28 um (6,670,538 um2), written in flow/outline.tcl. The test cases and benches may change after the freeze. A later change to the RTL needs a reason from a report, a review or a failing test. The outline stays fixed through such changes. Release 1.8's RTL (the overflow encoding, the ratios above the ball area and the link reset's path to the write side, each from a failing test) gives 33,655 cells, 12,589 of them registers, and 2,974,567 um2 of cell and macro area with the slow copy of the SRAM view.
+The RTL was frozen at commit 5d8ae22 (the SRAM wrapper with inv_16 pin drivers). Synthesis of that RTL gives 32,539 cells, 12,584 of them registers, and 2,975,037 um2 of cell and macro area (414,191 um2 of standard cells and 2,560,846 um2 in the nine macros). At 45% starting utilization and 1.5:1 this fixes the core at 3,149.16 x 2,099.84 um (6,612,732 um2) and the die at 3,168.48 x 2,105.28 um (6,670,538 um2), written in flow/outline.tcl. The test cases and benches may change after the freeze. A later change to the RTL needs a reason from a report, a review or a failing test. The outline stays fixed through such changes. Release 1.8's RTL (the overflow encoding, the ratios above the ball area and the link reset's path to the write side, each from a failing test) gives 33,655 cells, 12,589 of them registers, and 2,974,567 um2 of cell and macro area with the slow copy of the SRAM view. Release 1.9's RTL (the link receiver's handshake taken from s_axis_tready, from a failing test) gives 32,366 cells, 12,588 of them registers, and 2,974,221 um2. That is 1,289 cells fewer than release 1.8's, far more than the handshake's own logic, and the difference in the synthesized netlist was not traced.

@@ -932,7 +932,7 @@ Release 1.9 mends the link receiver's handshake, which took a re-offered beat wh
      - accept is 1 0.01 ns after the fall
      - pass, 8 resets between edges, no held input moved
 
-In a clean clone of commit b56e77e the sign-off command's bench, coverage and mutants checks passed with both extra benches.
+In a clean clone of commit b56e77e the sign-off command's bench, coverage and mutants checks passed with both extra benches. In a clean clone of commit ae62500, release 1.9's layout, they passed again within SIGNOFF PASS, and the release run failed on the mutant bar alone (runs/release_1_9.rst).
 
 Not covered
 -----------

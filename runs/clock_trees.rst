@@ -1026,7 +1026,7 @@ draws with four threads, one clean clone a version except the first two.
      - runs bva-20261223-0846, -d2, -d3: insertion 2.986, 2.942, 2.866 ns; skew 0.372, 0.371, 0.387 ns; slew 140.8, 134.6, 134.0 ps; every clock check passes at all three corners
 
 Release 1.9: registers out of the strips, and the centre beside the edge RAM
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 Release 1.8's final layout gave 17.222 mW of clock power against release 1.6's
 15.243 mW. Traced on its final database, the top tree held 196 nets and
@@ -1068,3 +1068,15 @@ Each attempt ran the whole flow on draw 1 with eight threads and was judged by
    * - E (commit fd5cc81), kept
      - D, a node pushed out of a macro taking the halo point with the fewest children beyond hop_max
      - 14.963 mW: 2 hops repeated, 4 repeaters, 187 pads (0.333 mW); insertion 2.811 ns, skew 0.358 ns at ss_100C_1v60, worst clock-pin slew 142.9 ps at tt_025C_1v80, on the centre's 871 um hop to the west
+
+The layout with attempt E failed the layer RC check, and the global route
+stage and the layer RC table were changed for it (doc/closure.rst, section
+Release 1.9). The new table's clock wire resistance for the placement
+estimates is 1.211 ohm/um against 1.028, and the tree builder chose 125
+clkbuf_16 leaf buffers against 80 on attempt E. On the development layout
+that release 1.9's final layout equals, run bva-20261224-1620 (final.def
+f316e2a203e0), the clock group takes 15.158 mW (top inverters 3.754,
+repeaters 0.142 with 6 cells, pads 0.218 with 105 cells, leaf buffers 6.920,
+free buffers 1.071, gate copies 1.455, clk_link and other clock cells
+1.597 mW), 0.195 mW above attempt E, 0.085 mW under release 1.6's 15.243 mW
+and above the 14.0 mW target.

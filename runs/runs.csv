@@ -60,3 +60,24 @@ bva-20261223-0846-eco,2122a55fc736,eco views,1.778,,0.000,,0.093,,0,3233332,49,2
 bva-20261224-0520,2d1832af02fb,views,1.781,5.061,0.000,0.429,0.091,,0,3238566,49,2.917,0.399,"sign-off run (SIGNOFF PASS); clock check","release 1.8 final layout (draw 1): new base layers from the mended RTL, SRAM pin nets held before placement, commit 1c27bf6 in a clean clone"
 bva-20261224-0520-d2,2e25eca1e9a1,views,1.388,5.085,0.000,0.389,0.095,,0,3229201,49,2.906,0.352,"stage record (final layout, kit's extraction), setup at ff from the route stage; clock check",the same flow on placement draw 2
 bva-20261224-0520-d3,94a4e2804356,views,1.328,5.070,0.000,0.424,0.091,,0,3231852,49,2.893,0.383,"stage record (final layout, kit's extraction), setup at ff from the route stage; clock check",the same flow on placement draw 3
+bva-20261224-1047,f867be0f233d,views,1.494,4.95,0.000,0.398,0.069,,0,3231889,49,,,"route stage report; layer RC check","release 1.9's first layout: registers out of the strips, the centre snap and the clk_link trim; clock group 14.963 mW; layer RC +17.73%, fails"
+bva-20261224-1047-d2,6fbdbde8c9f3,views,1.727,4.908,0.000,0.425,0.086,,0,3230669,49,,,"route stage report; layer RC check","the same flow on placement draw 2; layer RC +3.76%; clock group 14.681 mW"
+bva-20261224-1047-d3,774040714997,views,1.838,4.899,0.000,0.434,0.077,,0,3236453,49,,,"route stage report; layer RC check","the same flow on placement draw 3; layer RC +41.58%, fails; clock group 14.754 mW"
+bva-20261224-1505,c6d9cd1aae1e,views,1.485,4.914,0.000,0.399,0.069,,0,3231987,49,,,"route stage report; layer RC check","layer RC attempt A: the router's layer choice without timing; +5.80%, fails"
+bva-20261224-1507,04e54e6f71cf,views,1.463,4.925,0.000,0.398,0.068,,0,3236073,49,,,"route stage report; layer RC check","layer RC attempt B: nets over 400 um held to met3-met4; +4.94%; the new table was fitted to this layout"
+bva-20261224-1524,9b3c46a4d4ac,views,1.741,5.076,0.000,0.477,0.087,,0,3234406,49,,,"route stage report; layer RC check","attempt B on draw 2; +6.15%, fails"
+bva-20261224-1525,1a0026f55e90,views,1.843,4.879,0.000,0.441,0.087,,0,3240233,49,,,"route stage report; layer RC check","attempt B on draw 3; +35.63%, fails"
+bva-20261224-1507,fffc2c6c7eec,views,1.952,4.935,0.000,0.399,0.07,,0,3238410,49,,,"route stage report; layer RC check","layer RC attempt C: as B at 250 um; +9.73%, fails"
+bva-20261224-1526,d202c0ce3bae,views,1.666,4.964,0.000,0.451,0.087,,0,3237085,49,,,"route stage report; layer RC check","layer RC attempt D: B with the new table; -3.88%; clock group 15.140 mW"
+bva-20261224-1539,b75d3bb9120c,views,1.806,4.908,0.000,0.387,0.081,,0,3242495,49,,,"route stage report; layer RC check","attempt D on draw 2; +32.01%, fails"
+bva-20261224-1539,4d7f247b76a1,views,1.559,5.016,0.000,0.492,0.076,,0,3234096,49,,,"route stage report; layer RC check","attempt D on draw 3; -6.02%, fails"
+bva-20261224-1540,9790bba725f0,views,1.632,4.963,0.000,0.455,0.085,,0,3237092,49,,,"route stage report; layer RC check","layer RC attempt E: D with a full global route after the repairs; -4.01%; clock group 15.155 mW"
+bva-20261224-1551,48f906f338a0,views,1.805,4.947,0.000,0.391,0.079,,0,3242583,49,,,"route stage report; layer RC check","attempt E on draw 2; +30.66%, fails"
+bva-20261224-1550,e5942913c524,views,1.57,4.983,0.000,0.49,0.082,,0,3234098,49,,,"route stage report; layer RC check","attempt E on draw 3; +3.58%"
+bva-20261224-1602,324310b6202d,views,1.644,5.074,0.000,0.448,0.087,,0,3237026,49,,,"route stage report; layer RC check","layer RC attempt F: E with a second full route after the antenna repair; -1.57%"
+bva-20261224-1602,bcf8d4121c88,views,1.808,4.92,0.000,0.387,0.084,,0,3242605,49,,,"route stage report; layer RC check","attempt F on draw 2; +31.04%, fails"
+bva-20261224-1601,3a3e63ebe33c,views,1.527,5.013,0.000,0.496,0.084,,0,3234091,49,,,"route stage report; layer RC check","attempt F on draw 3; -5.49%, fails"
+bva-20261224-1620,f316e2a203e0,views,1.678,5.073,0.000,0.447,0.083,,0,3234803,49,,,"route stage report; layer RC check","layer RC attempt G, kept: F with the SRAM read nets routed first; -1.96%; the release's final layout equals it byte for byte"
+bva-20261224-1709,f316e2a203e0,views,1.679,5.111,0.000,0.418,0.075,,0,3234803,49,2.826,0.442,"sign-off run (SIGNOFF PASS); clock check","release 1.9 final layout (draw 1): long nets held to met3-met4, SRAM read nets routed first, full global routes, new layer RC table; commit ae62500 in a clean clone, equal to run bva-20261224-1620"
+bva-20261224-1709-d2,167827ce0fa9,views,1.816,5.034,0.000,0.429,0.091,,0,3241132,49,2.852,0.405,"stage record (final layout, kit's extraction), setup at ff and hold at ss from the route stage; clock check",the same flow on placement draw 2 (development tree; up to date for make in the clone)
+bva-20261224-1709-d3,975a403f7a84,views,1.562,5.015,0.000,0.470,0.091,,0,3233331,49,2.721,0.351,"stage record (final layout, kit's extraction), setup at ff and hold at ss from the route stage; clock check",the same flow on placement draw 3 (development tree; up to date for make in the clone)

@@ -2,59 +2,85 @@
 
 bva is the ball-grid-array void analyzer of an inline X-ray joint-inspection processor. It takes a 64x64-pixel region of interest around each solder ball over a 64-bit AXI4-Stream (two pixel words a beat, at 50 MHz), corrects it for dark offset and gain, finds the ball's edge points with a Sobel gradient, locates the centre by gradient voting into four SRAM accumulator banks, sets the radius from a histogram of edge distances, and measures the voids inside the ball against their local 7x7 mean. For every ball it returns one 64-bit result beat with the ball ID, diameter, void count, total and largest void ratio and status flags, on a second AXI4-Stream at the 75 MHz core clock. It is one flat sky130hd block with nine 512x32 SRAM macros, the first block through the team's sky130 flow.
 
-<img src="doc/layout.png" alt="layout of run bva-20261224-0520" width="480">
+<img src="doc/layout.png" alt="layout of run bva-20261224-1709" width="480">
 
-Layout of run bva-20261224-0520 (release 1.8's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
+Layout of run bva-20261224-1709 (release 1.9's final layout): tile and vote RAMs in rows along the north and south edges, the edge RAM in the central band.
 
 ## Targets and results
 
-Figures are from the final layout of release 1.8, run bva-20261224-0520, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_8.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_9.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
-| Function, every result beat against the reference model | 12 testbench runs | 12 pass on RTL, synthesized and routed netlists (random and all-ones starts); the extra bench's overflow and nested_voids runs pass on the RTL | met |
-| Resets alone, in mid-traffic and in the cycle of a handshake, with a transfer in the first cycle after each release | no port takes a transfer while its logic is in reset, outcomes as in doc/interface.rst | link_reset and core_reset runs pass; the link receiver's unit bench holds every uncleared register's inputs through rst_link_n falling between edges | met |
+| Function, every result beat against the reference model | 12 testbench runs | 12 pass on RTL, synthesized and routed netlists (random and all-ones starts); the extra benches' overflow, nested_voids and short_link_reset runs pass on the RTL | met |
+| Resets alone, in mid-traffic and in the cycle of a handshake, with a transfer in the first cycle after each release | no port takes a transfer while its logic is in reset, outcomes as in doc/interface.rst | link_reset, core_reset and short_link_reset (rst_link_n pulses between two clk_link edges) runs pass; the link receiver's unit bench holds every uncleared register's inputs through rst_link_n falling between edges and takes no beat while s_axis_tready is low | met |
 | Tiles taken at the link rate, one 2,048-beat tile every 3,072 core cycles; tile_cycles, the mean interval between results of the workload case | at most 3,072 | 3,063 (the mean moves with the change in latency over the run; doc/interface.rst, section Throughput and back-pressure) | met |
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
-| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 33,646 after synthesis with 4 lanes (release 1.6: 32,488) | met, within 1.5 times the plan |
+| Standard cells | about 37,000, vote lanes set to the nearer of 3 and 4 (runs/lane_count.rst) | 32,357 after synthesis with 4 lanes (release 1.8: 33,646) | met, within 1.5 times the plan |
 | Starting utilization, 1.5:1 outline | 45% | 44.99% at RTL freeze (final 49%) | met |
-| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.781 ns (scan_shift +8.667 ns) with the SRAM at 2.64 times its view (release 1.6: +1.778) | met |
-| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.091 ns (release 1.6: +0.093) | met |
+| clk_core 13.333 ns setup at ss_100C_1v60, both modes | slack at least 0 | +1.679 ns (scan_shift +6.650 ns) with the SRAM at 2.64 times its view (release 1.8: +1.781) | met |
+| Hold at ff_n40C_1v95 (and every corner), both modes | slack at least 0 | +0.075 ns (release 1.8: +0.091) | met |
 | Port budgets (9.0, 10.0, 5.3 and 5.3 ns), clk_link 20 ns, scan shift 40 ns | as specified | sign-off slack, sdc and clocks checks pass | met |
-| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.917, tt 1.659, ff 1.143 ns (2.906 and 2.893 ns at ss on draws 2 and 3) | met |
-| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.399, tt 0.233, ff 0.168 ns (0.352 and 0.383 ns at ss on draws 2 and 3) | met |
-| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 136.6, 138.8 and 137.3 ps on the three draws | met |
-| Clock cells on the technology set-up's list (make clock-cells-check) | every cell of both trees | 1,963 cells of 13 kinds, all on the list | met |
-| SRAM address and mask pin slew (make sram-pin-slew-check) | 0.040 ns, the macro view's limit | 0.0441 ns at ss_100C_1v60 (bound 0.046 ns), 0.0306 ns at tt_025C_1v80, 0.0245 ns at ff_n40C_1v95 | **missed** at ss_100C_1v60 (below) |
-| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,101 cells (3.27%) in 65 groups, at most 175.8 um (178.7 and 176.3 um on draws 2 and 3) | met |
-| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 17.222 mW of 146.47 mW (15.948 and 15.719 mW on draws 2 and 3; release 1.6: 15.243 of 145.04) | **missed** (both) |
-| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.467% (8.40 mV) at most, fed at the 154 ends of the met5 straps | met |
-| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -2.42, -2.29 and +2.79%, median 0.25, 0.21 and 0.29% on the three draws | met |
-| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261224-0520, -d2 and -d3 within its guard | met |
+| clk_core insertion delay, every corner, SRAM pins included (make clock-check) | at most 3.2 ns; since release 1.1 at most 3.05 ns on every draw | ss 2.826, tt 1.597, ff 1.094 ns (2.852 and 2.721 ns at ss on draws 2 and 3) | met |
+| clk_core skew, every corner | at most 0.6 ns; since release 1.1 at most 0.5 ns | ss 0.442, tt 0.256, ff 0.185 ns (0.405 and 0.351 ns at ss on draws 2 and 3) | met |
+| Slew at every clock pin of clk_core and clk_link (registers, clock gates, tree cell inputs, SRAM clock pins) at tt_025C_1v80, three draws | at most 150 ps | 144.7, 142.5 and 145.3 ps on the three draws | met |
+| Clock cells on the technology set-up's list (make clock-cells-check) | every cell of both trees | 1,730 cells of 13 kinds, all on the list (1,816 and 1,698 on draws 2 and 3) | met |
+| SRAM address and mask pin slew (make sram-pin-slew-check) | 0.040 ns, the macro view's limit | 0.0444 ns at ss_100C_1v60 (bound 0.046 ns; 8 of 198 pins over 0.040 ns), 0.0307 ns at tt_025C_1v80, 0.0246 ns at ff_n40C_1v95 | **missed** at ss_100C_1v60 (below) |
+| Spare cells, every register within reach of a group (make spares-check) | 2 to 4% of the synthesized standard cells, at most 200 um | 1,086 cells (3.36%) in 64 groups, at most 178.9 um (174.4 and 174.6 um on draws 2 and 3) | met |
+| Clock power at the sign-off workload (scripts/clock_power.py) | at most 14.0 mW; since release 1.3 not above release 1.2's 15.66 mW | 15.158 mW of 145.47 mW (15.165 and 15.044 mW on draws 2 and 3; release 1.8: 17.222 of 146.47; release 1.6: 15.243 of 145.04) | **missed** at 14.0 mW; within 15.66 mW and release 1.6's 15.243 mW on every draw |
+| Static IR drop per rail, 4 mA per SRAM | at most 3% | 0.465% (8.37 mV) at most, fed at the 154 ends of the met5 straps | met |
+| Layer RC: global-route against extracted delay, 1,000 worst setup paths | each within 5%, median within 2% | worst -1.96, +4.75 and -4.90%, median 0.35, 0.65 and 0.44% on the three draws | met, within 0.3 points of the limit on draws 2 and 3 |
+| Stage guard bands, last three full runs | stage WNS minus routed WNS within the guard | every stage of runs bva-20261224-1709, -d2 and -d3 within its guard | met |
 | DRC and LVS, routing and antennas | clean | clean | met |
-| Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.70%, fault coverage 94.65%, 2,173 patterns, 138.8 ms at 25 MHz; every pattern passes in gate-level simulation (release 1.6: 96.72%) | met |
+| Stuck-at test coverage of the hand-off netlist (make atpg) | at least 95% | 96.62%, fault coverage 94.56%, 2,201 patterns, 140.6 ms at 25 MHz; every pattern passes in gate-level simulation (release 1.8: 96.70%) | met |
 | Mutants caught | 85% of 30 and 70% of 20 in control logic | 27 of 30 and 18 of 20 with the bound checks of the extra bench; 25 of 30 (83.3%) and 17 of 20 by the main bench alone, which binds at a release | met at sign-off, **missed at a release** |
 
 The outline was fixed at RTL freeze (commit 5d8ae22) at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.8's layout is run bva-20261224-0520, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte, gives SIGNOFF PASS and passes every project step (runs/release_1_8.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target stands missed, and so does the macro's slew limit at the slow corner.
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.9's layout is run bva-20261224-1709, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte and gives SIGNOFF PASS, and every project step passes on it (runs/release_1_9.rst; the SRAM evidence step passed once its generated document was renewed, on the same layout). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target of 14.0 mW stands missed, and so does the macro's slew limit at the slow corner.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml, so that sign-off holds them to the SDC's design-wide 1.0 ns. The macro view limits them to 0.040 ns, which no sky130hd cell meets on every pin at the slow corner: three drivers were tried (inv_8, inv_16 and clkinv_16 at the pin, runs/sram_pin_drivers.rst), and the clkinv_16 at each pin gives up to 0.0441 ns at ss_100C_1v60 on release 1.8, 14 pins over 0.040 ns. `make sram-pin-slew-check` holds every one of the 198 pins to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95, the figures that the entry's reason gives and names the check by, and `make sram-pin-slew-bad` shows it failing on one pin at 0.047 ns.
 
-## Release 1.9 (not signed off)
+## Release 1.9
 
-Release 1.9 is work in progress from commit b56e77e and is **not signed off**. It holds two changes and their tests:
+Release 1.9 is the commit that adds this section; later commits add its records. It is a new layout with new base layers, with the outline, pins, macro placement, limits and locked testbench of release 1.8.
 
-- **Link handshake.** A beat is taken only at a clk_link edge at which s_axis_tready is high (rtl/bva_link_rx.sv). After an rst_link_n pulse between two edges, release 1.8 could take a re-offered beat while s_axis_tready was low. The case short_link_reset in the pulse testbench tb/bva_reset_tb.sv and the link receiver's unit bench failed before the mend and pass after it. The interface no longer asks for resets of two clock periods.
-- **Clock power.** Registers no longer stand in the strips between the SRAM rows and the die edge (flow/strips.tcl), the tree's centre takes the halo point beside the edge RAM that leaves no child beyond hop_max, and clk_link's last buffers are trimmed (runs/clock_trees.rst, section Release 1.9). On layout run bva-20261224-1047 (final.def f867be0f233d) the clock group takes 14.963 mW, under release 1.6's 15.243 mW and still above the 14.0 mW target.
+- **Link handshake.** A beat is taken only at a clk_link edge at which s_axis_tready is high (rtl/bva_link_rx.sv). After an rst_link_n pulse between two edges, release 1.8 could take a re-offered beat while s_axis_tready was low, give a cut tile a result and let a cut configuration packet take effect. The case short_link_reset in the pulse testbench tb/bva_reset_tb.sv and the link receiver's unit bench failed before the mend and pass after it. The interface no longer asks for resets of two clock periods.
+- **Clock power.** No register stands in the strips between the SRAM rows and the die edge (flow/strips.tcl), the tree's centre takes the halo point beside the edge RAM that leaves no child beyond hop_max, and clk_link's last buffers are trimmed (runs/clock_trees.rst, section Release 1.9). The clock group takes 15.158 mW on the final layout, against release 1.8's 17.222 mW, and 15.165 and 15.044 mW on draws 2 and 3, each under release 1.6's 15.243 mW and above the 14.0 mW target.
+- **Layer RC.** The first layout with these changes (run bva-20261224-1047) failed the layer RC check at +17.73%, and its draw 3 at +41.58%, on SRAM read paths whose long nets the global route and the router took on different layers or ways. Signal nets whose pins span over 400 um now keep to met3-met4 in both routers, the SRAM read nets are routed first with a greatest length of twice their span, the global route stage ends with two full global routes, and the layer RC table is fitted again (doc/closure.rst, section Release 1.9, with seven attempts). The place-and-route tool's own command for the first two is called through the hooks in tools/. The check reads -1.96, +4.75 and -4.90% on the three draws. The new table's clock wire value costs 0.195 mW of the clock power above.
+- **CI placement.** CI's placement checks legalize as the placement stage does, so that no register returns to a strip; CI failed on seven such registers at commit 55fd150.
 
-`make signoff THREADS=4` in a clean clone of b56e77e rebuilt that layout and passed 27 of 30 steps. Three failed and stay open:
+| Figure | Release 1.8, run bva-20261224-0520 | Release 1.9, run bva-20261224-1709 |
+| --- | --- | --- |
+| Synthesized cells | 33,646 | 32,357 |
+| Setup slack at ss_100C_1v60, func / scan_shift | +1.781 / +8.667 ns | +1.679 / +6.650 ns |
+| Hold slack at ff_n40C_1v95 | +0.091 ns | +0.075 ns |
+| clk_core insertion / skew at ss_100C_1v60 | 2.917 / 0.399 ns | 2.826 / 0.442 ns |
+| Worst clock-pin slew at tt_025C_1v80 | 136.6 ps | 144.7 ps |
+| Power at the sign-off workload, clock group | 146.47 mW, 17.222 mW | 145.47 mW, 15.158 mW |
+| Static IR drop | 0.467% | 0.465% |
+| Wire length | 2,581,384 um | 2,533,920 um |
+| Spare cells; farthest register | 1,101 in 65 groups; 175.8 um | 1,086 in 64 groups; 178.9 um |
+| Layer RC worst error, median | -2.42%, 0.25% | -1.96%, 0.35% |
+| SRAM address and mask pins at ss_100C_1v60, worst | 0.0441 ns (14 of 198 over 0.040 ns) | 0.0444 ns (8 of 198 over 0.040 ns) |
+| Stuck-at test coverage, patterns, test time at 25 MHz | 96.70%, 2,173, 138.8 ms | 96.62%, 2,201, 140.6 ms |
 
-- signoff: SIGNOFF FAIL on the record alone (29 of 30 checks passed). The record rows still hold release 1.8's setup slack, cell count, wire length and excepted endpoints (now +1.494 ns, 32,357 cells, 2,484,400 um, 4,296), and `signoff run signoff/bva.toml --record` was not run on the new layout.
-- layer_rc: the global-route estimate of one SRAM read path (vote RAM 1 port 1 to p1_rdata[17]) is 17.73% slower than extraction, over the 5% limit, and draw 3 reads +41.58% on vote RAM 3. The read register stands about 1.6 mm from its SRAM pin, and the global route takes that net on met1 and met2. A layout without the strip change (the other two changes kept) passed this check (worst +3.69%) in a development build; its clock power was not measured.
-- sram_evidence: doc/sram_corner_evidence.inc was written from release 1.8's layout. It is now regenerated from the new layout's evidence, and the step was not run again.
+`make signoff THREADS=4` in a fresh clone of commit ae62500, which differs from the release commit in documents and records only, rebuilt the layout byte for byte (final.def f316e2a203e0, final.odb 18e884feb524, as in the development build), gave SIGNOFF PASS (30 checks, the record among them; setup +1.679 ns, hold +0.075 ns) and passed 29 of its 30 steps. The SRAM evidence step failed on its document alone, which had been written from release 1.9's first layout; the document was generated again from the clone's evidence (commit 1637487), and `make sram-evidence` then passed in the same clone at that commit. Draws 2 and 3 (runs bva-20261224-1709-d2 and -d3), built in a development tree and found up to date by make in the clone, passed the clock, layer RC, spares, clock-cell, floorplan and stage-margin checks. `signoff run signoff/bva.toml --release` in the same clone failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.8). CI at ae62500, with the environment emptied, gave 15 passed and 0 failed.
 
-Draws 2 and 3 (final.def 6fbdbde8c9f3 and 774040714997) passed the clock, spares, clock-cell, floorplan and stage-record checks. Draw 3 failed the layer RC check as above. Their clock power was not recorded. CI was not run at this commit. Until these items are closed, release 1.8 (below) is the signed-off release.
+Release 1.9's final database, build/bva/final.odb of run bva-20261224-1709 (DEF hash f316e2a203e0), is the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. Release 1.7's ECO scripts, patches and configuration stay in the tree and run at commit 798ed55; neither make nor CI runs them.
+
+Misses and limits of release 1.9:
+
+- Clock power: 15.158 mW on the final layout, 15.165 and 15.044 mW on draws 2 and 3, above the 14.0 mW target. The layer RC changes cost 0.195 mW of it on the final layout, through 45 more clkbuf_16 leaf buffers.
+- SRAM address and mask pins: 8 pins over the macro's 0.040 ns at ss_100C_1v60, at most 0.0444 ns, after three drivers tried; the typical and fast corners meet it.
+- Layer RC: the worst errors of draws 2 and 3 (+4.75% and -4.90%) lie within 0.3 points of the 5% limit. The table was fitted to a development layout (final.def 04e54e6f71cf) that no commit rebuilds.
+- SRAM read registers: the architecture puts port 1's capture registers in the outer channel, next to the macro. The placer puts most of them on the far side of their macro row (217 of the 256 read bits of the row macros on run bva-20261224-1047), so the half-period read wire goes round the macro. Timing meets with it, and this release does not change it.
+- Hold slack at ff_n40C_1v95 fell from +0.091 to +0.075 ns. The worst hold path is now an input, s_axis_tdata[29] to u_link_rx.beat_data[29] on clk_link, at the port budget's minimum of 0.0 ns; why it moved from release 1.8 was not traced.
+- The synthesized netlist has 1,289 cells fewer than release 1.8's, far more than the handshake's own logic; the difference was not traced.
+- The latency bound's 250 cycles of allowance for the void step rest on bench runs of an instrumented copy of the testbench that is not in the repository.
+- A source that lowers s_axis_tvalid asynchronously with its own reset near an edge is outside the block's timing.
+- The locked case framing expects release 1.6's result of its overflowed tile, so the bench runs case limits in its place.
+- The SRAM corner figures as estimates, the test-pattern gaps and the mutant bar at a release stand as at release 1.6.
 
 ## Release 1.8
 
