@@ -1,7 +1,7 @@
 Release 1.9
 ===========
 
-Release 1.9 is the commit that adds this record, a new layout with new base layers. Its RTL
+Release 1.9 is commit 0ff2687, a new layout with new base layers. Its RTL
 mends the link receiver's handshake, and the layout changes the placement, the
 clock tree and the global route. Its final layout is run bva-20261224-1709
 (final.def f316e2a203e0), with draws 2 and 3 as runs bva-20261224-1709-d2 and
@@ -217,7 +217,7 @@ them:
 
 ``bash .ci/run`` in a fresh clone of ae62500, under ``env -i`` with only
 PATH, an empty HOME and THREADS=4, gave 15 passed and 0 failed from 17:04 to
-17:21 UTC, the floorplan targets of CI's placed DEF among them.
+17:21 UTC, the floorplan targets of CI's placed DEF among them, and the same at the release commit 0ff2687 from 18:50 to 19:05 UTC.
 
 Not run or not met
 ------------------

@@ -43,7 +43,7 @@ The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signof
 
 ## Release 1.9
 
-Release 1.9 is the commit that adds this section; later commits add its records. It is a new layout with new base layers, with the outline, pins, macro placement, limits and locked testbench of release 1.8.
+Release 1.9 is commit 0ff2687; later commits add its records. It is a new layout with new base layers, with the outline, pins, macro placement, limits and locked testbench of release 1.8.
 
 - **Link handshake.** A beat is taken only at a clk_link edge at which s_axis_tready is high (rtl/bva_link_rx.sv). After an rst_link_n pulse between two edges, release 1.8 could take a re-offered beat while s_axis_tready was low, give a cut tile a result and let a cut configuration packet take effect. The case short_link_reset in the pulse testbench tb/bva_reset_tb.sv and the link receiver's unit bench failed before the mend and pass after it. The interface no longer asks for resets of two clock periods.
 - **Clock power.** No register stands in the strips between the SRAM rows and the die edge (flow/strips.tcl), the tree's centre takes the halo point beside the edge RAM that leaves no child beyond hop_max, and clk_link's last buffers are trimmed (runs/clock_trees.rst, section Release 1.9). The clock group takes 15.158 mW on the final layout, against release 1.8's 17.222 mW, and 15.165 and 15.044 mW on draws 2 and 3, each under release 1.6's 15.243 mW and above the 14.0 mW target.
@@ -65,7 +65,7 @@ Release 1.9 is the commit that adds this section; later commits add its records.
 | SRAM address and mask pins at ss_100C_1v60, worst | 0.0441 ns (14 of 198 over 0.040 ns) | 0.0444 ns (8 of 198 over 0.040 ns) |
 | Stuck-at test coverage, patterns, test time at 25 MHz | 96.70%, 2,173, 138.8 ms | 96.62%, 2,201, 140.6 ms |
 
-`make signoff THREADS=4` in a fresh clone of commit ae62500, which differs from the release commit in documents and records only, rebuilt the layout byte for byte (final.def f316e2a203e0, final.odb 18e884feb524, as in the development build), gave SIGNOFF PASS (30 checks, the record among them; setup +1.679 ns, hold +0.075 ns) and passed 29 of its 30 steps. The SRAM evidence step failed on its document alone, which had been written from release 1.9's first layout; the document was generated again from the clone's evidence (commit 1637487), and `make sram-evidence` then passed in the same clone at that commit. Draws 2 and 3 (runs bva-20261224-1709-d2 and -d3), built in a development tree and found up to date by make in the clone, passed the clock, layer RC, spares, clock-cell, floorplan and stage-margin checks. `signoff run signoff/bva.toml --release` in the same clone failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.8). CI at ae62500, with the environment emptied, gave 15 passed and 0 failed.
+`make signoff THREADS=4` in a fresh clone of commit ae62500, which differs from the release commit in documents and records only, rebuilt the layout byte for byte (final.def f316e2a203e0, final.odb 18e884feb524, as in the development build), gave SIGNOFF PASS (30 checks, the record among them; setup +1.679 ns, hold +0.075 ns) and passed 29 of its 30 steps. The SRAM evidence step failed on its document alone, which had been written from release 1.9's first layout; the document was generated again from the clone's evidence (commit 1637487), and `make sram-evidence` then passed in the same clone at that commit. Draws 2 and 3 (runs bva-20261224-1709-d2 and -d3), built in a development tree and found up to date by make in the clone, passed the clock, layer RC, spares, clock-cell, floorplan and stage-margin checks. `signoff run signoff/bva.toml --release` in the same clone failed on the mutant bar alone (25 of 30 caught by the main bench, as at releases 1.0 to 1.8). CI at ae62500 and at the release commit 0ff2687, with the environment emptied, gave 15 passed and 0 failed (runs/release_1_9.rst).
 
 Release 1.9's final database, build/bva/final.odb of run bva-20261224-1709 (DEF hash f316e2a203e0), is the start of later metal-only changes; doc/spare_groups.csv and doc/clock_leaves.csv list its spare groups and clock leaves. Release 1.7's ECO scripts, patches and configuration stay in the tree and run at commit 798ed55; neither make nor CI runs them.
 
