@@ -53,6 +53,7 @@ unit:
 -include scripts/closure.mk
 -include scripts/atpg.mk
 -include scripts/sram.mk
+-include scripts/uncertainty.mk
 -include scripts/sram_tolerance.mk
 
 .PHONY: signoff

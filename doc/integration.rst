@@ -578,6 +578,16 @@ instead. Both give the same hold requirement, +0.0265 ns at every macro input
 one number, as in the kit's typical view; with corner views of the macro, time
 hold from them and drop the uncertainty.
 
+An uncertainty on a pin replaces the clock's there for setup as well as for
+hold in the sign-off timer, and a pin given -hold alone is timed for setup with
+no uncertainty at all. The same branch therefore also gives the macros' clock
+pins the clocks' setup uncertainty, 0.400 ns in the functional mode and
+1.200 ns in scan shift. A chip that adds the hold uncertainty at these pins
+must add the setup uncertainty with it. ``make uncertainty-check`` reads, in
+each mode and corner as sign-off's session reads the constraints, the
+uncertainty of the worst setup and hold path into each macro port and of each
+clock's worst path, and requires at least the specification's least.
+
 The hand-off constraints (views/bva_func.sdc and bva_scan_shift.sdc) keep only
 the typical branch of these derates, because they come with Liberty views of
 the block that already hold the macro's corner timing. A chip that times the
@@ -634,7 +644,8 @@ relies on the block:
   their hold at ff_n40C_1v95 against the hold margin above, which counts
   from 0.42 times the view's -0.056 ns; with real corner views, the hold
   uncertainty at the macros' clock pins in the fast branch of both constraint
-  files goes back to the clocks' 0.050 ns
+  files goes back to the clocks' 0.050 ns, or both the pins' setup and hold
+  uncertainty are dropped together
 - the clk0 and clk1 pin capacitance at each corner, which moves the SRAM clock
   pins' arrival (2.504 to 2.676 ns for the falling edge at ss_100C_1v60 on the
   final layout) and the insertion figures of this section

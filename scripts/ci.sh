@@ -37,6 +37,8 @@ step atpg_crosscheck_short make atpg-crosscheck "${ci_atpg[@]}" THREADS="$thread
 step atpg_crosscheck_bad_short make atpg-crosscheck-bad "${ci_atpg[@]}" THREADS="$threads"
 
 # constraints and taps on the placed layout, and the floorplan and scan targets
+step uncertainty make uncertainty-check UNC_DEF=build/bva/ci/placed.def
+step uncertainty_bad make uncertainty-check-bad UNC_DEF=build/bva/ci/placed.def
 step signoff_early signoff run signoff/bva.toml --early build/bva/ci/placed.def -j "$threads" --out build/signoff/ci_early
 step floorplan_targets python3 scripts/check_floorplan.py build/bva/ci/placed.def
 

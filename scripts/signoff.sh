@@ -21,6 +21,8 @@ step views_spef_signoff make views-spef-signoff
 step views_spef_bad make views-spef-bad THREADS="$threads"
 
 # targets that the sign-off command does not measure
+step uncertainty make uncertainty-check
+step uncertainty_bad make uncertainty-check-bad
 step clock_tree make clock-check THREADS="$threads"
 step clock_cells make clock-cells-check
 step clock_cells_bad make clock-cells-bad

@@ -75,6 +75,9 @@ sram-evidence-bad: $(SRAM_EVIDENCE)/drivers.tsv $(EVIDENCE_TECH) scripts/sram_co
 	mkdir -p $(SRAM_BAD)/hold
 	awk '{ n += sub(/-hold 0\.0825 /, "-hold 0.0325 ") } { print } END { exit n != 1 }' \
 	    $(SDC_FUNC) > $(SRAM_BAD)/hold/bva_func.sdc
+	mkdir -p $(SRAM_BAD)/hold_alone
+	awk '/^ *set_clock_uncertainty -setup .*sram_master/ { n++; next } { print } END { exit n != 1 }' \
+	    $(SDC_FUNC) > $(SRAM_BAD)/hold_alone/bva_func.sdc
 	@test -n "$(SRAM_SS_VIEW)" || { echo "sram evidence: no ss_100C_1v60 view beside $(EVIDENCE_TECH)"; exit 1; }
 	sed -E '1s/: delay x[0-9.]+,/: delay x2.3,/' $(SRAM_SS_VIEW) > $(SRAM_BAD)/tech/sram/$(notdir $(SRAM_SS_VIEW))
 	@head -1 $(SRAM_BAD)/tech/sram/$(notdir $(SRAM_SS_VIEW)) | grep -q ': delay x2\.3,' \
@@ -89,7 +92,8 @@ sram-evidence-bad: $(SRAM_EVIDENCE)/drivers.tsv $(EVIDENCE_TECH) scripts/sram_co
 	$(call sram_bad_case,sdc_late_2_53,--check $(SRAM_CORNERS) --sdc $(SRAM_BAD)/bva_func.sdc $(SDC_SCAN),bva_func\.sdc ss_100C_1v60 -late -cell_delay: 2\.530)
 	$(call sram_bad_case,tech_delay_2_3,--check $(SRAM_CORNERS) --tech $(SRAM_BAD)/tech/tech.json,_ss_100C_1v60\.lib \(ss_100C_1v60\): .* delay x2\.3[^0-9])
 	$(call sram_bad_case,sdc_hold_0_0325,--check $(SRAM_CORNERS) --sdc $(SRAM_BAD)/hold/bva_func.sdc $(SDC_SCAN),bva_func\.sdc ff_n40C_1v95 hold uncertainty at the SRAM clock pins: 0\.0325, expected 0\.0825)
-	@echo "sram evidence: all six bad cases fail, each for its reason"
+	$(call sram_bad_case,sdc_hold_alone,--check $(SRAM_CORNERS) --sdc $(SRAM_BAD)/hold_alone/bva_func.sdc $(SDC_SCAN),bva_func\.sdc ff_n40C_1v95 setup uncertainty at the SRAM clock pins: none)
+	@echo "sram evidence: all seven bad cases fail, each for its reason"
 
 # slew at the SRAM address and mask pins, one corner a session, against the bounds
 # that the sign-off configuration's reason for them states

@@ -1162,7 +1162,9 @@ def render_bounds(ev):
              "uncertainty, which a pin's uncertainty replaces, plus the view's hold value times (figure - 1), "
              "which the check requires to four decimals; it equals the "
              "copies' scaled hold only while every hold value of the view is one number, which the check "
-             "also requires. A clock uncertainty on the macro in any other branch or side fails.")
+             "also requires. A pin's uncertainty replaces the clock's for setup as well, so the branch also "
+             "gives the pins clk_core's setup uncertainty, which the check requires too. A clock uncertainty "
+             "on the macro in any other branch fails.")
     L.append("")
     L.append("The flow reads the technology set-up's scaled copies of the view instead (tech.json, sram "
              "views and repair_views). The first line of each copy must name the toml's delay and "
@@ -1382,6 +1384,8 @@ def walk_sdc(commands, branch, found, master):
             text = " ".join(targets)
             if "get_clocks" in text and "clk_core" in text and ("hold" in sides or not sides):
                 found["clock_hold"].append({"branch": branch, "value": value})
+            if "get_clocks" in text and "clk_core" in text and ("setup" in sides or not sides):
+                found["clock_setup"].append({"branch": branch, "value": value})
             if "sram_master" in text or master in text:
                 if not re.search(r"clk\*", text):
                     found["problems"].append(f"an SRAM clock uncertainty on {text}, not on the macros' clock pins")
@@ -1410,7 +1414,7 @@ def check_sdc(paths, figures, master, say, hold_range=None):
     ok = True
     expected = expected_derates(figures)
     for path in paths:
-        found = {"names": {}, "branches": [], "derates": [], "uncertainties": [], "clock_hold": [],
+        found = {"names": {}, "branches": [], "derates": [], "uncertainties": [], "clock_hold": [], "clock_setup": [],
                  "problems": []}
         with open(path, encoding="utf-8") as handle:
             walk_sdc(tcl_commands(handle.read()), None, found, master)
@@ -1460,19 +1464,34 @@ def check_uncertainty(path, found, figures, hold_range, say):
     # Sign-off takes an early check derate below 1 for relief, so the fast hold figure is hold
     # uncertainty at the macros' clock pins in the fast branch. An uncertainty on a pin replaces the
     # clock's there, so it is clk_core's hold uncertainty plus -hold x (1 - figure), which equals the
-    # copies' max(value, value x figure) only while every hold value of the view is one number.
+    # copies' max(value, value x figure) only while every hold value of the view is one number. It
+    # replaces the setup uncertainty too, so the branch must also give the pins clk_core's setup
+    # uncertainty, or the setup checks into the macros carry none.
     ok = True
     base = [u["value"] for u in found["clock_hold"] if u["branch"] is None]
     if len(base) != 1 or base[0] is None or any(u["branch"] is not None for u in found["clock_hold"]):
         say(f"{path}: clk_core's hold uncertainty is set {len(base)} times outside the corner branches "
             f"and {len(found['clock_hold']) - len(base)} times inside, expected once outside: FAIL")
         return False
+    setup_base = [u["value"] for u in found["clock_setup"] if u["branch"] is None]
+    if len(setup_base) != 1 or setup_base[0] is None or any(u["branch"] is not None for u in found["clock_setup"]):
+        say(f"{path}: clk_core's setup uncertainty is set {len(setup_base)} times outside the corner branches "
+            f"and {len(found['clock_setup']) - len(setup_base)} times inside, expected once outside: FAIL")
+        return False
     corner = "ff_n40C_1v95"
     for u in found["uncertainties"]:
-        if u["branch"] != corner or u["side"] != "hold":
+        if u["branch"] != corner:
             say(f"{path}: SRAM clock uncertainty -{u['side']} {u['value']} in the "
-                f"{u['branch'] or 'unbranched'} part, expected only -hold in the {corner} branch: FAIL")
+                f"{u['branch'] or 'unbranched'} part, expected only in the {corner} branch: FAIL")
             ok = False
+    setup = [u["value"] for u in found["uncertainties"] if u["branch"] == corner and u["side"] == "setup"]
+    if len(setup) != 1 or setup[0] is None or round(setup[0], 4) != round(setup_base[0], 4):
+        say(f"{path} {corner} setup uncertainty at the SRAM clock pins: {setup or 'none'}, expected one of "
+            f"{setup_base[0]:.4f} ns (clk_core's, which a pin's uncertainty replaces): FAIL")
+        ok = False
+    else:
+        say(f"{path} {corner} setup uncertainty at the SRAM clock pins: {setup[0]:.4f}, expected "
+            f"{setup_base[0]:.4f} ns (clk_core's, which a pin's uncertainty replaces): ok")
     got = [u["value"] for u in found["uncertainties"] if u["branch"] == corner and u["side"] == "hold"]
     if hold_range is None or hold_range[0] != hold_range[1] or hold_range[0] > 0:
         say(f"{path} {corner}: the view's hold values {hold_range} are not one negative number, so no "

@@ -8,7 +8,7 @@ Layout of run bva-20261224-1709 (release 1.9's final layout): tile and vote RAMs
 
 ## Targets and results
 
-Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_9.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_9.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). At ff_n40C_1v95 the hold figure reaches sign-off as 0.0825 ns of hold uncertainty at the macros' clock pins, which take the clocks' setup uncertainty with it, since an uncertainty on a pin replaces the clock's for both checks (`make uncertainty-check`). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
@@ -81,6 +81,7 @@ Misses and limits of release 1.9:
 - A source that lowers s_axis_tvalid asynchronously with its own reset near an edge is outside the block's timing.
 - The locked case framing expects release 1.6's result of its overflowed tile, so the bench runs case limits in its place.
 - The SRAM corner figures as estimates, the test-pattern gaps and the mutant bar at a release stand as at release 1.6.
+- Release 1.9's sign-off record was made with constraints that gave the macros' clock pins a hold uncertainty alone at ff_n40C_1v95, so that the sign-off timer took no setup uncertainty on the checks into the macros at that corner. Its setup figures are those of ss_100C_1v60, where the pins take no uncertainty of their own, and the layout does not change with the mended constraints (final.def f316e2a203e0 from them).
 
 ## Release 1.8
 
@@ -365,7 +366,7 @@ Not in the release: metal fill (the top level must fill the block's area, doc/in
 
 The project needs these tools on the PATH: the sign-off command `signoff`, the team's synthesis, place-and-route, simulation and equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)), OpenROAD with sta, Yosys, KLayout, Magic, Netgen and Verilator, the SAT solvers z3 and yices-sat and a C compiler for the pattern generator, the sky130A kit in `$PDK_ROOT` with its SRAM macros, Python 3 with numpy and pytest, and rumur for `make model`. `bash tools/required.sh` checks them.
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the sign-off command on the sources (lock, design, testbench, coverage and mutants), the reference model's tests, the unit benches, the flow through global placement, the equivalence check of that netlist, the scan shift simulation, a short run of the test-pattern steps on the placed netlist, the clock uncertainty check and its bad case on the placed layout, the early sign-off of the placed layout and the floorplan targets, and ends with a line of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
@@ -376,14 +377,15 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 | `make model` | the Murphi models of the vote crossbar and bank pipeline (not in CI) |
 | `make flow` | synthesis to routed GDS and the hand-off views in build/bva/views |
 | `make views` | the hand-off views of the final layout, each read back, with the report in build/bva/reports/views_check.txt |
-| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock tree, clock cells, layer RC, stage margins, floorplan, spares, SRAM corner timing and pin slew, scan shift, four-state reset, equivalence and the test patterns |
+| `make signoff` | the layout from this checkout, the sign-off command, then the project's own checks of clock uncertainty, clock tree, clock cells, layer RC, stage margins, floorplan, spares, SRAM corner timing and pin slew, scan shift, four-state reset, equivalence and the test patterns |
 | `make clock-cells-check`, `make clock-cells-bad` | both clock trees against the technology set-up's clock-cell list, and a tree with an excluded cell, which must fail |
 | `make sram-pin-slew-check`, `make sram-pin-slew-bad` | the SRAM address and mask pins' slew at each corner against the bounds of their sign-off reason, and one pin over, which must fail |
 | `make atpg` | stuck-at test patterns and the fault list of the hand-off netlist in build/atpg (doc/dft.rst, section Manufacturing test) |
 | `make scan-patterns`, `make scan-patterns-bad` | every pattern simulated on the routed netlist, and the two cases that must fail |
 | `make atpg-crosscheck`, `make atpg-crosscheck-bad` | a sample of the fault classes checked again, and the case with planted wrong claims |
 | `make scan-test-timing` | timing of scan_in, the reset bypass and scan_en on the hand-off views |
-| `make sram-evidence`, `make sram-evidence-check`, `make sram-evidence-bad` | the SRAM corner evidence table against its copy in doc/, the corner figures held to the evidence, the constraints and the scaled views, and six bad cases that must fail |
+| `make sram-evidence`, `make sram-evidence-check`, `make sram-evidence-bad` | the SRAM corner evidence table against its copy in doc/, the corner figures held to the evidence, the constraints and the scaled views, and seven bad cases that must fail |
+| `make uncertainty-check`, `make uncertainty-check-bad` | the clock uncertainty that the sign-off timer applies on the worst setup and hold path into each SRAM port and on each clock's worst path, in every mode and corner, against the specification's least, and constraints whose SRAM clock pins have -hold alone, which must fail |
 | `make sram-tolerance`, `make sram-tolerance-bad` | the read-delay and constraint tolerance of each group of SRAMs in a sign-off run's sessions (`SIGNOFF_OUT`), and two cases that must fail |
 | `make sram-arc-compare` | the SRAM read arcs in the flow's and in sign-off's sessions, one path of each group |
 
