@@ -104,6 +104,9 @@ The generator checks each tile against the property that it is meant to exercise
    * - nested_voids
      - 10
      - nested one-pixel rings in radius-29 balls with void_margin 0, whose total void area (up to 4,247) or single void area (3,248, and 4,259 past the labeller's saturation at 4,095) exceeds the ball area of 2,629, a radius-12 ball with 563 of void area over 441, two radius-4 balls, and ordinary tiles between them; every ratio above the ball area reads 1023
+   * - borders
+     - 3
+     - a void along the right and along the left edge, two columns wide, brighter in the column beside the border than in the border column, so that the border pixels stay candidates only while the window repeats the border column for all three columns past the edge; the generator checks on the model that taking the column beside the border for any one of the six columns past the two edges changes void_ratio, and a ball whose judged disc reaches no border column fails that check (tests/model)
    * - review
      - 12
      - R1 (voids of radius 3, 5, 8 and 11 in a radius-25 ball), R2 and R3 (five void-free balls between pixels with accept_fraction 230, and a half-circle arc that is rejected), R4 (a void 10 px off centre) and R7 (a 0 to 255 edge)

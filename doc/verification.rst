@@ -148,7 +148,7 @@ The SRAM check tells the tile and edge RAMs from the vote banks by instance name
 Runs
 ----
 
-The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds five runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), and ``+case=nested_voids`` plain and with gaps and stalls (seed 9). The link reset pulse testbench below is a second extra bench with two runs of its own.
+The runs are the plusargs entries of design.json, each run once with +period_ns=13.333 added last. The extra bench of the bound checks repeats the same entries and adds seven runs, which the sign-off command's coverage and mutant checks run: ``+case=overflow`` plain, with stalls (seed 7) and with gaps and stalls (seed 8), ``+case=nested_voids`` plain and with gaps and stalls (seed 9), and ``+case=borders`` plain and with gaps and stalls (seed 11). The link reset pulse testbench below is a second extra bench with two runs of its own.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +490,7 @@ Mutants and coverage
      - 17 of 20 (85%)
      - 70%
 
-The edges case was added for the first draw's survivors and caught seven of them. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
+The edges case was added for the first draw's survivors and caught seven of them. The borders case is for six one-line faults of the window sums in bva_void_seg that every other run passes: in the word at either edge, one of the three columns past the border takes the column beside the border (column 1 or 62) in place of the border column. The edges case's voids cover both border columns alike, so the faults change no window sum's candidate there. Each fault was built into a copy of the RTL and run in the main bench's binary: both borders runs fail on it, on the border tile's void_ratio (46 in place of 73), and the edges run passes. These six are not among the sign-off command's draws below, whose figures come from runs without the borders case. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
 
 Three mutants of the draw over all modules survive, and at a release, where only the main bench counts, five. Each breaks a rule of the Specification, and its bound check fails on it in the RTL runs. In the mutant runs only the ports, the macros and the clock-gate cells can be watched.
 

@@ -697,8 +697,76 @@ def short_link_reset():
     return case
 
 
+# a void along the tile's left or right edge whose column next to the border is brighter than the
+# border column: the border pixel's window takes the border column three times for the columns past
+# the edge, so it stays a candidate (not a seed) only while all three are that column; with the
+# neighbour's brighter pixel in any of the three it falls below void_low
+BORDER_CENTRE_OFFSET = 24
+BORDER_LEVEL = 102
+BORDER_NEXT_LEVEL = 112
+
+
+def border_stripe_pixels(side, seed):
+    ball = Ball(14, (BORDER_CENTRE_OFFSET if side == "right" else -BORDER_CENTRE_OFFSET, 0), seed=seed)
+    pixels = ball.image()
+    cx, cy = ball.centre
+    rows = np.arange(SIZE)
+    border, beside = (SIZE - 1, SIZE - 2) if side == "right" else (0, 1)
+    for column, level in ((border, BORDER_LEVEL), (beside, BORDER_NEXT_LEVEL)):
+        # the stripe keeps 1.5 pixels inside the ball's rim
+        inside = (column - cx) ** 2 + (rows - cy) ** 2 <= (14 - 1.5) ** 2
+        pixels[inside, column] = level
+    return pixels
+
+
+def border_window_sums(side, tap):
+    # the specification's window sums, with the tap-th column past the border (0 the nearest) taking
+    # the column beside the border in place of the border column
+    def sums(pixels):
+        half = model.WINDOW // 2
+        padded = np.pad(np.asarray(pixels, dtype=np.int64), half, mode="edge")
+        if side == "right":
+            padded[:, half + SIZE + tap] = padded[:, half + SIZE - 2]
+        else:
+            padded[:, half - 1 - tap] = padded[:, half + 1]
+        total = np.zeros((SIZE, SIZE), dtype=np.int64)
+        for dy in range(model.WINDOW):
+            for dx in range(model.WINDOW):
+                total += padded[dy:dy + SIZE, dx:dx + SIZE]
+        return total
+    return sums
+
+
+def changes_at_each_border_tap(side, pixels):
+    # the result must differ when any one of the three columns past the border takes the column beside it
+    others = []
+    kept = model.window_sums
+    try:
+        for tap in range(model.WINDOW // 2):
+            model.window_sums = border_window_sums(side, tap)
+            others.append(model.analyse_tile(dict(model.DEFAULTS), pixels=pixels).fields)
+    finally:
+        model.window_sums = kept
+    return lambda fields: all(fields["void_ratio"] != other["void_ratio"] for other in others)
+
+
+def borders():
+    case = Case("borders", 12, "Voids along the tile's right and left edges, two columns wide, with the column "
+                "beside the border brighter than the border column. The window of a border pixel repeats the "
+                "border column for the three columns past the edge. The border pixels stay candidates only "
+                "while all three are that column, so that taking the column beside the border for any one "
+                "of them changes void_ratio, which the generator checks on the model for each of the six.")
+    for side, seed in (("right", 1201), ("left", 1202)):
+        pixels = border_stripe_pixels(side, seed)
+        reach = {"void_extent": lambda extent: extent[0] == SIZE - 1} if side == "right" else {}
+        case.tile(f"radius 14 at the {side} edge, void in the two columns at the border, brighter beside it",
+                  pixels, accepted=1, void_count=1, fields=changes_at_each_border_tap(side, pixels), **reach)
+    case.tile("radius 15 at the end", Ball(15, (0.5, -0.5), seed=1203).image(), accepted=1, void_count=0)
+    return case
+
+
 CASES = [smoke, workload, config, limits, review, link_reset, core_reset, edges, overflow, nested_voids,
-         short_link_reset]
+         short_link_reset, borders]
 
 
 # files

@@ -49,6 +49,8 @@ plusargs = [
   "+case=overflow +gaps=1 +stall=1 +seed=8",
   "+case=nested_voids",
   "+case=nested_voids +gaps=1 +stall=1 +seed=9",
+  "+case=borders",
+  "+case=borders +gaps=1 +stall=1 +seed=11",
 ]
 
 # rst_link_n pulses between two clk_link edges, whose timings the main bench refuses

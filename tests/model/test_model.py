@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["smoke", "workload", "config", "limits", "review", "link_reset", "core_reset", "edges", "overflow",
-              "nested_voids", "short_link_reset"]
+              "nested_voids", "short_link_reset", "borders"]
 
 # reported over true void area, by void radius (doc/model.rst)
 R1_TOLERANCE = {3: (0.85, 1.20), 5: (0.90, 1.10), 8: (0.90, 1.10), 11: (0.90, 1.10)}
@@ -335,6 +335,16 @@ def test_cases_match_the_generator(tmp_path):
 def test_generator_stops_on_a_wrong_property():
     case = gen_cases.Case("check", 99, "")
     case.tile("void-free ball claimed to hold a void", gen_cases.Ball(15, seed=1).image(), void_count=1)
+    with pytest.raises(ValueError):
+        case.expected()
+
+
+def test_border_check_fails_on_a_tile_without_a_border_void():
+    # a ball at the middle, whose judged disc reaches no border column, gives the same result whatever
+    # column the window takes past the border
+    pixels = gen_cases.Ball(15, seed=1).image()
+    case = gen_cases.Case("check", 99, "")
+    case.tile("ball at the middle", pixels, fields=gen_cases.changes_at_each_border_tap("right", pixels))
     with pytest.raises(ValueError):
         case.expected()
 

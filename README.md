@@ -12,7 +12,7 @@ Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
-| Function, every result beat against the reference model | 12 testbench runs | 12 pass on RTL, synthesized and routed netlists (random and all-ones starts); the extra benches' overflow, nested_voids and short_link_reset runs pass on the RTL | met |
+| Function, every result beat against the reference model | 12 testbench runs | 12 pass on RTL, synthesized and routed netlists (random and all-ones starts); the extra benches' overflow, nested_voids, borders and short_link_reset runs pass on the RTL | met |
 | Resets alone, in mid-traffic and in the cycle of a handshake, with a transfer in the first cycle after each release | no port takes a transfer while its logic is in reset, outcomes as in doc/interface.rst | link_reset, core_reset and short_link_reset (rst_link_n pulses between two clk_link edges) runs pass; the link receiver's unit bench holds the write pointer's and the store's inputs through rst_link_n falling between edges, and the input register's in a cycle without a handshake, and takes no beat while s_axis_tready is low | met |
 | Tiles taken at the link rate, one 2,048-beat tile every 3,072 core cycles; tile_cycles, the mean interval between results of the workload case | at most 3,072 | 3,063 (the mean moves with the change in latency over the run; doc/interface.rst, section Throughput and back-pressure) | met |
 | Edge points in each measured workload tile | at least 192 | at least 226 | met |
