@@ -46,8 +46,8 @@ if {$sram_corner eq "ss_100C_1v60"} {
     # pins, the capture clock of every hold check into the macro, therefore
     # take the clocks' hold uncertainty of 0.050 ns plus the same 0.0325 ns
     # (0.056 x (1 - 0.42)). An uncertainty on a pin replaces the clock's there
-    # for setup and hold alike, so the pins also take the clocks' setup
-    # uncertainty, 1.200 ns.
+    # for setup and hold alike, and names no clock, so the pins also take the
+    # largest setup uncertainty of the mode's clocks, 1.200 ns.
     set_timing_derate -early 0.225 -cell_delay $sram_cells
     set_timing_derate -late 1.10 -cell_delay $sram_cells
     set_clock_uncertainty -setup 1.200 [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input && name =~ clk*"]

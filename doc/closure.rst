@@ -905,7 +905,7 @@ The SRAM macro, sky130_sram_2kbyte_1rw1r_32x512_8, comes with a typical Liberty 
 
 The fast read figure of 0.25 lies below the fastest driver of an SRAM pin on the release's layouts, an inv_2 on u_edge_ram.u_macro/csb0 that speeds up 0.281 times from a 0.30 ns input slew into 8 fF (run bva-20261224-0339), and leaves room for the drivers of a later layout. ``make sram-evidence-check`` fails a figure above the fastest driver of the layout it reads. The 10% on-chip-variation derate stays on top of these figures, and slews, pin capacitance and power stay typical. A constraint figure applies as max(value, value x figure), so it never eases a requirement. The negative hold values therefore keep their typical figure at the slow corner and move toward zero at the fast one.
 
-Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.225 early (0.25 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Every hold value of the view is -0.056 ns, so the figure moves the requirement by a constant 0.0325 ns (0.056 x (1 - 0.42)), and at ff_n40C_1v95 both files give the macros' clock pins, the capture clock of every hold check into the macro, a hold uncertainty of 0.0825 ns: the clocks' own 0.050 ns, which an uncertainty on a pin replaces there, plus 0.0325 ns. The pin's uncertainty replaces the clock's for setup too: in the sign-off timer a pin with -hold alone takes no setup uncertainty (the layout tool keeps the clock's), so the same branch gives the pins the clocks' setup uncertainty, 0.400 ns in the functional mode and 1.200 ns in scan shift. ``make uncertainty-check`` runs OpenROAD, the sign-off timer, in each mode and corner as sign-off reads the constraints, and requires the worst setup and hold path into each macro port, and each clock's worst path, to carry at least the specification's least uncertainty; ``make uncertainty-check-bad`` runs it on copies of both files whose pins have -hold alone, which must fail on the 36 setup rows into the macros at ff_n40C_1v95 and on nothing else. Up to commit 6c07cb7 sign-off checked those holds against the typical figure, 33 ps easier than the flow. A first version of the change set 0.0325 ns alone, which sign-off's constraint check refused (hold uncertainty of at least 0.05 ns), and then 0.0504 ns, which the arc comparison below failed by 50 ps, because it replaced the clocks' 0.050 ns at those pins. ``make sram-evidence-check`` requires the uncertainty to equal clk_core's hold uncertainty plus the view's hold value times (figure - 1), to four decimals, the view's hold values to be one number, and the pins' setup uncertainty to equal clk_core's, and ``make sram-evidence-bad`` runs it on a copy with 0.0325 ns and on a copy with -hold alone, which must fail. The tolerance below shows 0.154 ns of hold margin on those inputs at the least.
+Sign-off times one corner a session on the typical view. Both mode constraint files therefore turn the figures into derates on the macro's library cell when SIGNOFF_CORNER names the corner. At ss_100C_1v60 the read arcs take 2.64 late (2.40 x 1.10) and 0.90 early, and the setup checks 2.40. At ff_n40C_1v95 the read arcs take 0.225 early (0.25 x 0.90) and 1.10 late. Elsewhere the macro keeps 0.90 and 1.10. The hold figure of 0.42 has no derate in sign-off's sessions, because its constraint check takes an early check derate below 1 for relief, as it would be on a positive hold value. Every hold value of the view is -0.056 ns, so the figure moves the requirement by a constant 0.0325 ns (0.056 x (1 - 0.42)), and at ff_n40C_1v95 both files give the macros' clock pins, the capture clock of every hold check into the macro, a hold uncertainty of 0.0825 ns: the clocks' own 0.050 ns, which an uncertainty on a pin replaces there, plus 0.0325 ns. The pin's uncertainty replaces the clock's for setup too: in the sign-off timer a pin with -hold alone takes no setup uncertainty (the layout tool keeps the clock's), so the same branch gives the pins the largest setup uncertainty of the mode's clocks, since a pin's uncertainty names no clock: clk_link's 0.600 ns in the functional mode, where only clk_core (0.400 ns) reaches the pins, and 1.200 ns in scan shift. Sign-off's constraint check fails 0.400 ns there, against clk_link's least of 0.6 ns. ``make uncertainty-check`` runs OpenROAD, the sign-off timer, in each mode and corner as sign-off reads the constraints, and requires the worst setup and hold path into each macro port, and each clock's worst path, to carry at least the specification's least uncertainty; ``make uncertainty-check-bad`` runs it on copies of both files whose pins have -hold alone, which must fail on the 36 setup rows into the macros at ff_n40C_1v95 and on nothing else. Up to commit 6c07cb7 sign-off checked those holds against the typical figure, 33 ps easier than the flow. A first version of the change set 0.0325 ns alone, which sign-off's constraint check refused (hold uncertainty of at least 0.05 ns), and then 0.0504 ns, which the arc comparison below failed by 50 ps, because it replaced the clocks' 0.050 ns at those pins. ``make sram-evidence-check`` requires the uncertainty to equal clk_core's hold uncertainty plus the view's hold value times (figure - 1), to four decimals, the view's hold values to be one number, and the pins' setup uncertainty to equal the largest of the file's clock setup uncertainties, and ``make sram-evidence-bad`` runs it on a copy with 0.0325 ns and on a copy with -hold alone, which must fail. The tolerance below shows 0.154 ns of hold margin on those inputs at the least.
 
 The flow's sessions hold both corners at once, and a derate cannot differ between them. The technology set-up therefore writes copies of the view with the read arcs and checks scaled by the same figures (build/tech/sram/), and each layout stage reads the slow copy as the late library of the slow corner and the fast copy as the early library of the fast corner, with the typical view on the other side of each. Synthesis reads the slow copy. The hand-off Liberty views, the port-arc check, the clock check, the layer RC probe and the test-timing report read the same pair for their corner. With the 10% derate of the constraints on top, the flow times each read arc as sign-off does. ``make sram-arc-compare`` shows it on one path of each group of macros, in sign-off's sessions and in a session that reads the libraries as flow/sky130hd/load.tcl does, both on sign-off's extraction. At the fast corner it also compares the hold requirement (library hold time plus clock uncertainty) at each group's worst hold check into its macros: 0.0265 ns at sign-off and 0.02648 ns in the flow on run bva-20261223-0103.
 

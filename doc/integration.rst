@@ -580,10 +580,11 @@ hold from them and drop the uncertainty.
 
 An uncertainty on a pin replaces the clock's there for setup as well as for
 hold in the sign-off timer, and a pin given -hold alone is timed for setup with
-no uncertainty at all. The same branch therefore also gives the macros' clock
-pins the clocks' setup uncertainty, 0.400 ns in the functional mode and
-1.200 ns in scan shift. A chip that adds the hold uncertainty at these pins
-must add the setup uncertainty with it. ``make uncertainty-check`` reads, in
+no uncertainty at all. A pin's uncertainty names no clock, so the same branch
+also gives the macros' clock pins the largest setup uncertainty of the mode's
+clocks: clk_link's 0.600 ns in the functional mode (clk_core's is 0.400 ns, and
+only clk_core reaches the pins), 1.200 ns in scan shift. A chip that adds the
+hold uncertainty at these pins must add the setup uncertainty with it. ``make uncertainty-check`` reads, in
 each mode and corner as sign-off's session reads the constraints, the
 uncertainty of the worst setup and hold path into each macro port and of each
 clock's worst path, and requires at least the specification's least.

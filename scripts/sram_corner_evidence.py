@@ -1162,9 +1162,9 @@ def render_bounds(ev):
              "uncertainty, which a pin's uncertainty replaces, plus the view's hold value times (figure - 1), "
              "which the check requires to four decimals; it equals the "
              "copies' scaled hold only while every hold value of the view is one number, which the check "
-             "also requires. A pin's uncertainty replaces the clock's for setup as well, so the branch also "
-             "gives the pins clk_core's setup uncertainty, which the check requires too. A clock uncertainty "
-             "on the macro in any other branch fails.")
+             "also requires. A pin's uncertainty replaces the clock's for setup as well and names no clock, so "
+             "the branch also gives the pins the largest setup uncertainty of the file's clocks, which the "
+             "check requires too. A clock uncertainty on the macro in any other branch fails.")
     L.append("")
     L.append("The flow reads the technology set-up's scaled copies of the view instead (tech.json, sram "
              "views and repair_views). The first line of each copy must name the toml's delay and "
@@ -1384,8 +1384,8 @@ def walk_sdc(commands, branch, found, master):
             text = " ".join(targets)
             if "get_clocks" in text and "clk_core" in text and ("hold" in sides or not sides):
                 found["clock_hold"].append({"branch": branch, "value": value})
-            if "get_clocks" in text and "clk_core" in text and ("setup" in sides or not sides):
-                found["clock_setup"].append({"branch": branch, "value": value})
+            if "get_clocks" in text and ("setup" in sides or not sides):
+                found["clock_setup"].append({"branch": branch, "value": value, "clocks": text})
             if "sram_master" in text or master in text:
                 if not re.search(r"clk\*", text):
                     found["problems"].append(f"an SRAM clock uncertainty on {text}, not on the macros' clock pins")
@@ -1465,8 +1465,8 @@ def check_uncertainty(path, found, figures, hold_range, say):
     # uncertainty at the macros' clock pins in the fast branch. An uncertainty on a pin replaces the
     # clock's there, so it is clk_core's hold uncertainty plus -hold x (1 - figure), which equals the
     # copies' max(value, value x figure) only while every hold value of the view is one number. It
-    # replaces the setup uncertainty too, so the branch must also give the pins clk_core's setup
-    # uncertainty, or the setup checks into the macros carry none.
+    # replaces the setup uncertainty too, or the setup checks into the macros carry none, and it
+    # names no clock, so the branch must give the pins the largest setup uncertainty of the clocks.
     ok = True
     base = [u["value"] for u in found["clock_hold"] if u["branch"] is None]
     if len(base) != 1 or base[0] is None or any(u["branch"] is not None for u in found["clock_hold"]):
@@ -1474,10 +1474,13 @@ def check_uncertainty(path, found, figures, hold_range, say):
             f"and {len(found['clock_hold']) - len(base)} times inside, expected once outside: FAIL")
         return False
     setup_base = [u["value"] for u in found["clock_setup"] if u["branch"] is None]
-    if len(setup_base) != 1 or setup_base[0] is None or any(u["branch"] is not None for u in found["clock_setup"]):
-        say(f"{path}: clk_core's setup uncertainty is set {len(setup_base)} times outside the corner branches "
-            f"and {len(found['clock_setup']) - len(setup_base)} times inside, expected once outside: FAIL")
+    if (not setup_base or None in setup_base or any(u["branch"] is not None for u in found["clock_setup"])
+            or not any("clk_core" in u["clocks"] for u in found["clock_setup"])):
+        say(f"{path}: the clocks' setup uncertainty is set {len(setup_base)} times outside the corner branches "
+            f"and {len(found['clock_setup']) - len(setup_base)} times inside, expected outside only and for "
+            f"clk_core among them: FAIL")
         return False
+    largest = max(setup_base)
     corner = "ff_n40C_1v95"
     for u in found["uncertainties"]:
         if u["branch"] != corner:
@@ -1485,13 +1488,14 @@ def check_uncertainty(path, found, figures, hold_range, say):
                 f"{u['branch'] or 'unbranched'} part, expected only in the {corner} branch: FAIL")
             ok = False
     setup = [u["value"] for u in found["uncertainties"] if u["branch"] == corner and u["side"] == "setup"]
-    if len(setup) != 1 or setup[0] is None or round(setup[0], 4) != round(setup_base[0], 4):
+    how_setup = "the largest of the clocks', which a pin's uncertainty replaces"
+    if len(setup) != 1 or setup[0] is None or round(setup[0], 4) != round(largest, 4):
         say(f"{path} {corner} setup uncertainty at the SRAM clock pins: {setup or 'none'}, expected one of "
-            f"{setup_base[0]:.4f} ns (clk_core's, which a pin's uncertainty replaces): FAIL")
+            f"{largest:.4f} ns ({how_setup}): FAIL")
         ok = False
     else:
         say(f"{path} {corner} setup uncertainty at the SRAM clock pins: {setup[0]:.4f}, expected "
-            f"{setup_base[0]:.4f} ns (clk_core's, which a pin's uncertainty replaces): ok")
+            f"{largest:.4f} ns ({how_setup}): ok")
     got = [u["value"] for u in found["uncertainties"] if u["branch"] == corner and u["side"] == "hold"]
     if hold_range is None or hold_range[0] != hold_range[1] or hold_range[0] > 0:
         say(f"{path} {corner}: the view's hold values {hold_range} are not one negative number, so no "

@@ -8,7 +8,7 @@ Layout of run bva-20261224-1709 (release 1.9's final layout): tile and vote RAMs
 
 ## Targets and results
 
-Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_9.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). At ff_n40C_1v95 the hold figure reaches sign-off as 0.0825 ns of hold uncertainty at the macros' clock pins, which take the clocks' setup uncertainty with it, since an uncertainty on a pin replaces the clock's for both checks (`make uncertainty-check`). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
+Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt byte for byte by `make signoff` from a clean checkout (runs/release_1_9.rst), its sign-off run and the project's own checks on it, unless a row names another run. The SRAM macro has a typical timing view only. At the slow and fast corners its read delay and checks are scaled by figures taken from the kit's cell libraries, no kinder than the kit's views (read delay 2.40 and setup 2.40 times the view at ss_100C_1v60, read delay 0.25 and hold 0.42 times at ff_n40C_1v95, with the 10% derate on top; doc/closure.rst, section SRAM corner timing). At ff_n40C_1v95 the hold figure reaches sign-off as 0.0825 ns of hold uncertainty at the macros' clock pins, which take the largest setup uncertainty of the mode's clocks with it (0.600 ns in the functional mode, 1.200 ns in scan shift), since an uncertainty on a pin replaces the clock's for both checks and names no clock (`make uncertainty-check`). Figures that involve an SRAM pin rest on that scaling and not on the macro's own characterization, so they are estimates at those corners.
 
 | Target | Limit | Result | Status |
 | --- | --- | --- | --- |
