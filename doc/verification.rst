@@ -490,7 +490,7 @@ Mutants and coverage
      - 17 of 20 (85%)
      - 70%
 
-The edges case was added for the first draw's survivors and caught seven of them. The borders case is for six one-line faults of the window sums in bva_void_seg that every other run passes: in the word at either edge, one of the three columns past the border takes the column beside the border (column 1 or 62) in place of the border column. The edges case's voids cover both border columns alike, so the faults change no window sum's candidate there. Each fault was built into a copy of the RTL and run in the main bench's binary: both borders runs fail on it, on the border tile's void_ratio (46 in place of 73), and the edges run passes. These six are not among the sign-off command's draws below, whose figures come from runs without the borders case. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
+The edges case was added for the first draw's survivors and caught seven of them. The borders case is for six one-line faults of the window sums in bva_void_seg that every other run passes: in the word at either edge, one of the three columns past the border takes the column beside the border (column 1 or 62) in place of the border column. The edges case's voids cover both border columns alike, so the faults change no window sum's candidate there. Each fault was built into a copy of the RTL and run in the main bench's binary: both borders runs fail on it, on the border tile's void_ratio (46 in place of 73), and the edges run passes. These six are not among the sign-off command's draws below, whose figures come from runs without the borders case. CI at commit 10eea01, whose extra bench runs it, gave lines 99.0% (1,405 of 1,419), branches 98.2% (646 of 658), and mutants 27 of 30 and 18 of 20 with the same survivors (0, 9 and 15 over all modules, 99 and 108 of the control draw); by the main bench alone 83.3% and 85.0%, as before. The bound checks caught mutants 25 (the lower-pair tile mask also writes the upper bytes) and 22 (the void labeller's clock runs while it is idle) of the draw over all modules, and 96 (every tile RAM's port 0 enabled) of the control draw, each in the smoke run. The main bench alone misses the bar over all modules, so a release run will fail the mutant check until the survivors below are answered at the ports or proved equivalent.
 
 Three mutants of the draw over all modules survive, and at a release, where only the main bench counts, five. Each breaks a rule of the Specification, and its bound check fails on it in the RTL runs. In the mutant runs only the ports, the macros and the clock-gate cells can be watched.
 

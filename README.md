@@ -37,7 +37,7 @@ Figures are from the final layout of release 1.9, run bva-20261224-1709, rebuilt
 
 The outline was fixed at RTL freeze (commit 5d8ae22) at a 3,149.16 x 2,099.84 um core in a 3,168.48 x 2,105.28 um die (doc/spec.rst, section RTL freeze). The clk_core tree is built by the flow's own script with a copy of each clock gate near its registers (doc/floorplan.rst, section Clock tree, and runs/clock_trees.rst).
 
-**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.9's layout is run bva-20261224-1709, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte and gives SIGNOFF PASS, and every project step passes on it (runs/release_1_9.rst; the SRAM evidence step passed once its generated document was renewed, on the same layout). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target of 14.0 mW stands missed, and so does the macro's slew limit at the slow corner.
+**The block is signed off.** `signoff`, the installed sign-off command, is the project's sign-off. Release 1.9's layout is run bva-20261224-1709, a new layout with new base layers. `make signoff` from a clean checkout rebuilds it byte for byte and gives SIGNOFF PASS, and every project step passes on it (runs/release_1_9.rst; the SRAM evidence step passed once its generated document was renewed, on the same layout). With the constraints of commit 10eea01, whose SRAM clock pins take a setup uncertainty beside the hold one at ff_n40C_1v95, `make signoff` in a clean clone rebuilt the same layout byte for byte, gave SIGNOFF PASS with 30 checks, and passed every step, the clock uncertainty check among them (runs/sram_pin_uncertainty_1_9.rst). Nothing stands in signoff/pending. The release bars are not all met: at a release only the main bench counts, which catches 25 of 30 mutants over all modules, under 85%, so `signoff run --release` fails on that item. The clock power target of 14.0 mW stands missed, and so does the macro's slew limit at the slow corner.
 
 The SRAM address and mask pins are listed under `[[timing.macro_pin]]` in signoff/bva.toml, so that sign-off holds them to the SDC's design-wide 1.0 ns. The macro view limits them to 0.040 ns, which no sky130hd cell meets on every pin at the slow corner: three drivers were tried (inv_8, inv_16 and clkinv_16 at the pin, runs/sram_pin_drivers.rst), and the clkinv_16 at each pin gives up to 0.0441 ns at ss_100C_1v60 on release 1.8, 14 pins over 0.040 ns. `make sram-pin-slew-check` holds every one of the 198 pins to 0.046 ns at ss_100C_1v60 and to 0.040 ns at tt_025C_1v80 and ff_n40C_1v95, the figures that the entry's reason gives and names the check by, and `make sram-pin-slew-bad` shows it failing on one pin at 0.047 ns.
 
