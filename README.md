@@ -81,7 +81,7 @@ Misses and limits of release 1.9:
 - A source that lowers s_axis_tvalid asynchronously with its own reset near an edge is outside the block's timing.
 - The locked case framing expects release 1.6's result of its overflowed tile, so the bench runs case limits in its place.
 - The SRAM corner figures as estimates, the test-pattern gaps and the mutant bar at a release stand as at release 1.6.
-- Release 1.9's sign-off record was made with constraints that gave the macros' clock pins a hold uncertainty alone at ff_n40C_1v95, so that the sign-off timer took no setup uncertainty on the checks into the macros at that corner. Its setup figures are those of ss_100C_1v60, where the pins take no uncertainty of their own, and the layout does not change with the mended constraints (final.def f316e2a203e0 from them).
+- Release 1.9's sign-off record was made with constraints that gave the macros' clock pins a hold uncertainty alone at ff_n40C_1v95, so that the sign-off timer took no setup uncertainty on the checks into the macros at that corner. With the mended constraints the layout stayed the same, sign-off's record check passed, and the setup slack at each corner and mode is unchanged, since the worst setup path at ff_n40C_1v95 does not end at a macro (runs/sram_pin_uncertainty_1_9.rst).
 
 ## Release 1.8
 
