@@ -216,7 +216,9 @@ Clocks
      - tester
 
 Each clock can run at any frequency up to its rated one and at any ratio to
-the other, and the throughput holds at the rated frequencies. clk_link must
+the other. At the rated frequencies the block takes tiles at the link rate
+under the conditions of :doc:`interface` (Throughput and back-pressure).
+clk_link must
 keep running, because an accepted beat reaches the core only at the next
 clk_link edge after it is accepted, and either clock can start after the
 resets are released.

@@ -231,7 +231,7 @@ The result is computed whether or not the ball is accepted. An integrator that d
 Throughput and back-pressure
 ----------------------------
 
-The block takes tiles at the link rate, one 2,048-beat tile every 3,072 clk_core cycles at 50 MHz, for tiles of up to 256 edge points without edge_overflow whose void candidates (defined in :doc:`spec`) give at most 1,780 - 16 (n + 1) run starts and group ends over the n rows of the judged disc: 820 for the 59 rows of a radius-30 ball with the reset void_margin, 756 for the most rows, 63. Each row is taken with the row above it. A run starts at a column with a candidate in one of the two rows and none in the column to its left in that row, and a column at which runs start in both rows counts once. A group, a run of columns with a candidate in either row, ends at the column after its last, so a run of one column counts two. The bound follows from the void step's cycles (see the Schedule in :doc:`spec`) and is not tight: a tile above it can keep the link rate. A checkerboard of candidates, or single-pixel voids at every second column and row, gives about one such column for each judged pixel and can take longer than the link rate allows, whatever the number of labels. A tile can also take longer when its edge list overflows and its votes crowd the banks. Results follow their tiles with a bounded latency: with m_axis_tready high and tiles at the link rate, a result leaves at most 13,000 clk_core cycles after its tile's last beat is accepted, or after the 2,048th beat of a longer packet (see the Schedule in :doc:`spec`). The latency of a tile grows when the tile before it took long, so the mean interval between result beats over a finite run is 3,072 plus the change in latency from the first to the last measured tile, divided by the number of intervals, and moves with the tiles' content.
+The block takes tiles at the link rate, one 2,048-beat tile every 3,072 clk_core cycles at 50 MHz, for tiles centred on a ball, of up to 256 edge points without edge_overflow, whose void candidates (defined in :doc:`spec`) give at most 1,780 - 16 (n + 1) run starts and group ends over the n rows of the judged disc: 820 for the 59 rows of a radius-30 ball with the reset void_margin, 788 for the most rows, 61. Each row is taken with the row above it. A run starts at a column with a candidate in one of the two rows and none in the column to its left in that row, and a column at which runs start in both rows counts once. A group, a run of columns with a candidate in either row, ends at the column after its last, so a run of one column counts two. The bound follows from the void step's cycles (see the Schedule in :doc:`spec`) and is not tight: a tile above it can keep the link rate. A tile is centred on a ball when the centre that the specification's method finds has x and y from 28 to 35, and every edge point lies on the rim of that ball, of a void inside it, or of a neighbouring ball at the tile's border. That condition rests on simulation of such tiles sent back to back, not on a count. A checkerboard of candidates, or single-pixel voids at every second column and row, gives about one such column for each judged pixel and can take longer than the link rate allows, whatever the number of labels. A tile can also take longer when its votes crowd the banks, with or without edge_overflow, as when the edge points of a row vote along it and send the four lanes' votes into two banks. Results follow their tiles with a bounded latency: with m_axis_tready high and tiles at the link rate, a result leaves at most 13,000 clk_core cycles after its tile's last beat is accepted, or after the 2,048th beat of a longer packet (see the Schedule in :doc:`spec`). The latency of a tile grows when the tile before it took long, so the mean interval between result beats over a finite run is 3,072 plus the change in latency from the first to the last measured tile, divided by the number of intervals, and moves with the tiles' content.
 
 Up to four result beats wait for m_axis_tready. When they cannot leave, or when a tile needs longer than the link rate, the block holds s_axis_tready low until it can accept beats again. No beat and no result is lost or reordered by back-pressure on either port.
 

@@ -247,7 +247,7 @@ Schedule
 
 A row step reads the entering, leaving and centre rows, and the centre and leaving rows lie in the same macro, so a step takes 16 cycles. The accumulator hands a centre to the analysis only while the radius unit is free, neither started nor running. Each row step of the void segmenter waits for the span of judged pixels in its row, and the span unit reports a span once for each row it is started on, after the row's bounds are computed. The vote generator starts on tile N's edge points as they are written, once the accumulator has finished tile N-1, so voting overlaps streaming. The accumulator's 2,048 cycles leave 1,024 cycles (33%) of the period for bank contention at 192 points. The workload run of the testbench measures the mean interval between result beats (tile_cycles, at most 3,072) and the fewest edge points in a measured tile (edge_points, at least 192). tile_cycles is the mean result interval of the workload case, so it moves with the change in latency from its first to its last measured tile, while the tiles themselves are taken at the link rate.
 
-The void labeller takes the segmenter's words of four columns. For each judged row, and for the empty row after them that closes every open void, it takes a cycle for each column at which a run of candidates starts, in the row or the row above, or which follows a group of columns with a candidate in either row, and one more for each word whose last column is not such a column (in the row's last word, the column after column 63 ends the word when a group reaches column 63). For k such columns over n judged rows this is at most 16 (n + 1) + k cycles, and never fewer than the segmenter's 16 a row, so the void step takes the labeller's cycles and the 250 for starting and draining its passes (see below). Tile N+2's first beat waits for tile N's half, which is released as tile N's void step ends, and at the link rate that beat is due one period, 3,072 cycles, after tile N's last beat. After that beat, the front end's 105 cycles, the last edge point's 32 vote steps, scan and clear with the centre (538) and the radius step (363) leave the void step about 2,030 cycles, a few going to the hand-overs between the steps. A tile therefore keeps the link rate when 16 (n + 1) + k + 250 <= 2,030, that is k <= 1,780 - 16 (n + 1), the bound in :doc:`interface` (Throughput and back-pressure). The bound counts a cycle also for a column that ends its word and takes the radius step's worst count, so a tile above it can keep the rate.
+The void labeller takes the segmenter's words of four columns. For each judged row, and for the empty row after them that closes every open void, it takes a cycle for each column at which a run of candidates starts, in the row or the row above, or which follows a group of columns with a candidate in either row, and one more for each word whose last column is not such a column (in the row's last word, the column after column 63 ends the word when a group reaches column 63). For k such columns over n judged rows this is at most 16 (n + 1) + k cycles, and never fewer than the segmenter's 16 a row, so the void step takes the labeller's cycles and the 250 for starting and draining its passes (see below). Tile N+2's first beat waits for tile N's half, which is released as tile N's void step ends, and at the link rate that beat is due one period, 3,072 cycles, after tile N's last beat. After that beat, the front end's 105 cycles, the last edge point's 32 vote steps, scan and clear with the centre (538) and the radius step (363) leave the void step about 2,030 cycles, a few going to the hand-overs between the steps. The last edge point's votes end 32 steps after it only while the votes keep pace with the edge points as the front end writes them. A ball's rim spreads its points over the ball's rows, and they vote in every direction; tiles centred on a ball (see :doc:`interface`, section Throughput and back-pressure) kept the link rate in simulation. When the edge points of a row vote along it, the four lanes' votes go to the two banks of that row's parity and the lanes stall, so the votes can end long after the front end has finished the tile and the tile can take longer than the period, whatever its void candidates. A tile whose votes keep pace therefore keeps the link rate when 16 (n + 1) + k + 250 <= 2,030, that is k <= 1,780 - 16 (n + 1), the bound in :doc:`interface` (Throughput and back-pressure). The bound counts a cycle also for a column that ends its word and takes the radius step's worst count, so a tile above it can keep the rate.
 
 The latency of a result is bounded by the worst counts of each step, with m_axis_tready high and tiles at the link rate:
 

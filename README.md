@@ -78,6 +78,7 @@ Misses and limits of release 1.9:
 - Hold slack at ff_n40C_1v95 fell from +0.091 to +0.075 ns. The worst hold path is now an input, s_axis_tdata[29] to u_link_rx.beat_data[29] on clk_link, at the port budget's minimum of 0.0 ns; why it moved from release 1.8 was not traced.
 - The synthesized netlist has 1,289 cells fewer than release 1.8's, far more than the handshake's own logic; the difference was not traced.
 - The latency bound's 250 cycles of allowance for the void step rest on bench runs of an instrumented copy of the testbench that is not in the repository.
+- The link rate is promised for tiles centred on a ball, as doc/interface.rst (section Throughput and back-pressure) defines them. Tiles whose votes crowd the banks can take longer. The condition rests on simulation of single balls of radius 8 to 30, centred up to 4 pixels off, with up to four voids or parts of their eight neighbours, sent back to back; the script that made those tiles is not in the repository.
 - A source that lowers s_axis_tvalid asynchronously with its own reset near an edge is outside the block's timing.
 - The locked case framing expects release 1.6's result of its overflowed tile, so the bench runs case limits in its place.
 - The SRAM corner figures as estimates, the test-pattern gaps and the mutant bar at a release stand as at release 1.6.
